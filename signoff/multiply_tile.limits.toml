@@ -1,0 +1,27 @@
+# multiply_tile: the hardened partition, placed four times in segment_engine
+kind = "block"
+kit = "asap7"
+cells = 54000                  # ceiling: twice the planned 27,000 cells
+
+[limits]
+ir_drop_pct = 1.0              # the tile's share of the 3% for each rail; the top takes 2%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x64 = 2.5
+fakeram7_128x64 = 1.5
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.937              # 1.067 GHz
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.028]
