@@ -1,0 +1,65 @@
+// ============================================================================
+// result_tile_register.sv : result beat and credit registers beside one tile
+// ============================================================================
+
+module result_tile_register (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+
+  // ---------------------------------------------------------------- tile side
+  input  logic        result_valid,
+  input  logic [63:0] result_data,
+  input  logic [1:0]  result_slot,
+  input  logic [3:0]  result_quarter,
+  input  logic        result_last,
+  output logic        result_credit,
+
+  // ---------------------------------------------------------------- collector side
+  output logic        beat_valid,
+  output logic [63:0] beat_data,
+  output logic [1:0]  beat_slot,
+  output logic [3:0]  beat_quarter,
+  output logic        beat_last,
+  input  logic        beat_take,
+  input  logic        credit_return
+);
+
+  logic capture;
+  logic data_clk;
+
+  // The register holds a beat that the collector cannot take yet. The tile
+  // sends only against credits, so no new beat arrives meanwhile.
+  assign capture = ~beat_valid | beat_take;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      ((capture & result_valid) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    beat_data    <= result_data;
+    beat_slot    <= result_slot;
+    beat_quarter <= result_quarter;
+    beat_last    <= result_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid    <= 1'b0;
+      result_credit <= 1'b0;
+    end else begin
+      if (capture) begin
+        beat_valid <= result_valid;
+      end
+      result_credit <= credit_return;
+    end
+  end
+
+  // ---------------------------------------------------------------- checks
+  assert property (@(posedge clk) disable iff (reset) result_valid |-> capture)
+    else $error("result beat arrived while the tile register was full");
+
+endmodule
