@@ -1,0 +1,534 @@
+=======================================
+Presteigne-SBE Interface Specification
+=======================================
+
+The segment engine takes packets of INT8 rows on a 128-bit stream, sorts the
+segments into bins by feature group and length class, and sends batches of up
+to four segments of one bin to one of four multiply tiles. Each tile
+multiplies every row by a 64 x 64 INT8 weight matrix, scales, rectifies and
+sum-pools the products, and returns 64 BF16 channels for each segment. The
+top returns them as eight 128-bit result beats for each segment. This
+document specifies what is seen at the ports of ``segment_engine`` and of its
+partition ``multiply_tile``, and the state behind them. The structure and
+timing of the block are given in the Presteigne-SBE Block Implementation
+Plan.
+
+The design has one clock ``clk``. Every port is sampled and driven at its
+rising edge. On a valid/ready interface a beat moves at a rising edge at which
+valid and ready are both 1. The package parameter ``ARRAY_COLUMNS`` is 8 and
+may be set to 4. Every rule below holds for both values, and the figures that
+depend on it say so.
+
+.. contents::
+   :local:
+   :depth: 1
+
+1 Top-level ports
+=================
+
+The ports of ``segment_engine`` are listed below.
+
+======================== ====== ======= =======================================================
+Port                     Dir    Width   Function
+======================== ====== ======= =======================================================
+``clk``                  in     1       clock, 1.067 GHz in operation, 100 MHz in scan shift
+``rst_n``                in     1       synchronous reset, active low
+``seg_in_valid``         in     1       input beat valid
+``seg_in_ready``         out    1       input beat taken when 1, driven from a register
+``seg_in_data``          in     128     input beat (section 2)
+``res_out_valid``        out    1       result beat valid
+``res_out_ready``        in     1       result beat taken when 1
+``res_out_data``         out    128     eight BF16 channels (section 5)
+``res_out_segment_id``   out    16      segment ID of the result beat
+``res_out_chunk``        out    3       chunk index 0 to 7, channels 8c to 8c + 7
+``res_out_error``        out    1       1 on the eight beats of an error result
+``scan_en``              in     1       scan enable, 0 in operation
+``scan_in``              in     8       scan chain inputs
+``scan_out``             out    8       scan chain outputs, tied low in the RTL
+======================== ====== ======= =======================================================
+
+2 Input stream
+==============
+
+2.1 Packets
+-----------
+
+A packet is a header beat followed by its payload beats. Beats of a packet
+and packets themselves may be separated by any number of cycles with
+``seg_in_valid`` low. The header's fields are below. All other bits are
+reserved and ignored.
+
+=============== =========== ========================== =================================================
+Field           Bits        Used by                    Meaning
+=============== =========== ========================== =================================================
+type            [3:0]       every packet               packet type, table below
+length          [12:8]      segment                    rows, 0 to 16 (17 to 31 reserved)
+group           [17:16]     segment, loads             feature group 0 to 3
+tile            [19:18]     weight and scale loads     0 ``u_tile_nw``, 1 ``u_tile_sw``,
+                                                       2 ``u_tile_ne``, 3 ``u_tile_se``
+slot            [20]        weight and scale loads     weight slot 0 or 1 of that tile
+segment ID      [47:32]     segment                    returned with the results
+t0              [36:32]     threshold load             first length threshold of ``group``
+t1              [44:40]     threshold load             second length threshold
+t2              [52:48]     threshold load             third length threshold
+=============== =========== ========================== =================================================
+
+The packet types are below.
+
+====== ================== ===================== ==========================================
+Type   Packet             Payload beats         Effect
+====== ================== ===================== ==========================================
+0      segment            4 x length            rows to be binned and multiplied
+1      weight load        256                   weights of one tile slot, barrier
+2      scale load         16                    scales of one tile slot, barrier
+3      threshold load     0                     thresholds of one group, barrier
+4      flush              0                     partial batches of every non-empty bin
+5-15   reserved           0                     taken, no effect
+====== ================== ===================== ==========================================
+
+A segment header with a reserved length (17 to 31) is taken alone, with no
+rows after it, and is answered with an error result (section 3.6).
+
+2.2 Payload layouts
+-------------------
+
+The payload beats carry bytes and words at the positions below. Beat numbers
+count from 0 at the first beat after the header. ``x[l][k]`` is byte ``k`` of
+row ``l`` of the segment, ``w[k][c]`` the weight of input byte ``k`` and
+channel ``c``, and ``scale[c]`` the scale of channel ``c``. Bytes are two's
+complement INT8 and scales are IEEE 754 single precision.
+
+============== =================== ============================ =================================
+Packet         Beat                Bits, for i in range         Value
+============== =================== ============================ =================================
+segment        4l + j, j = 0..3    [8i+7:8i], i = 0..15         ``x[l][16j + i]``
+weight load    b = 0..255          [8i+7:8i], i = 0..15         ``w[b / 4][16 (b mod 4) + i]``
+scale load     b = 0..15           [32i+31:32i], i = 0..3       ``scale[4b + i]``
+============== =================== ============================ =================================
+
+In the weight load, ``b / 4`` is the integer quotient. A row is therefore
+four beats of 16 bytes in increasing byte order, and a weight matrix is 64
+groups of four beats, one group for each input byte ``k``.
+
+3 Segment handling
+==================
+
+3.1 Class lookup
+----------------
+
+Each group ``g`` has three 5-bit thresholds ``t0[g]``, ``t1[g]`` and
+``t2[g]``. A segment of length ``L`` in group ``g`` gets the length class
+below, taking the first row of the table whose condition holds. The
+comparisons are unsigned, and the thresholds need not be in order.
+
+======= ===================
+Class   Condition
+======= ===================
+0       ``L <= t0[g]``
+1       ``L <= t1[g]``
+2       ``L <= t2[g]``
+3       otherwise
+======= ===================
+
+After reset every group has ``t0 = 4``, ``t1 = 8`` and ``t2 = 12``. A
+threshold load writes the three thresholds of its group. The class is fixed
+when the header is taken, and the segment's bin is the pair (group, class),
+one of 16 bins. The class and the bin count are updated in the cycle after the
+header is registered at the port.
+
+3.2 Bin store and header acceptance
+-----------------------------------
+
+The bin store holds 256 rows in 64 chunks of four rows, with 64 segment
+descriptors. Row ``r`` of the store lies at address ``r`` of all four
+bin-store SRAMs, and beat ``j`` of the row in SRAM ``j``. A segment of length
+``L`` uses ``ceil(L / 4)`` chunks.
+
+A segment header is taken only while at least four chunks and one descriptor
+are free. This holds for every segment header, whatever its length or group.
+The rows of a taken segment never wait for bin-store space. The chunks and the
+descriptor of a segment are freed no earlier than the cycle in which its last
+beat is read from the bin store, and the exact cycle is TBD by the RTL.
+Whether a segment that is answered with an error result holds a descriptor
+or chunks until its result leaves is TBD by the RTL.
+
+3.3 Bins and batches
+--------------------
+
+A segment becomes dispatchable when its last row beat has been written to the
+bin store. A segment of length 0 is dispatchable once its header is taken.
+Each bin keeps a queue of its segments in the order in which their headers
+were taken.
+
+A batch is formed from one bin. It holds the first four dispatchable segments
+of the bin's queue, or fewer in the two cases below:
+
+* A flush packet has been taken. Every bin that holds segments is then
+  emptied in batches of up to four, and empty bins are skipped.
+* A segment header waits for bin-store space and no bin holds four
+  dispatchable segments. One or more partial batches are then formed until
+  the header can be taken. Which bins are chosen is free.
+
+Whether a segment taken after a flush packet joins a partial batch formed for
+that flush is free. The batch length ``L`` is the largest length of its
+segments, and at least 1, so a batch of length-0 segments runs one row of
+zeros and returns a result for every segment.
+
+A batch of group ``g`` is sent to a tile that has a slot serving ``g``
+(section 3.4) and a free dispatch credit (section 7.3). Where several tiles or
+slots qualify, the choice is free, and so is the order in which bins that are
+ready are served. The segments of a batch take tile segment slots in any
+order, and the tile accepts any non-zero valid mask.
+
+3.4 Slot table
+--------------
+
+Each tile has two weight slots. For each tile and slot the top keeps a weight
+group and a scale group, each with a valid bit that reset clears. A weight
+load to (tile, slot, group ``g``) writes the slot's weights and sets its
+weight group to ``g`` and valid. A scale load does the same for the slot's
+scales and scale group. A slot serves group ``g`` when its weight group and
+its scale group are both valid and both equal ``g``.
+
+All slots that serve a group must hold the same weights and the same scales
+whenever a segment of that group arrives. Otherwise the results of that group
+are undefined, while those of other groups are not affected. The user of the
+engine must keep this rule, and the testbench checks its own stimulus against
+it.
+
+3.5 Configuration barrier
+-------------------------
+
+Weight, scale and threshold loads are barriers. Every segment taken before a
+configuration packet is computed with the configuration that preceded the
+packet, and every segment taken after it with the new one. The engine applies
+a configuration packet only when all of the following hold:
+
+* every bin has been flushed, in batches as for a flush packet,
+* every batch already chosen has been sent,
+* the dispatch pipeline is empty,
+* every dispatch credit is back at the top, two for each tile,
+* every tile reports ``dispatch_idle`` = 1.
+
+A weight or scale load is then sent to the tile that its header names, and
+the slot table is updated. A threshold load writes the group's thresholds. No
+later beat is taken from the input until the packet has been applied, and its
+payload beats are taken only after the barrier is met. Whether the header beat
+itself is taken before the barrier is met or held at the port until then is
+TBD by the RTL. Result beats of earlier segments can still leave
+``res_out_*`` after the packet is applied, because the barrier waits for the
+tiles and not for the result collector.
+
+3.6 Error results
+-----------------
+
+A segment is answered with an error result in two cases:
+
+* its length is reserved (17 to 31),
+* no slot serves its group when its header is taken.
+
+Its rows, if any, are taken and dropped, and it enters no bin. Its eight
+result beats carry chunks 0 to 7 in order, ``res_out_data`` = 0,
+``res_out_error`` = 1 and the segment ID of its header. The order of error
+results against other results is free. How many error results can wait for
+the output before the input stalls is TBD by the RTL.
+
+4 Arithmetic
+============
+
+A tile computes a batch of segments ``s`` = 0..3 with lengths ``len[s]`` and
+batch length ``L``. Rows ``l`` with ``len[s] <= l < L`` are taken as zero.
+
+================= ==================================================================
+Quantity          Definition
+================= ==================================================================
+``acc[s][l][c]``  sum over ``k`` = 0..63 of ``x[s][l][k] * w[k][c]``, exact in INT32
+``sign(c)``       -1 when the sign bit of ``scale[c]`` is 1, else +1
+``P[s][c]``       sum over ``l`` < ``L`` of ``max(sign(c) * acc[s][l][c], 0)``
+``result[s][c]``  ``|scale[c]| * P[s][c]``, rounded once to BF16, nearest even
+================= ==================================================================
+
+Since ``|acc| <= 64 * 128 * 128 = 2^20`` and at most 16 rows are summed,
+``P`` is an unsigned integer of at most ``2^24`` and fits in 25 bits. ``P``
+does not depend on the order of the rows. The special cases are below.
+
+============================================== ============== ====================
+Scale (FP32 fields)                            ``P``          Result (BF16)
+============================================== ============== ====================
+exponent 0, zero or subnormal, either sign     any            +0, 0x0000
+normal                                         0              +0, 0x0000
+normal                                         above 0        rounded product
+infinite, either sign                          0              NaN, 0x7FC0
+infinite, either sign                          above 0        +Inf, 0x7F80
+NaN                                            any            NaN, 0x7FC0
+============================================== ============== ====================
+
+A product of ``2^128 - 2^119`` or more rounds to +Inf. A result is never
+negative and never subnormal, because ``P`` is an integer and a scale that is
+not zero is normal. The sign of an infinite scale still selects the
+rectification, so that ``P`` and the choice between NaN and +Inf follow
+``sign(c)``. A segment of length 0 gives ``P`` = 0 in every channel.
+
+5 Results
+=========
+
+Every taken segment gets exactly eight result beats, chunks 0 to 7. Chunk
+``c`` holds channels ``8c`` to ``8c + 7`` at the positions below.
+
+======================== ================ ==============================================
+Bits of ``res_out_data`` Channel          Source in the tile's result beats
+======================== ================ ==============================================
+[16j+15:16j], j = 0..3   ``8c + j``       quarter ``2c``, bits [16j+15:16j]
+[16j+15:16j], j = 4..7   ``8c + j``       quarter ``2c + 1``, bits [16j-49:16j-64]
+======================== ================ ==============================================
+
+The chunks of one segment leave in the order 0 to 7. The order between
+segments is free, and beats of different segments may interleave. While
+``res_out_valid`` is 1 and ``res_out_ready`` is 0, ``res_out_valid`` and every
+result field hold their values. No result beat is lost or repeated under any
+pattern of ``res_out_ready``. The latency from a segment's last row to its
+first result beat is TBD by the RTL.
+
+6 Throughput
+============
+
+A tile computes a batch of length ``L`` in ``64 x (64 / ARRAY_COLUMNS) x L``
+cycles, which is ``512 x L`` at 8 columns and ``1024 x L`` at 4. The array
+runs channel tiles in the outer loop and rows in the inner loop, one input
+byte a cycle. Two row buffers and shadow accumulators keep the array busy
+from one batch to the next, so a tile that is fed runs batches back to back.
+The sustained workload run measures the cycles per batch row at each tile and
+the array columns. The specification requires their product divided by 4,096
+to be at most 1.05.
+
+7 Tile ports
+============
+
+7.1 Port list
+-------------
+
+The ports of ``multiply_tile`` are listed below. Every input is driven by a
+register of the top and is registered at the tile's port. Every output comes
+from a register in the tile.
+
+======================= ====== ======= ==============================================================
+Port                    Dir    Width   Function
+======================= ====== ======= ==============================================================
+``clk``                 in     1       clock
+``rst_n``               in     1       synchronous reset, active low, from a register of the top
+``dispatch_valid``      in     1       dispatch beat valid, no back-pressure
+``dispatch_header``     in     1       1 on a header beat
+``dispatch_data``       in     128     header or payload beat
+``dispatch_credit``     out    1       one-cycle pulse when a row buffer is released
+``dispatch_idle``       out    1       1 while the tile is idle
+``result_valid``        out    1       result beat valid
+``result_data``         out    64      four BF16 channels ``4q + j`` at [16j+15:16j], j = 0..3
+``result_slot``         out    2       segment slot ``s`` of the beat
+``result_quarter``      out    4       quarter ``q``, channels ``4q`` to ``4q + 3``
+``result_last``         out    1       1 on the last beat of a batch
+``result_credit``       in     1       one-cycle pulse for each result beat freed by the top
+``scan_en``             in     1       scan enable
+``scan_in``             in     4       scan chain inputs, unread in the RTL
+``scan_out``            out    4       scan chain outputs, tied low in the RTL
+======================= ====== ======= ==============================================================
+
+7.2 Dispatch beats
+------------------
+
+A packet to a tile is a header beat (``dispatch_header`` = 1) followed by its
+payload beats, one beat a cycle at most while ``dispatch_valid`` is 1, with
+gaps of any length. The tile takes beats in the order they arrive and has no
+back-pressure. The header fields are below. Bits not listed are 0.
+
+============ ============= ===================================================
+Bits         Field         Meaning
+============ ============= ===================================================
+[1:0]        kind          0 batch, 1 weight load, 2 scale load, 3 never sent
+[2]          slot          weight and scale slot used or loaded
+[7:4]        valid mask    batch, bit ``4 + s`` set when segment slot ``s`` holds a segment
+[12:8]       ``L``         batch, rows of the batch, 1 to 16
+[20:16]      ``len[0]``    batch, length of segment slot 0, 0 to 16
+[25:21]      ``len[1]``    batch, length of segment slot 1
+[30:26]      ``len[2]``    batch, length of segment slot 2
+[35:31]      ``len[3]``    batch, length of segment slot 3
+============ ============= ===================================================
+
+A batch payload carries, for each segment slot ``s`` = 0..3 whose valid bit
+is set and in that order, ``len[s]`` rows of four beats each in the beat
+format of section 2.2. The top sends no padding, and the tile takes rows at
+or beyond ``len[s]`` as zero. A batch whose lengths are all 0 has no payload
+beats. A weight load carries 256 payload beats and a scale load 16, in the
+formats of section 2.2. Loads are sent only while the tile is idle, and a
+load's data is in place before any later beat is used. The tile writes each
+beat into its SRAM one cycle after its port register takes it.
+
+7.3 Credits and idle
+--------------------
+
+The top holds two dispatch credits for each tile after reset, one for each
+row buffer. Choosing a batch for a tile takes one credit, and each
+``dispatch_credit`` pulse returns one. A credit pulse and a batch choice for
+the same tile in one cycle both count. The tile releases a row buffer once the
+last activation of its batch has been read from it, and never before
+``dispatch_idle`` has fallen for that batch. Any further condition on the
+release is TBD by the RTL. A returned credit alone does not show that a tile
+is idle.
+
+A tile is idle when both row buffers are free, the array, the pooling unit and
+the output scaler are empty, and every result beat of the tile has left its
+output register. ``dispatch_idle`` is registered. It is 0 from the cycle after
+a batch header reaches the tile's port register at the latest, and stays 0
+until the tile is idle again. It stays 1 during a weight or scale load.
+
+The tile starts with ``RESULT_CREDITS`` = 4 result credits after reset. It
+sends a result beat only while it holds a credit, and each beat takes one.
+Each ``result_credit`` pulse returns one, when the top's collector has freed
+the place of one beat. A credit pulse and a beat in the same cycle both count.
+
+7.4 Result beats
+----------------
+
+Each segment slot whose valid bit is set sends 16 result beats, quarters
+``q`` = 0..15, in increasing order of ``q``. At 8 columns the quarters ``2c``
+and ``2c + 1`` of one slot leave as consecutive beats of the tile. At 4
+columns they come from consecutive channel tiles, ``64 x L`` cycles apart. The
+order between segment slots is free. ``result_last`` is 1 on the last beat of
+the batch. ``result_valid`` is 1 for one cycle for each beat, and there is no
+ready signal.
+
+7.5 Pipeline rules
+------------------
+
+The RTL holds the timing rules below by assertions at each level.
+
+=================================================================== ===================
+Rule                                                                Cycles
+=================================================================== ===================
+Header registered at the top's port to class and bin-count update   1
+Bin-store read address to row-buffer SRAM write                     at most 5
+Tile port register to row-buffer SRAM write                         1
+=================================================================== ===================
+
+8 Registers and state
+=====================
+
+8.1 Top
+-------
+
+The state of the top that can be seen through its ports is listed below.
+
+============================== ============================================= ============================
+State                          Size                                          After reset
+============================== ============================================= ============================
+Thresholds                     4 groups x 3 x 5 bits                         4, 8 and 12 in every group
+Bin queues                     16 queues of descriptors                      empty
+Descriptors                    64, with segment ID, group, class and length  all free
+Chunks                         64 chunks of four rows                        all free
+Bin store                      4 x 256 x 128 bits                            not cleared
+Slot table                     4 tiles x 2 slots x 2 groups with valid bits  every valid bit 0
+Dispatch credits               0 to 2 for each tile                          2 for each tile
+Barrier                        pending or not                                not pending
+Batch record for each tile     segment IDs and valid mask of sent batches    empty
+Half-chunk registers           4 tiles x 4 segment slots x 64 bits, valid    every valid bit 0
+Result arbiter                 round-robin position among the tiles          free
+Output skid buffer             result beats with their sideband              empty
+Error results waiting          TBD by the RTL                                none
+============================== ============================================= ============================
+
+8.2 Tile
+--------
+
+The state of a tile is listed below.
+
+============================== ============================================= ============================
+State                          Size                                          After reset
+============================== ============================================= ============================
+Row buffers                    2 x 256 x 128 bits                            both free, data not cleared
+Weight slots                   2 x 64 x 64 bytes                             not cleared
+Scale slots                    2 x 64 FP32                                   not cleared
+Array, pooling and scaler      accumulators, shadows, 25-bit sums, stages    every valid bit 0
+Result credits                 0 to 4                                        4
+``dispatch_idle``              1 bit                                         1
+Output registers               ``dispatch_credit``, ``result_*``             no pulse, no beat
+============================== ============================================= ============================
+
+9 Reset
+=======
+
+``rst_n`` is synchronous and active low. It is registered at the top's port,
+once more beside each tile, and again at each tile's port, so each tile
+enters and leaves reset two cycles after the top. The minimum length is 16
+cycles (``RESET_CYCLES``). ``rst_n`` must be 0 at 16 consecutive rising
+edges, and a shorter reset leaves the state undefined. The derivation of this
+length is given in the Presteigne-SBE Block Implementation Plan, section
+Reset.
+
+Reset clears the state marked in section 8 and nothing else. The contents of
+the bin store, the row buffers and the weight and scale slots are kept, but
+every slot is marked empty, so every group is unserved until both a weight
+load and a scale load have named it. Every segment taken before the reset is
+lost and gets no result, and a packet in progress is dropped. After the reset
+the first beat taken is a header, so the sender must restart at a packet
+boundary.
+
+The port behaviour around a reset is below. Edge ``A`` is the first rising
+edge at which the top's port register takes ``rst_n`` = 0, and edge ``R`` the
+first at which it takes ``rst_n`` = 1 again.
+
+============================ =========================================================================
+Port                         Behaviour
+============================ =========================================================================
+``seg_in_ready``             0 in the cycles after edges ``A`` to ``R``, and 1 from the cycle after
+                             edge ``R + 1``, so the first beat can move at edge ``R + 2``
+``res_out_valid``            0 from the cycle after edge ``A`` until the first result after the reset
+``dispatch_valid``           0 at every tile port while that tile is in reset
+``dispatch_credit``          0 from the edge after the tile's port register takes ``rst_n`` = 0
+``result_valid``             0 from the edge after the tile's port register takes ``rst_n`` = 0
+``dispatch_idle``            1 from the edge after the tile's port register takes ``rst_n`` = 0
+============================ =========================================================================
+
+``seg_in_ready`` and ``res_out_valid`` are 0 in every cycle in which the
+top's registered reset is asserted, so no beat moves on either interface
+while the logic behind it is in reset. A beat that moves at edge ``A`` is
+dropped. A credit or result beat that a tile sent before its own reset is
+dropped by the top, which is still in reset.
+
+10 Requests that meet
+=====================
+
+The cases below are those in which two requests can meet on one address or
+resource, with the outcome or the statement that the order is free.
+
+================================================= ============================================================
+Case                                              Outcome
+================================================= ============================================================
+Input write and dispatch read on one bin-store    The input write goes first and the read waits for the next
+SRAM in one cycle                                 cycle in which that SRAM is not written.
+Input write and dispatch read on one address      Cannot occur. A segment is read only after its last beat is
+                                                  written, and a chunk is reused only after its last beat is
+                                                  read.
+Several bins hold batches for free tiles          The order is free.
+Several tiles or slots can take one batch         The choice is free.
+Weight or scale load and segments using that      The barrier of section 3.5 applies the load after every
+slot                                              earlier batch has left the tile and before any later segment
+                                                  is taken.
+Threshold load and class lookup                   Segments taken before the load keep their class, later ones
+                                                  use the new thresholds.
+Barrier and batches in flight                     The barrier waits for chosen batches, the dispatch pipeline
+                                                  and every credit, not only for ``dispatch_idle``. A stale
+                                                  idle is harmless, because idle falls no later than the cycle
+                                                  after a batch header reaches the tile's port register, and
+                                                  the credit for that batch returns no earlier than that.
+Barrier and results still in the collector        The load is applied, and those results leave unchanged.
+Flush and segments taken after it                 Whether they join the flush's partial batches is free.
+Header waiting for space and partial dispatch     Partial batches are formed from bins of the engine's choice.
+Result beats of several tiles at the collector    Round robin among the tiles. The order between segments is
+                                                  free, and the chunks of one segment leave in order 0 to 7.
+Error results and tile results at the output      The order is free, chunks of one segment in order.
+Quarters ``2c`` and ``2c + 1`` at 4 columns       The first is held in the half-chunk register of its tile
+                                                  and segment slot until the second arrives.
+Credit pulse and its use in one cycle             Both count, for dispatch and for result credits.
+Slots serving one group with different weights    The results of that group are undefined (section 3.4).
+or scales
+Reset during traffic                              Everything in flight is dropped (section 9).
+================================================= ============================================================
