@@ -1,0 +1,112 @@
+===========================
+Presteigne-SBE Plan Review
+===========================
+
+The block implementation plan was reviewed before any design work by readers
+who had no part in it and were given only the requirements and the plan.
+They worked concrete cases through it, covering area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. They recomputed its budgets and
+reported only faults that they could show with a failing case. The review
+found ten faults, DR-1 to DR-10. The plan was changed for each of them. The
+changed plan was then reviewed in the same way by other readers with no part
+in it, who found the two faults DR-11 and DR-12, and the plan was changed
+again.
+
+1 Findings
+==========
+
+A finding is rated high when it gives a wrong result without an error, a
+hang, or a floorplan that cannot be routed, and medium when it gives a stall,
+a loss of throughput, or a fault at a size or in a state that the plan
+allows. Each finding, its fix and the run that covers it are listed below.
+The runs named +test are runs of the top-level testbench.
+
+====== ======================================== ======== ======================================== ==================================
+ID     Failing case                             Severity Fix                                      Covered by
+====== ======================================== ======== ======================================== ==================================
+DR-1   Dispatch could start as soon as a bin    high     A segment is dispatchable only after its ``+test=gaps +seed=1``,
+       counted four headers. With the gather             last row is written, and a batch takes   ``+test=store_full``
+       engine idle for 20 cycles before the              the first four dispatchable segments of
+       fourth segment's rows, the batch read             a bin. Chunks and the descriptor are
+       unwritten chunks and returned a wrong             allocated when the header is taken,
+       result without an error. With the store           which happens only while four chunks and
+       full of partial bins nothing was                  a descriptor are free. A header waiting
+       dispatched and the engine hung.                   for space starts partial dispatch.
+DR-2   A full bin waiting for busy tiles        medium   Each bin keeps a queue longer than one   ``+test=store_full``
+       blocked the input. Twenty-one group-0             batch. The input stalls only when chunks
+       segments of length 16 filled both                 or descriptors run out.
+       buffers of the two group-0 tiles and one
+       bin, and the next segment stalled the
+       input for about 7,000 cycles while the
+       other tiles were idle and 48 chunks were
+       free.
+DR-3   Four segments of length 0 formed a batch high     A batch runs at least one row of zeros,  ``+test=flush``
+       of length 0. No channel tile completed,           so every segment gets a result. Flushes
+       no result left, the credit never                  skip empty bins.
+       returned, and the next barrier waited
+       forever.
+DR-4   The tile returned its credits when the   medium   A tile reports idle only when both row   ``+test=barrier``
+       last row was read, about 10 cycles                buffers are free, the array, pooling
+       before the last multiply. A barrier on            unit and scaler are empty, and every
+       credits alone let a scale load overwrite          result beat has left it. The barrier
+       scales that the last channel tile still           waits for idle.
+       needed.
+DR-5   At 6 columns one channel tile needed two medium   ARRAY_COLUMNS is 4 or 8, the divisors of synthesis and the testbench at 4
+       weight words from one single-port SRAM            64 in the accepted range.                and at 8 columns
+       in a cycle. A batch then took 704 x L
+       cycles instead of 682.7 x L, and result
+       chunks straddled channel tiles.
+DR-6   At 4 columns the two halves of a chunk   medium   The collector holds the first half of    synthesis and the testbench at 4
+       arrive 64 x L cycles apart. A collector           every open chunk, one register for each  and at 8 columns, with
+       with one half register for each tile              segment slot of each tile.               ``+test=workload``
+       stopped that tile, and through the
+       credits the dispatch and the input
+       stopped too.
+DR-7   After reset a weight load alone marked a medium   Each slot keeps a weight group and a     ``+test=slots``
+       slot as serving its group, and that               scale group, each with a valid bit
+       group's segments were scaled by scale             cleared by reset, and serves a group
+       words never written. A weight load for            only when both are valid and equal.
+       group 2 and a scale load for group 3 let          Segments of an unserved group get an
+       group-3 segments use group-2 weights.             error result.
+DR-8   The array's clock gate closed at the     medium   Every functional clock-gate enable       ``+test=reset``, and the
+       first reset edge. The valid bits behind           includes the registered reset. The       four-state simulation from an
+       it kept their power-up or scan values,            minimum reset length covers the gate's   unknown start
+       and a stale result beat left after                latch and the longest gated pipeline.
+       reset.
+DR-9   With u_tile_ne directly under the        high     The east pair sits 15 um below the       top floorplan and global route,
+       notch's south face, the 131 segment and           notch. The segment pins and clk lie at   with no overflow in the corridor
+       clock nets had a strip of 0 to 4 um to            the west end of the face, next to the
+       reach the spine, needing about 97% of             spine. The die grows to about 368 x 455
+       its tracks.                                       um.
+DR-10  Four bin-store SRAMs in a row need about medium   The bin store is a 2 x 2 block of 52 x   top floorplan and placement, with
+       98 um of width with halos and pin                 176 um in the middle of an 80 um spine.  legal macros and no overflow
+       channels, against a spine of 75 um.               The buses and the registers of the
+       Stacked two by two they are 176 um tall,          middle tiles lie in the strips beside
+       against a band of 140 um.                         it.
+DR-11  A weight load right behind a one-row     high     The barrier also waits until every       ``+test=barrier``
+       segment on an idle engine. The flush              chosen batch has been sent, the dispatch
+       chooses a batch, but every tile still             pipeline is empty and every row-buffer
+       reports idle because the batch header             credit is back. A tile's idle falls no
+       has not reached a tile yet. The barrier           later than the cycle after a batch
+       passes on this stale idle, and the load           header reaches its port register, and
+       overwrites the weights that the batch is          the credit for that batch returns no
+       about to use.                                     earlier.
+DR-12  Two slots serve one group but hold       medium   Specified as a rule for the user. All    ``+test=slots``
+       different weights or scales. A segment's          slots serving a group must hold the same
+       result then depends on which tile takes           weights and scales whenever a segment of
+       its batch.                                        that group arrives, else that group's
+                                                         results are undefined. The testbench
+                                                         checks its own stimulus against the
+                                                         rule.
+====== ======================================== ======== ======================================== ==================================
+
+2 Budgets
+=========
+
+The review also recomputed the tile area at 52% utilization, the tile's SRAM
+rows, the die against the notch and the channels, the tile pin count, the
+spine's vertical tracks, every stated pipeline at 937 ps, the clock insertion
+against 595 ps, the IR drop against the shares of 2% and 1%, and the hold to
+be added at the SRAM inputs at FF. It found no miss. These figures rest on
+estimates and are checked again at the first placement of each level.
