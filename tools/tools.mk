@@ -1,0 +1,32 @@
+# ============================================================================
+# tools.mk : the tools behind each step of the flow
+# ============================================================================
+
+# ---------------------------------------------------------------- synthesis
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# $(call run_synthesis,TOP,SOURCES,SDC,OUT_DIR)
+define run_synthesis
+	@echo "synthesis: $(1) -> $(4)/synth.v"
+	@SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) \
+	SYNTH_OUT=$(4)/synth.v SYNTH_STAGES=$(4)/stages SYNTH_REPORTS=$(4)/reports \
+	SYNTH_LIBS="$(call corner_libs,SS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	gatesyn --run-record $(4)/run.json $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 \
+	  || { tail -20 $(4)/synth.log; exit 1; }
+	@grep -E "FLOW-040|FLOW-042" $(4)/synth.log || true
+endef
+
+# ---------------------------------------------------------------- place and route
+# The router reads OpenROAD's Tcl, so the flow's scripts run on it unchanged
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+
+# $(call run_layout,SETTINGS,SCRIPT,LOG): SETTINGS are VAR=value words for the script
+define run_layout
+	@mkdir -p $(dir $(3))
+	@echo "layout: $(2) -> $(3)"
+	@$(1) laypnr -no_init -no_splash -threads $(THREADS) -exit $(2) > $(3) 2>&1 \
+	  || { tail -30 $(3); exit 1; }
+	@grep -E "^(floorplan|place|scan|[0-9]_[a-z_]+):" $(3) || true
+endef
