@@ -149,10 +149,9 @@ by, a register on the top side beside the tile's pins. This holds for
 each tile before it reaches the tile (section 4). The scan ports are the
 exception. ``scan_en`` is a buffered net from the top's port, held constant in
 each mode, and each chain enters a tile from the last flop of a top segment
-placed near the tile's pins. No path
-crosses a tile without a register. The weight SRAM output is registered before
-it fans out to the columns, and each PE registers its product before the
-accumulator adds it.
+placed near the tile's pins. No path crosses a tile without a register. The
+weight SRAM output is registered before it fans out to the columns, and each
+PE registers its product before the accumulator adds it.
 
 3 Clocks, modes and budgets
 ===========================
@@ -195,7 +194,8 @@ Cells are mapped to RVT and LVT. SLVT cells are used only where repair needs
 them, within the limit of 28% of cells.
 
 Every figure that rests on an SRAM arc rests on a typical view with a 10%
-derate, and is an estimate until the kit provides corner views. This applies
+derate, and is an estimate, because the kit has no corner views of its
+SRAMs. This applies
 to the SRAM paths of section 3.5, to the SRAM hold margins of section 6.4 and
 to any slack reported through an SRAM.
 
@@ -273,7 +273,7 @@ Path                                            Wire (um)     Delay (est.)   Sla
 =============================================== ============= ============== ==============
 Header register to bin count (one cycle)        20            420 ps         490 ps
 Bin-store read (218 ps + 10%) to edge 1         20            370 ps         540 ps
-Edge 1 to the register beside ``u_tile_nw``     200           200 ps         710 ps
+Edge 1 to the register beside ``u_tile_nw``     250           220 ps         690 ps
 Beside ``u_tile_nw`` to the result collector    330           250 ps         660 ps
 Collector to output skid buffer                 30            400 ps         510 ps
 =============================================== ============= ============== ==============
@@ -358,7 +358,7 @@ Core at 52%                                19,518 (est.)
 
 The core is 141.21 x 138.24 um (2,615 sites by 512 rows, 19,521 um2), and the
 tile outline adds one row and five sites on every side, which gives
-141.75 x 138.78 um. The width is set by the north SRAM row below.
+141.75 x 138.78 um. The north SRAM row below needs 123.6 um of the width.
 
 Inside the tile, in its own R0 frame with the spine edge to the east, the
 SRAMs form two rows. Each macro has a pin channel of 8 um on its west side,
