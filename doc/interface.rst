@@ -75,16 +75,16 @@ t2              [52:48]     threshold load             third length threshold
 
 The packet types are below.
 
-====== ================== ===================== ==========================================
-Type   Packet             Payload beats         Effect
-====== ================== ===================== ==========================================
-0      segment            4 x length            rows to be binned and multiplied
-1      weight load        256                   weights of one tile slot, barrier
-2      scale load         16                    scales of one tile slot, barrier
-3      threshold load     0                     thresholds of one group, barrier
-4      flush              0                     partial batches of every non-empty bin
-5-15   reserved           0                     taken, no effect
-====== ================== ===================== ==========================================
+======== ================ ===================== ==========================================
+Type     Packet           Payload beats         Effect
+======== ================ ===================== ==========================================
+0        segment          4 x length            rows to be binned and multiplied
+1        weight load      256                   weights of one tile slot, barrier
+2        scale load       16                    scales of one tile slot, barrier
+3        threshold load   0                     thresholds of one group, barrier
+4        flush            0                     partial batches of every non-empty bin
+5 to 15  reserved         0                     taken, no effect
+======== ================ ===================== ==========================================
 
 A segment header with a reserved length (17 to 31) is taken alone, with no
 rows after it, and is answered with an error result (section 3.6).
@@ -106,9 +106,9 @@ weight load    b = 0..255          [8i+7:8i], i = 0..15         ``w[b / 4][16 (b
 scale load     b = 0..15           [32i+31:32i], i = 0..3       ``scale[4b + i]``
 ============== =================== ============================ =================================
 
-In the weight load, ``b / 4`` is the integer quotient. A row is therefore
-four beats of 16 bytes in increasing byte order, and a weight matrix is 64
-groups of four beats, one group for each input byte ``k``.
+In the weight load, ``b / 4`` is the integer quotient. A row is four beats of
+16 bytes in increasing byte order, and a weight matrix is 64 groups of four
+beats, one group for each input byte ``k``.
 
 3 Segment handling
 ==================
@@ -264,15 +264,16 @@ NaN                                            any            NaN, 0x7FC0
 ============================================== ============== ====================
 
 A product of ``2^128 - 2^119`` or more rounds to +Inf. A result is never
-negative and never subnormal, because ``P`` is an integer and a scale that is
-not zero is normal. The sign of an infinite scale still selects the
+negative and never subnormal, because ``P`` is an integer and every scale
+that is not taken as zero is normal. The sign of an infinite scale still selects the
 rectification, so that ``P`` and the choice between NaN and +Inf follow
 ``sign(c)``. A segment of length 0 gives ``P`` = 0 in every channel.
 
 5 Results
 =========
 
-Every taken segment gets exactly eight result beats, chunks 0 to 7. Chunk
+Every taken segment gets exactly eight result beats, chunks 0 to 7, unless a
+reset intervenes (section 9). Chunk
 ``c`` holds channels ``8c`` to ``8c + 7`` at the positions below.
 
 ======================== ================ ==============================================
@@ -307,9 +308,11 @@ to be at most 1.05.
 7.1 Port list
 -------------
 
-The ports of ``multiply_tile`` are listed below. Every input is driven by a
-register of the top and is registered at the tile's port. Every output comes
-from a register in the tile.
+The ports of ``multiply_tile`` are listed below. Every input except
+``scan_en`` is driven by a register of the top beside the tile and is
+registered at the tile's port. ``scan_en`` is a buffered net from the top's
+port and is constant in each mode. Every output comes from a register in the
+tile.
 
 ======================= ====== ======= ==============================================================
 Port                    Dir    Width   Function
@@ -463,10 +466,10 @@ edges, and a shorter reset leaves the state undefined. The derivation of this
 length is given in the Presteigne-SBE Block Implementation Plan, section
 Reset.
 
-Reset clears the state marked in section 8 and nothing else. The contents of
-the bin store, the row buffers and the weight and scale slots are kept, but
-every slot is marked empty, so every group is unserved until both a weight
-load and a scale load have named it. Every segment taken before the reset is
+Reset sets the state of section 8 to the values in the last column of its
+tables. The contents of the bin store, the row buffers and the weight and
+scale slots are kept, but every slot is marked empty, so a group is unserved
+until one slot has received both a weight load and a scale load for it. Every segment taken before the reset is
 lost and gets no result, and a packet in progress is dropped. After the reset
 the first beat taken is a header, so the sender must restart at a packet
 boundary.
@@ -489,8 +492,8 @@ Port                         Behaviour
 
 ``seg_in_ready`` and ``res_out_valid`` are 0 in every cycle in which the
 top's registered reset is asserted, so no beat moves on either interface
-while the logic behind it is in reset. A beat that moves at edge ``A`` is
-dropped. A credit or result beat that a tile sent before its own reset is
+while the logic behind it is in reset. An input beat that moves at edge
+``A`` is dropped, and a result beat that moves at edge ``A`` is delivered. A credit or result beat that a tile sent before its own reset is
 dropped by the top, which is still in reset.
 
 10 Requests that meet
@@ -524,7 +527,8 @@ Flush and segments taken after it                 Whether they join the flush's 
 Header waiting for space and partial dispatch     Partial batches are formed from bins of the engine's choice.
 Result beats of several tiles at the collector    Round robin among the tiles. The order between segments is
                                                   free, and the chunks of one segment leave in order 0 to 7.
-Error results and tile results at the output      The order is free, chunks of one segment in order.
+Error results and tile results at the output      The order is free. The chunks of one segment still leave in
+                                                  order.
 Quarters ``2c`` and ``2c + 1`` at 4 columns       The first is held in the half-chunk register of its tile
                                                   and segment slot until the second arrives.
 Credit pulse and its use in one cycle             Both count, for dispatch and for result credits.
