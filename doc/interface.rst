@@ -7,21 +7,15 @@ segments into bins by feature group and length class, and sends batches of up
 to four segments of one bin to one of four multiply tiles. Each tile
 multiplies every row by a 64 x 64 INT8 weight matrix, scales, rectifies and
 sum-pools the products, and returns 64 BF16 channels for each segment. The
-top returns them as eight 128-bit result beats for each segment. This
-document specifies what is seen at the ports of ``segment_engine`` and of its
-partition ``multiply_tile``, and the state behind them. The structure and
-timing of the block are given in the Presteigne-SBE Block Implementation
-Plan.
+top returns them as eight 128-bit result beats for each segment. The
+structure and timing of the block are given in the Presteigne-SBE Block
+Implementation Plan.
 
-The design has one clock ``clk``. Every port is sampled and driven at its
+The design has one clock ``clk``. All ports are sampled and driven at its
 rising edge. On a valid/ready interface a beat moves at a rising edge at which
 valid and ready are both 1. The package parameter ``ARRAY_COLUMNS`` is 8 and
-may be set to 4. Every rule below holds for both values, and the figures that
+may be set to 4. The rules below hold for both values, and the figures that
 depend on it say so.
-
-.. contents::
-   :local:
-   :depth: 1
 
 1 Top-level ports
 =================
@@ -61,7 +55,7 @@ reserved and ignored.
 =============== =========== ========================== =================================================
 Field           Bits        Used by                    Meaning
 =============== =========== ========================== =================================================
-type            [3:0]       every packet               packet type, table below
+type            [3:0]       all packets                packet type, table below
 length          [12:8]      segment                    rows, 0 to 16 (17 to 31 reserved)
 group           [17:16]     segment, loads             feature group 0 to 3
 tile            [19:18]     weight and scale loads     0 ``u_tile_nw``, 1 ``u_tile_sw``,
@@ -82,7 +76,7 @@ Type     Packet           Payload beats         Effect
 1        weight load      256                   weights of one tile slot, barrier
 2        scale load       16                    scales of one tile slot, barrier
 3        threshold load   0                     thresholds of one group, barrier
-4        flush            0                     partial batches of every non-empty bin
+4        flush            0                     partial batches of all non-empty bins
 5 to 15  reserved         0                     taken, no effect
 ======== ================ ===================== ==========================================
 
@@ -130,7 +124,7 @@ Class   Condition
 3       otherwise
 ======= ===================
 
-After reset every group has ``t0 = 4``, ``t1 = 8`` and ``t2 = 12``. A
+After reset each group has ``t0 = 4``, ``t1 = 8`` and ``t2 = 12``. A
 threshold load writes the three thresholds of its group. The class is fixed
 when the header is taken, and the segment's bin is the pair (group, class),
 one of 16 bins. The class and the bin count are updated in the cycle after the
@@ -145,7 +139,7 @@ bin-store SRAMs, and beat ``j`` of the row in SRAM ``j``. A segment of length
 ``L`` uses ``ceil(L / 4)`` chunks.
 
 A segment header is taken only while at least four chunks and one descriptor
-are free. This holds for every segment header, whatever its length or group.
+are free. This holds for all segment headers, whatever their length or group.
 The rows of a taken segment never wait for bin-store space. The chunks and the
 descriptor of a segment are freed no earlier than the cycle in which its last
 beat is read from the bin store, and the exact cycle is TBD by the RTL.
@@ -163,7 +157,7 @@ were taken.
 A batch is formed from one bin. It holds the first four dispatchable segments
 of the bin's queue, or fewer in the two cases below:
 
-* A flush packet has been taken. Every bin that holds segments is then
+* A flush packet has been taken. Each bin that holds segments is then
   emptied in batches of up to four, and empty bins are skipped.
 * A segment header waits for bin-store space and no bin holds four
   dispatchable segments. One or more partial batches are then formed until
@@ -172,7 +166,7 @@ of the bin's queue, or fewer in the two cases below:
 Whether a segment taken after a flush packet joins a partial batch formed for
 that flush is free. The batch length ``L`` is the largest length of its
 segments, and at least 1, so a batch of length-0 segments runs one row of
-zeros and returns a result for every segment.
+zeros and returns a result for each segment.
 
 A batch of group ``g`` is sent to a tile that has a slot serving ``g``
 (section 3.4) and a free dispatch credit (section 7.3). Where several tiles or
@@ -201,14 +195,14 @@ it.
 
 Weight, scale and threshold loads are barriers. Every segment taken before a
 configuration packet is computed with the configuration that preceded the
-packet, and every segment taken after it with the new one. The engine applies
+packet, and each segment taken after it with the new one. The engine applies
 a configuration packet only when all of the following hold:
 
-* every bin has been flushed, in batches as for a flush packet,
-* every batch already chosen has been sent,
+* all bins have been flushed, in batches as for a flush packet,
+* each batch already chosen has been sent,
 * the dispatch pipeline is empty,
-* every dispatch credit is back at the top, two for each tile,
-* every tile reports ``dispatch_idle`` = 1.
+* all dispatch credits are back at the top, two for each tile,
+* each tile reports ``dispatch_idle`` = 1.
 
 A weight or scale load is then sent to the tile that its header names, and
 the slot table is updated. A threshold load writes the group's thresholds. No
@@ -264,10 +258,10 @@ NaN                                            any            NaN, 0x7FC0
 ============================================== ============== ====================
 
 A product of ``2^128 - 2^119`` or more rounds to +Inf. A result is never
-negative and never subnormal, because ``P`` is an integer and every scale
-that is not taken as zero is normal. The sign of an infinite scale still selects the
-rectification, so that ``P`` and the choice between NaN and +Inf follow
-``sign(c)``. A segment of length 0 gives ``P`` = 0 in every channel.
+negative and never subnormal, because ``P`` is an integer and every scale that
+is not taken as zero is normal. The sign of an infinite scale still selects
+the rectification, so that ``P`` and the choice between NaN and +Inf follow
+``sign(c)``. A segment of length 0 gives ``P`` = 0 in all channels.
 
 5 Results
 =========
@@ -285,8 +279,8 @@ Bits of ``res_out_data`` Channel          Source in the tile's result beats
 
 The chunks of one segment leave in the order 0 to 7. The order between
 segments is free, and beats of different segments may interleave. While
-``res_out_valid`` is 1 and ``res_out_ready`` is 0, ``res_out_valid`` and every
-result field hold their values. No result beat is lost or repeated under any
+``res_out_valid`` is 1 and ``res_out_ready`` is 0, ``res_out_valid`` and all
+result fields hold their values. No result beat is lost or repeated under any
 pattern of ``res_out_ready``. The latency from a segment's last row to its
 first result beat is TBD by the RTL.
 
@@ -378,7 +372,7 @@ release is TBD by the RTL. A returned credit alone does not show that a tile
 is idle.
 
 A tile is idle when both row buffers are free, the array, the pooling unit and
-the output scaler are empty, and every result beat of the tile has left its
+the output scaler are empty, and all result beats of the tile have left its
 output register. ``dispatch_idle`` is registered. It is 0 from the cycle after
 a batch header reaches the tile's port register at the latest, and stays 0
 until the tile is idle again. It stays 1 during a weight or scale load.
@@ -468,11 +462,11 @@ Reset.
 
 Reset sets the state of section 8 to the values in the last column of its
 tables. The contents of the bin store, the row buffers and the weight and
-scale slots are kept, but every slot is marked empty, so a group is unserved
-until one slot has received both a weight load and a scale load for it. Every segment taken before the reset is
-lost and gets no result, and a packet in progress is dropped. After the reset
-the first beat taken is a header, so the sender must restart at a packet
-boundary.
+scale slots are kept, but all slots are marked empty, so a group is unserved
+until one slot has received both a weight load and a scale load for it. Each
+segment taken before the reset is lost and gets no result, and a packet in
+progress is dropped. After the reset the first beat taken is a header, so the
+sender must restart at a packet boundary.
 
 The port behaviour around a reset is below. Edge ``A`` is the first rising
 edge at which the top's port register takes ``rst_n`` = 0, and edge ``R`` the
@@ -484,17 +478,18 @@ Port                         Behaviour
 ``seg_in_ready``             0 in the cycles after edges ``A`` to ``R``, and 1 from the cycle after
                              edge ``R + 1``, so the first beat can move at edge ``R + 2``
 ``res_out_valid``            0 from the cycle after edge ``A`` until the first result after the reset
-``dispatch_valid``           0 at every tile port while that tile is in reset
+``dispatch_valid``           0 at each tile port while that tile is in reset
 ``dispatch_credit``          0 from the edge after the tile's port register takes ``rst_n`` = 0
 ``result_valid``             0 from the edge after the tile's port register takes ``rst_n`` = 0
 ``dispatch_idle``            1 from the edge after the tile's port register takes ``rst_n`` = 0
 ============================ =========================================================================
 
-``seg_in_ready`` and ``res_out_valid`` are 0 in every cycle in which the
-top's registered reset is asserted, so no beat moves on either interface
-while the logic behind it is in reset. An input beat that moves at edge
-``A`` is dropped, and a result beat that moves at edge ``A`` is delivered. A credit or result beat that a tile sent before its own reset is
-dropped by the top, which is still in reset.
+``seg_in_ready`` and ``res_out_valid`` are 0 in every cycle in which the top's
+registered reset is asserted, so no beat moves on either interface while the
+logic behind it is in reset. An input beat that moves at edge ``A`` is
+dropped, and a result beat that moves at edge ``A`` is delivered. A credit or
+result beat that a tile sent before its reset is dropped by the top, which is
+still in reset.
 
 10 Requests that meet
 =====================
@@ -512,13 +507,13 @@ Input write and dispatch read on one address      Cannot occur. A segment is rea
                                                   read.
 Several bins hold batches for free tiles          The order is free.
 Several tiles or slots can take one batch         The choice is free.
-Weight or scale load and segments using that      The barrier of section 3.5 applies the load after every
+Weight or scale load and segments using that      The barrier of section 3.5 applies the load after all
 slot                                              earlier batch has left the tile and before any later segment
                                                   is taken.
 Threshold load and class lookup                   Segments taken before the load keep their class, later ones
                                                   use the new thresholds.
 Barrier and batches in flight                     The barrier waits for chosen batches, the dispatch pipeline
-                                                  and every credit, not only for ``dispatch_idle``. A stale
+                                                  and all credits, not only for ``dispatch_idle``. A stale
                                                   idle is harmless, because idle falls no later than the cycle
                                                   after a batch header reaches the tile's port register, and
                                                   the credit for that batch returns no earlier than that.

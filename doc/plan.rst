@@ -10,17 +10,11 @@ the input stage, the bucketing unit, the bin store, the dispatch unit and the
 result collector. It places the hardened partition ``multiply_tile`` four
 times, as ``u_tile_nw``, ``u_tile_sw``, ``u_tile_ne`` and ``u_tile_se``. The
 behaviour at the ports and registers of both levels is given in the
-Presteigne-SBE Interface Specification. This plan gives the structure,
-floorplan, clocking, reset, power grid and test of the block, and derives its
-sizes and margins.
+Presteigne-SBE Interface Specification.
 
-No synthesis, placement or timing run has been made for this plan. Every
+No synthesis, placement or timing run has been made for this plan. Each
 size, delay, power and drop below comes from the arithmetic shown and is
 marked (est.). Section 10 names the run that replaces each of them.
-
-.. contents::
-   :local:
-   :depth: 1
 
 1 Design
 ========
@@ -47,7 +41,7 @@ overridden at an instance. It is 8, and the design must also build and pass at
 
 The SRAMs are the kit's fake macros. Each has one read-write port, a read
 latency of one cycle, 218 ps from clock to output and 50 ps of setup and hold
-on every input. Every signal pin lies on the west edge on M4, and M1 to M4 are
+on each input. All signal pins lie on the west edge on M4, and M1 to M4 are
 blocked over the whole macro. Each macro has a typical Liberty view only. The
 sizes below are those of the kit's LEF views.
 
@@ -69,7 +63,7 @@ the rest of this plan is sized against them.
 ============================================= ===================================
 Target                                        Limit
 ============================================= ===================================
-Setup and hold, flat, extracted parasitics    met at every corner and mode
+Setup and hold, flat, extracted parasitics    met at all corners and modes
 Clock insertion, ``clk`` to any register      under 595 ps
 Clock skew, flat across both levels           under 100 ps
 SLVT cells                                    at most 28% of cells
@@ -138,7 +132,7 @@ Edge   Register or macro                         Place
 ====== ========================================= =================================
 
 The long wire from the bin store to each tile lies between edges 1 and 2, in
-the top, where it is timed flat. Every tile port therefore sees the same short
+the top, where it is timed flat. Each tile port therefore sees the same short
 path from a register beside it, and one set of port budgets serves all four
 placements. Results take the reverse path. The tile's output register drives a
 register of the top beside the tile's pins, which drives the result collector.
@@ -161,14 +155,14 @@ PE registers its product before the accumulator adds it.
 
 One clock ``clk`` runs the whole design. There is no other clock and no
 asynchronous input. The two timing modes are listed below. The scan enable is
-held by case analysis in both, so that each mode times one input of every scan
+held by case analysis in both, so that each mode times one input of each scan
 multiplexer.
 
 ======== ============ ============ =================================================
 Mode     Period       ``scan_en``  Use
 ======== ============ ============ =================================================
 func     937 ps       0            functional operation at 1.067 GHz
-shift    10 ns        1            scan shift at 100 MHz through every chain
+shift    10 ns        1            scan shift at 100 MHz through all chains
 ======== ============ ============ =================================================
 
 The layout flow leaves ``scan_en`` free, so that repair sees the shift paths
@@ -187,13 +181,13 @@ Item                                     Value
 Setup uncertainty                        28 ps
 Hold uncertainty                         8 ps
 On-chip variation, cells and nets        5% early and late
-SRAM macros (typical view only)          10% early and late, at every corner
+SRAM macros (typical view only)          10% early and late, at all corners
 ======================================== ==========================================
 
 Cells are mapped to RVT and LVT. SLVT cells are used only where repair needs
 them, within the limit of 28% of cells.
 
-Every figure that rests on an SRAM arc rests on a typical view with a 10%
+A figure that rests on an SRAM arc rests on a typical view with a 10%
 derate, and is an estimate, because the kit has no corner views of its
 SRAMs. This applies
 to the SRAM paths of section 3.5, to the SRAM hold margins of section 6.4 and
@@ -219,7 +213,7 @@ Ports                                func max     func min     shift max
 
 With 28 ps of setup uncertainty, the input register behind ``seg_in_data``
 has 534 ps inside the block and ``seg_in_ready`` has the same for its register
-and wire. The result outputs have 439 ps. The ``seg_in`` port stage therefore
+and wire. The result outputs have 439 ps. The ``seg_in`` port stage thus
 lies at the west end of the notch's south face, beside its pins, and the
 output stage lies at the south edge, beside the result pins.
 
@@ -227,9 +221,9 @@ output stage lies at the south edge, beside the result pins.
 ---------------------
 
 The tile's budgets are the project's own. One set serves all four placements,
-because every tile port meets a register of the top beside the tile's pins
+because each tile port meets a register of the top beside the tile pins
 (section 2.3) and no port sees the distance to the bin store or the collector.
-The outside part of each port path is therefore a register, a buffer and a
+The outside part of each port path is then a register, a buffer and a
 short wire. The estimate at SS is below.
 
 ========================================================== ==============
@@ -245,7 +239,7 @@ The output paths are alike. The top's capture register needs about 30 ps of
 setup and the wire and buffer about 40 ps, with the same allowance for the
 clock, about 120 ps in all (est.). The plan sets 250 ps each way, which leaves
 at least 70 ps of margin on the outside (est.) and gives the tile
-937 - 250 - 28 = 659 ps for its own part of every port path. That is far more
+937 - 250 - 28 = 659 ps for its part of each port path. That is far more
 than a port register beside the pin needs, so the tile's port registers may
 move inward where placement wants them.
 
@@ -256,7 +250,7 @@ Inputs     250 ps       0            2.5 ns       0
 Outputs    250 ps       0            2.5 ns       0
 ========== ============ ============ ============ ============
 
-These budgets apply to every tile port, ``rst_n`` and the scan ports
+These budgets apply to all tile ports, ``rst_n`` and the scan ports
 included. They are rebudgeted once from flat timing, with each port's budget
 and flat slack recorded before and after, and with no override for one
 placement.
@@ -278,7 +272,7 @@ Beside ``u_tile_nw`` to the result collector    330           250 ps         660
 Collector to output skid buffer                 30            400 ps         510 ps
 =============================================== ============= ============== ==============
 
-Every path keeps more than 250 ps of slack by this estimate. The class lookup
+Each path keeps more than 250 ps of slack by this estimate. The class lookup
 and bin-count loop cannot be pipelined, because the next header can arrive in
 the following cycle, so it is kept inside the bucketing unit and away from
 long wires.
@@ -290,15 +284,15 @@ long wires.
 controller. It is registered at the top's port, once more beside each tile,
 and again at each tile's port. What the reset clears, and when
 ``seg_in_ready`` first rises, is given in the Presteigne-SBE Interface
-Specification, section Reset. Every functional clock-gate enable includes the
+Specification, section Reset. Each functional clock-gate enable includes the
 registered reset, so gated registers are clocked during reset.
 
 4.1 Minimum length
 ------------------
 
 The minimum reset length is 16 cycles (``RESET_CYCLES``). It is long enough
-when the last register of every tile is cleared while the top's port register
-still holds the reset, so that both levels are clean before either leaves
+when the last register of each tile is cleared while the port register of the
+top still holds the reset, so that both levels are clean before either leaves
 reset. Count the clock edges from the first edge at which the top's port
 register takes ``rst_n`` low. The steps are below.
 
@@ -319,11 +313,11 @@ in turn, each by an empty stage before it. The longest such pipeline planned
 is the tile's compute path (activation feed, multiply, accumulate, shadow
 register, pooling, three scaler stages, result packing and the output
 register), about 10 stages (est.), which leaves 2 cycles spare. The RTL must
-keep every gated pipeline that is cleared stage by stage at 12 stages or
+keep each gated pipeline that is cleared stage by stage at 12 stages or
 fewer.
 
 The handshakes between the levels are also covered. A credit or result beat
-that a tile sends before its own reset reaches the top by edge 5 and is
+that a tile sends before its reset reaches the top by edge 5 and is
 dropped, because the top is in reset from edge 1 to edge 16. When ``rst_n``
 rises, the top leaves reset two cycles before the tiles. The first header can
 be taken at the edge at which the tiles leave reset, and a dispatch beat needs
@@ -334,7 +328,7 @@ receives a transfer while its tile is in reset.
 ===========
 
 North is up. All coordinates are in um from the die's south-west corner. They
-are nominal, and the floorplan script snaps every origin to the site and row
+are nominal, and the floorplan script snaps each origin to the site and row
 grid (0.054 x 0.27 um), which moves it by less than one site and one row.
 
 5.1 Tile outline
@@ -357,10 +351,10 @@ Core at 52%                                19,518 (est.)
 ========================================== ================= ==============
 
 The core is 141.21 x 138.24 um (2,615 sites by 512 rows, 19,521 um2), and the
-tile outline adds one row and five sites on every side, which gives
+tile outline adds one row and five sites on each side, which gives
 141.75 x 138.78 um. The north SRAM row below needs 123.6 um of the width.
 
-Inside the tile, in its own R0 frame with the spine edge to the east, the
+Inside the tile, in its R0 frame with the spine edge to the east, the
 SRAMs form two rows. Each macro has a pin channel of 8 um on its west side,
 which holds about 390 vertical tracks on M3 and M5 against the 139 signal pins
 of a 256x64 macro. A halo of 2 um separates each row from the cells between
@@ -438,7 +432,7 @@ Notch                                       150.00           304.56 to 454.56
 Die                                         454.56
 =========================================== ================ ==================
 
-The die is therefore about 367.5 x 454.6 um, and the notch is about
+The die is thus about 367.5 x 454.6 um, and the notch is about
 143.8 x 150.0 um, 33% of the height. The regions of the die are listed below.
 
 ================== ========================= ======================== ==========================================
@@ -458,7 +452,7 @@ Foot               0 to 223.75               0 to 139.28, and the     dispatch u
                                              west column to 165.00    result collector, output stage, decap
 ================== ========================= ======================== ==========================================
 
-The tiles are oriented so that every spine edge faces the spine. The west
+The tiles are oriented so that the spine edge of each faces the spine. The west
 tiles are placed R0 and MX and the east tiles MY and R180.
 
 The corridor of 15 um between the notch's south face and ``u_tile_ne`` holds
@@ -468,9 +462,9 @@ west on M4 and M6 through the corridor and the east strip to the bucketing
 unit at the north end of the spine's middle part. They use about 24% of the
 corridor's horizontal tracks (est.).
 
-The top's own area outside the tiles and the notch is about 66,800 um2, and
+The area of the top outside the tiles and the notch is about 66,800 um2, and
 its cells and SRAMs take about 7,700 um2 of it (est.). The size of the top is
-set by the tiles and the notch, not by its own logic, and the foot holds
+set by the tiles and the notch, not by its logic, and the foot holds
 decoupling cells where it has no logic.
 
 5.3 Bin store
@@ -575,8 +569,8 @@ flat skew.
 6.2 Insertion
 -------------
 
-The insertion from ``clk`` to any register must stay under 595 ps at every
-corner, flat across both levels. The plan divides it as below.
+The insertion from ``clk`` to any register must stay under 595 ps at all
+corners, flat across both levels. The plan divides it as below.
 
 =================================================== ============
 Part                                                Plan
@@ -609,7 +603,7 @@ Total                                               90 ps (est.)
 =================================================== ============
 
 The registers on both sides of a tile port are balanced to the common
-insertion like every other register, so their arrivals stay close to the
+insertion like all other registers, so their arrivals stay close to the
 mean, as the port budgets of section 3.4 assume.
 
 6.4 SRAM hold
@@ -628,12 +622,12 @@ cells, or by an early SRAM clock bounded within the skew target.
 --------
 
 Each level's grid is listed below, as straps of one net. VDD and VSS straps
-alternate on every layer.
+alternate on each layer.
 
 ================== ============== ================================= ============= ==============
 Level              Layer          Use                               Width (um)    Pitch (um)
 ================== ============== ================================= ============= ==============
-``multiply_tile``  M1, M2         rails on every row                0.018         0.54
+``multiply_tile``  M1, M2         rails on each row                 0.018         0.54
 ``multiply_tile``  M5             straps                            0.12          2.16
 ``multiply_tile``  M6             straps and supply pins            0.288         4.32
 ``segment_engine`` M1, M2         rails outside the tiles           0.018         0.54
@@ -645,11 +639,11 @@ Level              Layer          Use                               Width (um)  
 ================== ============== ================================= ============= ==============
 
 The M8 and M9 mesh covers the whole die outside the notch. The M7 straps over
-each tile land on the tile's M6 supply pins at every crossing. Over the spine
-and the corridor, M8 reaches M6 through via stacks only, so that M7 stays free
-for the north-south buses. The mesh and the M7 straps are placed so that VDD
-straps lie at 4 um and VSS straps at 0 um, modulo 8 um, from the die origin in
-each direction.
+each tile land on the M6 supply pins of the tile at each crossing. Over the
+spine and the corridor, M8 reaches M6 through via stacks only, so that M7
+stays free for the north-south buses. The mesh and the M7 straps are placed so
+that VDD straps lie at 4 um and VSS straps at 0 um, modulo 8 um, from the die
+origin in each direction.
 
 7.2 Bump model
 --------------
@@ -657,7 +651,7 @@ each direction.
 Supply enters at bump feed points on M9, 40 um apart in each direction for
 each rail. VDD feeds lie at (20 + 40i, 20 + 40j) um and VSS feeds at
 (40 + 40i, 40 + 40j) um, so the two rails are offset by half a pitch in both
-directions, and every feed lands on a strap of its own net. Feeds inside the
+directions, and each feed lands on a strap of its net. Feeds inside the
 notch are left out, which leaves 90 VDD and 83 VSS feed points.
 
 7.3 IR drop budget
@@ -699,7 +693,7 @@ Sum             3%        21 mV           6 mV (est.)
 8 Test
 ======
 
-The design has full mux-D scan. Every register is a scan flop, and every clock
+The design has full mux-D scan. All registers are scan flops, and each clock
 gate takes ``scan_en`` as its test enable. ASAP7's scan flops have no
 asynchronous reset, which is one reason the reset is synchronous. Scan flops
 are swapped in after the floorplan and stitched by location after the first
@@ -707,7 +701,7 @@ global placement. In the RTL, ``scan_out`` is tied low at both levels, the
 tiles' ``scan_in`` is tied to 0 and their ``scan_out`` is left open.
 
 Each tile has four chains. Top chain ``n`` runs from ``scan_in[n]`` through a
-segment of the top's own flops, then through two chains of one tile, to
+segment of flops of the top, then through two chains of one tile, to
 ``scan_out[n]``. Chains 0 and 1 pass through ``u_tile_nw``, 2 and 3 through
 ``u_tile_sw``, 4 and 5 through ``u_tile_ne`` and 6 and 7 through
 ``u_tile_se``. Even top chains take tile chains 0 and 1, odd top chains tile
@@ -724,10 +718,10 @@ Top chain                    8         ``scan_in[7:0]``,             3,840
                                        ``scan_out[7:0]``
 ============================ ========= ============================= ==================
 
-One load of every chain takes about 38 us at 100 MHz (est.). Shift paths
+One load of all chains takes about 38 us at 100 MHz (est.). Shift paths
 across the tile boundary are timed in ``shift`` with the port budgets of
 section 3, and their hold at FF is met with delay cells. A scan shift
-simulation flushes every chain in ``shift``.
+simulation flushes each chain in ``shift``.
 
 9 Review
 ========
