@@ -292,8 +292,8 @@ cycles, which is ``512 x L`` at 8 columns and ``1024 x L`` at 4. The array
 runs channel tiles in the outer loop and rows in the inner loop, one input
 byte a cycle. Two row buffers and shadow accumulators keep the array busy
 from one batch to the next, so a tile that is fed runs batches back to back.
-The sustained workload run measures the cycles per batch row at each tile and
-the array columns. The specification requires their product divided by 4,096
+The sustained workload run measures the cycles per batch row and the array
+columns. The specification requires their product divided by 4,096
 to be at most 1.05.
 
 7 Tile ports

@@ -502,7 +502,7 @@ its middle, where the most of them pass.
 Nets                                                 Count (est.)
 ==================================================== ============
 Dispatch bus from edge 1 to ``u_tile_nw``            132
-Results from the three northern tiles                 219
+Results from all tiles but ``u_tile_se``             219
 Bin-store write data, address and control            150
 Credits, idle, reset and scan                        40
 Total                                                541
