@@ -1,0 +1,823 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_vectors.py : stimulus and expected results of every bench run
+# ============================================================================
+
+import argparse
+import os
+import random
+import sys
+
+import numpy as np
+
+import sbe_model as sbe
+
+# ---------------------------------------------------------------- stimulus operations
+OP_BEAT = 0x01
+OP_IDLE = 0x02
+OP_WAIT_OUTSTANDING = 0x03
+OP_READY_PERCENT = 0x04
+OP_READY_HOLD = 0x05
+OP_RESET = 0x06
+OP_MARK_START = 0x07
+OP_MARK_TIME = 0x08
+OP_CHECK_TIME = 0x09
+OP_VALID_IN_RESET = 0x0A
+OP_END = 0x0F
+
+BEAT_HEADER = 1 << 16
+
+# ---------------------------------------------------------------- expectation flags
+RECORD_ERROR = 1 << 16
+RECORD_NO_RESULT = 1 << 17
+
+# Outstanding segments that keep every header inside the store's 64 chunks
+# and 64 descriptors: 14 waiting segments hold at most 56 chunks.
+SAFE_WINDOW = 15
+
+RUNS = [
+    ("workload", None),
+    ("lengths", None),
+    ("gaps", 1),
+    ("store_full", None),
+    ("flush", None),
+    ("barrier", None),
+    ("slots", None),
+    ("reserved", None),
+    ("backpressure", None),
+    ("reset", None),
+    ("random", 2),
+    ("random", 3),
+]
+
+
+def run_file_name(test, seed):
+    return test if seed is None else "%s_%d" % (test, seed)
+
+
+class Run:
+    """Stimulus of one bench run, fed through the model as it is written."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random("%s/%s" % (name, seed))
+        self.engine = sbe.Engine()
+        self.entries = []
+        self.window = SAFE_WINDOW
+        self.sent = 0
+        self.timing_check = True
+        self.next_id = self.random.randrange(0x10000)
+        self.figure_rows = None
+        self.notes = []
+
+    # ---------------------------------------------------------------- raw entries
+    def op(self, code, argument=0, data=0):
+        self.entries.append((code, argument, data))
+
+    def beat(self, data, gap=0, header=False):
+        self.op(OP_BEAT, (gap & 0xFFFF) | (BEAT_HEADER if header else 0), data)
+        self.engine.feed(data)
+
+    def packet(self, header, payload, gap=0, inner_gap=None):
+        self.beat(header, gap, header=True)
+        for word in payload:
+            self.beat(word, inner_gap() if inner_gap else 0)
+
+    def idle(self, cycles):
+        self.op(OP_IDLE, cycles)
+
+    def wait_outstanding(self, count):
+        self.op(OP_WAIT_OUTSTANDING, count)
+
+    def drain(self):
+        self.op(OP_WAIT_OUTSTANDING, 0)
+        self.engine.batches_sent()
+
+    def ready_percent(self, percent):
+        self.op(OP_READY_PERCENT, percent)
+
+    def ready_hold(self, cycles):
+        self.op(OP_READY_HOLD, cycles)
+
+    def reset(self, cycles=sbe.RESET_CYCLES, valid_during=False):
+        if valid_during:
+            self.op(OP_VALID_IN_RESET, 1)
+        self.op(OP_RESET, cycles)
+        self.engine.reset()
+
+    # ---------------------------------------------------------------- identifiers
+    def new_id(self):
+        while True:
+            candidate = self.next_id
+            self.next_id = (self.next_id + self.random.randrange(1, 4000)) & 0xFFFF
+            if candidate not in self.engine.by_id:
+                return candidate
+
+    # ---------------------------------------------------------------- random contents
+    def random_weights(self):
+        return [[self.random.randrange(-128, 128) for _ in range(64)] for _ in range(64)]
+
+    def random_scales(self, negative=0.25, low=-12, high=-4):
+        scales = []
+        for _ in range(64):
+            value = self.random.uniform(1.0, 2.0) * 2.0 ** self.random.randrange(low, high)
+            if self.random.random() < negative:
+                value = -value
+            scales.append(sbe.float_bits(value))
+        return scales
+
+    def random_row(self, style="uniform"):
+        if style == "extreme":
+            return [self.random.choice((-128, 127, -1, 0, 1)) for _ in range(64)]
+        return [self.random.randrange(-128, 128) for _ in range(64)]
+
+    # ---------------------------------------------------------------- packets
+    def load_weights(self, tile, slot, group, weights, gap=0, inner_gap=None, header_noise=0):
+        header = sbe.header_load(sbe.PACKET_WEIGHTS, tile, slot, group) | header_noise
+        self.packet(header, sbe.weight_beats(weights), gap, inner_gap)
+
+    def load_scales(self, tile, slot, group, scales, gap=0, inner_gap=None, header_noise=0):
+        header = sbe.header_load(sbe.PACKET_SCALES, tile, slot, group) | header_noise
+        self.packet(header, sbe.scale_beats(scales), gap, inner_gap)
+
+    def load_group(self, group, places, weights=None, scales=None):
+        weights = weights if weights is not None else self.random_weights()
+        scales = scales if scales is not None else self.random_scales()
+        for tile, slot in places:
+            self.load_weights(tile, slot, group, weights)
+            self.load_scales(tile, slot, group, scales)
+        return weights, scales
+
+    def thresholds(self, group, values, gap=0, header_noise=0):
+        self.packet(sbe.header_threshold(group, values) | header_noise, [], gap)
+
+    def flush(self, gap=0, header_noise=0):
+        self.packet(sbe.header_flush() | header_noise, [], gap)
+
+    def segment(self, group, length, rows=None, gap=0, inner_gap=None, window=True,
+                segment_id=None, header_noise=0, row_style="uniform"):
+        if window:
+            self.wait_outstanding(self.window - 1)
+        segment_id = self.new_id() if segment_id is None else segment_id
+        if rows is None:
+            rows = [self.random_row(row_style) for _ in range(min(length, sbe.MAX_ROWS))]
+        payload = []
+        if length <= sbe.MAX_ROWS:
+            for row in rows:
+                payload.extend(sbe.row_beats(row))
+        header = sbe.header_segment(segment_id, length, group) | header_noise
+        self.packet(header, payload, gap, inner_gap)
+        self.sent += 1
+        return segment_id
+
+    def segment_header_only(self, group, length, gap=0):
+        """Header of a segment that a reset will cut off before its rows."""
+        segment_id = self.new_id()
+        self.beat(sbe.header_segment(segment_id, length, group), gap, header=True)
+        return segment_id
+
+    def partial_rows(self, count, gap=0):
+        for _ in range(count):
+            self.beat(self.random.getrandbits(128), gap)
+
+    def partial_weights(self, tile, slot, group, weights, count):
+        """Header and the first beats of a weight load that a reset cuts off."""
+        beats = sbe.weight_beats(weights)[:count]
+        self.packet(sbe.header_load(sbe.PACKET_WEIGHTS, tile, slot, group), beats)
+
+    # ---------------------------------------------------------------- reserved bits
+    def noise(self, used_masks):
+        used = 0
+        for mask in used_masks:
+            used |= mask
+        return self.random.getrandbits(128) & ~used & sbe.MASK128
+
+    # ---------------------------------------------------------------- output
+    def estimate(self):
+        """Cycles if every batch ran at 4 columns on one of two tiles."""
+        compute = sum(1024 * length for _, _, length, _ in self.engine.batches) // 2
+        stream = 0
+        for code, argument, _ in self.entries:
+            if code == OP_BEAT:
+                stream += 1 + (argument & 0xFFFF)
+            elif code in (OP_IDLE, OP_READY_HOLD, OP_RESET):
+                stream += argument
+        return compute + stream
+
+    def balanced_estimate(self):
+        """Cycles at 8 columns with the batches spread over four tiles."""
+        return sum(512 * length for _, _, length, _ in self.engine.batches) // 4
+
+    def write(self, folder):
+        if self.engine.header is not None:
+            raise sbe.StimulusError("%s ends inside a packet" % self.name)
+        self.op(OP_END)
+        limit = int(1.5 * self.estimate()) + 20000
+        base = os.path.join(folder, self.name)
+        command = "model/gen_vectors.py"
+        with open(base + ".stim.hex", "w") as handle:
+            handle.write("// Generated by %s, do not edit. Run %s: %d entries, "
+                         "[159:152] operation, [151:128] argument, [127:0] beat.\n"
+                         "// First word: [31:0] entries, [63:32] cycle limit.\n"
+                         % (command, self.name, len(self.entries)))
+            handle.write("%040x\n" % (len(self.entries) | limit << 32))
+            for code, argument, data in self.entries:
+                handle.write("%02x%06x%032x\n" % (code, argument & 0xFFFFFF, data & sbe.MASK128))
+
+        records = []
+        for segment in self.engine.segments:
+            info = segment.segment_id
+            if segment.error:
+                info |= RECORD_ERROR
+            if segment.chunks is None:
+                info |= RECORD_NO_RESULT
+            if self.timing_check and not self.engine.undetermined and not segment.error \
+                    and segment.chunks is not None:
+                info |= segment.batch_length << 24
+            records.append([info] + (segment.chunks or [0] * 8))
+        with open(base + ".expect.hex", "w") as handle:
+            handle.write("// Generated by %s, do not edit. Run %s: %d segments, "
+                         "record of 9 words: [15:0] id, [16] error, [17] no result, "
+                         "[28:24] batch rows checked by timing, then chunks 0 to 7.\n"
+                         % (command, self.name, len(records)))
+            handle.write("%032x\n" % len(records))
+            for record in records:
+                for word in record:
+                    handle.write("%032x\n" % word)
+        return len(self.entries), len(records)
+
+
+# ============================================================================
+# Common set-ups
+# ============================================================================
+
+# Each group in two tiles, one slot each, so that all four tiles work.
+PAIRED_PLACES = {
+    0: [(sbe.TILE_NAMES.index("u_tile_nw"), 0), (sbe.TILE_NAMES.index("u_tile_sw"), 0)],
+    1: [(sbe.TILE_NAMES.index("u_tile_nw"), 1), (sbe.TILE_NAMES.index("u_tile_sw"), 1)],
+    2: [(sbe.TILE_NAMES.index("u_tile_ne"), 0), (sbe.TILE_NAMES.index("u_tile_se"), 0)],
+    3: [(sbe.TILE_NAMES.index("u_tile_ne"), 1), (sbe.TILE_NAMES.index("u_tile_se"), 1)],
+}
+
+
+def start(run, reset_cycles=20):
+    run.reset(reset_cycles)
+
+
+def load_all_groups(run, places=PAIRED_PLACES):
+    contents = {}
+    for group in range(sbe.GROUPS):
+        contents[group] = run.load_group(group, places[group])
+    return contents
+
+
+def random_length_for_class(run, group, klass):
+    t = [-1] + list(run.engine.thresholds[group]) + [sbe.MAX_ROWS]
+    candidates = [length for length in range(sbe.MAX_ROWS + 1)
+                  if run.engine.length_class(group, length) == klass]
+    return run.random.choice(candidates) if candidates else None
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+def build_workload(run, batches_per_bin=12, window=40):
+    start(run)
+    load_all_groups(run)
+
+    # Four bins of class 3, batches in turn over the two tile pairs.
+    # The window keeps the store under 48 chunks, so no header waits
+    # for space and the batches are the model's.
+    run.window = window
+    order = [0, 2, 1, 3]
+    lengths = []
+    for _ in range(batches_per_bin):
+        for group in order:
+            lengths.append((group, [run.random.randrange(13, 17) for _ in range(4)]))
+    rows_total = sum(max(batch) for _, batch in lengths)
+    run.op(OP_MARK_START, rows_total)
+    run.figure_rows = rows_total
+    for group, batch in lengths:
+        for length in batch:
+            run.segment(group, length)
+    run.notes.append("workload: %d batches, %d batch rows" % (len(lengths), rows_total))
+
+
+def build_lengths(run):
+    start(run)
+    load_all_groups(run)
+
+    # every length in every group under the reset thresholds
+    for group in range(sbe.GROUPS):
+        order = list(range(sbe.MAX_ROWS + 1))
+        run.random.shuffle(order)
+        for length in order:
+            run.segment(group, length)
+    run.flush()
+
+    # new thresholds, including equal and unordered ones, at their edges
+    settings = {0: (0, 1, 2), 1: (16, 16, 16), 2: (3, 9, 15), 3: (10, 5, 12)}
+    for group, values in settings.items():
+        run.thresholds(group, values)
+    for group, values in settings.items():
+        edges = set()
+        for t in values:
+            for length in (t - 1, t, t + 1):
+                if 0 <= length <= sbe.MAX_ROWS:
+                    edges.add(length)
+        order = sorted(edges) + [run.random.randrange(17) for _ in range(3)]
+        run.random.shuffle(order)
+        for length in order:
+            run.segment(group, length)
+    run.flush()
+
+    # thresholds of 31 and 0 put everything in one class
+    run.thresholds(0, (31, 31, 31))
+    run.thresholds(1, (0, 0, 0))
+    for length in (16, 0, 1, 7):
+        run.segment(0, length)
+    for length in (0, 16, 2, 9, 0):
+        run.segment(1, length)
+    run.flush()
+
+
+def build_gaps(run):
+    start(run)
+    gap = lambda: 0 if run.random.random() < 0.8 else run.random.choice([1, 2, 3, 20, 40, run.random.randrange(41)])
+    for group in range(sbe.GROUPS):
+        weights = run.random_weights()
+        scales = run.random_scales()
+        for tile, slot in PAIRED_PLACES[group]:
+            run.load_weights(tile, slot, group, weights, gap=gap(), inner_gap=gap)
+            run.load_scales(tile, slot, group, scales, gap=gap(), inner_gap=gap)
+
+    # three one-row segments wait, the fourth header fills the bin and its
+    # rows come 20 to 40 cycles later
+    for delay in (20, 40, 33):
+        for _ in range(3):
+            run.segment(0, 1, gap=gap(), inner_gap=gap)
+        run.segment(0, 1, gap=gap(), inner_gap=lambda: delay)
+        run.segment(0, 16, gap=delay, inner_gap=gap)
+        run.segment(2, 0, gap=delay)
+    run.flush(gap=40)
+
+    for _ in range(40):
+        group = run.random.randrange(4)
+        length = run.random.randrange(17)
+        run.segment(group, length, gap=gap(), inner_gap=gap)
+        if run.random.random() < 0.05:
+            run.flush(gap=gap())
+    run.flush(gap=gap())
+
+
+def build_store_full(run):
+    start(run)
+    load_all_groups(run)
+    run.timing_check = False
+    run.engine.note_store_full()
+    run.window = 1 << 20
+
+    # Three segments in each of twelve bins hold 72 chunks, but no batch of
+    # four forms: the waiting header must start a partial dispatch.
+    segments = []
+    for group in range(sbe.GROUPS):
+        for length in (4, 5, 9):
+            for _ in range(3):
+                segments.append((group, length))
+    run.random.shuffle(segments)
+    for group, length in segments:
+        run.segment(group, length, window=False)
+    run.flush()
+    run.drain()
+
+    # Group 0 fills both buffers of its two tiles and one more batch; the
+    # group-2 segments behind it must not wait for group 0.
+    run.op(OP_MARK_TIME)
+    beats = 0
+    for _ in range(21):
+        run.segment(0, 8, window=False)
+        beats += 33
+    for _ in range(8):
+        run.segment(2, 8, window=False)
+        beats += 33
+    run.op(OP_CHECK_TIME, 2 * beats + 1000)
+    run.flush()
+    run.drain()
+
+    # Length-0 segments behind busy tiles use up the 64 descriptors
+    for _ in range(16):
+        run.segment(1, 8, window=False)
+    for _ in range(70):
+        run.segment(1, 0, window=False)
+    for _ in range(6):
+        run.segment(1, run.random.randrange(1, 5), window=False)
+    run.flush()
+
+    # Mixed lengths at full input rate, with gaps inside rows
+    for _ in range(40):
+        run.segment(run.random.randrange(4), run.random.randrange(17), window=False,
+                    inner_gap=lambda: run.random.choice([0, 0, 0, 5]))
+    run.flush()
+
+
+def build_flush(run):
+    start(run)
+    contents = load_all_groups(run)
+
+    # flushes on an empty engine
+    run.flush()
+    run.flush()
+
+    # length 0 alone, on a flush
+    run.segment(0, 0)
+    run.flush()
+    run.drain()
+
+    # four of length 0 form a full batch
+    for _ in range(4):
+        run.segment(0, 0)
+    run.drain()
+
+    # length 0 among others
+    for length in (0, 3, 1, 0):
+        run.segment(0, length)
+    for length in (2, 0, 4):
+        run.segment(1, length)
+    run.flush()
+    run.flush()
+
+    # a bin of five: one full batch, one on the flush
+    for length in (9, 0, 11, 10, 12):
+        run.segment(2, length)
+    run.flush()
+
+    # infinite and NaN scales on a length-0 segment give NaN, on rows +Inf
+    weights, scales = contents[3]
+    special = list(scales)
+    special[0] = 0x7F800000
+    special[1] = 0xFF800000
+    special[2] = 0x7FC00000
+    special[3] = 0x00000000
+    special[4] = 0x00400000
+    special[5] = 0x7F7FFFFF
+    for tile, slot in PAIRED_PLACES[3]:
+        run.load_scales(tile, slot, 3, special)
+    run.segment(3, 0)
+    run.flush()
+    for length in (5, 6):
+        run.segment(3, length, row_style="extreme")
+    run.flush()
+
+    # flush right before and after a threshold load
+    run.segment(1, 7)
+    run.flush()
+    run.thresholds(1, (2, 4, 6))
+    run.flush()
+    for length in (0, 7, 1, 5):
+        run.segment(1, length)
+    run.flush()
+
+
+def build_barrier(run):
+    start(run)
+    run.timing_check = False
+    nw = sbe.TILE_NAMES.index("u_tile_nw")
+    sw = sbe.TILE_NAMES.index("u_tile_sw")
+    run.load_group(0, [(nw, 0)])
+    run.load_group(1, [(sw, 1)])
+
+    # Scale load right behind a batch on the same slot while results are
+    # held back, so that the tile is busy long after its credits return.
+    run.ready_hold(7000)
+    for _ in range(4):
+        run.segment(0, 8)
+    run.load_scales(nw, 0, 0, run.random_scales(negative=0.5))
+    for _ in range(4):
+        run.segment(0, run.random.randrange(1, 9))
+    run.flush()
+    run.drain()
+
+    # the same with a weight load and a partial batch
+    run.ready_hold(3000)
+    for length in (3, 4):
+        run.segment(0, length)
+    run.load_weights(nw, 0, 0, run.random_weights())
+    run.segment(0, 2)
+    run.flush()
+    run.drain()
+
+    # Weight load right behind a one-row segment on an idle engine
+    for _ in range(3):
+        run.segment(0, 1)
+        run.load_weights(nw, 0, 0, run.random_weights())
+        run.segment(0, 1)
+        run.flush()
+        run.drain()
+
+    # Threshold and scale loads right behind segments of another group
+    run.segment(1, 8)
+    run.segment(1, 4)
+    run.thresholds(1, (1, 2, 3))
+    run.segment(1, 4)
+    run.load_scales(sw, 1, 1, run.random_scales())
+    run.segment(1, 4)
+    run.segment(0, 1)
+    run.flush()
+    run.drain()
+
+    # a load to one tile while the other computes
+    run.segment(1, 8)
+    run.segment(1, 7)
+    run.flush()
+    run.load_weights(nw, 0, 0, run.random_weights())
+    run.segment(0, 3)
+    run.segment(1, 2)
+    run.flush()
+
+
+def build_slots(run):
+    start(run)
+    run.timing_check = False
+    nw, sw, ne, se = range(4)
+
+    # before any load every group is unserved
+    for group in range(4):
+        run.segment(group, run.random.randrange(17))
+    run.flush()
+
+    # a weight load alone serves nothing
+    weights2 = run.random_weights()
+    run.load_weights(nw, 0, 2, weights2)
+    run.segment(2, 3)
+    run.segment(2, 0)
+
+    # weight group 2 with scale group 3 serves neither
+    scales3 = run.random_scales()
+    run.load_scales(nw, 0, 3, scales3)
+    run.segment(2, 5)
+    run.segment(3, 5)
+
+    # matching scales serve group 2
+    scales2 = run.random_scales()
+    run.load_scales(nw, 0, 2, scales2)
+    run.segment(2, 5)
+    run.segment(3, 5)
+    run.segment(1, 5)
+    run.flush()
+
+    # a scale load alone on another slot serves nothing
+    run.load_scales(ne, 1, 1, run.random_scales())
+    run.segment(1, 2)
+
+    # slot 1 of the same tile for group 3, weights after scales
+    run.load_weights(nw, 1, 3, run.random_weights())
+    run.segment(3, 4)
+    run.flush()
+
+    # Group 0 in three slots of three tiles with the same contents: the
+    # results must not depend on which tile computes them.
+    weights0 = run.random_weights()
+    scales0 = run.random_scales()
+    for tile, slot in [(sw, 0), (se, 0), (ne, 0)]:
+        run.load_weights(tile, slot, 0, weights0)
+        run.load_scales(tile, slot, 0, scales0)
+    run.window = 40
+    for _ in range(24):
+        run.segment(0, run.random.randrange(1, 9))
+    run.window = SAFE_WINDOW
+    run.flush()
+
+    # contents differ for a while with no group-0 segment, then agree again
+    weights0b = run.random_weights()
+    run.load_weights(sw, 0, 0, weights0b)
+    run.load_weights(se, 0, 0, weights0b)
+    run.segment(2, 3)
+    run.load_weights(ne, 0, 0, weights0b)
+    for _ in range(8):
+        run.segment(0, run.random.randrange(1, 17))
+    run.flush()
+
+    # a slot moved to another group stops serving the old one
+    run.load_weights(nw, 0, 1, run.random_weights())
+    run.segment(2, 6)
+    run.load_scales(nw, 0, 1, run.random_scales())
+    run.segment(1, 6)
+    run.segment(2, 6)
+    run.flush()
+
+
+def build_reserved(run):
+    start(run)
+    run.timing_check = False
+    segment_mask = 0xF | 0x1F << 8 | 0x3 << 16 | 0xFFFF << 32
+    load_mask = 0xF | 0x3 << 16 | 0x3 << 18 | 0x1 << 20
+    threshold_mask = 0xF | 0x3 << 16 | 0x1F << 32 | 0x1F << 40 | 0x1F << 48
+    weights = {g: run.random_weights() for g in range(4)}
+    scales = {g: run.random_scales() for g in range(4)}
+    for group in range(4):
+        for tile, slot in PAIRED_PLACES[group]:
+            run.load_weights(tile, slot, group, weights[group],
+                             header_noise=run.noise([load_mask]))
+            run.load_scales(tile, slot, group, scales[group],
+                            header_noise=run.noise([load_mask]))
+
+    def reserved_type():
+        kind = run.random.randrange(5, 16)
+        run.packet(kind | run.noise([0xF]), [])
+
+    # every reserved type, between and after segments
+    for kind in range(5, 16):
+        run.packet(kind | run.noise([0xF]), [])
+        run.segment(kind % 4, run.random.randrange(17), header_noise=run.noise([segment_mask]))
+
+    # every reserved length
+    for length in range(17, 32):
+        run.segment(run.random.randrange(4), length, header_noise=run.noise([segment_mask]))
+        if run.random.random() < 0.5:
+            reserved_type()
+        run.segment(run.random.randrange(4), run.random.randrange(17),
+                    header_noise=run.noise([segment_mask]))
+
+    # reserved bits in thresholds and flushes
+    run.thresholds(2, (1, 5, 9), header_noise=run.noise([threshold_mask]))
+    for _ in range(12):
+        run.segment(2, run.random.randrange(17), header_noise=run.noise([segment_mask]))
+    run.flush(header_noise=run.noise([0xF]))
+    reserved_type()
+    run.segment(1, 31)
+    run.flush(header_noise=run.noise([0xF]))
+
+
+def build_backpressure(run):
+    start(run)
+    run.timing_check = False
+    load_all_groups(run)
+    run.window = 40
+
+    # everything in flight, results held back for long stretches
+    run.ready_hold(6000)
+    for _ in range(16):
+        run.segment(run.random.randrange(4), run.random.randrange(1, 9))
+    run.flush()
+    run.idle(200)
+    run.ready_hold(3000)
+    run.idle(3000)
+
+    # ready toggling at random
+    run.ready_percent(15)
+    for _ in range(24):
+        run.segment(run.random.randrange(4), run.random.randrange(0, 9))
+    run.flush()
+    run.drain()
+
+    # short holds while results stream
+    run.ready_percent(100)
+    for _ in range(16):
+        run.segment(run.random.randrange(4), run.random.randrange(1, 6))
+        run.ready_hold(run.random.randrange(1, 300))
+    run.flush()
+    run.ready_percent(60)
+
+
+def build_reset(run):
+    # reset at its minimum length from a random start
+    run.reset(sbe.RESET_CYCLES)
+    run.timing_check = True
+    contents = load_all_groups(run)
+    run.thresholds(0, (1, 2, 3))
+    run.window = 24
+    for _ in range(12):
+        run.segment(run.random.randrange(4), run.random.randrange(1, 17))
+
+    # Reset alone in mid-traffic, between two row beats of a segment, while
+    # tiles compute and results leave. The header held valid during reset is
+    # taken no earlier than the first cycle that reset allows.
+    run.segment_header_only(1, 9)
+    run.partial_rows(7)
+    run.reset(sbe.RESET_CYCLES, valid_during=True)
+
+    # The slot table is empty after reset: the first segment is an error
+    run.segment(0, 4)
+    run.segment(3, 0)
+    run.flush()
+    run.drain()
+
+    # reload and check that thresholds are back at their reset values
+    for group in range(4):
+        weights, scales = contents[group]
+        for tile, slot in PAIRED_PLACES[group]:
+            run.load_weights(tile, slot, group, weights)
+            run.load_scales(tile, slot, group, scales)
+    for length in (1, 4, 2, 3, 5, 8):
+        run.segment(0, length)
+    run.flush()
+    run.drain()
+
+    # reset in the middle of a weight load, the slot then serves nothing
+    for _ in range(8):
+        run.segment(2, 4)
+    run.partial_weights(0, 0, 0, contents[0][0], 57)
+    run.reset(sbe.RESET_CYCLES + 3)
+    run.segment(0, 2)
+    run.segment(2, 2)
+    run.flush()
+    run.drain()
+
+    # a header right after reset, then normal traffic
+    run.reset(sbe.RESET_CYCLES)
+    run.load_group(2, PAIRED_PLACES[2])
+    run.load_group(0, PAIRED_PLACES[0][:1])
+    for _ in range(10):
+        run.segment(run.random.choice((0, 2)), run.random.randrange(17))
+    run.flush()
+
+
+def build_random(run):
+    start(run)
+    run.timing_check = False
+    run.engine.note_store_full()
+    gap_limit = run.random.choice((0, 3, 12))
+    gap = lambda: 0 if run.random.random() < 0.7 else run.random.randrange(gap_limit + 1)
+    places = [(t, s) for t in range(4) for s in range(2)]
+
+    def reload(group):
+        # every slot that serves the group, or a random one, gets the new contents
+        serving = run.engine.serving_slots(group)
+        if not serving or run.random.random() < 0.3:
+            free = [p for p in places if p not in serving]
+            serving = serving + run.random.sample(free, run.random.randrange(1, 3))
+        weights = run.random_weights()
+        scales = run.random_scales(negative=0.3, low=-16, high=-2)
+        for tile, slot in serving:
+            run.load_weights(tile, slot, group, weights, gap=gap(), inner_gap=gap)
+            run.load_scales(tile, slot, group, scales, gap=gap(), inner_gap=gap)
+
+    for group in range(4):
+        reload(group)
+    for _ in range(100):
+        choice = run.random.random()
+        if choice < 0.80:
+            run.window = run.random.choice((8, 15, 30, 64))
+            length = run.random.choice((run.random.randrange(7), run.random.randrange(17)))
+            if run.random.random() < 0.03:
+                length = run.random.randrange(17, 32)
+            run.segment(run.random.randrange(4), length, gap=gap(), inner_gap=gap)
+        elif choice < 0.86:
+            run.flush(gap=gap())
+        elif choice < 0.90:
+            values = sorted(run.random.randrange(17) for _ in range(3))
+            run.thresholds(run.random.randrange(4), values, gap=gap())
+        elif choice < 0.93:
+            run.packet(run.random.randrange(5, 16), [], gap())
+        elif choice < 0.95:
+            reload(run.random.randrange(4))
+        elif choice < 0.98:
+            run.ready_percent(run.random.choice((100, 100, 50, 20)))
+        else:
+            run.ready_hold(run.random.randrange(10, 2000))
+    run.ready_percent(100)
+    run.flush()
+
+
+BUILDERS = {
+    "workload": build_workload,
+    "lengths": build_lengths,
+    "gaps": build_gaps,
+    "store_full": build_store_full,
+    "flush": build_flush,
+    "barrier": build_barrier,
+    "slots": build_slots,
+    "reserved": build_reserved,
+    "backpressure": build_backpressure,
+    "reset": build_reset,
+    "random": build_random,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the bench's vectors")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tb", "vectors"))
+    parser.add_argument("--only", help="one run, as NAME or NAME_SEED")
+    arguments = parser.parse_args()
+
+    if sbe.self_test():
+        return 1
+    os.makedirs(arguments.out, exist_ok=True)
+    for test, seed in RUNS:
+        name = run_file_name(test, seed)
+        if arguments.only and arguments.only != name:
+            continue
+        run = Run(name, seed)
+        BUILDERS[test](run)
+        entries, records = run.write(arguments.out)
+        errors = sum(1 for s in run.engine.segments if s.error)
+        print("%-14s %6d entries %5d segments %4d errors %4d batches %7d cycles%s"
+              % (name, entries, records, errors, len(run.engine.batches),
+                 run.estimate() - 3 * run.balanced_estimate(),
+                 "" if run.figure_rows is None else ", %d batch rows" % run.figure_rows))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
