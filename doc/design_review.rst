@@ -20,7 +20,7 @@ A finding is rated high when it gives a wrong result without an error, a
 hang, or a floorplan that cannot be routed, and medium when it gives a stall,
 a loss of throughput, or a fault at a size or in a state that the plan
 allows. Each finding, its fix and the run that covers it are listed below.
-The runs named +test are runs of the top-level testbench.
+The runs named ``+test`` are runs of the top-level testbench.
 
 ====== ======================================== ======== ======================================== ==================================
 ID     Failing case                             Severity Fix                                      Covered by
