@@ -1,0 +1,90 @@
+# ============================================================================
+# segment_engine.mk : build rules of the top level
+# ============================================================================
+
+TOP       := segment_engine
+TOP_BUILD := $(BUILD)/$(TOP)
+TOP_STAMP := $(TOP_BUILD)/stamps
+
+# The tiles are hardened apart: the top reads only their port list
+TOP_SOURCES := rtl/common/sbe_pkg.sv \
+               rtl/common/clock_gate.sv \
+               rtl/common/sram_256x128.sv \
+               rtl/tile/multiply_tile.sv \
+               $(sort $(wildcard rtl/top/*.sv))
+TOP_BLACKBOXES   := multiply_tile
+TOP_SYNTH_SCRIPT := tools/$(TOP)_synth.tcl
+
+TOP_FUNC_SDC  := constraints/$(TOP).func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
+
+# The tile's abstract and slow-corner view from its own flow. Until that flow
+# has written them, a provisional abstract of the planned size stands in and
+# the paths through the tile pins stay untimed.
+TOP_TILE_VIEWS := $(BUILD)/multiply_tile/views
+TOP_TILE_LEF   := $(firstword $(wildcard $(TOP_TILE_VIEWS)/multiply_tile.lef) \
+                              $(TOP_BUILD)/provisional/multiply_tile.lef)
+TOP_TILE_LIB   := $(wildcard $(TOP_TILE_VIEWS)/multiply_tile_SS.lib)
+
+TOP_MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(TOP_TILE_LEF)
+TOP_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(TOP_TILE_LIB)
+
+TOP_LAYOUT_LIB := $(sort $(wildcard flow/lib/*.tcl))
+TOP_SETUP      := flow/$(TOP)/setup.tcl $(TOP_LAYOUT_LIB) $(TOP_FUNC_SDC)
+
+# Settings that every layout step of the top reads
+TOP_LAYOUT_ENV := LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+                  TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+                  SS_LIBS="$(call corner_libs,SS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" FLOW_SDC=$(TOP_FUNC_SDC) \
+                  LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)"
+
+.PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-place $(TOP)-congestion $(TOP)-picture
+
+# ---------------------------------------------------------------- synthesis
+$(TOP_STAMP)/synth: FORCE
+	$(call content_stamp,$@,$(TOP_SOURCES) $(TOP_FUNC_SDC) $(TOP_SYNTH_SCRIPT),$(SYNTH_VERSION) $(DONT_USE) $(TOP_BLACKBOXES) $(call corner_libs,SS) $(MACRO_LIBS))
+
+$(TOP_BUILD)/synth/synth.v: SYNTH_SCRIPT := $(TOP_SYNTH_SCRIPT)
+$(TOP_BUILD)/synth/synth.v: export SYNTH_BLACKBOXES := $(TOP_BLACKBOXES)
+$(TOP_BUILD)/synth/synth.v: $(TOP_STAMP)/synth
+	@mkdir -p $(@D)
+	$(call run_synthesis,$(TOP),$(TOP_SOURCES),$(TOP_FUNC_SDC),$(@D))
+
+$(TOP)-synth: $(TOP_BUILD)/synth/synth.v
+
+# ---------------------------------------------------------------- floorplan and power grid
+TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/synth.v $(TOP_SETUP) $(TOP_TILE_LEF) \
+                        flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl
+
+$(TOP_STAMP)/floorplan: $(TOP_BUILD)/synth/synth.v FORCE
+	$(call content_stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(LAYOUT_DONT_USE))
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_STAMP)/floorplan
+	$(call run_layout,$(TOP_LAYOUT_ENV) NETLIST=$(TOP_BUILD)/synth/synth.v,flow/$(TOP)/floorplan.tcl,$(TOP_BUILD)/logs/1_floorplan.log)
+
+$(TOP)-floorplan: $(TOP_BUILD)/1_floorplan.odb
+
+# ---------------------------------------------------------------- placement
+TOP_PLACE_INPUTS := $(TOP_STAMP)/floorplan $(TOP_SETUP) $(TOP_TILE_LIB) flow/$(TOP)/place.tcl
+
+$(TOP_STAMP)/place: $(TOP_BUILD)/1_floorplan.odb FORCE
+	$(call content_stamp,$@,$(TOP_PLACE_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(LAYOUT_DONT_USE))
+
+$(TOP_BUILD)/2_place.odb $(TOP_BUILD)/2_place.def &: $(TOP_STAMP)/place
+	$(call run_layout,$(TOP_LAYOUT_ENV),flow/$(TOP)/place.tcl,$(TOP_BUILD)/logs/2_place.log)
+
+$(TOP)-place: $(TOP_BUILD)/2_place.odb
+
+# ---------------------------------------------------------------- congestion under the notch and in the bin store
+$(TOP_BUILD)/reports/2_place/congestion.rpt: $(TOP_BUILD)/2_place.odb flow/$(TOP)/congestion.tcl
+	$(call run_layout,$(TOP_LAYOUT_ENV),flow/$(TOP)/congestion.tcl,$(TOP_BUILD)/logs/2_congestion.log)
+
+$(TOP)-congestion: $(TOP_BUILD)/reports/2_place/congestion.rpt
+
+# ---------------------------------------------------------------- picture
+$(TOP_BUILD)/2_place.png: $(TOP_BUILD)/2_place.def flow/lib/picture.tcl
+	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(TOP_BUILD)/logs/2_picture.log 2>&1
+
+$(TOP)-picture: $(TOP_BUILD)/2_place.png

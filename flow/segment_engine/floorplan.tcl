@@ -1,0 +1,221 @@
+# ============================================================================
+# floorplan.tcl : L-shaped outline, macros and pins of segment_engine
+# ============================================================================
+
+source flow/segment_engine/setup.tcl
+load_netlist $::env(NETLIST)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  expr {$value / double($::dbu)}
+}
+
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-6) * $grid}
+}
+
+# Every instance of one master, in name order
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# ---------------------------------------------------------------- sizes
+foreach lib [[ord::get_db] getLibs] {
+  if {[set found [$lib findSite $site_name]] ne "NULL"} { set site $found }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+set tiles [instances_of multiply_tile]
+set srams [instances_of fakeram_256x128]
+if {$tiles ne {u_tile_ne u_tile_nw u_tile_se u_tile_sw} || [llength $srams] != 4} {
+  error "floorplan: expected the four tiles and 4 bin-store SRAMs, found $tiles and [llength $srams] SRAMs"
+}
+
+set tile_master [[$block findInst u_tile_nw] getMaster]
+set tile_width  [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set sram_master [[$block findInst [lindex $srams 0]] getMaster]
+set sram_width  [microns [$sram_master getWidth]]
+set sram_height [microns [$sram_master getHeight]]
+
+# The gather engine takes the north-east third of the die's height, so the
+# notch face lies at two thirds of it, above the east pair and the corridor
+set spine_east  [snap_up [expr {$tile_width + $spine_width}] $site_width]
+set die_width   [snap_up [expr {$spine_east + $tile_width}] $site_width]
+set notch_south [snap_up [expr {2 * $tile_height + $pair_channel + $corridor}] $row_height]
+set die_height  [snap_up [expr {1.5 * $notch_south}] $row_height]
+
+puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um, notch %.3f x %.3f um" \
+        $tile_width $tile_height $die_width $die_height \
+        [expr {$die_width - $spine_east}] [expr {$die_height - $notch_south}]]
+
+# ---------------------------------------------------------------- outline
+set outline [list \
+  0           0 \
+  $die_width  0 \
+  $die_width  $notch_south \
+  $spine_east $notch_south \
+  $spine_east $die_height \
+  0           $die_height]
+initialize_floorplan -die_area $outline -core_area $outline -site $site_name
+source $platform/openRoad/make_tracks.tcl
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+                   -clock  $min_clock_layer-$max_clock_layer
+
+# The upper rail of the row under the notch face would lie on the outline,
+# where the grid leaves it out, so that row ends at the spine's east edge
+set face      [expr {round($notch_south * $dbu)}]
+set face_west [expr {round($spine_east * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] == $face && [$box xMax] > $face_west} {
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set sites  [expr {($face_west - [$box xMin]) / [$site getWidth]}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites [$site getWidth]
+  }
+}
+
+# ---------------------------------------------------------------- notch
+# The notch lies outside the outline. A placement blockage and obstructions
+# on every metal also keep repair, the router and the grid out of it. The
+# obstructions stand 1 um back from the faces, since closer ones made the
+# grid drop the rails and straps along them.
+set notch [list $spine_east $notch_south $die_width $die_height]
+create_blockage -region $notch
+set keepout [lmap value [list [expr {$spine_east + 1.0}] [expr {$notch_south + 1.0}] $die_width $die_height] {
+  expr {round($value * $dbu)}
+}]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$keepout
+  }
+}
+
+# ---------------------------------------------------------------- tiles
+# West pair flush with the west edge, east pair flush with the east and south
+# edges. Each orientation turns the tile's pin edge towards the spine.
+set west_upper [expr {$die_height - $tile_height}]
+set west_lower [expr {$west_upper - $pair_channel - $tile_height}]
+set east_upper [expr {$tile_height + $pair_channel}]
+foreach {name orientation x y} [list \
+  u_tile_nw R0   0           $west_upper \
+  u_tile_sw MX   0           $west_lower \
+  u_tile_ne MY   $spine_east $east_upper \
+  u_tile_se R180 $spine_east 0] {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------- bin store
+# Two by two in the middle of the spine. The west column is mirrored, so that
+# both columns turn their pins into the channel between them.
+set store_width  [expr {2 * $sram_width + $store_channel}]
+set store_height [expr {2 * $sram_height + $store_gap}]
+set store_west   [expr {$tile_width + ($spine_width - $store_width) / 2}]
+set store_east   [expr {$store_west + $sram_width + $store_channel}]
+set store_south  [expr {($die_height - $store_height) / 2}]
+set store_north  [expr {$store_south + $sram_height + $store_gap}]
+foreach name $srams {x y orientation} [list \
+  $store_west $store_south MY \
+  $store_east $store_south R0 \
+  $store_west $store_north MY \
+  $store_east $store_north R0] {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------- rows and taps
+tapcell -distance $tap_distance \
+        -tapcell_master $tap_cell \
+        -endcap_master $tap_cell \
+        -halo_width_x $macro_halo \
+        -halo_width_y $macro_halo
+
+# Cells in the pin channel would crowd the mouths of the SRAM pins, so the
+# channel is left to repair and legalisation
+create_blockage -soft -region [list \
+  [expr {$store_west + $sram_width + $macro_halo}] $store_south \
+  [expr {$store_east - $macro_halo}]               [expr {$store_north + $sram_height}]]
+
+# ---------------------------------------------------------------- pins
+# A row of pins on M5 tracks, each reaching into the die from the edge at y
+set m5_layer  [$tech findLayer $pin_layer]
+set m5_pitch  [microns [$m5_layer getPitchX]]
+set m5_offset [microns [$m5_layer getOffsetX]]
+
+proc place_pin_row {names x step y inward} {
+  foreach name $names {
+    set track  [expr {$::m5_offset + round(($x - $::m5_offset) / $::m5_pitch) * $::m5_pitch}]
+    set centre [expr {$y + $inward * $::pin_depth / 2}]
+    place_pin -pin_name $name -layer $::pin_layer -location [list $track $centre] \
+              -pin_size [list [microns [$::m5_layer getWidth]] $::pin_depth]
+    set x [expr {$x + $step}]
+  }
+}
+
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# Clock and segment stream at the west end of the notch face, where the
+# corridor leads them west to the bucketing unit
+place_pin_row clk [expr {$spine_east + 2.0}] 0 $notch_south -1
+place_pin_row [concat seg_in_ready seg_in_valid [bus seg_in_data 128]] \
+              [expr {$spine_east + 4.0}] 0.24 $notch_south -1
+
+# Results on the south edge below the result collector, reset and scan east
+# of them under the spine
+place_pin_row [concat res_out_valid res_out_ready res_out_error [bus res_out_chunk 3] \
+                      [bus res_out_segment_id 16] [bus res_out_data 128]] \
+              [expr {$tile_width - 50.0}] 0.336 0 1
+place_pin_row [concat rst_n scan_en [bus scan_in 8] [bus scan_out 8]] \
+              [expr {$tile_width + 5.0}] 0.48 0 1
+
+# ---------------------------------------------------------------- power grid
+source flow/segment_engine/pdn.tcl
+
+# ---------------------------------------------------------------- check and save
+proc inst_box {name} {
+  set box [[$::block findInst $name] getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }
+}
+lassign [inst_box u_tile_nw] - nw_south
+lassign [inst_box u_tile_sw] - - - sw_north
+lassign [inst_box u_tile_ne] - ne_south - ne_north
+lassign [inst_box u_tile_se] - - - se_north
+puts [format "floorplan: channels %.3f um (west pair), %.3f um (east pair), corridor %.3f um" \
+        [expr {$nw_south - $sw_north}] [expr {$ne_south - $se_north}] [expr {$notch_south - $ne_north}]]
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {$die_width * $die_height - ($die_width - $spine_east) * ($die_height - $notch_south)}]
+puts [format "floorplan: core %.1f um2, macros %.1f um2, cells and taps %.1f um2, utilization %.1f%%" \
+        $core_area $macro_area $cell_area [expr {100.0 * ($macro_area + $cell_area) / $core_area}]]
+
+save_stage 1_floorplan

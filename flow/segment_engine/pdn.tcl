@@ -1,0 +1,56 @@
+# ============================================================================
+# pdn.tcl : supply grid of segment_engine, M1 to M9
+# ============================================================================
+
+# The kit gives M8 and M9 no resistance, which stops the drop analysis, so
+# they take the values of its extraction rules
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# ---------------------------------------------------------------- nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------- core grid
+# Rails and M5/M6 straps feed the spine, M7 straps cross the tiles to reach
+# their M6 supply straps, and the M8/M9 mesh spreads the bump current.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# An M5 strap that ends half over an SRAM's supply bar gets no via there, so
+# the straps are set to fall between the bar ends of both store columns
+set m5_offset [expr {fmod($store_west + 1.65, 5.4)}]
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 5.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays above M6 break the cut spacing of V6, V7 and V8, so
+# their cuts are spread to a legal pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ---------------------------------------------------------------- tiles
+# Each tile brings its supply on M6 straps, reached from the M7 straps above.
+define_pdn_grid -name tiles -macro -cells multiply_tile -voltage_domains CORE \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# ---------------------------------------------------------------- bin store
+# The SRAM supply pins run along M4 and meet the M5 straps over the macro.
+define_pdn_grid -name store -macro -cells fakeram_256x128 -voltage_domains CORE \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid store -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,34 @@
+# ============================================================================
+# setup.tcl : layout settings of segment_engine
+# ============================================================================
+
+source flow/lib/common.tcl
+
+# ---------------------------------------------------------------- floorplan
+set site_name      asap7sc7p5t
+set tap_cell       TAPCELL_ASAP7_75t_R
+set tap_distance   25
+set macro_halo     1.0
+
+# Spine between the pairs, channels between the tiles of a pair, and the
+# corridor under the notch face that carries the segment stream and clock
+set spine_width    80.0
+set pair_channel   10.0
+set corridor       15.0
+
+# Bin store: two columns of two SRAMs with a pin channel between them
+set store_channel  18.56
+set store_gap      8.0
+
+# ---------------------------------------------------------------- pins
+set pin_layer      M5
+set pin_depth      0.48
+
+# ---------------------------------------------------------------- routing
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer  M4
+set max_clock_layer  M7
+
+# ---------------------------------------------------------------- placement
+set place_density  0.55
