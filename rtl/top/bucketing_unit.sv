@@ -349,7 +349,15 @@ module bucketing_unit
     end
   endfunction
 
-  assign pop_descriptor = bin_head[dispatch_bin];
+  // The head of the chosen bin is registered a cycle ahead of each pop, and
+  // the dispatch unit pops at most every other cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pop_descriptor <= 6'd0;
+    end else begin
+      pop_descriptor <= bin_head[dispatch_bin];
+    end
+  end
 
   always_comb begin
     descriptor_used_next = descriptor_used;
@@ -361,14 +369,14 @@ module bucketing_unit
     end
   end
 
+  assign next_descriptor = first_free(descriptor_used);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       descriptor_used <= '0;
-      next_descriptor <= 6'd0;
       descriptor_free <= 7'(DESCRIPTORS);
     end else begin
       descriptor_used <= descriptor_used_next;
-      next_descriptor <= first_free(descriptor_used_next);
       descriptor_free <= descriptor_free - {6'd0, take_store} + {6'd0, pop_valid};
     end
   end
@@ -414,14 +422,14 @@ module bucketing_unit
     end
   end
 
+  assign next_chunk = first_free(chunk_used);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       chunk_used <= '0;
-      next_chunk <= 6'd0;
       chunk_free <= 7'(STORE_CHUNKS);
     end else begin
       chunk_used <= chunk_used_next;
-      next_chunk <= first_free(chunk_used_next);
       chunk_free <= chunk_free - (take_store ? {4'd0, chunks_needed} : 7'd0) + {6'd0, free_valid};
     end
   end
@@ -443,8 +451,13 @@ module bucketing_unit
   logic [BINS-1:0] bin_pop;
   logic            writing;
   logic [6:0]      count_expected;
+  logic [5:0]      pop_next;
+  logic            link_pending;
+  logic [5:0]      link_from;
+  logic [5:0]      link_to;
 
-  assign writing = (state == STATE_ROWS);
+  assign writing  = (state == STATE_ROWS);
+  assign pop_next = (link_pending & (link_from == pop_descriptor)) ? link_to : descriptor_next[pop_descriptor];
 
   for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
     assign bin_push[bin]  = take_store & (take_bin == 4'(bin));
@@ -458,14 +471,18 @@ module bucketing_unit
         bin_count[bin]  <= 7'd0;
         flush_left[bin] <= 7'd0;
       end else begin
-        bin_count[bin] <= bin_count[bin] + {6'd0, bin_push[bin]} - {6'd0, bin_pop[bin]};
+        if (bin_push[bin] & ~bin_pop[bin]) begin
+          bin_count[bin] <= bin_count[bin] + 7'd1;
+        end else if (bin_pop[bin] & ~bin_push[bin]) begin
+          bin_count[bin] <= bin_count[bin] - 7'd1;
+        end
         if (bin_push[bin]) begin
           bin_tail[bin] <= next_descriptor;
         end
         if (bin_push[bin] & ((bin_count[bin] == 7'd0) | (bin_pop[bin] & (bin_count[bin] == 7'd1)))) begin
           bin_head[bin] <= next_descriptor;
         end else if (bin_pop[bin]) begin
-          bin_head[bin] <= descriptor_next[bin_head[bin]];
+          bin_head[bin] <= pop_next;
         end
         if (take_flush) begin
           flush_left[bin] <= bin_count[bin] - {6'd0, bin_pop[bin]};
@@ -476,13 +493,27 @@ module bucketing_unit
     end
   end
 
+  // The queue link is written one cycle after the header, off the class
+  // lookup path. A pop in that cycle takes the link from the holding register.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_pending <= 1'b0;
+      link_from    <= 6'd0;
+      link_to      <= 6'd0;
+    end else begin
+      link_pending <= take_store & (bin_count[take_bin] != 7'd0);
+      link_from    <= bin_tail[take_bin];
+      link_to      <= next_descriptor;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int entry = 0; entry < DESCRIPTORS; entry++) begin
         descriptor_next[entry] <= 6'd0;
       end
-    end else if (take_store & (bin_count[take_bin] != 7'd0)) begin
-      descriptor_next[bin_tail[take_bin]] <= next_descriptor;
+    end else if (link_pending) begin
+      descriptor_next[link_from] <= link_to;
     end
   end
 
@@ -533,5 +564,8 @@ module bucketing_unit
 
   assert property (@(posedge clk) disable iff (reset) pop_valid |-> (bin_ready[dispatch_bin] != 7'd0))
     else $error("pop from a bin with no dispatchable segment");
+
+  assert property (@(posedge clk) disable iff (reset) pop_valid |-> (pop_descriptor == bin_head[dispatch_bin]))
+    else $error("pop from a stale bin head");
 
 endmodule

@@ -64,6 +64,7 @@ module dispatch_unit
   state_t      state;
   logic [2:0]  batch_count;
   logic [1:0]  gather_index;
+  logic        gather_phase;
   logic        batch_slot;
   logic [4:0]  batch_length [ARRAY_ROWS];
   logic [5:0]  batch_chunk [ARRAY_ROWS];
@@ -153,7 +154,7 @@ module dispatch_unit
   logic        row_last;
   logic [2:0]  segment_next;
 
-  assign pop_valid      = (state == STATE_GATHER);
+  assign pop_valid      = (state == STATE_GATHER) & gather_phase;
   assign header_send    = (state == STATE_HEADER);
   assign batch_push     = header_send;
   assign segment_valid  = (segment < batch_count);
@@ -181,6 +182,7 @@ module dispatch_unit
       next_bin      <= 4'd0;
       batch_count   <= 3'd0;
       gather_index  <= 2'd0;
+      gather_phase  <= 1'b0;
       batch_tile    <= 2'd0;
       batch_slot    <= 1'b0;
       segment       <= 3'd0;
@@ -206,15 +208,19 @@ module dispatch_unit
           batch_tile   <= chosen_tile;
           batch_slot   <= chosen_slot;
           gather_index <= 2'd0;
+          gather_phase <= 1'b0;
           state        <= (bin_ready_count == 3'd0) ? STATE_IDLE : STATE_GATHER;
         end
         STATE_GATHER: begin
-          batch_id[gather_index]     <= pop_id;
-          batch_length[gather_index] <= pop_length;
-          batch_chunk[gather_index]  <= pop_chunk;
-          gather_index               <= gather_index + 2'd1;
-          if ({1'b0, gather_index} == (batch_count - 3'd1)) begin
-            state <= STATE_HEADER;
+          gather_phase <= ~gather_phase;
+          if (gather_phase) begin
+            batch_id[gather_index]     <= pop_id;
+            batch_length[gather_index] <= pop_length;
+            batch_chunk[gather_index]  <= pop_chunk;
+            gather_index               <= gather_index + 2'd1;
+            if ({1'b0, gather_index} == (batch_count - 3'd1)) begin
+              state <= STATE_HEADER;
+            end
           end
         end
         STATE_HEADER: begin
@@ -436,12 +442,16 @@ module dispatch_unit
     batch_target[batch_tile] = 1'b1;
   end
 
+  // Edge 0 takes the read address, edge 1 the spine register and edge 2 the
+  // register beside the tile, which drives the tile's port register for edge 3
   assert property (@(posedge clk) disable iff (reset)
-    ($past(read_issue, 2) & ~$past(reset, 1)) |-> ((dispatch_valid & ~dispatch_header & $past(batch_target, 2)) != '0))
-    else $error("bin store read did not reach the tile port register stage in two cycles");
+    ($past(read_issue, 2) & ~$past(reset, 1)) |-> (spine_valid & ~spine_header))
+    else $error("bin store read data missed the spine dispatch register at edge 1");
 
-  assert property (@(posedge clk) disable iff (reset) read_issue |=> (spine_valid & ~spine_header))
-    else $error("bin store read data missed the spine dispatch register");
+  assert property (@(posedge clk) disable iff (reset)
+    ($past(read_issue, 3) & ~$past(reset, 1) & ~$past(reset, 2)) |->
+      ((dispatch_valid & ~dispatch_header & $past(batch_target, 3)) != '0))
+    else $error("bin store read data missed the register beside the tile at edge 2");
 
   assert property (@(posedge clk) disable iff (reset) forward_valid |-> !(read_pending | header_send))
     else $error("load beat collided with a batch beat on the spine");

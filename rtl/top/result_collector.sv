@@ -41,6 +41,8 @@ module result_collector
   localparam int BATCH_DEPTH = 3;
   localparam int ERROR_DEPTH = 4;
   localparam int SOURCES     = TILES + 1;
+  localparam int BEAT_BITS   = 64 + 2 + 4 + 1;
+  localparam int RECORD_BITS = 16 * ARRAY_ROWS;
 
   // ---------------------------------------------------------------- registers beside the tiles
   logic [TILES-1:0] beat_valid;
@@ -137,42 +139,54 @@ module result_collector
 
   // ---------------------------------------------------------------- per-tile beat queues
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
-    logic [63:0] queue_data [BEAT_DEPTH];
-    logic [1:0]  queue_slot [BEAT_DEPTH];
-    logic [3:0]  queue_quarter [BEAT_DEPTH];
-    logic        queue_last [BEAT_DEPTH];
-    logic [1:0]  queue_write;
-    logic [1:0]  queue_read;
-    logic [1:0]  queue_count;
-    logic [BEAT_DEPTH-1:0] queue_clk;
-    logic        queue_push;
-    logic        queue_pop;
-    logic        head_valid;
-    logic        head_odd;
-    logic [1:0]  head_slot;
-    logic        half_write;
-    logic [63:0] half [ARRAY_ROWS];
-    logic [ARRAY_ROWS-1:0] half_clk;
+    logic [BEAT_BITS-1:0]   queue_entry [BEAT_DEPTH];
+    logic [BEAT_BITS-1:0]   queue_head;
+    logic [1:0]             queue_write;
+    logic [1:0]             queue_read;
+    logic [1:0]             queue_count;
+    logic [BEAT_DEPTH-1:0]  queue_clk;
+    logic                   queue_push;
+    logic                   queue_pop;
+    logic                   head_valid;
+    logic [63:0]            head_data;
+    logic [1:0]             head_slot;
+    logic [3:0]             head_quarter;
+    logic                   head_last;
+    logic                   half_write;
+    logic [63:0]            half [ARRAY_ROWS];
+    logic [ARRAY_ROWS-1:0]  half_clk;
 
-    logic [15:0] record_id [BATCH_DEPTH][ARRAY_ROWS];
-    logic [1:0]  record_write;
-    logic [1:0]  record_read;
-    logic [1:0]  record_count;
+    logic [RECORD_BITS-1:0] record_entry [BATCH_DEPTH];
+    logic [RECORD_BITS-1:0] record_head;
+    logic [1:0]             record_write;
+    logic [1:0]             record_read;
+    logic [1:0]             record_count;
     logic [BATCH_DEPTH-1:0] record_clk;
-    logic        record_push;
-    logic        record_pop;
+    logic                   record_push;
+    logic                   record_pop;
 
     // Beat queue
-    assign beat_take[tile] = (queue_count != 2'(BEAT_DEPTH));
-    assign queue_push      = beat_valid[tile] & beat_take[tile];
-    assign head_valid      = (queue_count != 2'd0);
-    assign head_odd        = queue_quarter[queue_read][0];
-    assign head_slot       = queue_slot[queue_read];
-    assign half_write      = head_valid & ~head_odd;
-    assign queue_pop       = half_write | grant[tile];
+    always_comb begin
+      queue_head = queue_entry[0];
+      for (int entry = 1; entry < BEAT_DEPTH; entry++) begin
+        if (queue_read == 2'(entry)) begin
+          queue_head = queue_entry[entry];
+        end
+      end
+    end
+
+    assign {head_last, head_quarter, head_slot, head_data} = queue_head;
+
+    assign beat_take[tile]     = (queue_count != 2'(BEAT_DEPTH));
+    assign queue_push          = beat_valid[tile] & beat_take[tile];
+    assign head_valid          = (queue_count != 2'd0);
+    assign half_write          = head_valid & ~head_quarter[0];
+    assign queue_pop           = half_write | grant[tile];
     assign credit_return[tile] = queue_pop;
 
     for (genvar entry = 0; entry < BEAT_DEPTH; entry++) begin : g_entry
+      logic [BEAT_BITS-1:0] entry_beat;
+
       clock_gate u_queue_gate (
         .clk         (clk),
         .enable      ((queue_push & (queue_write == 2'(entry))) | reset),
@@ -180,22 +194,11 @@ module result_collector
         .gated_clk   (queue_clk[entry])
       );
 
-      logic [63:0] entry_data;
-      logic [1:0]  entry_slot;
-      logic [3:0]  entry_quarter;
-      logic        entry_last;
-
       always_ff @(posedge queue_clk[entry]) begin
-        entry_data    <= beat_data[tile];
-        entry_slot    <= beat_slot[tile];
-        entry_quarter <= beat_quarter[tile];
-        entry_last    <= beat_last[tile];
+        entry_beat <= {beat_last[tile], beat_quarter[tile], beat_slot[tile], beat_data[tile]};
       end
 
-      assign queue_data[entry]    = entry_data;
-      assign queue_slot[entry]    = entry_slot;
-      assign queue_quarter[entry] = entry_quarter;
-      assign queue_last[entry]    = entry_last;
+      assign queue_entry[entry] = entry_beat;
     end
 
     always_ff @(posedge clk) begin
@@ -216,6 +219,8 @@ module result_collector
 
     // Half-chunk registers, one for each segment slot
     for (genvar slot = 0; slot < ARRAY_ROWS; slot++) begin : g_half
+      logic [63:0] entry_half;
+
       clock_gate u_half_gate (
         .clk         (clk),
         .enable      ((half_write & (head_slot == 2'(slot))) | reset),
@@ -223,10 +228,8 @@ module result_collector
         .gated_clk   (half_clk[slot])
       );
 
-      logic [63:0] entry_half;
-
       always_ff @(posedge half_clk[slot]) begin
-        entry_half <= queue_data[queue_read];
+        entry_half <= head_data;
       end
 
       assign half[slot] = entry_half;
@@ -234,10 +237,21 @@ module result_collector
 
     // Batch record: segment IDs of the batches sent to this tile
     assign record_push      = batch_push & (batch_tile == 2'(tile));
-    assign record_pop       = grant[tile] & queue_last[queue_read];
+    assign record_pop       = grant[tile] & head_last;
     assign batch_room[tile] = (record_count != 2'(BATCH_DEPTH));
 
+    always_comb begin
+      record_head = record_entry[0];
+      for (int entry = 1; entry < BATCH_DEPTH; entry++) begin
+        if (record_read == 2'(entry)) begin
+          record_head = record_entry[entry];
+        end
+      end
+    end
+
     for (genvar entry = 0; entry < BATCH_DEPTH; entry++) begin : g_record
+      logic [RECORD_BITS-1:0] entry_ids;
+
       clock_gate u_record_gate (
         .clk         (clk),
         .enable      ((record_push & (record_write == 2'(entry))) | reset),
@@ -245,15 +259,11 @@ module result_collector
         .gated_clk   (record_clk[entry])
       );
 
-      logic [15:0] entry_id [ARRAY_ROWS];
-
       always_ff @(posedge record_clk[entry]) begin
-        for (int slot = 0; slot < ARRAY_ROWS; slot++) begin
-          entry_id[slot] <= batch_id[slot];
-        end
+        entry_ids <= {batch_id[3], batch_id[2], batch_id[1], batch_id[0]};
       end
 
-      assign record_id[entry] = entry_id;
+      assign record_entry[entry] = entry_ids;
     end
 
     always_ff @(posedge clk) begin
@@ -273,10 +283,10 @@ module result_collector
     end
 
     // An odd quarter completes a chunk with the half held for its slot
-    assign request[tile]      = head_valid & head_odd;
-    assign source_data[tile]  = {queue_data[queue_read], half[head_slot]};
-    assign source_id[tile]    = record_id[record_read][head_slot];
-    assign source_chunk[tile] = queue_quarter[queue_read][3:1];
+    assign request[tile]      = head_valid & head_quarter[0];
+    assign source_data[tile]  = {head_data, half[head_slot]};
+    assign source_id[tile]    = record_head[16 * head_slot +: 16];
+    assign source_chunk[tile] = head_quarter[3:1];
 
     assert property (@(posedge clk) disable iff (reset) queue_count <= 2'(BEAT_DEPTH))
       else $error("result beat queue overrun");

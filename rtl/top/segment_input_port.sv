@@ -19,100 +19,82 @@ module segment_input_port (
   input  logic         head_take
 );
 
-  logic         input_valid;
-  logic [127:0] input_data;
-  logic [127:0] skid_data [2];
-  logic [1:0]   skid_count;
-  logic         skid_read;
-  logic         skid_write;
+  logic         skid_valid;
+  logic [127:0] skid_data;
   logic         accept;
-  logic         skid_push;
-  logic         skid_pop;
-  logic [1:0]   skid_count_next;
-  logic         input_clk;
-  logic [1:0]   skid_clk;
+  logic         head_free;
+  logic         head_load;
+  logic         skid_load;
+  logic         skid_valid_next;
+  logic         head_clk;
+  logic         skid_clk;
 
-  assign accept = seg_in_valid & seg_in_ready;
-
-  // ---------------------------------------------------------------- head selection
-  assign head_valid = (skid_count != 2'd0) | input_valid;
-  assign head_data  = (skid_count != 2'd0) ? skid_data[skid_read] : input_data;
-
-  // The input beat moves into the skid buffer unless it is taken directly
-  assign skid_pop  = head_take & (skid_count != 2'd0);
-  assign skid_push = input_valid & ~(head_take & (skid_count == 2'd0));
-
-  assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+  assign accept    = seg_in_valid & seg_in_ready;
+  assign head_free = ~head_valid | head_take;
+  assign head_load = head_free & (skid_valid | accept);
+  assign skid_load = accept & ~(head_free & ~skid_valid);
 
   // ---------------------------------------------------------------- input register
-  clock_gate u_input_gate (
+  // The head register takes the port beat unless the skid register holds an
+  // older one, so the bucketing unit reads a register and no multiplexer
+  clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (accept | reset),
+    .enable      (head_load | reset),
     .test_enable (scan_en),
-    .gated_clk   (input_clk)
+    .gated_clk   (head_clk)
   );
 
-  always_ff @(posedge input_clk) begin
-    input_data <= seg_in_data;
+  always_ff @(posedge head_clk) begin
+    head_data <= skid_valid ? skid_data : seg_in_data;
+  end
+
+  // ---------------------------------------------------------------- skid register
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load | reset),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= seg_in_data;
+  end
+
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (head_free) begin
+      skid_valid_next = skid_valid & accept;
+    end else if (accept) begin
+      skid_valid_next = 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      input_valid <= 1'b0;
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      input_valid <= accept;
-    end
-  end
-
-  // ---------------------------------------------------------------- skid buffer
-  for (genvar entry = 0; entry < 2; entry++) begin : g_skid
-    clock_gate u_skid_gate (
-      .clk         (clk),
-      .enable      ((skid_push & (skid_write == entry[0])) | reset),
-      .test_enable (scan_en),
-      .gated_clk   (skid_clk[entry])
-    );
-
-    logic [127:0] entry_data;
-
-    always_ff @(posedge skid_clk[entry]) begin
-      entry_data <= input_data;
-    end
-
-    assign skid_data[entry] = entry_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      skid_count <= 2'd0;
-      skid_read  <= 1'b0;
-      skid_write <= 1'b0;
-    end else begin
-      skid_count <= skid_count_next;
-      if (skid_pop) begin
-        skid_read <= ~skid_read;
+      if (head_free) begin
+        head_valid <= skid_valid | accept;
       end
-      if (skid_push) begin
-        skid_write <= ~skid_write;
-      end
+      skid_valid <= skid_valid_next;
     end
   end
 
   // ---------------------------------------------------------------- ready
-  // Ready leaves room for the beat in the input register and one more in flight.
-  // The raw reset input also clears it, so that no beat is taken in the first
-  // cycle of a reset.
+  // Ready stays high while the skid register is empty. The raw reset input
+  // also clears it, so that no beat is taken in the first cycle of a reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       seg_in_ready <= 1'b0;
     end else begin
-      seg_in_ready <= reset_request_n & ((skid_count_next + {1'b0, accept}) <= 2'd1);
+      seg_in_ready <= reset_request_n & ~skid_valid_next;
     end
   end
 
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (reset) skid_count <= 2'd2)
-    else $error("input skid buffer overrun");
+  assert property (@(posedge clk) disable iff (reset) !(accept & skid_valid & ~head_free))
+    else $error("input skid register overrun");
 
   assert property (@(posedge clk) disable iff (reset) head_take |-> head_valid)
     else $error("input head taken while empty");
