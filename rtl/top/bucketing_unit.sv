@@ -109,7 +109,7 @@ module bucketing_unit
   logic [5:0]  bin_head [BINS];
   logic [5:0]  bin_tail [BINS];
   logic [6:0]  bin_count [BINS];
-  logic [6:0]  flush_left [BINS];
+  logic [BINS-1:0] flush_pending;
   logic [6:0]  bin_ready [BINS];
 
   // ---------------------------------------------------------------- packet decode
@@ -434,14 +434,22 @@ module bucketing_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int entry = 0; entry < STORE_CHUNKS; entry++) begin
-        chunk_link[entry] <= 6'd0;
-      end
-    end else if (chunk_step) begin
-      chunk_link[write_chunk] <= next_chunk;
+  for (genvar entry = 0; entry < STORE_CHUNKS; entry++) begin : g_link
+    logic [5:0] entry_link;
+    logic       link_clk;
+
+    clock_gate u_link_gate (
+      .clk         (clk),
+      .enable      ((chunk_step & (write_chunk == 6'(entry))) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      entry_link <= next_chunk;
     end
+
+    assign chunk_link[entry] = entry_link;
   end
 
   assign link_next = chunk_link[link_chunk];
@@ -469,7 +477,7 @@ module bucketing_unit
         bin_head[bin]   <= 6'd0;
         bin_tail[bin]   <= 6'd0;
         bin_count[bin]  <= 7'd0;
-        flush_left[bin] <= 7'd0;
+        flush_pending[bin] <= 1'b0;
       end else begin
         if (bin_push[bin] & ~bin_pop[bin]) begin
           bin_count[bin] <= bin_count[bin] + 7'd1;
@@ -485,9 +493,9 @@ module bucketing_unit
           bin_head[bin] <= pop_next;
         end
         if (take_flush) begin
-          flush_left[bin] <= bin_count[bin] - {6'd0, bin_pop[bin]};
-        end else if (bin_pop[bin] & (flush_left[bin] != 7'd0)) begin
-          flush_left[bin] <= flush_left[bin] - 7'd1;
+          flush_pending[bin] <= (bin_count[bin] != 7'd0) & ~(bin_pop[bin] & (bin_ready[bin] == 7'd1));
+        end else if (bin_pop[bin] & (bin_ready[bin] == 7'd1)) begin
+          flush_pending[bin] <= 1'b0;
         end
       end
     end
@@ -507,14 +515,22 @@ module bucketing_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int entry = 0; entry < DESCRIPTORS; entry++) begin
-        descriptor_next[entry] <= 6'd0;
-      end
-    end else if (link_pending) begin
-      descriptor_next[link_from] <= link_to;
+  for (genvar entry = 0; entry < DESCRIPTORS; entry++) begin : g_next
+    logic [5:0] entry_next;
+    logic       next_clk;
+
+    clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      ((link_pending & (link_from == 6'(entry))) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      entry_next <= link_to;
     end
+
+    assign descriptor_next[entry] = entry_next;
   end
 
   assign bin_ready_count = (bin_ready[dispatch_bin] >= 7'd4) ? 3'd4 : bin_ready[dispatch_bin][2:0];
@@ -544,7 +560,7 @@ module bucketing_unit
       for (int bin = 0; bin < BINS; bin++) begin
         bin_full[bin]    <= (bin_ready[bin] >= 7'd4);
         bin_partial[bin] <= (bin_ready[bin] != 7'd0) &
-                            ((flush_left[bin] != 7'd0) | (at_header & is_config) | (space_wait & ~full_waiting));
+                            (flush_pending[bin] | (at_header & is_config) | (space_wait & ~full_waiting));
       end
     end
   end
