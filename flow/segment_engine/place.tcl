@@ -5,8 +5,132 @@
 source flow/segment_engine/setup.tcl
 load_stage 1_floorplan
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
 set_routing_layers -signal $min_signal_layer-$max_signal_layer \
                    -clock  $min_clock_layer-$max_clock_layer
+
+# ---------------------------------------------------------------- registers beside the tiles
+# The top's last dispatch register and first result register of every tile
+# port sit in a row beside the port's pin, with any inverter between them,
+# and stay there while the rest is placed. The long spine wires then lie
+# before and after them, and all four tiles see the same short port wire.
+proc is_register {inst} {
+  regexp {^S?DFF} [[$inst getMaster] getName]
+}
+
+proc is_inverter_or_buffer {inst} {
+  regexp {^(INV|BUF)} [[$inst getMaster] getName]
+}
+
+# Cells from the tile pin to its register, register last; empty where the
+# pin's net branches or reaches no register within three cells
+proc port_chain {iterm} {
+  set chain {}
+  set from  $iterm
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set net [$from getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
+      return {}
+    }
+    set other [lsearch -inline -not -exact [$net getITerms] $from]
+    set inst  [$other getInst]
+    lappend chain $inst
+    if {[is_register $inst]} {
+      return $chain
+    }
+    if {![is_inverter_or_buffer $inst]} {
+      return {}
+    }
+    set from [lsearch -inline -not -exact \
+      [lmap term [$inst getITerms] { if {[[$term getMTerm] getSigType] eq "SIGNAL"} { set term } else continue }] $other]
+  }
+  return {}
+}
+
+# Free stretches of the row pieces beside a tile: the next free x of each,
+# counted outward from the tile edge, past the end cap
+proc rows_beside {tile gap} {
+  set box   [$tile getBBox]
+  set west  [expr {([$box xMin] + [$box xMax]) / 2 < [[$::block getDieArea] xMax] / 2}]
+  set rows  {}
+  foreach row [$::block getRows] {
+    set r [$row getBBox]
+    if {[$r yMax] <= [$box yMin] || [$r yMin] >= [$box yMax]} continue
+    if {$west && abs([$r xMin] - [$box xMax]) < $gap} {
+      dict set rows [$r yMin] [list $row [expr {[$r xMin] + $gap}] 1]
+    } elseif {!$west && abs([$r xMax] - [$box xMin]) < $gap} {
+      dict set rows [$r yMin] [list $row [expr {[$r xMax] - $gap}] -1]
+    }
+  }
+  return $rows
+}
+
+# Taps and end caps, the only cells placed so far, by row
+set taps {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+set held {}
+foreach tile_name {u_tile_nw u_tile_sw u_tile_ne u_tile_se} {
+  set tile  [$block findInst $tile_name]
+  set rows  [rows_beside $tile [expr {round(2.0 * $dbu)}]]
+  set ys    [lsort -integer [dict keys $rows]]
+  set moved 0
+  foreach iterm [$tile getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set chain [port_chain $iterm]
+    if {![llength $chain]} continue
+    set pin_box [$iterm getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    # Nearest row piece with room, closest to the pin first
+    set order [lsort -command {apply {{a b} {
+      expr {abs($a - $::pin_y) < abs($b - $::pin_y) ? -1 : (abs($a - $::pin_y) > abs($b - $::pin_y))}
+    }}} $ys]
+    foreach y [lrange $order 0 7] {
+      lassign [dict get $rows $y] row x step
+      set origin [[$row getBBox] xMin]
+      set site_width [[$row getSite] getWidth]
+      set width 0
+      foreach inst $chain { incr width [[$inst getMaster] getWidth] }
+
+      # Step past the taps already in the row
+      while 1 {
+        set left  [expr {$step > 0 ? $x : $x - $width}]
+        set left  [expr {$origin + (($left - $origin) / $site_width) * $site_width}]
+        set right [expr {$left + $width}]
+        set blocked 0
+        foreach span [dict get $taps $y] {
+          lassign $span tap_left tap_right
+          if {$left < $tap_right && $right > $tap_left} {
+            set x [expr {$step > 0 ? $tap_right : $tap_left}]
+            set blocked 1
+          }
+        }
+        if {!$blocked} break
+      }
+
+      # The cell nearest the pin goes next to the tile
+      set cursor $left
+      foreach inst [expr {$step > 0 ? $chain : [lreverse $chain]}] {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $cursor $y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr cursor [[$inst getMaster] getWidth]
+      }
+      dict set rows $y [list $row [expr {$step > 0 ? $right : $left}] $step]
+      incr moved
+      break
+    }
+  }
+  puts [format "place: %s, %d port registers held beside their pins" $tile_name $moved]
+}
 
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density $place_density
@@ -22,6 +146,11 @@ repair_timing -setup
 # ---------------------------------------------------------------- legal placement
 detailed_placement
 check_placement -verbose
+
+# Later stages may move the port registers again
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # ---------------------------------------------------------------- report and save
 estimate_parasitics -placement
