@@ -8,9 +8,9 @@ import os
 import random
 import sys
 
-import numpy as np
+sys.dont_write_bytecode = True
 
-import sbe_model as sbe
+import sbe_model as sbe  # noqa: E402
 
 # ---------------------------------------------------------------- stimulus operations
 OP_BEAT = 0x01
@@ -34,6 +34,10 @@ RECORD_NO_RESULT = 1 << 17
 # Outstanding segments that keep every header inside the store's 64 chunks
 # and 64 descriptors: 14 waiting segments hold at most 56 chunks.
 SAFE_WINDOW = 15
+
+# A window at least this large never waits on segments that sit in bins of
+# fewer than four, of which there are at most 3 x 16.
+OPEN_WINDOW = 49
 
 RUNS = [
     ("workload", None),
@@ -64,6 +68,8 @@ class Run:
         self.engine = sbe.Engine()
         self.entries = []
         self.window = SAFE_WINDOW
+        self.large_window_safe = False
+        self.diverged = False
         self.sent = 0
         self.timing_check = True
         self.next_id = self.random.randrange(0x10000)
@@ -90,8 +96,26 @@ class Run:
         self.op(OP_WAIT_OUTSTANDING, count)
 
     def drain(self):
+        if self.open_segments():
+            raise sbe.StimulusError("%s waits for segments that no batch holds" % self.name)
         self.op(OP_WAIT_OUTSTANDING, 0)
         self.engine.batches_sent()
+        self.diverged = False
+
+    def open_segments(self):
+        return sum(len(queue) for queue in self.engine.bins)
+
+    def hold_window(self):
+        """Wait until a header fits the window, and never for segments that
+        wait for a fourth member of their bin."""
+        if self.window <= SAFE_WINDOW:
+            if self.diverged or self.open_segments() > self.window - 1:
+                self.flush()
+        elif self.window < OPEN_WINDOW and not self.large_window_safe:
+            raise sbe.StimulusError("%s: window %d can wait on open bins" % (self.name, self.window))
+        else:
+            self.diverged = True
+        self.wait_outstanding(self.window - 1)
 
     def ready_percent(self, percent):
         self.op(OP_READY_PERCENT, percent)
@@ -135,10 +159,12 @@ class Run:
     def load_weights(self, tile, slot, group, weights, gap=0, inner_gap=None, header_noise=0):
         header = sbe.header_load(sbe.PACKET_WEIGHTS, tile, slot, group) | header_noise
         self.packet(header, sbe.weight_beats(weights), gap, inner_gap)
+        self.diverged = False
 
     def load_scales(self, tile, slot, group, scales, gap=0, inner_gap=None, header_noise=0):
         header = sbe.header_load(sbe.PACKET_SCALES, tile, slot, group) | header_noise
         self.packet(header, sbe.scale_beats(scales), gap, inner_gap)
+        self.diverged = False
 
     def load_group(self, group, places, weights=None, scales=None):
         weights = weights if weights is not None else self.random_weights()
@@ -150,14 +176,18 @@ class Run:
 
     def thresholds(self, group, values, gap=0, header_noise=0):
         self.packet(sbe.header_threshold(group, values) | header_noise, [], gap)
+        self.diverged = False
 
     def flush(self, gap=0, header_noise=0):
         self.packet(sbe.header_flush() | header_noise, [], gap)
+        self.diverged = False
 
     def segment(self, group, length, rows=None, gap=0, inner_gap=None, window=True,
                 segment_id=None, header_noise=0, row_style="uniform"):
         if window:
-            self.wait_outstanding(self.window - 1)
+            self.hold_window()
+        else:
+            self.diverged = True
         segment_id = self.new_id() if segment_id is None else segment_id
         if rows is None:
             rows = [self.random_row(row_style) for _ in range(min(length, sbe.MAX_ROWS))]
@@ -211,6 +241,8 @@ class Run:
     def write(self, folder):
         if self.engine.header is not None:
             raise sbe.StimulusError("%s ends inside a packet" % self.name)
+        if self.open_segments():
+            raise sbe.StimulusError("%s ends with segments in open bins" % self.name)
         self.op(OP_END)
         limit = int(1.5 * self.estimate()) + 20000
         base = os.path.join(folder, self.name)
@@ -290,6 +322,7 @@ def build_workload(run, batches_per_bin=12, window=40):
     # The window keeps the store under 48 chunks, so no header waits
     # for space and the batches are the model's.
     run.window = window
+    run.large_window_safe = True
     order = [0, 2, 1, 3]
     lengths = []
     for _ in range(batches_per_bin):
@@ -582,10 +615,13 @@ def build_slots(run):
     for tile, slot in [(sw, 0), (se, 0), (ne, 0)]:
         run.load_weights(tile, slot, 0, weights0)
         run.load_scales(tile, slot, 0, scales0)
+    # one group and two classes leave at most six segments in open bins
     run.window = 40
+    run.large_window_safe = True
     for _ in range(24):
         run.segment(0, run.random.randrange(1, 9))
     run.window = SAFE_WINDOW
+    run.large_window_safe = False
     run.flush()
 
     # contents differ for a while with no group-0 segment, then agree again
@@ -653,7 +689,7 @@ def build_backpressure(run):
     start(run)
     run.timing_check = False
     load_all_groups(run)
-    run.window = 40
+    run.window = 64
 
     # everything in flight, results held back for long stretches
     run.ready_hold(6000)
@@ -686,7 +722,6 @@ def build_reset(run):
     run.timing_check = True
     contents = load_all_groups(run)
     run.thresholds(0, (1, 2, 3))
-    run.window = 24
     for _ in range(12):
         run.segment(run.random.randrange(4), run.random.randrange(1, 17))
 
@@ -758,7 +793,7 @@ def build_random(run):
     for _ in range(100):
         choice = run.random.random()
         if choice < 0.80:
-            run.window = run.random.choice((8, 15, 30, 64))
+            run.window = run.random.choice((8, 15, 64))
             length = run.random.choice((run.random.randrange(7), run.random.randrange(17)))
             if run.random.random() < 0.03:
                 length = run.random.randrange(17, 32)

@@ -232,23 +232,30 @@ module segment_engine_tb;
     outstanding++;
     if (figure_armed && !figure_started) begin
       figure_started = 1'b1;
-      figure_first = cycle;
+      figure_first = cycle - 1;
     end
   endfunction
 
   // ---------------------------------------------------------------- stimulus driver
+  // Inputs change at the falling edge. A beat presented there moves at the
+  // next rising edge when ready, which comes from a register, is already 1.
   bit present_in_reset = 1'b0;
   bit presented        = 1'b0;
 
   task automatic present_beat(logic [127:0] data);
-    seg_in_valid <= 1'b1;
-    seg_in_data <= data;
+    seg_in_valid = 1'b1;
+    seg_in_data = data;
   endtask
 
   task automatic idle_beat();
-    seg_in_valid <= 1'b0;
-    seg_in_data <= {$urandom, $urandom, $urandom, $urandom};
+    seg_in_valid = 1'b0;
+    seg_in_data = {$urandom, $urandom, $urandom, $urandom};
   endtask
+
+  function automatic bit input_moves();
+    return seg_in_ready === 1'b1 && rst_n === 1'b1
+           && reset_delayed_1 === 1'b1 && reset_delayed_2 === 1'b1;
+  endfunction
 
   initial begin
     logic [7:0]   operation;
@@ -265,15 +272,15 @@ module segment_engine_tb;
           if (!presented) begin
             for (int g = 0; g < int'(argument[15:0]); g++) begin
               idle_beat();
-              @(posedge clk);
+              @(negedge clk);
             end
             present_beat(data);
           end
           presented = 1'b0;
-          do begin
-            @(posedge clk);
-          end while (!(seg_in_ready === 1'b1 && rst_n === 1'b1
-                       && reset_delayed_1 === 1'b1 && reset_delayed_2 === 1'b1));
+          while (!input_moves()) begin
+            @(negedge clk);
+          end
+          @(negedge clk);
           last_progress = cycle;
           if (argument[16]) begin
             header_taken(data);
@@ -284,13 +291,13 @@ module segment_engine_tb;
         OP_IDLE: begin
           repeat (int'(argument)) begin
             idle_beat();
-            @(posedge clk);
+            @(negedge clk);
           end
         end
 
         OP_WAIT_OUTSTANDING: begin
           while (outstanding > int'(argument)) begin
-            @(posedge clk);
+            @(negedge clk);
           end
         end
 
@@ -308,9 +315,9 @@ module segment_engine_tb;
 
         OP_RESET: begin
           idle_beat();
-          rst_n <= 1'b0;
+          rst_n = 1'b0;
           for (int c = 0; c < int'(argument); c++) begin
-            @(posedge clk);
+            @(negedge clk);
             // a header held valid from the third cycle of reset on
             if (present_in_reset && c == 2) begin
               for (int n = i + 1; n <= entries; n++) begin
@@ -323,7 +330,7 @@ module segment_engine_tb;
             end
           end
           present_in_reset = 1'b0;
-          rst_n <= 1'b1;
+          rst_n = 1'b1;
         end
 
         OP_MARK_START: begin
@@ -344,10 +351,10 @@ module segment_engine_tb;
 
         OP_END: begin
           while (outstanding > 0) begin
-            @(posedge clk);
+            @(negedge clk);
           end
           repeat (QUIET_CYCLES) begin
-            @(posedge clk);
+            @(negedge clk);
           end
           end_checks();
           finish_run();
@@ -383,14 +390,14 @@ module segment_engine_tb;
   endtask
 
   // ---------------------------------------------------------------- result ready
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (ready_hold > 0) begin
-      ready_hold <= ready_hold - 1;
-      res_out_ready <= 1'b0;
+      ready_hold = ready_hold - 1;
+      res_out_ready = 1'b0;
     end else if (ready_percent >= 100) begin
-      res_out_ready <= 1'b1;
+      res_out_ready = 1'b1;
     end else begin
-      res_out_ready <= ($urandom_range(99) < ready_percent);
+      res_out_ready = ($urandom_range(99) < ready_percent);
     end
   end
 
@@ -501,17 +508,18 @@ module segment_engine_tb;
     reset_delayed_2 <= reset_delayed_1;
     reset_delayed_1 <= rst_n;
 
+    // Outputs from the unknown start state are first judged one cycle later
     if (in_reset) begin
       reset_acted <= 1'b1;
       if (!reset_cancelled) begin
         cancel_outstanding();
         reset_cancelled <= 1'b1;
       end
-      if (seg_in_ready !== 1'b0) begin
-        fail("seg_in_ready is not low in reset");
+      if (reset_acted && seg_in_ready !== 1'b0) begin
+        fail($sformatf("seg_in_ready is %b in reset", seg_in_ready));
       end
-      if (res_out_valid !== 1'b0) begin
-        fail("res_out_valid is not low in reset");
+      if (reset_acted && res_out_valid !== 1'b0) begin
+        fail($sformatf("res_out_valid is %b in reset", res_out_valid));
       end
       stalled <= 1'b0;
     end else if (reset_acted) begin
