@@ -305,6 +305,9 @@ module segment_engine
   /* verilator lint_on PINCONNECTEMPTY */
 
   // ---------------------------------------------------------------- checks
+  assert property (@(posedge clk) !rst_n |=> !seg_in_ready)
+    else $error("segment input ready in the cycle after reset was requested");
+
   assert property (@(posedge clk) !reset_n_q |=> !seg_in_ready)
     else $error("segment input ready during reset");
 
