@@ -431,8 +431,17 @@ module dispatch_unit
     end
   end
 
-  assign engine_quiet = (state == STATE_IDLE) & ~read_pending & ~spine_valid & (dispatch_valid == '0) &
-                        credits_home & (tile_idle == '1) & (quiet_count == 3'd7);
+  // Registered, because the idle flags come from beside the tiles. A cycle of
+  // delay is safe: only the bucketing unit starts new work for the tiles, and
+  // it waits for this flag first.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      engine_quiet <= 1'b0;
+    end else begin
+      engine_quiet <= (state == STATE_IDLE) & ~choose & ~read_pending & ~spine_valid & (dispatch_valid == '0) &
+                      ~forward_valid & credits_home & (tile_idle == '1) & (quiet_count == 3'd7);
+    end
+  end
 
   // ---------------------------------------------------------------- checks
   logic [TILES-1:0] batch_target;
