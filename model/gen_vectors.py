@@ -314,20 +314,23 @@ def random_length_for_class(run, group, klass):
 # Runs
 # ============================================================================
 
-def build_workload(run, batches_per_bin=12, window=40):
+def build_workload(run, batches_per_bin=16, window=40):
     start(run)
     load_all_groups(run)
 
-    # Four bins of class 3, batches in turn over the two tile pairs.
-    # The window keeps the store under 48 chunks, so no header waits
-    # for space and the batches are the model's.
+    # Four bins of class 3, batches in turn over the two tile pairs. The
+    # window keeps the store under 48 chunks, so no header waits for space
+    # and the batches are the model's. Every batch has one segment of 16
+    # rows, so that all four tiles get the same work.
     run.window = window
     run.large_window_safe = True
     order = [0, 2, 1, 3]
     lengths = []
     for _ in range(batches_per_bin):
         for group in order:
-            lengths.append((group, [run.random.randrange(13, 17) for _ in range(4)]))
+            batch = [run.random.randrange(13, 17) for _ in range(3)]
+            batch.insert(run.random.randrange(4), 16)
+            lengths.append((group, batch))
     rows_total = sum(max(batch) for _, batch in lengths)
     run.op(OP_MARK_START, rows_total)
     run.figure_rows = rows_total
