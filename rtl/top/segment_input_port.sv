@@ -83,7 +83,8 @@ module segment_input_port (
 
   // ---------------------------------------------------------------- ready
   // Ready stays high while the skid register is empty. The raw reset input
-  // also clears it, so that no beat is taken in the first cycle of a reset.
+  // also clears it, so that no beat is taken at the edge where the registered
+  // reset first acts.
   always_ff @(posedge clk) begin
     if (reset) begin
       seg_in_ready <= 1'b0;
