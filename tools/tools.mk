@@ -28,5 +28,17 @@ define run_layout
 	@echo "layout: $(2) -> $(3)"
 	@$(1) laypnr -no_init -no_splash -threads $(THREADS) -exit $(2) > $(3) 2>&1 \
 	  || { tail -30 $(3); exit 1; }
-	@grep -E "^(floorplan|place|scan|[0-9]_[a-z_]+):" $(3) || true
+	@grep -E "^(floorplan|scan [a-z]+|[0-9]_[a-z_]+):" $(3) || true
+endef
+
+# ---------------------------------------------------------------- equivalence
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# $(call run_equivalence,TOP,NETLIST,STAGES,WORK,SOURCES)
+define run_equivalence
+	@echo "equivalence: $(2) against the RTL of $(1) in $(4)"
+	@EQ_LIBS="$(call corner_libs,SS) $(MACRO_LIBS)" THREADS=$(THREADS) \
+	tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) > $(4).log 2>&1 \
+	  || { tail -30 $(4).log; exit 1; }
+	@tail -3 $(4).log
 endef
