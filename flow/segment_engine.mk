@@ -82,9 +82,9 @@ $(TOP_BUILD)/reports/2_place/congestion.rpt: $(TOP_BUILD)/2_place.odb flow/$(TOP
 $(TOP)-congestion: $(TOP_BUILD)/reports/2_place/congestion.rpt
 
 # ---------------------------------------------------------------- picture
-$(TOP_BUILD)/2_place.png: $(TOP_BUILD)/2_place.def flow/lib/picture.tcl
+$(TOP_BUILD)/2_place.png: $(TOP_BUILD)/2_place.def flow/$(TOP)/picture.tcl
 	TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(TOP_BUILD)/logs/2_picture.log 2>&1
+	openroad -no_init -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/logs/2_picture.log 2>&1
 
 $(TOP)-picture: $(TOP_BUILD)/2_place.png

@@ -73,20 +73,33 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer \
                    -clock  $min_clock_layer-$max_clock_layer
 
-# The upper rail of the row under the notch face would lie on the outline,
-# where the grid leaves it out, so that row ends at the spine's east edge
-set face      [expr {round($notch_south * $dbu)}]
-set face_west [expr {round($spine_east * $dbu)}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] == $face && [$box xMax] > $face_west} {
+# Rows are cut where no cell may stand: the pieces left and right of the
+# span remain
+proc cut_rows_in {x0 y0 x1 y1} {
+  lassign [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $::dbu)} }] x0 y0 x1 y1
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site   [$row getSite]
+    set step   [$site getWidth]
     set name   [$row getName]
     set orient [$row getOrient]
-    set sites  [expr {($face_west - [$box xMin]) / [$site getWidth]}]
     odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites [$site getWidth]
+    set west [expr {($x0 - [$box xMin]) / $step}]
+    if {$west > 0} {
+      odb::dbRow_create $::block ${name}_w $site [$box xMin] [$box yMin] $orient HORIZONTAL $west $step
+    }
+    set start [expr {[$box xMin] + (($x1 - [$box xMin] + $step - 1) / $step) * $step}]
+    if {$start < [$box xMax]} {
+      odb::dbRow_create $::block ${name}_e $site $start [$box yMin] $orient HORIZONTAL \
+        [expr {([$box xMax] - $start) / $step}] $step
+    }
   }
 }
+
+# The upper rail of the row under the notch face would lie on the outline,
+# where the grid leaves it out, so that row ends at the spine's east edge
+cut_rows_in $spine_east [expr {$notch_south - $row_height / 2}] $die_width $notch_south
 
 # ---------------------------------------------------------------- notch
 # The notch lies outside the outline. A placement blockage and obstructions
@@ -150,19 +163,53 @@ create_blockage -soft -region [list \
   [expr {$store_west + $sram_width + $macro_halo}] $store_south \
   [expr {$store_east - $macro_halo}]               [expr {$store_north + $sram_height}]]
 
-# ---------------------------------------------------------------- pins
-# A row of pins on M5 tracks, each reaching into the die from the edge at y
-set m5_layer  [$tech findLayer $pin_layer]
-set m5_pitch  [microns [$m5_layer getPitchX]]
-set m5_offset [microns [$m5_layer getOffsetX]]
+# ---------------------------------------------------------------- power grid
+source flow/segment_engine/pdn.tcl
 
+# ---------------------------------------------------------------- pins
+# Pins go on M5 tracks after the grid, and each steps past the M5 supply
+# straps. A strap that had to stop short of a pin would leave the rails
+# along the edge without vias.
+set m5_layer   [$tech findLayer $pin_layer]
+set m5_pitch   [microns [$m5_layer getPitchX]]
+set m5_offset  [microns [$m5_layer getOffsetX]]
+set pin_width  [microns [$m5_layer getWidth]]
+set clearance  [expr {[microns [$m5_layer getSpacing]] + 0.05}]
+
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m5_layer} {
+        lappend straps [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+      }
+    }
+  }
+}
+
+proc clear_of_straps {x y0 y1} {
+  foreach strap $::straps {
+    lassign $strap sx0 sy0 sx1 sy1
+    set reach [expr {$::pin_width / 2 + $::clearance}]
+    if {$sy1 + $::clearance > $y0 && $sy0 - $::clearance < $y1 && $x + $reach > $sx0 && $x - $reach < $sx1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A row of pins from x onwards, each reaching into the die from the edge at y
 proc place_pin_row {names x step y inward} {
+  set y0 [expr {min($y, $y + $inward * $::pin_depth)}]
+  set y1 [expr {max($y, $y + $inward * $::pin_depth)}]
   foreach name $names {
-    set track  [expr {$::m5_offset + round(($x - $::m5_offset) / $::m5_pitch) * $::m5_pitch}]
-    set centre [expr {$y + $inward * $::pin_depth / 2}]
-    place_pin -pin_name $name -layer $::pin_layer -location [list $track $centre] \
-              -pin_size [list [microns [$::m5_layer getWidth]] $::pin_depth]
-    set x [expr {$x + $step}]
+    set track [expr {$::m5_offset + round(($x - $::m5_offset) / $::m5_pitch) * $::m5_pitch}]
+    while {![clear_of_straps $track $y0 $y1]} {
+      set track [expr {$track + $::m5_pitch}]
+    }
+    place_pin -pin_name $name -layer $::pin_layer -location [list $track [expr {($y0 + $y1) / 2}]] \
+              -pin_size [list $::pin_width $::pin_depth]
+    set x [expr {$track + $step}]
   }
 }
 
@@ -187,9 +234,6 @@ place_pin_row [concat res_out_valid res_out_ready res_out_error [bus res_out_chu
               [expr {$tile_width - 50.0}] 0.336 0 1
 place_pin_row [concat rst_n scan_en [bus scan_in 8] [bus scan_out 8]] \
               [expr {$tile_width + 5.0}] 0.48 0 1
-
-# ---------------------------------------------------------------- power grid
-source flow/segment_engine/pdn.tcl
 
 # ---------------------------------------------------------------- check and save
 proc inst_box {name} {
