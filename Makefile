@@ -1,0 +1,66 @@
+# ============================================================================
+# Makefile : builds every level of the segment engine
+# ============================================================================
+
+SHELL        := /bin/bash
+.DEFAULT_GOAL := all
+
+BUILD        ?= build
+THREADS      ?= 8
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# ---------------------------------------------------------------- kit views
+VT_FLAVOURS := LVT RVT SLVT
+
+# $(call corner_libs,SS|TT|FF): standard-cell Liberty of every flavour at one corner
+corner_libs = $(foreach vt,$(VT_FLAVOURS), \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+TECH_LEF  := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# The SRAM macros have one typical view, which serves every corner
+MACRO_NAMES := fakeram_256x64 fakeram7_128x64 fakeram_256x128
+MACRO_LIBS  := $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+MACRO_LEFS  := $(foreach m,$(MACRO_NAMES),$(LEF_DIR)/$(m).lef)
+
+# Cells kept out of synthesis and repair: the platform's small cells, which
+# crowd the pins; scan flops and clock gates, which come only by hand or by
+# the scan swap; DFFHQx4 and the other flops that have no scan twin; latches
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# Layout may resize scan flops and clock gates, but adds no other kind
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# ---------------------------------------------------------------- content stamps
+# A stage depends on a stamp of its inputs. The stamp is rewritten only when
+# their content or the stage's settings change, so a touched file or a fresh
+# checkout does not rebuild what is already built.
+# $(call content_stamp,STAMP,FILES,SETTINGS)
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.DELETE_ON_ERROR:
+
+# ---------------------------------------------------------------- tools and levels
+include tools/tools.mk
+-include flow/*.mk
+
+.PHONY: all
+all: $(ALL_TARGETS)

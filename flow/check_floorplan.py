@@ -1,0 +1,441 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : placed tile against floorplan and scan targets
+# ============================================================================
+"""Usage: check_floorplan.py --def PLACED.def --setup SETUP.tcl --lef FILE...
+
+Exits 0 when every check passes, 1 when one fails, 2 when a check cannot run.
+"""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+# ---------------------------------------------------------------- targets
+UTILIZATION_PCT = 52.0
+UTILIZATION_LOW = 50.0       # floorplan sized at 52% from the synthesized cells
+UTILIZATION_HIGH = 60.0      # scan flops and repair buffers come on top
+SCAN_CHAINS = 4
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+TOP_LAYER = "M6"
+SUPPLY_PIN_LAYER = "M6"
+MIN_SRAM_HALO_UM = 1.0
+MIN_PIN_CHANNEL_UM = 6.0
+CLOCK_PIN_WINDOW_UM = 1.0
+PIN_GROUPS = ["dispatch_", "result_", "scan_"]
+NORTH_ROW = {"weight_store": ("fakeram_256x64", 4), "scale_store": ("fakeram7_128x64", 1)}
+SOUTH_ROW = {"row_buffer": ("fakeram_256x64", 4)}        # unit settings name the instances
+NORTH_ORIENT = "N"           # R0: read data pins at the bottom, facing the array
+SOUTH_ORIENT = "FS"          # MX: read data pins at the top, facing the array
+SCAN_FLOP = re.compile(r"^SDFH")
+PASS_THROUGH = re.compile(r"^(BUF|HB)")
+
+
+class CheckError(Exception):
+    """A check that cannot run."""
+
+
+# ---------------------------------------------------------------- readers
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lefs(paths):
+    """Size of each macro and cell, and the direction of each pin."""
+    sizes = {}
+    directions = defaultdict(dict)
+    for path in paths:
+        macro = None
+        pin = None
+        site = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "SITE" and macro is None and len(words) == 2:
+                    site = words[1]
+                elif words[0] == "SIZE" and macro is None and site:
+                    sizes["site"] = (float(words[1]), float(words[3]))
+                    site = None
+                elif words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+                    pin = None
+    return sizes, directions
+
+
+def statements(text, section):
+    """The '- ... ;' statements of one DEF section, as token lists."""
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END\s+%s" % (section, section), text, re.S | re.M)
+    if not match:
+        raise CheckError("DEF has no %s section" % section)
+    body = match.group(1)
+    result = []
+    for item in re.split(r";\s*\n", body):
+        tokens = item.split()
+        if tokens and tokens[0] == "-":
+            result.append(tokens[1:])
+    return result
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {}
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units:
+        raise CheckError("DEF has no UNITS line")
+    scale = float(units.group(1))
+    design["scale"] = scale
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not die:
+        raise CheckError("DEF has no rectangular DIEAREA")
+    design["die"] = [int(value) / scale for value in die.groups()]
+
+    rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    if not rows:
+        raise CheckError("DEF has no rows")
+    design["rows"] = rows
+
+    components = {}
+    for tokens in statements(text, "COMPONENTS"):
+        name, master = tokens[0], tokens[1]
+        placed = None
+        for index, token in enumerate(tokens):
+            if token in ("PLACED", "FIXED", "FIRM", "COVER"):
+                placed = (int(tokens[index + 2]) / scale, int(tokens[index + 3]) / scale, tokens[index + 5], token)
+        components[name] = (master, placed)
+    design["components"] = components
+
+    pins = {}
+    for tokens in statements(text, "PINS"):
+        name = tokens[0]
+        info = {"net": tokens[tokens.index("NET") + 1] if "NET" in tokens else None,
+                "use": tokens[tokens.index("USE") + 1] if "USE" in tokens else "SIGNAL",
+                "layers": [], "rect": None, "at": None}
+        for index, token in enumerate(tokens):
+            if token == "LAYER":
+                info["layers"].append(tokens[index + 1])
+                if info["rect"] is None:
+                    info["rect"] = [int(tokens[index + k]) / scale for k in (3, 4, 7, 8)]
+            if token in ("PLACED", "FIXED", "COVER") and info["at"] is None:
+                info["at"] = (int(tokens[index + 2]) / scale, int(tokens[index + 3]) / scale)
+        pins[name] = info
+    design["pins"] = pins
+
+    nets = {}
+    routed_layers = set()
+    for tokens in statements(text, "NETS"):
+        name = tokens[0]
+        members = []
+        index = 1
+        while index < len(tokens) and tokens[index] == "(":
+            members.append((tokens[index + 1], tokens[index + 2]))
+            index += 4
+        nets[name] = members
+        for position, token in enumerate(tokens):
+            if token in ("ROUTED", "NEW", "FIXED") and position + 1 < len(tokens):
+                routed_layers.add(tokens[position + 1])
+    design["nets"] = nets
+    design["routed_layers"] = routed_layers
+
+    special_layers = set()
+    for tokens in statements(text, "SPECIALNETS"):
+        for position, token in enumerate(tokens):
+            if token in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and position + 1 < len(tokens):
+                special_layers.add(tokens[position + 1])
+    design["special_layers"] = special_layers
+    return design
+
+
+# ---------------------------------------------------------------- geometry
+def box(component, sizes):
+    master, placed = component
+    if placed is None:
+        return None
+    x, y, orient, _ = placed
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def core_box(design, sizes):
+    boxes = []
+    height = sizes["site"][1] * design["scale"]
+    for x, y, count_x, count_y, step_x, step_y in design["rows"]:
+        x, y, count_x, step_x = int(x), int(y), int(count_x), int(step_x)
+        boxes.append((x, y, x + count_x * step_x, y + height))
+    scale = design["scale"]
+    return (min(b[0] for b in boxes) / scale, min(b[1] for b in boxes) / scale,
+            max(b[2] for b in boxes) / scale, max(b[3] for b in boxes) / scale)
+
+
+# ---------------------------------------------------------------- checks
+def check_utilization(design, sizes, settings):
+    core = core_box(design, sizes)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for name, (master, placed) in design["components"].items():
+        if master not in sizes:
+            raise CheckError("no LEF size for %s" % master)
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        width, height = sizes[master]
+        used += width * height
+    percent = 100.0 * used / core_area
+    failures = []
+    if abs(float(settings.get("core_utilization", 0)) * 100.0 - UTILIZATION_PCT) > 0.01:
+        failures.append("setting core_utilization is %s, target %.2f" % (settings.get("core_utilization"), UTILIZATION_PCT / 100))
+    if not UTILIZATION_LOW <= percent <= UTILIZATION_HIGH:
+        failures.append("utilization %.1f%% outside %.0f..%.0f%%" % (percent, UTILIZATION_LOW, UTILIZATION_HIGH))
+    return failures, "utilization %.1f%% of a %.1f x %.1f um core" % (percent, core[2] - core[0], core[3] - core[1])
+
+
+def macros(design, sizes):
+    return {name: comp for name, comp in design["components"].items()
+            if comp[0].startswith("fakeram")}
+
+
+def check_macro_rows(design, sizes, settings):
+    core = core_box(design, sizes)
+    found = macros(design, sizes)
+    failures = []
+    for rows, orient, edge in ((NORTH_ROW, NORTH_ORIENT, "north"), (SOUTH_ROW, SOUTH_ORIENT, "south")):
+        for unit, (master, count) in rows.items():
+            prefix = settings.get(unit)
+            if prefix is None:
+                raise CheckError("setup names no instance for the %s" % unit)
+            members = [name for name, comp in found.items() if name.startswith(prefix + ".") and comp[0] == master]
+            if len(members) != count:
+                failures.append("%d %s SRAMs under %s, expected %d" % (len(members), master, unit, count))
+            for name in members:
+                placed = found[name][1]
+                if placed is None:
+                    failures.append("%s is not placed" % name)
+                    continue
+                if placed[2] != orient:
+                    failures.append("%s has orientation %s, expected %s" % (name, placed[2], orient))
+                if placed[3] not in ("FIXED", "FIRM"):
+                    failures.append("%s is %s, not fixed" % (name, placed[3]))
+                bounds = box(found[name], sizes)
+                if edge == "north" and abs(bounds[3] - core[3]) > 0.01:
+                    failures.append("%s top %.3f is not on the core's north edge %.3f" % (name, bounds[3], core[3]))
+                if edge == "south" and abs(bounds[1] - core[1]) > 0.01:
+                    failures.append("%s bottom %.3f is not on the core's south edge %.3f" % (name, bounds[1], core[1]))
+    return failures, "%d SRAMs in rows" % len(found)
+
+
+def check_keepouts(design, sizes, settings):
+    core = core_box(design, sizes)
+    halo = float(settings.get("sram_halo", 0))
+    channel = float(settings.get("sram_channel", 0))
+    failures = []
+    if halo < MIN_SRAM_HALO_UM:
+        failures.append("setting sram_halo %.2f um below %.2f" % (halo, MIN_SRAM_HALO_UM))
+    if channel < MIN_PIN_CHANNEL_UM:
+        failures.append("setting sram_channel %.2f um below %.2f" % (channel, MIN_PIN_CHANNEL_UM))
+    found = {name: box(comp, sizes) for name, comp in macros(design, sizes).items()}
+    for name, bounds in found.items():
+        if bounds is None:
+            continue
+        if bounds[0] < core[0] or bounds[1] < core[1] or bounds[2] > core[2] or bounds[3] > core[3]:
+            failures.append("%s lies outside the core" % name)
+        keepout = (bounds[0] - halo, bounds[1] - halo, bounds[2] + halo, bounds[3] + halo)
+        west = (bounds[0] - channel + 0.001, bounds[1], bounds[0], bounds[3])
+        if west[0] < core[0]:
+            failures.append("%s has no %.1f um pin channel inside the core" % (name, channel))
+        for other, other_bounds in found.items():
+            if other != name and other_bounds and overlap(other_bounds, keepout):
+                failures.append("%s lies in the keep-out of %s" % (other, name))
+            if other != name and other_bounds and overlap(other_bounds, west):
+                failures.append("%s blocks the pin channel of %s" % (other, name))
+    intruders = 0
+    for cell, comp in design["components"].items():
+        if comp[0].startswith("fakeram") or comp[1] is None:
+            continue
+        bounds = box(comp, sizes)
+        for name, macro_bounds in found.items():
+            if macro_bounds and overlap(bounds, (macro_bounds[0] - halo, macro_bounds[1] - halo,
+                                                 macro_bounds[2] + halo, macro_bounds[3] + halo)):
+                intruders += 1
+                if intruders <= 5:
+                    failures.append("cell %s lies in the keep-out of %s" % (cell, name))
+    if intruders > 5:
+        failures.append("%d cells in SRAM keep-outs in all" % intruders)
+    return failures, "halo %.1f um, pin channel %.1f um" % (halo, channel)
+
+
+def check_pins(design, sizes, settings):
+    die = design["die"]
+    failures = []
+    signal = {name: info for name, info in design["pins"].items() if info["use"] not in ("POWER", "GROUND")}
+    if not signal:
+        raise CheckError("DEF has no signal pins")
+    positions = {}
+    for name, info in signal.items():
+        if info["at"] is None or info["rect"] is None:
+            failures.append("pin %s is not placed" % name)
+            continue
+        right = info["at"][0] + max(info["rect"][0], info["rect"][2])
+        if abs(right - die[2]) > 0.01:
+            failures.append("pin %s at x %.3f is not on the spine (east) edge x %.3f" % (name, right, die[2]))
+        positions[name] = info["at"][1]
+    middle = (die[1] + die[3]) / 2.0
+    if "clk" not in positions:
+        failures.append("no clock pin clk")
+    elif abs(positions["clk"] - middle) > CLOCK_PIN_WINDOW_UM:
+        failures.append("clk at y %.3f, more than %.1f um from the middle %.3f" % (positions["clk"], CLOCK_PIN_WINDOW_UM, middle))
+    spans = {}
+    for prefix in PIN_GROUPS:
+        members = [y for name, y in positions.items() if name.startswith(prefix)]
+        if not members:
+            failures.append("no pins of interface %s" % prefix)
+            continue
+        spans[prefix] = (min(members), max(members))
+    for name, y in positions.items():
+        group = next((prefix for prefix in PIN_GROUPS if name.startswith(prefix)), None)
+        for prefix, (low, high) in spans.items():
+            if prefix != group and low <= y <= high:
+                failures.append("pin %s lies among the %s pins" % (name, prefix))
+    return failures, "%d signal pins" % len(signal)
+
+
+def check_scan_chains(design, sizes, settings, directions):
+    failures = []
+    if int(settings.get("scan_chains", 0)) != SCAN_CHAINS:
+        failures.append("setting scan_chains is %s, target %d" % (settings.get("scan_chains"), SCAN_CHAINS))
+    components = design["components"]
+    driver = {}
+    for net, members in design["nets"].items():
+        for component, pin in members:
+            if component == "PIN":
+                if design["pins"].get(pin, {}).get("net") == net and pin.startswith("scan_in"):
+                    driver[net] = ("PIN", pin)
+                continue
+            master = components.get(component, (None,))[0]
+            if directions.get(master, {}).get(pin) == "OUTPUT":
+                driver[net] = (component, pin)
+    pin_net = {}
+    for net, members in design["nets"].items():
+        for component, pin in members:
+            pin_net[(component, pin)] = net
+    scan_flops = {name for name, comp in components.items() if SCAN_FLOP.match(comp[0])}
+    if not scan_flops:
+        failures.append("no scan flops in the design")
+    seen = defaultdict(int)
+    lengths = []
+    for chain in range(SCAN_CHAINS):
+        out_net = design["pins"].get("scan_out[%d]" % chain, {}).get("net")
+        if out_net is None:
+            failures.append("no port scan_out[%d]" % chain)
+            continue
+        net = out_net
+        length = 0
+        for _ in range(len(components) + 1):
+            source = driver.get(net)
+            if source is None:
+                failures.append("chain %d: net %s has no driver" % (chain, net))
+                break
+            component, pin = source
+            if component == "PIN":
+                if pin != "scan_in[%d]" % chain:
+                    failures.append("chain %d starts at %s" % (chain, pin))
+                break
+            master = components[component][0]
+            if SCAN_FLOP.match(master) and pin == "QN":
+                seen[component] += 1
+                length += 1
+                net = pin_net.get((component, "SI"))
+            elif PASS_THROUGH.match(master):
+                net = pin_net.get((component, "A"))
+            else:
+                failures.append("chain %d: %s (%s) pin %s drives the chain" % (chain, component, master, pin))
+                break
+            if net is None:
+                failures.append("chain %d: %s has an open input" % (chain, component))
+                break
+        lengths.append(length)
+    missing = scan_flops - set(seen)
+    repeated = [name for name, count in seen.items() if count > 1]
+    if missing:
+        failures.append("%d scan flops in no chain, such as %s" % (len(missing), sorted(missing)[0]))
+    if repeated:
+        failures.append("%d scan flops in more than one chain" % len(repeated))
+    return failures, "chains of %s flops, %d scan flops" % ("/".join(str(n) for n in lengths), len(scan_flops))
+
+
+def check_layers(design, sizes, settings):
+    failures = []
+    top = LAYERS.index(TOP_LAYER)
+    for key in ("min_signal_layer", "max_signal_layer", "min_clock_layer", "max_clock_layer", "pin_layer"):
+        layer = settings.get(key)
+        if layer not in LAYERS or LAYERS.index(layer) > top:
+            failures.append("setting %s is %s, outside M1-%s" % (key, layer, TOP_LAYER))
+    for name, info in design["pins"].items():
+        for layer in info["layers"]:
+            if layer not in LAYERS or LAYERS.index(layer) > top:
+                failures.append("pin %s on %s" % (name, layer))
+        if info["use"] in ("POWER", "GROUND") and SUPPLY_PIN_LAYER not in info["layers"]:
+            failures.append("supply pin %s not on %s" % (name, SUPPLY_PIN_LAYER))
+    for layer in design["special_layers"] | design["routed_layers"]:
+        if layer in LAYERS and LAYERS.index(layer) > top:
+            failures.append("wires on %s" % layer)
+    return failures, "signal and supply wires within M1-%s" % TOP_LAYER
+
+
+# ---------------------------------------------------------------- main
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--setup", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        settings = read_settings(arguments.setup)
+        sizes, directions = read_lefs(arguments.lef)
+        design = read_def(arguments.def_file)
+        checks = [
+            ("utilization", lambda: check_utilization(design, sizes, settings)),
+            ("sram rows", lambda: check_macro_rows(design, sizes, settings)),
+            ("keep-outs", lambda: check_keepouts(design, sizes, settings)),
+            ("pin sides", lambda: check_pins(design, sizes, settings)),
+            ("scan chains", lambda: check_scan_chains(design, sizes, settings, directions)),
+            ("routing layers", lambda: check_layers(design, sizes, settings)),
+        ]
+        failed = 0
+        for name, check in checks:
+            failures, summary = check()
+            print("%-4s %-15s %s" % ("FAIL" if failures else "PASS", name, summary))
+            for failure in failures:
+                print("     %s" % failure)
+            failed += bool(failures)
+    except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
+        print("ERROR the check could not run: %s" % error)
+        return 2
+    print("%s: %d of %d checks failed" % ("FAIL" if failed else "PASS", failed, len(checks)))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

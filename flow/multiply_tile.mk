@@ -1,0 +1,139 @@
+# ============================================================================
+# multiply_tile.mk : build rules of the multiply tile
+# ============================================================================
+
+TILE       := multiply_tile
+TILE_BUILD := $(BUILD)/$(TILE)
+TILE_STAMP := $(TILE_BUILD)/stamps
+
+TILE_SOURCES := rtl/common/sbe_pkg.sv \
+                rtl/common/clock_gate.sv \
+                rtl/common/sram_256x64.sv \
+                rtl/common/sram_128x64.sv \
+                $(sort $(wildcard rtl/tile/*.sv))
+
+TILE_FUNC_SDC  := constraints/$(TILE).func.sdc
+TILE_SHIFT_SDC := constraints/$(TILE).shift.sdc
+TILE_FLOW_SDC  := constraints/$(TILE).flow.sdc
+
+TILE_LAYOUT_LIB := flow/lib/common.tcl flow/lib/scan.tcl
+TILE_SETUP      := flow/$(TILE)/setup.tcl $(TILE_LAYOUT_LIB) $(TILE_FUNC_SDC) $(TILE_FLOW_SDC)
+
+# Settings that every layout step of the tile reads
+TILE_LAYOUT_ENV := LEVEL=$(TILE) BUILD_DIR=$(TILE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+                   TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+                   SS_LIBS="$(call corner_libs,SS)" MACRO_LIBS="$(MACRO_LIBS)" FLOW_SDC=$(TILE_FLOW_SDC) \
+                   LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)"
+
+ALL_TARGETS += $(TILE)-place
+
+.PHONY: $(TILE)-synth $(TILE)-floorplan $(TILE)-place
+
+# ---------------------------------------------------------------- synthesis
+$(TILE_STAMP)/synth: FORCE
+	$(call content_stamp,$@,$(TILE_SOURCES) $(TILE_FUNC_SDC) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(DONT_USE) $(call corner_libs,SS) $(MACRO_LIBS))
+
+$(TILE_BUILD)/synth/synth.v: $(TILE_STAMP)/synth
+	@mkdir -p $(@D)
+	$(call run_synthesis,$(TILE),$(TILE_SOURCES),$(TILE_FUNC_SDC),$(@D))
+
+$(TILE)-synth: $(TILE_BUILD)/synth/synth.v
+
+# ---------------------------------------------------------------- floorplan, power grid, scan flops
+TILE_FLOORPLAN_INPUTS := $(TILE_BUILD)/synth/synth.v $(TILE_SETUP) \
+                         flow/$(TILE)/floorplan.tcl flow/$(TILE)/pdn.tcl flow/$(TILE)/scan.tcl
+
+$(TILE_STAMP)/floorplan: $(TILE_BUILD)/synth/synth.v FORCE
+	$(call content_stamp,$@,$(TILE_FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(LAYOUT_DONT_USE))
+
+$(TILE_BUILD)/1_floorplan.odb: $(TILE_STAMP)/floorplan
+	$(call run_layout,$(TILE_LAYOUT_ENV) NETLIST=$(TILE_BUILD)/synth/synth.v,flow/$(TILE)/floorplan.tcl,$(TILE_BUILD)/logs/1_floorplan.log)
+
+$(TILE)-floorplan: $(TILE_BUILD)/1_floorplan.odb
+
+# ---------------------------------------------------------------- placement and scan chains
+TILE_PLACE_INPUTS := $(TILE_STAMP)/floorplan $(TILE_SETUP) flow/$(TILE)/scan.tcl flow/$(TILE)/place.tcl
+
+$(TILE_STAMP)/place: $(TILE_BUILD)/1_floorplan.odb FORCE
+	$(call content_stamp,$@,$(TILE_PLACE_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(LAYOUT_DONT_USE))
+
+$(TILE_BUILD)/2_place.odb $(TILE_BUILD)/2_place.def &: $(TILE_STAMP)/place
+	$(call run_layout,$(TILE_LAYOUT_ENV),flow/$(TILE)/place.tcl,$(TILE_BUILD)/logs/2_place.log)
+
+$(TILE)-place: $(TILE_BUILD)/2_place.odb
+
+# ---------------------------------------------------------------- pictures
+TILE_PICTURE_ENV := TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)"
+
+$(TILE_BUILD)/pictures/%.png: $(TILE_BUILD)/%.def flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	@$(TILE_PICTURE_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(@D)/$*.log 2>&1 || { tail $(@D)/$*.log; exit 1; }
+	@echo "picture: $@"
+
+.PHONY: $(TILE)-pictures
+$(TILE)-pictures: $(TILE_BUILD)/pictures/1_floorplan.png $(TILE_BUILD)/pictures/2_place.png
+
+# ---------------------------------------------------------------- floorplan and scan check
+TILE_CHECK := $(PYTHON) flow/check_floorplan.py --setup flow/$(TILE)/setup.tcl \
+              --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+.PHONY: $(TILE)-check-floorplan $(TILE)-check-floorplan-cases
+$(TILE)-check-floorplan: $(TILE_BUILD)/2_place.def
+	$(TILE_CHECK) --def $<
+
+# Each case edits a copy of the placed DEF with sed and names, on a line
+# '# fails: CHECK', the check that must fail on it
+$(TILE)-check-floorplan-cases: $(TILE_BUILD)/2_place.def
+	@mkdir -p $(TILE_BUILD)/cases
+	@for case in tests/cases/check_floorplan/*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  expected=$$(sed -n 's/^# fails: //p' $$case); \
+	  sed -f $$case $< > $(TILE_BUILD)/cases/$$name.def; \
+	  $(TILE_CHECK) --def $(TILE_BUILD)/cases/$$name.def > $(TILE_BUILD)/cases/$$name.log; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL $$expected" $(TILE_BUILD)/cases/$$name.log; then \
+	    echo "case $$name: fails in $$expected, as it must"; \
+	  else \
+	    echo "case $$name: expected a failure in '$$expected', got exit $$status"; cat $(TILE_BUILD)/cases/$$name.log; exit 1; \
+	  fi; \
+	done
+
+# ---------------------------------------------------------------- constraints as read
+# A constraint that matches no object is only a warning to the timer, so the
+# logs of the layout steps are searched for it
+.PHONY: $(TILE)-check-constraints
+$(TILE)-check-constraints: $(TILE_BUILD)/2_place.odb
+	@! grep -H -E "WARNING STA-[0-9]+\].* not found" $(TILE_BUILD)/logs/1_floorplan.log $(TILE_BUILD)/logs/2_place.log
+	@echo "constraints: every object named in the constraints was found"
+
+# ---------------------------------------------------------------- equivalence
+.PHONY: $(TILE)-equivalence
+$(TILE)-equivalence: $(TILE_BUILD)/2_place.odb
+	$(call run_equivalence,$(TILE),$(TILE_BUILD)/2_place.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equivalence,$(TILE_SOURCES))
+
+# ---------------------------------------------------------------- continuous integration
+# The flow through placement, which itself stops on an unconstrained endpoint,
+# an illegal macro or an open supply, then the constraint, floorplan and scan
+# checks and the proof of the placed netlist against the RTL
+.PHONY: ci-tile
+ci-tile: $(TILE)-check-constraints $(TILE)-check-floorplan $(TILE)-equivalence
+
+# ---------------------------------------------------------------- views for the top
+# The functional constraints without their driving cells, so that the top's
+# own drivers set the input slews
+$(TILE_BUILD)/views/$(TILE).views.sdc: $(TILE_FUNC_SDC)
+	@mkdir -p $(@D)
+	@echo "# Written by make from $(TILE_FUNC_SDC) without set_driving_cell" > $@
+	@grep -v "^set_driving_cell" $< >> $@
+
+TILE_VIEW_STAGE := 2_place
+
+$(TILE_BUILD)/views/$(TILE)_SS.lib $(TILE_BUILD)/views/$(TILE).lef &: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(TILE_BUILD)/views/$(TILE).views.sdc flow/lib/views.tcl
+	$(call run_layout,$(TILE_LAYOUT_ENV) VIEW_CORNER=SS VIEW_LIBS="$(call corner_libs,SS)" VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_SDC=$(TILE_BUILD)/views/$(TILE).views.sdc VIEW_LEF=yes,flow/lib/views.tcl,$(TILE_BUILD)/logs/views_SS.log)
+
+$(TILE_BUILD)/views/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(TILE_BUILD)/views/$(TILE).views.sdc flow/lib/views.tcl
+	$(call run_layout,$(TILE_LAYOUT_ENV) VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*)" VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_SDC=$(TILE_BUILD)/views/$(TILE).views.sdc VIEW_LEF=,flow/lib/views.tcl,$(TILE_BUILD)/logs/views_$*.log)
+
+.PHONY: $(TILE)-views
+$(TILE)-views: $(TILE_BUILD)/views/$(TILE).lef $(TILE_BUILD)/views/$(TILE)_SS.lib \
+               $(TILE_BUILD)/views/$(TILE)_TT.lib $(TILE_BUILD)/views/$(TILE)_FF.lib

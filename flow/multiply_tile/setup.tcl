@@ -1,0 +1,43 @@
+# ============================================================================
+# setup.tcl : layout settings of the multiply tile
+# ============================================================================
+
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+
+# ---------------------------------------------------------------- floorplan
+# Cells, taps and SRAMs over the core
+set core_utilization   0.52
+set core_aspect        1.0
+set core_margin        1.08
+set site_name          asap7sc7p5t
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+# Each SRAM row hugs the core edge and has its pin channel on the west side
+set sram_channel       8.0
+set sram_halo          1.0
+
+# Units that hold the SRAMs, by instance name
+set weight_store       u_weights
+set scale_store        u_scales
+set row_buffer         u_rows
+
+# ---------------------------------------------------------------- pins
+set pin_layer          M4
+set pin_corner_keepout 4.0
+
+# ---------------------------------------------------------------- routing
+set min_signal_layer   M2
+set max_signal_layer   M6
+set min_clock_layer    M4
+set max_clock_layer    M6
+
+# ---------------------------------------------------------------- scan
+set scan_chains        4
+set scan_enable        scan_en
+set scan_in            scan_in
+set scan_out           scan_out
+
+# ---------------------------------------------------------------- placement
+set place_density      0.60
