@@ -244,8 +244,19 @@ lassign [inst_box u_tile_nw] - nw_south
 lassign [inst_box u_tile_sw] - - - sw_north
 lassign [inst_box u_tile_ne] - ne_south - ne_north
 lassign [inst_box u_tile_se] - - - se_north
+set west_channel [expr {$nw_south - $sw_north}]
+set east_channel [expr {$ne_south - $se_north}]
 puts [format "floorplan: channels %.3f um (west pair), %.3f um (east pair), corridor %.3f um" \
-        [expr {$nw_south - $sw_north}] [expr {$ne_south - $se_north}] [expr {$notch_south - $ne_north}]]
+        $west_channel $east_channel [expr {$notch_south - $ne_north}]]
+if {max($west_channel, $east_channel) > 12.0} {
+  error "floorplan: a channel between the tiles of a pair is wider than 12 um"
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "floorplan: port [$bterm getName] has no pin"
+  }
+}
 
 set cell_area  0.0
 set macro_area 0.0
