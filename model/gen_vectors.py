@@ -534,6 +534,14 @@ def build_barrier(run):
     run.flush()
     run.drain()
 
+    # a scale load right behind a full batch with results flowing
+    for _ in range(4):
+        run.segment(0, 16)
+    run.load_scales(nw, 0, 0, run.random_scales(negative=0.5))
+    run.segment(0, 5)
+    run.flush()
+    run.drain()
+
     # the same with a weight load and a partial batch
     run.ready_hold(3000)
     for length in (3, 4):
@@ -810,10 +818,24 @@ def build_random(run):
             run.packet(run.random.randrange(5, 16), [], gap())
         elif choice < 0.95:
             reload(run.random.randrange(4))
-        elif choice < 0.98:
+        elif choice < 0.97:
             run.ready_percent(run.random.choice((100, 100, 50, 20)))
-        else:
+        elif choice < 0.99:
             run.ready_hold(run.random.randrange(10, 2000))
+        else:
+            # reset inside a packet, then every group is loaded again
+            if run.random.random() < 0.5:
+                run.segment_header_only(run.random.randrange(4), run.random.randrange(1, 17))
+                run.partial_rows(run.random.randrange(4))
+            else:
+                run.partial_weights(run.random.randrange(4), run.random.randrange(2),
+                                    run.random.randrange(4), run.random_weights(),
+                                    run.random.randrange(256))
+            run.reset(run.random.randrange(sbe.RESET_CYCLES, sbe.RESET_CYCLES + 8),
+                      valid_during=run.random.random() < 0.5)
+            run.diverged = False
+            for group in range(4):
+                reload(group)
     run.ready_percent(100)
     run.flush()
 
