@@ -42,6 +42,10 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* D
 # Layout may resize scan flops and clock gates, but adds no other kind
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
+# $(call count_flavours,NETLIST): cells of each threshold flavour, SRAMs apart
+count_flavours = awk '/^ *[A-Za-z0-9_]+_ASAP7_75t_(L|R|SL) / { split($$1, name, "_"); n[name[length(name)]]++; total++ } \
+  END { printf "cells %d: LVT %d, RVT %d, SLVT %d (%.1f%%)\n", total, n["L"], n["R"], n["SL"], 100 * n["SL"] / total }' $(1)
+
 # ---------------------------------------------------------------- content stamps
 # A stage depends on a stamp of its inputs. The stamp is rewritten only when
 # their content or the stage's settings change, so a touched file or a fresh

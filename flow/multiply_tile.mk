@@ -36,6 +36,7 @@ $(TILE_STAMP)/synth: FORCE
 $(TILE_BUILD)/synth/synth.v: $(TILE_STAMP)/synth
 	@mkdir -p $(@D)
 	$(call run_synthesis,$(TILE),$(TILE_SOURCES),$(TILE_FUNC_SDC),$(@D))
+	@$(call count_flavours,$@) | tee $(@D)/reports/flavours.rpt
 
 $(TILE)-synth: $(TILE_BUILD)/synth/synth.v
 
@@ -116,7 +117,7 @@ $(TILE)-equivalence: $(TILE_BUILD)/2_place.odb
 # an illegal macro or an open supply, then the constraint, floorplan and scan
 # checks and the proof of the placed netlist against the RTL
 .PHONY: ci-tile
-ci-tile: $(TILE)-check-constraints $(TILE)-check-floorplan $(TILE)-equivalence
+ci-tile: $(TILE)-check-constraints $(TILE)-check-floorplan $(TILE)-check-floorplan-cases $(TILE)-equivalence
 
 # ---------------------------------------------------------------- views for the top
 # The functional constraints without their driving cells, so that the top's

@@ -58,6 +58,7 @@ proc report_stage {stage} {
   report_tns -digits 1              > $dir/setup_tns.rpt
   report_worst_slack -min -digits 1 > $dir/hold_wns.rpt
   report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end > $dir/setup_ends.rpt
+  report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format summary > $dir/setup_pairs.rpt
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $dir/setup_paths.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 > $dir/hold_paths.rpt
   report_design_area > $dir/area.rpt
