@@ -138,3 +138,10 @@ $(TILE_BUILD)/views/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(TILE_B
 .PHONY: $(TILE)-views
 $(TILE)-views: $(TILE_BUILD)/views/$(TILE).lef $(TILE_BUILD)/views/$(TILE)_SS.lib \
                $(TILE_BUILD)/views/$(TILE)_TT.lib $(TILE_BUILD)/views/$(TILE)_FF.lib
+
+# ---------------------------------------------------------------- timing by mode
+$(TILE_BUILD)/reports/2_place_%/setup_wns.rpt: $(TILE_BUILD)/2_place.odb constraints/$(TILE).%.sdc flow/lib/timing.tcl
+	$(call run_layout,$(TILE_LAYOUT_ENV) TIMING_STAGE=2_place TIMING_MODE=$* TIMING_SDC=constraints/$(TILE).$*.sdc,flow/lib/timing.tcl,$(TILE_BUILD)/logs/2_place_$*.log)
+
+.PHONY: $(TILE)-timing
+$(TILE)-timing: $(TILE_BUILD)/reports/2_place_func/setup_wns.rpt $(TILE_BUILD)/reports/2_place_shift/setup_wns.rpt
