@@ -49,6 +49,8 @@ module bucketing_unit
   input  logic                                    error_room
 );
 
+  localparam int SEGMENT_CHUNKS = MAX_ROWS / CHUNK_ROWS;
+
   typedef enum logic [1:0] {
     STATE_HEADER,
     STATE_ROWS,
@@ -106,11 +108,11 @@ module bucketing_unit
   logic [6:0]              chunk_free;
   logic [5:0]              chunk_link [STORE_CHUNKS];
 
-  logic [5:0]  bin_head [BINS];
-  logic [5:0]  bin_tail [BINS];
-  logic [6:0]  bin_count [BINS];
-  logic [BINS-1:0] flush_pending;
-  logic [6:0]  bin_ready [BINS];
+  logic [5:0]              bin_head [BINS];
+  logic [5:0]              bin_tail [BINS];
+  logic [6:0]              bin_count [BINS];
+  logic [6:0]              bin_ready [BINS];
+  logic [BINS-1:0]         flush_pending;
 
   // ---------------------------------------------------------------- packet decode
   logic at_header;
@@ -144,7 +146,7 @@ module bucketing_unit
 
   assign reserved_length = (length > 5'(MAX_ROWS));
   assign segment_error   = reserved_length | ~group_served[group];
-  assign space_ok        = (chunk_free >= 7'(CHUNK_ROWS)) & (descriptor_free != 7'd0);
+  assign space_ok        = (chunk_free >= 7'(SEGMENT_CHUNKS)) & (descriptor_free != 7'd0);
 
   always_comb begin
     bins_empty = 1'b1;
@@ -193,8 +195,8 @@ module bucketing_unit
     end
   end
 
-  assign take_bin       = {group, segment_class};
-  assign chunks_needed  = length[4:2] + {2'd0, (length[1:0] != 2'd0)};
+  assign take_bin      = {group, segment_class};
+  assign chunks_needed = length[4:2] + {2'd0, (length[1:0] != 2'd0)};
 
   // ---------------------------------------------------------------- packet state
   logic row_done;
