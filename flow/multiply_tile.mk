@@ -127,13 +127,16 @@ $(TILE_BUILD)/views/$(TILE).views.sdc: $(TILE_FUNC_SDC)
 	@echo "# Written by make from $(TILE_FUNC_SDC) without set_driving_cell" > $@
 	@grep -v "^set_driving_cell" $< >> $@
 
-TILE_VIEW_STAGE := 2_place
+# Views come from the placed tile; VIEW_STAGE=3_cts gives them the tree's latency
+TILE_VIEW_STAGE := $(if $(VIEW_STAGE),$(VIEW_STAGE),2_place)
+TILE_VIEW_ENV   := VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_TREE=$(if $(filter 2_place,$(TILE_VIEW_STAGE)),,yes) \
+                   VIEW_SDC=$(TILE_BUILD)/views/$(TILE).views.sdc
 
 $(TILE_BUILD)/views/$(TILE)_SS.lib $(TILE_BUILD)/views/$(TILE).lef &: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(TILE_BUILD)/views/$(TILE).views.sdc flow/lib/views.tcl
-	$(call run_layout,$(TILE_LAYOUT_ENV) VIEW_CORNER=SS VIEW_LIBS="$(call corner_libs,SS)" VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_SDC=$(TILE_BUILD)/views/$(TILE).views.sdc VIEW_LEF=yes,flow/lib/views.tcl,$(TILE_BUILD)/logs/views_SS.log)
+	$(call run_layout,$(TILE_LAYOUT_ENV) $(TILE_VIEW_ENV) VIEW_CORNER=SS VIEW_LIBS="$(call corner_libs,SS)" VIEW_LEF=yes,flow/lib/views.tcl,$(TILE_BUILD)/logs/views_SS.log)
 
 $(TILE_BUILD)/views/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(TILE_BUILD)/views/$(TILE).views.sdc flow/lib/views.tcl
-	$(call run_layout,$(TILE_LAYOUT_ENV) VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*)" VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_SDC=$(TILE_BUILD)/views/$(TILE).views.sdc VIEW_LEF=,flow/lib/views.tcl,$(TILE_BUILD)/logs/views_$*.log)
+	$(call run_layout,$(TILE_LAYOUT_ENV) $(TILE_VIEW_ENV) VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*)" VIEW_LEF=,flow/lib/views.tcl,$(TILE_BUILD)/logs/views_$*.log)
 
 .PHONY: $(TILE)-views
 $(TILE)-views: $(TILE_BUILD)/views/$(TILE).lef $(TILE_BUILD)/views/$(TILE)_SS.lib \
@@ -145,3 +148,15 @@ $(TILE_BUILD)/reports/2_place_%/setup_wns.rpt: $(TILE_BUILD)/2_place.odb constra
 
 .PHONY: $(TILE)-timing
 $(TILE)-timing: $(TILE_BUILD)/reports/2_place_func/setup_wns.rpt $(TILE_BUILD)/reports/2_place_shift/setup_wns.rpt
+
+# ---------------------------------------------------------------- clock tree
+TILE_CLOCK_INPUTS := $(TILE_STAMP)/place $(TILE_SETUP) flow/$(TILE)/clock.tcl
+
+$(TILE_STAMP)/clock: $(TILE_BUILD)/2_place.odb FORCE
+	$(call content_stamp,$@,$(TILE_CLOCK_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(LAYOUT_DONT_USE))
+
+$(TILE_BUILD)/3_cts.odb $(TILE_BUILD)/3_cts.def &: $(TILE_STAMP)/clock
+	$(call run_layout,$(TILE_LAYOUT_ENV) FF_LIBS="$(call corner_libs,FF)",flow/$(TILE)/clock.tcl,$(TILE_BUILD)/logs/3_cts.log)
+
+.PHONY: $(TILE)-clock
+$(TILE)-clock: $(TILE_BUILD)/3_cts.odb

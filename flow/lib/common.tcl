@@ -42,6 +42,24 @@ proc load_stage {stage} {
   read_constraints
 }
 
+# Slow and fast corners in one session, for hold repair where the fast
+# corner binds; each corner's libraries come from CORNER_LIBS
+proc load_stage_corners {stage corners} {
+  define_corners {*}$corners
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set_dont_use $::env(LAYOUT_DONT_USE)
+  read_db $::build_dir/$stage.odb
+  read_constraints
+}
+
 # Each stage leaves a database for the next and a DEF for the open tools,
 # which cannot read the router's own database
 proc save_stage {stage} {

@@ -14,9 +14,17 @@ read_kit $::env(VIEW_LIBS)
 read_db $build_dir/$stage.odb
 
 # The view's SDC has no driving cells, so the ports are timed as the level
-# above drives them
+# above drives them. Behind a clock tree, the port delays count from the
+# tree's mean arrival and the view carries the tree's latency.
+set tree_built [expr {$::env(VIEW_TREE) ne ""}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 file mkdir $views

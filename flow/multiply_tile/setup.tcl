@@ -41,3 +41,11 @@ set scan_out           scan_out
 
 # ---------------------------------------------------------------- placement
 set place_density      0.60
+
+# ---------------------------------------------------------------- clock tree
+set clock_corners      {SS FF}
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer  BUFx12f_ASAP7_75t_R
+set clock_wire_layer   M5
+set clock_max_skew     40
+set hold_margin        10
