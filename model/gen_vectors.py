@@ -414,11 +414,12 @@ def build_store_full(run):
     run.engine.note_store_full()
     run.window = 1 << 20
 
-    # Three segments in each of twelve bins hold 72 chunks, but no batch of
-    # four forms: the waiting header must start a partial dispatch.
+    # Three segments in each of the 16 bins hold 120 chunks, but no batch of
+    # four forms: a waiting header must start a partial dispatch, and every
+    # chunk is used in segments of one to four chunks.
     segments = []
     for group in range(sbe.GROUPS):
-        for length in (4, 5, 9):
+        for length in (4, 5, 9, 13):
             for _ in range(3):
                 segments.append((group, length))
     run.random.shuffle(segments)
