@@ -3,7 +3,6 @@
   "files": [
     "rtl/common/sbe_pkg.sv",
     "rtl/common/clock_gate.sv",
-    "rtl/common/sram_256x128.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/sram_128x64.sv",
     "rtl/tile/processing_element.sv",
@@ -34,6 +33,7 @@
   "bench": {
     "top": "segment_engine_tb",
     "files": [
+      "rtl/common/sram_256x128.sv",
       "rtl/top/segment_input_port.sv",
       "rtl/top/bucketing_unit.sv",
       "rtl/top/bin_store.sv",
