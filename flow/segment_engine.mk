@@ -18,13 +18,10 @@ TOP_SYNTH_SCRIPT := tools/$(TOP)_synth.tcl
 TOP_FUNC_SDC  := constraints/$(TOP).func.sdc
 TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
 
-# The tile's abstract and slow-corner view from its own flow. Until that flow
-# has written them, a provisional abstract of the planned size stands in and
-# the paths through the tile pins stay untimed.
+# The tile's abstract and slow-corner view, written by the tile's own flow
 TOP_TILE_VIEWS := $(BUILD)/multiply_tile/views
-TOP_TILE_LEF   := $(firstword $(wildcard $(TOP_TILE_VIEWS)/multiply_tile.lef) \
-                              $(TOP_BUILD)/provisional/multiply_tile.lef)
-TOP_TILE_LIB   := $(wildcard $(TOP_TILE_VIEWS)/multiply_tile_SS.lib)
+TOP_TILE_LEF   := $(TOP_TILE_VIEWS)/multiply_tile.lef
+TOP_TILE_LIB   := $(TOP_TILE_VIEWS)/multiply_tile_SS.lib
 
 TOP_MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(TOP_TILE_LEF)
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(TOP_TILE_LIB)
@@ -56,7 +53,7 @@ $(TOP)-synth: $(TOP_BUILD)/synth/synth.v
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/synth.v $(TOP_SETUP) $(TOP_TILE_LEF) \
                         flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl
 
-$(TOP_STAMP)/floorplan: $(TOP_BUILD)/synth/synth.v FORCE
+$(TOP_STAMP)/floorplan: $(TOP_BUILD)/synth/synth.v $(TOP_TILE_LEF) FORCE
 	$(call content_stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(LAYOUT_DONT_USE))
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_STAMP)/floorplan
@@ -67,7 +64,7 @@ $(TOP)-floorplan: $(TOP_BUILD)/1_floorplan.odb
 # ---------------------------------------------------------------- placement
 TOP_PLACE_INPUTS := $(TOP_STAMP)/floorplan $(TOP_SETUP) $(TOP_TILE_LIB) flow/$(TOP)/place.tcl
 
-$(TOP_STAMP)/place: $(TOP_BUILD)/1_floorplan.odb FORCE
+$(TOP_STAMP)/place: $(TOP_BUILD)/1_floorplan.odb $(TOP_TILE_LIB) FORCE
 	$(call content_stamp,$@,$(TOP_PLACE_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(LAYOUT_DONT_USE))
 
 $(TOP_BUILD)/2_place.odb $(TOP_BUILD)/2_place.def &: $(TOP_STAMP)/place
