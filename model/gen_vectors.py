@@ -451,9 +451,11 @@ def build_store_full(run):
         run.segment(1, run.random.randrange(1, 5), window=False)
     run.flush()
 
-    # Mixed lengths at full input rate, with gaps inside rows
-    for _ in range(40):
-        run.segment(run.random.randrange(4), run.random.randrange(17), window=False,
+    # Mixed lengths at full input rate, mostly of three and four chunks, so
+    # that freed chunks are reused out of order, with gaps inside rows
+    for _ in range(90):
+        length = run.random.choice((run.random.randrange(17), run.random.randrange(9, 17)))
+        run.segment(run.random.randrange(4), length, window=False,
                     inner_gap=lambda: run.random.choice([0, 0, 0, 5]))
     run.flush()
 
@@ -483,6 +485,13 @@ def build_flush(run):
         run.segment(1, length)
     run.flush()
     run.flush()
+
+    # a flush of several bins at once, one of them with a full batch waiting
+    for group, length in [(0, 2), (0, 6), (1, 10), (2, 14), (3, 1), (3, 3), (3, 0), (3, 4),
+                          (3, 2), (1, 12), (2, 7)]:
+        run.segment(group, length)
+    run.flush()
+    run.drain()
 
     # a bin of five: one full batch, one on the flush
     for length in (9, 0, 11, 10, 12):
@@ -589,6 +598,13 @@ def build_slots(run):
     # before any load every group is unserved
     for group in range(4):
         run.segment(group, run.random.randrange(17))
+    run.flush()
+
+    # scale loads alone, one for each group, serve nothing
+    for tile, slot, group in [(se, 1, 0), (sw, 1, 1), (ne, 1, 2), (nw, 1, 3)]:
+        run.load_scales(tile, slot, group, run.random_scales())
+    for group in range(4):
+        run.segment(group, run.random.randrange(1, 17))
     run.flush()
 
     # a weight load alone serves nothing
