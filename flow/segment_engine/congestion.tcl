@@ -15,6 +15,7 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 # ---------------------------------------------------------------- route
 set dir $build_dir/reports/2_place
 file mkdir $dir
+file delete -force $dir/congestion_markers.rpt
 global_route -allow_congestion -verbose -congestion_report_file $dir/congestion_markers.rpt
 
 # ---------------------------------------------------------------- regions
@@ -57,21 +58,25 @@ set regions [list \
   store_east      [list [lindex $store_x end] [lindex $store_y 0] $ne_x0 [lindex $store_y end]]]
 
 # ---------------------------------------------------------------- overflow and use by region
-# The router writes a marker for each routing cell edge that overflows, and
-# no file at all when none does. Use is the length of the routed guides on a
-# layer over the length of its tracks in the region, before the supply straps
-# take their share, so it is an estimate of headroom.
+# The router writes a marker for each routing cell edge that overflows, with
+# the tracks it lacks, and no file at all when none does. Use is the length
+# of the routed guides on a layer over the length of its tracks in the
+# region, before the supply straps take their share, so it is an estimate of
+# headroom.
 proc overflow_in {box markers} {
   lassign $box x0 y0 x1 y1
-  set edges 0
-  foreach {- bx0 by0 bx1 by1} [regexp -all -inline {\(\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\)\s*-?\s*\(\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\)} $markers] {
+  set edges  0
+  set tracks 0
+  foreach {- lacking bx0 by0 bx1 by1} [regexp -all -inline \
+      {congestion:(\d+)\s*\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $markers] {
     set cx [expr {($bx0 + $bx1) / 2.0}]
     set cy [expr {($by0 + $by1) / 2.0}]
     if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} {
       incr edges
+      incr tracks $lacking
     }
   }
-  return $edges
+  return [list $edges $tracks]
 }
 
 set layers {}
@@ -116,12 +121,24 @@ if {[file exists $dir/congestion_markers.rpt]} {
   set markers [read [open $dir/congestion_markers.rpt]]
 }
 set report [open $dir/congestion.rpt w]
-puts $report [format "%-14s %-30s %9s  %s" region "box (um)" overflow "use by layer (%, estimate)"]
+puts $report [format "%-14s %-30s %6s %9s  %s" region "box (um)" edges overflow "use by layer (%, estimate)"]
+set congested {}
 foreach {region box} $regions {
   set use [lmap {layer percent} [use_in $box] { format "%s %.0f" $layer $percent }]
-  puts $report [format "%-14s %-30s %9d  %s" $region [format "%.1f %.1f %.1f %.1f" {*}$box] \
-                  [overflow_in $box $markers] [join $use ", "]]
+  set overflow [overflow_in $box $markers]
+  puts $report [format "%-14s %-30s %6d %9d  %s" $region [format "%.1f %.1f %.1f %.1f" {*}$box] \
+                  {*}$overflow [join $use ", "]]
+  if {[lindex $overflow 0]} {
+    lappend congested $region
+  }
 }
-puts $report [format "%-14s %-30s %9d" die "" [overflow_in [list -1e9 -1e9 1e9 1e9] $markers]]
+puts $report [format "%-14s %-30s %6d %9d" die "" {*}[overflow_in [list -1e9 -1e9 1e9 1e9] $markers]]
 close $report
 puts [read [open $dir/congestion.rpt]]
+
+# The corridor and the bin store must route without overflow. A failed
+# report is kept under another name, so that make does not take it as done.
+if {[llength $congested]} {
+  file rename -force $dir/congestion.rpt $dir/congestion_failed.rpt
+  error "congestion: overflow in [join $congested {, }], see $dir/congestion_failed.rpt"
+}
