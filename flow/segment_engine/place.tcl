@@ -141,7 +141,13 @@ buffer_ports
 repair_design
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
-repair_timing -setup
+
+# Timing repair also resizes and rebuilds logic on paths that meet, which
+# costs the equivalence proof time, so it runs only where setup fails
+estimate_parasitics -placement
+if {[worst_slack -max] < 0} {
+  repair_timing -setup
+}
 
 # ---------------------------------------------------------------- legal placement
 detailed_placement
