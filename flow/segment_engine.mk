@@ -17,6 +17,7 @@ TOP_SYNTH_SCRIPT := tools/$(TOP)_synth.tcl
 
 TOP_FUNC_SDC  := constraints/$(TOP).func.sdc
 TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
+TOP_FLOW_SDC  := constraints/$(TOP).flow.sdc
 
 # The tile's abstract and slow-corner view, written by the tile's own flow
 TOP_TILE_VIEWS := $(BUILD)/multiply_tile/views
@@ -27,12 +28,12 @@ TOP_MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(TOP_TILE_LEF)
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(TOP_TILE_LIB)
 
 TOP_LAYOUT_LIB := $(sort $(wildcard flow/lib/*.tcl))
-TOP_SETUP      := flow/$(TOP)/setup.tcl $(TOP_LAYOUT_LIB) $(TOP_FUNC_SDC)
+TOP_SETUP      := flow/$(TOP)/setup.tcl flow/$(TOP)/scan.tcl $(TOP_LAYOUT_LIB) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC)
 
 # Settings that every layout step of the top reads
 TOP_LAYOUT_ENV := LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
                   TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
-                  SS_LIBS="$(call corner_libs,SS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" FLOW_SDC=$(TOP_FUNC_SDC) \
+                  SS_LIBS="$(call corner_libs,SS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" FLOW_SDC=$(TOP_FLOW_SDC) \
                   LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)"
 
 .PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-place $(TOP)-congestion $(TOP)-picture

@@ -42,6 +42,6 @@ lib  = { slow = "build/multiply_tile/views/multiply_tile_SS.lib", typical = "bui
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_out*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement into eight chains, each through the top's flops and two chains of one tile"

@@ -166,6 +166,11 @@ create_blockage -soft -region [list \
 # ---------------------------------------------------------------- power grid
 source flow/segment_engine/pdn.tcl
 
+# ---------------------------------------------------------------- scan flops
+source flow/segment_engine/scan.tcl
+swap_scan_flops
+global_connect
+
 # ---------------------------------------------------------------- pins
 # Pins go on M5 tracks after the grid, and each steps past the M5 supply
 # straps. A strap that had to stop short of a pin would leave the rails

@@ -17,7 +17,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer \
 # and stay there while the rest is placed. The long spine wires then lie
 # before and after them, and all four tiles see the same short port wire.
 proc is_register {inst} {
-  regexp {^S?DFF} [[$inst getMaster] getName]
+  regexp {^(DFF|SDF)} [[$inst getMaster] getName]
 }
 
 proc is_inverter_or_buffer {inst} {
@@ -134,6 +134,13 @@ foreach tile_name {u_tile_nw u_tile_sw u_tile_ne u_tile_se} {
 
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density $place_density
+
+# ---------------------------------------------------------------- scan chains
+# Chains are stitched by location once the flops have places, then the
+# placement is refined around the new links
+source flow/segment_engine/scan.tcl
+stitch_scan_chains
+global_placement -incremental -density $place_density
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement

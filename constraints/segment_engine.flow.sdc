@@ -1,0 +1,15 @@
+# ============================================================================
+# segment_engine.flow.sdc : layout constraints of the top, scan enable free
+# ============================================================================
+
+source [file join [file dirname [info script]] segment_engine.func.sdc]
+
+# Layout leaves the scan enable free, so that repair sees the shift paths
+# between scan flops and across the tile edges and pads them for hold.
+# Sign-off holds it by case analysis in each mode.
+unset_case_analysis [get_ports scan_en]
+
+# Both sign-off modes hold the scan enable constant, so no path from it is
+# ever timed there. It arrives at the clock edge here, which leaves its
+# buffer tree the whole cycle and keeps repair from rebuilding it for speed.
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
