@@ -123,6 +123,10 @@ class Run:
     def ready_hold(self, cycles):
         self.op(OP_READY_HOLD, cycles)
 
+    def untimed(self, state):
+        """Segments sent while results are held back get no batch-rows check."""
+        self.engine.untimed = state
+
     def reset(self, cycles=sbe.RESET_CYCLES, valid_during=False):
         if valid_during:
             self.op(OP_VALID_IN_RESET, 1)
@@ -264,7 +268,7 @@ class Run:
             if segment.chunks is None:
                 info |= RECORD_NO_RESULT
             if self.timing_check and not self.engine.undetermined and not segment.error \
-                    and segment.chunks is not None:
+                    and segment.chunks is not None and not segment.untimed:
                 info |= segment.batch_length << 24
             records.append([info] + (segment.chunks or [0] * 8))
         with open(base + ".expect.hex", "w") as handle:
@@ -494,9 +498,20 @@ def build_flush(run):
     run.drain()
 
     # a bin of five: one full batch, one on the flush
-    for length in (9, 0, 11, 10, 12):
+    for length in (9, 11, 10, 12, 9):
         run.segment(2, length)
     run.flush()
+    run.drain()
+
+    # Results held back keep all four buffers of the group-2 tiles full, so
+    # that nine segments wait in one bin when the flush comes.
+    run.untimed(True)
+    run.ready_hold(3000)
+    for _ in range(16 + 9):
+        run.segment(2, 1, window=False)
+    run.flush()
+    run.drain()
+    run.untimed(False)
 
     # infinite and NaN scales on a length-0 segment give NaN, on rows +Inf
     weights, scales = contents[3]

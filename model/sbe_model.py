@@ -244,6 +244,7 @@ class Segment:
         self.batch_length = 0
         self.lost = False
         self.epoch = 0
+        self.untimed = False
 
 
 class Engine:
@@ -257,6 +258,7 @@ class Engine:
         self.by_id = {}
         self.batches = []
         self.undetermined = False
+        self.untimed = False
         self.epoch = 0
         self.reset()
 
@@ -356,6 +358,7 @@ class Engine:
         group = (header >> 16) & 3
         segment = Segment(segment_id, length, group, len(self.segments))
         segment.epoch = self.epoch
+        segment.untimed = self.untimed
         if segment_id in self.by_id and not self.by_id[segment_id].lost:
             raise StimulusError("segment id %04x in use" % segment_id)
         self.segments.append(segment)
