@@ -20,7 +20,7 @@ TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
 TOP_FLOW_SDC  := constraints/$(TOP).flow.sdc
 
 # The tile's abstract and slow-corner view, written by the tile's own flow
-TOP_TILE_VIEWS := $(BUILD)/multiply_tile/views
+TOP_TILE_VIEWS ?= $(BUILD)/multiply_tile/views
 TOP_TILE_LEF   := $(TOP_TILE_VIEWS)/multiply_tile.lef
 TOP_TILE_LIB   := $(TOP_TILE_VIEWS)/multiply_tile_SS.lib
 
@@ -86,3 +86,25 @@ $(TOP_BUILD)/2_place.png: $(TOP_BUILD)/2_place.def flow/$(TOP)/picture.tcl
 	openroad -no_init -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/logs/2_picture.log 2>&1
 
 $(TOP)-picture: $(TOP_BUILD)/2_place.png
+
+# ---------------------------------------------------------------- corners
+# Hold is repaired at the fast corner with the tiles' fast view; the SRAM's
+# single typical view serves both corners
+TOP_TILE_LIB_FF  := $(TOP_TILE_VIEWS)/multiply_tile_FF.lib
+TOP_CORNER_ENV   := FF_LIBS="$(call corner_libs,FF)" \
+                    SS_MACRO_LIBS="$(LIB_DIR)/fakeram_256x128.lib $(TOP_TILE_LIB)" \
+                    FF_MACRO_LIBS="$(LIB_DIR)/fakeram_256x128.lib $(TOP_TILE_LIB_FF)"
+TOP_CORNER_SETUP := $(TOP_SETUP) flow/$(TOP)/corners.tcl $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF)
+
+.PHONY: $(TOP)-clock $(TOP)-route $(TOP)-final $(TOP)-gds
+
+# ---------------------------------------------------------------- clock tree
+TOP_CLOCK_INPUTS := $(TOP_STAMP)/place $(TOP_CORNER_SETUP) flow/$(TOP)/clock.tcl
+
+$(TOP_STAMP)/clock: $(TOP_BUILD)/2_place.odb $(TOP_TILE_LIB_FF) FORCE
+	$(call content_stamp,$@,$(TOP_CLOCK_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(LAYOUT_DONT_USE))
+
+$(TOP_BUILD)/3_cts.odb $(TOP_BUILD)/3_cts.def &: $(TOP_STAMP)/clock
+	$(call run_layout,$(TOP_LAYOUT_ENV) $(TOP_CORNER_ENV),flow/$(TOP)/clock.tcl,$(TOP_BUILD)/logs/3_cts.log)
+
+$(TOP)-clock: $(TOP_BUILD)/3_cts.odb

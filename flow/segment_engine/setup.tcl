@@ -32,3 +32,14 @@ set max_clock_layer  M7
 
 # ---------------------------------------------------------------- placement
 set place_density  0.55
+
+# ---------------------------------------------------------------- clock tree
+set clock_corners     {SS FF}
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_wire_layer  M5
+set hold_margin       10
+
+# ---------------------------------------------------------------- routing and finish
+set route_adjustment  0.25
+set filler_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

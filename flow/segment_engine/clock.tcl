@@ -1,0 +1,129 @@
+# ============================================================================
+# clock.tcl : clock tree and timing repair of segment_engine
+# ============================================================================
+
+source flow/segment_engine/setup.tcl
+source flow/segment_engine/corners.tcl
+load_top_corners 2_place $clock_corners
+
+set block [ord::get_db_block]
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+                   -clock  $min_clock_layer-$max_clock_layer
+
+# ---------------------------------------------------------------- bin store off the tree
+# The tree builder would put the SRAMs on the tiles' macro tree, far earlier
+# than the registers that drive them. Their clock pins are taken off the
+# clock while the tree is built and hung on the register tree after it.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set pin [$inst findITerm clk]
+    lappend srams $inst
+    $pin disconnect
+  }
+}
+
+# ---------------------------------------------------------------- tree
+# The clock enters at the notch face and the builder runs its trunk into the
+# spine. The tiles are sinks whose views carry their own tree's latency, so
+# their pins are reached that much earlier than the top's registers.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+
+# ---------------------------------------------------------------- bin store on the register tree
+# Each SRAM takes the leaf of the ungated tree whose driver stands nearest its
+# clock pin. A leaf counts as ungated when buffers alone lead back to the port.
+proc reaches_clock_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} { return 0 }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [set net [$input getNet]] eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set clocks_flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^SDFH} [[[$iterm getInst] getMaster] getName]]} {
+      set clocks_flops 1
+    }
+  }
+  if {$driver ne "" && $clocks_flops && [reaches_clock_port $net]} {
+    lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+  }
+}
+if {![llength $leaves]} {
+  error "clock: no leaf of the ungated tree found for the bin store"
+}
+
+# A buffer of its own beside the pin, fed from the net one level above that
+# leaf, keeps the SRAM's long pin wire off the registers' leaf and gives the
+# pin the leaf's arrival
+set sram_buffer [[ord::get_db] findMaster $clock_root_buffer]
+foreach sram $srams {
+  set pin [[$sram findITerm clk] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set leaf [lindex [lsort -integer -index 0 [lmap leaf $leaves {
+    list [expr {abs([lindex $leaf 1] - $pin_x) + abs([lindex $leaf 2] - $pin_y)}] [lindex $leaf 0]
+  }]] 0 1]
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} { set parent [[[$iterm getInst] findITerm A] getNet] }
+  }
+  set name    "clock_[regsub -all {[^A-Za-z0-9]+} [$sram getName] _]"
+  set buffer  [odb::dbInst_create $block $sram_buffer $name]
+  set net     [odb::dbNet_create $block ${name}_net]
+  set sram_box [$sram getBBox]
+  set outward [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? -1 : 1}]
+  $buffer setLocation [expr {$pin_x + $outward * 2 * [$block getDbUnitsPerMicron]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  [$sram findITerm clk] connect $net
+  puts "clock: [$sram getName] beside leaf [$leaf getName], fed from [$parent getName]"
+}
+
+# ---------------------------------------------------------------- constraints behind the tree
+# Port delays count from the mean clock arrival, which only the built tree
+# gives, so the constraints are read again
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- repair
+# Slew first, on the enables and the scan enable tree that the tree's leaves
+# now crowd. Hold is repaired at both corners with the scan enable free, which pads the
+# shift paths between scan flops and across the tile edges too
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+require_supplies
+
+# ---------------------------------------------------------------- report and save
+estimate_parasitics -placement
+require_constrained 3_cts
+report_stage 3_cts
+foreach corner $clock_corners {
+  report_checks -path_delay min -corner $corner -format end -group_path_count 20 > $build_dir/reports/3_cts/hold_ends_$corner.rpt
+  report_checks -path_delay max -corner $corner -format end -group_path_count 20 > $build_dir/reports/3_cts/setup_ends_$corner.rpt
+}
+report_clock_skew                              > $build_dir/reports/3_cts/clock_skew.rpt
+report_clock_latency -include_internal_latency > $build_dir/reports/3_cts/clock_latency.rpt
+save_stage 3_cts
