@@ -108,3 +108,45 @@ $(TOP_BUILD)/3_cts.odb $(TOP_BUILD)/3_cts.def &: $(TOP_STAMP)/clock
 	$(call run_layout,$(TOP_LAYOUT_ENV) $(TOP_CORNER_ENV),flow/$(TOP)/clock.tcl,$(TOP_BUILD)/logs/3_cts.log)
 
 $(TOP)-clock: $(TOP_BUILD)/3_cts.odb
+
+# ---------------------------------------------------------------- routing
+TOP_ROUTE_INPUTS := $(TOP_STAMP)/clock $(TOP_CORNER_SETUP) flow/$(TOP)/route.tcl
+
+$(TOP_STAMP)/route: $(TOP_BUILD)/3_cts.odb FORCE
+	$(call content_stamp,$@,$(TOP_ROUTE_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(LAYOUT_DONT_USE))
+
+$(TOP_BUILD)/4_route.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.def &: $(TOP_STAMP)/route
+	$(call run_layout,$(TOP_LAYOUT_ENV) $(TOP_CORNER_ENV),flow/$(TOP)/route.tcl,$(TOP_BUILD)/logs/5_route.log)
+
+$(TOP)-route: $(TOP_BUILD)/5_route.odb
+
+# ---------------------------------------------------------------- fill and final database
+TOP_FINAL_INPUTS := $(TOP_STAMP)/route $(TOP_CORNER_SETUP) flow/$(TOP)/finish.tcl
+
+$(TOP_STAMP)/final: $(TOP_BUILD)/5_route.odb FORCE
+	$(call content_stamp,$@,$(TOP_FINAL_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(LAYOUT_DONT_USE))
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_STAMP)/final
+	$(call run_layout,$(TOP_LAYOUT_ENV) $(TOP_CORNER_ENV),flow/$(TOP)/finish.tcl,$(TOP_BUILD)/logs/6_final.log)
+
+$(TOP)-final: $(TOP_BUILD)/6_final.odb
+
+# ---------------------------------------------------------------- GDS
+# The kit's cells of every threshold flavour and the tile's own GDS. The
+# SRAMs have no layout in the kit and stay empty cells. Until the tile's
+# flow has written its GDS, the tile stays an empty cell too, and the merge
+# says so.
+PYTHON_EXE    ?= python3
+TOP_TILE_GDS  ?= $(BUILD)/multiply_tile/6_final.gds
+TOP_KIT_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_GDS_EMPTY := fakeram_.*$(if $(wildcard $(TOP_TILE_GDS)),,|multiply_tile)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/$(TOP)/gds.py $(wildcard $(TOP_TILE_GDS))
+	$(if $(wildcard $(TOP_TILE_GDS)),,@echo "gds: no layout of the tile yet ($(TOP_TILE_GDS)), it stays an empty cell")
+	$(PYTHON_EXE) flow/$(TOP)/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) \
+	  --gds $(TOP_KIT_GDS) $(wildcard $(TOP_TILE_GDS)) \
+	  --allow-empty '$(TOP_GDS_EMPTY)' --out $@ > $(TOP_BUILD)/logs/6_gds.log 2>&1 || { tail $(TOP_BUILD)/logs/6_gds.log; exit 1; }
+	@tail -1 $(TOP_BUILD)/logs/6_gds.log
+
+$(TOP)-gds: $(TOP_BUILD)/6_final.gds

@@ -176,8 +176,10 @@ global_connect
 # straps. A strap that had to stop short of a pin would leave the rails
 # along the edge without vias.
 set m5_layer   [$tech findLayer $pin_layer]
-set m5_pitch   [microns [$m5_layer getPitchX]]
-set m5_offset  [microns [$m5_layer getOffsetX]]
+# The router holds M5 shapes to the track grid, whose origin is not the LEF's
+lassign [[$block findTrackGrid $m5_layer] getGridPatternX 0] track_origin - track_step
+set m5_pitch   [microns $track_step]
+set m5_offset  [microns $track_origin]
 set pin_width  [microns [$m5_layer getWidth]]
 set clearance  [expr {[microns [$m5_layer getSpacing]] + 0.05}]
 
@@ -228,9 +230,12 @@ proc bus {name width} {
 
 # Clock and segment stream at the west end of the notch face, where the
 # corridor leads them west to the bucketing unit
-place_pin_row clk [expr {$spine_east + 2.0}] 0 $notch_south -1
+# The router counts the notch as an obstruction, so the pins on its face
+# stand back from it by the end-of-line spacing
+set notch_pins_y [expr {$notch_south - $notch_pin_setback}]
+place_pin_row clk [expr {$spine_east + 2.0}] 0 $notch_pins_y -1
 place_pin_row [concat seg_in_ready seg_in_valid [bus seg_in_data 128]] \
-              [expr {$spine_east + 4.0}] 0.24 $notch_south -1
+              [expr {$spine_east + 4.0}] 0.24 $notch_pins_y -1
 
 # Results on the south edge below the result collector, reset and scan east
 # of them under the spine

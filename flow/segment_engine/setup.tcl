@@ -23,6 +23,7 @@ set store_gap      8.0
 # ---------------------------------------------------------------- pins
 set pin_layer      M5
 set pin_depth      0.48
+set notch_pin_setback 0.096
 
 # ---------------------------------------------------------------- routing
 set min_signal_layer M2
@@ -42,4 +43,6 @@ set hold_margin       10
 
 # ---------------------------------------------------------------- routing and finish
 set route_adjustment  0.25
-set filler_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Decaps fill the wide gaps, so that the spine's free rows take far fewer cells
+set filler_cells      {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                       DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
