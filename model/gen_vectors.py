@@ -23,6 +23,7 @@ OP_MARK_START = 0x07
 OP_MARK_TIME = 0x08
 OP_CHECK_TIME = 0x09
 OP_VALID_IN_RESET = 0x0A
+OP_RESET_WITH_BEAT = 0x0B
 OP_END = 0x0F
 
 BEAT_HEADER = 1 << 16
@@ -122,6 +123,16 @@ class Run:
 
     def ready_hold(self, cycles):
         self.op(OP_READY_HOLD, cycles)
+
+    def header_at_reset_edge(self, group, length, cycles=sbe.RESET_CYCLES):
+        """A segment header presented at the edge that registers the reset,
+        which the design must drop."""
+        segment_id = self.new_id()
+        header = sbe.header_segment(segment_id, length, group)
+        self.op(OP_RESET_WITH_BEAT, cycles, header)
+        self.engine.feed(header)
+        self.engine.reset()
+        return segment_id
 
     def untimed(self, state):
         """Segments sent while results are held back get no batch-rows check."""
@@ -801,6 +812,11 @@ def build_reset(run):
     run.segment(2, 2)
     run.flush()
     run.drain()
+
+    # a header at the edge that takes the reset is dropped
+    for _ in range(6):
+        run.segment(2, run.random.randrange(1, 9))
+    run.header_at_reset_edge(2, 3)
 
     # a header right after reset, then normal traffic
     run.reset(sbe.RESET_CYCLES)

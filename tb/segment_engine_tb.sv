@@ -25,6 +25,7 @@ module segment_engine_tb;
   localparam logic [7:0] OP_MARK_TIME        = 8'h08;
   localparam logic [7:0] OP_CHECK_TIME       = 8'h09;
   localparam logic [7:0] OP_VALID_IN_RESET   = 8'h0A;
+  localparam logic [7:0] OP_RESET_WITH_BEAT  = 8'h0B;
   localparam logic [7:0] OP_END              = 8'h0F;
 
   // ---------------------------------------------------------------- ports
@@ -330,6 +331,18 @@ module segment_engine_tb;
             end
           end
           present_in_reset = 1'b0;
+          rst_n = 1'b1;
+        end
+
+        // The beat meets edge A and must be dropped, so it is never counted as taken
+        OP_RESET_WITH_BEAT: begin
+          present_beat(data);
+          rst_n = 1'b0;
+          @(negedge clk);
+          idle_beat();
+          for (int c = 1; c < int'(argument); c++) begin
+            @(negedge clk);
+          end
           rst_n = 1'b1;
         end
 
