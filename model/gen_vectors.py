@@ -825,6 +825,23 @@ def build_reset(run):
     for _ in range(10):
         run.segment(run.random.choice((0, 2)), run.random.randrange(17))
     run.flush()
+    run.drain()
+
+    # Reset while a result beat waits for ready: valid must fall in the
+    # cycle after the edge that takes the reset.
+    run.untimed(True)
+    run.ready_hold(3000)
+    for length in (2, 1, 2, 0):
+        run.segment(2, length)
+    run.flush()
+    run.idle(1500)
+    run.reset(sbe.RESET_CYCLES)
+    run.ready_hold(0)
+    run.untimed(False)
+    run.load_group(2, PAIRED_PLACES[2])
+    for length in (3, 1, 4, 2, 0):
+        run.segment(2, length)
+    run.flush()
 
 
 def build_random(run):
