@@ -28,6 +28,11 @@ OP_END = 0x0F
 
 BEAT_HEADER = 1 << 16
 
+# ---------------------------------------------------------------- header bits in use
+SEGMENT_FIELDS = 0xF | 0x1F << 8 | 0x3 << 16 | 0xFFFF << 32
+LOAD_FIELDS = 0xF | 0x3 << 16 | 0x3 << 18 | 0x1 << 20
+THRESHOLD_FIELDS = 0xF | 0x3 << 16 | 0x1F << 32 | 0x1F << 40 | 0x1F << 48
+
 # ---------------------------------------------------------------- expectation flags
 RECORD_ERROR = 1 << 16
 RECORD_NO_RESULT = 1 << 17
@@ -700,9 +705,9 @@ def build_slots(run):
 def build_reserved(run):
     start(run)
     run.timing_check = False
-    segment_mask = 0xF | 0x1F << 8 | 0x3 << 16 | 0xFFFF << 32
-    load_mask = 0xF | 0x3 << 16 | 0x3 << 18 | 0x1 << 20
-    threshold_mask = 0xF | 0x3 << 16 | 0x1F << 32 | 0x1F << 40 | 0x1F << 48
+    segment_mask = SEGMENT_FIELDS
+    load_mask = LOAD_FIELDS
+    threshold_mask = THRESHOLD_FIELDS
     weights = {g: run.random_weights() for g in range(4)}
     scales = {g: run.random_scales() for g in range(4)}
     for group in range(4):
@@ -873,12 +878,14 @@ def build_random(run):
             length = run.random.choice((run.random.randrange(7), run.random.randrange(17)))
             if run.random.random() < 0.03:
                 length = run.random.randrange(17, 32)
-            run.segment(run.random.randrange(4), length, gap=gap(), inner_gap=gap)
+            noise = run.noise([SEGMENT_FIELDS]) if run.random.random() < 0.3 else 0
+            run.segment(run.random.randrange(4), length, gap=gap(), inner_gap=gap, header_noise=noise)
         elif choice < 0.86:
-            run.flush(gap=gap())
+            run.flush(gap=gap(), header_noise=run.noise([0xF]))
         elif choice < 0.90:
             values = sorted(run.random.randrange(17) for _ in range(3))
-            run.thresholds(run.random.randrange(4), values, gap=gap())
+            run.thresholds(run.random.randrange(4), values, gap=gap(),
+                           header_noise=run.noise([THRESHOLD_FIELDS]))
         elif choice < 0.93:
             run.packet(run.random.randrange(5, 16), [], gap())
         elif choice < 0.95:
