@@ -1,0 +1,61 @@
+// ============================================================================
+// row_buffer.sv : two batch buffers of 256 activation beats
+// ============================================================================
+
+module row_buffer (
+  input  logic         clk,
+
+  // ---------------------------------------------------------------- writes from the port
+  input  logic         write_enable,
+  input  logic         write_buffer,
+  input  logic [7:0]   write_address,
+  input  logic [127:0] write_data,
+
+  // ---------------------------------------------------------------- reads for the array
+  input  logic         read_enable,
+  input  logic         read_buffer,
+  input  logic [7:0]   read_address,
+  output logic [127:0] read_data
+);
+
+  logic                  read_buffer_last;
+  logic [1:0][127:0]     buffer_data;
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+
+    logic       writing;
+    logic       reading;
+    logic [7:0] address;
+
+    assign writing = write_enable & (write_buffer == 1'(buffer));
+    assign reading = read_enable & (read_buffer == 1'(buffer));
+    assign address = writing ? write_address : read_address;
+
+    // Each buffer is two 64-bit macros side by side
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      sram_256x64 u_sram (
+        .clk          (clk),
+        .enable       (writing | reading),
+        .write_enable (writing),
+        .address      (address),
+        .write_data   (write_data[64*half +: 64]),
+        .read_data    (buffer_data[buffer][64*half +: 64])
+      );
+    end
+
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      read_buffer_last <= read_buffer;
+    end
+  end
+
+  assign read_data = buffer_data[read_buffer_last];
+
+  // ---------------------------------------------------------------- checks
+  port_conflict : assert property (@(posedge clk)
+    write_enable & read_enable |-> write_buffer != read_buffer)
+    else $error("row buffer written and read in the same cycle");
+
+endmodule
