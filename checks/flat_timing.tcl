@@ -1,0 +1,197 @@
+# ============================================================================
+# flat_timing.tcl : both levels timed flat at one corner and mode
+# ============================================================================
+
+# Settings come from the environment (see flow/checks.mk)
+set corner     $::env(CORNER)
+set mode       $::env(MODE)
+set report_dir $::env(REPORT_DIR)
+set tiles      $::env(TILE_INSTANCES)
+file mkdir $report_dir
+
+# ---------------------------------------------------------------- kit and netlists
+# The kit's Liberty puts timing groups on some output pins, which is harmless
+suppress_msg 1212
+
+foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design $::env(TOP)
+
+# ---------------------------------------------------------------- parasitics
+# Each placement of the tile reads the tile's parasitics under its own path
+foreach tile $tiles spef $::env(TILE_SPEFS) {
+  read_spef -path $tile $spef
+}
+read_spef $::env(TOP_SPEF)
+
+# A net left without parasitics would be timed as an ideal wire. Drivers of
+# nets with no load (unused adder and tie outputs) are listed but harmless.
+# A net across a tile edge has two networks, one from each level, joined at
+# the tile's pin, so its loads on the far side are listed as partial.
+report_parasitic_annotation -report_unannotated > $report_dir/annotation.rpt
+proc tile_of {name} {
+  foreach tile $::tiles {
+    if {[string match $tile/* $name]} { return $tile }
+  }
+  return ""
+}
+
+# A tile's output that runs straight back into the same tile, as a scan
+# chain does between two of the tile's chains, also crosses its edge
+proc leaves_tile {driver} {
+  set tile [tile_of $driver]
+  set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
+  if {$tile eq "" || $net in {"" NULL}} { return 0 }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set name [get_full_name $pin]
+    if {[string match $tile/* $name] && [string first / [string range $name [string length $tile/] end]] < 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set unannotated 0
+set edge_nets   0
+set section ""
+set annotation [open $report_dir/annotation.rpt]
+set misses     [open $report_dir/annotation_misses.rpt w]
+foreach line [split [read $annotation] "\n"] {
+  if {[regexp {^Found \d+ unannotated} $line]} { set section full; continue }
+  if {[regexp {^Found \d+ partially} $line]} { set section partial; continue }
+  set name [string trim $line]
+  if {$name eq ""} continue
+  set load [string match "  *" $line]
+  if {$section eq "full" && !$load} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      incr unannotated
+      puts $misses "$name not found"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      incr unannotated
+      puts $misses "$name drives [get_full_name $net]"
+    }
+  } elseif {$section eq "partial" && !$load} {
+    set driver $name
+  } elseif {$section eq "partial"} {
+    if {[tile_of $driver] ne [tile_of $name] || [leaves_tile $driver]} {
+      incr edge_nets
+    } else {
+      incr unannotated
+      puts $misses "$name, load of $driver"
+    }
+  } elseif {$section eq ""} {
+    error "unread annotation report line: $line"
+  }
+}
+close $annotation
+close $misses
+
+# ---------------------------------------------------------------- constraints
+# The tree is built at both levels, so the port budgets count from the flat
+# mean arrival and every clock is propagated
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# The timer passes no clock through a clock gate whose enable is held at 1,
+# which would leave every gated register untimed in shift. The scan enable
+# is therefore held at the scan flops alone, and the gates are left open.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+}
+
+# ---------------------------------------------------------------- slack
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns  [worst_slack -min]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $report_dir/setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $report_dir/hold_ends.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $report_dir/setup_path.rpt
+report_checks -path_delay min -fields {slew cap fanout} -digits 1 > $report_dir/hold_path.rpt
+
+# ---------------------------------------------------------------- paths across a tile edge
+# Every data pin of a placement but its clock; each tile reports its own worst
+set crossing {}
+foreach tile $tiles {
+  set edge [get_pins -filter "name != clk" $tile/*]
+  foreach side {max min} label {setup hold} {
+    set ends [find_timing_paths -path_delay $side -through $edge -group_path_count 1]
+    if {[llength $ends] == 0} {
+      error "no $label path crosses the edge of $tile"
+    }
+    set end [lindex $ends 0]
+    dict set crossing $tile $label [get_property $end slack]
+    dict set crossing $tile ${label}_from [get_full_name [get_property $end startpoint]]
+    dict set crossing $tile ${label}_to [get_full_name [get_property $end endpoint]]
+    report_checks -path_delay $side -through $edge -group_path_count 5 -endpoint_path_count 1 -format end \
+      > $report_dir/${label}_${tile}_ends.rpt
+    report_checks -path_delay $side -through $edge -fields {slew cap fanout} -digits 1 \
+      > $report_dir/${label}_${tile}_path.rpt
+  }
+}
+
+# ---------------------------------------------------------------- clock insertion
+# Every register and SRAM clock pin, at either level, by its latest rising
+# arrival; clock gates are no sinks
+set sinks {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend sinks $pin
+  }
+}
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+  lappend sinks {*}[get_pins -of_objects $macro -filter "is_clock == 1"]
+}
+
+set latest   {}
+set earliest {}
+set unclocked 0
+set latency [open $report_dir/clock_latency.rpt w]
+foreach pin $sinks {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    incr unclocked
+    puts $latency "[get_full_name $pin] unclocked"
+    continue
+  }
+  puts $latency [format "%s %.1f" [get_full_name $pin] $arrival]
+  if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
+  if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
+}
+close $latency
+if {$latest eq ""} {
+  error "no clock sink has an arrival"
+}
+
+# ---------------------------------------------------------------- summary
+# One line a figure, read by checks/judge_timing.py
+set summary [open $report_dir/summary.txt w]
+puts $summary "corner $corner"
+puts $summary "mode $mode"
+puts $summary "parasitics $::env(PARASITICS)"
+puts $summary "netlists $::env(TILE_NETLIST) $::env(TOP_NETLIST)"
+puts $summary "unannotated $unannotated"
+puts $summary "edge_nets $edge_nets"
+puts $summary [format "setup_wns %.1f" $setup_wns]
+puts $summary [format "setup_tns %.1f" $setup_tns]
+puts $summary [format "hold_wns %.1f" $hold_wns]
+dict for {tile figures} $crossing {
+  foreach label {setup hold} {
+    puts $summary [format "crossing %s %s %.1f %s %s" $tile $label [dict get $figures $label] \
+                     [dict get $figures ${label}_from] [dict get $figures ${label}_to]]
+  }
+}
+puts $summary "sinks [llength $sinks]"
+puts $summary "unclocked $unclocked"
+puts $summary [format "insertion_max %.1f %s" {*}$latest]
+puts $summary [format "insertion_min %.1f %s" {*}$earliest]
+close $summary
+puts "flat timing: $corner $mode done, figures in $report_dir/summary.txt"

@@ -1,0 +1,263 @@
+# ============================================================================
+# checks.mk : project checks beside the sign-off run
+# ============================================================================
+
+# Each check prints one line 'CHECK NAME: PASS|FAIL figure' and stops make on
+# a miss. A check that cannot run fails the same way. The flat sessions take
+# four threads each: run 'make -j3 checks' to keep three of them going.
+
+CHECKS_BUILD   := $(BUILD)/checks
+CHECKS_THREADS ?= 4
+CHECKS_TIMEOUT ?= 1800
+STA            ?= sta
+
+CHECKS_TILE      := multiply_tile
+CHECKS_TOP       := segment_engine
+CHECKS_PLACEMENT := u_tile_nw u_tile_sw u_tile_ne u_tile_se
+
+checks_empty :=
+checks_space := $(checks_empty) $(checks_empty)
+checks_comma := ,
+
+# ---------------------------------------------------------------- inputs
+# The final netlists once they exist, else the latest stage with a tree
+checks_stage = $(if $(wildcard $(BUILD)/$(1)/6_final.v),6_final,3_cts)
+CHECKS_TILE_STAGE ?= $(call checks_stage,$(CHECKS_TILE))
+CHECKS_TOP_STAGE  ?= $(call checks_stage,$(CHECKS_TOP))
+
+CHECKS_TILE_NETLIST ?= $(BUILD)/$(CHECKS_TILE)/$(CHECKS_TILE_STAGE).v
+CHECKS_TOP_NETLIST  ?= $(BUILD)/$(CHECKS_TOP)/$(CHECKS_TOP_STAGE).v
+CHECKS_TILE_DEF     ?= $(BUILD)/$(CHECKS_TILE)/$(CHECKS_TILE_STAGE).def
+CHECKS_TOP_DEF      ?= $(BUILD)/$(CHECKS_TOP)/$(CHECKS_TOP_STAGE).def
+CHECKS_TILE_VIEWS   ?= $(BUILD)/$(CHECKS_TILE)/views
+
+# Extracted parasitics of each level at a corner, when given on the command
+# line (CHECKS_TILE_SPEF_SS=... CHECKS_TOP_SPEF_SS=...); until then both
+# levels take an estimate from their placed DEF
+CHECKS_ESTIMATE := $(CHECKS_BUILD)/parasitics
+checks_spef = $(if $(CHECKS_$(1)_SPEF_$(2)),$(CHECKS_$(1)_SPEF_$(2)),$(CHECKS_ESTIMATE)/$(3)_$(4).spef)
+checks_parasitics = $(if $(CHECKS_TILE_SPEF_$(1))$(CHECKS_TOP_SPEF_$(1)),extracted,estimated)
+
+CHECKS_CELL_LEFS := $(TECH_LEF) $(CELL_LEFS)
+CHECKS_TILE_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_128x64.lef
+CHECKS_TOP_LEFS  := $(LEF_DIR)/fakeram_256x128.lef $(CHECKS_TILE_VIEWS)/$(CHECKS_TILE).lef
+
+CHECKS_CLOCK_LAYER = $(shell sed -n 's/^set clock_wire_layer *//p' flow/$(1)/setup.tcl)
+
+# ---------------------------------------------------------------- estimated parasitics
+# The levels' own files are never prerequisites here, so that a check does
+# not start a level's build: each check reads what is built, and fails on
+# what is missing. A session and its estimate are redone on every call.
+.PHONY: checks-force
+checks-force:
+
+# $(call checks_estimate,DEF,SPEF,MACRO_LEFS,MACRO_LIBS,LEVEL)
+define checks_estimate
+	@mkdir -p $(dir $(2))
+	@rm -f $(2)
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(3)" \
+	LIBS="$(call corner_libs,SS)" MACRO_LIBS="$(4)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	CLOCK_WIRE_LAYER=$(call CHECKS_CLOCK_LAYER,$(5)) DEF=$(1) SPEF=$(2) \
+	timeout $(CHECKS_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit checks/estimate_parasitics.tcl \
+	  > $(2:.spef=.log) 2>&1 || { tail -5 $(2:.spef=.log); rm -f $(2); }
+endef
+
+$(CHECKS_ESTIMATE)/$(CHECKS_TILE)_%.spef: checks-force
+	$(call checks_estimate,$(BUILD)/$(CHECKS_TILE)/$*.def,$@,$(CHECKS_TILE_LEFS),$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib,$(CHECKS_TILE))
+
+$(CHECKS_ESTIMATE)/$(CHECKS_TOP)_%.spef: checks-force
+	$(call checks_estimate,$(BUILD)/$(CHECKS_TOP)/$*.def,$@,$(CHECKS_TOP_LEFS),$(LIB_DIR)/fakeram_256x128.lib $(CHECKS_TILE_VIEWS)/$(CHECKS_TILE)_SS.lib,$(CHECKS_TOP))
+
+# ---------------------------------------------------------------- flat sessions
+# One session for each corner and mode, named CORNER-MODE. A session that
+# fails leaves no summary, so the check that needs it fails.
+CHECKS_FLAT := $(CHECKS_BUILD)/flat
+
+# $(call checks_session,CORNER,MODE,SDC,REPORT_DIR)
+define checks_session
+	@mkdir -p $(4)
+	@rm -f $(4)/summary.txt
+	@echo "flat timing: $(1) $(2) on $(CHECKS_TILE_NETLIST) and $(CHECKS_TOP_NETLIST), $(call checks_parasitics,$(1)) parasitics"
+	@CORNER=$(1) MODE=$(2) SDC=$(3) REPORT_DIR=$(4) TOP=$(CHECKS_TOP) \
+	LIBS="$(call corner_libs,$(1))" MACRO_LIBS="$(MACRO_LIBS)" \
+	TILE_NETLIST=$(CHECKS_TILE_NETLIST) TOP_NETLIST=$(CHECKS_TOP_NETLIST) TILE_INSTANCES="$(CHECKS_PLACEMENT)" \
+	TILE_SPEFS="$(foreach tile,$(CHECKS_PLACEMENT),$(call checks_spef,TILE,$(1),$(CHECKS_TILE),$(CHECKS_TILE_STAGE)))" \
+	TOP_SPEF=$(call checks_spef,TOP,$(1),$(CHECKS_TOP),$(CHECKS_TOP_STAGE)) PARASITICS=$(call checks_parasitics,$(1)) \
+	timeout $(CHECKS_TIMEOUT) $(STA) -no_init -no_splash -threads $(CHECKS_THREADS) -exit checks/flat_timing.tcl \
+	  > $(4)/session.log 2>&1 || { grep -v "^Warning" $(4)/session.log | tail -5; rm -f $(4)/summary.txt; }
+endef
+
+# Estimates only where no extracted parasitics are given
+CHECKS_ESTIMATES := $(if $(CHECKS_TILE_SPEF_SS)$(CHECKS_TILE_SPEF_FF)$(CHECKS_TILE_SPEF_TT),,$(CHECKS_ESTIMATE)/$(CHECKS_TILE)_$(CHECKS_TILE_STAGE).spef) \
+                    $(if $(CHECKS_TOP_SPEF_SS)$(CHECKS_TOP_SPEF_FF)$(CHECKS_TOP_SPEF_TT),,$(CHECKS_ESTIMATE)/$(CHECKS_TOP)_$(CHECKS_TOP_STAGE).spef)
+
+.PHONY: checks-estimates
+checks-estimates: $(CHECKS_ESTIMATES)
+
+$(CHECKS_FLAT)/%/summary.txt: checks-estimates
+	$(call checks_session,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),constraints/$(CHECKS_TOP).$(lastword $(subst -, ,$*)).sdc,$(@D))
+
+CHECKS_TIMING_SESSIONS := SS-func SS-shift FF-func FF-shift
+CHECKS_CLOCK_SESSIONS  := SS-func TT-func FF-func
+
+# ---------------------------------------------------------------- 1 flat timing
+.PHONY: check-flat-timing
+check-flat-timing: $(foreach session,$(CHECKS_TIMING_SESSIONS),$(CHECKS_FLAT)/$(session)/summary.txt)
+	@$(PYTHON) checks/judge_timing.py flat_timing --need $(subst $(checks_space),$(checks_comma),$(CHECKS_TIMING_SESSIONS)) $(wildcard $^)
+
+# ---------------------------------------------------------------- 2 clock tree
+.PHONY: check-clock-tree
+check-clock-tree: $(foreach session,$(CHECKS_CLOCK_SESSIONS),$(CHECKS_FLAT)/$(session)/summary.txt)
+	@$(PYTHON) checks/judge_timing.py clock_tree --insertion-limit 595 --skew-limit 100 --need $(subst $(checks_space),$(checks_comma),$(CHECKS_CLOCK_SESSIONS)) $(wildcard $^)
+
+# ---------------------------------------------------------------- 3 threshold mix
+CHECKS_VT = $(PYTHON) checks/vt_mix.py --tile-module $(CHECKS_TILE) --instances $(words $(CHECKS_PLACEMENT)) --limit 28
+
+.PHONY: check-vt-mix
+check-vt-mix:
+	@$(CHECKS_VT) --tile $(CHECKS_TILE_NETLIST) --top $(CHECKS_TOP_NETLIST)
+
+# ---------------------------------------------------------------- 4 utilization
+# The tile is held to 52% from -2 to +8 points: its core is sized at 52% from
+# the synthesized cells, rounded to whole rows and sites around the SRAM rows,
+# and the scan flops, taps, clock tree and repair buffers then come into that
+# fixed core. The top has no utilization target; its own cells are held below
+# the placement density of its flow over the core that its macros leave free.
+CHECKS_UTILIZATION = $(PYTHON) checks/utilization.py --tile-band 50 60 \
+                     --tile-lef $(CHECKS_CELL_LEFS) $(CHECKS_TILE_LEFS) \
+                     --top-lef $(CHECKS_CELL_LEFS) $(CHECKS_TOP_LEFS) \
+                     --top-free-high $(shell awk '/^set place_density/ { print 100 * $$3 }' flow/$(CHECKS_TOP)/setup.tcl)
+
+.PHONY: check-utilization
+check-utilization:
+	@$(CHECKS_UTILIZATION) --tile-def $(CHECKS_TILE_DEF) --top-def $(CHECKS_TOP_DEF)
+
+# ---------------------------------------------------------------- 5 four-state reset
+# The RTL from unknown registers, held in reset for its minimum length and
+# released; then the synthesized and the latest layout netlists alike
+CHECKS_FOUR_STATE     := $(CHECKS_BUILD)/four_state
+CHECKS_RTL            := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CHECKS_FOUR_STATE_RTL ?= $(CHECKS_RTL)
+CHECKS_SRAMS      := models/fakeram_256x128.sv models/fakeram_256x64.sv models/fakeram7_128x64.sv
+CHECKS_CELLS      := $(CHECKS_BUILD)/cells/cells.v
+CHECKS_KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+
+$(CHECKS_CELLS): checks/cell_models.py
+	@mkdir -p $(@D)
+	@$(PYTHON) $< $(CHECKS_KIT_MODELS) $@
+
+# $(call checks_four_state,NAME,KIND,FILES): one run, its figure in NAME.result
+define checks_four_state
+	@mkdir -p $(CHECKS_FOUR_STATE)
+	@rm -f $(CHECKS_FOUR_STATE)/$(1).result
+	@tools/simulate.sh $(2) $(CHECKS_FOUR_STATE)/$(1).log four_state_tb $(3) checks/four_state_tb.sv; status=$$?; \
+	figure=$$(sed -n 's/^four_state: //p' $(CHECKS_FOUR_STATE)/$(1).log | tail -1); \
+	if [ $$status -eq 0 ] && echo "$$figure" | grep -q "^every control output known"; then \
+	  echo "$(1) passes" > $(CHECKS_FOUR_STATE)/$(1).result; \
+	else \
+	  echo "$(1) fails ($${figure:-no result, exit $$status})" > $(CHECKS_FOUR_STATE)/$(1).result; \
+	fi
+endef
+
+CHECKS_FOUR_STATE_RUNS := rtl synthesized layout
+
+.PHONY: check-four-state
+check-four-state: $(CHECKS_CELLS)
+	$(call checks_four_state,rtl,rtl,$(CHECKS_FOUR_STATE_RTL) $(CHECKS_SRAMS) tb/clock_gate_cell.sv)
+	$(call checks_four_state,synthesized,netlist,rtl/common/sbe_pkg.sv $(CHECKS_CELLS) $(CHECKS_SRAMS) \
+	  $(BUILD)/$(CHECKS_TILE)/synth/synth.v $(BUILD)/$(CHECKS_TOP)/synth/synth.v)
+	$(call checks_four_state,layout,netlist,rtl/common/sbe_pkg.sv $(CHECKS_CELLS) $(CHECKS_SRAMS) \
+	  $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST))
+	@results="$$(cat $(foreach run,$(CHECKS_FOUR_STATE_RUNS),$(CHECKS_FOUR_STATE)/$(run).result) 2>/dev/null)"; \
+	if [ $$(echo "$$results" | grep -c " passes$$") -eq $(words $(CHECKS_FOUR_STATE_RUNS)) ]; then \
+	  echo "CHECK four_state: PASS control outputs known for 200 cycles after a 16-cycle reset from unknown state, in the RTL, the synthesized netlists and $(notdir $(CHECKS_TILE_NETLIST)) with $(notdir $(CHECKS_TOP_NETLIST))"; \
+	else \
+	  echo "CHECK four_state: FAIL $$(echo "$$results" | paste -s -d ';' | sed 's/;/; /g')"; exit 1; \
+	fi
+
+# ---------------------------------------------------------------- 6 scan shift
+# Chains are traced in each level's netlist, the tile's first, then a pattern
+# is shifted through every chain of the tile alone and of the whole top
+CHECKS_SCAN        := $(CHECKS_BUILD)/scan
+CHECKS_TILE_CHAINS := 4
+CHECKS_TOP_CHAINS  := 8
+
+.PHONY: check-scan-shift
+check-scan-shift: $(CHECKS_CELLS)
+	@mkdir -p $(CHECKS_SCAN)
+	@rm -f $(CHECKS_SCAN)/*_chains.txt
+	@status=0; \
+	$(PYTHON) checks/scan_chains.py --netlist $(CHECKS_TILE_NETLIST) --chains $(CHECKS_TILE_CHAINS) \
+	  --out $(CHECKS_SCAN)/tile_chains.txt > $(CHECKS_SCAN)/trace.log || status=1; \
+	$(PYTHON) checks/scan_chains.py --netlist $(CHECKS_TOP_NETLIST) --chains $(CHECKS_TOP_CHAINS) \
+	  --block $(CHECKS_TILE) --block-chains $(CHECKS_SCAN)/tile_chains.txt \
+	  --out $(CHECKS_SCAN)/top_chains.txt >> $(CHECKS_SCAN)/trace.log || status=1; \
+	tools/simulate.sh netlist $(CHECKS_SCAN)/tile.log scan_shift_tb +define+SCAN_LEVEL=$(CHECKS_TILE) \
+	  +define+SCAN_CHAINS=$(CHECKS_TILE_CHAINS) +chains=$(CHECKS_SCAN)/tile_chains.txt \
+	  $(CHECKS_CELLS) $(CHECKS_SRAMS) $(CHECKS_TILE_NETLIST) checks/scan_shift_tb.sv || status=1; \
+	tools/simulate.sh netlist $(CHECKS_SCAN)/top.log scan_shift_tb +define+SCAN_LEVEL=$(CHECKS_TOP) \
+	  +define+SCAN_CHAINS=$(CHECKS_TOP_CHAINS) +chains=$(CHECKS_SCAN)/top_chains.txt \
+	  $(CHECKS_CELLS) $(CHECKS_SRAMS) $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST) checks/scan_shift_tb.sv || status=1; \
+	$(PYTHON) checks/judge_scan.py --status $$status --trace $(CHECKS_SCAN)/trace.log \
+	  --run tile=$(CHECKS_SCAN)/tile.log --run top=$(CHECKS_SCAN)/top.log
+
+# ---------------------------------------------------------------- all checks
+.PHONY: checks
+checks: check-flat-timing check-clock-tree check-vt-mix check-utilization check-four-state check-scan-shift
+
+# ---------------------------------------------------------------- failing cases
+# Each case in tests/cases/checks edits one input of one check with sed and
+# names that check on a line '# fails: CHECK'. The case passes when the check
+# exits non-zero with a FAIL line, and is listed as a miss otherwise.
+CHECKS_CASES  := tests/cases/checks
+CHECKS_EDITED := $(CHECKS_BUILD)/cases
+
+# $(call checks_case,NAME,COMMAND): COMMAND must fail with 'CHECK ...: FAIL'
+define checks_case
+	@mkdir -p $(CHECKS_EDITED)
+	@expected=$$(sed -n 's/^# fails: //p' $(CHECKS_CASES)/$(1).sed); \
+	$(2) > $(CHECKS_EDITED)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^CHECK $$expected: FAIL" $(CHECKS_EDITED)/$(1).log; then \
+	  echo "case $(1): $$(grep "^CHECK $$expected: FAIL" $(CHECKS_EDITED)/$(1).log | cut -c1-300)"; \
+	else \
+	  echo "case $(1): expected a FAIL of $$expected, got exit $$status"; cat $(CHECKS_EDITED)/$(1).log; exit 1; \
+	fi
+endef
+
+CHECKS_CASE_NAMES := $(basename $(notdir $(wildcard $(CHECKS_CASES)/*.sed)))
+
+.PHONY: checks-cases $(addprefix checks-case-,$(CHECKS_CASE_NAMES))
+checks-cases: $(addprefix checks-case-,$(CHECKS_CASE_NAMES))
+
+# Constraint cases: one functional session at the slow corner each
+checks-case-flat_timing_short_period checks-case-clock_tree_late_source: checks-case-%: checks-estimates
+	@mkdir -p $(CHECKS_EDITED)/$*
+	@sed -f $(CHECKS_CASES)/$*.sed constraints/$(CHECKS_TOP).func.sdc > $(CHECKS_EDITED)/$*/func.sdc
+	$(call checks_session,SS,func,$(CHECKS_EDITED)/$*/func.sdc,$(CHECKS_EDITED)/$*)
+	$(call checks_case,$*,$(PYTHON) checks/judge_timing.py $$expected --need SS-func $(CHECKS_EDITED)/$*/summary.txt)
+
+checks-case-vt_mix_tile_slvt:
+	@mkdir -p $(CHECKS_EDITED)
+	@sed -f $(CHECKS_CASES)/vt_mix_tile_slvt.sed $(CHECKS_TILE_NETLIST) > $(CHECKS_EDITED)/vt_mix_tile.v
+	$(call checks_case,vt_mix_tile_slvt,$(CHECKS_VT) --tile $(CHECKS_EDITED)/vt_mix_tile.v --top $(CHECKS_TOP_NETLIST))
+
+checks-case-utilization_tile_without_srams:
+	@mkdir -p $(CHECKS_EDITED)
+	@sed -f $(CHECKS_CASES)/utilization_tile_without_srams.sed $(CHECKS_TILE_DEF) > $(CHECKS_EDITED)/utilization_tile.def
+	$(call checks_case,utilization_tile_without_srams,$(CHECKS_UTILIZATION) --tile-def $(CHECKS_EDITED)/utilization_tile.def --top-def $(CHECKS_TOP_DEF))
+
+# The four-state case edits the RTL file that it names on '# edits:'
+checks-case-four_state_running_unreset: $(CHECKS_CELLS)
+	@source=$$(sed -n 's/^# edits: //p' $(CHECKS_CASES)/four_state_running_unreset.sed); \
+	mkdir -p $(CHECKS_EDITED)/$$(dirname $$source); \
+	sed -f $(CHECKS_CASES)/four_state_running_unreset.sed $$source > $(CHECKS_EDITED)/$$source; \
+	echo $$source > $(CHECKS_EDITED)/four_state_source
+	$(call checks_case,four_state_running_unreset,$(MAKE) --no-print-directory check-four-state \
+	  CHECKS_FOUR_STATE=$(CHECKS_EDITED)/four_state \
+	  CHECKS_FOUR_STATE_RTL="$$(echo $(CHECKS_RTL) | sed "s|$$(cat $(CHECKS_EDITED)/four_state_source)|$(CHECKS_EDITED)/&|")")
+
+checks-case-scan_shift_first_flop_held: $(CHECKS_CELLS)
+	@mkdir -p $(CHECKS_EDITED)
+	@sed -f $(CHECKS_CASES)/scan_shift_first_flop_held.sed $(CHECKS_TILE_NETLIST) > $(CHECKS_EDITED)/scan_tile.v
+	$(call checks_case,scan_shift_first_flop_held,$(MAKE) --no-print-directory check-scan-shift \
+	  CHECKS_TILE_NETLIST=$(CHECKS_EDITED)/scan_tile.v CHECKS_SCAN=$(CHECKS_EDITED)/scan)
