@@ -555,6 +555,52 @@ def build_flush(run):
         run.segment(1, length)
     run.flush()
 
+    rounding_cases(run, 1)
+
+
+# Pooled sums that put the product exactly on, just below and just above a
+# rounding boundary, which random data almost never does.
+ROUNDING_SUMS = (255, 256, 257, 258, 259, 383, 384, 385, 387, 511, 513, 514, 515,
+                 769, 771, 1025, 1026, 1027, 1028, 1029, 1536, 1537, 2031, 2032)
+ROUNDING_SCALES = (0x3F800000, 0x3F800001, 0x3F808000, 0x3F818000, 0x3F808001,
+                   0x3F7FFFFF, 0x35800000, 0x4B000001, 0xBF800000, 0xBF808000,
+                   0x00800000, 0x7E800000, 0x7F000000, 0x3FC00000, 0x3FA00000, 0x3F8000FF)
+
+
+def rounding_cases(run, group):
+    """Channel c takes input byte 0 with weight 1, 16, -1 or -16, so that
+    every channel pools a known multiple of one sum under its own scale."""
+    factors = (1, 16, -1, -16)
+    weights = [[0] * 64 for _ in range(64)]
+    scales = []
+    for c in range(64):
+        factor = factors[c // 16]
+        weights[0][c] = factor
+        bits = ROUNDING_SCALES[c % 16]
+        if factor < 0:
+            bits ^= 0x80000000
+        scales.append(bits)
+    for tile, slot in PAIRED_PLACES[group]:
+        run.load_weights(tile, slot, group, weights)
+        run.load_scales(tile, slot, group, scales)
+
+    for total in ROUNDING_SUMS:
+        rows = []
+        remaining = total
+        while remaining > 0:
+            value = min(127, remaining)
+            rows.append(value)
+            remaining -= value
+        while len(rows) < 16 and run.random.random() < 0.5:
+            rows.insert(run.random.randrange(len(rows) + 1), -run.random.randrange(1, 129))
+        full_rows = []
+        for value in rows:
+            row = [run.random.randrange(-128, 128) for _ in range(64)]
+            row[0] = value
+            full_rows.append(row)
+        run.segment(group, len(full_rows), rows=full_rows)
+    run.flush()
+
 
 def build_barrier(run):
     start(run)
