@@ -117,8 +117,8 @@ module segment_engine_tb;
     if (finishing) begin
       return;
     end
-    $display("run %s: %0d segments answered, %0d result beats checked, %0d failures",
-             run_name, completed, beats_checked, failures);
+    $display("run %s: %0d cycles, %0d segments answered, %0d result beats checked, %0d failures",
+             run_name, cycle, completed, beats_checked, failures);
     finishing = 1'b1;
     if (failures == 0) begin
       $display("BENCH PASS");
