@@ -221,7 +221,7 @@ lib  = { slow = "$tile_views/multiply_tile_SS.lib", typical = "$tile_views/multi
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement into eight chains, each through the top's flops and two chains of one tile"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement into eight chains, each through the top's flops and two chains of one tile; the RTL ties the tiles' scan inputs low, which the chains now drive"
