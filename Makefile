@@ -49,11 +49,12 @@ count_flavours = awk '/^ *[A-Za-z0-9_]+_ASAP7_75t_(L|R|SL) / { split($$1, name, 
 # ---------------------------------------------------------------- content stamps
 # A stage depends on a stamp of its inputs. The stamp is rewritten only when
 # their content or the stage's settings change, so a touched file or a fresh
-# checkout does not rebuild what is already built.
+# checkout does not rebuild what is already built. Paths into the build
+# folder are written alike however BUILD names it.
 # $(call content_stamp,STAMP,FILES,SETTINGS)
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@{ sha256sum $(2) | sed 's|  $(abspath $(BUILD))/|  BUILD/|; s|  $(BUILD)/|  BUILD/|'; echo '$(3)'; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
