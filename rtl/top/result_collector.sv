@@ -7,6 +7,7 @@ module result_collector
 (
   input  logic               clk,
   input  logic               reset,
+  input  logic               reset_request_n,
   input  logic               scan_en,
 
   // ---------------------------------------------------------------- tiles
@@ -441,8 +442,9 @@ module result_collector
     end
   end
 
+  // Valid falls at the edge that registers the reset request, so no beat is offered in reset
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | ~reset_request_n) begin
       res_out_valid <= 1'b0;
       skid_valid    <= 1'b0;
     end else begin

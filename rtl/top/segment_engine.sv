@@ -201,6 +201,7 @@ module segment_engine
   result_collector u_collector (
     .clk                (clk),
     .reset              (reset),
+    .reset_request_n    (rst_n),
     .scan_en            (scan_en),
     .result_valid       (result_valid),
     .result_data        (result_data),
