@@ -1,0 +1,201 @@
+===============================================================
+Run 001: segment_engine, first pass from placement to GDS
+===============================================================
+
+1 Run
+=====
+
+The top level was taken from its floorplan through scan, clock tree,
+global and detailed routing, fill and the GDS merge with the make targets
+``segment_engine-place``, ``-clock``, ``-route``, ``-final`` and ``-gds``,
+at 8 threads. The tile was not yet routed, so the top was built against the
+tile's abstract and against timing views written by the tile's own view
+script from the tile's clock-tree database (``TOP_TILE_VIEWS`` pointing to
+``build/segment_engine/tile/views``). Sign-off was run with ``--only``
+groups, the tile's views given by ``-D tile_views=...``:
+
+.. code-block:: text
+
+   signoff run signoff/segment_engine.toml --only slack,electrical,clocks,placement,routing,grid,macros  (layout1)
+   signoff run signoff/segment_engine.toml --only antenna,corners,parasitics,sdc,constrained,exceptions,
+                                                  size,structure,crossings,power,ir                      (layout2)
+   signoff run signoff/segment_engine.toml --only equiv,rtl,gatesim                                      (logic1)
+   signoff run signoff/segment_engine.toml --only equiv,rtl                                              (logic2)
+
+A whole run was not made, because the tile has no routed layout, GDS or
+whole sign-off run of its own yet, which ``levels``, ``power``, ``ir``,
+``drc`` and ``lvs`` need.
+
+2 Results
+=========
+
+The stages gave the following figures at the slow corner (setup) and with
+hold over both corners. Slack up to the routed stage is on estimated wires;
+the sign-off row is on extracted parasitics (run layout1).
+
+========================  ========  ========  ========  ==========  ==========  ==============
+Stage                     WNS (ps)  TNS (ps)  Hold (ps) Overflow    Violations  Area (um2)
+========================  ========  ========  ========  ==========  ==========  ==============
+2_place                   +63.7     0         +21.7     --          --          --
+3_cts                     +34.3     0         +10.0     --          --          --
+4_route (global)          +73.3     0         +7.2      1 edge      --          --
+5_route                   +90.5     0         +12.3     --          0           --
+6_final                   +90.2     0         +12.3     --          0           85,163 (54%)
+sign-off, func SS / FF    +97.1     0         +12.1     --          0           4,970 of cells
+========================  ========  ========  ========  ==========  ==========  ==============
+
+The clock figures of run layout1 are listed below. Flat insertion and skew
+are estimates from the tile's timing views (tree latency about 195 to
+230 ps at the slow corner and 108 to 134 ps at the fast one, at the slew
+that the tile pins see), added to the extracted arrival at each tile's
+clock pin, without derates.
+
+==========================================  =============  =============
+Figure                                      Slow (SS)      Fast (FF)
+==========================================  =============  =============
+Mean clock arrival at the top's registers   380 ps         209 ps
+Top's own register skew (sign-off)          49 ps          --
+Port register skew (sign-off)               23 ps          --
+Clock slew at register pins (typical)       25.8 ps        --
+Arrival at the tile clock pins              174 to 194 ps  98 to 115 ps
+Top registers, first to last                348 to 419 ps  193 to 230 ps
+Flat insertion, any sink (estimate)         424 ps         249 ps
+Flat skew, all sinks (estimate)             76 ps          56 ps
+Bin-store SRAM clock pins                   361 to 416 ps  195 to 230 ps
+==========================================  =============  =============
+
+The design holds 7,592 scan flops at the top in 8 chains of 948 top flops,
+two tile chains and one end flop each. The scan enable is a buffer tree of
+600 buffers and 14 levels. Hold repair added 6,465 buffers, of which 3,509
+end at a scan input. Routed wire is 337 mm with 303,905 vias, none of it
+on M1, M8 or M9. Fill adds 182,800 decap and filler cells. The chain from
+the floorplan to the GDS took about 3 minutes of wall time, half of it in
+fill and the GDS merge.
+
+3 Failing items, diagnosis and fix
+==================================
+
+3.1 Setup after the scan swap
+-----------------------------
+
+With the scan flops swapped in and stitched, placement missed setup:
+
+.. code-block:: text
+
+   2_place: setup WNS -33.9 ps, TNS -2591.8 ps, hold WNS 22.6 ps
+   scan_out[0] (output)                  439.00  462.93  -23.93 (VIOLATED)
+   u_dispatch.u_tile_register_nw.dispatch_data[31]$_DFF_P_/SE (SDFHx1_ASAP7_75t_R)  840.76  863.58  -22.83 (VIOLATED)
+
+Two causes were found. Each chain ended on a tile's scan output, so the
+port's 470 ps output budget had to carry the tile's clock-to-output and
+about 400 um of wire across the die. The layout constraints also timed the
+scan enable against its 470 ps functional budget, and repair spent its
+effort on a 7,600-load enable net that no sign-off mode times, since both
+hold it by case analysis. Each chain now ends on the top flop nearest its
+output port, and the layout constraints let the scan enable arrive at the
+clock edge. Setup at placement went from -33.9 ps to +41.6 ps, and repair
+no longer ran.
+
+3.2 Clock tree against the placed tile's views
+----------------------------------------------
+
+The tile's views written from its placed database carry a clock pin of
+665 fF and no tree latency. The tree reached the four tile pins with 945 ps
+of slew and put 584 to 705 ps of latency on the top's registers:
+
+.. code-block:: text
+
+   Pin                                    Limit    Slew   Slack
+   u_tile_sw/clk                         320.00  945.38 -625.38 (VIOLATED)
+   u_tile_nw/clk                         320.00  941.75 -621.75 (VIOLATED)
+
+Views written from the tile's clock-tree database (pin 12.8 fF, tree
+latency 187 to 272 ps) gave latencies of 199 to 450 ps. The tile's own flow
+still writes its views from placement by default, so the top will be
+rebuilt when the tile's final views appear.
+
+3.3 Bin-store SRAM clocks
+-------------------------
+
+The SRAMs were first hung on the nearest leaf of the register tree. Two of
+them shared one leaf, whose wire to both pins reached 62 fF and a slew of
+265 ps, so bank 3 was clocked at 596 ps, 140 ps after the latest register.
+Each SRAM now has a buffer of its own beside its clock pin, fed from the
+net one level above that leaf, and bank 3 is clocked at 484 ps.
+
+3.4 Router violations at the ports
+----------------------------------
+
+The first detailed route left 561 violations: 131 shorts and 131 end-of-line
+spacings between the pins on the notch face and the notch, which the router
+counts as an obstruction, and 299 off-grid pins on M5. The pins had been set
+on the layer's LEF offset, not on the M5 track grid (offset 12 nm). Pins now
+follow the track grid, and those on the notch face stand 96 nm back from it.
+The router then ended with 0 violations.
+
+3.5 Global route overflow
+-------------------------
+
+Every global route of this layout ends with one gcell edge short of one
+track, beside a corner of ``u_tile_sw`` (first near x 137.9 um, y 206.3 um,
+on the vertical layers). Lower or higher layer adjustments (0.15 to 0.30),
+more congestion rounds and port registers set 2 um further from the tiles
+only moved it. The detailed router cleared it, with 0 violations, and it
+stays open.
+
+3.6 Fill
+--------
+
+Filler cells alone put 1,748,574 components into the final DEF (488 MB
+database). Decaps of ten down to one site now fill the wide gaps first, for
+222,008 components.
+
+3.7 Equivalence of the tile scan inputs
+---------------------------------------
+
+Run logic1 failed equivalence and the RTL comparison, because the RTL ties
+the tiles' scan inputs low and the chains now drive them:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 45 s
+         fail macros: 16 of 1108 macro inputs differ from the synthesised netlist: u_tile_sw/scan_in[0], ...
+
+The scan entry of the configuration now holds ``u_tile_*/scan_in*`` low in
+the functional comparison, as it holds the scan enable. Run logic2 passed
+both checks (6 of 6 items each).
+
+4 Sign-off
+==========
+
+The checks that were run gave these verdicts.
+
+===========================================  ========  ==========================================
+Check                                        Verdict   Note
+===========================================  ========  ==========================================
+placement, grid, macros, electrical, slack   PASS      run layout1
+clocks, routing                              PASS      run layout1; 0 router violations
+size, structure, crossings                   PASS      run layout2
+corners, parasitics, sdc, constrained,       PASS      run layout2
+exceptions
+antenna                                      N/A       the kit has no antenna rules
+power, ir                                    ERROR     the tile's GDS does not exist yet
+equiv, rtl                                   PASS      run logic2
+gatesim                                      FAIL      24 of 24 items, on the synthesised netlist too
+===========================================  ========  ==========================================
+
+The gate-level runs fail from random and all-ones start states on the
+synthesised netlist as on the final one: the tile's row-buffer assertion
+fires, and in the reset run ``res_out_valid`` is 1 during reset from every
+start. This is a reset fault of the RTL and not of the layout. Every miss
+stands in the project's pending list.
+
+5 Not run
+=========
+
+The following were not run: the whole sign-off run, ``levels``, ``drc``,
+``lvs``, ``power`` and ``ir`` (no tile GDS or tile run), the function and
+project groups, and flat timing across both levels with the tile's
+netlist and parasitics. The flat clock figures above rest on the tile's
+timing views and are estimates. The SRAM paths rest on a typical-only
+model and are estimates too.
