@@ -747,6 +747,20 @@ def build_slots(run):
     run.segment(2, 6)
     run.flush()
 
+    # The scale group of one tile's slot and the weight group of another
+    # tile's same slot agree, which serves nothing. Group 0 is left with one
+    # slot, so that its batches queue for that tile alone.
+    for tile, slot, weight_group, scale_group in [(sw, 1, 0, 2), (se, 1, 2, 0),
+                                                  (nw, 1, 3, 3), (ne, 0, 3, 2),
+                                                  (se, 0, 1, 1)]:
+        run.load_weights(tile, slot, weight_group, run.random_weights())
+        run.load_scales(tile, slot, scale_group, run.random_scales())
+    run.segment(2, 4)
+    for _ in range(12):
+        run.segment(0, 8)
+    run.segment(3, 4)
+    run.flush()
+
 
 def build_reserved(run):
     start(run)
