@@ -145,6 +145,19 @@ global_placement -incremental -density $place_density
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 buffer_ports
+
+# Timing repair may take a port's buffer out again, and sign-off wants one
+# between every switching port and the logic, so the port buffers are kept
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
+
 repair_design
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
