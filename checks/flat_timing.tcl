@@ -40,18 +40,15 @@ proc tile_of {name} {
 }
 
 # A tile's output that runs straight back into the same tile, as a scan
-# chain does between two of the tile's chains, also crosses its edge
+# chain does between two of the tile's chains, also crosses its edge: its
+# driver's net is then one of the tile's ports
 proc leaves_tile {driver} {
   set tile [tile_of $driver]
   set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
   if {$tile eq "" || $net in {"" NULL}} { return 0 }
-  foreach pin [get_pins -quiet -of_objects $net] {
-    set name [get_full_name $pin]
-    if {[string match $tile/* $name] && [string first / [string range $name [string length $tile/] end]] < 0} {
-      return 1
-    }
-  }
-  return 0
+  set name [get_full_name $net]
+  set local [string range $name [string length $tile/] end]
+  return [expr {[string first / $local] < 0 && [get_pins -quiet $name] ne ""}]
 }
 
 set unannotated 0
@@ -177,7 +174,7 @@ set summary [open $report_dir/summary.txt w]
 puts $summary "corner $corner"
 puts $summary "mode $mode"
 puts $summary "parasitics $::env(PARASITICS)"
-puts $summary "netlists $::env(TILE_NETLIST) $::env(TOP_NETLIST)"
+puts $summary "netlists $::env(NETLISTS)"
 puts $summary "unannotated $unannotated"
 puts $summary "edge_nets $edge_nets"
 puts $summary [format "setup_wns %.1f" $setup_wns]

@@ -26,8 +26,10 @@ def read_summary(path):
                 continue
             key = words[0]
             try:
-                if key in ("corner", "mode", "parasitics"):
+                if key in ("corner", "mode"):
                     figures[key] = words[1]
+                elif key == "parasitics":
+                    figures[key] = " ".join(words[1:])
                 elif key == "netlists":
                     figures[key] = words[1:]
                 elif key in ("setup_wns", "setup_tns", "hold_wns"):
@@ -52,8 +54,9 @@ def read_summary(path):
 
 def source_note(sessions):
     first = sessions[0]
-    netlists = " and ".join(path.rsplit("/", 1)[-1] for path in first["netlists"])
-    return "%s parasitics, netlists %s" % (first["parasitics"], netlists)
+    netlists = " and ".join(first["netlists"])
+    return "parasitics of the %s (%d nets across a tile edge joined at the tile's pins), netlists %s" % (
+        first["parasitics"], first["edge_nets"], netlists)
 
 
 def judge_flat(sessions):

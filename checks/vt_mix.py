@@ -74,8 +74,8 @@ def main():
     levels = [("tile", tile), ("top", top), ("assembled", assembled)]
     figure = ", ".join("%s %.1f%% of %d" % (name, share(flavours), sum(flavours.values()))
                        for name, flavours in levels)
-    figure += " (LVT %d, RVT %d, SLVT %d assembled; limit %.0f%%)" % (
-        assembled["L"], assembled["R"], assembled["SL"], args.limit)
+    figure += " (LVT %d, RVT %d, SLVT %d assembled; limit %.0f%%) in %s and %s" % (
+        assembled["L"], assembled["R"], assembled["SL"], args.limit, args.tile, args.top)
     over = [name for name, flavours in levels if share(flavours) > args.limit]
     if over:
         print("CHECK vt_mix: FAIL SLVT %s; over the limit: %s" % (figure, ", ".join(over)))

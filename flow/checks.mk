@@ -31,42 +31,55 @@ CHECKS_TILE_DEF     ?= $(BUILD)/$(CHECKS_TILE)/$(CHECKS_TILE_STAGE).def
 CHECKS_TOP_DEF      ?= $(BUILD)/$(CHECKS_TOP)/$(CHECKS_TOP_STAGE).def
 CHECKS_TILE_VIEWS   ?= $(BUILD)/$(CHECKS_TILE)/views
 
-# Extracted parasitics of each level at a corner, when given on the command
-# line (CHECKS_TILE_SPEF_SS=... CHECKS_TOP_SPEF_SS=...); until then both
-# levels take an estimate from their placed DEF
-CHECKS_ESTIMATE := $(CHECKS_BUILD)/parasitics
-checks_spef = $(if $(CHECKS_$(1)_SPEF_$(2)),$(CHECKS_$(1)_SPEF_$(2)),$(CHECKS_ESTIMATE)/$(3)_$(4).spef)
-checks_parasitics = $(if $(CHECKS_TILE_SPEF_$(1))$(CHECKS_TOP_SPEF_$(1)),extracted,estimated)
+# Parasitics of each level: a file given on the command line for a corner
+# (CHECKS_TILE_SPEF_SS=... CHECKS_TOP_SPEF_FF=...), else extracted from a
+# routed level's DEF, else estimated from a placed one
+CHECKS_PARASITICS := $(CHECKS_BUILD)/parasitics
+checks_spef = $(if $(CHECKS_$(1)_SPEF_$(2)),$(CHECKS_$(1)_SPEF_$(2)),$(CHECKS_PARASITICS)/$(3).spef)
+checks_source = $(if $(CHECKS_$(1)_SPEF_$(2)),given,$(if $(filter 6_final,$(3)),extracted,estimated))
+checks_parasitics = tile $(call checks_source,TILE,$(1),$(CHECKS_TILE_STAGE)), top $(call checks_source,TOP,$(1),$(CHECKS_TOP_STAGE))
 
 CHECKS_CELL_LEFS := $(TECH_LEF) $(CELL_LEFS)
 CHECKS_TILE_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_128x64.lef
 CHECKS_TOP_LEFS  := $(LEF_DIR)/fakeram_256x128.lef $(CHECKS_TILE_VIEWS)/$(CHECKS_TILE).lef
 
+# The levels can be rebuilt while a flat session runs, so the sessions and
+# their parasitics read copies of the netlists, layouts and tile views
+CHECKS_COPY := $(CHECKS_BUILD)/inputs
+
 CHECKS_CLOCK_LAYER = $(shell sed -n 's/^set clock_wire_layer *//p' flow/$(1)/setup.tcl)
 
-# ---------------------------------------------------------------- estimated parasitics
+# ---------------------------------------------------------------- parasitics
 # The levels' own files are never prerequisites here, so that a check does
 # not start a level's build: each check reads what is built, and fails on
-# what is missing. A session and its estimate are redone on every call.
-.PHONY: checks-force
-checks-force:
+# what is missing. A session and its parasitics are redone on every call.
 
-# $(call checks_estimate,DEF,SPEF,MACRO_LEFS,MACRO_LIBS,LEVEL)
-define checks_estimate
+# $(call checks_parasitics_of,DEF,SPEF,MACRO_LEFS,MACRO_LIBS,LEVEL,STAGE)
+define checks_parasitics_of
 	@mkdir -p $(dir $(2))
 	@rm -f $(2)
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(3)" \
 	LIBS="$(call corner_libs,SS)" MACRO_LIBS="$(4)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	CLOCK_WIRE_LAYER=$(call CHECKS_CLOCK_LAYER,$(5)) DEF=$(1) SPEF=$(2) \
-	timeout $(CHECKS_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit checks/estimate_parasitics.tcl \
+	timeout $(CHECKS_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit \
+	  checks/$(if $(filter 6_final,$(6)),extract,estimate)_parasitics.tcl \
 	  > $(2:.spef=.log) 2>&1 || { tail -5 $(2:.spef=.log); rm -f $(2); }
+	@grep "^parasitics:" $(2:.spef=.log) || true
 endef
 
-$(CHECKS_ESTIMATE)/$(CHECKS_TILE)_%.spef: checks-force
-	$(call checks_estimate,$(BUILD)/$(CHECKS_TILE)/$*.def,$@,$(CHECKS_TILE_LEFS),$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib,$(CHECKS_TILE))
+.PHONY: checks-copy
+checks-copy:
+	@rm -rf $(CHECKS_COPY)
+	@mkdir -p $(CHECKS_COPY)
+	@cp $(CHECKS_TILE_NETLIST) $(CHECKS_COPY)/tile.v; cp $(CHECKS_TILE_DEF) $(CHECKS_COPY)/tile.def; \
+	cp $(CHECKS_TOP_NETLIST) $(CHECKS_COPY)/top.v; cp $(CHECKS_TOP_DEF) $(CHECKS_COPY)/top.def; \
+	cp $(CHECKS_TILE_VIEWS)/$(CHECKS_TILE).lef $(CHECKS_TILE_VIEWS)/$(CHECKS_TILE)_SS.lib $(CHECKS_COPY); true
 
-$(CHECKS_ESTIMATE)/$(CHECKS_TOP)_%.spef: checks-force
-	$(call checks_estimate,$(BUILD)/$(CHECKS_TOP)/$*.def,$@,$(CHECKS_TOP_LEFS),$(LIB_DIR)/fakeram_256x128.lib $(CHECKS_TILE_VIEWS)/$(CHECKS_TILE)_SS.lib,$(CHECKS_TOP))
+$(CHECKS_PARASITICS)/tile.spef: checks-copy
+	$(call checks_parasitics_of,$(CHECKS_COPY)/tile.def,$@,$(CHECKS_TILE_LEFS),$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib,$(CHECKS_TILE),$(CHECKS_TILE_STAGE))
+
+$(CHECKS_PARASITICS)/top.spef: checks-copy
+	$(call checks_parasitics_of,$(CHECKS_COPY)/top.def,$@,$(LEF_DIR)/fakeram_256x128.lef $(CHECKS_COPY)/$(CHECKS_TILE).lef,$(LIB_DIR)/fakeram_256x128.lib $(CHECKS_COPY)/$(CHECKS_TILE)_SS.lib,$(CHECKS_TOP),$(CHECKS_TOP_STAGE))
 
 # ---------------------------------------------------------------- flat sessions
 # One session for each corner and mode, named CORNER-MODE. A session that
@@ -80,21 +93,22 @@ define checks_session
 	@echo "flat timing: $(1) $(2) on $(CHECKS_TILE_NETLIST) and $(CHECKS_TOP_NETLIST), $(call checks_parasitics,$(1)) parasitics"
 	@CORNER=$(1) MODE=$(2) SDC=$(3) REPORT_DIR=$(4) TOP=$(CHECKS_TOP) \
 	LIBS="$(call corner_libs,$(1))" MACRO_LIBS="$(MACRO_LIBS)" \
-	TILE_NETLIST=$(CHECKS_TILE_NETLIST) TOP_NETLIST=$(CHECKS_TOP_NETLIST) TILE_INSTANCES="$(CHECKS_PLACEMENT)" \
-	TILE_SPEFS="$(foreach tile,$(CHECKS_PLACEMENT),$(call checks_spef,TILE,$(1),$(CHECKS_TILE),$(CHECKS_TILE_STAGE)))" \
-	TOP_SPEF=$(call checks_spef,TOP,$(1),$(CHECKS_TOP),$(CHECKS_TOP_STAGE)) PARASITICS=$(call checks_parasitics,$(1)) \
+	TILE_NETLIST=$(CHECKS_COPY)/tile.v TOP_NETLIST=$(CHECKS_COPY)/top.v TILE_INSTANCES="$(CHECKS_PLACEMENT)" \
+	NETLISTS="$(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST)" \
+	TILE_SPEFS="$(foreach tile,$(CHECKS_PLACEMENT),$(call checks_spef,TILE,$(1),tile))" \
+	TOP_SPEF=$(call checks_spef,TOP,$(1),top) PARASITICS="$(call checks_parasitics,$(1))" \
 	timeout $(CHECKS_TIMEOUT) $(STA) -no_init -no_splash -threads $(CHECKS_THREADS) -exit checks/flat_timing.tcl \
 	  > $(4)/session.log 2>&1 || { grep -v "^Warning" $(4)/session.log | tail -5; rm -f $(4)/summary.txt; }
 endef
 
-# Estimates only where no extracted parasitics are given
-CHECKS_ESTIMATES := $(if $(CHECKS_TILE_SPEF_SS)$(CHECKS_TILE_SPEF_FF)$(CHECKS_TILE_SPEF_TT),,$(CHECKS_ESTIMATE)/$(CHECKS_TILE)_$(CHECKS_TILE_STAGE).spef) \
-                    $(if $(CHECKS_TOP_SPEF_SS)$(CHECKS_TOP_SPEF_FF)$(CHECKS_TOP_SPEF_TT),,$(CHECKS_ESTIMATE)/$(CHECKS_TOP)_$(CHECKS_TOP_STAGE).spef)
+# Parasitics made here only where none are given
+CHECKS_DERIVED := $(if $(CHECKS_TILE_SPEF_SS)$(CHECKS_TILE_SPEF_FF)$(CHECKS_TILE_SPEF_TT),,$(CHECKS_PARASITICS)/tile.spef) \
+                  $(if $(CHECKS_TOP_SPEF_SS)$(CHECKS_TOP_SPEF_FF)$(CHECKS_TOP_SPEF_TT),,$(CHECKS_PARASITICS)/top.spef)
 
-.PHONY: checks-estimates
-checks-estimates: $(CHECKS_ESTIMATES)
+.PHONY: checks-parasitics
+checks-parasitics: checks-copy $(CHECKS_DERIVED)
 
-$(CHECKS_FLAT)/%/summary.txt: checks-estimates
+$(CHECKS_FLAT)/%/summary.txt: checks-parasitics
 	$(call checks_session,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),constraints/$(CHECKS_TOP).$(lastword $(subst -, ,$*)).sdc,$(@D))
 
 CHECKS_TIMING_SESSIONS := SS-func SS-shift FF-func FF-shift
@@ -230,7 +244,7 @@ CHECKS_CASE_NAMES := $(basename $(notdir $(wildcard $(CHECKS_CASES)/*.sed)))
 checks-cases: $(addprefix checks-case-,$(CHECKS_CASE_NAMES))
 
 # Constraint cases: one functional session at the slow corner each
-checks-case-flat_timing_short_period checks-case-clock_tree_late_source: checks-case-%: checks-estimates
+checks-case-flat_timing_short_period checks-case-clock_tree_late_source: checks-case-%: checks-parasitics
 	@mkdir -p $(CHECKS_EDITED)/$*
 	@sed -f $(CHECKS_CASES)/$*.sed constraints/$(CHECKS_TOP).func.sdc > $(CHECKS_EDITED)/$*/func.sdc
 	$(call checks_session,SS,func,$(CHECKS_EDITED)/$*/func.sdc,$(CHECKS_EDITED)/$*)
