@@ -568,22 +568,31 @@ module bucketing_unit
   end
 
   // ---------------------------------------------------------------- checks
+  // Checks start once a reset has been taken, since a random start state breaks their invariants
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   assign count_expected = bin_count[take_bin] + 7'd1 - {6'd0, bin_pop[take_bin]};
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed)
     take_store |=> (bin_count[$past(take_bin)] == $past(count_expected)))
     else $error("bin count not updated in the cycle after the header");
 
-  assert property (@(posedge clk) disable iff (reset) chunk_alloc |-> !chunk_used[next_chunk])
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed) chunk_alloc |-> !chunk_used[next_chunk])
     else $error("allocated chunk already in use");
 
-  assert property (@(posedge clk) disable iff (reset) take_store |-> !descriptor_used[next_descriptor])
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed) take_store |-> !descriptor_used[next_descriptor])
     else $error("allocated descriptor already in use");
 
-  assert property (@(posedge clk) disable iff (reset) pop_valid |-> (bin_ready[dispatch_bin] != 7'd0))
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed) pop_valid |-> (bin_ready[dispatch_bin] != 7'd0))
     else $error("pop from a bin with no dispatchable segment");
 
-  assert property (@(posedge clk) disable iff (reset) pop_valid |-> (pop_descriptor == bin_head[dispatch_bin]))
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed) pop_valid |-> (pop_descriptor == bin_head[dispatch_bin]))
     else $error("pop from a stale bin head");
 
 endmodule

@@ -64,7 +64,16 @@ module dispatch_tile_register (
   end
 
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (reset) spine_select |=> dispatch_valid)
+  // Checks start once a reset has been taken, since a random start state breaks their invariants
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed) spine_select |=> dispatch_valid)
     else $error("dispatch beat did not reach the tile register in one cycle");
 
 endmodule

@@ -444,6 +444,15 @@ module dispatch_unit
   end
 
   // ---------------------------------------------------------------- checks
+  // Checks start once a reset has been taken, since a random start state breaks their invariants
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [TILES-1:0] batch_target;
 
   always_comb begin
@@ -453,20 +462,20 @@ module dispatch_unit
 
   // Edge 0 takes the read address, edge 1 the spine register and edge 2 the
   // register beside the tile, which drives the tile's port register for edge 3
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed)
     ($past(read_issue, 2) & ~$past(reset, 1)) |-> (spine_valid & ~spine_header))
     else $error("bin store read data missed the spine dispatch register at edge 1");
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed)
     ($past(read_issue, 3) & ~$past(reset, 1) & ~$past(reset, 2)) |->
       ((dispatch_valid & ~dispatch_header & $past(batch_target, 3)) != '0))
     else $error("bin store read data missed the register beside the tile at edge 2");
 
-  assert property (@(posedge clk) disable iff (reset) forward_valid |-> !(read_pending | header_send))
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed) forward_valid |-> !(read_pending | header_send))
     else $error("load beat collided with a batch beat on the spine");
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset) credit[tile] <= 2'd2)
+    assert property (@(posedge clk) disable iff (reset | ~checks_armed) credit[tile] <= 2'd2)
       else $error("dispatch credit above two");
   end
 

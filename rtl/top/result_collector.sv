@@ -289,13 +289,13 @@ module result_collector
     assign source_id[tile]    = record_head[16 * head_slot +: 16];
     assign source_chunk[tile] = head_quarter[3:1];
 
-    assert property (@(posedge clk) disable iff (reset) queue_count <= 2'(BEAT_DEPTH))
+    assert property (@(posedge clk) disable iff (reset | ~checks_armed) queue_count <= 2'(BEAT_DEPTH))
       else $error("result beat queue overrun");
 
-    assert property (@(posedge clk) disable iff (reset) request[tile] |-> (record_count != 2'd0))
+    assert property (@(posedge clk) disable iff (reset | ~checks_armed) request[tile] |-> (record_count != 2'd0))
       else $error("result beat without a batch record");
 
-    assert property (@(posedge clk) disable iff (reset) record_push |-> (record_count != 2'(BATCH_DEPTH)))
+    assert property (@(posedge clk) disable iff (reset | ~checks_armed) record_push |-> (record_count != 2'(BATCH_DEPTH)))
       else $error("batch record overrun");
   end
 
@@ -458,10 +458,19 @@ module result_collector
   end
 
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (reset) error_push |-> error_room)
+  // Checks start once a reset has been taken, since a random start state breaks their invariants
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed) error_push |-> error_room)
     else $error("error result queue overrun");
 
-  assert property (@(posedge clk) disable iff (reset) (res_out_valid & ~res_out_ready) |=> $stable(res_out_data))
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed) (res_out_valid & ~res_out_ready) |=> $stable(res_out_data))
     else $error("result data changed while stalled");
 
 endmodule

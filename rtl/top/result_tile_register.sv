@@ -59,7 +59,16 @@ module result_tile_register (
   end
 
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (reset) result_valid |-> capture)
+  // Checks start once a reset has been taken, since a random start state breaks their invariants
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed) result_valid |-> capture)
     else $error("result beat arrived while the tile register was full");
 
 endmodule

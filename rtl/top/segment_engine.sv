@@ -306,13 +306,22 @@ module segment_engine
   /* verilator lint_on PINCONNECTEMPTY */
 
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) !rst_n |=> !seg_in_ready)
+  // Checks start once a reset has been taken, since a random start state breaks their invariants
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (~reset_n_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (~checks_armed) !rst_n |=> !seg_in_ready)
     else $error("segment input ready in the cycle after reset was requested");
 
-  assert property (@(posedge clk) !reset_n_q |=> !seg_in_ready)
+  assert property (@(posedge clk) disable iff (~checks_armed) !reset_n_q |=> !seg_in_ready)
     else $error("segment input ready during reset");
 
-  assert property (@(posedge clk) $rose(reset_n_q) && rst_n |=> seg_in_ready)
+  assert property (@(posedge clk) disable iff (~checks_armed) $rose(reset_n_q) && rst_n |=> seg_in_ready)
     else $error("segment input ready did not rise in the second cycle after reset");
 
 endmodule

@@ -94,10 +94,19 @@ module segment_input_port (
   end
 
   // ---------------------------------------------------------------- checks
-  assert property (@(posedge clk) disable iff (reset) !(accept & skid_valid & ~head_free))
+  // Checks start once a reset has been taken, since a random start state breaks their invariants
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed) !(accept & skid_valid & ~head_free))
     else $error("input skid register overrun");
 
-  assert property (@(posedge clk) disable iff (reset) head_take |-> head_valid)
+  assert property (@(posedge clk) disable iff (reset | ~checks_armed) head_take |-> head_valid)
     else $error("input head taken while empty");
 
 endmodule
