@@ -9,9 +9,9 @@ module scan_shift_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int CHAINS        = `SCAN_CHAINS;
-  localparam int PATTERN_BITS  = 256;
-  localparam int MAX_LENGTH    = 1 << 14;
+  localparam int CHAINS       = `SCAN_CHAINS;
+  localparam int PATTERN_BITS = 256;
+  localparam int MAX_LENGTH   = 1 << 14;
 
   logic              clk      = 1'b0;
   logic              rst_n    = 1'b0;
@@ -75,7 +75,7 @@ module scan_shift_tb;
       mismatches[chain] = 0;
       compared[chain]   = 0;
     end
-    if (longest + PATTERN_BITS > MAX_LENGTH + PATTERN_BITS) begin
+    if (longest > MAX_LENGTH) begin
       $fatal(1, "chain of %0d flops is longer than the bench allows", longest);
     end
 
