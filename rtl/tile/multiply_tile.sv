@@ -262,7 +262,7 @@ module multiply_tile
 
   // ---------------------------------------------------------------- output scaler
   logic        scaled_valid;
-  logic [15:0] scaled_value;
+  logic [14:0] scaled_value;
   logic [1:0]  scaled_segment;
   logic [3:0]  scaled_quarter;
   logic [1:0]  scaled_lane;

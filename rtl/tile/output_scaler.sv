@@ -24,7 +24,7 @@ module output_scaler #(
 
   // ---------------------------------------------------------------- results
   output logic                  out_valid,
-  output logic [15:0]           out_value,
+  output logic [14:0]           out_value,
   output logic [1:0]            out_segment,
   output logic [3:0]            out_quarter,
   output logic [1:0]            out_lane,
@@ -38,9 +38,17 @@ module output_scaler #(
   localparam int PRODUCT_BITS  = POOL_WIDTH + MANTISSA_BITS;
   localparam int HIGH_BITS     = POOL_WIDTH - 12;
 
-  localparam logic [15:0] BF16_ZERO     = 16'h0000;
-  localparam logic [15:0] BF16_INFINITY = 16'h7F80;
-  localparam logic [15:0] BF16_NAN      = 16'h7FC0;
+  // Results are never negative, so only the 15 magnitude bits are carried
+  localparam logic [14:0] BF16_ZERO     = 15'h0000;
+  localparam logic [14:0] BF16_INFINITY = 15'h7F80;
+  localparam logic [14:0] BF16_NAN      = 15'h7FC0;
+
+  typedef enum logic [1:0] {
+    RESULT_NUMBER,
+    RESULT_ZERO,
+    RESULT_INFINITY,
+    RESULT_NAN
+  } result_kind_t;
 
   logic [3:0] stage_valid;
 
@@ -95,8 +103,7 @@ module output_scaler #(
   logic [4:0]               leading_zeros;
   logic [POOL_WIDTH-1:0]    normalized;
   logic                     value_zero;
-  logic                     special_next;
-  logic [15:0]              special_code_next;
+  result_kind_t             kind_next;
 
   assign scale          = a_half ? scale_word[62:32] : scale_word[30:0];
   assign scale_exponent = scale[30:23];
@@ -116,33 +123,29 @@ module output_scaler #(
 
   // Zero and subnormal scales give +0, a NaN scale or Inf times 0 the canonical NaN
   always_comb begin
-    special_next      = 1'b1;
-    special_code_next = BF16_ZERO;
     if (scale_exponent == 8'hFF) begin
       if ((scale_fraction != '0) || value_zero) begin
-        special_code_next = BF16_NAN;
+        kind_next = RESULT_NAN;
       end else begin
-        special_code_next = BF16_INFINITY;
+        kind_next = RESULT_INFINITY;
       end
     end else if ((scale_exponent == 8'h00) || value_zero) begin
-      special_code_next = BF16_ZERO;
+      kind_next = RESULT_ZERO;
     end else begin
-      special_next = 1'b0;
+      kind_next = RESULT_NUMBER;
     end
   end
 
   logic [POOL_WIDTH-1:0]    b_normalized;
   logic [MANTISSA_BITS-1:0] b_mantissa;
   logic [8:0]               b_exponent;
-  logic                     b_special;
-  logic [15:0]              b_special_code;
+  result_kind_t             b_kind;
 
   always_ff @(posedge stage_clk[1]) begin
     b_normalized   <= normalized;
     b_mantissa     <= {1'b1, scale_fraction};
     b_exponent     <= {1'b0, scale_exponent} + 9'(POOL_WIDTH - 1) - 9'(leading_zeros);
-    b_special      <= special_next;
-    b_special_code <= special_code_next;
+    b_kind         <= kind_next;
     b_tags         <= a_tags;
   end
 
@@ -152,8 +155,7 @@ module output_scaler #(
   logic [23:0]           c_low_high;
   logic [23:0]           c_low_low;
   logic [8:0]            c_exponent;
-  logic                  c_special;
-  logic [15:0]           c_special_code;
+  result_kind_t          c_kind;
 
   always_ff @(posedge stage_clk[2]) begin
     c_high_high    <= b_normalized[POOL_WIDTH-1:12] * b_mantissa[23:12];
@@ -161,8 +163,7 @@ module output_scaler #(
     c_low_high     <= b_normalized[11:0] * b_mantissa[23:12];
     c_low_low      <= b_normalized[11:0] * b_mantissa[11:0];
     c_exponent     <= b_exponent;
-    c_special      <= b_special;
-    c_special_code <= b_special_code;
+    c_kind         <= b_kind;
     c_tags         <= b_tags;
   end
 
@@ -170,8 +171,7 @@ module output_scaler #(
   logic [PRODUCT_BITS-1:0] product;
   logic [PRODUCT_BITS-1:0] d_product;
   logic [8:0]              d_exponent;
-  logic                    d_special;
-  logic [15:0]             d_special_code;
+  result_kind_t            d_kind;
 
   assign product = (PRODUCT_BITS'(c_high_high) << 24)
                  + (PRODUCT_BITS'(c_high_low) << 12)
@@ -181,8 +181,7 @@ module output_scaler #(
   always_ff @(posedge stage_clk[3]) begin
     d_product      <= product;
     d_exponent     <= c_exponent;
-    d_special      <= c_special;
-    d_special_code <= c_special_code;
+    d_kind         <= c_kind;
     d_tags         <= c_tags;
   end
 
@@ -196,7 +195,7 @@ module output_scaler #(
   logic        carry;
   logic [6:0]  fraction;
   logic [9:0]  exponent;
-  logic [15:0] result;
+  logic [14:0] result;
 
   // The hidden bit is always set, so only the fraction is kept and rounded
   assign product_top = d_product[PRODUCT_BITS-1];
@@ -210,13 +209,12 @@ module output_scaler #(
   assign exponent    = {1'b0, d_exponent} + 10'(product_top) + 10'(carry);
 
   always_comb begin
-    if (d_special) begin
-      result = d_special_code;
-    end else if (exponent >= 10'd255) begin
-      result = BF16_INFINITY;
-    end else begin
-      result = {1'b0, exponent[7:0], fraction};
-    end
+    case (d_kind)
+      RESULT_ZERO:     result = BF16_ZERO;
+      RESULT_INFINITY: result = BF16_INFINITY;
+      RESULT_NAN:      result = BF16_NAN;
+      default:         result = (exponent >= 10'd255) ? BF16_INFINITY : {exponent[7:0], fraction};
+    endcase
   end
 
   always_ff @(posedge clk) begin

@@ -10,7 +10,7 @@ module result_port
 
   // ---------------------------------------------------------------- scaled channels
   input  logic        value_valid,
-  input  logic [15:0] value,
+  input  logic [14:0] value,
   input  logic [1:0]  value_segment,
   input  logic [3:0]  value_quarter,
   input  logic [1:0]  value_lane,
@@ -51,7 +51,7 @@ module result_port
   assign credit_available = (credits != '0);
 
   // ---------------------------------------------------------------- beat packing
-  logic [2:0][15:0] packed_lanes;
+  logic [2:0][14:0] packed_lanes;
 
   always_ff @(posedge clk) begin
     if (value_valid & (value_lane != 2'd3)) begin
@@ -60,22 +60,29 @@ module result_port
   end
 
   // ---------------------------------------------------------------- output registers
+  // Sign bits of the BF16 channels are always zero and are tied off.
+  logic [3:0][14:0] result_magnitude;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      result_valid   <= 1'b0;
-      result_data    <= '0;
+      result_valid     <= 1'b0;
+      result_magnitude <= '0;
       result_slot    <= '0;
       result_quarter <= '0;
       result_last    <= 1'b0;
     end else begin
       result_valid <= value_valid & (value_lane == 2'd3);
       if (value_valid & (value_lane == 2'd3)) begin
-        result_data    <= {value, packed_lanes[2], packed_lanes[1], packed_lanes[0]};
+        result_magnitude <= {value, packed_lanes[2], packed_lanes[1], packed_lanes[0]};
         result_slot    <= value_segment;
         result_quarter <= value_quarter;
         result_last    <= value_last;
       end
     end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign result_data[16*lane +: 16] = {1'b0, result_magnitude[lane]};
   end
 
   assign busy = result_valid;
