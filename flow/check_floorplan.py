@@ -22,6 +22,7 @@ TOP_LAYER = "M6"
 SUPPLY_PIN_LAYER = "M6"
 MIN_SRAM_HALO_UM = 1.0
 MIN_PIN_CHANNEL_UM = 6.0
+EDGE_TOLERANCE_UM = 0.05     # one M4 track step, which puts the SRAM pins on tracks
 CLOCK_PIN_WINDOW_UM = 1.0
 PIN_GROUPS = ["dispatch_", "result_", "scan_"]
 NORTH_ROW = {"weight_store": ("fakeram_256x64", 4), "scale_store": ("fakeram7_128x64", 1)}
@@ -238,9 +239,9 @@ def check_macro_rows(design, sizes, settings):
                 if placed[3] not in ("FIXED", "FIRM"):
                     failures.append("%s is %s, not fixed" % (name, placed[3]))
                 bounds = box(found[name], sizes)
-                if edge == "north" and abs(bounds[3] - core[3]) > 0.01:
+                if edge == "north" and not 0 <= core[3] - bounds[3] < EDGE_TOLERANCE_UM:
                     failures.append("%s top %.3f is not on the core's north edge %.3f" % (name, bounds[3], core[3]))
-                if edge == "south" and abs(bounds[1] - core[1]) > 0.01:
+                if edge == "south" and not 0 <= bounds[1] - core[1] < EDGE_TOLERANCE_UM:
                     failures.append("%s bottom %.3f is not on the core's south edge %.3f" % (name, bounds[1], core[1]))
     return failures, "%d SRAMs in rows" % len(found)
 

@@ -127,9 +127,11 @@ $(TILE_BUILD)/views/$(TILE).views.sdc: $(TILE_FUNC_SDC)
 	@echo "# Written by make from $(TILE_FUNC_SDC) without set_driving_cell" > $@
 	@grep -v "^set_driving_cell" $< >> $@
 
-# Views come from the placed tile; VIEW_STAGE=3_cts gives them the tree's latency
+# Views come from the placed tile; VIEW_STAGE=3_cts gives them the tree's
+# latency, and VIEW_STAGE=6_final also the extracted wires
 TILE_VIEW_STAGE := $(if $(VIEW_STAGE),$(VIEW_STAGE),2_place)
 TILE_VIEW_ENV   := VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_TREE=$(if $(filter 2_place,$(TILE_VIEW_STAGE)),,yes) \
+                   VIEW_EXTRACT=$(if $(filter 5_route 6_final,$(TILE_VIEW_STAGE)),yes,) \
                    VIEW_SDC=$(TILE_BUILD)/views/$(TILE).views.sdc
 
 $(TILE_BUILD)/views/$(TILE)_SS.lib $(TILE_BUILD)/views/$(TILE).lef &: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(TILE_BUILD)/views/$(TILE).views.sdc flow/lib/views.tcl
@@ -160,3 +162,29 @@ $(TILE_BUILD)/3_cts.odb $(TILE_BUILD)/3_cts.def &: $(TILE_STAMP)/clock
 
 .PHONY: $(TILE)-clock
 $(TILE)-clock: $(TILE_BUILD)/3_cts.odb
+
+# ---------------------------------------------------------------- routing and hand-off
+TILE_ROUTE_INPUTS := $(TILE_STAMP)/clock $(TILE_SETUP) flow/$(TILE)/route.tcl
+
+$(TILE_STAMP)/route: $(TILE_BUILD)/3_cts.odb FORCE
+	$(call content_stamp,$@,$(TILE_ROUTE_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(LAYOUT_DONT_USE))
+
+$(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_route.def &: $(TILE_STAMP)/route
+	$(call run_layout,$(TILE_LAYOUT_ENV) FF_LIBS="$(call corner_libs,FF)",flow/$(TILE)/route.tcl,$(TILE_BUILD)/logs/5_route.log)
+
+$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def &: $(TILE_BUILD)/5_route.odb flow/$(TILE)/final.tcl
+	$(call run_layout,$(TILE_LAYOUT_ENV),flow/$(TILE)/final.tcl,$(TILE_BUILD)/logs/6_final.log)
+
+# The kit's cells of every threshold flavour; the SRAMs have no layout in
+# the kit and stay empty cells
+TILE_KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def flow/segment_engine/gds.py
+	@$(PYTHON) flow/segment_engine/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(TILE_KIT_GDS) \
+	  --allow-empty 'fakeram.*' --out $@ > $(TILE_BUILD)/logs/6_gds.log 2>&1 || { tail $(TILE_BUILD)/logs/6_gds.log; exit 1; }
+	@tail -1 $(TILE_BUILD)/logs/6_gds.log
+
+.PHONY: $(TILE)-route $(TILE)-final
+$(TILE)-route: $(TILE_BUILD)/5_route.odb
+$(TILE)-final: $(TILE_BUILD)/6_final.gds

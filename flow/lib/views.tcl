@@ -25,7 +25,12 @@ source $platform/setRC.tcl
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$::env(VIEW_EXTRACT) ne ""} {
+  set_extraction_rules_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 file mkdir $views
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib

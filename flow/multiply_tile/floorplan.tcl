@@ -87,11 +87,18 @@ proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-6) * $grid}
 }
 
+# The SRAM pins must sit on the M4 tracks for the router to reach them, so
+# each SRAM is moved off the core edge by the part of a track step that its
+# pins miss by
+set pin_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$pin_grid getGridPatternY 0] track_origin track_count track_step
+
 proc place_row {names orientation edge} {
   set x [expr {$::core_lx + $::sram_channel}]
   foreach name $names {
     set x      [snap_up $x $::site_width]
-    set master [[$::block findInst $name] getMaster]
+    set inst   [$::block findInst $name]
+    set master [$inst getMaster]
     set width  [expr {[$master getWidth]  / double($::dbu)}]
     set height [expr {[$master getHeight] / double($::dbu)}]
     if {$edge eq "north"} {
@@ -99,9 +106,17 @@ proc place_row {names orientation edge} {
     } else {
       set y $::core_ly
     }
-    place_macro -macro_name $name -orientation $orientation -exact \
-                -location [list $x $y]
-    [$::block findInst $name] setPlacementStatus FIRM
+    place_macro -macro_name $name -orientation $orientation -exact -location [list $x $y]
+
+    set pin    [[$inst findITerm clk] getBBox]
+    set miss   [expr {(([$pin yMin] + [$pin yMax]) / 2 - $::track_origin) % $::track_step}]
+    if {$miss != 0} {
+      set shift [expr {$edge eq "north" ? -$miss : $::track_step - $miss}]
+      $inst setPlacementStatus PLACED
+      place_macro -macro_name $name -orientation $orientation -exact \
+                  -location [list $x [expr {$y + $shift / double($::dbu)}]]
+    }
+    $inst setPlacementStatus FIRM
     set x [expr {$x + $width + $::sram_channel}]
   }
   return $x

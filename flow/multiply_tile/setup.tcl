@@ -49,3 +49,14 @@ set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set clock_wire_layer   M5
 set clock_max_skew     40
 set hold_margin        10
+
+# ---------------------------------------------------------------- routing and fill
+set route_adjustment   0.20
+
+# Each threshold flavour needs fill of its own implant beside its cells
+set fill_cells         {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -1,0 +1,20 @@
+# ============================================================================
+# final.tcl : checks and hand-off database of the routed tile
+# ============================================================================
+
+source flow/multiply_tile/setup.tcl
+load_stage 5_route
+
+# ---------------------------------------------------------------- checks
+check_placement -verbose
+require_supplies
+set dir $build_dir/reports/6_final
+file mkdir $dir
+detailed_route -check_only -output_drc $dir/drc.rpt
+set violations [regexp -all {violation type} [read [open $dir/drc.rpt]]]
+puts "6_final: $violations routing violations"
+if {$violations > 0} {
+  error "final: $violations routing violations in $dir/drc.rpt"
+}
+
+save_stage 6_final
