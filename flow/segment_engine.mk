@@ -139,7 +139,7 @@ $(TOP)-final: $(TOP_BUILD)/6_final.odb
 PYTHON_EXE    ?= python3
 TOP_TILE_GDS  ?= $(BUILD)/multiply_tile/6_final.gds
 TOP_KIT_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-TOP_GDS_EMPTY := fakeram_.*$(if $(wildcard $(TOP_TILE_GDS)),,|multiply_tile)
+TOP_GDS_EMPTY := fakeram.*$(if $(wildcard $(TOP_TILE_GDS)),,|multiply_tile)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/$(TOP)/gds.py $(wildcard $(TOP_TILE_GDS))
 	$(if $(wildcard $(TOP_TILE_GDS)),,@echo "gds: no layout of the tile yet ($(TOP_TILE_GDS)), it stays an empty cell")
