@@ -39,3 +39,22 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[macro]]
 name  = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
+
+# ---------------------------------------------------------------- port budgets
+# The project's own budgets, one set for all four placements: the top drives every tile input from a
+# register beside the tile and captures every output in one
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
