@@ -6,14 +6,16 @@ include = "signoff/segment_engine.limits.toml"
 design  = "design.json"
 patience = 3
 
-# The tile's abstract and timing views, as the tile's flow writes them
+# The top's build folder, and the tile's abstract and timing views as the
+# tile's flow writes them
 [vars]
+build      = "build/segment_engine"
 tile_views = "build/multiply_tile/views"
 
 [files]
-synth = "build/segment_engine/synth/synth.v"
-def   = "build/segment_engine/6_final.def"
-gds   = "build/segment_engine/6_final.gds"
+synth = "$build/synth/synth.v"
+def   = "$build/6_final.def"
+gds   = "$build/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
