@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -22,9 +23,10 @@ def main():
     technology = db.Technology()
     technology.load(args.lyt)
     options = technology.load_layout_options
-    # The technology's own LEF path is relative to the folder it was made in,
-    # so every LEF is named here, with its full path
-    options.lefdef_config.lef_files = args.lef
+    # The reader takes a relative LEF path from the DEF's folder, and a LEF
+    # it does not find leaves its macros as empty boxes placed without their
+    # size, so every LEF is named here with its full path
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
     # Cells stay empty shells from the DEF and take their shapes from the GDS
     options.lefdef_config.macro_resolution_mode = 2
