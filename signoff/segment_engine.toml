@@ -30,7 +30,8 @@ sdc  = ["constraints/segment_engine.shift.sdc"]
 # Supply enters at bumps on the M9 straps, 40 um apart on each rail, with
 # the VSS bumps half a pitch north of the VDD bumps and on the next VSS
 # strap east. Each bump is three points 6 um apart along its strap, for the
-# width of its pad. The notch has no bumps.
+# width of its pad. The notch and the straps that end at its face have no
+# bumps above it.
 [power]
 sources.VDD = [
   ["M9", 15.0, 14.0], ["M9", 15.0, 20.0], ["M9", 15.0, 26.0],
@@ -95,10 +96,6 @@ sources.VDD = [
   ["M9", 215.0, 174.0], ["M9", 215.0, 180.0], ["M9", 215.0, 186.0],
   ["M9", 215.0, 214.0], ["M9", 215.0, 220.0], ["M9", 215.0, 226.0],
   ["M9", 215.0, 254.0], ["M9", 215.0, 260.0], ["M9", 215.0, 266.0],
-  ["M9", 215.0, 294.0], ["M9", 215.0, 300.0], ["M9", 215.0, 306.0],
-  ["M9", 215.0, 334.0], ["M9", 215.0, 340.0], ["M9", 215.0, 346.0],
-  ["M9", 215.0, 374.0], ["M9", 215.0, 380.0], ["M9", 215.0, 386.0],
-  ["M9", 215.0, 414.0], ["M9", 215.0, 420.0], ["M9", 215.0, 426.0],
   ["M9", 255.0, 14.0], ["M9", 255.0, 20.0], ["M9", 255.0, 26.0],
   ["M9", 255.0, 54.0], ["M9", 255.0, 60.0], ["M9", 255.0, 66.0],
   ["M9", 255.0, 94.0], ["M9", 255.0, 100.0], ["M9", 255.0, 106.0],
