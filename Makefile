@@ -69,3 +69,24 @@ include tools/tools.mk
 
 .PHONY: all
 all: $(ALL_TARGETS)
+
+# ---------------------------------------------------------------- continuous integration
+# Locked limits, design and bench with mutants at both levels, the tile's flow
+# through placement with its checks and proof, and the early constraint run of
+# every level: the tile on its placed layout, the top on its netlist
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: ci ci-lock ci-function ci-early
+ci: ci-lock ci-function ci-tile ci-early
+	@echo "ci: every step passed"
+
+ci-lock:
+	signoff lock
+
+ci-function:
+	signoff run signoff/segment_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-segment_engine-function
+	signoff run signoff/multiply_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-multiply_tile-function
+
+ci-early: $(BUILD)/multiply_tile/2_place.def $(BUILD)/segment_engine/synth/synth.v
+	signoff run signoff/multiply_tile.toml --early $(BUILD)/multiply_tile/2_place.def --out $(SIGNOFF_OUT)/ci-multiply_tile-early
+	signoff run signoff/segment_engine.toml --early $(BUILD)/segment_engine/synth/synth.v --out $(SIGNOFF_OUT)/ci-segment_engine-early
