@@ -24,6 +24,8 @@ groups, the tile's views given by ``-D tile_views=...``:
    signoff run signoff/segment_engine.toml --only equiv,rtl,gatesim,structure,size                       (logic3)
    signoff run signoff/segment_engine.toml --only equiv,rtl,structure,size,crossings,corners,
                                                   parasitics,sdc,constrained,exceptions                 (logic4)
+   signoff run signoff/segment_engine.toml --only gatesim                                                (logic5)
+   signoff run signoff/segment_engine.toml --only drc,lvs,power,ir,constrained -D build=...trial/b3      (trial-b3, trial-b3b)
 
 Runs layout4 and logic4 were made on the last layout, after the RTL changes
 of the same evening had been synthesised again, and their figures are the
@@ -187,6 +189,46 @@ port buffer off ``res_out_ready`` (run layout3):
 The port buffers are now kept out of repair, and every switching port has a
 lone buffer in the final netlist. Run layout4 passed electrical (13 of 13).
 
+3.9 Trial against the routed tile
+---------------------------------
+
+Late in the evening the tile was routed and its GDS written, from RTL that
+ties the sign bits of ``result_data`` low. A trial layout of the top
+(``build/segment_engine/trial/b3``) was built with the same scripts against
+views written from the routed tile with extracted wires, and judged with
+``-D build=build/segment_engine/trial/b3`` (runs trial-b3 and trial-b3b).
+Its flow had to pass over the stop on unconstrained endpoints:
+
+.. code-block:: text
+
+   FAIL  constrained  17 of 19 items passed, 348 s
+         fail endpoints/func: 16 endpoints are unconstrained: u_collector.u_tile_register_ne.beat_data[15]$_DFF_P_/D, ...
+
+The top still registers the four sign bits of every tile's result beat,
+which the tile now drives from ties, so these registers have no path in
+any mode. The top's RTL must drop them as the tile's did, and the trial's
+figures stay out of section 2.
+
+The first GDS of the trial placed the three mirrored tiles off their DEF
+places, and lvs failed on them. The GDS reader takes a relative LEF path
+from the DEF's folder, did not find the tile's abstract, and flipped the
+tiles without their size. The merge now gives every LEF with its full path.
+Two bump points on the M9 strap at x = 215 um lay above the notch face,
+where that strap ends, and ir failed on them; they were dropped. With both
+fixed, run trial-b3b gave these results:
+
+.. code-block:: text
+
+   FAIL  power        3 of 4 items passed, 203 s      (power 32.4 mW; only the pending row fails)
+   FAIL  lvs          7 of 8 items passed, 286 s      (only the pending row fails)
+   FAIL  ir           2 of 3 items passed, 562 s      (VDD 1.00 %, VSS 0.78 %; only the pending row fails)
+   OPEN  drc          3 of 4 items passed, 752 s
+         fail rule/M4.S.2: 8 of 'Min. horizontal spacing between M4 : 40nm' at (318.41, 279.22) in segment_engine, ...
+
+The M4 markers lie inside ``u_tile_ne`` and ``u_tile_se``, 33.9 um from
+the tiles' outer edges, where the top has no wire below M7, so they are in
+the tile's own wiring.
+
 4 Sign-off
 ==========
 
@@ -202,21 +244,24 @@ corners, parasitics, sdc, constrained,       PASS      run logic4
 exceptions
 antenna                                      N/A       the kit has no antenna rules (run layout2)
 power, ir                                    ERROR     the tile's GDS does not exist yet (run layout2)
-gatesim                                      OPEN      24 of 24 items, on the synthesised netlist too (run logic3)
+gatesim                                      PASS      run logic5, after the RTL's reset fixes
+drc, lvs, power, ir against the routed tile  see 3.9   runs trial-b3 and trial-b3b
 ===========================================  ========  ==========================================
 
-The gate-level runs fail from random and all-ones start states on the
-synthesised netlist as on the final one: the tile's row-buffer assertion
-fires, and in the reset run ``res_out_valid`` is 1 during reset from every
-start. This is a reset fault of the RTL and not of the layout. Every miss
-stands in the project's pending list.
+In run logic3 the gate-level runs failed from random and all-ones start
+states on the synthesised netlist as on the final one, on the tile's
+row-buffer assertion. The RTL's assertions now wait for the first reset,
+and run logic5 passed all 24 items on the rebuilt layout. Every miss that
+is left stands in the project's pending list.
 
 5 Not run
 =========
 
-The following were not run: the whole sign-off run, ``levels``, ``drc``,
-``lvs``, ``power`` and ``ir`` (no tile GDS or tile run), the function and
-project groups, and flat timing across both levels with the tile's
+The following were not run: the whole sign-off run and ``levels``, since
+the tile has no whole run of its own; ``drc``, ``lvs``, ``power`` and
+``ir`` on the top's own build, which still holds the tile's earlier
+abstract and no tile layout (they ran on the trial only); the function and
+project groups; and flat timing across both levels with the tile's
 netlist and parasitics. The flat clock figures above rest on the tile's
 timing views and are estimates. The SRAM paths rest on a typical-only
 model and are estimates too.
