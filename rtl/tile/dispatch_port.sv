@@ -258,16 +258,28 @@ module dispatch_port
   assign busy            = port_valid | (payload != PAYLOAD_NONE) | (allocated != '0);
 
   // ---------------------------------------------------------------- checks
+  // The checks arm at the first reset, so random power-up state before it is not judged.
+  // Only assertions read this register, and synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Exactly one cycle from the port register to the row-buffer write.
-  row_beat_written : assert property (@(posedge clk) disable iff (!reset_n)
+  row_beat_written : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     (payload_beat & (payload == PAYLOAD_BATCH)) |-> row_write_enable)
     else $error("batch beat in the port register not written to the row buffer");
 
-  payload_expected : assert property (@(posedge clk) disable iff (!reset_n)
+  payload_expected : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     payload_beat |-> (payload != PAYLOAD_NONE))
     else $error("dispatch beat outside a packet");
 
-  buffer_free : assert property (@(posedge clk) disable iff (!reset_n)
+  buffer_free : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     batch_header |-> ~allocated[allocate_buffer])
     else $error("batch dispatched with no free row buffer");
 

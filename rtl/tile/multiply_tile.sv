@@ -95,6 +95,7 @@ module multiply_tile
 
   row_buffer u_rows (
     .clk           (clk),
+    .reset_n       (reset_n),
     .write_enable  (row_write_enable),
     .write_buffer  (row_write_buffer),
     .write_address (row_write_address),

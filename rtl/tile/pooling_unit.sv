@@ -239,7 +239,19 @@ module pooling_unit
   assign busy = shadow_full | pool_active | drain_pending | drain_valid;
 
   // ---------------------------------------------------------------- checks
-  shadow_overwrite : assert property (@(posedge clk) disable iff (!reset_n)
+  // The checks arm at the first reset, so random power-up state before it is not judged.
+  // Only assertions read this register, and synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  shadow_overwrite : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     shadow_load |-> ~shadow_full & ~pool_active)
     else $error("shadow accumulators loaded before the last row was pooled");
 

@@ -88,11 +88,23 @@ module result_port
   assign busy = result_valid;
 
   // ---------------------------------------------------------------- checks
-  credit_overflow : assert property (@(posedge clk) disable iff (!reset_n)
+  // The checks arm at the first reset, so random power-up state before it is not judged.
+  // Only assertions read this register, and synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  credit_overflow : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     credit_port & ~credit_reserve |-> credits < CREDIT_BITS'(RESULT_CREDITS))
     else $error("result credit returned with every credit already held");
 
-  credit_underflow : assert property (@(posedge clk) disable iff (!reset_n)
+  credit_underflow : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     credit_reserve |-> credits != '0)
     else $error("result beat started with no credit");
 

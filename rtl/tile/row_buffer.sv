@@ -4,6 +4,7 @@
 
 module row_buffer (
   input  logic         clk,
+  input  logic         reset_n,
 
   // ---------------------------------------------------------------- writes from the port
   input  logic         write_enable,
@@ -54,7 +55,19 @@ module row_buffer (
   assign read_data = buffer_data[read_buffer_last];
 
   // ---------------------------------------------------------------- checks
-  port_conflict : assert property (@(posedge clk)
+  // The checks arm at the first reset, so random power-up state before it is not judged.
+  // Only assertions read this register, and synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  port_conflict : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     write_enable & read_enable |-> write_buffer != read_buffer)
     else $error("row buffer written and read in the same cycle");
 

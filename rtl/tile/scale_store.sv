@@ -124,7 +124,19 @@ module scale_store
   assign busy = |held_valid;
 
   // ---------------------------------------------------------------- checks
-  read_during_load : assert property (@(posedge clk) disable iff (!reset_n)
+  // The checks arm at the first reset, so random power-up state before it is not judged.
+  // Only assertions read this register, and synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  read_during_load : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     ~(writing & read_enable))
     else $error("scale read while a scale load is written");
 

@@ -117,7 +117,19 @@ module weight_store
   end
 
   // ---------------------------------------------------------------- checks
-  load_during_read : assert property (@(posedge clk) disable iff (!reset_n)
+  // The checks arm at the first reset, so random power-up state before it is not judged.
+  // Only assertions read this register, and synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  load_during_read : assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     ~(write_enable & read_enable))
     else $error("weight load while the array reads weights");
 
