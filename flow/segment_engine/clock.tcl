@@ -33,8 +33,8 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 
 # ---------------------------------------------------------------- bin store on the register tree
-# Each SRAM takes the leaf of the ungated tree whose driver stands nearest its
-# clock pin. A leaf counts as ungated when buffers alone lead back to the port.
+# Leaves of the ungated tree first: a leaf counts as ungated when buffers
+# alone lead back to the port
 proc reaches_clock_port {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[llength [$net getBTerms]]} { return 1 }
@@ -68,9 +68,9 @@ if {![llength $leaves]} {
   error "clock: no leaf of the ungated tree found for the bin store"
 }
 
-# A buffer of its own beside the pin, fed from the net one level above that
-# leaf, keeps the SRAM's long pin wire off the registers' leaf and gives the
-# pin the leaf's arrival
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# one level above the leaf nearest the pin. That keeps the SRAM's long pin
+# wire off the registers' leaf and gives the pin the leaf's arrival.
 set sram_buffer [[ord::get_db] findMaster $clock_root_buffer]
 foreach sram $srams {
   set pin [[$sram findITerm clk] getBBox]
@@ -105,9 +105,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair
-# Slew first, on the enables and the scan enable tree that the tree's leaves
-# now crowd. Hold is repaired at both corners with the scan enable free, which pads the
-# shift paths between scan flops and across the tile edges too
+# Slew first, on the enables and the scan enable tree that the leaves now
+# crowd. Hold is repaired at both corners with the scan enable free, which
+# pads the shift paths between scan flops and across the tile edges too.
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
