@@ -25,8 +25,9 @@ module result_tile_register (
   input  logic        credit_return
 );
 
-  logic capture;
-  logic data_clk;
+  logic        capture;
+  logic        data_clk;
+  logic [14:0] beat_magnitude [4];
 
   // The register holds a beat that the collector cannot take yet. The tile
   // sends only against credits, so no new beat arrives meanwhile.
@@ -39,11 +40,18 @@ module result_tile_register (
     .gated_clk   (data_clk)
   );
 
+  // Results are never negative, so the tile ties each lane's sign bit low and only magnitudes are held
   always_ff @(posedge data_clk) begin
-    beat_data    <= result_data;
+    for (int lane = 0; lane < 4; lane++) begin
+      beat_magnitude[lane] <= result_data[16*lane +: 15];
+    end
     beat_slot    <= result_slot;
     beat_quarter <= result_quarter;
     beat_last    <= result_last;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign beat_data[16*lane +: 16] = {1'b0, beat_magnitude[lane]};
   end
 
   always_ff @(posedge clk) begin
