@@ -127,9 +127,9 @@ $(TILE_BUILD)/views/$(TILE).views.sdc: $(TILE_FUNC_SDC)
 	@echo "# Written by make from $(TILE_FUNC_SDC) without set_driving_cell" > $@
 	@grep -v "^set_driving_cell" $< >> $@
 
-# Views come from the placed tile; VIEW_STAGE=3_cts gives them the tree's
-# latency, and VIEW_STAGE=6_final also the extracted wires
-TILE_VIEW_STAGE := $(if $(VIEW_STAGE),$(VIEW_STAGE),2_place)
+# Views come from the routed tile, with the tree's latency and extracted
+# wires; VIEW_STAGE=2_place gives early views for a first floorplan of the top
+TILE_VIEW_STAGE := $(if $(VIEW_STAGE),$(VIEW_STAGE),6_final)
 TILE_VIEW_ENV   := VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_TREE=$(if $(filter 2_place,$(TILE_VIEW_STAGE)),,yes) \
                    VIEW_EXTRACT=$(if $(filter 5_route 6_final,$(TILE_VIEW_STAGE)),yes,) \
                    VIEW_SDC=$(TILE_BUILD)/views/$(TILE).views.sdc

@@ -133,20 +133,16 @@ $(TOP)-final: $(TOP_BUILD)/6_final.odb
 
 # ---------------------------------------------------------------- GDS
 # The kit's cells of every threshold flavour and the tile's own GDS. The
-# SRAMs have no layout in the kit and stay empty cells. Until the tile's
-# flow has written its GDS, the tile stays an empty cell too, and the merge
-# says so.
+# SRAMs have no layout in the kit and stay empty cells.
 PYTHON_EXE    ?= python3
 TOP_TILE_GDS  ?= $(BUILD)/multiply_tile/6_final.gds
 TOP_KIT_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-TOP_GDS_EMPTY := fakeram.*$(if $(wildcard $(TOP_TILE_GDS)),,|multiply_tile)
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/$(TOP)/gds.py $(wildcard $(TOP_TILE_GDS))
-	$(if $(wildcard $(TOP_TILE_GDS)),,@echo "gds: no layout of the tile yet ($(TOP_TILE_GDS)), it stays an empty cell")
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/$(TOP)/gds.py $(TOP_TILE_GDS)
 	$(PYTHON_EXE) flow/$(TOP)/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) \
-	  --gds $(TOP_KIT_GDS) $(wildcard $(TOP_TILE_GDS)) \
-	  --allow-empty '$(TOP_GDS_EMPTY)' --out $@ > $(TOP_BUILD)/logs/6_gds.log 2>&1 || { tail $(TOP_BUILD)/logs/6_gds.log; exit 1; }
+	  --gds $(TOP_KIT_GDS) $(TOP_TILE_GDS) \
+	  --allow-empty 'fakeram.*' --out $@ > $(TOP_BUILD)/logs/6_gds.log 2>&1 || { tail $(TOP_BUILD)/logs/6_gds.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/logs/6_gds.log
 
 $(TOP)-gds: $(TOP_BUILD)/6_final.gds

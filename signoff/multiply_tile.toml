@@ -58,3 +58,9 @@ input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = ["result_data[15]", "result_data[31]", "result_data[47]", "result_data[63]"]
+reason = "results are rectified and scaled by the magnitude of the scale, so the sign bit of every BF16 lane is always 0"
