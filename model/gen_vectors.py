@@ -556,6 +556,7 @@ def build_flush(run):
     run.flush()
 
     rounding_cases(run, 1)
+    power_cases(run, 3)
 
 
 # Pooled sums that put the product exactly on, just below and just above a
@@ -599,6 +600,98 @@ def rounding_cases(run, group):
             row[0] = value
             full_rows.append(row)
         run.segment(group, len(full_rows), rows=full_rows)
+    run.flush()
+
+
+# Row A is one 1 and then -128s, row B all -128. Against a column whose
+# weight 0 is w0 and whose other weights sum to -n, row A gives
+# w0 + 128 n and row B gives 128 (n - w0).
+ROW_A = [1] + [-128] * 63
+ROW_B = [-128] * 64
+
+# Row-A sums and scales that put one-row results at exponents 253 and 254,
+# on the largest finite value and rounding up into +Inf
+EDGE_CHANNELS = (
+    (16, 0x3F800000),       # 16 under a scale of 1
+    (255, 0x7B800000),      # 255 x 2^120, largest finite
+    (511, 0x7B000000),      # rounds up into +Inf
+    (511, 0x7A800000),      # rounds up to 2^127
+    (1, 0x7F7F7FFF),        # largest finite
+    (1, 0x7F7F8000),        # tie at the top, +Inf
+    (3, 0x7E000000),        # 1.5 x 2^126
+    (1, 0x7F000000),        # 2^127
+    (1, 0x7E800000),        # 2^126
+    (1, 0x7E7FFFFF),        # rounds up to 2^126
+    (2, 0x7F7F0000),        # overflows
+)
+
+
+def column_for_sum(weights, channel, value):
+    """Weights of one channel that give row A the sum value."""
+    weights[0][channel] = value % 128
+    remaining = value // 128
+    for k in range(1, 64):
+        step = min(128, remaining)
+        weights[k][channel] = -step
+        remaining -= step
+    if remaining:
+        raise sbe.StimulusError("row-A sum %d out of reach" % value)
+
+
+def power_cases(run, group):
+    """Pooled sums of every single bit 2^0 to 2^24, results with exponent
+    fields 253 and 254, and full batches whose sums pass 2^21 in every
+    segment slot."""
+    weights = [[0] * 64 for _ in range(64)]
+    scales = [0] * 64
+
+    # Channels 0 to 19 pool 2^c from one row A, under a scale that puts the
+    # result at 2^127 or 2^126.
+    for c in range(20):
+        column_for_sum(weights, c, 1 << c)
+        scales[c] = sbe.float_bits(2.0 ** (127 - c - (c & 1)))
+
+    # Channel 20 pools 2^20 from each row B, under a scale of 1
+    for k in range(64):
+        weights[k][20] = -128
+    scales[20] = sbe.float_bits(1.0)
+
+    for index, (value, bits) in enumerate(EDGE_CHANNELS):
+        column_for_sum(weights, 21 + index, value)
+        scales[21 + index] = bits
+
+    # Extreme columns with modest scales keep sums above 2^21 finite
+    for c in range(21 + len(EDGE_CHANNELS), 64):
+        if c < 48:
+            fill = -128 if c % 2 == 0 else 127
+            column = [fill] * 64
+        else:
+            column = [run.random.choice((-128, 127)) for _ in range(64)]
+        for k in range(64):
+            weights[k][c] = column[k]
+        value = run.random.uniform(1.0, 2.0) * 2.0 ** run.random.randrange(-12, -2)
+        negative = (column[0] == 127) if c < 48 else (run.random.random() < 0.5)
+        scales[c] = sbe.float_bits(-value if negative else value)
+
+    for tile, slot in PAIRED_PLACES[group]:
+        run.load_weights(tile, slot, group, weights)
+        run.load_scales(tile, slot, group, scales)
+
+    def biased_row():
+        return [-128 if run.random.random() < 0.8 else 127 for _ in range(64)]
+
+    # One full batch of short segments, two of eight rows, one full batch of 16
+    run.segment(group, 1, rows=[ROW_A])
+    run.segment(group, 1, rows=[ROW_B])
+    run.segment(group, 2, rows=[ROW_B] * 2)
+    run.segment(group, 4, rows=[ROW_B] * 4)
+    run.segment(group, 8, rows=[ROW_B] * 8)
+    run.segment(group, 8, rows=[ROW_A] * 8)
+    run.flush()
+    run.segment(group, 16, rows=[ROW_B] * 16)
+    run.segment(group, 16, rows=[ROW_A] * 16)
+    run.segment(group, 16, rows=[biased_row() for _ in range(16)])
+    run.segment(group, 16, rows=[ROW_A, ROW_B] * 8)
     run.flush()
 
 
@@ -665,6 +758,17 @@ def build_barrier(run):
     run.segment(0, 3)
     run.segment(1, 2)
     run.flush()
+
+    # A length-0 segment and a flush right behind a scale load send a batch
+    # header that reaches the tile while it still writes the held scale
+    # words, and later rows use every scale of the load
+    for tile, slot, group in ((sw, 1, 1), (nw, 0, 0)):
+        run.load_scales(tile, slot, group, run.random_scales(negative=0.5))
+        run.segment(group, 0)
+        run.flush()
+        for length in (3, 1, 2, 4):
+            run.segment(group, length)
+        run.flush()
 
 
 def build_slots(run):
@@ -907,6 +1011,15 @@ def build_reset(run):
     for length in (3, 1, 4, 2, 0):
         run.segment(2, length)
     run.flush()
+
+    # Results held back after that reset use up the result credits of both
+    # group-2 tiles, so a beat or credit left over from before it would show
+    run.untimed(True)
+    run.ready_hold(2500)
+    for length in (2, 3, 1, 2, 4, 1, 2, 3):
+        run.segment(2, length)
+    run.flush()
+    run.untimed(False)
 
 
 def build_random(run):
