@@ -1,0 +1,15 @@
+name,figure,value
+multiply_tile,bench_array_columns,8
+multiply_tile,bench_cycles_per_batch_row,517.23
+multiply_tile,cell_area_um2,3967.99
+multiply_tile,core_area_um2,17978
+multiply_tile,die_area_um2,18561.9
+multiply_tile,excepted_endpoints,0
+multiply_tile,exceptions,2
+multiply_tile,hold_slack_ns,0.009181
+multiply_tile,period_ns,0.937
+multiply_tile,power_mw,60.0919
+multiply_tile,setup_slack_ns,0.014722
+multiply_tile,synth_cells,20697
+multiply_tile,timed_endpoints,23320
+multiply_tile,wire_length_um,167748
