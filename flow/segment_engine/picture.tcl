@@ -9,8 +9,13 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(PICTURE_DEF)
 
 # The spine's cells are too small to show below about 0.12 um a pixel, so
-# the picture is drawn wide. Supply wires would hide them.
-save_image -width 3000 \
+# the working picture is drawn wide. Supply wires would hide them.
+set width 3000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+
+save_image -width $width \
            -display_option {Nets/Power false} \
            -display_option {Nets/Ground false} \
            $::env(PICTURE_PNG)
