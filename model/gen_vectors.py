@@ -519,6 +519,20 @@ def build_flush(run):
     run.flush()
     run.drain()
 
+    # A flush taken while the full batch of its bin is still being popped,
+    # with a fifth segment behind the batch that only the flush sends. The
+    # thresholds put one-row segments in each class in turn, so every bin
+    # sees it.
+    for group in range(sbe.GROUPS):
+        for values in ((1, 4, 8), (0, 1, 4), (0, 0, 1), (0, 0, 0)):
+            run.thresholds(group, values)
+            for gap in (1, 3):
+                for _ in range(5):
+                    run.segment(group, 1)
+                run.flush(gap=gap)
+                run.drain()
+        run.thresholds(group, sbe.THRESHOLD_RESET)
+
     # Results held back keep all four buffers of the group-2 tiles full, so
     # that nine segments wait in one bin when the flush comes.
     run.untimed(True)
