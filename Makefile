@@ -90,3 +90,19 @@ ci-function:
 ci-early: $(BUILD)/multiply_tile/2_place.def $(BUILD)/segment_engine/synth/synth.v
 	signoff run signoff/multiply_tile.toml --early $(BUILD)/multiply_tile/2_place.def --out $(SIGNOFF_OUT)/ci-multiply_tile-early
 	signoff run signoff/segment_engine.toml --early $(BUILD)/segment_engine/synth/synth.v --out $(SIGNOFF_OUT)/ci-segment_engine-early
+
+# ---------------------------------------------------------------- sign-off
+# Every level from its sources to GDS, the tile's whole run before the top's,
+# which needs it, and then the project's own checks on the final layouts
+.PHONY: signoff signoff-tile signoff-top
+signoff:
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-top
+	$(MAKE) checks
+
+signoff-tile: $(BUILD)/multiply_tile/6_final.gds $(BUILD)/multiply_tile/views/multiply_tile_SS.lib \
+              $(BUILD)/multiply_tile/views/multiply_tile_TT.lib $(BUILD)/multiply_tile/views/multiply_tile_FF.lib
+	signoff run signoff/multiply_tile.toml --out $(SIGNOFF_OUT)/multiply_tile
+
+signoff-top: $(BUILD)/segment_engine/6_final.gds
+	signoff run signoff/segment_engine.toml --out $(SIGNOFF_OUT)/segment_engine
