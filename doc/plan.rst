@@ -12,9 +12,13 @@ times, as ``u_tile_nw``, ``u_tile_sw``, ``u_tile_ne`` and ``u_tile_se``. The
 behaviour at the ports and registers of both levels is given in the
 Presteigne-SBE Interface Specification.
 
-No synthesis, placement or timing run has been made for this plan. Each
-size, delay, power and drop below comes from the arithmetic shown and is
-marked (est.). Section 10 names the run that replaces each of them.
+The plan was written before the RTL and the layout. Its sizes, delays, powers
+and drops were derived by the arithmetic shown, and each was marked (est.).
+Run 001 (the top's first pass from placement to GDS) and run 002 (the tile's
+sizing and first pass from synthesis to GDS) have since measured some of
+them. A measured figure names its run, and the derivation that it replaces
+is kept beside it. Every other figure still carries (est.), and section 10
+names the run that will replace it.
 
 1 Design
 ========
@@ -22,19 +26,25 @@ marked (est.). Section 10 names the run that replaces each of them.
 1.1 Levels
 ----------
 
-The design has two levels and 40 SRAMs, as listed below.
+The design has two levels and 40 SRAMs, as listed below. The planned cell
+counts are the specification's. The synthesized counts are standard cells of
+each level's own netlist, SRAMs and the tiles apart.
 
-==================== ========= ================ ==================================
-Level                Instances Planned cells    SRAMs
-==================== ========= ================ ==================================
-``segment_engine``   1         14,000 (est.)    4 x fakeram_256x128
-``multiply_tile``    4         27,000 (est.)    8 x fakeram_256x64, 1 x fakeram7_128x64
-Total                          122,000 (est.)   40
-==================== ========= ================ ==================================
+==================== ========= ============= ====================== =========== ==================================
+Level                Instances Planned cells Synthesized cells      Registers   SRAMs
+==================== ========= ============= ====================== =========== ==================================
+``segment_engine``   1         14,000        17,890 (run 001)       7,592       4 x fakeram_256x128
+``multiply_tile``    4         27,000        20,697 (run 002)       5,441       8 x fakeram_256x64, 1 x fakeram7_128x64
+Total                          122,000       100,678                29,356      40
+==================== ========= ============= ====================== =========== ==================================
 
 The sizing parameter ``ARRAY_COLUMNS`` is set once in the package and is never
-overridden at an instance. It is 8, and the design must also build and pass at
-4. Throughput is proportional to it.
+overridden at an instance. Run 002 set it to 8, which comes nearest the
+planned tile and gives the planned throughput. A trial synthesis at 4 columns
+gave 14,722 cells and 4,051 registers (run 002). The design must also build
+and pass at 4, and throughput is proportional to the column count. The tile's
+synthesized area is 9,061 um2, of which 5,979 um2 are its nine SRAMs
+(run 002).
 
 1.2 SRAM macros
 ---------------
@@ -87,10 +97,10 @@ The top contains the units below.
 Unit                   Function                                                           Storage
 ====================== ================================================================== ==============
 ``seg_in`` port stage  input register, skid buffer, ``seg_in_ready`` from a register       flops
-``bucketing_unit``     class lookup, bin queues, descriptors, chunk allocator, barrier    flops
+``bucketing_unit``     class lookup, bin queues, descriptors, chunks, slot table, barrier flops
 ``bin_store``          four SRAM wrappers, input writes before dispatch reads             4 x 256x128
-``dispatch_unit``      batch choice, slot table, bin-store read sequence, dispatch pipe   flops
-``result_collector``   result registers, beat pairing, round-robin arbiter, skid buffer   flops
+``dispatch_unit``      batch choice, credits, bin-store reads, dispatch pipe, quiet flag  flops
+``result_collector``   tile registers, beat pairing, batch records, error queue, arbiter  flops
 ====================== ================================================================== ==============
 
 2.2 Tile units
@@ -104,16 +114,35 @@ Unit                 Function                                                   
 ``dispatch_port``    port registers, batch and load decode, write sequencing        flops
 ``row_buffer``       two batch buffers, each two SRAMs of 64 bits side by side      4 x 256x64
 ``weight_store``     two slots, each two SRAMs read alternately                     4 x 256x64
-``scale_store``      one FP32 scale a word, two slots of 64 channels                1 x 128x64
+``scale_store``      two FP32 scales a word, two slots, holding register, signs     1 x 128x64
 ``array_sequencer``  loop counters, activation feed, credit return                  flops
-``mac_array``        4 x ``ARRAY_COLUMNS`` PEs, multiply, accumulate, shadow        flops
+``mac_array``        4 x ``ARRAY_COLUMNS`` PEs, multiply, 22-bit accumulate, shadow flops
 ``pooling_unit``     sign-corrected rectification, 25-bit pooling                   flops
 ``output_scaler``    25-bit integer times FP32, one rounding to BF16                flops
-``result_port``      result beat packing, output registers                          flops
+``result_port``      result beat packing, output registers, sign bits tied low      flops
 ==================== ============================================================== ==============
+
+Each accumulator is 22 bits wide. The INT32 sum of 64 products is exact in
+22 bits, because its magnitude is at most 64 x 128 x 128 = 2^20, and its
+upper bits are sign extension, so they are not stored. Results are never
+negative, so the sign bit of every BF16 lane is tied low in the tile, and the
+top's registers beside each tile hold only the 15-bit magnitudes.
 
 SRAMs and clock gates stand behind the wrappers ``sram_256x128``,
 ``sram_256x64``, ``sram_128x64`` and ``clock_gate``.
+
+The plan first held one FP32 scale a word. A scale load brings four scales a
+beat with no back-pressure, while the 128x64 SRAM takes one 64-bit word a
+cycle, so the tile stores two scales a word instead. The word holds channels
+``2i`` and ``2i + 1``, and the two slots use 64 of the 128 words. The lower
+word of each beat is written in the cycle after the port register takes the
+beat. The upper word waits in a holding register of 16 x 64 bits and is
+written in a later cycle with no scale beat, so the last upper word is
+written at most 16 cycles after the last lower word. The tile reports busy, not idle, until
+the holding register is empty, and its array starts no batch before then.
+The sign of each scale is also kept in one of 128 flops when it is loaded,
+so that the pooling unit reads the signs of a channel tile without an SRAM
+access.
 
 2.3 Dispatch pipeline
 ---------------------
@@ -251,9 +280,12 @@ Outputs    250 ps       0            2.5 ns       0
 ========== ============ ============ ============ ============
 
 These budgets apply to all tile ports, ``rst_n`` and the scan ports
-included. They are rebudgeted once from flat timing, with each port's budget
-and flat slack recorded before and after, and with no override for one
-placement.
+included, and they are the ones in use. The tile's constraints of each mode
+and its sign-off configuration carry them as one set for all four
+placements. They are rebudgeted once from flat timing, with each port's
+budget and flat slack recorded before and after, and with no override for
+one placement. That rebudget has not been made yet, because no flat timing
+run across both levels exists.
 
 3.5 Pipeline estimates
 ----------------------
@@ -275,17 +307,25 @@ Collector to output skid buffer                 30            400 ps         510
 Each path keeps more than 250 ps of slack by this estimate. The class lookup
 and bin-count loop cannot be pipelined, because the next header can arrive in
 the following cycle, so it is kept inside the bucketing unit and away from
-long wires.
+long wires. The per-path estimates stand until flat timing. The top alone met
+setup at sign-off with +69.7 ps and hold with +12.9 ps on extracted
+parasitics against the tile's timing views (run 001), and the tile alone with
++14.7 ps and +9.2 ps (run 002).
 
 4 Reset
 =======
 
 ``rst_n`` is synchronous and active low and comes from the chip's reset
-controller. It is registered at the top's port, once more beside each tile,
-and again at each tile's port. What the reset clears, and when
-``seg_in_ready`` first rises, is given in the Presteigne-SBE Interface
-Specification, section Reset. Each functional clock-gate enable includes the
-registered reset, so gated registers are clocked during reset.
+controller. It is registered at the top's port (``reset_n_q``), once more in
+a register beside each tile (``tile_reset_n`` in ``dispatch_tile_register``),
+and again at each tile's port, so the tiles enter and leave reset two edges
+after the top's logic. ``seg_in_ready`` and ``res_out_valid`` are also
+cleared from the unregistered ``rst_n``, so that neither handshake is open
+in the cycle in which the top's registered reset first acts. What the reset
+clears, and when ``seg_in_ready`` first rises, is given in the Presteigne-SBE
+Interface Specification, section Reset. Each functional clock-gate enable
+includes the registered reset of its level, so gated registers are clocked
+during reset.
 
 4.1 Minimum length
 ------------------
@@ -293,36 +333,40 @@ registered reset, so gated registers are clocked during reset.
 The minimum reset length is 16 cycles (``RESET_CYCLES``). It is long enough
 when the last register of each tile is cleared while the port register of the
 top still holds the reset, so that both levels are clean before either leaves
-reset. Count the clock edges from the first edge at which the top's port
-register takes ``rst_n`` low. The steps are below.
+reset. The edges are counted from edge 1, the first at which the top's port
+register takes ``rst_n`` low. The steps of the chain as built are below.
 
 ============================================================ ======== ==========
 Step                                                         Cycles   Edge
 ============================================================ ======== ==========
-Top port register takes the reset                            1        1
-Register beside the tile takes it (top registers clear)      1        2
+Top port register takes it, ready and valid are cleared      1        1
+Top registers clear, the register beside each tile takes it  1        2
 Tile port register takes it                                  1        3
-Clock-gate enable register, then the gate's latch opens      1        4
+Tile registers clear                                         1        4
 Longest gated pipeline, cleared stage by stage               12       5 to 16
 Total                                                        16
 ============================================================ ======== ==========
 
-A gated pipeline is cleared at its first gated edge when each of its valid
-bits takes the reset. The last row covers a pipeline whose stages are cleared
-in turn, each by an empty stage before it. The longest such pipeline planned
-is the tile's compute path (activation feed, multiply, accumulate, shadow
-register, pooling, three scaler stages, result packing and the output
-register), about 10 stages (est.), which leaves 2 cycles spare. The RTL must
-keep each gated pipeline that is cleared stage by stage at 12 stages or
-fewer.
+A clock gate has no enable register. Its latch takes the registered reset in
+the low phase after the edge that sets it, so the gated registers of the top
+are clocked from edge 2 and those of a tile from edge 4. A gated pipeline is
+cleared at its first gated edge when each of its valid bits takes the reset.
+The last row covers a pipeline whose stages are cleared in turn, each by an
+empty stage before it. In the RTL as built, every valid bit of both levels
+is an ungated register with its own synchronous reset, and the gated
+registers hold data only. Every pipeline is therefore empty at edge 4, and
+the 12 cycles of the last row are margin. The RTL must keep any gated
+pipeline that is cleared stage by stage at 12 stages or fewer.
 
-The handshakes between the levels are also covered. A credit or result beat
-that a tile sends before its reset reaches the top by edge 5 and is
-dropped, because the top is in reset from edge 1 to edge 16. When ``rst_n``
-rises, the top leaves reset two cycles before the tiles. The first header can
-be taken at the edge at which the tiles leave reset, and a dispatch beat needs
-at least three more edges to reach a tile's port register, so no tile port
-receives a transfer while its tile is in reset.
+The handshakes between the levels are also covered. The tile's outputs are
+cleared at edge 4, so a credit or result beat that a tile sends before its
+reset reaches the registers beside it by edge 4. It is dropped there, because
+the top's registers are held in reset at edges 2 to 17 of a reset of minimum
+length. When ``rst_n`` rises, let ``R`` be the first edge that samples it
+high. The top's registers leave reset after edge ``R`` and the tiles' after
+edge ``R + 2``. The first input beat can move at edge ``R + 2``, and a
+dispatch beat needs at least three more edges to reach a tile's port
+register, so no tile port receives a transfer while its tile is in reset.
 
 5 Floorplan
 ===========
@@ -330,29 +374,36 @@ receives a transfer while its tile is in reset.
 North is up. All coordinates are in um from the die's south-west corner. They
 are nominal, and the floorplan script snaps each origin to the site and row
 grid (0.054 x 0.27 um), which moves it by less than one site and one row.
+The plan's outlines were derived from estimated areas. Where a run has built
+the outline, its figures are given beside the derivation.
 
 5.1 Tile outline
 ----------------
 
 The tile outline follows from the partition utilization of 52%, counted as
-cells, taps and SRAMs over the core area. The cell area is an estimate to be
-replaced by the first synthesis of the tile. It takes a quarter of the cells
-as scan flops of about 0.36 um2 and the rest at about 0.075 um2.
+cells, taps and SRAMs over the core area. The plan took the specification's
+27,000 cells, a quarter of them scan flops of about 0.36 um2 and the rest at
+about 0.075 um2. Run 002 replaced that estimate with the synthesized area.
+The derivation is below.
 
-========================================== ================= ==============
-Item                                       Area (um2)        Basis
-========================================== ================= ==============
-Standard cells, 27,000                     4,000 (est.)      mix above
-Taps and end caps, about 5,700             170 (est.)        0.029 um2 each
-8 x fakeram_256x64                         5,618             LEF
-1 x fakeram7_128x64                        361               LEF
-Total                                      10,149 (est.)
-Core at 52%                                19,518 (est.)
-========================================== ================= ==============
+========================================== ================= =====================
+Item                                       Plan (um2)        Built (um2)
+========================================== ================= =====================
+Standard cells                             4,000 (est.)      3,213 (run 002)
+Taps and end caps                          170 (est.)        135 (est.)
+8 x fakeram_256x64                         5,618             5,618
+1 x fakeram7_128x64                        361               361
+Total                                      10,149 (est.)     9,327
+Core at 52%                                19,518 (est.)     17,937
+========================================== ================= =====================
 
-The core is 141.21 x 138.24 um (2,615 sites by 512 rows, 19,521 um2), and the
-tile outline adds one row and five sites on each side, which gives
-141.75 x 138.78 um. The north SRAM row below needs 123.6 um of the width.
+The plan's core was 141.21 x 138.24 um, and the outline added one row and
+five sites on each side, for 141.75 x 138.78 um. Synthesis reports 3,082 um2
+of standard cells, and the floorplan counts 3,213 um2 in the same netlist
+(run 002). Rounded up to whole sites and rows, the core built in run 002 is
+133.97 x 134.19 um (17,978 um2), in a die of 136.13 x 136.35 um. Taps and the scan swap bring the utilization to 54.0%
+before placement (run 002). The north SRAM row below needs 123.6 um of the
+width.
 
 Inside the tile, in its R0 frame with the spine edge to the east, the
 SRAMs form two rows. Each macro has a pin channel of 8 um on its west side,
@@ -370,9 +421,10 @@ South            4 row-buffer SRAMs                              4 x 24.72      
 Between rows     array, sequencer, pooling unit                  141.21         50.24
 ================ =============================================== ============== ============
 
-The north row leaves 17.6 um at the spine end and the south row 42.3 um. The
-port registers, the output scaler and the result port lie in those spaces at
-the spine edge. The scale SRAM sits at the spine end of the north row, next to
+The north row leaves 17.6 um at the spine end and the south row 42.3 um. In
+the narrower core built in run 002 these spaces are about 10.4 um and
+35.1 um. The port registers, the output scaler and the result port lie in
+those spaces at the spine edge. The scale SRAM sits at the spine end of the north row, next to
 the output scaler it feeds. The cells fill about 31% of the area left outside
 the macros (est.), so the array has room to spread between the rows.
 
@@ -405,67 +457,81 @@ The gather engine takes a notch at the north-east corner, about one tile
 column wide and a third of the die's height. The west pair of tiles sits at
 the north edge, the east pair below the notch, and the spine runs north to
 south between the columns. The die width follows from the columns below.
+The plan's figures rest on the estimated tile outline. Run 001 built the top
+against the tile's abstract of that time, 136.242 um wide, without edge
+margins, and its floorplan snapped the spine to the site grid.
 
-=========================================== ================ ==================
-Column                                      Width (um)       x (um)
-=========================================== ================ ==================
-Edge margin                                 2.00             0 to 2.00
-``u_tile_nw``, ``u_tile_sw``                141.75           2.00 to 143.75
-Spine                                       80.00            143.75 to 223.75
-``u_tile_ne``, ``u_tile_se``                141.75           223.75 to 365.50
-Edge margin                                 2.00             365.50 to 367.50
-Die                                         367.50
-=========================================== ================ ==================
+=========================================== ============ ==================
+Column                                      Plan (um)    Built (run 001)
+=========================================== ============ ==================
+Edge margin                                 2.00         0
+``u_tile_nw``, ``u_tile_sw``                141.75       136.242
+Spine                                       80.00        80.028
+``u_tile_ne``, ``u_tile_se``                141.75       136.242
+Edge margin                                 2.00         0
+Die                                         367.50       352.512
+=========================================== ============ ==================
 
-The height follows from the east column, with the notch taken as 150 um tall
-and the channel between the tiles of each pair as 10 um.
+The height follows from the east column, with the channel between the tiles
+of each pair as 10 um. The plan took the notch as 150 um tall, and the
+floorplan makes it a third of the die's height. The built figures are those
+of the placed macros, snapped to the row grid.
 
-=========================================== ================ ==================
-East column, south to north                 Height (um)      y (um)
-=========================================== ================ ==================
-Edge margin                                 2.00             0 to 2.00
-``u_tile_se``                               138.78           2.00 to 140.78
-Channel                                     10.00            140.78 to 150.78
-``u_tile_ne``                               138.78           150.78 to 289.56
-Corridor under the notch                    15.00            289.56 to 304.56
-Notch                                       150.00           304.56 to 454.56
-Die                                         454.56
-=========================================== ================ ==================
+=========================================== ============ ==================
+East column, south to north                 Plan (um)    Built (run 001)
+=========================================== ============ ==================
+Edge margin                                 2.00         0.042
+``u_tile_se``                               138.78       136.350
+Channel                                     10.00        9.960
+``u_tile_ne``                               138.78       136.350
+Corridor under the notch                    15.00        15.108
+Notch                                       150.00       149.040
+Die                                         454.56       446.850
+=========================================== ============ ==================
 
-The die is thus about 367.5 x 454.6 um, and the notch is about
-143.8 x 150.0 um, 33% of the height. The regions of the die are listed below.
+The plan's die was about 367.5 x 454.6 um with a notch of about
+143.8 x 150.0 um. As built, the die is 352.512 x 446.850 um and the notch
+136.242 x 149.040 um, 33% of the height, and both channels are 9.96 um
+(run 001). The tile routed in run 002 is 136.13 um wide, and the trial of
+run 001 against it gives a die of 352.296 x 446.850 um, with the spine and
+the east column 0.108 um further west. The regions of the die as built in
+run 001 are listed below.
 
 ================== ========================= ======================== ==========================================
 Region             x (um)                    y (um)                   Contents
 ================== ========================= ======================== ==========================================
-``u_tile_nw``      2.00 to 143.75            313.78 to 452.56         tile, R0
-``u_tile_sw``      2.00 to 143.75            165.00 to 303.78         tile, MX
-``u_tile_ne``      223.75 to 365.50          150.78 to 289.56         tile, MY
-``u_tile_se``      223.75 to 365.50          2.00 to 140.78           tile, R180
-Notch              223.75 to 367.50          304.56 to 454.56         placement, routing and power blockage
-Corridor           223.75 to 367.50          289.56 to 304.56         ``seg_in`` port stage, segment wires
-North spine        143.75 to 223.75          315.28 to 454.56         bucketing unit, ``u_tile_nw`` registers
-Bin store          157.75 to 209.75          139.28 to 315.28         2 x 2 SRAMs and pin channel
-West strip         143.75 to 157.75          139.28 to 315.28         ``u_tile_sw`` registers, buses
-East strip         209.75 to 223.75          139.28 to 315.28         ``u_tile_ne`` registers, buses
-Foot               0 to 223.75               0 to 139.28, and the     dispatch unit, ``u_tile_se`` registers,
-                                             west column to 165.00    result collector, output stage, decap
+``u_tile_nw``      0 to 136.242              310.464 to 446.814       tile, R0
+``u_tile_sw``      0 to 136.242              164.154 to 300.504       tile, MX
+``u_tile_ne``      216.270 to 352.512        146.352 to 282.702       tile, MY
+``u_tile_se``      216.270 to 352.512        0.042 to 136.392         tile, R180
+Notch              216.270 to 352.512        297.810 to 446.850       placement, routing and power blockage
+Corridor           216.270 to 352.512        282.702 to 297.810       ``seg_in`` port stage, segment wires
+North spine        136.242 to 216.270        311.472 to 446.850       bucketing unit, ``u_tile_nw`` registers
+Bin store          150.242 to 202.242        135.456 to 311.472       2 x 2 SRAMs and pin channel
+West strip         136.242 to 150.242        135.456 to 311.472       ``u_tile_sw`` registers, buses
+East strip         202.242 to 216.270        135.456 to 311.472       ``u_tile_ne`` registers, buses
+Foot               0 to 216.270              0 to 135.456, and the    dispatch unit, ``u_tile_se`` registers,
+                                             west column to 164.154   result collector, output stage, decap
 ================== ========================= ======================== ==========================================
 
 The tiles are oriented so that the spine edge of each faces the spine. The west
 tiles are placed R0 and MX and the east tiles MY and R180.
 
-The corridor of 15 um between the notch's south face and ``u_tile_ne`` holds
-312 tracks on M4 and 234 on M6. The 131 segment and clock pins lie at the
-west end of the face, within about 25 um of the spine, and their wires run
-west on M4 and M6 through the corridor and the east strip to the bucketing
-unit at the north end of the spine's middle part. They use about 24% of the
-corridor's horizontal tracks (est.).
+The corridor between the notch's south face and ``u_tile_ne`` was planned at
+15 um, with 312 tracks on M4 and 234 on M6, and is 15.108 um as built
+(run 001). The 131 segment and clock pins lie at the west end of the face,
+within about 25 um of the spine, and their wires run west on M4 and M6
+through the corridor and the east strip to the bucketing unit at the north
+end of the spine's middle part. They use about 24% of the corridor's
+horizontal tracks (est.). The global route of run 001 had no overflow in the
+corridor.
 
-The area of the top outside the tiles and the notch is about 66,800 um2, and
-its cells and SRAMs take about 7,700 um2 of it (est.). The size of the top is
-set by the tiles and the notch, not by its logic, and the foot holds
-decoupling cells where it has no logic.
+The area of the top outside the tiles and the notch is about 62,900 um2 as
+built (run 001), against about 66,800 um2 planned. Its cells and SRAMs take
+about 10,500 um2 of it, 4,870 um2 of cells at sign-off (run 001) and
+5,618 um2 of SRAMs. The size of the top is set by the tiles and the notch,
+not by its logic, and the foot holds decoupling cells where it has no
+logic.
 
 5.3 Bin store
 -------------
@@ -474,21 +540,25 @@ Four 256x128 macros in a row would need about 98 um of width with halos and
 pin channels, more than the spine allows, so they form a 2 x 2 block. The west
 column is placed MY and the east column R0, so that both columns have their
 pins on the channel between them. The block's size follows from the parts
-below.
+below. As built in run 001, the block keeps the planned size, with the
+halos given to a wider pin channel and a wider gap. The layout keeps a halo
+of 1 um around each macro outside the block.
 
-=============================================== ===================== =====================
-Part                                            Width (um)            Height (um)
-=============================================== ===================== =====================
-Two macros                                      2 x 16.72             2 x 84.0
-Pin channel between the columns                 14.56
-Gap between the two macros of a column                                4.0
-Halo on the outer sides                         2 x 2.0               2 x 2.0
-Block                                           52.0                  176.0
-=============================================== ===================== =====================
+=============================================== ================ ================ ================ ================
+Part                                            Width, plan      Height, plan     Width, built     Height, built
+=============================================== ================ ================ ================ ================
+Two macros                                      2 x 16.72        2 x 84.0         2 x 16.72        2 x 84.0
+Pin channel between the columns                 14.56                             18.56
+Gap between the two macros of a column                           4.0                               8.0
+Halo on the outer sides                         2 x 2.0          2 x 2.0          0                0
+Block                                           52.0             176.0            52.0             176.0
+=============================================== ================ ================ ================ ================
 
-The pin channel holds about 400 vertical tracks on M3 and 300 on M5 (est.),
-against the 128 write-data nets shared by all four macros and the 256 read
-nets of the two macros beside any point of it. M5 and M7 also pass over the
+The planned pin channel holds about 400 vertical tracks on M3 and 300 on M5
+(est.), and the built one of 18.56 um about a quarter more, against the 128
+write-data nets shared by all four macros and the 256 read nets of the two
+macros beside any point of it. The global route of run 001 had no overflow
+in the channel. M5 and M7 also pass over the
 macros. Input writes enter the channel from the north and read data leaves at
 its south end to the spine dispatch register.
 
@@ -502,15 +572,17 @@ its middle, where the most of them pass.
 Nets                                                 Count (est.)
 ==================================================== ============
 Dispatch bus from edge 1 to ``u_tile_nw``            132
-Results from all tiles but ``u_tile_se``             219
+Results from all tiles but ``u_tile_se``             207
 Bin-store write data, address and control            150
 Credits, idle, reset and scan                        40
-Total                                                541
+Total                                                529
 ==================================================== ============
 
-The spine offers about 1,480 tracks on M5 and 1,150 on M7 across its 80 um,
-after the power straps and via stacks, and the two strips add about 770 on M3.
-The buses use about 16% of them (est.).
+The result count leaves out the four sign bits of each tile, which the tile
+ties low and nothing in the top reads. The spine offers about 1,480 tracks on
+M5 and 1,150 on M7 across its 80 um, after the power straps and via stacks,
+and the two strips add about 770 on M3. The buses use about 16% of them
+(est.).
 
 5.5 Top pins
 ------------
@@ -564,7 +636,8 @@ Tile               Clock pin (um)         Trunk (um)    Branch (um)   Total (um)
 The short branches to ``u_tile_sw`` and ``u_tile_ne`` are padded to the
 delay of the long ones. The top's own registers are balanced to the insertion
 of the tile registers, not to the tile pins, because both levels count in one
-flat skew.
+flat skew. The coordinates above are the plan's. The layout of run 001 moves
+them by the differences of section 5.2.
 
 6.2 Insertion
 -------------
@@ -572,18 +645,24 @@ flat skew.
 The insertion from ``clk`` to any register must stay under 595 ps at all
 corners, flat across both levels. The plan divides it as below.
 
-=================================================== ============
-Part                                                Plan
-=================================================== ============
-Top, ``clk`` port to a tile clock pin               300 ps
-Tile, clock pin to any of its registers             250 ps
-Total                                               550 ps (est.)
-Margin to 595 ps                                    45 ps (est.)
-=================================================== ============
+=================================================== ============== ==========================
+Part                                                Plan           Built, SS
+=================================================== ============== ==========================
+Top, ``clk`` port to a tile clock pin               300 ps         164 to 192 ps (run 001)
+Tile, clock pin to any of its registers             250 ps         195 to 230 ps (est.)
+Total                                               550 ps (est.)  426 ps (est.)
+Margin to 595 ps                                    45 ps (est.)   169 ps (est.)
+=================================================== ============== ==========================
 
-The top's 300 ps covers about 320 um of trunk and branch with eight to ten
-buffer stages (est.). The tile's 250 ps covers a tree of about 6,800 flops and
-9 SRAM clock pins over 141 x 139 um (est.).
+The top's 300 ps was planned for about 320 um of trunk and branch with eight
+to ten buffer stages. The tile's 250 ps was planned for a tree of about
+6,800 flops and 9 SRAM clock pins. The tile as built holds 5,441 registers
+in a core of 133.97 x 134.19 um, and its own clock tree has 239 to 258 ps of
+latency (run 002). The tile's timing views give 195 to 230 ps at the slew
+that the tile pins see in the top. The flat total of 426 ps is the latest
+sink of run 001, from the extracted arrival at each tile pin plus the tree
+latency of the views, without derates. It stays an estimate until flat
+timing with the tile's netlist and parasitics.
 
 6.3 Skew
 --------
@@ -593,14 +672,18 @@ contain the same tree, so their inner skew is equal, and the difference
 between them comes from the top's branches. The plan shares the skew as
 below.
 
-=================================================== ============
-Part                                                Plan
-=================================================== ============
-Inside one tile                                     50 ps
-Between tile clock pins, after padding              25 ps
-Top registers against tile registers                15 ps
-Total                                               90 ps (est.)
-=================================================== ============
+=================================================== ============== ==========================
+Part                                                Plan           Built, SS
+=================================================== ============== ==========================
+Inside one tile                                     50 ps          19 ps (run 002)
+Between tile clock pins, after padding              25 ps          28 ps (run 001)
+Top registers against tile registers                15 ps          not measured
+Total                                               90 ps (est.)   68 ps (est.)
+=================================================== ============== ==========================
+
+The flat total of 68 ps is the spread of all sinks in run 001, taken as for
+the insertion above. The top's own registers have 46 ps of skew at sign-off
+(run 001).
 
 The registers on both sides of a tile port are balanced to the common
 insertion like all other registers, so their arrivals stay close to the
@@ -690,6 +773,12 @@ Tile            1%        7 mV            1 mV (est.)
 Sum             3%        21 mV           6 mV (est.)
 =============== ========= =============== ================
 
+The trial of run 001 against the routed tile gave a static drop of 1.00% on
+VDD and 0.78% on VSS in the top's own check, within its share of 2%, and a
+power of 32.4 mW. The tile's static IR check passed in the sign-off of
+run 002, which records no figure for it. The estimates above stand until the
+sustained workload run gives the logic power of the final netlists.
+
 8 Test
 ======
 
@@ -701,24 +790,27 @@ global placement. In the RTL, ``scan_out`` is tied low at both levels, the
 tiles' ``scan_in`` is tied to 0 and their ``scan_out`` is left open.
 
 Each tile has four chains. Top chain ``n`` runs from ``scan_in[n]`` through a
-segment of flops of the top, then through two chains of one tile, to
-``scan_out[n]``. Chains 0 and 1 pass through ``u_tile_nw``, 2 and 3 through
+segment of flops of the top, then through two chains of one tile, and ends on
+one flop of the top placed beside ``scan_out[n]``. The end flop keeps the
+tile's clock-to-output and the wire across the die out of the port's output
+budget. Chains 0 and 1 pass through ``u_tile_nw``, 2 and 3 through
 ``u_tile_sw``, 4 and 5 through ``u_tile_ne`` and 6 and 7 through
 ``u_tile_se``. Even top chains take tile chains 0 and 1, odd top chains tile
-chains 2 and 3. The chain lengths below assume a quarter of the cells are
-flops.
+chains 2 and 3. The plan's chain lengths assumed that a quarter of the cells
+are flops. The built lengths are those of the stitched chains.
 
-============================ ========= ============================= ==================
-Chain                        Count     Ports                         Flops (est.)
-============================ ========= ============================= ==================
-Tile chain                   4         ``scan_in[3:0]``,             1,700
+============================ ========= ============================= ============== ========================
+Chain                        Count     Ports                         Flops, plan    Flops, built
+============================ ========= ============================= ============== ========================
+Tile chain                   4         ``scan_in[3:0]``,             1,700 (est.)   1,360 or 1,361 (run 002)
                                        ``scan_out[3:0]``
-Top segment                  8                                       440
-Top chain                    8         ``scan_in[7:0]``,             3,840
+Top segment and end flop     8                                       440 (est.)     948 + 1 (run 001)
+Top chain                    8         ``scan_in[7:0]``,             3,840 (est.)   3,669 to 3,671
                                        ``scan_out[7:0]``
-============================ ========= ============================= ==================
+============================ ========= ============================= ============== ========================
 
-One load of all chains takes about 38 us at 100 MHz (est.). Shift paths
+One load of all chains takes about 36.7 us at 100 MHz, against about 38 us
+planned. Shift paths
 across the tile boundary are timed in ``shift`` with the port budgets of
 section 3, and their hold at FF is met with delay cells. A scan shift
 simulation flushes each chain in ``shift``.
@@ -733,20 +825,22 @@ and of the Presteigne-SBE Interface Specification.
 10 Status of the figures
 ========================
 
-The figures marked (est.) are replaced by the runs listed below. Until then
-they stand as estimates, and no figure in this plan comes from a run.
+The table below lists each group of figures, the runs that have measured it
+so far, and the run that still has to replace what remains an estimate.
 
-============================================ ================================================
-Figures                                      Run that replaces them
-============================================ ================================================
-Cell counts, cell area, tile utilization     first synthesis of each level
-Tile outline, SRAM rows, pin spread          tile floorplan and placement
-Die, corridor, spine tracks, bin store       top floorplan, placement and global route
-Pipeline delays and slacks                   placement timing of each level, then flat
-Clock insertion and skew                     clock tree of each level, timed flat
-SRAM hold margins                            flat hold at FF after the clock tree
-Logic power, currents, IR drop               sustained workload run on the final netlist,
-                                             then static IR at each level
-Chain lengths and shift time                 scan stitching after global placement
-Tile port budgets                            the one rebudget from flat timing
-============================================ ================================================
+============================================ ======================== ================================================
+Figures                                      Measured                 Still to come
+============================================ ======================== ================================================
+Cell counts, cell area, tile utilization     run 001, run 002         none
+Tile outline, SRAM rows                      run 002                  none
+Tile pin spread                              not yet                  tile pin placement record
+Die, corridor, channels, bin store           run 001                  the top rebuilt against the routed tile
+Spine track use                              not yet                  global route figures of the spine
+Pipeline delays and slacks                   each level alone         flat timing across both levels
+Clock insertion and skew                     each level alone         flat timing across both levels
+SRAM hold margins                            not yet                  flat hold at FF after the clock tree
+Logic power, currents, IR drop               top trial of run 001     sustained workload run on the final netlist,
+                                                                      then static IR at each level
+Chain lengths and shift time                 run 001, run 002         none
+Tile port budgets                            not yet                  the one rebudget from flat timing
+============================================ ======================== ================================================
