@@ -83,6 +83,14 @@ Type     Packet           Payload beats         Effect
 A segment header with a reserved length (17 to 31) is taken alone, with no
 rows after it, and is answered with an error result (section 3.6).
 
+The input stage holds a beat in its input register and one more in a skid
+buffer. A beat is taken when the engine accepts it from the input register.
+While a header waits there, for bin-store space (section 3.2), for room in
+the error queue (section 3.6) or for the configuration barrier
+(section 3.5), at most one further beat moves at the port, and
+``seg_in_ready`` is 0 from the edge at which it moves until the header is
+taken. That beat is taken after the header, in stream order.
+
 2.2 Payload layouts
 -------------------
 
@@ -139,12 +147,12 @@ bin-store SRAMs, and beat ``j`` of the row in SRAM ``j``. A segment of length
 ``L`` uses ``ceil(L / 4)`` chunks.
 
 A segment header is taken only while at least four chunks and one descriptor
-are free. This holds for all segment headers, whatever their length or group.
-The rows of a taken segment never wait for bin-store space. The chunks and the
+are free. This holds for all segment headers, whatever their length or group,
+and also for those answered with an error result (section 3.6). A segment
+answered with an error result holds no chunk and no descriptor. The rows of
+a taken segment never wait for bin-store space. The chunks and the
 descriptor of a segment are freed no earlier than the cycle in which its last
-beat is read from the bin store, and the exact cycle is TBD by the RTL.
-Whether a segment that is answered with an error result holds a descriptor
-or chunks until its result leaves is TBD by the RTL.
+beat is read from the bin store (section 11).
 
 3.3 Bins and batches
 --------------------
@@ -169,9 +177,12 @@ segments, and at least 1, so a batch of length-0 segments runs one row of
 zeros and returns a result for each segment.
 
 A batch of group ``g`` is sent to a tile that has a slot serving ``g``
-(section 3.4) and a free dispatch credit (section 7.3). Where several tiles or
-slots qualify, the choice is free, and so is the order in which bins that are
-ready are served. The segments of a batch take tile segment slots in any
+(section 3.4), a free dispatch credit (section 7.3) and room in its batch
+record. The top keeps a record of the segment IDs of up to three batches for
+each tile, from the sending of a batch header until the last result beat of
+that batch leaves the collector, and sends no batch to a tile whose record
+is full. Where several tiles or slots qualify, the choice is free, and so is
+the order in which bins that are ready are served. The segments of a batch take tile segment slots in any
 order, and the tile accepts any non-zero valid mask.
 
 3.4 Slot table
@@ -195,23 +206,28 @@ it.
 
 Weight, scale and threshold loads are barriers. Every segment taken before a
 configuration packet is computed with the configuration that preceded the
-packet, and each segment taken after it with the new one. The engine applies
-a configuration packet only when all of the following hold:
+packet, and each segment taken after it with the new one. While a
+configuration header waits in the input register, every bin that holds
+dispatchable segments is emptied in batches as for a flush packet. The
+engine takes the header only when the count of every bin is 0 and a
+registered quiet flag is set. The flag is set when all of the following
+have held in the cycle before:
 
-* all bins have been flushed, in batches as for a flush packet,
-* each batch already chosen has been sent,
-* the dispatch pipeline is empty,
+* the dispatch unit is idle, has chosen no batch and forwards no load beat,
+* no bin-store read is pending,
+* the spine dispatch register and the registers beside the tiles are
+  empty, and have been empty for the last 7 cycles,
 * all dispatch credits are back at the top, two for each tile,
-* each tile reports ``dispatch_idle`` = 1.
+* the registered copy of every tile's ``dispatch_idle`` beside the tile is 1.
 
-A weight or scale load is then sent to the tile that its header names, and
-the slot table is updated. A threshold load writes the group's thresholds. No
-later beat is taken from the input until the packet has been applied, and its
-payload beats are taken only after the barrier is met. Whether the header beat
-itself is taken before the barrier is met or held at the port until then is
-TBD by the RTL. Result beats of earlier segments can still leave
-``res_out_*`` after the packet is applied, because the barrier waits for the
-tiles and not for the result collector.
+Taking the header applies the packet. A weight or scale load is sent to the
+tile that its header names, and the slot table is updated. A threshold load
+writes the group's thresholds. The header beat moves at the port before the
+barrier is met and waits in the input register (section 2.1). No later beat
+is taken until the header has been taken, so the payload beats of a load
+are taken only after the barrier is met. Result beats of earlier segments
+can still leave ``res_out_*`` after the packet is applied, because the
+barrier waits for the tiles and not for the result collector.
 
 3.6 Error results
 -----------------
@@ -224,8 +240,14 @@ A segment is answered with an error result in two cases:
 Its rows, if any, are taken and dropped, and it enters no bin. Its eight
 result beats carry chunks 0 to 7 in order, ``res_out_data`` = 0,
 ``res_out_error`` = 1 and the segment ID of its header. The order of error
-results against other results is free. How many error results can wait for
-the output before the input stalls is TBD by the RTL.
+results against other results is free.
+
+The segment ID of an error result waits in an error queue of four entries in
+the result collector, from the cycle in which its header is taken until its
+chunk 7 leaves the collector's arbiter. A header that would get an error
+result waits in the input register while the queue is full, so the input
+stalls behind error results as ``res_out_ready`` holds them back. The rule
+of section 3.2 on free chunks and descriptors applies to that header too.
 
 4 Arithmetic
 ============
@@ -242,9 +264,11 @@ Quantity          Definition
 ``result[s][c]``  ``|scale[c]| * P[s][c]``, rounded once to BF16, nearest even
 ================= ==================================================================
 
-Since ``|acc| <= 64 * 128 * 128 = 2^20`` and at most 16 rows are summed,
-``P`` is an unsigned integer of at most ``2^24`` and fits in 25 bits. ``P``
-does not depend on the order of the rows. The special cases are below.
+Since ``|acc| <= 64 * 128 * 128 = 2^20``, every ``acc`` is exact in 22
+bits, and the tile keeps 22-bit accumulators whose upper INT32 bits would be
+sign extension. Since at most 16 rows are summed, ``P`` is an unsigned
+integer of at most ``2^24`` and fits in 25 bits. ``P`` does not depend on
+the order of the rows. The special cases are below.
 
 ============================================== ============== ====================
 Scale (FP32 fields)                            ``P``          Result (BF16)
@@ -281,8 +305,9 @@ The chunks of one segment leave in the order 0 to 7. The order between
 segments is free, and beats of different segments may interleave. While
 ``res_out_valid`` is 1 and ``res_out_ready`` is 0, ``res_out_valid`` and all
 result fields hold their values. No result beat is lost or repeated under any
-pattern of ``res_out_ready``. The latency from a segment's last row to its
-first result beat is TBD by the RTL.
+pattern of ``res_out_ready``. The sign bit of every BF16 channel is 0,
+because a result is never negative. The latency from a segment's last row to
+its first result beat is open (section 11).
 
 6 Throughput
 ============
@@ -306,7 +331,9 @@ The ports of ``multiply_tile`` are listed below. Every input except
 ``scan_en`` is driven by a register of the top beside the tile and is
 registered at the tile's port. ``scan_en`` is a buffered net from the top's
 port and is constant in each mode. Every output comes from a register in the
-tile.
+tile, except the four sign bits of ``result_data``, which are tied low, and
+``scan_out``, which the RTL ties low until the chains are stitched. The top
+holds only the 15-bit magnitude of each channel.
 
 ======================= ====== ======= ==============================================================
 Port                    Dir    Width   Function
@@ -319,7 +346,8 @@ Port                    Dir    Width   Function
 ``dispatch_credit``     out    1       one-cycle pulse when a row buffer is released
 ``dispatch_idle``       out    1       1 while the tile is idle
 ``result_valid``        out    1       result beat valid
-``result_data``         out    64      four BF16 channels ``4q + j`` at [16j+15:16j], j = 0..3
+``result_data``         out    64      four BF16 channels ``4q + j`` at [16j+15:16j], j = 0..3,
+                                       bits [16j+15] tied low
 ``result_slot``         out    2       segment slot ``s`` of the beat
 ``result_quarter``      out    4       quarter ``q``, channels ``4q`` to ``4q + 3``
 ``result_last``         out    1       1 on the last beat of a batch
@@ -357,25 +385,37 @@ or beyond ``len[s]`` as zero. A batch whose lengths are all 0 has no payload
 beats. A weight load carries 256 payload beats and a scale load 16, in the
 formats of section 2.2. Loads are sent only while the tile is idle, and a
 load's data is in place before any later beat is used. The tile writes each
-beat into its SRAM one cycle after its port register takes it.
+row-buffer and weight beat into its SRAM one cycle after its port register
+takes it. A scale beat carries four scales, and the scale SRAM takes one
+64-bit word of two scales a cycle. The lower word of each scale beat is
+written one cycle after the port register takes it. The upper word waits in
+a holding register of 16 words and is written in a later cycle that has no
+scale beat. The array starts no batch while the holding register holds a
+word, so a batch header can reach the tile while it still writes scales.
 
 7.3 Credits and idle
 --------------------
 
 The top holds two dispatch credits for each tile after reset, one for each
-row buffer. Choosing a batch for a tile takes one credit, and each
-``dispatch_credit`` pulse returns one. A credit pulse and a batch choice for
-the same tile in one cycle both count. The tile releases a row buffer once the
-last activation of its batch has been read from it, and never before
-``dispatch_idle`` has fallen for that batch. Any further condition on the
-release is TBD by the RTL. A returned credit alone does not show that a tile
-is idle.
+row buffer. Sending a batch header to a tile takes one credit, and each
+``dispatch_credit`` pulse returns one. A credit pulse and a batch header for
+the same tile in one cycle both count. The tile pulses ``dispatch_credit``
+for one cycle, one cycle after the last issue cycle of the batch, in which
+the array takes the last input byte of the last row of the last channel
+tile. The last row-buffer read of the batch comes before that cycle, so the
+buffer is free when the pulse leaves the tile, and the pulse comes long after
+``dispatch_idle`` has fallen for that batch. The release has no other
+condition. A returned credit alone does not show that a tile is idle.
 
-A tile is idle when both row buffers are free, the array, the pooling unit and
-the output scaler are empty, and all result beats of the tile have left its
-output register. ``dispatch_idle`` is registered. It is 0 from the cycle after
-a batch header reaches the tile's port register at the latest, and stays 0
-until the tile is idle again. It stays 1 during a weight or scale load.
+A tile is idle when its port register holds no beat, no payload beat is
+expected, both row buffers are free, the array, the pooling unit and the
+output scaler are empty, its output register holds no result beat, and the
+scale holding register of section 7.2 is empty. ``dispatch_idle`` is
+registered. It is 0 from the cycle after a batch header reaches the tile's
+port register at the latest, and stays 0 until the tile is idle again. It is
+also 0 during a weight or scale load, and after a scale load until the last
+held scale word has been written. It is 0 in reset and rises in the cycle
+after the tile leaves reset (section 9).
 
 The tile starts with ``RESULT_CREDITS`` = 4 result credits after reset. It
 sends a result beat only while it holds a credit, and each beat takes one.
@@ -417,19 +457,22 @@ The state of the top that can be seen through its ports is listed below.
 ============================== ============================================= ============================
 State                          Size                                          After reset
 ============================== ============================================= ============================
+Input register and skid buffer two beats                                     empty
 Thresholds                     4 groups x 3 x 5 bits                         4, 8 and 12 in every group
 Bin queues                     16 queues of descriptors                      empty
-Descriptors                    64, with segment ID, group, class and length  all free
+Descriptors                    64, with segment ID, length and first chunk   all free
 Chunks                         64 chunks of four rows                        all free
 Bin store                      4 x 256 x 128 bits                            not cleared
 Slot table                     4 tiles x 2 slots x 2 groups with valid bits  every valid bit 0
 Dispatch credits               0 to 2 for each tile                          2 for each tile
-Barrier                        pending or not                                not pending
-Batch record for each tile     segment IDs and valid mask of sent batches    empty
-Half-chunk registers           4 tiles x 4 segment slots x 64 bits, valid    every valid bit 0
-Result arbiter                 round-robin position among the tiles          free
-Output skid buffer             result beats with their sideband              empty
-Error results waiting          TBD by the RTL                                none
+Quiet flag                     1 bit, with a count of 0 to 7 empty cycles    0, count 0
+Batch record for each tile     up to 3 batches of four segment IDs           empty
+Result registers beside tiles  one beat of each tile, magnitudes only        empty
+Result beat queue of each tile 3 beats                                       empty
+Half-chunk registers           4 tiles x 4 segment slots x 64 bits           not cleared
+Error queue                    4 segment IDs, chunk count of the oldest      empty
+Result arbiter                 round-robin position, 4 tiles and errors      free
+Output skid buffer             one result beat with its sideband             empty
 ============================== ============================================= ============================
 
 8.2 Tile
@@ -442,10 +485,12 @@ State                          Size                                          Aft
 ============================== ============================================= ============================
 Row buffers                    2 x 256 x 128 bits                            both free, data not cleared
 Weight slots                   2 x 64 x 64 bytes                             not cleared
-Scale slots                    2 x 64 FP32                                   not cleared
-Array, pooling and scaler      accumulators, shadows, 25-bit sums, stages    every valid bit 0
+Scale slots                    2 x 64 FP32, two a word, 64 of 128 words      not cleared
+Scale holding register         16 x 64 bits, a valid bit for each word       every valid bit 0
+Scale signs                    2 x 64 bits, written with each scale beat     not cleared
+Array, pooling and scaler      22-bit accumulators and shadows, 25-bit sums  every valid bit 0
 Result credits                 0 to 4                                        4
-``dispatch_idle``              1 bit                                         1
+``dispatch_idle``              1 bit                                         0, then 1 after reset
 Output registers               ``dispatch_credit``, ``result_*``             no pulse, no beat
 ============================== ============================================= ============================
 
@@ -454,7 +499,7 @@ Output registers               ``dispatch_credit``, ``result_*``             no 
 
 ``rst_n`` is synchronous and active low. It is registered at the top's port,
 once more beside each tile, and again at each tile's port, so each tile
-enters and leaves reset two cycles after the top. The minimum length is 16
+enters and leaves reset two edges after the top's logic. The minimum length is 16
 cycles (``RESET_CYCLES``). ``rst_n`` must be 0 at 16 consecutive rising
 edges, and a shorter reset leaves the state undefined. The derivation of this
 length is given in the Presteigne-SBE Block Implementation Plan, section
@@ -469,27 +514,34 @@ progress is dropped. After the reset the first beat taken is a header, so the
 sender must restart at a packet boundary.
 
 The port behaviour around a reset is below. Edge ``A`` is the first rising
-edge at which the top's port register takes ``rst_n`` = 0, and edge ``R`` the
-first at which it takes ``rst_n`` = 1 again.
+edge that samples ``rst_n`` = 0, at which the top's port register takes the
+reset request, and edge ``R`` the first that samples ``rst_n`` = 1 again.
 
 ============================ =========================================================================
 Port                         Behaviour
 ============================ =========================================================================
 ``seg_in_ready``             0 in the cycles after edges ``A`` to ``R``, and 1 from the cycle after
                              edge ``R + 1``, so the first beat can move at edge ``R + 2``
-``res_out_valid``            0 from the cycle after edge ``A`` until the first result after the reset
+``res_out_valid``            falls at edge ``A`` and is 0 from the cycle after it until the first
+                             result after the reset
 ``dispatch_valid``           0 at each tile port while that tile is in reset
 ``dispatch_credit``          0 from the edge after the tile's port register takes ``rst_n`` = 0
 ``result_valid``             0 from the edge after the tile's port register takes ``rst_n`` = 0
-``dispatch_idle``            1 from the edge after the tile's port register takes ``rst_n`` = 0
+``dispatch_idle``            0 from the edge after the tile's port register takes ``rst_n`` = 0,
+                             and 1 from the edge after it takes ``rst_n`` = 1, unless a transfer
+                             has already reached the tile
 ============================ =========================================================================
 
 ``seg_in_ready`` and ``res_out_valid`` are 0 in every cycle in which the top's
 registered reset is asserted, so no beat moves on either interface while the
-logic behind it is in reset. An input beat that moves at edge ``A`` is
-dropped, and a result beat that moves at edge ``A`` is delivered. A credit or
-result beat that a tile sent before its reset is dropped by the top, which is
-still in reset.
+logic behind it is in reset. Both are cleared at edge ``A`` from the
+unregistered ``rst_n``, so a beat offered at edge ``A`` itself can still
+move. An input beat that moves at edge ``A`` is dropped by the reset, and a
+result beat that moves at edge ``A`` is delivered. A credit or result beat
+that a tile sent before its reset is dropped by the top, which is still in
+reset. The tiles' port registers take ``rst_n`` = 0 at edge ``A + 2`` and
+``rst_n`` = 1 at edge ``R + 2``, so ``dispatch_idle`` rises at edge
+``R + 3``, after the tiles have left reset.
 
 10 Requests that meet
 =====================
@@ -500,34 +552,55 @@ resource, with the outcome or the statement that the order is free.
 ================================================= ============================================================
 Case                                              Outcome
 ================================================= ============================================================
-Input write and dispatch read on one bin-store    The input write goes first and the read waits for the next
-SRAM in one cycle                                 cycle in which that SRAM is not written.
+Input write and dispatch read on one SRAM         The input write goes first and the read waits for the next
+                                                  cycle in which that SRAM is not written.
 Input write and dispatch read on one address      Cannot occur. A segment is read only after its last beat is
                                                   written, and a chunk is reused only after its last beat is
                                                   read.
 Several bins hold batches for free tiles          The order is free.
 Several tiles or slots can take one batch         The choice is free.
-Weight or scale load and segments using that      The barrier of section 3.5 applies the load after all
-slot                                              earlier batch has left the tile and before any later segment
+Weight or scale load and segments using that slot The barrier of section 3.5 applies the load after every
+                                                  earlier batch has left the tile and before any later segment
                                                   is taken.
+Scale load and a later batch on the same tile     The array starts the batch only after the last held scale
+                                                  word has been written (section 7.2).
 Threshold load and class lookup                   Segments taken before the load keep their class, later ones
                                                   use the new thresholds.
-Barrier and batches in flight                     The barrier waits for chosen batches, the dispatch pipeline
-                                                  and all credits, not only for ``dispatch_idle``. A stale
-                                                  idle is harmless, because idle falls no later than the cycle
-                                                  after a batch header reaches the tile's port register, and
-                                                  the credit for that batch returns no earlier than that.
+Barrier and batches in flight                     The barrier waits for the dispatch unit, the dispatch
+                                                  pipeline, all credits and 7 empty cycles of the registers
+                                                  beside the tiles, not only for ``dispatch_idle``
+                                                  (section 3.5). A stale idle is harmless, because the credit
+                                                  of a batch is out from its header until the tile releases
+                                                  the row buffer, and idle falls no later than the cycle after
+                                                  the header reaches the tile's port register.
 Barrier and results still in the collector        The load is applied, and those results leave unchanged.
 Flush and segments taken after it                 Whether they join the flush's partial batches is free.
 Header waiting for space and partial dispatch     Partial batches are formed from bins of the engine's choice.
-Result beats of several tiles at the collector    Round robin among the tiles. The order between segments is
-                                                  free, and the chunks of one segment leave in order 0 to 7.
+Error header and a full error queue               The header waits in the input register until chunk 7 of
+                                                  the oldest error result leaves the arbiter (section 3.6).
+Batch ready and a full batch record               No batch is sent to that tile until the last result beat
+                                                  of its oldest recorded batch leaves the arbiter.
+Result beats of several tiles at the collector    Round robin among the four tiles and the error queue. The
+                                                  order between segments is free, and the chunks of one
+                                                  segment leave in order 0 to 7.
 Error results and tile results at the output      The order is free. The chunks of one segment still leave in
                                                   order.
 Quarters ``2c`` and ``2c + 1`` at 4 columns       The first is held in the half-chunk register of its tile
                                                   and segment slot until the second arrives.
 Credit pulse and its use in one cycle             Both count, for dispatch and for result credits.
-Slots serving one group with different weights    The results of that group are undefined (section 3.4).
-or scales
+Slots of one group with different contents        The results of that group are undefined (section 3.4).
 Reset during traffic                              Everything in flight is dropped (section 9).
 ================================================= ============================================================
+
+11 Open items
+=============
+
+The items below are not yet settled by the design as built.
+
+* The latency from a segment's last row beat to its first result beat is
+  not specified.
+* The cycle in which a segment's chunks and descriptor are freed. The RTL
+  frees each chunk in the cycle that issues the read of the chunk's last
+  beat, and the descriptor when the segment is taken into a batch, before
+  any of its rows is read. The descriptor is thus freed earlier than
+  section 3.2 allows, and either the rule or the RTL has to change.
