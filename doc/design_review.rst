@@ -53,14 +53,14 @@ DR-4   The tile returned its credits when the   medium   A tile reports idle onl
        scales that the last channel tile still           waits for idle.
        needed.
 DR-5   At 6 columns one channel tile needed two medium   ARRAY_COLUMNS is 4 or 8, the divisors of synthesis and the testbench at 4
-       weight words from one single-port SRAM            64 in the accepted range.                and at 8 columns
-       in a cycle. A batch then took 704 x L
-       cycles instead of 682.7 x L, and result
+       weight words from one single-port SRAM            64 in the accepted range.                and at 8 columns. Run 002
+       in a cycle. A batch then took 704 x L                                                      synthesized both, and the
+       cycles instead of 682.7 x L, and result                                                    testbench passes at both.
        chunks straddled channel tiles.
 DR-6   At 4 columns the two halves of a chunk   medium   The collector holds the first half of    synthesis and the testbench at 4
        arrive 64 x L cycles apart. A collector           every open chunk, one register for each  and at 8 columns, with
-       with one half register for each tile              segment slot of each tile.               ``+test=workload``
-       stopped that tile, and through the
+       with one half register for each tile              segment slot of each tile.               ``+test=workload``. The
+       stopped that tile, and through the                                                         testbench passes at both.
        credits the dispatch and the input
        stopped too.
 DR-7   After reset a weight load alone marked a medium   Each slot keeps a weight group and a     ``+test=slots``
@@ -75,15 +75,16 @@ DR-8   The array's clock gate closed at the     medium   Every functional clock-
        and a stale result beat left after                latch and the longest gated pipeline.
        reset.
 DR-9   With u_tile_ne directly under the        high     The east pair sits 15 um below the       top floorplan and global route,
-       notch's south face, the 131 segment and           notch. The segment pins and clk lie at   with no overflow in the corridor
-       clock nets had a strip of 0 to 4 um to            the west end of the face, next to the
-       reach the spine, needing about 97% of             spine. The die grows to about 368 x 455
-       its tracks.                                       um.
+       notch's south face, the 131 segment and           notch. The segment pins and clk lie at   with no overflow in the corridor.
+       clock nets had a strip of 0 to 4 um to            the west end of the face, next to the    Run 001 had none, with a corridor
+       reach the spine, needing about 97% of             spine. The die grows to about 368 x 455  of 15.108 um and a die of
+       its tracks.                                       um.                                      352.512 x 446.850 um.
 DR-10  Four bin-store SRAMs in a row need about medium   The bin store is a 2 x 2 block of 52 x   top floorplan and placement, with
-       98 um of width with halos and pin                 176 um in the middle of an 80 um spine.  legal macros and no overflow
-       channels, against a spine of 75 um.               The buses and the registers of the
-       Stacked two by two they are 176 um tall,          middle tiles lie in the strips beside
-       against a band of 140 um.                         it.
+       98 um of width with halos and pin                 176 um in the middle of an 80 um spine.  legal macros and no overflow.
+       channels, against a spine of 75 um.               The buses and the registers of the       Run 001 placed the block at
+       Stacked two by two they are 176 um tall,          middle tiles lie in the strips beside    52 x 176 um with an 18.56 um pin
+       against a band of 140 um.                         it.                                      channel, and its global route had
+                                                                                                  no overflow in that channel.
 DR-11  A weight load right behind a one-row     high     The barrier also waits until every       ``+test=barrier``
        segment on an idle engine. The flush              chosen batch has been sent, the dispatch
        chooses a batch, but every tile still             pipeline is empty and every row-buffer
@@ -109,4 +110,8 @@ rows, the die against the notch and the channels, the tile pin count, the
 spine's vertical tracks, every stated pipeline at 937 ps, the clock insertion
 against 595 ps, the IR drop against the shares of 2% and 1%, and the hold to
 be added at the SRAM inputs at FF. It found no miss. These figures rest on
-estimates and are checked again at the first placement of each level.
+estimates and are checked again at the first placement of each level. Run
+001 and run 002 have since placed and routed each level alone, and the
+figures that they measured are given in the Presteigne-SBE Block
+Implementation Plan with their runs. Flat timing across both levels has not
+been run yet.
