@@ -833,7 +833,7 @@ Figures                                      Measured                 Still to c
 ============================================ ======================== ================================================
 Cell counts, cell area, tile utilization     run 001, run 002         none
 Tile outline, SRAM rows                      run 002                  none
-Tile pin spread                              not yet                  tile pin placement record
+Tile pin spread                              not yet                  a run record of the tile's pins
 Die, corridor, channels, bin store           run 001                  the top rebuilt against the routed tile
 Spine track use                              not yet                  global route figures of the spine
 Pipeline delays and slacks                   each level alone         flat timing across both levels
