@@ -397,6 +397,26 @@ def build_lengths(run):
         run.segment(1, length)
     run.flush()
 
+    # The bins are chosen round robin from the one after the last chosen.
+    # After a full batch of bin 14 one of bins 8 to 14 holds the only full
+    # batch, so the choice wraps around to it, while bin 8 below it holds
+    # one short segment that must wait for three longer ones.
+    run.drain()
+    for group in (0, 1):
+        run.thresholds(group, (2, 4, 6))
+    for group in (2, 3):
+        run.thresholds(group, (1, 2, 3))
+    for bin_index in range(8, 15):
+        low_group, low_class = divmod(bin_index - 8, 4)
+        run.segment(low_group, 2 * low_class + 1)
+        for _ in range(4):
+            run.segment(3, 3)
+        for _ in range(4):
+            run.segment(bin_index // 4, bin_index % 4 + 1)
+        for _ in range(3):
+            run.segment(low_group, 2 * low_class + 2)
+        run.drain()
+
 
 def build_gaps(run):
     start(run)
@@ -520,16 +540,19 @@ def build_flush(run):
     run.drain()
 
     # A flush taken while the full batch of its bin is still being popped,
-    # with a fifth segment behind the batch that only the flush sends. The
-    # thresholds put one-row segments in each class in turn, so every bin
-    # sees it.
+    # with a fifth segment behind the batch that only the flush sends. Then
+    # the fifth header is taken in the cycle that pops the last segment of
+    # the batch, while the link of that segment still names an older one.
+    # The thresholds put one-row segments in each class in turn, so every
+    # bin sees both.
     for group in range(sbe.GROUPS):
         for values in ((1, 4, 8), (0, 1, 4), (0, 0, 1), (0, 0, 0)):
             run.thresholds(group, values)
-            for gap in (1, 3):
-                for _ in range(5):
+            for header_gap, flush_gap in ((0, 1), (0, 3), (10, 0)):
+                for _ in range(4):
                     run.segment(group, 1)
-                run.flush(gap=gap)
+                run.segment(group, 1, gap=header_gap)
+                run.flush(gap=flush_gap)
                 run.drain()
         run.thresholds(group, sbe.THRESHOLD_RESET)
 
@@ -879,6 +902,24 @@ def build_slots(run):
     run.segment(3, 4)
     run.flush()
 
+    # Each slot serves each group alone in turn, while the same slot of the
+    # other three tiles serves the other three groups and the other slot of
+    # every tile serves nothing. A slot judged by another tile's groups then
+    # leaves its group unserved.
+    contents = {group: (run.random_weights(), run.random_scales()) for group in range(4)}
+    for slot in range(sbe.SLOTS):
+        for tile in range(sbe.TILES):
+            run.load_weights(tile, 1 - slot, tile, run.random_weights())
+            run.load_scales(tile, 1 - slot, (tile + 1) % 4, run.random_scales())
+        for turn in range(4):
+            for tile in range(sbe.TILES):
+                group = (tile + turn) % 4
+                run.load_weights(tile, slot, group, contents[group][0])
+                run.load_scales(tile, slot, group, contents[group][1])
+            for group in range(4):
+                run.segment(group, 1)
+            run.flush()
+
 
 def build_reserved(run):
     start(run)
@@ -1114,6 +1155,246 @@ BUILDERS = {
 }
 
 
+# ============================================================================
+# Tile bench runs
+# ============================================================================
+
+TILE_RUNS = ["batches", "reset"]
+
+TILE_RECORD_WORDS = 1 + sbe.BATCH_SEGMENTS * 16
+
+DISPATCH_BATCH = 0
+DISPATCH_WEIGHTS = 1
+DISPATCH_SCALES = 2
+
+# Tile bench operations that differ from the top bench's
+TILE_OP_WAIT_CREDIT = 0x03
+TILE_OP_WAIT_IDLE = 0x04
+TILE_OP_CREDIT_HOLD = 0x05
+
+
+def dispatch_header(kind, slot=0, lengths=None, rows=None):
+    header = kind | (slot & 1) << 2
+    if kind == DISPATCH_BATCH:
+        mask = 0
+        for index, length in enumerate(lengths):
+            if length is not None:
+                mask |= 1 << index
+                header |= (length & 0x1F) << (16 + 5 * index)
+        header |= mask << 4 | (rows & 0x1F) << 8
+    return header
+
+
+class TileRun:
+    """Dispatch beats of one tile bench run and the result beats of every
+    batch, with the slot contents kept as the tile keeps them."""
+
+    def __init__(self, name):
+        self.name = name
+        self.random = random.Random("tile/%s" % name)
+        self.entries = []
+        self.weights = [None, None]
+        self.scales = [None, None]
+        self.records = []
+        self.rows_total = 0
+
+    def op(self, code, argument=0, data=0):
+        self.entries.append((code, argument, data))
+
+    def beat(self, data, gap=0, header=False):
+        self.op(OP_BEAT, (gap & 0xFFFF) | (BEAT_HEADER if header else 0), data)
+
+    def reset(self, cycles=sbe.RESET_CYCLES):
+        self.op(OP_RESET, cycles)
+
+    def idle(self, cycles):
+        self.op(OP_IDLE, cycles)
+
+    def wait_idle(self):
+        self.op(TILE_OP_WAIT_IDLE)
+
+    def credit_hold(self, cycles):
+        self.op(TILE_OP_CREDIT_HOLD, cycles)
+
+    def load_weights(self, slot, weights, gap=0, count=None):
+        self.wait_idle()
+        beats = sbe.weight_beats(weights)
+        self.beat(dispatch_header(DISPATCH_WEIGHTS, slot), gap, header=True)
+        for word in beats[:count]:
+            self.beat(word)
+        self.weights[slot] = None if count is not None else weights
+
+    def load_scales(self, slot, scales, gap=0, count=None):
+        self.wait_idle()
+        beats = sbe.scale_beats(scales)
+        self.beat(dispatch_header(DISPATCH_SCALES, slot), gap, header=True)
+        for word in beats[:count]:
+            self.beat(word)
+        self.scales[slot] = None if count is not None else scales
+
+    def batch(self, slot, lengths, rows=None, gap=0, inner_gap=None, style="uniform", cut=None):
+        """lengths[s] is None for an empty segment slot; rows defaults to the
+        longest segment, at least 1. A batch cut off by a reset sends only
+        its first cut payload beats."""
+        longest = max(length for length in lengths if length is not None)
+        rows = max(1, longest) if rows is None else rows
+        self.op(TILE_OP_WAIT_CREDIT)
+        self.beat(dispatch_header(DISPATCH_BATCH, slot, lengths, rows), gap, header=True)
+        mask = 0
+        record = [0] * TILE_RECORD_WORDS
+        payload = []
+        for index, length in enumerate(lengths):
+            if length is None:
+                continue
+            mask |= 1 << index
+            data = [self.row(style) for _ in range(length)]
+            for row in data:
+                payload.extend(sbe.row_beats(row))
+            channels = sbe.segment_result(data, self.weights[slot], self.scales[slot])
+            for quarter in range(16):
+                word = 0
+                for lane in range(4):
+                    word |= channels[4 * quarter + lane] << (16 * lane)
+                record[1 + 16 * index + quarter] = word
+        for word in payload[:cut]:
+            self.beat(word, inner_gap() if inner_gap else 0)
+        record[0] = mask
+        self.records.append(record)
+        self.rows_total += rows
+
+    def row(self, style):
+        if style == "extreme":
+            return [self.random.choice((-128, 127)) for _ in range(64)]
+        return [self.random.randrange(-128, 128) for _ in range(64)]
+
+    def random_weights(self):
+        return [[self.random.randrange(-128, 128) for _ in range(64)] for _ in range(64)]
+
+    def random_scales(self, special=False):
+        scales = []
+        for _ in range(64):
+            value = self.random.uniform(1.0, 2.0) * 2.0 ** self.random.randrange(-14, -4)
+            if self.random.random() < 0.3:
+                value = -value
+            scales.append(sbe.float_bits(value))
+        if special:
+            for channel, bits in zip(self.random.sample(range(64), 6),
+                                     (0x7F800000, 0xFF800000, 0x7FC00000, 0x00000000,
+                                      0x80400000, 0x7F7F7FFF)):
+                scales[channel] = bits
+        return scales
+
+    def write(self, folder):
+        self.op(OP_END)
+        limit = 3 * 512 * self.rows_total + 20000
+        for code, argument, _ in self.entries:
+            if code in (OP_BEAT,):
+                limit += 2 + (argument & 0xFFFF)
+            elif code in (OP_IDLE, OP_RESET, TILE_OP_CREDIT_HOLD):
+                limit += argument
+        base = os.path.join(folder, "tile_" + self.name)
+        command = "model/gen_vectors.py"
+        with open(base + ".stim.hex", "w") as handle:
+            handle.write("// Generated by %s, do not edit. Tile run %s: %d entries, "
+                         "[159:152] operation, [151:128] argument, [127:0] dispatch beat.\n"
+                         "// First word: [31:0] entries, [63:32] cycle limit.\n"
+                         % (command, self.name, len(self.entries)))
+            handle.write("%040x\n" % (len(self.entries) | limit << 32))
+            for code, argument, data in self.entries:
+                handle.write("%02x%06x%032x\n" % (code, argument & 0xFFFFFF, data & sbe.MASK128))
+        with open(base + ".expect.hex", "w") as handle:
+            handle.write("// Generated by %s, do not edit. Tile run %s: %d batches, "
+                         "record of %d words: [3:0] valid mask, then quarters 0 to 15 "
+                         "of segment slots 0 to 3.\n"
+                         % (command, self.name, len(self.records), TILE_RECORD_WORDS))
+            handle.write("%016x\n" % len(self.records))
+            for record in self.records:
+                for word in record:
+                    handle.write("%016x\n" % word)
+        return len(self.entries), len(self.records)
+
+
+def tile_load_both(run):
+    for slot in range(sbe.SLOTS):
+        run.load_weights(slot, run.random_weights())
+        run.load_scales(slot, run.random_scales(special=(slot == 1)))
+
+
+def build_tile_batches(run):
+    run.reset(20)
+    tile_load_both(run)
+
+    # every valid mask, on both slots, with short lengths
+    masks = list(range(1, 16))
+    run.random.shuffle(masks)
+    for mask in masks:
+        lengths = [run.random.randrange(0, 4) if mask >> s & 1 else None for s in range(4)]
+        run.batch(run.random.randrange(2), lengths,
+                  gap=run.random.choice((0, 0, 3, 17)),
+                  inner_gap=lambda: run.random.choice((0, 0, 0, 1, 6)))
+
+    # more rows than any segment, all lengths 0, and the longest segment
+    run.batch(0, [2, None, 0, 3], rows=5)
+    run.batch(1, [0, 0, None, 0], rows=3)
+    run.batch(0, [None, 16, None, None], style="extreme")
+
+    # Result credits held back while both row buffers fill
+    run.credit_hold(2500)
+    run.batch(1, [4, 1, 3, 2])
+    run.batch(0, [None, 2, None, 4])
+    run.batch(1, [None, None, 1, None])
+    run.credit_hold(0)
+
+    # a batch in the cycle after a load on the same slot
+    run.load_scales(1, run.random_scales(special=True))
+    run.batch(1, [2, None, 1, 3])
+    run.load_weights(0, run.random_weights())
+    run.batch(0, [None, 3, 2, None])
+    run.wait_idle()
+
+
+def build_tile_reset(run):
+    run.reset(sbe.RESET_CYCLES)
+    tile_load_both(run)
+
+    # Reset while batches compute and results leave. The slots keep their
+    # contents through reset.
+    run.batch(0, [3, 2, None, 4])
+    run.batch(1, [1, None, None, 2])
+    run.idle(1900)
+    run.reset(sbe.RESET_CYCLES)
+    run.batch(1, [None, 2, 2, None])
+    run.batch(0, [1, None, None, None])
+    run.wait_idle()
+
+    # reset while result beats wait for credits
+    run.credit_hold(3000)
+    run.batch(0, [2, 2, 2, 2])
+    run.idle(1200)
+    run.reset(sbe.RESET_CYCLES + 5)
+    run.credit_hold(0)
+    run.batch(0, [None, None, 3, 1])
+    run.wait_idle()
+
+    # reset in the middle of a scale load, then the slot is loaded again
+    run.load_scales(1, run.random_scales(), count=9)
+    run.reset(sbe.RESET_CYCLES)
+    run.load_scales(1, run.random_scales())
+    run.batch(1, [1, 3, None, 2])
+
+    # reset right after a batch header and its first rows
+    run.batch(0, [4, 4, None, None], cut=11)
+    run.reset(sbe.RESET_CYCLES)
+    run.batch(0, [2, None, 1, None])
+    run.wait_idle()
+
+
+TILE_BUILDERS = {
+    "batches": build_tile_batches,
+    "reset": build_tile_reset,
+}
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the bench's vectors")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tb", "vectors"))
@@ -1135,6 +1416,14 @@ def main():
               % (name, entries, records, errors, len(run.engine.batches),
                  run.estimate() - 3 * run.balanced_estimate(),
                  "" if run.figure_rows is None else ", %d batch rows" % run.figure_rows))
+    for name in TILE_RUNS:
+        if arguments.only and arguments.only != "tile_" + name:
+            continue
+        run = TileRun(name)
+        TILE_BUILDERS[name](run)
+        entries, records = run.write(arguments.out)
+        print("%-14s %6d entries %5d batches %7d batch rows"
+              % ("tile_" + name, entries, records, run.rows_total))
     return 0
 
 
