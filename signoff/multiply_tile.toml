@@ -64,3 +64,9 @@ load_ff   = 10
 what   = "constant_output"
 names  = ["result_data[15]", "result_data[31]", "result_data[47]", "result_data[63]"]
 reason = "results are rectified and scaled by the magnitude of the scale, so the sign bit of every BF16 lane is always 0"
+
+# ---------------------------------------------------------------- tile bench
+[[extra_bench]]
+top      = "multiply_tile_tb"
+files    = ["tb/multiply_tile_tb.sv"]
+plusargs = ["+test=batches", "+test=reset"]
