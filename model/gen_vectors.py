@@ -1381,6 +1381,7 @@ def build_tile_reset(run):
     run.reset(sbe.RESET_CYCLES)
     run.load_scales(1, run.random_scales())
     run.batch(1, [1, 3, None, 2])
+    run.wait_idle()
 
     # reset right after a batch header and its first rows
     run.batch(0, [4, 4, None, None], cut=11)
