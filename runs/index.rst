@@ -1,0 +1,39 @@
+====================
+Presteigne-SBE runs
+====================
+
+1 Run table
+===========
+
+Each row is one build of a level that decided something. Setup slack (WNS
+and TNS) is at the slow corner in ``func``, hold is the worst over the slow
+and fast corners, overflow is that of the last global route, and DRC counts
+the router's own markers after detailed routing. Rows before sign-off are
+the flow's own reports on estimated or extracted wires, as the stage
+column says. The records beside this table give the causes and fixes.
+
+=====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
+Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
+=====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
+001    segment_engine  cab7924   place (scan)       -33.9     -2,591.8  +22.6      --        --     --
+001    segment_engine  cab7924   sign-off (--only)  +69.7     0         +12.9      1 edge    0      157,520 die
+002    multiply_tile   80b2ed7   place              -7.8      -10.8     +4.7       --        --     9,857 cells
+002    multiply_tile   80b2ed7   route              +8.3      0         +9.4       0         0      10,072 cells
+002    multiply_tile   ec4d5ef   sign-off (whole)   +14.7     0         +9.2       0         0      18,562 die
+003    segment_engine  ec4d5ef   route              +97.5     0         +10.4      --        0      157,520 die
+=====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
+
+2 Records
+=========
+
+The records below stand beside this table, one for each run.
+
+- Run 001: segment_engine, first pass from placement to GDS, against the
+  tile's clock-tree views.
+- Run 002: multiply_tile, sizing and first pass from synthesis to GDS, with
+  the tile's first whole sign-off.
+- Run 003: segment_engine, rebuilt against the routed tile's views, with
+  its first whole sign-off.
+
+The sign-off's record of figures holds the main figures of the last
+recorded whole run of each level, which its record check compares.
