@@ -150,9 +150,11 @@ A segment header is taken only while at least four chunks and one descriptor
 are free. This holds for all segment headers, whatever their length or group,
 and also for those answered with an error result (section 3.6). A segment
 answered with an error result holds no chunk and no descriptor. The rows of
-a taken segment never wait for bin-store space. The chunks and the
-descriptor of a segment are freed no earlier than the cycle in which its last
-beat is read from the bin store (section 11).
+a taken segment never wait for bin-store space. A descriptor is freed in
+the cycle in which its segment is taken into a batch, because the dispatch
+unit keeps the segment's ID, length and first chunk from then on. Each chunk
+is freed in the cycle that issues the read of its last beat, so no later
+write can reach a row that is still to be read.
 
 3.3 Bins and batches
 --------------------
@@ -599,8 +601,3 @@ The items below are not yet settled by the design as built.
 
 * The latency from a segment's last row beat to its first result beat is
   not specified.
-* The cycle in which a segment's chunks and descriptor are freed. The RTL
-  frees each chunk in the cycle that issues the read of the chunk's last
-  beat, and the descriptor when the segment is taken into a batch, before
-  any of its rows is read. The descriptor is thus freed earlier than
-  section 3.2 allows, and either the rule or the RTL has to change.
