@@ -71,7 +71,7 @@ include tools/tools.mk
 all: $(ALL_TARGETS)
 
 # ---------------------------------------------------------------- continuous integration
-# Locked limits, design and bench with mutants at both levels, the tile's flow
+# Locked limits, design, bench, coverage and mutants at both levels, the tile's flow
 # through placement with its checks and proof, and the early constraint run of
 # every level: the tile on its placed layout, the top on its netlist
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -84,8 +84,8 @@ ci-lock:
 	signoff lock
 
 ci-function:
-	signoff run signoff/segment_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-segment_engine-function
-	signoff run signoff/multiply_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-multiply_tile-function
+	signoff run signoff/segment_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-segment_engine-function
+	signoff run signoff/multiply_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-multiply_tile-function
 
 ci-early: $(BUILD)/multiply_tile/2_place.def $(BUILD)/segment_engine/synth/synth.v
 	signoff run signoff/multiply_tile.toml --early $(BUILD)/multiply_tile/2_place.def --out $(SIGNOFF_OUT)/ci-multiply_tile-early
