@@ -1016,6 +1016,30 @@ def build_reset(run):
     run.flush()
     run.drain()
 
+    # Every valid bit of the slot table is cleared: a scale load alone to
+    # each slot, for group 0 and then for the group it served before the
+    # reset, and after another reset a weight load alone for group 0, serve
+    # nothing
+    for tile in range(sbe.TILES):
+        for slot in range(sbe.SLOTS):
+            run.load_scales(tile, slot, 0, contents[0][1])
+    run.segment(0, 1)
+    for group in range(4):
+        for tile, slot in PAIRED_PLACES[group]:
+            run.load_scales(tile, slot, group, contents[group][1])
+    for group in range(4):
+        run.segment(group, 1)
+    run.flush()
+    run.drain()
+    run.reset(sbe.RESET_CYCLES)
+    for tile in range(sbe.TILES):
+        for slot in range(sbe.SLOTS):
+            run.load_weights(tile, slot, 0, contents[0][0])
+    run.segment(0, 1)
+    run.flush()
+    run.drain()
+    run.reset(sbe.RESET_CYCLES)
+
     # reload and check that thresholds are back at their reset values
     for group in range(4):
         weights, scales = contents[group]
