@@ -86,7 +86,7 @@ $(CHECKS_PARASITICS)/top.spef: checks-copy
 # fails leaves no summary, so the check that needs it fails.
 CHECKS_FLAT := $(CHECKS_BUILD)/flat
 
-# $(call checks_session,CORNER,MODE,SDC,REPORT_DIR)
+# $(call checks_session,CORNER,MODE,SDC,REPORT_DIR[,SCRIPT]): the flat timing script unless named
 define checks_session
 	@mkdir -p $(4)
 	@rm -f $(4)/summary.txt
@@ -97,7 +97,7 @@ define checks_session
 	NETLISTS="$(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST)" \
 	TILE_SPEFS="$(foreach tile,$(CHECKS_PLACEMENT),$(call checks_spef,TILE,$(1),tile))" \
 	TOP_SPEF=$(call checks_spef,TOP,$(1),top) PARASITICS="$(call checks_parasitics,$(1))" \
-	timeout $(CHECKS_TIMEOUT) $(STA) -no_init -no_splash -threads $(CHECKS_THREADS) -exit checks/flat_timing.tcl \
+	timeout $(CHECKS_TIMEOUT) $(STA) -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(or $(5),checks/flat_timing.tcl) \
 	  > $(4)/session.log 2>&1 || { grep -v "^Warning" $(4)/session.log | tail -5; rm -f $(4)/summary.txt; }
 endef
 
@@ -215,9 +215,27 @@ check-scan-shift: $(CHECKS_CELLS)
 	$(PYTHON) checks/judge_scan.py --status $$status --trace $(CHECKS_SCAN)/trace.log \
 	  --run tile=$(CHECKS_SCAN)/tile.log --run top=$(CHECKS_SCAN)/top.log
 
+# ---------------------------------------------------------------- 7 port budgets
+# Flat figures at every tile port of every placement, the worst bit of each
+# port, against the budgets in the tile's functional constraints
+CHECKS_PORTS         := $(CHECKS_BUILD)/port_budgets
+CHECKS_PORT_SESSIONS := SS-func FF-func
+CHECKS_PORT_TABLE    ?= $(CHECKS_BUILD)/port_budgets.txt
+CHECKS_TILE_SDC      ?= constraints/$(CHECKS_TILE).func.sdc
+TCLSH                ?= tclsh
+CHECKS_PORT_BUDGETS   = $(TCLSH) checks/port_budgets.tcl table
+
+$(CHECKS_PORTS)/%/ports.txt: checks-parasitics
+	@rm -f $@
+	$(call checks_session,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),constraints/$(CHECKS_TOP).$(lastword $(subst -, ,$*)).sdc,$(@D),checks/port_budgets.tcl)
+
+.PHONY: check-port-budgets
+check-port-budgets: $(foreach session,$(CHECKS_PORT_SESSIONS),$(CHECKS_PORTS)/$(session)/ports.txt)
+	@$(CHECKS_PORT_BUDGETS) $(CHECKS_PORT_TABLE) $(CHECKS_TILE_SDC) $^
+
 # ---------------------------------------------------------------- all checks
 .PHONY: checks
-checks: check-flat-timing check-clock-tree check-vt-mix check-utilization check-four-state check-scan-shift
+checks: check-flat-timing check-clock-tree check-vt-mix check-utilization check-four-state check-scan-shift check-port-budgets
 
 # ---------------------------------------------------------------- failing cases
 # Each case in tests/cases/checks edits one input of one check with sed and
@@ -269,6 +287,13 @@ checks-case-four_state_running_unreset: $(CHECKS_CELLS)
 	$(call checks_case,four_state_running_unreset,$(MAKE) --no-print-directory check-four-state \
 	  CHECKS_FOUR_STATE=$(CHECKS_EDITED)/four_state \
 	  CHECKS_FOUR_STATE_RTL="$$(echo $(CHECKS_RTL) | sed "s|$$(cat $(CHECKS_EDITED)/four_state_source)|$(CHECKS_EDITED)/&|")")
+
+# The port case edits the slow corner's figures of the last port budget run
+checks-case-port_budgets_unconstrained_bit:
+	@mkdir -p $(CHECKS_EDITED)
+	@sed -f $(CHECKS_CASES)/port_budgets_unconstrained_bit.sed $(CHECKS_PORTS)/SS-func/ports.txt > $(CHECKS_EDITED)/port_budgets_SS.txt
+	$(call checks_case,port_budgets_unconstrained_bit,$(CHECKS_PORT_BUDGETS) $(CHECKS_EDITED)/port_budgets.txt \
+	  $(CHECKS_TILE_SDC) $(CHECKS_EDITED)/port_budgets_SS.txt $(CHECKS_PORTS)/FF-func/ports.txt)
 
 checks-case-scan_shift_first_flop_held: $(CHECKS_CELLS)
 	@mkdir -p $(CHECKS_EDITED)
