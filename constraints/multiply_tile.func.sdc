@@ -28,36 +28,50 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 
 # ---------------------------------------------------------------- port budgets
-# Every tile input is launched by a register of the top beside the tile and every
-# output is captured by one, so the outside wire is short. 250 ps each way serves
-# all four placements and leaves the tile 659 ps for its own port paths.
+# One set for all four placements, rebudgeted from the flat timing of both
+# levels (run 005). Each max is the worst placement's delay outside the tile
+# at SS plus 50 ps for the top's next routing and clock tree, and each min the
+# worst hold-side figure of SS and FF less 20 ps, both rounded out to 10 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # reset
-set_input_delay  {*}$outside -max 250 [get_ports rst_n]
+set_input_delay  {*}$outside -max 210 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 
 # dispatch
-set dispatch_inputs  [get_ports {dispatch_valid dispatch_header dispatch_data[*]}]
+# The top drives the valid through about 300 ps of buffered wire at u_tile_nw,
+# so it takes a budget of its own
+set dispatch_inputs  [get_ports {dispatch_header dispatch_data[*]}]
 set dispatch_outputs [get_ports {dispatch_credit dispatch_idle}]
-set_input_delay  {*}$outside -max 250 $dispatch_inputs
+set_input_delay  {*}$outside -max 530 [get_ports dispatch_valid]
+set_input_delay  {*}$outside -min 0   [get_ports dispatch_valid]
+set_input_delay  {*}$outside -max 270 $dispatch_inputs
 set_input_delay  {*}$outside -min 0   $dispatch_inputs
-set_output_delay {*}$outside -max 250 $dispatch_outputs
-set_output_delay {*}$outside -min 0   $dispatch_outputs
+set_output_delay {*}$outside -max 160 $dispatch_outputs
+set_output_delay {*}$outside -min -40 $dispatch_outputs
 
 # results
+# The valid is captured by a clock gate of the collector, whose clock is early,
+# through logic and a long wire. The top's registers that take the other
+# outputs are clocked after the tile's mean, so these outputs must hold
+# 80 ps past it (negative min).
 set result_inputs  [get_ports result_credit]
-set result_outputs [get_ports {result_valid result_data[*] result_slot[*] result_quarter[*] result_last}]
-set_input_delay  {*}$outside -max 250 $result_inputs
+set result_outputs [get_ports {result_data[*] result_slot[*] result_quarter[*] result_last}]
+set_input_delay  {*}$outside -max 210 $result_inputs
 set_input_delay  {*}$outside -min 0   $result_inputs
-set_output_delay {*}$outside -max 250 $result_outputs
-set_output_delay {*}$outside -min 0   $result_outputs
+set_output_delay {*}$outside -max 520 [get_ports result_valid]
+set_output_delay {*}$outside -min 0   [get_ports result_valid]
+set_output_delay {*}$outside -max 160 $result_outputs
+set_output_delay {*}$outside -min -80 $result_outputs
 
 # scan
-set scan_inputs  [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}$outside -max 250 $scan_inputs
-set_input_delay  {*}$outside -min 0   $scan_inputs
-set_output_delay {*}$outside -max 250 $scan_outputs
-set_output_delay {*}$outside -min 0   $scan_outputs
+# The top joins each chain to registers away from the tile, so scan_in and
+# scan_out see long wires, which this mode times too. The scan enable is held
+# in this mode and keeps its budget.
+set_input_delay  {*}$outside -max 250 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0   [get_ports scan_en]
+set_input_delay  {*}$outside -max 390 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 560 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

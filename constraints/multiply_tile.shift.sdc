@@ -29,7 +29,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 
 # ---------------------------------------------------------------- port budgets
 # Scan shifts at 100 MHz. Each port gets a quarter of the shift period
-# outside the tile, as at the top's own scan ports.
+# outside the tile, as at the top's own scan ports. Hold does not depend on
+# the period, so the outputs keep the min budgets of the functional mode.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -43,15 +44,17 @@ set dispatch_outputs [get_ports {dispatch_credit dispatch_idle}]
 set_input_delay  {*}$outside -max 2500 $dispatch_inputs
 set_input_delay  {*}$outside -min 0    $dispatch_inputs
 set_output_delay {*}$outside -max 2500 $dispatch_outputs
-set_output_delay {*}$outside -min 0    $dispatch_outputs
+set_output_delay {*}$outside -min -40  $dispatch_outputs
 
 # results
 set result_inputs  [get_ports result_credit]
-set result_outputs [get_ports {result_valid result_data[*] result_slot[*] result_quarter[*] result_last}]
+set result_outputs [get_ports {result_data[*] result_slot[*] result_quarter[*] result_last}]
 set_input_delay  {*}$outside -max 2500 $result_inputs
 set_input_delay  {*}$outside -min 0    $result_inputs
+set_output_delay {*}$outside -max 2500 [get_ports result_valid]
+set_output_delay {*}$outside -min 0    [get_ports result_valid]
 set_output_delay {*}$outside -max 2500 $result_outputs
-set_output_delay {*}$outside -min 0    $result_outputs
+set_output_delay {*}$outside -min -80  $result_outputs
 
 # scan
 set scan_inputs  [get_ports {scan_en scan_in[*]}]
