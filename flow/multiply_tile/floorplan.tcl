@@ -93,10 +93,28 @@ proc snap_up {value grid} {
 set pin_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 lassign [$pin_grid getGridPatternY 0] track_origin track_count track_step
 
+# A pair of M5 straps just inside an SRAM's west edge drops its vias onto the
+# SRAM's M4 supply bars within 40 nm of the ends of the signal wires at its
+# pins, which breaks the M4 end spacing. Such an SRAM is moved east until the
+# pair lies in its pin channel.
+set strap_pair_west [expr {$core_lx + $m5_strap_offset - $m5_strap_width / 2.0}]
+set strap_pair_east [expr {$strap_pair_west + 2 * $m5_strap_width + $m5_strap_spacing}]
+
+proc clear_of_straps {x} {
+  set keep_west 0.05
+  set keep_east 0.35
+  set phase [expr {fmod($x - $::strap_pair_west + $keep_east, $::m5_strap_pitch)}]
+  set reach [expr {$::strap_pair_east - $::strap_pair_west + $keep_west + $keep_east}]
+  if {$phase < $reach} {
+    set x [snap_up [expr {$x + $reach - $phase}] $::site_width]
+  }
+  return $x
+}
+
 proc place_row {names orientation edge} {
   set x [expr {$::core_lx + $::sram_channel}]
   foreach name $names {
-    set x      [snap_up $x $::site_width]
+    set x      [clear_of_straps [snap_up $x $::site_width]]
     set inst   [$::block findInst $name]
     set master [$inst getMaster]
     set width  [expr {[$master getWidth]  / double($::dbu)}]

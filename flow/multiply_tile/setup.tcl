@@ -18,6 +18,12 @@ set tap_distance       25
 set sram_channel       8.0
 set sram_halo          1.0
 
+# M5 straps, a VDD and VSS pair at each pitch, from the core's west edge
+set m5_strap_width     0.12
+set m5_strap_spacing   0.072
+set m5_strap_pitch     5.4
+set m5_strap_offset    0.300
+
 # Units that hold the SRAMs, by instance name
 set weight_store       u_weights
 set scale_store        u_scales
