@@ -16,20 +16,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------- core grid
 # Rails and M5/M6 straps feed the spine, M7 straps cross the tiles to reach
-# their M6 supply straps, and the M8/M9 mesh spreads the bump current.
+# their M6 supply straps, and the M8/M9 mesh spreads the bump current. M9
+# puts VSS at 0 um and VDD at 4 um modulo 8 um, under the bumps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 # An M5 strap that ends half over an SRAM's supply bar gets no via there, so
 # the straps are set to fall between the bar ends of both store columns
 set m5_offset [expr {fmod($store_west + 1.65, 5.4)}]
 
+# M8 runs 2 um north of the M9 phase. A VDD strap across the south edge of
+# u_tile_sw, where the core's M7 ends, made the tiles' grid add a second
+# M6-M7 via beside the core's own and broke the V6 cut spacing.
+set m8_offset 10.0
+
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 2.0   -pitch 8.0  -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 2.0   -pitch 8.0  -offset 8.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -42,10 +48,17 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ---------------------------------------------------------------- tiles
-# Each tile brings its supply on M6 straps, reached from the M7 straps above.
+# Each tile brings its supply on M6 straps, reached from M7 straps 1 um
+# apart that take the place of the core's M7 over the tile. The drop analysis
+# draws a tile's current at the middle of each M6 strap, so a VDD strap lies
+# 0.5 um west and a VSS strap 0.5 um east of the tile's centre line.
 define_pdn_grid -name tiles -macro -cells multiply_tile -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
+set tile_strap_offset [expr {fmod($tile_width / 2 - 0.5, 2.0)}]
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.456 -pitch 2.0 \
+  -offset $tile_strap_offset -starts_with POWER
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 # ---------------------------------------------------------------- bin store
 # The SRAM supply pins run along M4 and meet the M5 straps over the macro.
