@@ -249,11 +249,11 @@ output stage lies at the south edge, beside the result pins.
 3.4 Tile port budgets
 ---------------------
 
-The tile's budgets are the project's own. One set serves all four placements,
-because each tile port meets a register of the top beside the tile pins
-(section 2.3) and no port sees the distance to the bin store or the collector.
-The outside part of each port path is then a register, a buffer and a
-short wire. The estimate at SS is below.
+The tile's budgets are the project's own, and one set serves all four
+placements. They were first planned on each tile port meeting a register of
+the top beside the tile pins (section 2.3), so that no port sees the distance
+to the bin store or the collector. The outside part of each port path is then
+a register, a buffer and a short wire. The estimate at SS is below.
 
 ========================================================== ==============
 Outside part of a tile input path                          Delay (est.)
@@ -266,26 +266,44 @@ Total                                                      180 ps
 
 The output paths are alike. The top's capture register needs about 30 ps of
 setup and the wire and buffer about 40 ps, with the same allowance for the
-clock, about 120 ps in all (est.). The plan sets 250 ps each way, which leaves
-at least 70 ps of margin on the outside (est.) and gives the tile
-937 - 250 - 28 = 659 ps for its part of each port path. That is far more
-than a port register beside the pin needs, so the tile's port registers may
-move inward where placement wants them.
+clock, about 120 ps in all (est.). The first set was 250 ps each way.
 
-========== ============ ============ ============ ============
-Direction  func max     func min     shift max    shift min
-========== ============ ============ ============ ============
-Inputs     250 ps       0            2.5 ns       0
-Outputs    250 ps       0            2.5 ns       0
-========== ============ ============ ============ ============
+Run 005 rebudgeted the tile's ports once from the flat timing of both levels
+at SS and FF with extracted parasitics, with no override for one placement.
+For each port, the worst placement's delay outside the tile at SS, counted
+from the mean clock arrival at that placement's registers, plus 50 ps gives
+the max budget. The worst hold-side figure over SS and FF less 20 ps gives
+the min. Both are rounded out to 10 ps. The 50 ps is kept for the top's next
+routing and clock tree, and the 20 ps for the spread of early and late clock
+arrival around the mean. Flat timing showed ports that the estimate above
+did not foresee. ``dispatch_valid`` reaches ``u_tile_nw`` through about
+300 ps of buffered wire, ``result_valid`` is captured by a clock gate of the
+collector whose clock is early, and the scan chains are joined to registers
+away from the tiles. The top's registers that capture the other outputs are
+clocked up to 67.5 ps after the tile's mean at SS, so those outputs must hold
+past it and take a negative min. The budgets now in use are listed below.
 
-These budgets apply to all tile ports, ``rst_n`` and the scan ports
-included, and they are the ones in use. The tile's constraints of each mode
-and its sign-off configuration carry them as one set for all four
-placements. They are rebudgeted once from flat timing, with each port's
-budget and flat slack recorded before and after, and with no override for
-one placement. That rebudget has not been made yet, because no flat timing
-run across both levels exists.
+===================================================================== ============ ============ ============ ============
+Ports                                                                 func max     func min     shift max    shift min
+===================================================================== ============ ============ ============ ============
+``rst_n``, ``result_credit``                                          210 ps       0            2.5 ns       0
+``dispatch_valid``                                                    530 ps       0            2.5 ns       0
+``dispatch_header``, ``dispatch_data``                                270 ps       0            2.5 ns       0
+``dispatch_credit``, ``dispatch_idle``                                160 ps       -40 ps       2.5 ns       -40 ps
+``result_valid``                                                      520 ps       0            2.5 ns       0
+``result_data``, ``result_slot``, ``result_quarter``, ``result_last`` 160 ps       -80 ps       2.5 ns       -80 ps
+``scan_en``                                                           250 ps       0            2.5 ns       0
+``scan_in``                                                           390 ps       0            2.5 ns       0
+``scan_out``                                                          560 ps       0            2.5 ns       0
+===================================================================== ============ ============ ============ ============
+
+Hold does not depend on the period, so shift takes the output min budgets
+of func. ``scan_en`` is held in func and keeps its first budget. The port
+with the longest budget, ``scan_out``, leaves the tile 937 - 560 - 28 =
+349 ps for its own part of the path, which took about 194 ps in run 005. The
+tile's constraints of each mode and its sign-off configuration carry this
+one set for all four placements. The flat figures of every port after the
+rebuild with these budgets are to be recorded in run 005.
 
 3.5 Pipeline estimates
 ----------------------
@@ -842,5 +860,5 @@ SRAM hold margins                            not yet                  flat hold 
 Logic power, currents, IR drop               top trial of run 001     sustained workload run on the final netlist,
                                                                       then static IR at each level
 Chain lengths and shift time                 run 001, run 002         none
-Tile port budgets                            not yet                  the one rebudget from flat timing
+Tile port budgets                            run 005 (before)         flat figures after the rebuild
 ============================================ ======================== ================================================
