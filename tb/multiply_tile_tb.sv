@@ -79,6 +79,9 @@ module multiply_tile_tb;
   // batches in send order: the oldest unfinished one receives the beats
   int           sent          = 0;
   int           receiving     = 0;
+  longint       load_header   = -1;
+  longint       load_last     = -1;
+  int           load_left     = 0;
   longint       header_cycle [];
   int           next_quarter [][4];
   int           beats_left   [];
@@ -233,6 +236,17 @@ module multiply_tile_tb;
           dispatch_valid = 1'b1;
           dispatch_header = argument[16];
           dispatch_data = data;
+          if (load_left > 0 && !argument[16]) begin
+            load_left--;
+            if (load_left == 0) begin
+              load_last = cycle;
+            end
+          end
+          if (argument[16] && (data[1:0] == DISPATCH_WEIGHTS || data[1:0] == DISPATCH_SCALES)) begin
+            load_header = cycle;
+            load_last = -1;
+            load_left = (data[1:0] == DISPATCH_WEIGHTS) ? WEIGHT_BEATS : SCALE_BEATS;
+          end
           if (argument[16] && data[1:0] == DISPATCH_BATCH) begin
             if (dispatch_credits == 0) begin
               fail("batch header sent with no dispatch credit");
@@ -391,6 +405,8 @@ module multiply_tile_tb;
     tile_credits = RESULT_CREDITS;
     credits_owed = 0;
     previous_even = 1'b0;
+    load_header = -1;
+    load_left = 0;
   endfunction
 
   always @(posedge clk) begin
@@ -414,6 +430,9 @@ module multiply_tile_tb;
       if (reset_acted && result_valid !== 1'b0) begin
         fail($sformatf("result_valid is %b in reset", result_valid));
       end
+      if (reset_acted && dispatch_idle !== 1'b0) begin
+        fail($sformatf("dispatch_idle is %b in reset", dispatch_idle));
+      end
     end else if (reset_acted) begin
       if ($isunknown({dispatch_credit, dispatch_idle, result_valid})) begin
         fail("dispatch_credit, dispatch_idle or result_valid unknown after reset");
@@ -426,6 +445,12 @@ module multiply_tile_tb;
       if (receiving < sent && receiving < records && header_cycle[receiving] <= cycle - 2
           && dispatch_idle !== 1'b0) begin
         fail($sformatf("dispatch_idle high with batch %0d unanswered", receiving));
+      end
+
+      // and low from the cycle after a load header reaches the port register to its last beat
+      if (load_header >= 0 && load_header <= cycle - 2 && (load_left > 0 || cycle <= load_last + 1)
+          && dispatch_idle !== 1'b0) begin
+        fail("dispatch_idle high during a load");
       end
 
       if (dispatch_credit === 1'b1) begin
