@@ -17,25 +17,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------- core grid
 # Rails and M5/M6 straps feed the spine, M7 straps cross the tiles to reach
 # their M6 supply straps, and the M8/M9 mesh spreads the bump current. M9
-# puts VSS at 0 um and VDD at 4 um modulo 8 um, under the bumps.
+# puts VSS at 0 um and VDD at 4 um modulo 8 um, under the bumps. Each tile
+# draws 86 mA on each rail, so both mesh layers are as dense as the spacing
+# rules allow: M8 at its greatest width, M9 with 1 um between the nets.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 # An M5 strap that ends half over an SRAM's supply bar gets no via there, so
 # the straps are set to fall between the bar ends of both store columns
 set m5_offset [expr {fmod($store_west + 1.65, 5.4)}]
 
-# M8 runs 2 um north of the M9 phase. A VDD strap across the south edge of
-# u_tile_sw, where the core's M7 ends, made the tiles' grid add a second
-# M6-M7 via beside the core's own and broke the V6 cut spacing.
-set m8_offset 10.0
+# No VDD M8 strap may cross the south edge of u_tile_sw, where the core's
+# M7 ends: there the tiles' grid added a second M6-M7 via beside the core's
+# own and broke the V6 cut spacing
+set m8_offset 6.0
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 2.0   -pitch 8.0  -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 2.0   -pitch 8.0  -offset 8.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 3.0   -spacing 1.0   -pitch 8.0  -offset 8.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
