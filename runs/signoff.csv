@@ -1,18 +1,18 @@
 name,figure,value
 multiply_tile,bench_array_columns,8
 multiply_tile,bench_cycles_per_batch_row,517.23
-multiply_tile,cell_area_um2,3967.99
+multiply_tile,cell_area_um2,3995.05
 multiply_tile,core_area_um2,17978
 multiply_tile,die_area_um2,18561.9
 multiply_tile,excepted_endpoints,0
 multiply_tile,exceptions,2
-multiply_tile,hold_slack_ns,0.009181
+multiply_tile,hold_slack_ns,0.009632
 multiply_tile,period_ns,0.937
-multiply_tile,power_mw,60.0919
-multiply_tile,setup_slack_ns,0.014722
-multiply_tile,synth_cells,20697
+multiply_tile,power_mw,60.2123
+multiply_tile,setup_slack_ns,0.043217
+multiply_tile,synth_cells,20716
 multiply_tile,timed_endpoints,23320
-multiply_tile,wire_length_um,167748
+multiply_tile,wire_length_um,169849
 segment_engine,batch_row_cycles_ratio,1.01021
 segment_engine,bench_array_columns,8
 segment_engine,bench_cycles_per_batch_row,517.23
