@@ -58,11 +58,24 @@ module row_buffer (
   // The checks arm at the first reset, so random power-up state before it is not judged.
   // Only assertions read this register, and synthesis removes it.
   /* verilator lint_off PROCASSINIT */
-  logic reset_seen = 1'b0;
+  logic       reset_seen = 1'b0;
+  logic [2:0] reset_run = 3'd0;
   /* verilator lint_on PROCASSINIT */
 
+  // A random start fills the chain of reset registers with junk, so the reset
+  // is trusted only after it has been seen for four edges in a row
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      if (reset_run != 3'd4) begin
+        reset_run <= reset_run + 3'd1;
+      end
+    end else begin
+      reset_run <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_run == 3'd4) begin
       reset_seen <= 1'b1;
     end
   end

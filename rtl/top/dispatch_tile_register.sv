@@ -65,10 +65,23 @@ module dispatch_tile_register (
 
   // ---------------------------------------------------------------- checks
   // Checks start once a reset has been taken, since a random start state breaks their invariants
-  logic checks_armed = 1'b0;
+  logic       checks_armed = 1'b0;
+  logic [2:0] reset_run = 3'd0;
 
+  // A random start fills the chain of reset registers with junk, so the reset
+  // is trusted only after it has been seen for four edges in a row
   always_ff @(posedge clk) begin
     if (reset) begin
+      if (reset_run != 3'd4) begin
+        reset_run <= reset_run + 3'd1;
+      end
+    end else begin
+      reset_run <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_run == 3'd4) begin
       checks_armed <= 1'b1;
     end
   end
