@@ -722,21 +722,25 @@ cells, or by an early SRAM clock bounded within the skew target.
 7.1 Grid
 --------
 
-Each level's grid is listed below, as straps of one net. VDD and VSS straps
-alternate on each layer.
+Each level's grid as built (run 004 for the top) is listed below, as straps
+of one net. VDD and VSS straps alternate on each layer. The plan's first
+top grid (M7 1.0 um every 8 um, M8 2.0 um every 8 um) gave 4.4% of drop in
+run 003, because each tile draws its current at its M6 pins and the M7
+straps were too far from them, so the mesh was made as dense as the spacing
+rules allow. The tile's strap pairs are kept out of every SRAM's pin edge.
 
 ================== ============== ================================= ============= ==============
 Level              Layer          Use                               Width (um)    Pitch (um)
 ================== ============== ================================= ============= ==============
 ``multiply_tile``  M1, M2         rails on each row                 0.018         0.54
-``multiply_tile``  M5             straps                            0.12          2.16
-``multiply_tile``  M6             straps and supply pins            0.288         4.32
+``multiply_tile``  M5             straps, VDD and VSS pair          0.12          5.4
+``multiply_tile``  M6             straps and supply pins            0.288         5.4
 ``segment_engine`` M1, M2         rails outside the tiles           0.018         0.54
 ``segment_engine`` M5             straps in the same places         0.12          2.16
 ``segment_engine`` M6             straps in the same places         0.288         4.32
-``segment_engine`` M7             straps over the tiles and foot    1.0           8.0
-``segment_engine`` M8             mesh, horizontal                  2.0           8.0
-``segment_engine`` M9             mesh, vertical, bump feeds        2.0           8.0
+``segment_engine`` M7             straps over the tiles             0.544         2.0
+``segment_engine`` M8             mesh, horizontal                  2.0           6.0
+``segment_engine`` M9             mesh, vertical, bump feeds        3.0           8.0
 ================== ============== ================================= ============= ==============
 
 The M8 and M9 mesh covers the whole die outside the notch. The M7 straps over
@@ -753,7 +757,7 @@ Supply enters at bump feed points on M9, 40 um apart in each direction for
 each rail. VDD feeds lie at (20 + 40i, 20 + 40j) um and VSS feeds at
 (40 + 40i, 40 + 40j) um, so the two rails are offset by half a pitch in both
 directions, and each feed lands on a strap of its net. Feeds inside the
-notch are left out, which leaves 90 VDD and 83 VSS feed points.
+notch are left out, which leaves 83 VDD and 76 VSS feed points (run 004).
 
 7.3 IR drop budget
 ------------------
@@ -791,11 +795,12 @@ Tile            1%        7 mV            1 mV (est.)
 Sum             3%        21 mV           6 mV (est.)
 =============== ========= =============== ================
 
-The trial of run 001 against the routed tile gave a static drop of 1.00% on
-VDD and 0.78% on VSS in the top's own check, within its share of 2%, and a
-power of 32.4 mW. The tile's static IR check passed in the sign-off of
-run 002, which records no figure for it. The estimates above stand until the
-sustained workload run gives the logic power of the final netlists.
+The sustained workload gave 60.2 mW for each tile and 273 mW for the block
+(run 006), above the estimates in the table. With that load the first top
+grid dropped 4.30% on VDD and 4.40% on VSS (run 003), and the grid as built
+drops 1.33% and 1.20% (run 004), within the top's share of 2%. The tile's
+own drop passes its 1% in its sign-off (run 006). The estimates above are
+kept to show the derivation.
 
 8 Test
 ======

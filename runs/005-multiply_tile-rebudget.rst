@@ -219,16 +219,39 @@ entries of its sign-off configuration carry them, in commit c367127.
 5 After
 =======
 
-This section will be filled from the rebuild of both levels with the new
-budgets, with the same table made by:
+Both levels were rebuilt with the new budgets (run 006): the tile from its
+floorplan, since the same rebuild moved one SRAM column clear of the M5
+straps, and the top on the tile's new views with its new grid. The table
+was made again with ``make check-port-budgets`` on the final netlists and
+extracted parasitics of both levels. The worst placement of each port is
+shown.
 
 .. code-block:: text
 
-   make check-port-budgets
+   Port             Dir  Placement  Setup SS  Hold FF  Outside    Max    Min  Beyond
+   dispatch_credit  out  u_tile_nw     513.1    102.3    139.5    160    -40
+   dispatch_data    inp  u_tile_ne     518.9     60.3    199.4    270      0
+   dispatch_header  inp  u_tile_sw     561.2     79.6    168.4    270      0
+   dispatch_idle    out  u_tile_se     594.1     86.5     53.5    160    -40
+   dispatch_valid   inp  u_tile_nw     306.0    197.6    434.4    530      0
+   result_credit    inp  u_tile_sw     569.3     82.5    175.5    210      0
+   result_data      out  u_tile_se     481.9    109.0     29.4    160    -80
+   result_last      out  u_tile_se     481.8    115.9     27.9    160    -80
+   result_quarter   out  u_tile_se     486.1    110.3     28.1    160    -80
+   result_slot      out  u_tile_se     487.9    113.5     27.9    160    -80
+   result_valid     out  u_tile_sw     212.6    127.4    524.7    520      0  max
+   rst_n            inp  u_tile_sw     584.6     76.9    170.4    210      0
+   scan_in          inp  u_tile_nw     357.0    104.1    376.6    390      0
+   scan_out         out  u_tile_nw     222.0    104.1    501.1    560      0
 
-which writes ``build/checks/port_budgets.txt`` from the final netlists of
-both levels. The tile's own sign-off figures, and whether any port of the
-rebuilt layouts falls beyond its new budget, belong here too.
+Every flat slack stayed positive: the worst setup across a tile edge is
++212.6 ps at SS and the worst hold +59.1 ps at FF (run 006, flat timing).
+One figure lies beyond its new budget: ``result_valid`` of u_tile_sw
+spends 524.7 ps beside the tile against 520 ps, because the top's rebuild
+on the new grid lengthened its wire to the collector's clock gate. It is
+listed as open. The tile's own whole sign-off passed with the new budgets
+(setup +43.2 ps, hold +9.6 ps), and the sign-off accepted the negative
+minimum output delays.
 
 6 Not run and open
 ==================
