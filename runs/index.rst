@@ -21,6 +21,11 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 002    multiply_tile   80b2ed7   route              +8.3      0         +9.4       0         0      10,072 cells
 002    multiply_tile   ec4d5ef   sign-off (whole)   +14.7     0         +9.2       0         0      18,562 die
 003    segment_engine  ec4d5ef   route              +97.5     0         +10.4      --        0      157,520 die
+003    segment_engine  ec4d5ef   sign-off (whole)   +87.3     0         +9.9       --        0      157,423 die
+004    segment_engine  3c59aad   sign-off (--only)  +72.8     0         +11.9      --        0      157,423 die
+006    multiply_tile   59de7b5   sign-off (whole)   +43.2     0         +9.6       0         0      18,562 die
+006    segment_engine  59de7b5   sign-off (whole)   +72.8     0         +11.9      --        0      157,423 die
+006    both, flat      59de7b5   own checks         +46.0     0         +10.3      --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -34,6 +39,10 @@ The records below stand beside this table, one for each run.
   the tile's first whole sign-off.
 - Run 003: segment_engine, rebuilt against the routed tile's views, with
   its first whole sign-off.
+- Run 004: segment_engine, static IR drop of the top's grid.
+- Run 005: multiply_tile, rebudget of the port constraints from flat timing.
+- Run 006: both levels rebuilt with the fixes of runs 003 to 005, with a
+  whole sign-off of each level and the project's own checks.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.

@@ -16,15 +16,15 @@ multiply_tile,wire_length_um,169849
 segment_engine,batch_row_cycles_ratio,1.01021
 segment_engine,bench_array_columns,8
 segment_engine,bench_cycles_per_batch_row,517.23
-segment_engine,cell_area_um2,4775.34
+segment_engine,cell_area_um2,4841.01
 segment_engine,core_area_um2,157423
 segment_engine,die_area_um2,157423
 segment_engine,excepted_endpoints,0
 segment_engine,exceptions,2
-segment_engine,hold_slack_ns,0.009919
+segment_engine,hold_slack_ns,0.011903
 segment_engine,period_ns,0.937
-segment_engine,power_mw,272.657
-segment_engine,setup_slack_ns,0.087277
+segment_engine,power_mw,273.284
+segment_engine,setup_slack_ns,0.072798
 segment_engine,synth_cells,17959
 segment_engine,timed_endpoints,33214
-segment_engine,wire_length_um,335582
+segment_engine,wire_length_um,336055

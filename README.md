@@ -13,50 +13,52 @@ partition `multiply_tile` around a central spine, with 40 SRAMs in all.
 
 ![Routed top level: four tiles around the spine, the notch at the north-east](doc/images/segment_engine.png)
 
-The picture is the routed top of run 003, drawn by
+The picture is the routed top, drawn by
 `make segment_engine-readme-picture`.
 
 ## Targets and results
 
 The table gives each target of the block implementation specification
 against the figure measured, with the run that measured it. Runs are
-described in `runs/`. All figures come from commit ec4d5ef unless the run
-says otherwise. Figures that rest on the SRAMs' typical-only timing and power
-views are estimates.
+described in `runs/`. All figures come from run 006 on commit 59de7b5 unless
+the row says otherwise. Figures that rest on the SRAMs' typical-only timing
+and power views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, tile alone (SS, extracted, 5% OCV) | >= 0 | +14.7 ps | 002, whole sign-off |
-| Hold, tile alone (SS and FF) | >= 0 | +9.2 ps | 002, whole sign-off |
-| Setup, top on the tile's views | >= 0 | see run 003 | 003, whole sign-off |
-| Setup and hold flat across both levels, extracted | >= 0 | open, see below | project check `flat_timing` |
-| Clock insertion flat through the hierarchy | < 595 ps | 436.7 ps at SS (tile on placement estimates) | project check `clock_tree` |
-| Clock skew flat through the hierarchy | < 100 ps | 66.0 ps at SS (same) | project check `clock_tree` |
-| SLVT share of cells | <= 28% | tile 8.6%, top 7.1%, assembled 8.7% | 002; project check `vt_mix` |
-| Static IR drop, tile | <= 1% | pass | 002, whole sign-off |
-| Static IR drop, top (share of the 3%) | <= 2% | 4.30% VDD, 4.40% VSS (fails) | 003, whole sign-off |
-| Partition utilization | 52% | 54.0% after taps and scan swap | 002 |
+| Setup and hold flat across both levels, extracted | >= 0 | setup +46.0 ps (SS), hold +10.3 ps (FF) | 006, check `flat_timing` |
+| Setup and hold, tile alone, every mode and corner | >= 0 | +43.2 ps, +9.6 ps | 006, tile sign-off |
+| Setup and hold, top on the tile's views | >= 0 | +72.8 ps, +11.9 ps | 006, top sign-off |
+| Clock insertion flat through the hierarchy | < 595 ps | 443.2 ps (SS), 236.4 ps (FF) | 006, check `clock_tree` |
+| Clock skew flat through the hierarchy | < 100 ps | 57.8 ps (SS), 29.7 ps (FF) | 006, check `clock_tree` |
+| SLVT share of cells | <= 28% | tile 6.7%, top 8.2%, assembled 7.0% | 006, check `vt_mix` |
+| Static IR drop, tile | <= 1% | passes | 006, tile sign-off |
+| Static IR drop, top (its share of the 3%) | <= 2% | 1.33% VDD, 1.20% VSS | 004 |
+| Partition utilization | 52% | 56.2% routed (54.0% before placement) | 006, check `utilization` |
 | Channels between partitions | <= 12 um | 9.96 um | 001 |
-| Sustained throughput, cycles per batch row at 8 columns / 512 | <= 1.05 | 1.010 (517.23 cycles) | bench workload |
-| Dispatch, bin-store read to row-buffer write | <= 5 cycles | held by RTL assertions, bench passes | bench |
-| Class lookup and bin-count update | next cycle | held by RTL assertions, bench passes | bench |
-| Rebudget of the tile's port constraints from flat timing | one, recorded | not made | -- |
+| Sustained throughput, cycles per batch row x columns / 4096 | <= 1.05 | 1.010 (517.23 cycles at 8 columns) | 006, bench workload |
+| Dispatch, bin-store read to row-buffer write | <= 5 cycles | held by RTL assertions, bench passes | 006, bench |
+| Class lookup and bin-count update | next cycle | held by RTL assertions, bench passes | 006, bench |
+| Rebudget of the tile's ports from flat timing | one, recorded | made, budgets and slack before and after | 005 |
 | Tile size at first synthesis (planned 27,000) | estimate | 20,697 cells at 8 columns | 002 |
-| Top's own logic (planned 14,000, ceiling 28,000) | <= 28,000 | 17,890 cells | 001 |
+| Top's own logic (planned 14,000) | <= 28,000 | 17,959 cells | 006 |
 
 ## Status
 
-The tile `multiply_tile` gives SIGNOFF PASS on its own (run 002). The top
-`segment_engine` is **not signed off**: its static IR drop misses the top's
-2% share, and flat timing, the clock figures through the hierarchy and the
-rebudget of the tile's constraints still have to be measured on the final
-layouts of both levels. Every open item stands in `signoff/pending` with its
-figure and reason.
+Both levels were rebuilt from their sources, and both give SIGNOFF PASS:
+the tile `multiply_tile` on its own and the top `segment_engine` with the
+tile's run found by its `levels` check (run 006, commit 59de7b5). The one
+project figure still open is a port budget: `result_valid` of `u_tile_sw`
+spends 524.7 ps beside the tile against its 520 ps budget, with +212.6 ps
+of flat slack. It stands in `signoff/pending`. The SRAMs' timing and power
+views are typical only, so every figure through them is an estimate.
 
-RTL freeze is declared at commit f6d8112, the last RTL change, after the
-first whole sign-off of both levels. From there on an RTL change needs a reason
-from a report, a review or a failing test, named in its commit. Coverage
-(99.7% of lines, 99.3% of branches in run 003) runs in CI from the freeze on.
+RTL freeze is declared at commit f6d8112, after the first whole sign-off of
+both levels. From there on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit. The only change since,
+commit 59de7b5, touches assertions alone, after the top's gate-level runs
+failed from random starts. Coverage (99.7% of lines, 99.3% of branches)
+runs in CI from the freeze on.
 
 ## Using the repository
 
