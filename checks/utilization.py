@@ -2,13 +2,16 @@
 # ============================================================================
 # utilization.py : cell and macro area over a level's core
 # ============================================================================
-"""Usage: utilization.py --tile-def DEF --tile-lef LEF... --tile-band LOW HIGH
+"""Usage: utilization.py --tile-floorplan-def DEF --tile-routed-def DEF --tile-lef LEF...
+                         --tile-target PCT --tile-tolerance PCT
                          --top-def DEF --top-lef LEF... --top-free-high PCT
 
-The core is the die outline (a rectilinear polygon) cut to the box of the
-placement rows. Filler and decap cells are left out of the area. Prints one
-line 'CHECK utilization: PASS|FAIL figure' and exits 0 on a pass, 1 on a miss
-or on input that cannot be read.
+The tile is judged at its floorplan, after the taps and the scan flop swap,
+and its routed figure is printed beside it. The core is the die outline (a
+rectilinear polygon) cut to the box of the placement rows. Filler and decap
+cells are left out of the area. Prints one line 'CHECK utilization:
+PASS|FAIL figure' and exits 0 on a pass, 1 on a miss or on input that cannot
+be read.
 """
 
 import argparse
@@ -120,31 +123,38 @@ def measure(def_file, lefs):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--tile-def", required=True)
+    parser.add_argument("--tile-floorplan-def", required=True)
+    parser.add_argument("--tile-routed-def", required=True)
     parser.add_argument("--tile-lef", nargs="+", required=True)
-    parser.add_argument("--tile-band", nargs=2, type=float, required=True)
+    parser.add_argument("--tile-target", type=float, required=True)
+    parser.add_argument("--tile-tolerance", type=float, required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--top-lef", nargs="+", required=True)
     parser.add_argument("--top-free-high", type=float, required=True)
     args = parser.parse_args()
 
     try:
-        tile, tile_free, tile_core, _ = measure(args.tile_def, args.tile_lef)
+        tile, _, tile_core, _ = measure(args.tile_floorplan_def, args.tile_lef)
+        routed, _, routed_core, _ = measure(args.tile_routed_def, args.tile_lef)
         top, top_free, top_core, top_corners = measure(args.top_def, args.top_lef)
     except (OSError, CheckError, ValueError) as error:
         print("CHECK utilization: FAIL cannot run: %s" % error)
         return 1
 
-    low, high = args.tile_band
+    # Both tile figures must come from one core, or they are two layouts
     failures = []
-    if not low <= tile <= high:
-        failures.append("tile outside %.0f..%.0f%%" % (low, high))
+    if abs(routed_core - tile_core) > 0.01:
+        failures.append("tile core %.0f um2 at the floorplan, %.0f um2 routed" % (tile_core, routed_core))
+    if abs(tile - args.tile_target) > args.tile_tolerance:
+        failures.append("tile floorplan outside %.0f +/- %.0f%%" % (args.tile_target, args.tile_tolerance))
     if top_free > args.top_free_high:
         failures.append("top cells over %.0f%% of the core free of macros" % args.top_free_high)
-    figure = ("tile %.1f%% of %.0f um2 (band %.0f..%.0f%%), top %.1f%% of a %d-corner core of %.0f um2, "
-              "its own cells %.1f%% of the core free of macros (at most %.0f%%); %s, %s" % (
-                  tile, tile_core, low, high, top, top_corners, top_core, top_free, args.top_free_high,
-                  args.tile_def, args.top_def))
+    figure = ("tile %.1f%% of %.0f um2 at the floorplan (%.0f +/- %.0f%%), %.1f%% routed; "
+              "top %.1f%% of a %d-corner core of %.0f um2, "
+              "its own cells %.1f%% of the core free of macros (at most %.0f%%); %s, %s, %s" % (
+                  tile, tile_core, args.tile_target, args.tile_tolerance, routed,
+                  top, top_corners, top_core, top_free, args.top_free_high,
+                  args.tile_floorplan_def, args.tile_routed_def, args.top_def))
     if failures:
         print("CHECK utilization: FAIL %s; misses: %s" % (figure, "; ".join(failures)))
         return 1

@@ -132,19 +132,23 @@ check-vt-mix:
 	@$(CHECKS_VT) --tile $(CHECKS_TILE_NETLIST) --top $(CHECKS_TOP_NETLIST)
 
 # ---------------------------------------------------------------- 4 utilization
-# The tile is held to 52% from -2 to +8 points: its core is sized at 52% from
-# the synthesized cells, rounded to whole rows and sites around the SRAM rows,
-# and the scan flops, taps, clock tree and repair buffers then come into that
-# fixed core. The top has no utilization target; its own cells are held below
-# the placement density of its flow over the core that its macros leave free.
-CHECKS_UTILIZATION = $(PYTHON) checks/utilization.py --tile-band 50 60 \
+# The tile's core is sized so that its cells, after the taps and the scan
+# flop swap, and its SRAMs fill 52% of it at the floorplan, so that figure is
+# judged. The clock tree and repair buffers come later into the same core, and
+# the routed figure is printed for the record. The top has no utilization
+# target; its own cells are held below the placement density of its flow over
+# the core that its macros leave free.
+CHECKS_TILE_FLOORPLAN_DEF ?= $(BUILD)/$(CHECKS_TILE)/1_floorplan.def
+
+CHECKS_UTILIZATION = $(PYTHON) checks/utilization.py --tile-target 52 --tile-tolerance 1 \
                      --tile-lef $(CHECKS_CELL_LEFS) $(CHECKS_TILE_LEFS) \
                      --top-lef $(CHECKS_CELL_LEFS) $(CHECKS_TOP_LEFS) \
                      --top-free-high $(shell awk '/^set place_density/ { print 100 * $$3 }' flow/$(CHECKS_TOP)/setup.tcl)
 
 .PHONY: check-utilization
 check-utilization:
-	@$(CHECKS_UTILIZATION) --tile-def $(CHECKS_TILE_DEF) --top-def $(CHECKS_TOP_DEF)
+	@$(CHECKS_UTILIZATION) --tile-floorplan-def $(CHECKS_TILE_FLOORPLAN_DEF) --tile-routed-def $(CHECKS_TILE_DEF) \
+	  --top-def $(CHECKS_TOP_DEF)
 
 # ---------------------------------------------------------------- 5 four-state reset
 # The RTL from unknown registers, held in reset for its minimum length and
@@ -273,10 +277,13 @@ checks-case-vt_mix_tile_slvt:
 	@sed -f $(CHECKS_CASES)/vt_mix_tile_slvt.sed $(CHECKS_TILE_NETLIST) > $(CHECKS_EDITED)/vt_mix_tile.v
 	$(call checks_case,vt_mix_tile_slvt,$(CHECKS_VT) --tile $(CHECKS_EDITED)/vt_mix_tile.v --top $(CHECKS_TOP_NETLIST))
 
+# The SRAMs are taken from the tile's floorplan alone, which is the figure
+# judged, and its routed layout is left as built
 checks-case-utilization_tile_without_srams:
 	@mkdir -p $(CHECKS_EDITED)
-	@sed -f $(CHECKS_CASES)/utilization_tile_without_srams.sed $(CHECKS_TILE_DEF) > $(CHECKS_EDITED)/utilization_tile.def
-	$(call checks_case,utilization_tile_without_srams,$(CHECKS_UTILIZATION) --tile-def $(CHECKS_EDITED)/utilization_tile.def --top-def $(CHECKS_TOP_DEF))
+	@sed -f $(CHECKS_CASES)/utilization_tile_without_srams.sed $(CHECKS_TILE_FLOORPLAN_DEF) > $(CHECKS_EDITED)/utilization_tile.def
+	$(call checks_case,utilization_tile_without_srams,$(CHECKS_UTILIZATION) --tile-floorplan-def $(CHECKS_EDITED)/utilization_tile.def \
+	  --tile-routed-def $(CHECKS_TILE_DEF) --top-def $(CHECKS_TOP_DEF))
 
 # The four-state case edits the RTL file that it names on '# edits:'
 checks-case-four_state_running_unreset: $(CHECKS_CELLS)

@@ -1,4 +1,4 @@
-# The tile's SRAMs left out of its placement, so its core is mostly empty
-# edits: the tile's DEF
+# The tile's SRAMs left out of its floorplan, so its core is far below 52%
+# edits: the tile's floorplan DEF
 # fails: utilization
 /^ *- .* fakeram[0-9_x]* + /d
