@@ -19,14 +19,16 @@ define run_synthesis
 endef
 
 # ---------------------------------------------------------------- place and route
-# The router reads OpenROAD's Tcl, so the flow's scripts run on it unchanged
-LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+# The router reads OpenROAD's Tcl, so the flow's scripts run on it unchanged.
+# LAYOUT_TOOL lets other make files test a view for the tool's own name.
+LAYOUT_TOOL    := laypnr
+LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) -version 2>/dev/null)
 
 # $(call run_layout,SETTINGS,SCRIPT,LOG): SETTINGS are VAR=value words for the script
 define run_layout
 	@mkdir -p $(dir $(3))
 	@echo "layout: $(2) -> $(3)"
-	@$(1) laypnr -no_init -no_splash -threads $(THREADS) -exit $(2) > $(3) 2>&1 \
+	@$(1) $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(2) > $(3) 2>&1 \
 	  || { tail -30 $(3); exit 1; }
 	@grep -E "^(floorplan|scan [a-z]+|[0-9]_[a-z_]+):" $(3) || true
 endef
