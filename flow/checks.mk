@@ -237,9 +237,28 @@ $(CHECKS_PORTS)/%/ports.txt: checks-parasitics
 check-port-budgets: $(foreach session,$(CHECKS_PORT_SESSIONS),$(CHECKS_PORTS)/$(session)/ports.txt)
 	@$(CHECKS_PORT_BUDGETS) $(CHECKS_PORT_TABLE) $(CHECKS_TILE_SDC) $^
 
+# ---------------------------------------------------------------- 8 static drop by level
+# The drops of the two levels add, so each placement is judged on the tile's
+# own worst drop plus the top's drop at that placement, per rail, from the
+# last sign-off run of each level. The analyses hold the rails at the
+# library's 0.7 V, and the drops are taken in percent of the slow corner's
+# 0.63 V, which is the stricter figure.
+CHECKS_TILE_IR   ?= $(BUILD)/signoff/$(CHECKS_TILE)/ir
+CHECKS_TOP_IR    ?= $(BUILD)/signoff/$(CHECKS_TOP)/ir
+CHECKS_IR_TABLE  ?= $(CHECKS_BUILD)/ir_levels.txt
+CHECKS_IR_LEVELS  = $(PYTHON) checks/ir_levels.py --tile-module $(CHECKS_TILE) --placements $(CHECKS_PLACEMENT) \
+                    --tile-lef $(CHECKS_TILE_VIEWS)/$(CHECKS_TILE).lef --top-def $(CHECKS_TOP_DEF) \
+                    --rails VDD VSS --supply 0.63 --limit 3
+
+.PHONY: check-ir-levels
+check-ir-levels:
+	@mkdir -p $(dir $(CHECKS_IR_TABLE))
+	@$(CHECKS_IR_LEVELS) --tile-ir $(CHECKS_TILE_IR) --top-ir $(CHECKS_TOP_IR) --table $(CHECKS_IR_TABLE)
+
 # ---------------------------------------------------------------- all checks
 .PHONY: checks
-checks: check-flat-timing check-clock-tree check-vt-mix check-utilization check-four-state check-scan-shift check-port-budgets
+checks: check-flat-timing check-clock-tree check-vt-mix check-utilization check-four-state check-scan-shift check-port-budgets \
+        check-ir-levels
 
 # ---------------------------------------------------------------- failing cases
 # Each case in tests/cases/checks edits one input of one check with sed and
@@ -284,6 +303,15 @@ checks-case-utilization_tile_without_srams:
 	@sed -f $(CHECKS_CASES)/utilization_tile_without_srams.sed $(CHECKS_TILE_FLOORPLAN_DEF) > $(CHECKS_EDITED)/utilization_tile.def
 	$(call checks_case,utilization_tile_without_srams,$(CHECKS_UTILIZATION) --tile-floorplan-def $(CHECKS_EDITED)/utilization_tile.def \
 	  --tile-routed-def $(CHECKS_TILE_DEF) --top-def $(CHECKS_TOP_DEF))
+
+# The IR case edits the top's VDD node file and takes the rest as they are
+checks-case-ir_levels_deep_tile_node:
+	@rm -rf $(CHECKS_EDITED)/ir_levels
+	@mkdir -p $(CHECKS_EDITED)/ir_levels
+	@ln -s $(abspath $(CHECKS_TOP_IR))/VDD.log $(abspath $(CHECKS_TOP_IR))/VSS.log \
+	  $(abspath $(CHECKS_TOP_IR))/VSS.voltage.csv $(CHECKS_EDITED)/ir_levels
+	@sed -f $(CHECKS_CASES)/ir_levels_deep_tile_node.sed $(CHECKS_TOP_IR)/VDD.voltage.csv > $(CHECKS_EDITED)/ir_levels/VDD.voltage.csv
+	$(call checks_case,ir_levels_deep_tile_node,$(CHECKS_IR_LEVELS) --tile-ir $(CHECKS_TILE_IR) --top-ir $(CHECKS_EDITED)/ir_levels)
 
 # The four-state case edits the RTL file that it names on '# edits:'
 checks-case-four_state_running_unreset: $(CHECKS_CELLS)
