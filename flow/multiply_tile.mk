@@ -134,15 +134,49 @@ TILE_VIEW_ENV   := VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_TREE=$(if $(filter 2_place
                    VIEW_EXTRACT=$(if $(filter 5_route 6_final,$(TILE_VIEW_STAGE)),yes,) \
                    VIEW_SDC=$(TILE_BUILD)/views/$(TILE).views.sdc
 
+# The router writes its own name on the first line of each view. That line
+# is replaced by the project's header, which names the make target and the
+# script, so that the views can be committed and compared with a rebuild.
+TILE_VIEW_HEADER = $(TILE) $(1), written by make $(TILE)-views with flow/lib/views.tcl from the $(TILE_VIEW_STAGE) layout of the tile
+
+# $(call tile_view_header,LEF|LIB,FILE,WHAT)
+define tile_view_header
+	@sed -i $(if $(filter LEF,$(1)),-e '1i\# $(call TILE_VIEW_HEADER,$(3))' -e '1{/^#/d}',-e '1i\/* $(call TILE_VIEW_HEADER,$(3)) */' -e '1{/^\/\*.*\*\/ *$$/d}') $(2)
+	@! grep -n -i "$(LAYOUT_TOOL)" $(2) | head -3 | sed 's|^|$(2): names the router: |' | grep .
+endef
+
 $(TILE_BUILD)/views/$(TILE)_SS.lib $(TILE_BUILD)/views/$(TILE).lef &: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(TILE_BUILD)/views/$(TILE).views.sdc flow/lib/views.tcl
 	$(call run_layout,$(TILE_LAYOUT_ENV) $(TILE_VIEW_ENV) VIEW_CORNER=SS VIEW_LIBS="$(call corner_libs,SS)" VIEW_LEF=yes,flow/lib/views.tcl,$(TILE_BUILD)/logs/views_SS.log)
+	$(call tile_view_header,LEF,$(TILE_BUILD)/views/$(TILE).lef,abstract)
+	$(call tile_view_header,LIB,$(TILE_BUILD)/views/$(TILE)_SS.lib,timing view at SS)
 
 $(TILE_BUILD)/views/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb $(TILE_BUILD)/views/$(TILE).views.sdc flow/lib/views.tcl
 	$(call run_layout,$(TILE_LAYOUT_ENV) $(TILE_VIEW_ENV) VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*)" VIEW_LEF=,flow/lib/views.tcl,$(TILE_BUILD)/logs/views_$*.log)
+	$(call tile_view_header,LIB,$@,timing view at $*)
 
 .PHONY: $(TILE)-views
 $(TILE)-views: $(TILE_BUILD)/views/$(TILE).lef $(TILE_BUILD)/views/$(TILE)_SS.lib \
                $(TILE_BUILD)/views/$(TILE)_TT.lib $(TILE_BUILD)/views/$(TILE)_FF.lib
+
+# ---------------------------------------------------------------- committed views
+# Copies of the built views in views/, which the sign-off compares with each
+# rebuild. The rule starts no build: it stops on a view that is missing, older
+# than the layout it came from, without the project's header, or naming the router.
+TILE_COMMITTED_VIEWS := views/$(TILE)
+TILE_VIEW_FILES      := $(TILE).lef $(TILE)_SS.lib $(TILE)_TT.lib $(TILE)_FF.lib
+
+.PHONY: $(TILE)-views-commit
+$(TILE)-views-commit:
+	@for view in $(TILE_VIEW_FILES); do \
+	  built=$(TILE_BUILD)/views/$$view; \
+	  test -s $$built || { echo "views: $$built is missing"; exit 1; }; \
+	  test $$built -nt $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb || { echo "views: $$built is older than $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb"; exit 1; }; \
+	  head -1 $$built | grep -q "written by make $(TILE)-views" || { echo "views: $$built lacks the project header on its first line"; exit 1; }; \
+	  ! grep -q -i "$(LAYOUT_TOOL)" $$built || { echo "views: $$built names the router"; exit 1; }; \
+	done
+	@mkdir -p $(TILE_COMMITTED_VIEWS)
+	@cp $(addprefix $(TILE_BUILD)/views/,$(TILE_VIEW_FILES)) $(TILE_COMMITTED_VIEWS)/
+	@echo "views: $(TILE_VIEW_FILES) copied from $(TILE_BUILD)/views to $(TILE_COMMITTED_VIEWS)/"
 
 # ---------------------------------------------------------------- timing by mode
 $(TILE_BUILD)/reports/2_place_%/setup_wns.rpt: $(TILE_BUILD)/2_place.odb constraints/$(TILE).%.sdc flow/lib/timing.tcl

@@ -149,6 +149,25 @@ output_ns = [0.0, 2.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
+# ---------------------------------------------------------------- committed views
+# The abstract and timing views that the top and chip integration read, as
+# committed by make multiply_tile-views-commit, against those just built
+[[rebuilt]]
+committed = "views/multiply_tile/multiply_tile.lef"
+built     = "build/multiply_tile/views/multiply_tile.lef"
+
+[[rebuilt]]
+committed = "views/multiply_tile/multiply_tile_SS.lib"
+built     = "build/multiply_tile/views/multiply_tile_SS.lib"
+
+[[rebuilt]]
+committed = "views/multiply_tile/multiply_tile_TT.lib"
+built     = "build/multiply_tile/views/multiply_tile_TT.lib"
+
+[[rebuilt]]
+committed = "views/multiply_tile/multiply_tile_FF.lib"
+built     = "build/multiply_tile/views/multiply_tile_FF.lib"
+
 # ---------------------------------------------------------------- structure
 [[allow]]
 what   = "constant_output"
