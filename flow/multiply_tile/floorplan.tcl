@@ -36,10 +36,17 @@ proc master_area {master} {
   expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}
 }
 
+# Flops count at the size of the scan twins that replace them below, so
+# that the core is sized for the netlist as it stands after the swap
+source flow/multiply_tile/scan.tcl
+
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp $plain_flops [$master getName]]} {
+    set master [[ord::get_db] findMaster [scan_twin [$master getName]]]
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [master_area $master]}]
   } else {
@@ -70,7 +77,7 @@ set core_uy     [expr {$core_ly + $core_height}]
 set die_ux      [expr {$core_ux + $core_margin}]
 set die_uy      [expr {$core_uy + $core_margin}]
 
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, taps %.1f um2 (estimate), core %.3f x %.3f um" \
+puts [format "floorplan: cells %.1f um2 with scan flops, SRAMs %.1f um2, taps %.1f um2 (estimate), core %.3f x %.3f um" \
         $cell_area $macro_area $tap_area $core_width $core_height]
 
 initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] \
@@ -188,7 +195,6 @@ spread_pins $scan_pins    $low                      [expr {$low + 12.0}]
 source flow/multiply_tile/pdn.tcl
 
 # ---------------------------------------------------------------- scan flops
-source flow/multiply_tile/scan.tcl
 swap_scan_flops
 
 # ---------------------------------------------------------------- check and save
@@ -197,6 +203,11 @@ set used 0.0
 foreach inst [$block getInsts] {
   set used [expr {$used + [master_area [$inst getMaster]]}]
 }
-puts [format "floorplan: utilization %.1f%% after taps and scan flops" [expr {100.0 * $used / ($core_width * $core_height)}]]
+set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
+puts [format "floorplan: utilization %.2f%% after taps and scan flops" $utilization]
+if {abs($utilization - 100.0 * $core_utilization) > 0.5} {
+  error [format "floorplan: utilization %.2f%% misses the %.0f%% target by more than half a point" \
+           $utilization [expr {100.0 * $core_utilization}]]
+}
 
 save_stage 1_floorplan
