@@ -3,6 +3,7 @@
 # check_floorplan.py : placed tile against floorplan and scan targets
 # ============================================================================
 """Usage: check_floorplan.py --def PLACED.def --setup SETUP.tcl --lef FILE...
+                          [--level tile|top] [--floorplan-def FLOORPLAN.def]
 
 Exits 0 when every check passes, 1 when one fails, 2 when a check cannot run.
 """
@@ -13,9 +14,8 @@ import sys
 from collections import defaultdict
 
 # ---------------------------------------------------------------- targets
-UTILIZATION_PCT = 52.0
-UTILIZATION_LOW = 50.0       # floorplan sized at 52% from the synthesized cells
-UTILIZATION_HIGH = 60.0      # scan flops and repair buffers come on top
+UTILIZATION_PCT = 52.0       # at the floorplan, after taps and the scan swap
+UTILIZATION_TOLERANCE = 1.0
 SCAN_CHAINS = 4
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TOP_LAYER = "M6"
@@ -30,6 +30,17 @@ SOUTH_ROW = {"row_buffer": ("fakeram_256x64", 4)}        # unit settings name th
 NORTH_ORIENT = "N"           # R0: read data pins at the bottom, facing the array
 SOUTH_ORIENT = "FS"          # MX: read data pins at the top, facing the array
 SCAN_FLOP = re.compile(r"^SDFH")
+SRAM = re.compile(r"^fakeram")
+TILE_MASTER = "multiply_tile"
+MAX_TILE_CHANNEL_UM = 12.0
+
+# No supply strap or via may stand within the M4 end spacing of the signal
+# wires that end at an SRAM's pin edge: this far into the macro from its pin
+# edge, and this far out into the pin channel
+STRAP_KEEPOUT_INSIDE_UM = 0.35
+STRAP_KEEPOUT_OUTSIDE_UM = 0.05
+STRAP_LAYER = "M5"
+M4_VIA = re.compile(r"^via_?(3_?4|4_?5)", re.I)      # vias that land on M4
 PASS_THROUGH = re.compile(r"^(BUF|HB)")
 
 
@@ -52,10 +63,12 @@ def read_lefs(paths):
     """Size of each macro and cell, and the direction of each pin."""
     sizes = {}
     directions = defaultdict(dict)
+    pin_spans = defaultdict(list)
     for path in paths:
         macro = None
         pin = None
         site = None
+        use = None
         with open(path) as handle:
             for line in handle:
                 words = line.split()
@@ -72,11 +85,19 @@ def read_lefs(paths):
                     sizes[macro] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN" and macro:
                     pin = words[1]
+                    use = "SIGNAL"
                 elif words[0] == "DIRECTION" and macro and pin:
                     directions[macro][pin] = words[1]
+                elif words[0] == "USE" and macro and pin:
+                    use = words[1].rstrip(";")
+                elif words[0] == "RECT" and macro and pin and use == "SIGNAL":
+                    pin_spans[macro].append((float(words[1]), float(words[3])))
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
                     pin = None
+    directions["pin_spans"] = pin_spans
     return sizes, directions
 
 
@@ -156,12 +177,44 @@ def read_def(path):
     design["routed_layers"] = routed_layers
 
     special_layers = set()
+    special_wires = []
+    special_vias = []
     for tokens in statements(text, "SPECIALNETS"):
         for position, token in enumerate(tokens):
             if token in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and position + 1 < len(tokens):
                 special_layers.add(tokens[position + 1])
+                wire, via = read_special_segment(tokens, position + 1, scale)
+                if wire:
+                    special_wires.append(wire)
+                if via:
+                    special_vias.append(via)
     design["special_layers"] = special_layers
+    design["special_wires"] = special_wires
+    design["special_vias"] = special_vias
     return design
+
+
+def read_special_segment(tokens, start, scale):
+    """One segment of a special net: (layer, width, points) for a wire and
+    (name, x, y) for a via at its last point."""
+    layer, width = tokens[start], int(tokens[start + 1]) / scale
+    points = []
+    via = None
+    index = start + 2
+    while index < len(tokens) and tokens[index] not in ("NEW", "ROUTED", "FIXED", "COVER", "SHIELD"):
+        if tokens[index] == "(":
+            coordinates = []
+            for value in tokens[index + 1:index + 3]:
+                coordinates.append(points[-1][len(coordinates)] if value == "*" else int(value) / scale)
+            points.append(tuple(coordinates))
+            index += 4
+            continue
+        if points and tokens[index] not in ("+", "SHAPE", "STRIPE", "COREWIRE", "FOLLOWPIN", "RING", "BLOCKWIRE",
+                                            "IOWIRE", "PADRING", "BLOCKRING", "FILLWIRE", "DRCFILL", "MASK"):
+            via = (tokens[index], points[-1][0], points[-1][1])
+        index += 1
+    wire = (layer, width, points) if len(points) >= 2 else None
+    return wire, via
 
 
 # ---------------------------------------------------------------- geometry
@@ -192,7 +245,7 @@ def core_box(design, sizes):
 
 
 # ---------------------------------------------------------------- checks
-def check_utilization(design, sizes, settings):
+def utilization(design, sizes):
     core = core_box(design, sizes)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
@@ -203,13 +256,20 @@ def check_utilization(design, sizes, settings):
             continue
         width, height = sizes[master]
         used += width * height
-    percent = 100.0 * used / core_area
+    return 100.0 * used / core_area, core
+
+
+def check_utilization(design, floorplan, sizes, settings):
+    placed, core = utilization(design, sizes)
+    percent, _ = utilization(floorplan, sizes)
     failures = []
     if abs(float(settings.get("core_utilization", 0)) * 100.0 - UTILIZATION_PCT) > 0.01:
         failures.append("setting core_utilization is %s, target %.2f" % (settings.get("core_utilization"), UTILIZATION_PCT / 100))
-    if not UTILIZATION_LOW <= percent <= UTILIZATION_HIGH:
-        failures.append("utilization %.1f%% outside %.0f..%.0f%%" % (percent, UTILIZATION_LOW, UTILIZATION_HIGH))
-    return failures, "utilization %.1f%% of a %.1f x %.1f um core" % (percent, core[2] - core[0], core[3] - core[1])
+    if abs(percent - UTILIZATION_PCT) > UTILIZATION_TOLERANCE:
+        failures.append("utilization %.2f%% at the floorplan, outside %.0f%% +/- %.0f" % (
+            percent, UTILIZATION_PCT, UTILIZATION_TOLERANCE))
+    return failures, "utilization %.2f%% at the floorplan, %.2f%% placed, of a %.3f x %.3f um core" % (
+        percent, placed, core[2] - core[0], core[3] - core[1])
 
 
 def macros(design, sizes):
@@ -284,6 +344,85 @@ def check_keepouts(design, sizes, settings):
     if intruders > 5:
         failures.append("%d cells in SRAM keep-outs in all" % intruders)
     return failures, "halo %.1f um, pin channel %.1f um" % (halo, channel)
+
+
+def pin_edge(name, component, sizes, directions):
+    """The x of an SRAM's pin edge and the side (-1 west, 1 east) on which
+    the macro lies beyond it."""
+    master, placed = component
+    spans = directions["pin_spans"].get(master)
+    if not spans:
+        raise CheckError("no signal pins of %s in the LEF" % master)
+    width = sizes[master][0]
+    if max(high for _, high in spans) < width / 2:
+        local_west = True
+    elif min(low for low, _ in spans) > width / 2:
+        local_west = False
+    else:
+        raise CheckError("%s has signal pins on both sides" % master)
+    x, _, orient, _ = placed
+    if orient in ("E", "W", "FE", "FW"):
+        raise CheckError("%s is turned %s" % (name, orient))
+    mirrored = orient in ("FN", "S")
+    west = local_west != mirrored
+    return (x, 1) if west else (x + width, -1)
+
+
+def check_strap_keepouts(design, sizes, settings, directions):
+    failures = []
+    bands = []
+    for name, component in design["components"].items():
+        if not SRAM.match(component[0]):
+            continue
+        if component[1] is None:
+            failures.append("%s is not placed" % name)
+            continue
+        edge, inward = pin_edge(name, component, sizes, directions)
+        reach = sorted((edge - inward * STRAP_KEEPOUT_OUTSIDE_UM, edge + inward * STRAP_KEEPOUT_INSIDE_UM))
+        bounds = box(component, sizes)
+        bands.append((name, (reach[0], bounds[1], reach[1], bounds[3])))
+    if not bands:
+        raise CheckError("no SRAMs in the DEF")
+    straps = [wire for wire in design["special_wires"] if wire[0] == STRAP_LAYER]
+    if not straps:
+        raise CheckError("no %s supply straps in the DEF" % STRAP_LAYER)
+    for name, band in bands:
+        hits = 0
+        for layer, width, points in straps:
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                shape = (min(x0, x1) - width / 2, min(y0, y1), max(x0, x1) + width / 2, max(y0, y1))
+                if overlap(shape, band):
+                    hits += 1
+                    if hits == 1:
+                        failures.append("%s strap at x %.3f..%.3f lies within the pin-edge keep-out %.3f..%.3f of %s"
+                                        % (layer, shape[0], shape[2], band[0], band[2], name))
+        for via, x, y in design["special_vias"]:
+            if M4_VIA.match(via) and band[0] <= x <= band[2] and band[1] <= y <= band[3]:
+                hits += 1
+                if hits == 1:
+                    failures.append("supply via %s at (%.3f, %.3f) lies within the pin-edge keep-out of %s" % (via, x, y, name))
+    return failures, "%d SRAM pin edges clear of %s straps and supply vias (%.2f um inside, %.2f um outside)" % (
+        len(bands), STRAP_LAYER, STRAP_KEEPOUT_INSIDE_UM, STRAP_KEEPOUT_OUTSIDE_UM)
+
+
+def check_tile_channels(design, sizes, settings):
+    tiles = {name: box(component, sizes) for name, component in design["components"].items()
+             if component[0] == TILE_MASTER}
+    if len(tiles) != 4 or None in tiles.values():
+        raise CheckError("expected four placed tiles, found %d" % len(tiles))
+    failures = []
+    gaps = []
+    for name, bounds in tiles.items():
+        above = [other for other in tiles.values() if other is not bounds and other[1] >= bounds[3]
+                 and other[0] < bounds[2] and bounds[0] < other[2]]
+        if above:
+            gap = min(other[1] for other in above) - bounds[3]
+            gaps.append(gap)
+            if gap > MAX_TILE_CHANNEL_UM:
+                failures.append("channel of %.3f um above %s, at most %.1f" % (gap, name, MAX_TILE_CHANNEL_UM))
+    if len(gaps) != 2:
+        failures.append("found %d tile pairs, expected 2" % len(gaps))
+    return failures, "channels between the tiles of each pair %s um" % "/".join("%.3f" % gap for gap in sorted(gaps))
 
 
 def check_pins(design, sizes, settings):
@@ -408,22 +547,32 @@ def check_layers(design, sizes, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan-def")
     parser.add_argument("--setup", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--level", choices=("tile", "top"), default="tile")
     arguments = parser.parse_args()
 
     try:
         settings = read_settings(arguments.setup)
         sizes, directions = read_lefs(arguments.lef)
         design = read_def(arguments.def_file)
-        checks = [
-            ("utilization", lambda: check_utilization(design, sizes, settings)),
-            ("sram rows", lambda: check_macro_rows(design, sizes, settings)),
-            ("keep-outs", lambda: check_keepouts(design, sizes, settings)),
-            ("pin sides", lambda: check_pins(design, sizes, settings)),
-            ("scan chains", lambda: check_scan_chains(design, sizes, settings, directions)),
-            ("routing layers", lambda: check_layers(design, sizes, settings)),
-        ]
+        if arguments.level == "tile":
+            floorplan = read_def(arguments.floorplan_def) if arguments.floorplan_def else design
+            checks = [
+                ("utilization", lambda: check_utilization(design, floorplan, sizes, settings)),
+                ("sram rows", lambda: check_macro_rows(design, sizes, settings)),
+                ("keep-outs", lambda: check_keepouts(design, sizes, settings)),
+                ("strap keep-outs", lambda: check_strap_keepouts(design, sizes, settings, directions)),
+                ("pin sides", lambda: check_pins(design, sizes, settings)),
+                ("scan chains", lambda: check_scan_chains(design, sizes, settings, directions)),
+                ("routing layers", lambda: check_layers(design, sizes, settings)),
+            ]
+        else:
+            checks = [
+                ("strap keep-outs", lambda: check_strap_keepouts(design, sizes, settings, directions)),
+                ("tile channels", lambda: check_tile_channels(design, sizes, settings)),
+            ]
         failed = 0
         for name, check in checks:
             failures, summary = check()

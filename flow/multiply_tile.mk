@@ -76,28 +76,34 @@ $(TILE_BUILD)/pictures/%.png: $(TILE_BUILD)/%.def flow/lib/picture.tcl
 $(TILE)-pictures: $(TILE_BUILD)/pictures/1_floorplan.png $(TILE_BUILD)/pictures/2_place.png
 
 # ---------------------------------------------------------------- floorplan and scan check
-TILE_CHECK := $(PYTHON) flow/check_floorplan.py --setup flow/$(TILE)/setup.tcl \
-              --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+TILE_CHECK := $(PYTHON) flow/check_floorplan.py --level tile --setup flow/$(TILE)/setup.tcl \
+              --floorplan-def $(TILE_BUILD)/1_floorplan.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: $(TILE)-check-floorplan $(TILE)-check-floorplan-cases
 $(TILE)-check-floorplan: $(TILE_BUILD)/2_place.def
 	$(TILE_CHECK) --def $<
 
-# Each case edits a copy of the placed DEF with sed and names, on a line
+# Each case edits a copy of a DEF with sed and names, on a line
 # '# fails: CHECK', the check that must fail on it
-$(TILE)-check-floorplan-cases: $(TILE_BUILD)/2_place.def
-	@mkdir -p $(TILE_BUILD)/cases
-	@for case in tests/cases/check_floorplan/*.sed; do \
+# $(call floorplan_cases,CASE FOLDER,DEF,CHECK COMMAND,WORK FOLDER)
+define floorplan_cases
+	@mkdir -p $(4)
+	@for case in $(1)/*.sed; do \
 	  name=$$(basename $$case .sed); \
 	  expected=$$(sed -n 's/^# fails: //p' $$case); \
-	  sed -f $$case $< > $(TILE_BUILD)/cases/$$name.def; \
-	  $(TILE_CHECK) --def $(TILE_BUILD)/cases/$$name.def > $(TILE_BUILD)/cases/$$name.log; status=$$?; \
-	  if [ $$status -eq 1 ] && grep -q "^FAIL $$expected" $(TILE_BUILD)/cases/$$name.log; then \
+	  sed -f $$case $(2) > $(4)/$$name.def; \
+	  if cmp -s $(2) $(4)/$$name.def; then echo "case $$name: the edit changed nothing"; exit 1; fi; \
+	  $(3) --def $(4)/$$name.def > $(4)/$$name.log; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL $$expected" $(4)/$$name.log; then \
 	    echo "case $$name: fails in $$expected, as it must"; \
 	  else \
-	    echo "case $$name: expected a failure in '$$expected', got exit $$status"; cat $(TILE_BUILD)/cases/$$name.log; exit 1; \
+	    echo "case $$name: expected a failure in '$$expected', got exit $$status"; cat $(4)/$$name.log; exit 1; \
 	  fi; \
 	done
+endef
+
+$(TILE)-check-floorplan-cases: $(TILE_BUILD)/2_place.def
+	$(call floorplan_cases,tests/cases/check_floorplan,$<,$(TILE_CHECK),$(TILE_BUILD)/cases)
 
 # ---------------------------------------------------------------- constraints as read
 # A constraint that matches no object is only a warning to the timer, so the

@@ -155,3 +155,15 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/$(TOP)/gds.py $(TOP_TILE
 	@tail -1 $(TOP_BUILD)/logs/6_gds.log
 
 $(TOP)-gds: $(TOP_BUILD)/6_final.gds
+
+# ---------------------------------------------------------------- floorplan check
+# SRAM pin edges clear of the supply straps, and the channels between tiles
+TOP_CHECK := $(PYTHON) flow/check_floorplan.py --level top --setup flow/$(TOP)/setup.tcl \
+             --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)
+
+.PHONY: $(TOP)-check-floorplan $(TOP)-check-floorplan-cases
+$(TOP)-check-floorplan: $(TOP_BUILD)/6_final.def
+	$(TOP_CHECK) --def $<
+
+$(TOP)-check-floorplan-cases: $(TOP_BUILD)/6_final.def
+	$(call floorplan_cases,tests/cases/check_floorplan_top,$<,$(TOP_CHECK),$(TOP_BUILD)/cases)
