@@ -1,0 +1,99 @@
+# ============================================================================
+# handoff.mk : hand-off views of both levels for chip integration
+# ============================================================================
+
+# The hand-off is taken from what is built, checked and signed off. Like the
+# checks, it starts no build of a level: it stops on any view that is missing,
+# and on figures that were made from another layout than the one handed off.
+HANDOFF          := $(BUILD)/handoff
+HANDOFF_SESSIONS  = $(CHECKS_TIMING_SESSIONS) TT-func
+HANDOFF_REPORTS   = summary.txt setup_ends.rpt setup_path.rpt hold_ends.rpt hold_path.rpt \
+                    $(foreach tile,$(CHECKS_PLACEMENT),$(foreach check,setup hold,$(check)_$(tile)_ends.rpt $(check)_$(tile)_path.rpt))
+HANDOFF_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ---------------------------------------------------------------- views
+# LEVEL:VIEW:SCOPE:SOURCE:NAME, copied to $(HANDOFF)/LEVEL/NAME. The kit's
+# extraction rules have one corner, so each level has one SPEF for all three.
+HANDOFF_TILE_VIEWS = \
+  $(TILE):abstract:-:$(TILE_BUILD)/views/$(TILE).lef:$(TILE).lef \
+  $(foreach corner,SS TT FF,$(TILE):liberty:$(corner):$(TILE_BUILD)/views/$(TILE)_$(corner).lib:$(TILE)_$(corner).lib) \
+  $(TILE):netlist:-:$(TILE_BUILD)/6_final.v:$(TILE).v \
+  $(TILE):parasitics:SS,TT,FF:$(CHECKS_PARASITICS)/tile.spef:$(TILE).spef \
+  $(TILE):layout:-:$(TILE_BUILD)/6_final.gds:$(TILE).gds \
+  $(foreach mode,func shift,$(TILE):constraints:$(mode):constraints/$(TILE).$(mode).sdc:$(TILE).$(mode).sdc)
+
+# The top's GDS holds the tile's own layout, merged in by its GDS rule
+HANDOFF_TOP_VIEWS = \
+  $(TOP):layout:tile_merged:$(TOP_BUILD)/6_final.gds:$(TOP).gds \
+  $(TOP):netlist:-:$(TOP_BUILD)/6_final.v:$(TOP).v \
+  $(TOP):parasitics:SS,TT,FF:$(CHECKS_PARASITICS)/top.spef:$(TOP).spef \
+  $(foreach mode,func shift,$(TOP):constraints:$(mode):constraints/$(TOP).$(mode).sdc:$(TOP).$(mode).sdc)
+
+HANDOFF_FLAT_VIEWS = \
+  $(foreach session,$(HANDOFF_SESSIONS),$(foreach report,$(HANDOFF_REPORTS),flat:timing:$(session):$(CHECKS_FLAT)/$(session)/$(report):$(session)/$(report)))
+
+# The flat checks read copies of the layouts and of the tile's views
+HANDOFF_COPIES = \
+  $(CHECKS_COPY)/tile.v=$(TILE_BUILD)/6_final.v $(CHECKS_COPY)/tile.def=$(TILE_BUILD)/6_final.def \
+  $(CHECKS_COPY)/top.v=$(TOP_BUILD)/6_final.v $(CHECKS_COPY)/top.def=$(TOP_BUILD)/6_final.def \
+  $(CHECKS_COPY)/$(TILE).lef=$(TILE_BUILD)/views/$(TILE).lef \
+  $(CHECKS_COPY)/$(TILE)_SS.lib=$(TILE_BUILD)/views/$(TILE)_SS.lib
+
+# ---------------------------------------------------------------- flat figures
+# Each session must have read the extracted wires of both levels, and be
+# newer than the parasitics that the hand-off takes
+define handoff_sessions
+	@for session in $(HANDOFF_SESSIONS); do \
+	  summary=$(CHECKS_FLAT)/$$session/summary.txt; \
+	  test -s $$summary || { echo "handoff: $$summary is missing (make checks)"; exit 1; }; \
+	  grep -qx "parasitics tile extracted, top extracted" $$summary || \
+	    { echo "handoff: $$summary did not read extracted parasitics of both levels"; exit 1; }; \
+	  for spef in $(CHECKS_PARASITICS)/tile.spef $(CHECKS_PARASITICS)/top.spef; do \
+	    test $$summary -nt $$spef || { echo "handoff: $$summary is older than $$spef (make checks)"; exit 1; }; \
+	  done; \
+	done
+	@for ports in $(foreach session,$(CHECKS_PORT_SESSIONS),$(CHECKS_PORTS)/$(session)/ports.txt); do \
+	  test $$ports -nt $(CHECKS_PARASITICS)/tile.spef || { echo "handoff: $$ports is missing or older than the parasitics (make check-port-budgets)"; exit 1; }; \
+	done
+endef
+
+# A verdict line of each check, judged again on the sessions handed off. A
+# miss is written down and handed off. A judge that prints no verdict line
+# stops the hand-off, since handoff.py reads every verdict file.
+HANDOFF_JUDGED := $(HANDOFF)/flat
+
+# The clock check takes the placements, and writes its table of them, where
+# the check's own rule does so
+HANDOFF_CLOCK_OPTIONS = $(if $(CHECKS_PLACEMENT_LIST),--placements $(CHECKS_PLACEMENT_LIST)) \
+                        $(if $(CHECKS_CLOCK_TABLE),--table $(HANDOFF_JUDGED)/clock_placements.txt)
+
+define handoff_verdicts
+	@mkdir -p $(HANDOFF_JUDGED)
+	@$(PYTHON) checks/judge_timing.py flat_timing --need $(subst $(checks_space),$(checks_comma),$(CHECKS_TIMING_SESSIONS)) \
+	  $(foreach session,$(CHECKS_TIMING_SESSIONS),$(CHECKS_FLAT)/$(session)/summary.txt) > $(HANDOFF_JUDGED)/flat_timing.txt 2>&1 || true
+	@$(PYTHON) checks/judge_timing.py clock_tree --insertion-limit 595 --skew-limit 100 $(HANDOFF_CLOCK_OPTIONS) \
+	  --need $(subst $(checks_space),$(checks_comma),$(CHECKS_CLOCK_SESSIONS)) \
+	  $(foreach session,$(CHECKS_CLOCK_SESSIONS),$(CHECKS_FLAT)/$(session)/summary.txt) > $(HANDOFF_JUDGED)/clock_tree.txt 2>&1 || true
+	@$(CHECKS_PORT_BUDGETS) $(HANDOFF_JUDGED)/port_budgets.txt $(CHECKS_TILE_SDC) \
+	  $(foreach session,$(CHECKS_PORT_SESSIONS),$(CHECKS_PORTS)/$(session)/ports.txt) > $(HANDOFF_JUDGED)/port_budgets_check.txt 2>&1 || true
+endef
+
+HANDOFF_JUDGED_VIEWS = \
+  $(foreach check,flat_timing clock_tree port_budgets_check,flat:verdict:-:$(HANDOFF_JUDGED)/$(check).txt:$(check).txt) \
+  flat:port_budgets:func:$(HANDOFF_JUDGED)/port_budgets.txt:port_budgets.txt \
+  $(if $(CHECKS_CLOCK_TABLE),flat:clock_tree:SS$(checks_comma)TT$(checks_comma)FF:$(HANDOFF_JUDGED)/clock_placements.txt:clock_placements.txt)
+
+# ---------------------------------------------------------------- hand-off
+.PHONY: handoff
+handoff:
+	@rm -rf $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP) $(HANDOFF)/flat $(HANDOFF)/manifest.txt $(HANDOFF)/SHA256SUMS
+	$(handoff_sessions)
+	$(handoff_verdicts)
+	@$(PYTHON) flow/handoff.py --out $(HANDOFF) --rules $(HANDOFF_RULES) \
+	  $(addprefix --view ,$(HANDOFF_TILE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_FLAT_VIEWS) $(HANDOFF_JUDGED_VIEWS)) \
+	  $(addprefix --copy-of ,$(HANDOFF_COPIES)) \
+	  $(foreach view,$(TILE_VIEW_FILES),--committed $(TILE_COMMITTED_VIEWS)/$(view)=$(TILE_BUILD)/views/$(view)) \
+	  --signoff $(TILE)=$(SIGNOFF_OUT)/$(TILE) --signoff $(TOP)=$(SIGNOFF_OUT)/$(TOP) \
+	  $(addprefix --verdict ,$(foreach check,flat_timing clock_tree port_budgets_check,$(HANDOFF_JUDGED)/$(check).txt)) \
+	  --note "figures through an SRAM rest on the typical-only timing and power views of the kit's SRAMs and are estimates"
+	@sed -n '3,/^$$/p' $(HANDOFF)/manifest.txt | cut -c1-200
