@@ -20,11 +20,13 @@ HANDOFF_TILE_VIEWS = \
   $(TILE):netlist:-:$(TILE_BUILD)/6_final.v:$(TILE).v \
   $(TILE):parasitics:SS,TT,FF:$(CHECKS_PARASITICS)/tile.spef:$(TILE).spef \
   $(TILE):layout:-:$(TILE_BUILD)/6_final.gds:$(TILE).gds \
+  $(TILE):routed_DEF:-:$(TILE_BUILD)/6_final.def:$(TILE).def \
   $(foreach mode,func shift,$(TILE):constraints:$(mode):constraints/$(TILE).$(mode).sdc:$(TILE).$(mode).sdc)
 
 # The top's GDS holds the tile's own layout, merged in by its GDS rule
 HANDOFF_TOP_VIEWS = \
   $(TOP):layout:tile_merged:$(TOP_BUILD)/6_final.gds:$(TOP).gds \
+  $(TOP):routed_DEF:-:$(TOP_BUILD)/6_final.def:$(TOP).def \
   $(TOP):netlist:-:$(TOP_BUILD)/6_final.v:$(TOP).v \
   $(TOP):parasitics:SS,TT,FF:$(CHECKS_PARASITICS)/top.spef:$(TOP).spef \
   $(foreach mode,func shift,$(TOP):constraints:$(mode):constraints/$(TOP).$(mode).sdc:$(TOP).$(mode).sdc)
@@ -59,8 +61,10 @@ endef
 
 # A verdict line of each check, judged again on the sessions handed off. A
 # miss is written down and handed off. A judge that prints no verdict line
-# stops the hand-off, since handoff.py reads every verdict file.
+# stops the hand-off, since handoff.py reads every verdict file. The drops of
+# both levels are added at each placement from the sign-off runs handed off.
 HANDOFF_JUDGED := $(HANDOFF)/flat
+HANDOFF_IR     := $(HANDOFF)/ir
 
 # The clock check takes the placements, and writes its table of them, where
 # the check's own rule does so
@@ -76,17 +80,22 @@ define handoff_verdicts
 	  $(foreach session,$(CHECKS_CLOCK_SESSIONS),$(CHECKS_FLAT)/$(session)/summary.txt) > $(HANDOFF_JUDGED)/clock_tree.txt 2>&1 || true
 	@$(CHECKS_PORT_BUDGETS) $(HANDOFF_JUDGED)/port_budgets.txt $(CHECKS_TILE_SDC) \
 	  $(foreach session,$(CHECKS_PORT_SESSIONS),$(CHECKS_PORTS)/$(session)/ports.txt) > $(HANDOFF_JUDGED)/port_budgets_check.txt 2>&1 || true
+	@mkdir -p $(HANDOFF_IR)
+	@$(CHECKS_IR_LEVELS) --tile-ir $(SIGNOFF_OUT)/$(TILE)/ir --top-ir $(SIGNOFF_OUT)/$(TOP)/ir \
+	  --table $(HANDOFF_IR)/ir_levels.txt > $(HANDOFF_IR)/ir_levels_check.txt 2>&1 || true
 endef
 
 HANDOFF_JUDGED_VIEWS = \
   $(foreach check,flat_timing clock_tree port_budgets_check,flat:verdict:-:$(HANDOFF_JUDGED)/$(check).txt:$(check).txt) \
   flat:port_budgets:func:$(HANDOFF_JUDGED)/port_budgets.txt:port_budgets.txt \
+  ir:verdict:-:$(HANDOFF_IR)/ir_levels_check.txt:ir_levels_check.txt \
+  ir:static_drop:VDD,VSS:$(HANDOFF_IR)/ir_levels.txt:ir_levels.txt \
   $(if $(CHECKS_CLOCK_TABLE),flat:clock_tree:SS$(checks_comma)TT$(checks_comma)FF:$(HANDOFF_JUDGED)/clock_placements.txt:clock_placements.txt)
 
 # ---------------------------------------------------------------- hand-off
 .PHONY: handoff
 handoff:
-	@rm -rf $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP) $(HANDOFF)/flat $(HANDOFF)/manifest.txt $(HANDOFF)/SHA256SUMS
+	@rm -rf $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP) $(HANDOFF)/flat $(HANDOFF)/ir $(HANDOFF)/manifest.txt $(HANDOFF)/SHA256SUMS
 	$(handoff_sessions)
 	$(handoff_verdicts)
 	@$(PYTHON) flow/handoff.py --out $(HANDOFF) --rules $(HANDOFF_RULES) \
@@ -95,5 +104,6 @@ handoff:
 	  $(foreach view,$(TILE_VIEW_FILES),--committed $(TILE_COMMITTED_VIEWS)/$(view)=$(TILE_BUILD)/views/$(view)) \
 	  --signoff $(TILE)=$(SIGNOFF_OUT)/$(TILE) --signoff $(TOP)=$(SIGNOFF_OUT)/$(TOP) \
 	  $(addprefix --verdict ,$(foreach check,flat_timing clock_tree port_budgets_check,$(HANDOFF_JUDGED)/$(check).txt)) \
+	  --verdict $(HANDOFF_IR)/ir_levels_check.txt \
 	  --note "figures through an SRAM rest on the typical-only timing and power views of the kit's SRAMs and are estimates"
 	@sed -n '3,/^$$/p' $(HANDOFF)/manifest.txt | cut -c1-200
