@@ -107,3 +107,21 @@ handoff:
 	  --verdict $(HANDOFF_IR)/ir_levels_check.txt \
 	  --note "figures through an SRAM rest on the typical-only timing and power views of the kit's SRAMs and are estimates"
 	@sed -n '3,/^$$/p' $(HANDOFF)/manifest.txt | cut -c1-200
+
+# ---------------------------------------------------------------- integration tables
+# The tables that the integration notes include, read from the hand-off. RUN
+# names the run record of the layouts handed off, and every table names it.
+INTEGRATION_TABLES ?= doc/tables
+
+.PHONY: integration-tables
+integration-tables:
+	@test -n "$(RUN)" || { echo "integration-tables: name the run of the hand-off, as RUN=<number of its run record>"; exit 1; }
+	@$(PYTHON) flow/integration_tables.py --handoff $(HANDOFF) --run $(RUN) --tile $(TILE) --top $(TOP) \
+	  --sessions $(HANDOFF_SESSIONS) --out $(INTEGRATION_TABLES)
+
+# The after table of the rebudget record, from the port budget check's table
+# of the same final layouts
+.PHONY: rebudget-table
+rebudget-table:
+	@test -n "$(RUN)" || { echo "rebudget-table: name the run of the layouts, as RUN=<number of its run record>"; exit 1; }
+	@$(PYTHON) flow/rebudget_table.py --table $(CHECKS_PORT_TABLE) --run $(RUN) --out $(INTEGRATION_TABLES)/rebudget_after.inc
