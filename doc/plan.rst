@@ -302,8 +302,9 @@ of func. ``scan_en`` is held in func and keeps its first budget. The port
 with the longest budget, ``scan_out``, leaves the tile 937 - 560 - 28 =
 349 ps for its own part of the path, which took about 194 ps in run 005. The
 tile's constraints of each mode and its sign-off configuration carry this
-one set for all four placements. The flat figures of every port after the
-rebuild with these budgets are to be recorded in run 005.
+one set for all four placements. The budgets and the flat figures of every
+port at every placement, before and after the rebudget, are recorded in the
+Presteigne-SBE Tile Port Rebudget, sections 3 to 5.
 
 3.5 Pipeline estimates
 ----------------------
