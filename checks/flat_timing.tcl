@@ -148,24 +148,78 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
   lappend sinks {*}[get_pins -of_objects $macro -filter "is_clock == 1"]
 }
 
+proc clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { return "" }
+  return $arrival
+}
+
 set latest   {}
 set earliest {}
 set unclocked 0
+set inside {}
 set latency [open $report_dir/clock_latency.rpt w]
 foreach pin $sinks {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+  set name [get_full_name $pin]
+  set arrival [clock_arrival $pin]
+  dict lappend inside [tile_of $name] $arrival
+  if {$arrival eq ""} {
     incr unclocked
-    puts $latency "[get_full_name $pin] unclocked"
+    puts $latency "$name unclocked"
     continue
   }
-  puts $latency [format "%s %.1f" [get_full_name $pin] $arrival]
-  if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
-  if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
+  puts $latency [format "%s %.1f" $name $arrival]
+  if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival $name] }
+  if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival $name] }
 }
-close $latency
 if {$latest eq ""} {
   error "no clock sink has an arrival"
+}
+
+# ---------------------------------------------------------------- clock by placement
+# Inside a placement its clock gates count as sinks too. A gate's clock pin
+# sits ahead of its registers, so the spread is also given without them.
+set gates {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"] {
+  set name [get_full_name $pin]
+  set arrival [clock_arrival $pin]
+  dict lappend gates [tile_of $name] $arrival
+  puts $latency [format "%s %s gate" $name [expr {$arrival eq "" ? "unclocked" : [format %.1f $arrival]}]]
+}
+close $latency
+
+# A hierarchical pin is no timing point, so the arrival at a tile's clock
+# pin is read at the port's loads inside the tile, the root buffer's input
+set placements {}
+foreach tile $tiles {
+  set port_arrival {}
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet $tile/clk] -filter "direction == input"] {
+    set name [get_full_name $load]
+    set arrival [clock_arrival $load]
+    if {[tile_of $name] eq $tile && $arrival ne "" && ($port_arrival eq "" || $arrival > [lindex $port_arrival 0])} {
+      set port_arrival [list $arrival $name]
+    }
+  }
+  if {$port_arrival eq ""} {
+    error "no clocked load of $tile/clk inside $tile"
+  }
+
+  if {![dict exists $inside $tile]} {
+    error "no clock sink inside $tile"
+  }
+  set ungated [lsearch -all -inline -not -exact [dict get $inside $tile] ""]
+  set all [concat [dict get $inside $tile] [expr {[dict exists $gates $tile] ? [dict get $gates $tile] : {}}]]
+  set arrivals [lsearch -all -inline -not -exact $all ""]
+  set missing [expr {[llength $all] - [llength $arrivals]}]
+  if {[llength $ungated] == 0} {
+    error "no clock sink inside $tile has an arrival"
+  }
+  set sorted [lsort -real $arrivals]
+  set registers [lsort -real $ungated]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  lappend placements [format "placement %s %.1f %d %d %.1f %.1f %.1f %.1f %.1f %s" $tile [lindex $port_arrival 0] \
+                        [llength $arrivals] $missing [lindex $sorted 0] [lindex $sorted end] $mean \
+                        [lindex $registers 0] [lindex $registers end] [lindex $port_arrival 1]]
 }
 
 # ---------------------------------------------------------------- summary
@@ -190,5 +244,8 @@ puts $summary "sinks [llength $sinks]"
 puts $summary "unclocked $unclocked"
 puts $summary [format "insertion_max %.1f %s" {*}$latest]
 puts $summary [format "insertion_min %.1f %s" {*}$earliest]
+foreach line $placements {
+  puts $summary $line
+}
 close $summary
 puts "flat timing: $corner $mode done, figures in $report_dir/summary.txt"

@@ -2,11 +2,13 @@
 # ============================================================================
 # judge_timing.py : flat slack and clock insertion against their limits
 # ============================================================================
-"""Usage: judge_timing.py flat_timing|clock_tree --need CORNER-MODE,... SUMMARY...
+"""Usage: judge_timing.py flat_timing|clock_tree --need CORNER-MODE,... [--table FILE] SUMMARY...
 
 Reads the summaries that checks/flat_timing.tcl writes, one for each session.
-Prints one line 'CHECK NAME: PASS|FAIL figure' and exits 0 on a pass and 1
-on a miss, a missing session or a line it cannot read.
+The clock tree check also prints the clock figures of each tile placement as
+a table, and writes it to FILE. Prints one line 'CHECK NAME: PASS|FAIL
+figure' and exits 0 on a pass and 1 on a miss, a missing session or a line
+it cannot read.
 """
 
 import argparse
@@ -18,7 +20,7 @@ class CheckError(Exception):
 
 
 def read_summary(path):
-    figures = {"crossing": []}
+    figures = {"crossing": [], "placement": []}
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -40,6 +42,12 @@ def read_summary(path):
                     figures[key] = (float(words[1]), words[2])
                 elif key == "crossing":
                     figures[key].append((words[1], words[2], float(words[3]), words[4], words[5]))
+                elif key == "placement":
+                    figures[key].append({
+                        "tile": words[1], "clock_pin": float(words[2]), "sinks": int(words[3]),
+                        "unclocked": int(words[4]), "min": float(words[5]), "max": float(words[6]),
+                        "mean": float(words[7]), "ungated_min": float(words[8]),
+                        "ungated_max": float(words[9]), "pin": words[10]})
                 else:
                     raise CheckError("%s: unknown line '%s'" % (path, line.strip()))
             except (IndexError, ValueError):
@@ -87,7 +95,23 @@ def judge_flat(sessions):
     return failures, figure
 
 
-def judge_clocks(sessions, insertion_limit, skew_limit):
+def placement_table(sessions):
+    header = "%-8s  %-10s  %9s  %6s  %7s  %7s  %7s  %7s  %12s" % (
+        "session", "placement", "clock pin", "sinks", "min", "max", "mean", "skew", "ungated skew")
+    lines = [header, "-" * len(header)]
+    for session in sessions:
+        for record in session["placement"]:
+            lines.append("%-8s  %-10s  %9.1f  %6d  %7.1f  %7.1f  %7.1f  %7.1f  %12.1f" % (
+                "%s-%s" % (session["corner"], session["mode"]), record["tile"], record["clock_pin"],
+                record["sinks"], record["min"], record["max"], record["mean"], record["max"] - record["min"],
+                record["ungated_max"] - record["ungated_min"]))
+    lines.append("Arrivals in ps: at the tile's clock pin (read at its first load inside the tile), and")
+    lines.append("over the registers, clock gates and SRAM clock pins inside the placement; the ungated")
+    lines.append("skew leaves out the clock gates, whose clock pins lie ahead of their registers.")
+    return lines
+
+
+def judge_clocks(sessions, insertion_limit, skew_limit, placements):
     failures = []
     parts = []
     for session in sessions:
@@ -103,8 +127,22 @@ def judge_clocks(sessions, insertion_limit, skew_limit):
             failures.append("skew %.1f ps at %s" % (skew, session["corner"]))
         if session["unannotated"]:
             failures.append("%d loaded nets without parasitics at %s" % (session["unannotated"], session["corner"]))
-    figure = "%s over %d sinks (limits %.0f and %.0f ps); %s" % (
-        ", ".join(parts), sessions[0]["sinks"], insertion_limit, skew_limit, source_note(sessions))
+        recorded = [record["tile"] for record in session["placement"]]
+        if sorted(recorded) != sorted(placements):
+            failures.append("placement records %s at %s" % (" ".join(recorded) or "none", session["corner"]))
+        for record in session["placement"]:
+            if record["unclocked"]:
+                failures.append("%d sinks unclocked inside %s at %s" % (record["unclocked"], record["tile"], session["corner"]))
+    spread = []
+    for session in sessions:
+        records = session["placement"]
+        if records:
+            spread.append("%s clock pins %.1f..%.1f ps" % (
+                session["corner"], min(record["clock_pin"] for record in records),
+                max(record["clock_pin"] for record in records)))
+    figure = "%s over %d sinks (limits %.0f and %.0f ps); by placement: %s; %s" % (
+        ", ".join(parts), sessions[0]["sinks"], insertion_limit, skew_limit, ", ".join(spread) or "none",
+        source_note(sessions))
     return failures, figure
 
 
@@ -114,6 +152,8 @@ def main():
     parser.add_argument("--need", required=True, help="sessions, comma separated")
     parser.add_argument("--insertion-limit", type=float, default=595.0)
     parser.add_argument("--skew-limit", type=float, default=100.0)
+    parser.add_argument("--placements", default="", help="tile placements, comma separated")
+    parser.add_argument("--table")
     parser.add_argument("summaries", nargs="*")
     args = parser.parse_intermixed_args()
 
@@ -126,7 +166,15 @@ def main():
         if args.check == "flat_timing":
             failures, figure = judge_flat(sessions)
         else:
-            failures, figure = judge_clocks(sessions, args.insertion_limit, args.skew_limit)
+            if not args.placements:
+                raise CheckError("no tile placements named")
+            failures, figure = judge_clocks(sessions, args.insertion_limit, args.skew_limit,
+                                            args.placements.split(","))
+            table = placement_table(sessions)
+            print("\n".join(table))
+            if args.table:
+                with open(args.table, "w") as handle:
+                    handle.write("\n".join(table) + "\n")
     except (OSError, CheckError) as error:
         print("CHECK %s: FAIL cannot run: %s" % (args.check, error))
         return 1

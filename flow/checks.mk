@@ -120,9 +120,16 @@ check-flat-timing: $(foreach session,$(CHECKS_TIMING_SESSIONS),$(CHECKS_FLAT)/$(
 	@$(PYTHON) checks/judge_timing.py flat_timing --need $(subst $(checks_space),$(checks_comma),$(CHECKS_TIMING_SESSIONS)) $(wildcard $^)
 
 # ---------------------------------------------------------------- 2 clock tree
+# Insertion and skew are judged over the sinks of both levels. Each placement
+# is also recorded on its own: the arrival at its clock pin and the spread of
+# its sinks, clock gates included, in a table beside the check.
+CHECKS_CLOCK_TABLE    ?= $(CHECKS_BUILD)/clock_tree.txt
+CHECKS_PLACEMENT_LIST := $(subst $(checks_space),$(checks_comma),$(CHECKS_PLACEMENT))
+
 .PHONY: check-clock-tree
 check-clock-tree: $(foreach session,$(CHECKS_CLOCK_SESSIONS),$(CHECKS_FLAT)/$(session)/summary.txt)
-	@$(PYTHON) checks/judge_timing.py clock_tree --insertion-limit 595 --skew-limit 100 --need $(subst $(checks_space),$(checks_comma),$(CHECKS_CLOCK_SESSIONS)) $(wildcard $^)
+	@$(PYTHON) checks/judge_timing.py clock_tree --insertion-limit 595 --skew-limit 100 --table $(CHECKS_CLOCK_TABLE) \
+	  --placements $(CHECKS_PLACEMENT_LIST) --need $(subst $(checks_space),$(checks_comma),$(CHECKS_CLOCK_SESSIONS)) $(wildcard $^)
 
 # ---------------------------------------------------------------- 3 threshold mix
 CHECKS_VT = $(PYTHON) checks/vt_mix.py --tile-module $(CHECKS_TILE) --instances $(words $(CHECKS_PLACEMENT)) --limit 28
@@ -289,7 +296,8 @@ checks-case-flat_timing_short_period checks-case-clock_tree_late_source: checks-
 	@mkdir -p $(CHECKS_EDITED)/$*
 	@sed -f $(CHECKS_CASES)/$*.sed constraints/$(CHECKS_TOP).func.sdc > $(CHECKS_EDITED)/$*/func.sdc
 	$(call checks_session,SS,func,$(CHECKS_EDITED)/$*/func.sdc,$(CHECKS_EDITED)/$*)
-	$(call checks_case,$*,$(PYTHON) checks/judge_timing.py $$expected --need SS-func $(CHECKS_EDITED)/$*/summary.txt)
+	$(call checks_case,$*,$(PYTHON) checks/judge_timing.py $$expected --placements $(CHECKS_PLACEMENT_LIST) \
+	  --need SS-func $(CHECKS_EDITED)/$*/summary.txt)
 
 checks-case-vt_mix_tile_slvt:
 	@mkdir -p $(CHECKS_EDITED)
