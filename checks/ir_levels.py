@@ -2,19 +2,22 @@
 # ============================================================================
 # ir_levels.py : static drop of tile and top added per rail
 # ============================================================================
-"""Usage: ir_levels.py --tile-ir DIR --top-ir DIR --top-def DEF --tile-lef LEF
-                       --tile-module NAME --placements NAME... --rails RAIL...
-                       --supply VOLTS --limit PCT [--table FILE]
+"""Usage: ir_levels.py --tile-ir DIR --top-ir DIR --tile-report JSON --top-report JSON
+                       --top-def DEF --tile-lef LEF --tile-module NAME
+                       --placements NAME... --rails RAIL... --supply VOLTS --limit PCT
+                       [--table FILE]
 
 Each IR folder holds RAIL.voltage.csv (one row per instance terminal: the
 instance, terminal, layer, x and y in um, and the node voltage) and RAIL.log,
 whose 'Supply voltage' line gives the voltage that the analysis held at the
-rail's sources. Prints a table and one line 'CHECK ir_levels: PASS|FAIL
+rail's sources. Each sign-off report gives the die that its run analysed,
+which must be the die of the layouts named here. Prints a table and one line 'CHECK ir_levels: PASS|FAIL
 figure', and exits 0 on a pass, 1 on a miss or on input that cannot be read.
 """
 
 import argparse
 import csv
+import json
 import re
 import sys
 
@@ -79,6 +82,34 @@ def read_tile_size(path, module):
     raise CheckError("%s has no SIZE of %s" % (path, module))
 
 
+def read_die(path):
+    """Width and height in um of the box around a DEF's die outline."""
+    scale = None
+    with open(path) as handle:
+        for line in handle:
+            units = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+            if units:
+                scale = float(units.group(1))
+            elif line.startswith("DIEAREA"):
+                points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
+                if not points or scale is None:
+                    break
+                xs, ys = zip(*points)
+                return (max(xs) - min(xs)) / scale, (max(ys) - min(ys)) / scale
+    raise CheckError("%s has no UNITS and DIEAREA" % path)
+
+
+def same_die(report, die, what):
+    with open(report) as handle:
+        figures = json.load(handle).get("figures", {})
+    if "die_width_um" not in figures or "die_height_um" not in figures:
+        raise CheckError("%s gives no die size" % report)
+    analysed = (figures["die_width_um"], figures["die_height_um"])
+    if max(abs(a - b) for a, b in zip(analysed, die)) > 0.001:
+        raise CheckError("%s analysed a %.3f x %.3f um die, %s is %.3f x %.3f um" % (
+            report, analysed[0], analysed[1], what, die[0], die[1]))
+
+
 def read_placements(path, module, names):
     """Outline (x0, y0, x1, y1) in um of each named instance of the module."""
     outlines = {}
@@ -107,6 +138,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-ir", required=True)
     parser.add_argument("--top-ir", required=True)
+    parser.add_argument("--tile-report", required=True)
+    parser.add_argument("--top-report", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--tile-lef", required=True)
     parser.add_argument("--tile-module", required=True)
@@ -119,6 +152,12 @@ def main():
 
     try:
         width, height = read_tile_size(args.tile_lef, args.tile_module)
+
+        # Drops of another layout than the one named would be judged at the
+        # wrong places, so both sign-off runs must have analysed these dies
+        same_die(args.tile_report, (width, height), args.tile_lef)
+        same_die(args.top_report, read_die(args.top_def), args.top_def)
+
         placed = read_placements(args.top_def, args.tile_module, args.placements)
         outlines = {}
         for name in args.placements:
@@ -165,7 +204,7 @@ def main():
                     failures.append("%s at %s %.2f%%" % (rail, name, total))
                 if rail not in worst or total > worst[rail][0]:
                     worst[rail] = (total, name, tile_pct, top_pct)
-    except (OSError, CheckError, ValueError, StopIteration) as error:
+    except (OSError, CheckError, ValueError, StopIteration, json.JSONDecodeError) as error:
         print("CHECK ir_levels: FAIL cannot run: %s" % error)
         return 1
 

@@ -250,12 +250,15 @@ check-port-budgets: $(foreach session,$(CHECKS_PORT_SESSIONS),$(CHECKS_PORTS)/$(
 # last sign-off run of each level. The analyses hold the rails at the
 # library's 0.7 V, and the drops are taken in percent of the slow corner's
 # 0.63 V, which is the stricter figure.
-CHECKS_TILE_IR   ?= $(BUILD)/signoff/$(CHECKS_TILE)/ir
-CHECKS_TOP_IR    ?= $(BUILD)/signoff/$(CHECKS_TOP)/ir
-CHECKS_IR_TABLE  ?= $(CHECKS_BUILD)/ir_levels.txt
-CHECKS_IR_LEVELS  = $(PYTHON) checks/ir_levels.py --tile-module $(CHECKS_TILE) --placements $(CHECKS_PLACEMENT) \
-                    --tile-lef $(CHECKS_TILE_VIEWS)/$(CHECKS_TILE).lef --top-def $(CHECKS_TOP_DEF) \
-                    --rails VDD VSS --supply 0.63 --limit 3
+CHECKS_TILE_SIGNOFF ?= $(BUILD)/signoff/$(CHECKS_TILE)
+CHECKS_TOP_SIGNOFF  ?= $(BUILD)/signoff/$(CHECKS_TOP)
+CHECKS_TILE_IR      ?= $(CHECKS_TILE_SIGNOFF)/ir
+CHECKS_TOP_IR       ?= $(CHECKS_TOP_SIGNOFF)/ir
+CHECKS_IR_TABLE     ?= $(CHECKS_BUILD)/ir_levels.txt
+CHECKS_IR_LEVELS     = $(PYTHON) checks/ir_levels.py --tile-module $(CHECKS_TILE) --placements $(CHECKS_PLACEMENT) \
+                       --tile-report $(CHECKS_TILE_SIGNOFF)/report.json --top-report $(CHECKS_TOP_SIGNOFF)/report.json \
+                       --tile-lef $(CHECKS_TILE_VIEWS)/$(CHECKS_TILE).lef --top-def $(CHECKS_TOP_DEF) \
+                       --rails VDD VSS --supply 0.63 --limit 3
 
 .PHONY: check-ir-levels
 check-ir-levels:
@@ -270,7 +273,9 @@ checks: check-flat-timing check-clock-tree check-vt-mix check-utilization check-
 # ---------------------------------------------------------------- failing cases
 # Each case in tests/cases/checks edits one input of one check with sed and
 # names that check on a line '# fails: CHECK'. The case passes when the check
-# exits non-zero with a FAIL line, and is listed as a miss otherwise.
+# exits non-zero with a FAIL line, and is listed as a miss otherwise. A case
+# with a line '# shows: TEXT' also needs TEXT in that line, so that a check
+# that fails for another reason, such as a stale input, does not pass it.
 CHECKS_CASES  := tests/cases/checks
 CHECKS_EDITED := $(CHECKS_BUILD)/cases
 
@@ -278,11 +283,13 @@ CHECKS_EDITED := $(CHECKS_BUILD)/cases
 define checks_case
 	@mkdir -p $(CHECKS_EDITED)
 	@expected=$$(sed -n 's/^# fails: //p' $(CHECKS_CASES)/$(1).sed); \
+	shows=$$(sed -n 's/^# shows: //p' $(CHECKS_CASES)/$(1).sed); \
 	$(2) > $(CHECKS_EDITED)/$(1).log 2>&1; status=$$?; \
-	if [ $$status -ne 0 ] && grep -q "^CHECK $$expected: FAIL" $(CHECKS_EDITED)/$(1).log; then \
+	if [ $$status -ne 0 ] && grep "^CHECK $$expected: FAIL" $(CHECKS_EDITED)/$(1).log | grep -q -F -e "$$shows"; then \
 	  echo "case $(1): $$(grep "^CHECK $$expected: FAIL" $(CHECKS_EDITED)/$(1).log | cut -c1-300)"; \
 	else \
-	  echo "case $(1): expected a FAIL of $$expected, got exit $$status"; cat $(CHECKS_EDITED)/$(1).log; exit 1; \
+	  echo "case $(1): expected a FAIL of $$expected$${shows:+ showing '$$shows'}, got exit $$status"; \
+	  cat $(CHECKS_EDITED)/$(1).log; exit 1; \
 	fi
 endef
 

@@ -2,4 +2,5 @@
 # before the tile's own
 # edits: the top's VDD node voltages
 # fails: ir_levels
+# shows: misses: VDD at u_tile_ne
 s/^\(u_tile_ne,VDD,[^,]*,[^,]*,[^,]*\),.*/\1,0.680000/
