@@ -13,3 +13,5 @@ level ``segment_engine`` around four placements of the hardened partition
    plan
    interface
    design_review
+   integration
+   rebudget

@@ -85,7 +85,21 @@ define handoff_verdicts
 	  --table $(HANDOFF_IR)/ir_levels.txt > $(HANDOFF_IR)/ir_levels_check.txt 2>&1 || true
 endef
 
+# The scan chains, traced again in the netlists handed off, the tile's first
+HANDOFF_SCAN := $(HANDOFF)/scan
+
+define handoff_scan
+	@mkdir -p $(HANDOFF_SCAN)
+	@$(PYTHON) checks/scan_chains.py --netlist $(TILE_BUILD)/6_final.v --chains $(CHECKS_TILE_CHAINS) \
+	  --out $(HANDOFF_SCAN)/tile_chains.txt > $(HANDOFF_SCAN)/trace.log 2>&1 || { cat $(HANDOFF_SCAN)/trace.log; exit 1; }
+	@$(PYTHON) checks/scan_chains.py --netlist $(TOP_BUILD)/6_final.v --chains $(CHECKS_TOP_CHAINS) \
+	  --block $(TILE) --block-chains $(HANDOFF_SCAN)/tile_chains.txt \
+	  --out $(HANDOFF_SCAN)/top_chains.txt >> $(HANDOFF_SCAN)/trace.log 2>&1 || { cat $(HANDOFF_SCAN)/trace.log; exit 1; }
+endef
+
 HANDOFF_JUDGED_VIEWS = \
+  scan:scan_chains:$(TILE):$(HANDOFF_SCAN)/tile_chains.txt:tile_chains.txt \
+  scan:scan_chains:$(TOP):$(HANDOFF_SCAN)/top_chains.txt:top_chains.txt \
   $(foreach check,flat_timing clock_tree port_budgets_check,flat:verdict:-:$(HANDOFF_JUDGED)/$(check).txt:$(check).txt) \
   flat:port_budgets:func:$(HANDOFF_JUDGED)/port_budgets.txt:port_budgets.txt \
   ir:verdict:-:$(HANDOFF_IR)/ir_levels_check.txt:ir_levels_check.txt \
@@ -95,9 +109,10 @@ HANDOFF_JUDGED_VIEWS = \
 # ---------------------------------------------------------------- hand-off
 .PHONY: handoff
 handoff:
-	@rm -rf $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP) $(HANDOFF)/flat $(HANDOFF)/ir $(HANDOFF)/manifest.txt $(HANDOFF)/SHA256SUMS
+	@rm -rf $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP) $(HANDOFF)/flat $(HANDOFF)/ir $(HANDOFF_SCAN) $(HANDOFF)/manifest.txt $(HANDOFF)/SHA256SUMS
 	$(handoff_sessions)
 	$(handoff_verdicts)
+	$(handoff_scan)
 	@$(PYTHON) flow/handoff.py --out $(HANDOFF) --rules $(HANDOFF_RULES) \
 	  $(addprefix --view ,$(HANDOFF_TILE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_FLAT_VIEWS) $(HANDOFF_JUDGED_VIEWS)) \
 	  $(addprefix --copy-of ,$(HANDOFF_COPIES)) \

@@ -517,6 +517,23 @@ def main():
                              table(("Rail", "Placement", "Tile", "Top", "Sum", "Limit"), level_rows(args.handoff)),
                              source))
 
+        chains = []
+        for level, name in ((args.tile, "tile_chains.txt"), (args.top, "top_chains.txt")):
+            path = os.path.join(args.handoff, "scan", name)
+            found = 0
+            for line in read_text(path).splitlines():
+                words = line.split()
+                if len(words) == 4 and words[0] == "chain":
+                    chains.append((level, words[1], "``scan_in[%s]`` to ``scan_out[%s]``" % (words[1], words[1]),
+                                   words[2], "yes" if words[3] == "1" else "no"))
+                    found += 1
+            if not found:
+                raise TableError("%s has no chain" % path)
+        written.append(write(args.out, "scan_chains.inc",
+                             "The scan chains traced in the final netlists of %s are below. An inverting chain "
+                             "shifts out the complement of what it takes in." % where,
+                             table(("Level", "Chain", "Ports", "Flops", "Inverting"), chains), source))
+
     except (TableError, OSError, ValueError) as error:
         print("integration tables: %s" % error, file=sys.stderr)
         return 1

@@ -1,0 +1,320 @@
+==================================
+Presteigne-SBE Integration Notes
+==================================
+
+The segment engine is handed to chip integration as one hardened block,
+``segment_engine``, in ASAP7 at 1.067 GHz. It contains four placements of
+the hardened partition ``multiply_tile`` around a central spine, four
+bin-store SRAMs of its own and 36 SRAMs inside the tiles. The partition is
+also handed off with its abstract, its timing views and its one constraint
+set, because all four placements are built from it. The behaviour at the
+ports of both levels is given in the Presteigne-SBE Interface
+Specification, and the floorplan, clocking and budgets are derived in the
+Presteigne-SBE Block Implementation Plan.
+
+Each table of measured figures or layout geometry below is generated from
+one hand-off by ``make integration-tables RUN=<run>``, and its introducing
+sentence names the run that built the layouts. Figures that are not in a
+generated table name their run in the text.
+
+1 Hand-off
+==========
+
+``make handoff`` collects the views below into ``build/handoff``. It takes
+them from what is built, checked and signed off, and starts no build. It
+stops when a view is missing, when the project's flat checks ran on another
+layout than the one handed off, or when a sign-off run read another layout
+or view. ``manifest.txt`` lists every file with its sha256, the commit, the
+state of the working tree, the sign-off verdicts, the static drops and the
+verdicts of the flat checks, and ``SHA256SUMS`` can be checked with
+``sha256sum -c``. The views are listed below.
+
+=================== ============================================== =========================
+Level               Views                                          Corners or modes
+=================== ============================================== =========================
+``multiply_tile``   abstract LEF                                   -
+``multiply_tile``   Liberty timing views                           SS, TT, FF
+``multiply_tile``   final netlist, GDS, routed DEF                 -
+``multiply_tile``   SPEF                                           one for SS, TT and FF
+``multiply_tile``   SDC, the one constraint set of all placements  ``func``, ``shift``
+``segment_engine``  GDS with the tile's layout merged in           -
+``segment_engine``  final netlist, routed DEF                      -
+``segment_engine``  SPEF                                           one for SS, TT and FF
+``segment_engine``  SDC                                            ``func``, ``shift``
+both levels         flat timing reports, setup and hold            SS, FF in ``func`` and
+                                                                   ``shift``, TT in ``func``
+both levels         flat check verdicts, port budget table         ``func``
+both levels         static drop of each rail, and the two levels   VDD, VSS
+                    added at each placement
+both levels         scan chains traced in the final netlists       ``shift``
+=================== ============================================== =========================
+
+The kit's extraction rules hold one process corner, so each level has one
+extracted SPEF, which serves SS, TT and FF alike. Its resistance and
+capacitance are not those of any one corner, and the manifest says so. The
+parasitics are extracted by the project's flat checks from the routed DEF
+of each level, with the tile extracted on its own and joined at its pins
+under each placement's path.
+
+The SRAMs are the kit's fake macros, which have no layout. Their cells in
+both GDS files are empty, so DRC and LVS of the block stop at their pins,
+and the chip's own SRAM layouts must be merged in their place.
+
+2 Outline and keep-outs
+=======================
+
+.. include:: tables/outline.inc
+
+The top is L-shaped. The gather engine takes the notch at the north-east
+corner. The notch has a placement blockage and an obstruction on every
+routing layer, from M1 to M9, standing 1 um inside its faces, and the top
+draws no cell, wire or strap in it. The abstract of the tile blocks M1 to M6
+over its whole outline, and the top routes over a tile on M7 only, with its
+supply on M7 to M9. Inside the top, each tile keeps a halo of 0.5 um in the
+top's supply grid, and each bin-store SRAM a halo of 1 um.
+
+3 Placements
+============
+
+The four placements are oriented so that the pin edge of each tile faces the
+spine. The west tiles are placed R0 and MX, the east tiles MY and R180, so
+the mirrored pairs share one abstract and one constraint set.
+
+.. include:: tables/placements.inc
+
+4 Pins
+======
+
+4.1 Tile
+--------
+
+All signal pins of the tile lie on its spine edge, east in its R0 frame,
+grouped by interface, with ``clk`` near the middle of the edge and ``rst_n``
+beside it. No pin lies within 4 um of a corner. The supply pins are straps
+across the whole tile, listed in section 5.
+
+.. include:: tables/tile_pins.inc
+
+4.2 Top
+-------
+
+The segment stream and the clock enter on the notch's south face, at its
+west end beside the spine. The results, reset and scan ports lie on the
+south edge below the result collector. The pins on the notch face stand
+0.096 um back from the face, inside the outline.
+
+.. include:: tables/top_pins.inc
+
+5 Power
+=======
+
+5.1 Supply and grid
+-------------------
+
+The block has one supply, VDD, and one ground, VSS, with no power domains.
+Supply enters at bump feed points on the M9 mesh, 40 um apart in each
+direction for each rail. VDD feeds lie at (20 + 40i, 20 + 40j) um and VSS
+feeds at (40 + 40i, 40 + 40j) um from the die origin, each on a strap of its
+own net, and the notch has none. The feed points are those of the top's
+sign-off configuration, and the grid of each level is described in the
+Presteigne-SBE Block Implementation Plan, section Power grid. The tile takes
+its supply on M6 straps across its whole width, which the top reaches from
+M7 straps over each tile.
+
+.. include:: tables/tile_supply.inc
+
+5.2 Drop
+--------
+
+The static drop on each rail must stay under 3% of the supply. The drops of
+the two levels add, so the 3% is shared as below.
+
+====================== ====== ====================================================
+Level                  Share  Judged by
+====================== ====== ====================================================
+``segment_engine``     2%     its sign-off, over the whole die
+``multiply_tile``      1%     its sign-off, over the tile alone
+Sum                    3%     check ``ir_levels``, tile plus top at each placement
+====================== ====== ====================================================
+
+The drops are static, with the specification's SRAM powers (2.5 mW for each
+256x64, 1.5 mW for each 128x64 and 4 mW for each 256x128 SRAM) and the
+activity of the sustained workload of the testbench for the logic. The
+workload gave 60.2 mW for each tile and 273.3 mW for the block (run 006).
+
+.. include:: tables/static_drop.inc
+
+6 Clock
+=======
+
+The block has one clock, ``clk``, at 1.067 GHz (937 ps) in operation and
+100 MHz in scan shift, with no other clock and no asynchronous input. It
+enters on the notch's south face (section 4.2). A trunk runs from the pin
+into the spine and branches to the four tiles' clock pins and to the top's
+own registers. The top balances its registers to the tiles' registers, not
+to the tiles' pins, so each tile pin is reached earlier by the latency of
+the tile's own tree. The structure is derived in the Presteigne-SBE Block
+Implementation Plan, section Clock.
+
+Insertion must stay under 595 ps and skew under 100 ps, flat across both
+levels. Both are measured over every register, clock gate and SRAM clock
+pin of both levels, in the flat sessions of the hand-off.
+
+.. include:: tables/flat_timing.inc
+
+The tile's timing views carry its tree's latency, so that the top is
+balanced without the tile's netlist. Each view is written in a session with
+one corner loaded, from the tile's functional constraints without their
+driving cells, so the clock port's driver is not counted into the arcs.
+
+.. include:: tables/view_latency.inc
+
+7 Reset
+=======
+
+``rst_n`` is synchronous and active low, and must be 0 at 16 consecutive
+rising edges of ``clk`` (``RESET_CYCLES``). A shorter reset leaves the state
+undefined. The block registers ``rst_n`` at its port, once more beside each
+tile and again at each tile's port, so the tiles enter and leave reset two
+edges after the top. The length is derived in the Presteigne-SBE Block
+Implementation Plan, section Reset, and the state that reset clears is
+given in the Presteigne-SBE Interface Specification, section Reset.
+
+The ports behave as below around a reset. Edge ``A`` is the first rising
+edge that samples ``rst_n`` = 0 and edge ``R`` the first that samples it at 1
+again.
+
+======================== =====================================================================
+Port                     In and around reset
+======================== =====================================================================
+``seg_in_ready``         0 in the cycles after edges ``A`` to ``R``, 1 from the cycle after edge
+                         ``R + 1``, so the first input beat can move at edge ``R + 2``
+``seg_in_valid``,        a beat that moves at edge ``A`` is dropped, and no beat moves while
+``seg_in_data``          ``seg_in_ready`` is 0
+``res_out_valid``        falls at edge ``A`` and stays 0 until the first result after the reset
+``res_out_ready``,       a result beat that moves at edge ``A`` is delivered, and no beat moves
+``res_out_*`` data       after it until the first result after the reset
+``dispatch_valid``       0 at each tile port while that tile is in reset
+``dispatch_credit``,     0 from the edge after the tile's port register takes ``rst_n`` = 0
+``result_valid``
+``dispatch_idle``        0 from the edge after the tile's port register takes ``rst_n`` = 0,
+                         1 from the edge after it takes ``rst_n`` = 1
+======================== =====================================================================
+
+Each segment taken before a reset is lost and gets no result, and a packet
+in progress is dropped, so the sender must restart at a packet boundary.
+Every weight and scale slot is marked empty, so weights and scales must be
+loaded again, and the length-class thresholds return to their reset values.
+
+8 Scan
+======
+
+The block has full mux-D scan. Scan flops are swapped in after the floorplan
+and stitched by location after the first global placement, so the RTL ties
+``scan_out`` low at both levels. Each tile has four chains. Each of the
+top's eight chains runs from ``scan_in[n]`` through flops of the top, then
+through two chains of one tile, and ends on a flop of the top beside
+``scan_out[n]``. Chains 0 and 1 pass ``u_tile_nw``, 2 and 3 ``u_tile_sw``, 4
+and 5 ``u_tile_ne``, and 6 and 7 ``u_tile_se``.
+
+Shift mode holds ``scan_en`` at 1 and runs ``clk`` at 100 MHz. Functional
+mode holds ``scan_en`` at 0. Every clock gate takes ``scan_en`` as its test
+enable, so every register is clocked in shift.
+
+.. include:: tables/scan_chains.inc
+
+9 Timing constraints
+====================
+
+9.1 Top
+-------
+
+The top's port budgets are the specification's. They are the delays outside
+the block, counted from the mean clock arrival at the block's registers.
+Both modes take 28 ps of setup and 8 ps of hold uncertainty, with 5% early
+and late derates on cells and nets. Setup is timed at SS (0.63 V, 100 C),
+and hold at SS and FF.
+
+==================================================== ============ ============ ============
+Ports                                                func max     func min     shift max
+==================================================== ============ ============ ============
+``seg_in_valid``, ``seg_in_data``, ``seg_in_ready``  375 ps       0            2.5 ns
+``res_out_*``                                        470 ps       0            2.5 ns
+``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``    470 ps       0            2.5 ns
+==================================================== ============ ============ ============
+
+Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output loaded with
+10 fF in both modes.
+
+9.2 Tile
+--------
+
+One constraint set serves all four placements, with no override for one of
+them. Its budgets were set once from the flat timing of both levels, and the
+budgets, their derivation and the flat figures of every port at every
+placement before and after are recorded in the Presteigne-SBE Tile Port
+Rebudget, sections 3 to 5. The block's timing is judged flat across both
+levels, and the budgets keep the tile's own sign-off no more optimistic than
+the flat timing.
+
+10 Estimates
+============
+
+The kit's SRAMs have a typical view only, for timing and for power. Every
+figure that rests on them is an estimate, as listed below.
+
+=============================================== =============================================
+Figure                                          How it rests on the SRAMs
+=============================================== =============================================
+Setup and hold slack of any path through an     the typical arcs serve every corner, with a
+SRAM, at both levels and flat                   10% derate in place of the cells' 5%
+Hold at the SRAM inputs                         50 ps of hold from the typical view
+Static drop and block power                     the specification's fixed power for each
+                                                SRAM, not a characterized figure
+DRC and LVS                                     the SRAMs have no layout and stop at their pins
+=============================================== =============================================
+
+No tile port path passes an SRAM, so the port budgets and the flat figures
+of the Presteigne-SBE Tile Port Rebudget are not estimates.
+
+11 Rebuilding the views
+=======================
+
+Each view is rebuilt by the make targets below, from a checkout and the
+installed tools. ``make signoff`` runs them all in order, with the sign-off
+of each level and the project's checks.
+
+=================================================== =====================================================
+Target                                              Builds
+=================================================== =====================================================
+``make multiply_tile-final``                        the tile from synthesis to its routed DEF and GDS
+``make multiply_tile-views``                        the tile's abstract and SS, TT and FF timing views,
+                                                    one corner a session, from the routed tile
+``make multiply_tile-views-commit``                 copies of those views in ``views/multiply_tile``,
+                                                    which the tile's sign-off compares with each rebuild
+``make segment_engine-gds``                         the top from synthesis to its GDS with the tile merged
+``make checks``                                     the flat timing, clock, drop, scan and port checks,
+                                                    with the extracted parasitics of both levels
+``make handoff``                                    the hand-off folder and its manifest (section 1)
+``make integration-tables RUN=<run>``               the generated tables of these notes
+``make rebudget-table RUN=<run>``                   the after table of the Presteigne-SBE Tile Port
+                                                    Rebudget
+=================================================== =====================================================
+
+12 Open items
+=============
+
+The items below are open at hand-off.
+
+- Figures beyond their budget in the port budget check stand in
+  ``signoff/pending``. The one of run 006, ``result_valid`` of
+  ``u_tile_sw``, is described in the Presteigne-SBE Tile Port Rebudget,
+  section 6.
+- Parasitics are extracted at one corner only (section 1).
+- DRC runs on the sign-off deck's sample of windows at each level, not on
+  every window, and stops at the SRAMs, which have no layout. In run 006 the
+  bin-store SRAMs' pins at the top showed M4 end-spacing markers in the
+  sampled windows, which the sign-off counts as pin markers of a macro without
+  layout (Run 006: both levels rebuilt with the fixes, whole sign-off,
+  section 5).
+- Every figure through an SRAM is an estimate (section 10).
