@@ -77,8 +77,9 @@ top's supply grid, and each bin-store SRAM a halo of 1 um.
 ============
 
 The four placements are oriented so that the pin edge of each tile faces the
-spine. The west tiles are placed R0 and MX, the east tiles MY and R180, so
-the mirrored pairs share one abstract and one constraint set.
+spine. The west tiles are placed R0 and MX and the east tiles MY and R180.
+All four share one abstract, one set of timing views and one constraint
+set.
 
 .. include:: tables/placements.inc
 
@@ -112,14 +113,16 @@ south edge below the result collector. The pins on the notch face stand
 -------------------
 
 The block has one supply, VDD, and one ground, VSS, with no power domains.
-Supply enters at bump feed points on the M9 mesh, 40 um apart in each
-direction for each rail. VDD feeds lie at (20 + 40i, 20 + 40j) um and VSS
-feeds at (40 + 40i, 40 + 40j) um from the die origin, each on a strap of its
-own net, and the notch has none. The feed points are those of the top's
-sign-off configuration, and the grid of each level is described in the
-Presteigne-SBE Block Implementation Plan, section Power grid. The tile takes
-its supply on M6 straps across its whole width, which the top reaches from
-M7 straps over each tile.
+Supply enters at bump feed points on the M9 mesh, each on a strap of its own
+net, with the two rails offset by half a pitch in both directions and none
+in the notch. The feed points are those of the top's sign-off configuration.
+
+.. include:: tables/bumps.inc
+
+The grid of each level is described in the Presteigne-SBE Block
+Implementation Plan, section Power grid. The tile takes its supply on M6
+straps across its whole width, which the top reaches from M7 straps over
+each tile.
 
 .. include:: tables/tile_supply.inc
 
@@ -139,8 +142,7 @@ Sum                    3%     check ``ir_levels``, tile plus top at each placeme
 
 The drops are static, with the specification's SRAM powers (2.5 mW for each
 256x64, 1.5 mW for each 128x64 and 4 mW for each 256x128 SRAM) and the
-activity of the sustained workload of the testbench for the logic. The
-workload gave 60.2 mW for each tile and 273.3 mW for the block (run 006).
+activity of the sustained workload of the testbench for the logic.
 
 .. include:: tables/static_drop.inc
 
@@ -306,10 +308,9 @@ Target                                              Builds
 
 The items below are open at hand-off.
 
-- Figures beyond their budget in the port budget check stand in
-  ``signoff/pending``. The one of run 006, ``result_valid`` of
-  ``u_tile_sw``, is described in the Presteigne-SBE Tile Port Rebudget,
-  section 6.
+- A port figure beyond its budget is marked in the after table of the
+  Presteigne-SBE Tile Port Rebudget, section 5, and stands in
+  ``signoff/pending``. Its cause is given in section 6 of that record.
 - Parasitics are extracted at one corner only (section 1).
 - DRC runs on the sign-off deck's sample of windows at each level, not on
   every window, and stops at the SRAMs, which have no layout. In run 006 the

@@ -96,7 +96,10 @@ def read_signoff(level, folder):
                       "where": match.group(4), "log": log})
     if not rails:
         raise HandoffError("%s has no drop item of any rail" % report)
-    return {"level": level, "report": report, "verdict": data.get("verdict", ""),
+    power = data.get("figures", {}).get("power_mw")
+    if not isinstance(power, (int, float)):
+        raise HandoffError("%s has no power figure" % report)
+    return {"level": level, "report": report, "verdict": data.get("verdict", ""), "power": power,
             "inputs": data.get("inputs", {}), "rails": rails, "notes": ir.get("notes", [])}
 
 
@@ -107,6 +110,7 @@ def write_drop(run, folder):
         handle.write("Static IR drop of %s, from %s (verdict %s)\n" % (run["level"], run["report"], run["verdict"]))
         for note in run["notes"]:
             handle.write("note: %s\n" % note)
+        handle.write("power: %.1f mW, the sign-off's figure of the workload\n" % run["power"])
         handle.write("\n%-5s %8s %8s %9s  %-6s %s\n" % ("Rail", "Drop %", "Limit %", "Drop mV", "Status", "Worst point"))
         for rail in run["rails"]:
             handle.write("%-5s %8.3f %8.1f %9.2f  %-6s %s\n" % (

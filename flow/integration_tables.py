@@ -6,6 +6,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
 INTERFACES = {"clk": "clock", "rst": "reset", "seg": "segment input", "res": "result output"}
@@ -383,6 +384,41 @@ def drop_rows(handoff, levels):
     return rows
 
 
+def power_rows(handoff, levels):
+    rows = []
+    for level in levels:
+        path = os.path.join(handoff, level, "static_ir.txt")
+        found = re.search(r"^power: ([0-9.]+) mW", read_text(path), re.M)
+        if not found:
+            raise TableError("%s has no power" % path)
+        rows.append((level, found.group(1)))
+    return rows
+
+
+def bump_rows(config, handoff, top):
+    """Bumps of the configuration, which must be as many as the top's drop analysis used."""
+    if not os.path.isfile(config):
+        raise TableError("%s is missing" % config)
+    with open(config, "rb") as handle:
+        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    if not sources:
+        raise TableError("%s has no power sources" % config)
+    rows = []
+    for rail in sorted(sources):
+        points = sources[rail]
+        layers = sorted(set(point[0] for point in points))
+        xs = sorted(set(point[1] for point in points))
+        ys = sorted(set(point[2] for point in points))
+        pitch = min([b - a for a, b in zip(xs, xs[1:])] + [b - a for a, b in zip(ys, ys[1:])], default=0.0)
+        rows.append((rail, ", ".join(layers), len(points), "%.1f" % pitch, span(xs), span(ys)))
+    analysed = dict(re.findall(r"(\w+) at the (\d+) points", read_text(os.path.join(handoff, top, "static_ir.txt"))))
+    for rail, _, count, _, _, _ in rows:
+        if analysed.get(rail) != str(count):
+            raise TableError("%s gives %d %s points, the drop analysis of the hand-off %s" % (
+                config, count, rail, analysed.get(rail, "none")))
+    return rows
+
+
 def level_rows(handoff):
     path = os.path.join(handoff, "ir", "ir_levels.txt")
     rows = []
@@ -415,6 +451,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--sessions", nargs="+", required=True, help="flat sessions, CORNER-MODE")
     parser.add_argument("--view-corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--power-config", required=True, help="the top's sign-off configuration, with its bumps")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -507,9 +544,19 @@ def main():
                              "sessions of %s, is below. Insertion and skew are taken over every register, "
                              "clock gate and SRAM clock pin of both levels." % where, body, source))
 
+        written.append(write(args.out, "bumps.inc",
+                             "The bump feed points of the top's sign-off configuration, on which the drops of "
+                             "%s were analysed, are below. Positions are in um from the die origin." % where,
+                             table(("Rail", "Layer", "Points", "Pitch (um)", "x (um)", "y (um)"),
+                                   bump_rows(args.power_config, args.handoff, args.top)),
+                             "%s, with the bumps of %s" % (source, args.power_config)))
+
         written.append(write(args.out, "static_drop.inc",
-                             "The static drop of each rail at each level, from the sign-off runs of %s, is below, "
-                             "in percent of the 0.7 V that the analysis holds at the sources." % where,
+                             "The power of the sustained workload in the sign-off runs of %s, which the static "
+                             "drop analysis draws, is below. A tile's figure is that of one placement." % where,
+                             table(("Level", "Power (mW)"), power_rows(args.handoff, (args.tile, args.top))) +
+                             "\nThe static drop of each rail at each level, from the same runs, is below, in "
+                             "percent of the 0.7 V that the analysis holds at the sources.\n\n" +
                              table(("Level", "Rail", "Drop", "Drop (mV)", "Share", "Worst point"),
                                    drop_rows(args.handoff, (args.tile, args.top))) +
                              "\nThe two levels added at each placement, in percent of the 0.63 V of the slow "
