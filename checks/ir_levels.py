@@ -182,8 +182,9 @@ def main():
             tile_drop = drop_of(tile_node[5], tile_supply)
 
             # The top draws each tile's current at the middle of the tile's
-            # M6 supply straps and gives one node for each tile terminal. Its
-            # drop is what the tile's pins lose before the tile's own drop.
+            # M6 supply straps, and its node file gives one node for each tile
+            # terminal, at the middle of the central strap. That drop is what
+            # the tile's pins lose before the tile's own.
             for name in args.placements:
                 x0, y0, x1, y1 = outlines[name]
                 nodes = [row for row in top_rows if row[0] == name and row[1] == rail]
