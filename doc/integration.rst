@@ -70,8 +70,8 @@ corner. The notch has a placement blockage and an obstruction on every
 routing layer, from M1 to M9, standing 1 um inside its faces, and the top
 draws no cell, wire or strap in it. The abstract of the tile blocks M1 to M6
 over its whole outline, and the top routes over a tile on M7 only, with its
-supply on M7 to M9. Inside the top, each tile keeps a halo of 0.5 um in the
-top's supply grid, and each bin-store SRAM a halo of 1 um.
+supply on M7 to M9. Inside the top, the rows of cells stop 1 um from each
+tile and SRAM, and the top's supply grid keeps 0.5 um from each tile.
 
 3 Placements
 ============
@@ -283,8 +283,9 @@ of the Presteigne-SBE Tile Port Rebudget are not estimates.
 =======================
 
 Each view is rebuilt by the make targets below, from a checkout and the
-installed tools. ``make signoff`` runs them all in order, with the sign-off
-of each level and the project's checks.
+installed tools. ``make signoff`` rebuilds both levels through their GDS and
+the tile's views, and runs the sign-off of each level and the project's
+checks. The hand-off and the tables are made after it.
 
 =================================================== =====================================================
 Target                                              Builds
