@@ -308,8 +308,8 @@ segments is free, and beats of different segments may interleave. While
 ``res_out_valid`` is 1 and ``res_out_ready`` is 0, ``res_out_valid`` and all
 result fields hold their values. No result beat is lost or repeated under any
 pattern of ``res_out_ready``. The sign bit of every BF16 channel is 0,
-because a result is never negative. The latency from a segment's last row to
-its first result beat is open (section 11).
+because a result is never negative. The latency of the result beats is given
+in section 11.
 
 6 Throughput
 ============
@@ -594,10 +594,117 @@ Slots of one group with different contents        The results of that group are 
 Reset during traffic                              Everything in flight is dropped (section 9).
 ================================================= ============================================================
 
-11 Open items
-=============
+11 Result latency
+=================
 
-The items below are not yet settled by the design as built.
+11.1 First result beat
+----------------------
 
-* The latency from a segment's last row beat to its first result beat is
-  not specified.
+The latency of a batch is counted from the rising edge at which its closing
+beat moves at ``seg_in`` to the edge at which the first result beat of the
+batch moves at ``res_out``, with ``res_out_ready`` held at 1. The closing
+beat is the last row beat of the segment that completes the batch, the
+header of that segment when its length is 0, or the flush header that closes
+a partial batch. The symbols below are used in this section.
+
+========== ================================================================
+Symbol     Meaning
+========== ================================================================
+``L``      batch length, 1 to 16 (section 3.3)
+``R``      rows of all segments of the batch, 0 to 64
+``A``      ``ARRAY_COLUMNS``, 8 as built, 4 accepted
+``C``      ``512 x L / A``, the array's time for one chunk
+========== ================================================================
+
+The engine is idle at the closing beat when no other batch is in the
+dispatch unit, a tile or the result collector, every dispatch credit is back
+and no further input beat is written to the bin store until the batch has
+been read. The latency of a batch then lies within the bounds below.
+
+========== ============================ =========================== ===========================
+Bound      Cycles                       At 8 columns                At 4 columns
+========== ============================ =========================== ===========================
+Least      ``C + 4R + 2A + 28``         ``64L + 4R + 44``           ``128L + 4R + 36``
+Most       ``C + 4R + 2A + 40``         ``64L + 4R + 56``           ``128L + 4R + 48``
+========== ============================ =========================== ===========================
+
+A batch holds one segment of ``L`` rows and at most four segments, so
+``L - 1 <= R <= 4L``, where ``R = 0`` occurs only for a batch of length-0
+segments. In ``L`` alone an idle engine answers between ``C + 4L + 2A + 24``
+and ``C + 16L + 2A + 40`` cycles after the closing beat, which is 108 to
+136 cycles at ``L = 1`` and 1,128 to 1,336 cycles at ``L = 16`` with 8
+columns.
+
+The terms come from the pipeline. The array runs channel tiles in the outer
+loop and rows in the inner loop, one input byte a cycle (section 6), so the
+channels ``0`` to ``7`` of chunk 0 are complete after ``8 / A`` channel
+tiles of ``64 x L`` cycles, which is ``C``. The dispatch unit reads the
+batch's rows from the bin store one beat a cycle, ``4R`` beats in all, and
+each beat reaches the row buffer four edges after its read (Presteigne-SBE
+Block Implementation Plan, section Dispatch pipeline). The array starts once
+the whole batch is in the row buffer. Pooling takes one cycle for each of
+the ``A`` columns. At 8 columns both quarters of chunk 0 come from one
+drain, the second four cycles after the first, and at 4 columns from two
+channel tiles, so pooling and drain take ``2A - 4`` cycles at either width.
+The rest is fixed by the registers of the design as built. The table below
+follows the first idle-engine batch of the ``lengths`` run of the
+Presteigne-SBE Top-Level Testbench (four one-row segments, ``L = 1``,
+``R = 4``, 8 columns), edge by edge.
+
+=============================================================== ==========
+Event                                                           Edge
+=============================================================== ==========
+Closing beat moves at ``seg_in``                                0
+Closing beat written to the bin store                           1
+First bin-store read of the batch                               14
+Last bin-store read, 16 beats later                             29
+Last row-buffer write                                           33
+Array started                                                   34
+Shadow accumulators loaded, 64 issue cycles and 6 stages later  104
+Pooling started                                                 105
+Drain of chunk 0 started                                        114
+Second quarter of chunk 0 taken beside the tile                 128
+Chunk 0 moves at ``res_out``                                    131
+=============================================================== ==========
+
+The time from the bin-store write of the closing beat to the first read
+depends on how many segments the dispatch unit gathers, on length-0 segments
+ahead of the first row and on whether a flush closes the batch. This is the
+variation that the 12 cycles between the two bounds allow for.
+
+Counted from the last row-buffer write of a batch whose tile has an idle
+array, the first result beat moves at ``res_out`` ``C + 2A + 18`` cycles
+later (98 cycles at ``L = 1`` and 8 columns). When the array still runs an
+earlier batch, the batch starts when that batch's last issue cycle ends, and
+the latency grows by the wait.
+
+11.2 Later beats of one result
+------------------------------
+
+With ``res_out_ready`` held at 1 from the segment's header on, chunk
+``c + 1`` of a segment moves at ``res_out`` ``C`` cycles after chunk ``c``,
+within 16 cycles either way. At 8 columns each chunk is one channel tile of
+the array, and at 4 columns two. The spread comes from the arbiter, which
+serves the four tiles and the error queue in turn, and from the tiles' waits
+for result credits.
+
+11.3 Busy engine and order
+--------------------------
+
+Beyond the idle engine the latency has no upper bound in this
+specification. A segment waits in its bin for three more segments or a
+flush, for a tile with a free credit and room in its batch record, behind
+other batches in the dispatch unit, which reads one batch at a time, behind
+earlier batches in its tile, and for every cycle in which ``res_out_ready``
+is 0. The lower bound always holds. The first result beat of every segment
+that is not an error result moves at ``res_out`` at least
+``C + 4L + 2A + 24`` cycles after the segment's own last beat, where ``L`` is
+the length of its batch.
+
+Results are not returned in the order in which segments arrive. The order
+between segments is free, both between batches and between the segment
+slots of one batch, and a segment taken later can be answered first, for
+example from another bin or another tile. Error results (section 3.6) wait
+only for the error queue and the arbiter, are not bound by this section and
+take any place in the order. Only the chunks of one segment keep their
+order, 0 to 7 (section 5).

@@ -27,6 +27,9 @@ OP_RESET_WITH_BEAT = 0x0B
 OP_END = 0x0F
 
 BEAT_HEADER = 1 << 16
+BEAT_LATENCY_MARK = 1 << 17
+BEAT_LATENCY_ROWS_LSB = 18
+BEAT_LATENCY_ROWS_MAX = 63
 
 # ---------------------------------------------------------------- header bits in use
 SEGMENT_FIELDS = 0xF | 0x1F << 8 | 0x3 << 16 | 0xFFFF << 32
@@ -97,6 +100,14 @@ class Run:
 
     def idle(self, cycles):
         self.op(OP_IDLE, cycles)
+
+    def mark_latency(self, rows):
+        """Mark the last beat written as the one that closes a batch on an
+        idle engine, with the rows of all its segments."""
+        code, argument, data = self.entries[-1]
+        if code != OP_BEAT or rows > BEAT_LATENCY_ROWS_MAX:
+            raise sbe.StimulusError("%s: latency mark on no beat, or on %d rows" % (self.name, rows))
+        self.entries[-1] = (code, argument | BEAT_LATENCY_MARK | rows << BEAT_LATENCY_ROWS_LSB, data)
 
     def wait_outstanding(self, count):
         self.op(OP_WAIT_OUTSTANDING, count)
@@ -416,6 +427,30 @@ def build_lengths(run):
         for _ in range(3):
             run.segment(low_group, 2 * low_class + 2)
         run.drain()
+
+    # Result latency on an idle engine. Each batch of group 0 is closed by the
+    # last row beat of its fourth segment, or by a flush, which the bench marks.
+    run.thresholds(0, (31, 31, 31))
+    batches = []
+    for rows in (1, 2, 5, 16):
+        lengths = [rows] + [run.random.randrange(rows + 1) for _ in range(3)]
+        run.random.shuffle(lengths)
+        batches.append(lengths)
+    batches += [[0, 0, 0, 4], [4, 0, 0, 0], [0, 0, 0, 0], [16, 16, 16, 15]]
+    for lengths in batches:
+        run.drain()
+        run.idle(40)
+        for length in lengths:
+            run.segment(0, length)
+        run.mark_latency(sum(lengths))
+    for lengths in ([0], [3], [2, 5], [0, 0, 0], [1, 0, 16]):
+        run.drain()
+        run.idle(40)
+        for length in lengths:
+            run.segment(0, length)
+        run.flush()
+        run.mark_latency(sum(lengths))
+    run.drain()
 
 
 def build_gaps(run):

@@ -15,6 +15,11 @@ module segment_engine_tb;
   localparam int FAIL_LIMIT     = 20;
   localparam int QUIET_CYCLES   = 300;
 
+  // Result latency, in cycles beyond 512 x L / ARRAY_COLUMNS + 4 x R + 2 x ARRAY_COLUMNS
+  localparam int FIRST_BEAT_MIN = 28;
+  localparam int FIRST_BEAT_MAX = 40;
+  localparam int CHUNK_SPREAD   = 16;
+
   localparam logic [7:0] OP_BEAT             = 8'h01;
   localparam logic [7:0] OP_IDLE             = 8'h02;
   localparam logic [7:0] OP_WAIT_OUTSTANDING = 8'h03;
@@ -73,6 +78,10 @@ module segment_engine_tb;
   bit           lost [];
   int           next_chunk [];
   longint       first_beat_cycle [];
+  longint       last_beat_cycle [];
+  longint       header_cycle [];
+  longint       chunk_cycle [];
+  int           segment_length [];
 
   longint       cycle            = 0;
   longint       last_progress    = 0;
@@ -101,6 +110,21 @@ module segment_engine_tb;
   longint       figure_first     = 0;
   longint       last_result      = 0;
   longint       time_mark        = 0;
+
+  // latency
+  int           latency_tighten  = 0;
+  int           payload_left     = 0;
+  int           payload_record   = -1;
+  longint       ready_low_cycle  = -1;
+  bit           mark_armed       = 1'b0;
+  longint       mark_cycle       = 0;
+  int           mark_transfers   = 0;
+  int           marks_checked    = 0;
+  int           first_checked    = 0;
+  int           first_margin     = 1 << 30;
+  int           gaps_checked     = 0;
+  int           gap_low          = 1 << 30;
+  int           gap_high         = -(1 << 30);
 
   // ---------------------------------------------------------------- reporting
   function automatic void fail(string message);
@@ -193,6 +217,10 @@ module segment_engine_tb;
     lost = new[records];
     next_chunk = new[records];
     first_beat_cycle = new[records];
+    last_beat_cycle = new[records];
+    header_cycle = new[records];
+    chunk_cycle = new[records];
+    segment_length = new[records];
     for (int r = 0; r < records; r++) begin
       int id;
       id = int'(expected[1 + RECORD_WORDS * r][15:0]);
@@ -204,6 +232,13 @@ module segment_engine_tb;
       lost[r] = 1'b0;
       next_chunk[r] = 0;
       first_beat_cycle[r] = 0;
+      last_beat_cycle[r] = 0;
+      header_cycle[r] = 0;
+      chunk_cycle[r] = 0;
+      segment_length[r] = 0;
+    end
+    if (!$value$plusargs("latency_tighten=%d", latency_tighten)) begin
+      latency_tighten = 0;
     end
     if (entries > 0) begin
       $display("run %s: %0d entries, %0d segments, limit %0d cycles, %0d array columns",
@@ -230,10 +265,41 @@ module segment_engine_tb;
     end
     r = record_of[id];
     header_sent[r] = 1'b1;
+    header_cycle[r] = cycle - 1;
+    segment_length[r] = int'(header[12:8]);
+    if (header[12:8] <= 5'd16) begin
+      payload_left = 4 * int'(header[12:8]);
+      payload_record = r;
+      if (payload_left == 0) begin
+        last_beat_cycle[r] = cycle - 1;
+      end
+    end
     outstanding++;
     if (figure_armed && !figure_started) begin
       figure_started = 1'b1;
       figure_first = cycle - 1;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- input beats
+  // The latency of a segment counts from the edge at which its last beat moves
+  // at the port. A marked beat closes a batch on an idle engine and arms the
+  // upper bound for the first result beat after it.
+  function automatic void beat_taken(logic [23:0] argument, logic [127:0] data);
+    if (argument[16]) begin
+      payload_left = 0;
+      payload_record = -1;
+      header_taken(data);
+    end else if (payload_left > 0) begin
+      payload_left--;
+      if (payload_left == 0 && payload_record >= 0) begin
+        last_beat_cycle[payload_record] = cycle - 1;
+      end
+    end
+    if (argument[17]) begin
+      mark_armed = 1'b1;
+      mark_cycle = cycle - 1;
+      mark_transfers = int'(argument[23:18]);
     end
   endfunction
 
@@ -283,9 +349,7 @@ module segment_engine_tb;
           end
           @(negedge clk);
           last_progress = cycle;
-          if (argument[16]) begin
-            header_taken(data);
-          end
+          beat_taken(argument, data);
           idle_beat();
         end
 
@@ -315,6 +379,8 @@ module segment_engine_tb;
         end
 
         OP_RESET: begin
+          payload_left = 0;
+          mark_armed = 1'b0;
           idle_beat();
           rst_n = 1'b0;
           for (int c = 0; c < int'(argument); c++) begin
@@ -336,6 +402,8 @@ module segment_engine_tb;
 
         // The beat meets edge A and must be dropped, so it is never counted as taken
         OP_RESET_WITH_BEAT: begin
+          payload_left = 0;
+          mark_armed = 1'b0;
           present_beat(data);
           rst_n = 1'b0;
           @(negedge clk);
@@ -391,6 +459,17 @@ module segment_engine_tb;
       if (header_sent[r] && !lost[r] && !info[17] && next_chunk[r] != 8) begin
         fail($sformatf("segment %04h: %0d of 8 result beats", info[15:0], next_chunk[r]));
       end
+    end
+    if (mark_armed) begin
+      fail("no result after the last marked beat");
+    end
+    if (first_checked > 0) begin
+      $display("latency %s: %0d idle-engine batches, %0d first beats, least margin %0d cycles over the lower bound",
+               run_name, marks_checked, first_checked, first_margin);
+    end
+    if (gaps_checked > 0) begin
+      $display("latency %s: %0d chunk gaps, %0d to %0d cycles from 512 x L / %0d",
+               run_name, gaps_checked, gap_low, gap_high, ARRAY_COLUMNS);
     end
     if (figure_armed) begin
       real cycles_per_row;
@@ -467,14 +546,98 @@ module segment_engine_tb;
                      id, chunk, want_error, want, res_out_error, res_out_data));
     end
 
+    check_mark(r, info, chunk);
+    if (!want_error) begin
+      check_latency(r, info, chunk);
+    end
     if (next_chunk[r] == 0) begin
       first_beat_cycle[r] = cycle;
     end
+    chunk_cycle[r] = cycle;
     next_chunk[r]++;
     if (next_chunk[r] == 8) begin
       outstanding--;
       completed++;
       check_batch_rows(r, info);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- result latency
+  // A batch of L rows whose segments hold R rows in all waits for R row
+  // transfers, then 512 x L / ARRAY_COLUMNS cycles of the array, before its
+  // first chunk can leave.
+  function automatic int first_beat_base(int rows, int transfers);
+    return 512 * rows / ARRAY_COLUMNS + 4 * transfers + 2 * ARRAY_COLUMNS;
+  endfunction
+
+  // The first beat after a marked beat is the first of the batch that the
+  // marked beat closed on an idle engine.
+  function automatic void check_mark(int r, logic [127:0] info, int chunk);
+    int rows;
+    int latency;
+    int low;
+    int high;
+
+    if (!mark_armed) begin
+      return;
+    end
+    mark_armed = 1'b0;
+    rows = int'(info[28:24]);
+    latency = int'(cycle - mark_cycle);
+    low = first_beat_base(rows, mark_transfers) + FIRST_BEAT_MIN + latency_tighten;
+    high = first_beat_base(rows, mark_transfers) + FIRST_BEAT_MAX - latency_tighten;
+    marks_checked++;
+    $display("latency %s: idle engine, L %0d, R %0d, first beat %0d cycles after the closing beat, bounds %0d to %0d",
+             run_name, rows, mark_transfers, latency, low, high);
+    if (rows == 0 || info[16] || chunk != 0 || latency < low || latency > high) begin
+      fail($sformatf("segment %04h chunk %0d: first beat %0d cycles after the beat that closed its batch of L %0d and R %0d, bounds %0d to %0d",
+                     info[15:0], chunk, latency, rows, mark_transfers, low, high));
+    end
+  endfunction
+
+  // Every first beat keeps the idle engine's least latency for the rows of
+  // its batch, which hold at least L - 1 rows in all. Where the batch is not
+  // certain, L is at least the segment's own length. With res_out_ready high
+  // since the header, each further chunk follows the one before by the
+  // array's time for one chunk, within the spread of arbitration and credits.
+  function automatic void check_latency(int r, logic [127:0] info, int chunk);
+    int rows;
+    int latency;
+    int low;
+    int high;
+    int gap;
+
+    rows = int'(info[28:24]);
+    if (rows == 0) begin
+      rows = (segment_length[r] > 1) ? segment_length[r] : 1;
+    end
+
+    if (chunk == 0) begin
+      latency = int'(cycle - last_beat_cycle[r]);
+      low = first_beat_base(rows, rows - 1) + FIRST_BEAT_MIN + latency_tighten;
+      first_checked++;
+      if (latency - low < first_margin) begin
+        first_margin = latency - low;
+      end
+      if (latency < low) begin
+        fail($sformatf("segment %04h: first beat %0d cycles after its last input beat, at least %0d for L %0d",
+                       info[15:0], latency, low, rows));
+      end
+    end else if (info[28:24] != 0 && ready_low_cycle < header_cycle[r]) begin
+      gap = int'(cycle - chunk_cycle[r]);
+      low = 512 * rows / ARRAY_COLUMNS - CHUNK_SPREAD + latency_tighten;
+      high = 512 * rows / ARRAY_COLUMNS + CHUNK_SPREAD - latency_tighten;
+      gaps_checked++;
+      if (gap - 512 * rows / ARRAY_COLUMNS < gap_low) begin
+        gap_low = gap - 512 * rows / ARRAY_COLUMNS;
+      end
+      if (gap - 512 * rows / ARRAY_COLUMNS > gap_high) begin
+        gap_high = gap - 512 * rows / ARRAY_COLUMNS;
+      end
+      if (gap < low || gap > high) begin
+        fail($sformatf("segment %04h chunk %0d: %0d cycles after chunk %0d, bounds %0d to %0d for L %0d",
+                       info[15:0], chunk, gap, chunk - 1, low, high, rows));
+      end
     end
   endfunction
 
@@ -513,6 +676,9 @@ module segment_engine_tb;
     bit in_reset;
 
     cycle <= cycle + 1;
+    if (res_out_ready !== 1'b1) begin
+      ready_low_cycle <= cycle;
+    end
 
     // From the cycle after the edge that registers rst_n low to the cycle
     // after the edge that registers it high, both handshakes are closed.
