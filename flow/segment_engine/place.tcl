@@ -25,7 +25,9 @@ proc is_inverter_or_buffer {inst} {
 }
 
 # Cells from the tile pin to its register, register last; empty where the
-# pin's net branches or reaches no register within three cells
+# pin's net branches or reaches no register within three cells. A gate
+# reached at one of its inputs, such as the AND of a synchronous reset on a
+# tile output, is passed through to its output.
 proc port_chain {iterm} {
   set chain {}
   set from  $iterm
@@ -40,11 +42,15 @@ proc port_chain {iterm} {
     if {[is_register $inst]} {
       return $chain
     }
-    if {![is_inverter_or_buffer $inst]} {
+    set outputs [lmap term [$inst getITerms] { if {[$term isOutputSignal]} { set term } else continue }]
+    if {[is_inverter_or_buffer $inst]} {
+      set from [lsearch -inline -not -exact \
+        [lmap term [$inst getITerms] { if {[[$term getMTerm] getSigType] eq "SIGNAL"} { set term } else continue }] $other]
+    } elseif {[$other isInputSignal] && [llength $outputs] == 1} {
+      set from [lindex $outputs 0]
+    } else {
       return {}
     }
-    set from [lsearch -inline -not -exact \
-      [lmap term [$inst getITerms] { if {[[$term getMTerm] getSigType] eq "SIGNAL"} { set term } else continue }] $other]
   }
   return {}
 }
@@ -75,61 +81,98 @@ foreach inst [$block getInsts] {
   dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
+# Places a chain of cells in the nearest row piece beside a tile pin that
+# has room, the first cell next to the tile
+proc hold_beside {rows_name pin_iterm chain} {
+  upvar $rows_name rows
+  set pin_box [$pin_iterm getBBox]
+  set ::pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set order [lsort -command {apply {{a b} {
+    expr {abs($a - $::pin_y) < abs($b - $::pin_y) ? -1 : (abs($a - $::pin_y) > abs($b - $::pin_y))}
+  }}} [lsort -integer [dict keys $rows]]]
+  foreach y [lrange $order 0 7] {
+    lassign [dict get $rows $y] row x step
+    set origin [[$row getBBox] xMin]
+    set site_width [[$row getSite] getWidth]
+    set width 0
+    foreach inst $chain { incr width [[$inst getMaster] getWidth] }
+
+    # Step past the taps already in the row
+    while 1 {
+      set left  [expr {$step > 0 ? $x : $x - $width}]
+      set left  [expr {$origin + (($left - $origin) / $site_width) * $site_width}]
+      set right [expr {$left + $width}]
+      set blocked 0
+      foreach span [dict get $::taps $y] {
+        lassign $span tap_left tap_right
+        if {$left < $tap_right && $right > $tap_left} {
+          set x [expr {$step > 0 ? $tap_right : $tap_left}]
+          set blocked 1
+        }
+      }
+      if {!$blocked} break
+    }
+
+    set cursor $left
+    foreach inst [expr {$step > 0 ? $chain : [lreverse $chain]}] {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $cursor $y
+      $inst setPlacementStatus FIRM
+      lappend ::held $inst
+      incr cursor [[$inst getMaster] getWidth]
+    }
+    dict set rows $y [list $row [expr {$step > 0 ? $right : $left}] $step]
+    return 1
+  }
+  return 0
+}
+
+# The gate that takes a tile's valid output into the enable of the clock
+# gate beside it, with that clock gate; empty where there is none
+proc enable_chain {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return {} }
+  foreach sink [$net getITerms] {
+    set gate [$sink getInst]
+    if {$gate eq [$iterm getInst] || [is_register $gate]} continue
+    foreach output [$gate getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "ENA" && [regexp {^ICG} [[[$load getInst] getMaster] getName]]} {
+          return [list $gate [$load getInst]]
+        }
+      }
+    }
+  }
+  return {}
+}
+
 set held {}
 foreach tile_name {u_tile_nw u_tile_sw u_tile_ne u_tile_se} {
   set tile  [$block findInst $tile_name]
   set rows  [rows_beside $tile [expr {round(2.0 * $dbu)}]]
-  set ys    [lsort -integer [dict keys $rows]]
   set moved 0
   foreach iterm [$tile getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
     set chain [port_chain $iterm]
-    if {![llength $chain]} continue
-    set pin_box [$iterm getBBox]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-
-    # Nearest row piece with room, closest to the pin first
-    set order [lsort -command {apply {{a b} {
-      expr {abs($a - $::pin_y) < abs($b - $::pin_y) ? -1 : (abs($a - $::pin_y) > abs($b - $::pin_y))}
-    }}} $ys]
-    foreach y [lrange $order 0 7] {
-      lassign [dict get $rows $y] row x step
-      set origin [[$row getBBox] xMin]
-      set site_width [[$row getSite] getWidth]
-      set width 0
-      foreach inst $chain { incr width [[$inst getMaster] getWidth] }
-
-      # Step past the taps already in the row
-      while 1 {
-        set left  [expr {$step > 0 ? $x : $x - $width}]
-        set left  [expr {$origin + (($left - $origin) / $site_width) * $site_width}]
-        set right [expr {$left + $width}]
-        set blocked 0
-        foreach span [dict get $taps $y] {
-          lassign $span tap_left tap_right
-          if {$left < $tap_right && $right > $tap_left} {
-            set x [expr {$step > 0 ? $tap_right : $tap_left}]
-            set blocked 1
-          }
-        }
-        if {!$blocked} break
-      }
-
-      # The cell nearest the pin goes next to the tile
-      set cursor $left
-      foreach inst [expr {$step > 0 ? $chain : [lreverse $chain]}] {
-        $inst setOrient [$row getOrient]
-        $inst setLocation $cursor $y
-        $inst setPlacementStatus FIRM
-        lappend held $inst
-        incr cursor [[$inst getMaster] getWidth]
-      }
-      dict set rows $y [list $row [expr {$step > 0 ? $right : $left}] $step]
-      incr moved
-      break
+    if {[llength $chain]} {
+      incr moved [hold_beside rows $iterm $chain]
     }
   }
-  puts [format "place: %s, %d port registers held beside their pins" $tile_name $moved]
+
+  # The result beat register's clock gate takes result_valid in its enable.
+  # Left to the placer, its enable gate went to the collector's queue logic
+  # and the valid wire ran there and back (524.7 ps beside u_tile_sw, run 006)
+  set gated 0
+  foreach port $gated_result_ports {
+    set iterm [$tile findITerm $port]
+    set chain [enable_chain $iterm]
+    if {![llength $chain]} {
+      error "place: no clock gate enable behind $tile_name/$port"
+    }
+    incr gated [hold_beside rows $iterm $chain]
+  }
+  puts [format "place: %s, %d port registers and %d clock gates held beside their pins" $tile_name $moved $gated]
 }
 
 # ---------------------------------------------------------------- global placement

@@ -34,6 +34,9 @@ set max_clock_layer  M7
 # ---------------------------------------------------------------- placement
 set place_density  0.55
 
+# Tile outputs that enable a clock gate at the top, held beside their pins
+set gated_result_ports {result_valid}
+
 # ---------------------------------------------------------------- clock tree
 set clock_corners     {SS FF}
 set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
