@@ -58,6 +58,20 @@ proc stitch_scan_chains {} {
     set flops [lsearch -all -inline -not -exact $flops $nearest]
   }
 
+  # The flop nearest each tile's first scan input enters that tile, so the
+  # wire across the tile edge is short and the long one stays between top flops
+  set entry {}
+  foreach {tile_name first} $::tile_chains {
+    set box [[[$block findInst $tile_name] findITerm "scan_in\[$first\]"] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest [lindex [lsort -real -index 0 [lmap flop $flops {
+      list [expr {abs([lindex $flop 1] - $pin_x) + abs([lindex $flop 2] - $pin_y)}] $flop
+    }]] 0 1]
+    lappend entry [lindex $nearest 0]
+    set flops [lsearch -all -inline -not -exact $flops $nearest]
+  }
+
   set flops [lsort -integer -decreasing -index 2 $flops]
   set total [llength $flops]
 
@@ -100,6 +114,14 @@ proc stitch_scan_chains {} {
       set previous [$output getNet]
     }
 
+    set inst [lindex $entry $chain]
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "scan_chain${chain}_entry"]
+    }
+    set previous [$output getNet]
+
     # Through the tile's two chains
     set tile  [$block findInst [lindex $::tile_chains [expr {2 * $chain}]]]
     set first [lindex $::tile_chains [expr {2 * $chain + 1}]]
@@ -133,7 +155,7 @@ proc stitch_scan_chains {} {
     lappend ties [$input getNet]
     $input disconnect
     $input connect $previous
-    puts "scan stitch: chain $chain has [llength $walk] top flops, [$tile getName] chains $first and [expr {$first + 1}], then [$terminal getName]"
+    puts "scan stitch: chain $chain has [expr {[llength $walk] + 1}] top flops, [$tile getName] chains $first and [expr {$first + 1}], then [$terminal getName]"
   }
 
   # Tie cells left without a load go
