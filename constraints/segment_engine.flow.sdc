@@ -13,3 +13,11 @@ unset_case_analysis [get_ports scan_en]
 # ever timed there. It arrives at the clock edge here, which leaves its
 # buffer tree the whole cycle and keeps repair from rebuilding it for speed.
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
+
+# The tile's budget lets result_valid change as early as the tile's mean
+# clock (min 0), but its own register and port buffer hold it 114 ps past
+# that at SS (run 007 flat timing). Since the top clocks its capture about
+# 70 ps after the tile's registers, the top must add that delay itself, so
+# the layout repairs hold through the pin with 106 ps of margin (114 ps less
+# the 8 ps hold uncertainty). Sign-off times the plain hold check.
+set_min_delay 106 -through [get_pins u_tile_*/result_valid]
