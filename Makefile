@@ -93,16 +93,24 @@ ci-early: $(BUILD)/multiply_tile/2_place.def $(BUILD)/segment_engine/synth/synth
 
 # ---------------------------------------------------------------- sign-off
 # Every level from its sources to GDS, the tile's whole run before the top's,
-# which needs it, and then the project's own checks on the final layouts
+# which needs it, and then the project's own checks on the final layouts.
+# SIGNOFF_FLAGS passes --record or --release to both whole runs.
 .PHONY: signoff signoff-tile signoff-top
 signoff:
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
 	$(MAKE) checks
+	$(MAKE) floorplan-checks
+
+# Floorplan targets of both levels on their final layouts, with the cases
+# that each check must fail
+.PHONY: floorplan-checks
+floorplan-checks: multiply_tile-check-floorplan multiply_tile-check-floorplan-cases \
+                  segment_engine-check-floorplan segment_engine-check-floorplan-cases
 
 signoff-tile: $(BUILD)/multiply_tile/6_final.gds $(BUILD)/multiply_tile/views/multiply_tile_SS.lib \
               $(BUILD)/multiply_tile/views/multiply_tile_TT.lib $(BUILD)/multiply_tile/views/multiply_tile_FF.lib
-	signoff run signoff/multiply_tile.toml --out $(SIGNOFF_OUT)/multiply_tile
+	signoff run signoff/multiply_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/multiply_tile
 
 signoff-top: $(BUILD)/segment_engine/6_final.gds
-	signoff run signoff/segment_engine.toml --out $(SIGNOFF_OUT)/segment_engine
+	signoff run signoff/segment_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/segment_engine

@@ -350,3 +350,10 @@ checks-case-scan_shift_first_flop_held: $(CHECKS_CELLS)
 	@sed -f $(CHECKS_CASES)/scan_shift_first_flop_held.sed $(CHECKS_TILE_NETLIST) > $(CHECKS_EDITED)/scan_tile.v
 	$(call checks_case,scan_shift_first_flop_held,$(MAKE) --no-print-directory check-scan-shift \
 	  CHECKS_TILE_NETLIST=$(CHECKS_EDITED)/scan_tile.v CHECKS_SCAN=$(CHECKS_EDITED)/scan)
+
+# ---------------------------------------------------------------- bench case
+# The result latency check of the top bench, run one cycle tighter, must fail
+.PHONY: checks-case-latency_bound_tightened
+checks-cases: checks-case-latency_bound_tightened
+checks-case-latency_bound_tightened:
+	bash tests/cases/bench/latency_bound_tightened.sh $(CHECKS_BUILD)/cases/latency
