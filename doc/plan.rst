@@ -14,11 +14,11 @@ Presteigne-SBE Interface Specification.
 
 The plan was written before the RTL and the layout. Its sizes, delays, powers
 and drops were derived by the arithmetic shown, and each was marked (est.).
-Run 001 (the top's first pass from placement to GDS) and run 002 (the tile's
-sizing and first pass from synthesis to GDS) have since measured some of
-them. A measured figure names its run, and the derivation that it replaces
-is kept beside it. Every other figure still carries (est.), and section 10
-names the run that will replace it.
+The runs since then have measured most of them, from the first passes of
+each level (runs 001 and 002) to the closure of both levels (run 007). A
+measured figure names its run, and the derivation that it replaces is kept
+beside it. Every other figure still carries (est.), and section 10 says
+which figures are measured and which remain estimates.
 
 1 Design
 ========
@@ -275,13 +275,14 @@ from the mean clock arrival at that placement's registers, plus 50 ps gives
 the max budget. The worst hold-side figure over SS and FF less 20 ps gives
 the min. Both are rounded out to 10 ps. The 50 ps is kept for the top's next
 routing and clock tree, and the 20 ps for the spread of early and late clock
-arrival around the mean. Flat timing showed ports that the estimate above
-did not foresee. ``dispatch_valid`` reaches ``u_tile_nw`` through about
-300 ps of buffered wire, ``result_valid`` is captured by a clock gate of the
-collector whose clock is early, and the scan chains are joined to registers
-away from the tiles. The top's registers that capture the other outputs are
-clocked up to 67.5 ps after the tile's mean at SS, so those outputs must hold
-past it and take a negative min. The budgets now in use are listed below.
+arrival around the mean. The flat timing of run 005 showed ports that the
+estimate above did not foresee. ``dispatch_valid`` reached ``u_tile_nw``
+through about 300 ps of buffered wire, ``result_valid`` was captured by a
+clock gate of the collector whose clock was early, and the scan chains were
+joined to registers away from the tiles. The top's registers that capture
+the other outputs were clocked up to 67.5 ps after the tile's mean at SS, so
+those outputs must hold past it and take a negative min. The budgets now in
+use are listed below.
 
 ===================================================================== ============ ============ ============ ============
 Ports                                                                 func max     func min     shift max    shift min
@@ -305,6 +306,23 @@ tile's constraints of each mode and its sign-off configuration carry this
 one set for all four placements. The budgets and the flat figures of every
 port at every placement, before and after the rebudget, are recorded in the
 Presteigne-SBE Tile Port Rebudget, sections 3 to 5.
+
+The rebudget of run 005 stays the one rebudget. Run 006 left one port
+beyond its budget, ``result_valid`` beside ``u_tile_sw`` at 524.7 ps against
+520 ps, and run 007 closes it at the top side. The top now holds each
+tile's result clock gate, and the gate that forms its enable, beside the
+``result_valid`` pin. The search for the register behind each tile pin
+passes through a gate reached at one of its inputs, such as the reset AND
+in front of the dispatch credit and idle registers, so those registers are
+held beside their pins too. Each tile's scan chain is entered from the top
+flop nearest its first scan input. The budget lets ``result_valid`` change
+at the tile's mean clock, while the top clocks its capture about 70 ps
+later, so the top's layout constraints repair hold through every
+``result_valid`` pin with 106 ps of margin. That is the 114 ps by which the
+tile's own register and port buffer hold the output at SS (run 007), less
+the 8 ps of hold uncertainty. Sign-off times the plain hold check. In
+run 007 every port at every placement is within its budget. The figures are
+listed in the Presteigne-SBE Tile Port Rebudget, section 5.
 
 3.5 Pipeline estimates
 ----------------------
@@ -402,27 +420,34 @@ the outline, its figures are given beside the derivation.
 The tile outline follows from the partition utilization of 52%, counted as
 cells, taps and SRAMs over the core area. The plan took the specification's
 27,000 cells, a quarter of them scan flops of about 0.36 um2 and the rest at
-about 0.075 um2. Run 002 replaced that estimate with the synthesized area.
-The derivation is below.
+about 0.075 um2. The floorplan of run 007 replaces that estimate with the
+area of the synthesized netlist, each flop counted at the area of the scan
+flop that replaces it after the floorplan. The derivation is below.
 
 ========================================== ================= =====================
 Item                                       Plan (um2)        Built (um2)
 ========================================== ================= =====================
-Standard cells                             4,000 (est.)      3,213 (run 002)
-Taps and end caps                          170 (est.)        135 (est.)
+Standard cells, with scan flops            4,000 (est.)      3,612 (run 007)
+Taps and end caps                          170 (est.)        140 (est.)
 8 x fakeram_256x64                         5,618             5,618
 1 x fakeram7_128x64                        361               361
-Total                                      10,149 (est.)     9,327
-Core at 52%                                19,518 (est.)     17,937
+Total                                      10,149 (est.)     9,731
+Core at 52%                                19,518 (est.)     18,713
 ========================================== ================= =====================
 
 The plan's core was 141.21 x 138.24 um, and the outline added one row and
-five sites on each side, for 141.75 x 138.78 um. Synthesis reports 3,082 um2
-of standard cells, and the floorplan counts 3,213 um2 in the same netlist
-(run 002). Rounded up to whole sites and rows, the core built in run 002 is
-133.97 x 134.19 um (17,978 um2), in a die of 136.13 x 136.35 um. Taps and the scan swap bring the utilization to 54.0%
-before placement (run 002). The north SRAM row below needs 123.6 um of the
-width.
+five sites on each side, for 141.75 x 138.78 um. Run 002 sized the core from
+the netlist before the scan swap, 133.97 x 134.19 um in a die of
+136.13 x 136.35 um, and the taps and the swap then brought the utilization
+to 54.0% at the floorplan (run 002), two points over the target. The
+floorplan now counts the scan flops and an estimate of the taps and end caps
+of every row before it sizes the core, and it stops when the utilization
+misses 52% by more than half a point. Rounded up to whole sites and rows,
+the core built in run 007 is 136.836 x 136.890 um (18,731 um2), in a die of
+138.996 x 139.05 um (19,327 um2). The utilization is 51.87% at the floorplan
+with the taps placed, and 54.1% on the final layout (run 007). The
+sign-off's outline limit for the tile holds its die area between 18,900 and
+19,650 um2. The north SRAM row below needs 123.6 um of the width.
 
 Inside the tile, in its R0 frame with the spine edge to the east, the
 SRAMs form two rows. Each macro has a pin channel of 8 um on its west side,
@@ -441,11 +466,14 @@ Between rows     array, sequencer, pooling unit                  141.21         
 ================ =============================================== ============== ============
 
 The north row leaves 17.6 um at the spine end and the south row 42.3 um. In
-the narrower core built in run 002 these spaces are about 10.4 um and
-35.1 um. The port registers, the output scaler and the result port lie in
-those spaces at the spine edge. The scale SRAM sits at the spine end of the north row, next to
-the output scaler it feeds. The cells fill about 31% of the area left outside
-the macros (est.), so the array has room to spread between the rows.
+the core built in run 007 these spaces are about 12.9 um and 37.6 um. The
+floorplan finds the SRAMs and the ports by query and places the rows and
+pins from the core that it has sized, so both follow the outline. The port
+registers, the output scaler and the result port lie in those spaces at the
+spine edge. The scale SRAM sits at the spine end of the north row, next to
+the output scaler it feeds. The cells fill about 31% of the area left
+outside the macros (est.), so the array has room to spread between the
+rows.
 
 The tile's signal pins all lie on its spine edge, grouped by interface, with
 ``clk`` at the middle of the edge. They use M4 and M6, the horizontal layers
@@ -476,19 +504,19 @@ The gather engine takes a notch at the north-east corner, about one tile
 column wide and a third of the die's height. The west pair of tiles sits at
 the north edge, the east pair below the notch, and the spine runs north to
 south between the columns. The die width follows from the columns below.
-The plan's figures rest on the estimated tile outline. Run 001 built the top
-against the tile's abstract of that time, 136.242 um wide, without edge
-margins, and its floorplan snapped the spine to the site grid.
+The plan's figures rest on the estimated tile outline. Run 007 built the top
+against the tile of 138.996 x 139.05 um, without edge margins, and its
+floorplan snapped the spine to the site grid.
 
 =========================================== ============ ==================
-Column                                      Plan (um)    Built (run 001)
+Column                                      Plan (um)    Built (run 007)
 =========================================== ============ ==================
 Edge margin                                 2.00         0
-``u_tile_nw``, ``u_tile_sw``                141.75       136.242
+``u_tile_nw``, ``u_tile_sw``                141.75       138.996
 Spine                                       80.00        80.028
-``u_tile_ne``, ``u_tile_se``                141.75       136.242
+``u_tile_ne``, ``u_tile_se``                141.75       138.996
 Edge margin                                 2.00         0
-Die                                         367.50       352.512
+Die                                         367.50       358.020
 =========================================== ============ ==================
 
 The height follows from the east column, with the channel between the tiles
@@ -497,56 +525,59 @@ floorplan makes it a third of the die's height. The built figures are those
 of the placed macros, snapped to the row grid.
 
 =========================================== ============ ==================
-East column, south to north                 Plan (um)    Built (run 001)
+East column, south to north                 Plan (um)    Built (run 007)
 =========================================== ============ ==================
-Edge margin                                 2.00         0.042
-``u_tile_se``                               138.78       136.350
-Channel                                     10.00        9.960
-``u_tile_ne``                               138.78       136.350
-Corridor under the notch                    15.00        15.108
-Notch                                       150.00       149.040
-Die                                         454.56       446.850
+Edge margin                                 2.00         0.030
+``u_tile_se``                               138.78       139.050
+Channel                                     10.00        10.008
+``u_tile_ne``                               138.78       139.050
+Corridor under the notch                    15.00        15.072
+Notch                                       150.00       151.740
+Die                                         454.56       454.950
 =========================================== ============ ==================
 
 The plan's die was about 367.5 x 454.6 um with a notch of about
-143.8 x 150.0 um. As built, the die is 352.512 x 446.850 um and the notch
-136.242 x 149.040 um, 33% of the height, and both channels are 9.96 um
-(run 001). The tile routed in run 002 is 136.13 um wide, and the trial of
-run 001 against it gives a die of 352.296 x 446.850 um, with the spine and
-the east column 0.108 um further west. The regions of the die as built in
-run 001 are listed below.
+143.8 x 150.0 um. As built in run 007, the die is 358.020 x 454.950 um, a
+bounding box of 162,881 um2 against the sign-off's outline limit of at most
+165,500 um2, and the notch is 138.996 x 151.740 um, 33% of the height. The
+channel is 9.960 um between the west pair and 10.008 um between the east
+pair, within the specification's 12 um. Run 001 had built a die of
+352.512 x 446.850 um around the tile of that time, 136.242 um wide. The
+regions of the die as built in run 007 are listed below. Each tile region
+is the tile's outline at its placement, and the bin store region is the
+extent of its four macros.
 
 ================== ========================= ======================== ==========================================
 Region             x (um)                    y (um)                   Contents
 ================== ========================= ======================== ==========================================
-``u_tile_nw``      0 to 136.242              310.464 to 446.814       tile, R0
-``u_tile_sw``      0 to 136.242              164.154 to 300.504       tile, MX
-``u_tile_ne``      216.270 to 352.512        146.352 to 282.702       tile, MY
-``u_tile_se``      216.270 to 352.512        0.042 to 136.392         tile, R180
-Notch              216.270 to 352.512        297.810 to 446.850       placement, routing and power blockage
-Corridor           216.270 to 352.512        282.702 to 297.810       ``seg_in`` port stage, segment wires
-North spine        136.242 to 216.270        311.472 to 446.850       bucketing unit, ``u_tile_nw`` registers
-Bin store          150.242 to 202.242        135.456 to 311.472       2 x 2 SRAMs and pin channel
-West strip         136.242 to 150.242        135.456 to 311.472       ``u_tile_sw`` registers, buses
-East strip         202.242 to 216.270        135.456 to 311.472       ``u_tile_ne`` registers, buses
-Foot               0 to 216.270              0 to 135.456, and the    dispatch unit, ``u_tile_se`` registers,
-                                             west column to 164.154   result collector, output stage, decap
+``u_tile_nw``      0 to 138.996              315.888 to 454.938       tile, R0
+``u_tile_sw``      0 to 138.996              166.878 to 305.928       tile, MX
+``u_tile_ne``      219.024 to 358.020        149.088 to 288.138       tile, MY
+``u_tile_se``      219.024 to 358.020        0.030 to 139.080         tile, R180
+Notch              219.024 to 358.020        303.210 to 454.950       placement, routing and power blockage
+Corridor           219.024 to 358.020        288.138 to 303.210       ``seg_in`` port stage, segment wires
+North spine        138.996 to 219.024        315.504 to 454.950       bucketing unit, ``u_tile_nw`` registers
+Bin store          152.996 to 204.996        139.488 to 315.504       2 x 2 SRAMs and pin channel
+West strip         138.996 to 152.996        139.488 to 315.504       ``u_tile_sw`` registers, buses
+East strip         204.996 to 219.024        139.488 to 315.504       ``u_tile_ne`` registers, buses
+Foot               0 to 219.024              0 to 139.488, and the    dispatch unit, ``u_tile_se`` registers,
+                                             west column to 166.878   result collector, output stage, decap
 ================== ========================= ======================== ==========================================
 
 The tiles are oriented so that the spine edge of each faces the spine. The west
 tiles are placed R0 and MX and the east tiles MY and R180.
 
 The corridor between the notch's south face and ``u_tile_ne`` was planned at
-15 um, with 312 tracks on M4 and 234 on M6, and is 15.108 um as built
-(run 001). The 131 segment and clock pins lie at the west end of the face,
+15 um, with 312 tracks on M4 and 234 on M6, and is 15.072 um as built
+(run 007). The 131 segment and clock pins lie at the west end of the face,
 within about 25 um of the spine, and their wires run west on M4 and M6
 through the corridor and the east strip to the bucketing unit at the north
 end of the spine's middle part. They use about 24% of the corridor's
 horizontal tracks (est.). The global route of run 001 had no overflow in the
 corridor.
 
-The area of the top outside the tiles and the notch is about 62,900 um2 as
-built (run 001), against about 66,800 um2 planned. Its cells and SRAMs take
+The area of the top outside the tiles and the notch is about 64,500 um2 as
+built (run 007), against about 66,800 um2 planned. Its cells and SRAMs take
 about 10,500 um2 of it, 4,870 um2 of cells at sign-off (run 001) and
 5,618 um2 of SRAMs. The size of the top is set by the tiles and the notch,
 not by its logic, and the foot holds decoupling cells where it has no
@@ -559,27 +590,43 @@ Four 256x128 macros in a row would need about 98 um of width with halos and
 pin channels, more than the spine allows, so they form a 2 x 2 block. The west
 column is placed MY and the east column R0, so that both columns have their
 pins on the channel between them. The block's size follows from the parts
-below. As built in run 001, the block keeps the planned size, with the
-halos given to a wider pin channel and a wider gap. The layout keeps a halo
-of 1 um around each macro outside the block.
+below. As built in run 001, the block keeps the planned width, with the
+halos given to a wider pin channel and a wider gap, and run 007 keeps that
+shape. Its macros stand at x 152.996 um (MY) and 188.276 um (R0) and at
+y 139.488 um and 231.504 um (run 007). The layout keeps a halo of 1 um
+around each macro outside the block.
 
 =============================================== ================ ================ ================ ================
 Part                                            Width, plan      Height, plan     Width, built     Height, built
 =============================================== ================ ================ ================ ================
 Two macros                                      2 x 16.72        2 x 84.0         2 x 16.72        2 x 84.0
 Pin channel between the columns                 14.56                             18.56
-Gap between the two macros of a column                           4.0                               8.0
+Gap between the two macros of a column                           4.0                               8.016
 Halo on the outer sides                         2 x 2.0          2 x 2.0          0                0
-Block                                           52.0             176.0            52.0             176.0
+Block                                           52.0             176.0            52.0             176.016
 =============================================== ================ ================ ================ ================
 
 The planned pin channel holds about 400 vertical tracks on M3 and 300 on M5
 (est.), and the built one of 18.56 um about a quarter more, against the 128
 write-data nets shared by all four macros and the 256 read nets of the two
 macros beside any point of it. The global route of run 001 had no overflow
-in the channel. M5 and M7 also pass over the
-macros. Input writes enter the channel from the north and read data leaves at
-its south end to the spine dispatch register.
+in the channel. M5 and M7 also pass over the macros. Input writes enter the
+channel from the north and read data leaves at its south end to the spine
+dispatch register.
+
+The sign-off's DRC samples of run 007 show M4.S.2 markers (M4 spacing,
+40 nm) at every signal pin of every SRAM macro at both levels. The GDS at
+these markers shows the cause. Each signal pin of the macro's abstract spans
+0 to 0.024 um from the pin edge, and the macro's own M4 supply bar on the
+same track starts at 0.048 um, which leaves a gap of 24 nm inside the
+macro's own abstract. The router's wire ends where the pin ends. No strap or
+supply via of either level lies within the pin-edge keep-out of any SRAM,
+0.35 um inside the macro and 0.05 um outside it, and the floorplan check of
+each level holds that keep-out on the final layout, with a failing case of
+a strap moved over the pins. At the top, the offset of the M5 straps places
+them between the bar ends of both store columns. With a production SRAM's
+layout in place of the kit's fake macro, these markers are the macro's own
+geometry, and they must be judged with that layout.
 
 5.4 Spine tracks
 ----------------
@@ -855,10 +902,10 @@ so far, and the run that still has to replace what remains an estimate.
 ============================================ ======================== ================================================
 Figures                                      Measured                 Still to come
 ============================================ ======================== ================================================
-Cell counts, cell area, tile utilization     run 001, run 002         none
-Tile outline, SRAM rows                      run 002                  none
+Cell counts, cell area                       run 001, run 002         none
+Tile outline, SRAM rows, tile utilization    run 007                  none
 Tile pin spread                              not yet                  a run record of the tile's pins
-Die, corridor, channels, bin store           run 001                  the top rebuilt against the routed tile
+Die, corridor, channels, bin store           run 007                  none
 Spine track use                              not yet                  global route figures of the spine
 Pipeline delays and slacks                   each level alone         flat timing across both levels
 Clock insertion and skew                     each level alone         flat timing across both levels
@@ -866,5 +913,5 @@ SRAM hold margins                            not yet                  flat hold 
 Logic power, currents, IR drop               top trial of run 001     sustained workload run on the final netlist,
                                                                       then static IR at each level
 Chain lengths and shift time                 run 001, run 002         none
-Tile port budgets                            run 005 (before)         flat figures after the rebuild
+Tile port budgets                            run 005, run 007         none
 ============================================ ======================== ================================================
