@@ -26,10 +26,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 # the straps are set to fall between the bar ends of both store columns
 set m5_offset [expr {fmod($store_west + 1.65, 5.4)}]
 
-# No VDD M8 strap may cross the south edge of u_tile_sw, where the core's
-# M7 ends: there the tiles' grid added a second M6-M7 via beside the core's
-# own and broke the V6 cut spacing
-set m8_offset 6.0
+# An M8 strap that crosses a tile's north or south edge over a core M6 strap
+# of its own net, just outside the tile, gets M6-M7 vias from the tiles'
+# grid beside the core's own, 8 nm apart, which breaks the V6 cut spacing
+# (VDD at the south edge of u_tile_nw with an offset of 6 um). With 10 um,
+# no strap within 0.5 um of a tile edge has such an M6 strap under it;
+# offsets from 8.86 to 11.15 um do the same for this outline.
+set m8_offset 10.0
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
