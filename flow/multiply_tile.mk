@@ -75,6 +75,16 @@ $(TILE_BUILD)/pictures/%.png: $(TILE_BUILD)/%.def flow/lib/picture.tcl
 .PHONY: $(TILE)-pictures
 $(TILE)-pictures: $(TILE_BUILD)/pictures/1_floorplan.png $(TILE_BUILD)/pictures/2_place.png
 
+# The small picture of the routed tile that the README shows, committed
+doc/images/$(TILE).png: $(TILE_BUILD)/6_final.def flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	@$(TILE_PICTURE_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=300 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(TILE_BUILD)/logs/6_picture.log 2>&1 || { tail $(TILE_BUILD)/logs/6_picture.log; exit 1; }
+	@echo "picture: $@"
+
+.PHONY: $(TILE)-readme-picture
+$(TILE)-readme-picture: doc/images/$(TILE).png
+
 # ---------------------------------------------------------------- floorplan and scan check
 TILE_CHECK := $(PYTHON) flow/check_floorplan.py --level tile --setup flow/$(TILE)/setup.tcl \
               --floorplan-def $(TILE_BUILD)/1_floorplan.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)

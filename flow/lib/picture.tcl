@@ -11,7 +11,11 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(PICTURE_DEF)
 
 # Supply wires would hide the cells
-save_image -width 1200 \
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
            -display_option {Nets/Power false} \
            -display_option {Nets/Ground false} \
            $::env(PICTURE_PNG)
