@@ -309,14 +309,14 @@ Target                                              Builds
 
 The items below are open at hand-off.
 
-- A port figure beyond its budget is marked in the after table of the
-  Presteigne-SBE Tile Port Rebudget, section 5, and stands in
-  ``signoff/pending``. Its cause is given in section 6 of that record.
 - Parasitics are extracted at one corner only (section 1).
 - DRC runs on the sign-off deck's sample of windows at each level, not on
-  every window, and stops at the SRAMs, which have no layout. In run 006 the
-  bin-store SRAMs' pins at the top showed M4 end-spacing markers in the
-  sampled windows, which the sign-off counts as pin markers of a macro without
-  layout (Run 006: both levels rebuilt with the fixes, whole sign-off,
-  section 5).
+  every window, and stops at the SRAMs, which have no layout. The SRAMs'
+  signal pins show M4 spacing markers in the sampled windows at both levels.
+  They stand between the macro's pin and its own supply bar, 24 nm apart in
+  the macro's abstract, and no strap or via of either level takes part
+  (Run 007: closure, tile at 52%, both levels rebuilt and signed off,
+  section 2.2). They must be judged again with the real SRAMs' layout.
+- LVS stops at the SRAMs' pins, because the macros have no layout, so
+  nothing inside a macro and no connection at its pins is compared.
 - Every figure through an SRAM is an estimate (section 10).

@@ -170,18 +170,22 @@ check of that build by ``make rebudget-table RUN=<run>``.
 
 .. include:: tables/rebudget_after.inc
 
-6 Open
-======
+6 Closure at the top side
+=========================
 
-A figure beyond its budget is named in the Beyond column above and stands in
-``signoff/pending`` under the project check ``port_budgets``. In run 006 one
-figure was beyond: ``result_valid`` of ``u_tile_sw`` spent 524.7 ps beside
-the tile against its 520 ps budget, with +212.6 ps of flat setup slack,
-because the top's rebuild on its new grid lengthened the wire to the
-collector's clock gate (Run 005: multiply_tile, port budgets rebudgeted from
-flat timing, section 5). The specification allows one rebudget, so the
-budget is not raised again. The top can move the stage that captures
-``result_valid`` to the tile's pins instead.
+In run 006 one figure was beyond its budget: ``result_valid`` of
+``u_tile_sw`` spent 524.7 ps beside the tile against its 520 ps budget, with
++212.6 ps of flat setup slack, because the top's rebuild on its new grid
+lengthened the wire to the collector's clock gate (Run 005: multiply_tile,
+port budgets rebudgeted from flat timing, section 5). The specification
+allows one rebudget, so the budget was not raised again. Run 007 closed the
+port at the top side: the top holds each tile's result clock gate and its
+enable gate beside the ``result_valid`` pin, passes port chains through a
+gate reached at its input, and enters each tile's scan chain from the
+nearest top flop (Run 007: closure, tile at 52%, both levels rebuilt and
+signed off, section 2.3). The after table above is written from run 007,
+and no port of any placement is beyond its budget. There is no
+per-placement override.
 
 Flat figures are taken in ``func`` only. In ``shift`` the 2.5 ns max lies
 far above any Outside figure of run 005, and the min follows ``func``. No

@@ -1,30 +1,30 @@
 name,figure,value
 multiply_tile,bench_array_columns,8
 multiply_tile,bench_cycles_per_batch_row,517.23
-multiply_tile,cell_area_um2,3995.05
-multiply_tile,core_area_um2,17978
-multiply_tile,die_area_um2,18561.9
+multiply_tile,cell_area_um2,4031.57
+multiply_tile,core_area_um2,18731.5
+multiply_tile,die_area_um2,19327.4
 multiply_tile,excepted_endpoints,0
 multiply_tile,exceptions,2
-multiply_tile,hold_slack_ns,0.009632
+multiply_tile,hold_slack_ns,0.009925
 multiply_tile,period_ns,0.937
-multiply_tile,power_mw,60.2123
-multiply_tile,setup_slack_ns,0.043217
+multiply_tile,power_mw,60.2923
+multiply_tile,setup_slack_ns,0.046186
 multiply_tile,synth_cells,20716
 multiply_tile,timed_endpoints,23320
-multiply_tile,wire_length_um,169849
+multiply_tile,wire_length_um,170621
 segment_engine,batch_row_cycles_ratio,1.01021
 segment_engine,bench_array_columns,8
 segment_engine,bench_cycles_per_batch_row,517.23
-segment_engine,cell_area_um2,4841.01
-segment_engine,core_area_um2,157423
-segment_engine,die_area_um2,157423
+segment_engine,cell_area_um2,4824
+segment_engine,core_area_um2,162881
+segment_engine,die_area_um2,162881
 segment_engine,excepted_endpoints,0
 segment_engine,exceptions,2
-segment_engine,hold_slack_ns,0.011903
+segment_engine,hold_slack_ns,0.012572
 segment_engine,period_ns,0.937
-segment_engine,power_mw,273.284
-segment_engine,setup_slack_ns,0.072798
+segment_engine,power_mw,273.559
+segment_engine,setup_slack_ns,0.090087
 segment_engine,synth_cells,17959
 segment_engine,timed_endpoints,33214
-segment_engine,wire_length_um,336055
+segment_engine,wire_length_um,331336
