@@ -533,16 +533,20 @@ def main():
                          "%.1f" % figures["insertion_max"], "%.1f" % (figures["insertion_max"] - figures["insertion_min"]),
                          figures["sinks"]))
             for words in figures["placement"]:
-                if mode == "func" and len(words) >= 7:
-                    placements.append((corner, words[0], words[1], words[4], words[5], words[6]))
+                if mode == "func" and len(words) >= 9:
+                    placements.append((corner, words[0], words[1], words[4], words[5], words[6],
+                                       "%.1f" % (float(words[8]) - float(words[7]))))
         body = table(("Corner", "Mode", "Setup WNS (ps)", "Hold WNS (ps)", "Insertion (ps)", "Skew (ps)", "Sinks"), flat)
         if placements:
-            body += "\nThe arrivals of each placement, in func, are below in ps.\n\n" + table(
-                ("Corner", "Placement", "Clock pin", "Earliest sink", "Latest sink", "Mean"), placements)
+            body += ("\nThe arrivals of each placement, in func, are below in ps. Inside a placement its "
+                     "clock gates count as sinks too, so the earliest sink is a clock gate, and the ungated "
+                     "skew is that of its registers and SRAM clock pins alone.\n\n") + table(
+                ("Corner", "Placement", "Clock pin", "Earliest sink", "Latest sink", "Mean", "Ungated skew"),
+                placements)
         written.append(write(args.out, "flat_timing.inc",
                              "Flat timing of both levels with extracted parasitics, from the project's flat "
-                             "sessions of %s, is below. Insertion and skew are taken over every register, "
-                             "clock gate and SRAM clock pin of both levels." % where, body, source))
+                             "sessions of %s, is below. Insertion and skew are taken over every register "
+                             "and SRAM clock pin of both levels, without the clock gates." % where, body, source))
 
         written.append(write(args.out, "bumps.inc",
                              "The bump feed points of the top's sign-off configuration, on which the drops of "
