@@ -684,72 +684,91 @@ Level              Signals        Power              Pins
 6.1 Structure
 -------------
 
-The clock enters on the notch's south face beside the segment pins, at about
-(228, 304.6). A trunk runs to the middle of the spine, in the bin store's pin
-channel at about (183.8, 227.3), and branches to the four tile clock pins and
-to the top's own sinks. Each tile's ``clk`` pin lies at the middle of its
-spine edge. The wire lengths are below.
+The clock enters on the notch's south face at x = 221.004 um on M5, beside
+the segment pins. The first plan drew a trunk by hand from there to the
+middle of the spine, with a branch to each tile clock pin padded to the
+longest branch. The top is built instead with one tree of the clock tree
+builder from the port, over the top's registers and clock gates and the four
+tile clock pins. Each tile pin is a sink whose timing view carries the
+tile's own tree as clock tree path arcs (about 212 to 266 ps at SS), so the
+builder reaches the tile pins that much earlier than the top's registers.
+The hand trunk would have balanced the four tile pins against each other,
+while the targets count insertion and skew flat at the registers of both
+levels, which the one tree balances directly. With that tree the four tile
+clock pins lie within 4.4 ps of each other at SS (section 6.3), so no branch
+needs padding.
 
-================== ====================== ============= ============= ============
-Tile               Clock pin (um)         Trunk (um)    Branch (um)   Total (um)
-================== ====================== ============= ============= ============
-``u_tile_nw``      (143.75, 383.17)       121           196           317
-``u_tile_sw``      (143.75, 234.39)       121           47            168
-``u_tile_ne``      (223.75, 220.17)       121           47            168
-``u_tile_se``      (223.75, 71.39)        121           196           317
-================== ====================== ============= ============= ============
+The four bin-store SRAMs are taken off the clock while the tree is built,
+because the builder would otherwise put them on the tile pins' early
+branch. Each SRAM clock pin then gets a buffer of its own beside the pin,
+fed from the net one level above the register leaf nearest the pin, so the
+SRAM is clocked with the registers that drive its inputs. Each tile's
+``clk`` pin lies at the middle of its spine edge. The tree of run 007 has
+401 buffers over 7,580 sinks in 10 levels, on M4 to M7. The positions of the
+tile clock pins are given in the Presteigne-SBE Integration Notes, section
+Placements.
 
-The short branches to ``u_tile_sw`` and ``u_tile_ne`` are padded to the
-delay of the long ones. The top's own registers are balanced to the insertion
-of the tile registers, not to the tile pins, because both levels count in one
-flat skew. The coordinates above are the plan's. The layout of run 001 moves
-them by the differences of section 5.2.
+The flat arrivals at each tile's clock pin and over the sinks inside each
+placement are below, in ps, at SS and FF in ``func`` (run 007). Inside a
+placement the clock gates count as sinks, so the earliest sink is a clock
+gate, and the ungated skew is that of the registers and SRAM clock pins.
+
+======= ========= ========= ============= =========== ===== ============
+Corner  Placement Clock pin Earliest sink Latest sink Mean  Ungated skew
+======= ========= ========= ============= =========== ===== ============
+SS      u_tile_nw 198.7     322.5         412.0       402.6 20.2
+SS      u_tile_sw 195.7     320.8         410.3       401.0 20.1
+SS      u_tile_ne 197.4     322.6         412.0       402.7 20.1
+SS      u_tile_se 194.3     317.9         407.4       398.0 20.2
+FF      u_tile_nw 114.0     179.8         230.3       223.4 15.2
+FF      u_tile_sw 106.2     172.5         223.0       216.1 15.2
+FF      u_tile_ne 107.0     173.3         223.7       216.9 15.1
+FF      u_tile_se 109.2     174.9         225.4       218.5 15.2
+======= ========= ========= ============= =========== ===== ============
 
 6.2 Insertion
 -------------
 
 The insertion from ``clk`` to any register must stay under 595 ps at all
-corners, flat across both levels. The plan divides it as below.
+corners, flat across both levels. The plan divides it as below. The built
+figures are flat at SS in run 007.
 
 =================================================== ============== ==========================
 Part                                                Plan           Built, SS
 =================================================== ============== ==========================
-Top, ``clk`` port to a tile clock pin               300 ps         164 to 192 ps (run 001)
-Tile, clock pin to any of its registers             250 ps         195 to 230 ps (est.)
-Total                                               550 ps (est.)  426 ps (est.)
-Margin to 595 ps                                    45 ps (est.)   169 ps (est.)
+Top, ``clk`` port to a tile clock pin               300 ps         194.3 to 198.7 ps
+Tile, clock pin to any of its registers             250 ps         at most 213.3 ps
+Total, latest sink of both levels                   550 ps (est.)  430.9 ps
+Margin to 595 ps                                    45 ps (est.)   164.1 ps
 =================================================== ============== ==========================
 
 The top's 300 ps was planned for about 320 um of trunk and branch with eight
 to ten buffer stages. The tile's 250 ps was planned for a tree of about
-6,800 flops and 9 SRAM clock pins. The tile as built holds 5,441 registers
-in a core of 133.97 x 134.19 um, and its own clock tree has 239 to 258 ps of
-latency (run 002). The tile's timing views give 195 to 230 ps at the slew
-that the tile pins see in the top. The flat total of 426 ps is the latest
-sink of run 001, from the extracted arrival at each tile pin plus the tree
-latency of the views, without derates. It stays an estimate until flat
-timing with the tile's netlist and parasitics.
+6,800 flops and 9 SRAM clock pins. The tile as built holds 5,441 registers,
+and its own tree reaches them in 213.3 ps or less from its pin at SS. The
+latest sink of both levels is a register of the top's dispatch unit, at
+430.9 ps. At FF the insertion is 230.3 ps.
 
 6.3 Skew
 --------
 
 The skew must stay under 100 ps flat across both levels. The four tiles
 contain the same tree, so their inner skew is equal, and the difference
-between them comes from the top's branches. The plan shares the skew as
-below.
+between them comes from the top's tree. The plan shares the skew as below.
+The built figures are flat at SS in run 007.
 
 =================================================== ============== ==========================
 Part                                                Plan           Built, SS
 =================================================== ============== ==========================
-Inside one tile                                     50 ps          19 ps (run 002)
-Between tile clock pins, after padding              25 ps          28 ps (run 001)
-Top registers against tile registers                15 ps          not measured
-Total                                               90 ps (est.)   68 ps (est.)
+Inside one tile, registers and SRAM clock pins      50 ps          20.2 ps
+Between tile clock pins                             25 ps          4.4 ps
+Top registers against tile registers                15 ps          rest of the total
+Total, registers and SRAM clock pins of both levels 90 ps (est.)   44.0 ps
 =================================================== ============== ==========================
 
-The flat total of 68 ps is the spread of all sinks in run 001, taken as for
-the insertion above. The top's own registers have 46 ps of skew at sign-off
-(run 001).
+The total is taken over the 29,420 registers and SRAM clock pins of both
+levels, without the clock gates, whose clock pins lie ahead of their
+registers. At FF it is 22.5 ps.
 
 The registers on both sides of a tile port are balanced to the common
 insertion like all other registers, so their arrivals stay close to the
@@ -843,12 +862,23 @@ Tile            1%        7 mV            1 mV (est.)
 Sum             3%        21 mV           6 mV (est.)
 =============== ========= =============== ================
 
-The sustained workload gave 60.2 mW for each tile and 273 mW for the block
-(run 006), above the estimates in the table. With that load the first top
-grid dropped 4.30% on VDD and 4.40% on VSS (run 003), and the grid as built
-drops 1.33% and 1.20% (run 004), within the top's share of 2%. The tile's
-own drop passes its 1% in its sign-off (run 006). The estimates above are
-kept to show the derivation.
+The sustained workload gave 60.3 mW for each tile and 273.6 mW for the block
+(run 007), above the estimates in the table. With that load the first top
+grid dropped 4.30% on VDD and 4.40% on VSS (run 003). The drops of run 007
+are below, from each level's sign-off at 0.70 V. The sum is taken by the
+project's level check at each placement, the tile's own drop at its current
+plus the top's drop at that placement, in percent of 0.63 V, the lowest
+supply of the corners.
+
+=============== =================== =================== ===================
+Rail            Tile                Top                 Sum, worst tile
+=============== =================== =================== ===================
+VDD             3.62 mV, 0.52%      8.58 mV, 1.23%      1.94% at u_tile_nw
+VSS             3.84 mV, 0.55%      8.63 mV, 1.23%      1.98% at u_tile_se
+Limit           1%                  2%                  3%
+=============== =================== =================== ===================
+
+The estimates above are kept to show the derivation.
 
 8 Test
 ======
@@ -896,22 +926,22 @@ and of the Presteigne-SBE Interface Specification.
 10 Status of the figures
 ========================
 
-The table below lists each group of figures, the runs that have measured it
-so far, and the run that still has to replace what remains an estimate.
+The table below lists each group of figures and the run that measured it
+last. Figures through an SRAM rest on the typical-only SRAM views and stay
+estimates.
 
-============================================ ======================== ================================================
-Figures                                      Measured                 Still to come
-============================================ ======================== ================================================
-Cell counts, cell area                       run 001, run 002         none
-Tile outline, SRAM rows, tile utilization    run 007                  none
-Tile pin spread                              not yet                  a run record of the tile's pins
-Die, corridor, channels, bin store           run 007                  none
-Spine track use                              not yet                  global route figures of the spine
-Pipeline delays and slacks                   each level alone         flat timing across both levels
-Clock insertion and skew                     each level alone         flat timing across both levels
-SRAM hold margins                            not yet                  flat hold at FF after the clock tree
-Logic power, currents, IR drop               top trial of run 001     sustained workload run on the final netlist,
-                                                                      then static IR at each level
-Chain lengths and shift time                 run 001, run 002         none
-Tile port budgets                            run 005, run 007         none
-============================================ ======================== ================================================
+============================================ ========================== ================================================
+Figures                                      Measured                   Still to come
+============================================ ========================== ================================================
+Cell counts, cell area                       run 001, run 002, run 007  none
+Tile outline, SRAM rows, tile utilization    run 007                    none
+Tile pin spread                              run 007                    none
+Die, corridor, channels, bin store           run 007                    none
+Spine track use                              not measured               global route figures of the spine
+Pipeline delays and slacks                   run 007, flat              none
+Clock insertion and skew                     run 007, flat              none
+SRAM hold margins                            run 007, flat at FF        SRAM views at the FF corner
+Logic power, currents, IR drop               run 007                    SRAM power views beyond typical
+Chain lengths and shift time                 run 001, run 002, run 007  none
+Tile port budgets                            run 005, run 007           none
+============================================ ========================== ================================================
