@@ -26,6 +26,12 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 006    multiply_tile   59de7b5   sign-off (whole)   +43.2     0         +9.6       0         0      18,562 die
 006    segment_engine  59de7b5   sign-off (whole)   +72.8     0         +11.9      --        0      157,423 die
 006    both, flat      59de7b5   own checks         +46.0     0         +10.3      --        --     --
+007    multiply_tile   0a6f531   sign-off (whole)   +46.2     0         +9.9       0         0      19,327 die
+007    segment_engine  0a6f531   sign-off (fails)   +93.1     0         +12.5      --        182    162,880 die
+007    segment_engine  ff364b3   final (flow)       +89.0     0         +12.8      --        0      162,881 die
+007    multiply_tile   c2a7c5e   sign-off (whole)   +46.2     0         +9.9       0         0      19,327 die
+007    segment_engine  c2a7c5e   sign-off (whole)   +90.1     0         +12.6      --        0      162,881 die
+007    both, flat      c2a7c5e   own checks         +48.5     0         +10.1      --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -43,6 +49,9 @@ The records below stand beside this table, one for each run.
 - Run 005: multiply_tile, rebudget of the port constraints from flat timing.
 - Run 006: both levels rebuilt with the fixes of runs 003 to 005, with a
   whole sign-off of each level and the project's own checks.
+- Run 007: closure, with the tile at 52% utilization, the SRAM pin
+  keep-outs held at both levels, the port budgets closed at the top side,
+  and both levels rebuilt and signed off with ``--record`` on one commit.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.
