@@ -28,15 +28,16 @@ which figures are measured and which remain estimates.
 
 The design has two levels and 40 SRAMs, as listed below. The planned cell
 counts are the specification's. The synthesized counts are standard cells of
-each level's own netlist, SRAMs and the tiles apart.
+each level's own netlist, SRAMs and the tiles apart, and the placed counts
+add the taps, the clock tree and the buffers of timing repair (run 007).
 
-==================== ========= ============= ====================== =========== ==================================
-Level                Instances Planned cells Synthesized cells      Registers   SRAMs
-==================== ========= ============= ====================== =========== ==================================
-``segment_engine``   1         14,000        17,890 (run 001)       7,592       4 x fakeram_256x128
-``multiply_tile``    4         27,000        20,697 (run 002)       5,441       8 x fakeram_256x64, 1 x fakeram7_128x64
-Total                          122,000       100,678                29,356      40
-==================== ========= ============= ====================== =========== ==================================
+==================== ========= ============= ============= ============ =========== ==================================
+Level                Instances Planned cells Synthesized   Placed       Registers   SRAMs
+==================== ========= ============= ============= ============ =========== ==================================
+``segment_engine``   1         14,000        17,959        28,458       7,576       4 x fakeram_256x128
+``multiply_tile``    4         27,000        20,716        24,897       5,441       8 x fakeram_256x64, 1 x fakeram7_128x64
+Total                          122,000       100,823       128,046      29,340      40
+==================== ========= ============= ============= ============ =========== ==================================
 
 The sizing parameter ``ARRAY_COLUMNS`` is set once in the package and is never
 overridden at an instance. Run 002 set it to 8, which comes nearest the

@@ -11,54 +11,99 @@ hierarchy: the top `segment_engine` (input port, bucketing unit, 2 x 2 bin
 store, dispatch, result collector) holds four placements of one hardened
 partition `multiply_tile` around a central spine, with 40 SRAMs in all.
 
-![Routed top level: four tiles around the spine, the notch at the north-east](doc/images/segment_engine.png)
+<img src="doc/images/segment_engine.png" alt="Routed top: four tiles around the spine, the notch at the north-east" width="320">
 
-The picture is the routed top, drawn by
-`make segment_engine-readme-picture`.
+The picture is the routed top of run 007, drawn by
+`make segment_engine-readme-picture`. The routed tile of the same run,
+drawn by `make multiply_tile-readme-picture`, is
+`doc/images/multiply_tile.png`.
 
 ## Targets and results
 
 The table gives each target of the block implementation specification
-against the figure measured, with the run that measured it. Runs are
-described in `runs/`. All figures come from run 006 on commit 59de7b5 unless
-the row says otherwise. Figures that rest on the SRAMs' typical-only timing
-and power views are estimates.
+against the figure measured. Every figure comes from run 007, the whole
+sign-off of both levels with `--record` and the project's own checks on
+commit c2a7c5e (the design of commit ff364b3 with the layout pictures
+added), unless the row names another run. Runs are described in `runs/`.
+Figures that rest on the SRAMs' typical-only timing and power views are
+estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Setup and hold flat across both levels, extracted | >= 0 | setup +46.0 ps (SS), hold +10.3 ps (FF) | 006, check `flat_timing` |
-| Setup and hold, tile alone, every mode and corner | >= 0 | +43.2 ps, +9.6 ps | 006, tile sign-off |
-| Setup and hold, top on the tile's views | >= 0 | +72.8 ps, +11.9 ps | 006, top sign-off |
-| Clock insertion flat through the hierarchy | < 595 ps | 443.2 ps (SS), 236.4 ps (FF) | 006, check `clock_tree` |
-| Clock skew flat through the hierarchy | < 100 ps | 57.8 ps (SS), 29.7 ps (FF) | 006, check `clock_tree` |
-| SLVT share of cells | <= 28% | tile 6.7%, top 8.2%, assembled 7.0% | 006, check `vt_mix` |
-| Static IR drop, tile | <= 1% | passes | 006, tile sign-off |
-| Static IR drop, top (its share of the 3%) | <= 2% | 1.33% VDD, 1.20% VSS | 004 |
-| Partition utilization | 52% | 56.2% routed (54.0% before placement) | 006, check `utilization` |
-| Channels between partitions | <= 12 um | 9.96 um | 001 |
-| Sustained throughput, cycles per batch row x columns / 4096 | <= 1.05 | 1.010 (517.23 cycles at 8 columns) | 006, bench workload |
-| Dispatch, bin-store read to row-buffer write | <= 5 cycles | held by RTL assertions, bench passes | 006, bench |
-| Class lookup and bin-count update | next cycle | held by RTL assertions, bench passes | 006, bench |
-| Rebudget of the tile's ports from flat timing | one, recorded | made, budgets and slack before and after | 005 |
-| Tile size at first synthesis (planned 27,000) | estimate | 20,697 cells at 8 columns | 002 |
-| Top's own logic (planned 14,000) | <= 28,000 | 17,959 cells | 006 |
+| Setup and hold flat across both levels, extracted | >= 0 | setup +48.5 ps (SS), hold +10.1 ps (FF) | `flat_timing` |
+| Setup and hold, tile alone, every mode and corner | >= 0 | +46.2 ps, +9.9 ps | tile sign-off |
+| Setup and hold, top on the tile's views | >= 0 | +90.1 ps, +12.6 ps | top sign-off |
+| Clock insertion flat through the hierarchy | < 595 ps | 430.9 ps (SS), 230.3 ps (FF) | `clock_tree` |
+| Clock skew flat through the hierarchy | < 100 ps | 44.0 ps (SS), 22.5 ps (FF) | `clock_tree` |
+| Arrival at the four tile clock pins | recorded | 194.3 to 198.7 ps (SS), 106.2 to 114.0 ps (FF) | `clock_tree` |
+| SLVT share of cells | <= 28% | tile 6.2%, top 5.9%, assembled 6.1% | `vt_mix` |
+| Static IR drop, tile (its share) | <= 1% | VDD 0.52%, VSS 0.55% | tile sign-off |
+| Static IR drop, top (its share) | <= 2% | VDD 1.23%, VSS 1.23% | top sign-off |
+| Static IR drop, tile and top summed at each placement | <= 3% per rail | VDD 1.94% (`u_tile_nw`), VSS 1.98% (`u_tile_se`), of 0.63 V | `ir_levels` |
+| Partition utilization | 52% | 51.87% at the floorplan, 54.1% routed | `utilization` |
+| Tile outline (locked goal) | 18,900 to 19,650 um2 | 19,327 um2, 138.996 x 139.05 um | tile sign-off |
+| Top bounding box (locked goal) | <= 165,500 um2 | 162,881 um2, 358.020 x 454.950 um | top sign-off |
+| Channels between partitions | <= 12 um | 9.960 and 10.008 um | floorplan check |
+| Sustained throughput, cycles per batch row x columns / 4096 | <= 1.05 | 1.010 (517.23 cycles at 8 columns) | bench workload |
+| Dispatch, bin-store read to row-buffer write | <= 5 cycles | held by RTL assertions, bench passes | bench |
+| Class lookup and bin-count update | next cycle | held by RTL assertions, bench passes | bench |
+| Rebudget of the tile's ports from flat timing | one, recorded | one (run 005); 0 of 56 port figures beyond their budgets at the 4 placements | `port_budgets` |
+| Cells placed, assembled design (estimate about 122,000) | estimate | 128,046 placed, 100,823 synthesized | `vt_mix`, sign-off |
+| SRAMs placed | 40 | 40 (9 in each tile, 4 in the bin store) | sign-off |
+| Power, sustained workload at TT | none | tile 60.3 mW, block 273.6 mW (est.) | sign-off |
+
+The specification's cell estimate planned a tile of 27,000 cells and a top
+of 14,000. The tile as built has 8 array columns, the planned width, and
+22-bit accumulators, which hold the INT32 sum of 64 products exactly. It
+synthesizes to 20,716 cells and places 24,897 with taps, clock tree and
+repair buffers. The top synthesizes to 17,959 cells and places 28,458. The
+plan derives both counts (Presteigne-SBE Block Implementation Plan, section
+Levels).
 
 ## Status
 
-Both levels were rebuilt from their sources, and both give SIGNOFF PASS:
-the tile `multiply_tile` on its own and the top `segment_engine` with the
-tile's run found by its `levels` check (run 006, commit 59de7b5). The one
-project figure still open is a port budget: `result_valid` of `u_tile_sw`
-spends 524.7 ps beside the tile against its 520 ps budget, with +212.6 ps
-of flat slack. It stands in `signoff/pending`. The SRAMs' timing and power
-views are typical only, so every figure through them is an estimate.
+Both levels give SIGNOFF PASS on commit c2a7c5e (run 007): the tile
+`multiply_tile` on its own and the top `segment_engine` with the tile's run
+found by its `levels` check, each meeting its locked die-area goal. Every
+project check passes on the final layouts of that commit: flat timing at SS
+and FF in `func` and `shift` with each placement's parasitics, clock
+insertion and skew, the SLVT share, the utilization, the four-state reset
+run, the scan shift, the port budgets, the summed static drop and the
+floorplan checks of both levels. `signoff/pending` lists nothing.
+
+Not checked, or checked only in part:
+
+- DRC runs on the sign-off deck's sample of windows (the tile 40 of 196,
+  the top 332 of 1,656), not on every window.
+- The SRAMs are the kit's fake macros, with no layout, so DRC and LVS stop
+  at their pins. M4 spacing markers between each SRAM pin and the macro's
+  own supply bar stand in the macro's abstract and must be judged with the
+  real SRAMs.
+- The SRAMs' timing and power views are typical only, so every path through
+  an SRAM, the power and the drops are estimates.
+- Parasitics are extracted at one corner.
+- Five mutants survive the last mutant runs, three at the top and two in
+  the tile. Each is named in `tb/README.rst`, section 8, with the reason it
+  cannot change an output. The reasons rest on reading the RTL, not on a
+  proof.
 
 RTL freeze is declared at commit f6d8112, after the first whole sign-off of
 both levels. From there on an RTL change needs a reason from a report, a
 review or a failing test, named in its commit. The only change since,
-commit 59de7b5, touches assertions alone, after the top's gate-level runs
-failed from random starts. Coverage (99.7% of lines, 99.3% of branches)
-runs in CI from the freeze on.
+commit 59de7b5, touches assertions alone.
+
+## Hand-off
+
+`make handoff` collects every hand-off view into `build/handoff/` with a
+manifest of each file, its checksum and the commit: for the tile its
+abstract, its Liberty views at SS, TT and FF, netlist, SPEF at each corner,
+GDS and the SDC of each mode, the one constraint set of all four
+placements; for the top its assembled GDS with the tile merged, netlist,
+SPEF and SDC; and the flat timing reports and the drop of each rail at both
+levels. The tile's abstract and Liberty views are also committed in
+`views/multiply_tile/`, and the tile's sign-off holds them equal to the
+views just built. The integration notes (`doc/integration.rst`) and the
+rebudget record (`doc/rebudget.rst`) go with them.
 
 ## Using the repository
 
@@ -71,8 +116,11 @@ both levels, takes the tile through placement with its floorplan, scan and
 constraint checks and proves the placed netlist equal to the RTL, and runs the
 early constraint check of both levels. `make signoff` rebuilds both levels from
 the sources to GDS, runs the whole sign-off of the tile and then of the top,
-and runs the project's own checks (`make checks`). It runs outside CI and
-takes about half an hour.
+and runs the project's own checks (`make checks`) and the floorplan checks of
+both levels on the final layouts. `make signoff SIGNOFF_FLAGS=--record`
+renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release
+bars. It runs outside CI and took 42 minutes in run 007. `make handoff` then
+collects the hand-off views.
 
 The project needs the installed sign-off command `signoff`, which judges every
 level, and the tools named in `tools/README.rst`, which also says which tool
@@ -86,9 +134,10 @@ runs each step. `build/` is a link to a folder outside the checkout.
 | `tb/` | self-checking top-level testbench and its generated vectors |
 | `constraints/` | constraints of both levels by mode (`func`, `shift`) |
 | `flow/` | layout scripts and make rules of each level, and the Tcl flow library |
-| `checks/` | the project's own checks: flat timing, clock tree, threshold mix, utilization, four-state run, scan shift |
+| `checks/` | the project's own checks: flat timing, clock tree, threshold mix, utilization, four-state run, scan shift, port budgets, summed drop |
 | `signoff/` | sign-off configurations, locked limits and the open items |
-| `doc/` | the plan, the interface specification and the design review |
+| `doc/` | the plan, the interface specification, the design review, the integration notes and the rebudget record |
+| `views/` | the tile's committed abstract and Liberty views |
 | `runs/` | the run table and the records of each run that decided something |
 | `tests/` | inputs that the project's own checks must fail on |
 | `tools/` | the tools' make include, synthesis script and hooks |
