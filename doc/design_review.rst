@@ -76,9 +76,9 @@ DR-8   The array's clock gate closed at the     medium   Every functional clock-
        reset.
 DR-9   With u_tile_ne directly under the        high     The east pair sits 15 um below the       top floorplan and global route,
        notch's south face, the 131 segment and           notch. The segment pins and clk lie at   with no overflow in the corridor.
-       clock nets had a strip of 0 to 4 um to            the west end of the face, next to the    Run 001 had none, with a corridor
-       reach the spine, needing about 97% of             spine. The die grows to about 368 x 455  of 15.108 um and a die of
-       its tracks.                                       um.                                      352.512 x 446.850 um.
+       clock nets had a strip of 0 to 4 um to            the west end of the face, next to the    Run 007 had none, with a corridor
+       reach the spine, needing about 97% of             spine. The die grows to about 368 x 455  of 15.072 um and a die of
+       its tracks.                                       um.                                      358.020 x 454.950 um.
 DR-10  Four bin-store SRAMs in a row need about medium   The bin store is a 2 x 2 block of 52 x   top floorplan and placement, with
        98 um of width with halos and pin                 176 um in the middle of an 80 um spine.  legal macros and no overflow.
        channels, against a spine of 75 um.               The buses and the registers of the       Run 001 placed the block at
@@ -109,9 +109,8 @@ The review also recomputed the tile area at 52% utilization, the tile's SRAM
 rows, the die against the notch and the channels, the tile pin count, the
 spine's vertical tracks, every stated pipeline at 937 ps, the clock insertion
 against 595 ps, the IR drop against the shares of 2% and 1%, and the hold to
-be added at the SRAM inputs at FF. It found no miss. These figures rest on
-estimates and are checked again at the first placement of each level. Run
-001 and run 002 have since placed and routed each level alone, and the
-figures that they measured are given in the Presteigne-SBE Block
-Implementation Plan with their runs. Flat timing across both levels has not
-been run yet.
+be added at the SRAM inputs at FF. It found no miss. These figures rested on
+estimates. Run 007 measured them on the final layouts of both levels, with
+flat timing, clock insertion, skew and the summed drop across both levels,
+and the figures are given in the Presteigne-SBE Block Implementation Plan
+with their runs.

@@ -30,7 +30,7 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 007    segment_engine  0a6f531   sign-off (fails)   +93.1     0         +12.5      --        182    162,880 die
 007    segment_engine  ff364b3   final (flow)       +89.0     0         +12.8      --        0      162,881 die
 007    multiply_tile   c2a7c5e   sign-off (whole)   +46.2     0         +9.9       0         0      19,327 die
-007    segment_engine  c2a7c5e   sign-off (whole)   +90.1     0         +12.6      --        0      162,881 die
+007    segment_engine  c2a7c5e   sign-off (whole)   +90.1     0         +12.6      0         0      162,881 die
 007    both, flat      c2a7c5e   own checks         +48.5     0         +10.1      --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
