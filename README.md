@@ -83,9 +83,10 @@ Not checked, or checked only in part:
   an SRAM, the power and the drops are estimates.
 - Parasitics are extracted at one corner.
 - Five mutants survive the last mutant runs, three at the top and two in
-  the tile. Each is named in `tb/README.rst`, section 8, with the reason it
-  cannot change an output. The reasons rest on reading the RTL, not on a
-  proof.
+  the tile, and a sixth survives the tile's release run, which counts only
+  the top's bench (the tile bench catches it). Each is named in
+  `tb/README.rst`, section 8, with the reason it cannot change an output of
+  the top. The reasons rest on reading the RTL, not on a proof.
 
 RTL freeze is declared at commit f6d8112, after the first whole sign-off of
 both levels. From there on an RTL change needs a reason from a report, a
