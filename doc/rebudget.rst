@@ -183,8 +183,9 @@ port at the top side: the top holds each tile's result clock gate and its
 enable gate beside the ``result_valid`` pin, passes port chains through a
 gate reached at its input, and enters each tile's scan chain from the
 nearest top flop (Run 007: closure, tile at 52%, both levels rebuilt and
-signed off, section 2.3). The after table above is written from run 007,
-and no port of any placement is beyond its budget. There is no
+signed off, section 2.3). The after table above is written from the
+release run 008, whose figures equal those of run 007, and no port of any
+placement is beyond its budget. There is no
 per-placement override.
 
 Flat figures are taken in ``func`` only. In ``shift`` the 2.5 ns max lies

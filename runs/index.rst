@@ -32,6 +32,9 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 007    multiply_tile   c2a7c5e   sign-off (whole)   +46.2     0         +9.9       0         0      19,327 die
 007    segment_engine  c2a7c5e   sign-off (whole)   +90.1     0         +12.6      0         0      162,881 die
 007    both, flat      c2a7c5e   own checks         +48.5     0         +10.1      --        --     --
+008    multiply_tile   703d1b5   release (whole)    +46.2     0         +9.9       0         0      19,327 die
+008    segment_engine  703d1b5   release (whole)    +90.1     0         +12.6      0         0      162,881 die
+008    both, flat      703d1b5   own checks         +48.5     0         +10.1      --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -52,6 +55,8 @@ The records below stand beside this table, one for each run.
 - Run 007: closure, with the tile at 52% utilization, the SRAM pin
   keep-outs held at both levels, the port budgets closed at the top side,
   and both levels rebuilt and signed off with ``--record`` on one commit.
+- Run 008: release 1.0, both levels rebuilt from a fresh clone and signed
+  off with the release bars, and the hand-off views collected.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.

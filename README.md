@@ -60,6 +60,17 @@ repair buffers. The top synthesizes to 17,959 cells and places 28,458. The
 plan derives both counts (Presteigne-SBE Block Implementation Plan, section
 Levels).
 
+## Release
+
+Release 1.0 is commit 703d1b5, tagged `v1.0`. From a fresh clone of that
+commit with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`
+rebuilt both levels and gave SIGNOFF PASS at both with the release bars,
+every project check passed, and `make handoff` collected every hand-off view
+(run 008). Every figure of that run equals the figure in the table above and
+in `runs/signoff.csv`, except the tile's mutant score, which a release takes
+from the top's bench alone (96.7% instead of 100%). The commits after the
+tag change documents only.
+
 ## Status
 
 Both levels give SIGNOFF PASS on commit c2a7c5e (run 007): the tile
