@@ -65,7 +65,9 @@ FORCE:
 
 # ---------------------------------------------------------------- tools and levels
 include tools/tools.mk
--include flow/*.mk
+# The release ECO's rules read the levels' own, so they come last
+-include $(filter-out flow/eco%.mk,$(sort $(wildcard flow/*.mk)))
+-include $(sort $(wildcard flow/eco*.mk))
 
 .PHONY: all
 all: $(ALL_TARGETS)

@@ -270,21 +270,27 @@ Since ``|acc| <= 64 * 128 * 128 = 2^20``, every ``acc`` is exact in 22
 bits, and the tile keeps 22-bit accumulators whose upper INT32 bits would be
 sign extension. Since at most 16 rows are summed, ``P`` is an unsigned
 integer of at most ``2^24`` and fits in 25 bits. ``P`` does not depend on
-the order of the rows. The special cases are below.
+the order of the rows. The special cases are below. Releases 1.0 and 1.1
+differ only where a normal scale gives a product of ``2^128 - 2^119`` or
+more, the least product that rounds past the largest finite BF16.
 
-============================================== ============== ====================
-Scale (FP32 fields)                            ``P``          Result (BF16)
-============================================== ============== ====================
-exponent 0, zero or subnormal, either sign     any            +0, 0x0000
-normal                                         0              +0, 0x0000
-normal                                         above 0        rounded product
-infinite, either sign                          0              NaN, 0x7FC0
-infinite, either sign                          above 0        +Inf, 0x7F80
-NaN                                            any            NaN, 0x7FC0
-============================================== ============== ====================
+============================================== ============== ====================== ======================
+Scale (FP32 fields)                            ``P``          Release 1.0 (BF16)     Release 1.1 (BF16)
+============================================== ============== ====================== ======================
+exponent 0, zero or subnormal, either sign     any            +0, 0x0000             +0, 0x0000
+normal                                         0              +0, 0x0000             +0, 0x0000
+normal, product below ``2^128 - 2^119``        above 0        rounded product        rounded product
+normal, product ``2^128 - 2^119`` or more      above 0        +Inf, 0x7F80           largest finite, 0x7F7F
+infinite, either sign                          0              NaN, 0x7FC0            NaN, 0x7FC0
+infinite, either sign                          above 0        +Inf, 0x7F80           +Inf, 0x7F80
+NaN                                            any            NaN, 0x7FC0            NaN, 0x7FC0
+============================================== ============== ====================== ======================
 
-A product of ``2^128 - 2^119`` or more rounds to +Inf. A result is never
-negative and never subnormal, because ``P`` is an integer and every scale that
+In release 1.0 a product of ``2^128 - 2^119`` or more rounds to +Inf. In
+release 1.1 it gives the largest finite BF16, 0x7F7F, so that a finite scale
+never passes an infinity to the feature-interaction block, where it would
+make every later sum infinite. A result is never negative and never
+subnormal, because ``P`` is an integer and every scale that
 is not taken as zero is normal. The sign of an infinite scale still selects
 the rectification, so that ``P`` and the choice between NaN and +Inf follow
 ``sign(c)``. A segment of length 0 gives ``P`` = 0 in all channels.
