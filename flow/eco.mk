@@ -162,3 +162,86 @@ $(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/6_final.def flow/$(TOP)/gds.py $(
 
 .PHONY: $(ECO_TOP)-eco
 $(ECO_TOP)-eco: $(ECO_TOP_BUILD)/6_final.gds
+
+# ---------------------------------------------------------------- sign-off of the ECO
+# Both levels of release 1.1 after both of 1.0, which they start from: the
+# tile's whole run before the top's, whose levels check reads it, then the
+# project's checks and the floorplan checks on the ECO's final layouts
+.PHONY: signoff-eco signoff-tile-eco signoff-top-eco
+signoff-eco:
+	$(MAKE) signoff-tile-eco
+	$(MAKE) signoff-top-eco
+	$(MAKE) checks-eco
+	$(MAKE) floorplan-checks-eco
+
+signoff-tile-eco: $(ECO_SRC)/applied $(ECO_TILE_BUILD)/synth/synth.v $(ECO_TILE_BUILD)/6_final.gds $(ECO_TILE_VIEWS)
+	signoff run signoff/$(ECO_TILE)_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_TILE)-eco
+
+signoff-top-eco: $(ECO_SRC)/applied $(ECO_TOP_BUILD)/6_final.gds
+	signoff run signoff/$(ECO_TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_TOP)-eco
+
+# ---------------------------------------------------------------- project checks on the ECO's layouts
+# The checks of 1.0 (flow/checks.mk), run on the ECO's netlists, layouts,
+# tile views and sign-off runs, into a folder of their own. The tile's
+# utilization is judged at its floorplan, which the ECO keeps, with the
+# ECO's routed figure beside it. The four-state run reads the patched RTL.
+ECO_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/$(ECO_TOP).json'))['files']))")
+ECO_CHECKS_BUILD := $(BUILD)/checks-eco
+ECO_CHECKS_VARS = CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
+  CHECKS_TILE_NETLIST=$(ECO_TILE_BUILD)/6_final.v CHECKS_TILE_DEF=$(ECO_TILE_BUILD)/6_final.def \
+  CHECKS_TOP_NETLIST=$(ECO_TOP_BUILD)/6_final.v CHECKS_TOP_DEF=$(ECO_TOP_BUILD)/6_final.def \
+  CHECKS_TILE_VIEWS=$(ECO_TILE_BUILD)/views CHECKS_TILE_FLOORPLAN_DEF=$(TILE_BUILD)/1_floorplan.def \
+  CHECKS_TILE_SYNTH=$(ECO_TILE_BUILD)/synth/synth.v CHECKS_FOUR_STATE_RTL="$(ECO_RTL)" \
+  CHECKS_TILE_SIGNOFF=$(SIGNOFF_OUT)/$(ECO_TILE)-eco CHECKS_TOP_SIGNOFF=$(SIGNOFF_OUT)/$(ECO_TOP)-eco
+
+.PHONY: checks-eco check-scan-unchanged
+checks-eco:
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS_VARS)
+	$(MAKE) --no-print-directory check-scan-unchanged
+
+# The ECO adds no flop, so every chain of both levels, traced in the ECO's
+# netlists, must equal the chain of 1.0: its length and inversion, and its
+# scan flops in shift order
+# $(call eco_same_chains,1.0 FOLDER,ECO FOLDER)
+define eco_same_chains
+	@status=0; for file in tile_chains tile_flops top_chains top_flops; do \
+	  released=$(1)/$$file.txt; eco=$(2)/$$file.txt; \
+	  if [ ! -s $$released ] || [ ! -s $$eco ]; then echo "$$file: $$released or $$eco is missing"; status=1; \
+	  elif ! cmp -s $$released $$eco; then echo "$$file: differs from 1.0 at line $$(cmp $$released $$eco | sed 's/.*line //')"; status=1; \
+	  else echo "$$file: $$(grep -c . $$eco) lines equal"; fi; \
+	done > $(ECO_DIR)/scan_unchanged.log; \
+	if [ $$status -eq 0 ]; then \
+	  echo "CHECK scan_unchanged: PASS chains of both levels equal to 1.0 ($$(paste -s -d ';' $(ECO_DIR)/scan_unchanged.log | sed 's/;/; /g'))"; \
+	else \
+	  echo "CHECK scan_unchanged: FAIL $$(paste -s -d ';' $(ECO_DIR)/scan_unchanged.log | sed 's/;/; /g')"; exit 1; \
+	fi
+endef
+
+check-scan-unchanged:
+	$(call eco_same_chains,$(CHECKS_SCAN),$(ECO_CHECKS_BUILD)/scan)
+	$(MAKE) --no-print-directory eco-case-scan-swapped
+
+# The case: two flops of the ECO's tile chain swapped must fail it
+.PHONY: eco-case-scan-swapped
+eco-case-scan-swapped:
+	@rm -rf $(ECO_DIR)/cases/scan_swapped && mkdir -p $(ECO_DIR)/cases/scan_swapped
+	@cp $(ECO_CHECKS_BUILD)/scan/*_chains.txt $(ECO_CHECKS_BUILD)/scan/top_flops.txt $(ECO_DIR)/cases/scan_swapped/
+	@sed -f tests/cases/eco/scan_flops_swapped.sed $(ECO_CHECKS_BUILD)/scan/tile_flops.txt > $(ECO_DIR)/cases/scan_swapped/tile_flops.txt
+	@if $(MAKE) --no-print-directory eco-scan-compare ECO_SCAN_A=$(CHECKS_SCAN) ECO_SCAN_B=$(ECO_DIR)/cases/scan_swapped \
+	     > $(ECO_DIR)/cases/scan_swapped.log 2>&1; then \
+	  echo "case scan_flops_swapped: the check passed"; cat $(ECO_DIR)/cases/scan_swapped.log; exit 1; \
+	elif grep -q "^CHECK scan_unchanged: FAIL .*tile_flops: differs" $(ECO_DIR)/cases/scan_swapped.log; then \
+	  echo "case scan_flops_swapped: $$(grep '^CHECK' $(ECO_DIR)/cases/scan_swapped.log | cut -c1-200)"; \
+	else \
+	  echo "case scan_flops_swapped: the check failed for another reason"; cat $(ECO_DIR)/cases/scan_swapped.log; exit 1; \
+	fi
+
+.PHONY: eco-scan-compare
+eco-scan-compare:
+	$(call eco_same_chains,$(ECO_SCAN_A),$(ECO_SCAN_B))
+
+# ---------------------------------------------------------------- floorplan checks on the ECO's layouts
+.PHONY: floorplan-checks-eco
+floorplan-checks-eco:
+	$(TILE_CHECK) --def $(ECO_TILE_BUILD)/6_final.def
+	$(TOP_CHECK) --def $(ECO_TOP_BUILD)/6_final.def
