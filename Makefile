@@ -78,8 +78,8 @@ all: $(ALL_TARGETS)
 # every level: the tile on its placed layout, the top on its netlist
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-lock ci-function ci-early
-ci: ci-lock ci-function ci-tile ci-early
+.PHONY: ci ci-lock ci-function ci-early ci-eco
+ci: ci-lock ci-function ci-tile ci-early ci-eco
 	@echo "ci: every step passed"
 
 ci-lock:
@@ -89,16 +89,30 @@ ci-function:
 	signoff run signoff/segment_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-segment_engine-function
 	signoff run signoff/multiply_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-multiply_tile-function
 
+# Release 1.1: the patches applied to a copy of the frozen sources, the
+# design descriptions checked against those of 1.0, the design and bench
+# checks of both levels on the copy, and the cases that must fail
+ci-eco: eco-sources
+	$(MAKE) eco-designs-check eco-case-design-drift eco-case-saturation
+	signoff run signoff/segment_engine_eco.toml --only design,bench --out $(SIGNOFF_OUT)/ci-segment_engine-eco-function
+	signoff run signoff/multiply_tile_eco.toml --only design,bench --out $(SIGNOFF_OUT)/ci-multiply_tile-eco-function
+
 ci-early: $(BUILD)/multiply_tile/2_place.def $(BUILD)/segment_engine/synth/synth.v
 	signoff run signoff/multiply_tile.toml --early $(BUILD)/multiply_tile/2_place.def --out $(SIGNOFF_OUT)/ci-multiply_tile-early
 	signoff run signoff/segment_engine.toml --early $(BUILD)/segment_engine/synth/synth.v --out $(SIGNOFF_OUT)/ci-segment_engine-early
 
 # ---------------------------------------------------------------- sign-off
 # Every level from its sources to GDS, the tile's whole run before the top's,
-# which needs it, and then the project's own checks on the final layouts.
-# SIGNOFF_FLAGS passes --record or --release to both whole runs.
-.PHONY: signoff signoff-tile signoff-top
+# which needs it, and then the project's own checks on the final layouts:
+# first release 1.0, then release 1.1, the ECO on 1.0's routed layouts
+# (flow/eco.mk). SIGNOFF_FLAGS passes --record or --release to all four
+# whole runs.
+.PHONY: signoff signoff-1.0 signoff-tile signoff-top
 signoff:
+	$(MAKE) signoff-1.0
+	$(MAKE) signoff-eco
+
+signoff-1.0:
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
 	$(MAKE) checks

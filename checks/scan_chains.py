@@ -147,6 +147,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--block")
     parser.add_argument("--block-chains")
+    parser.add_argument("--flops", help="also writes the scan flops of each chain, in shift order")
     args = parser.parse_args()
 
     try:
@@ -164,6 +165,11 @@ def main():
     with open(args.out, "w") as handle:
         for index, (length, inverted, _) in enumerate(results):
             handle.write("chain %d %d %d\n" % (index, length, inverted))
+    if args.flops:
+        with open(args.flops, "w") as handle:
+            for index, (_, _, flops) in enumerate(results):
+                for flop in flops:
+                    handle.write("%d %s\n" % (index, flop))
     print("scan chains: %s, lengths %s, %d scan flops" % (
         args.netlist, " ".join(str(length) for length, _, _ in results), len(scan_flops)))
     return 0

@@ -163,6 +163,8 @@ check-utilization:
 CHECKS_FOUR_STATE     := $(CHECKS_BUILD)/four_state
 CHECKS_RTL            := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CHECKS_FOUR_STATE_RTL ?= $(CHECKS_RTL)
+CHECKS_TILE_SYNTH     ?= $(BUILD)/$(CHECKS_TILE)/synth/synth.v
+CHECKS_TOP_SYNTH      ?= $(BUILD)/$(CHECKS_TOP)/synth/synth.v
 CHECKS_SRAMS      := models/fakeram_256x128.sv models/fakeram_256x64.sv models/fakeram7_128x64.sv
 CHECKS_CELLS      := $(CHECKS_BUILD)/cells/cells.v
 CHECKS_KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
@@ -190,7 +192,7 @@ CHECKS_FOUR_STATE_RUNS := rtl synthesized layout
 check-four-state: $(CHECKS_CELLS)
 	$(call checks_four_state,rtl,rtl,$(CHECKS_FOUR_STATE_RTL) $(CHECKS_SRAMS) tb/clock_gate_cell.sv)
 	$(call checks_four_state,synthesized,netlist,rtl/common/sbe_pkg.sv $(CHECKS_CELLS) $(CHECKS_SRAMS) \
-	  $(BUILD)/$(CHECKS_TILE)/synth/synth.v $(BUILD)/$(CHECKS_TOP)/synth/synth.v)
+	  $(CHECKS_TILE_SYNTH) $(CHECKS_TOP_SYNTH))
 	$(call checks_four_state,layout,netlist,rtl/common/sbe_pkg.sv $(CHECKS_CELLS) $(CHECKS_SRAMS) \
 	  $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST))
 	@results="$$(cat $(foreach run,$(CHECKS_FOUR_STATE_RUNS),$(CHECKS_FOUR_STATE)/$(run).result) 2>/dev/null)"; \
@@ -210,13 +212,13 @@ CHECKS_TOP_CHAINS  := 8
 .PHONY: check-scan-shift
 check-scan-shift: $(CHECKS_CELLS)
 	@mkdir -p $(CHECKS_SCAN)
-	@rm -f $(CHECKS_SCAN)/*_chains.txt
+	@rm -f $(CHECKS_SCAN)/*_chains.txt $(CHECKS_SCAN)/*_flops.txt
 	@status=0; \
 	$(PYTHON) checks/scan_chains.py --netlist $(CHECKS_TILE_NETLIST) --chains $(CHECKS_TILE_CHAINS) \
-	  --out $(CHECKS_SCAN)/tile_chains.txt > $(CHECKS_SCAN)/trace.log || status=1; \
+	  --out $(CHECKS_SCAN)/tile_chains.txt --flops $(CHECKS_SCAN)/tile_flops.txt > $(CHECKS_SCAN)/trace.log || status=1; \
 	$(PYTHON) checks/scan_chains.py --netlist $(CHECKS_TOP_NETLIST) --chains $(CHECKS_TOP_CHAINS) \
 	  --block $(CHECKS_TILE) --block-chains $(CHECKS_SCAN)/tile_chains.txt \
-	  --out $(CHECKS_SCAN)/top_chains.txt >> $(CHECKS_SCAN)/trace.log || status=1; \
+	  --out $(CHECKS_SCAN)/top_chains.txt --flops $(CHECKS_SCAN)/top_flops.txt >> $(CHECKS_SCAN)/trace.log || status=1; \
 	tools/simulate.sh netlist $(CHECKS_SCAN)/tile.log scan_shift_tb +define+SCAN_LEVEL=$(CHECKS_TILE) \
 	  +define+SCAN_CHAINS=$(CHECKS_TILE_CHAINS) +chains=$(CHECKS_SCAN)/tile_chains.txt \
 	  $(CHECKS_CELLS) $(CHECKS_SRAMS) $(CHECKS_TILE_NETLIST) checks/scan_shift_tb.sv || status=1; \

@@ -194,10 +194,52 @@ ECO_CHECKS_VARS = CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
   CHECKS_TILE_SYNTH=$(ECO_TILE_BUILD)/synth/synth.v CHECKS_FOUR_STATE_RTL="$(ECO_RTL)" \
   CHECKS_TILE_SIGNOFF=$(SIGNOFF_OUT)/$(ECO_TILE)-eco CHECKS_TOP_SIGNOFF=$(SIGNOFF_OUT)/$(ECO_TOP)-eco
 
-.PHONY: checks-eco check-scan-unchanged
+.PHONY: checks-eco check-scan-unchanged check-top-as-released
 checks-eco:
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS_VARS)
 	$(MAKE) --no-print-directory check-scan-unchanged
+	$(MAKE) --no-print-directory check-top-as-released
+
+# Where the top's ECO stage found nothing called for, the ECO's top must be
+# the released top: its DEF (placement, fill, wires, vias, pins) and its
+# netlist equal to those of 1.0, byte for byte. The sign-off's frozen table
+# of the top covers the netlist only, since it takes no start that equals
+# the final layout.
+# $(call eco_top_as_released,ECO DEF,ECO NETLIST)
+define eco_top_as_released
+	@if ! grep -q "^nothing" $(ECO_TOP_BUILD)/reports/6_eco/called_for.txt 2>/dev/null; then \
+	  echo "CHECK top_as_released: FAIL the top's ECO stage found repair called for, or left no record: $$(head -1 $(ECO_TOP_BUILD)/reports/6_eco/called_for.txt 2>&1)"; exit 1; \
+	fi; \
+	status=0; for pair in "$(1) $(TOP_BUILD)/6_final.def" "$(2) $(TOP_BUILD)/6_final.v"; do \
+	  set -- $$pair; \
+	  if cmp -s $$1 $$2; then echo "$$(basename $$1) equal"; else echo "$$1 differs from $$2: $$(cmp $$1 $$2 2>&1 | head -1)"; status=1; fi; \
+	done > $(ECO_DIR)/top_as_released.log; \
+	if [ $$status -eq 0 ]; then \
+	  echo "CHECK top_as_released: PASS the ECO's top is the released top ($$(paste -s -d ';' $(ECO_DIR)/top_as_released.log | sed 's/;/, /g'); nothing called for)"; \
+	else \
+	  echo "CHECK top_as_released: FAIL $$(paste -s -d ';' $(ECO_DIR)/top_as_released.log | sed 's/;/; /g')"; exit 1; \
+	fi
+endef
+
+check-top-as-released:
+	$(call eco_top_as_released,$(ECO_TOP_BUILD)/6_final.def,$(ECO_TOP_BUILD)/6_final.v)
+	$(MAKE) --no-print-directory eco-case-top-cell-moved
+
+# The case: one cell of the ECO's top DEF moved by a site must fail it
+.PHONY: eco-case-top-cell-moved eco-top-compare
+eco-case-top-cell-moved:
+	@mkdir -p $(ECO_DIR)/cases
+	@sed -f tests/cases/eco/top_cell_moved.sed $(ECO_TOP_BUILD)/6_final.def > $(ECO_DIR)/cases/top_cell_moved.def
+	@if $(MAKE) --no-print-directory eco-top-compare ECO_TOP_DEF_UNDER_TEST=$(ECO_DIR)/cases/top_cell_moved.def > $(ECO_DIR)/cases/top_cell_moved.log 2>&1; then \
+	  echo "case top_cell_moved: the check passed"; cat $(ECO_DIR)/cases/top_cell_moved.log; exit 1; \
+	elif grep -q "^CHECK top_as_released: FAIL .*top_cell_moved.def differs" $(ECO_DIR)/cases/top_cell_moved.log; then \
+	  echo "case top_cell_moved: $$(grep '^CHECK' $(ECO_DIR)/cases/top_cell_moved.log | cut -c1-200)"; \
+	else \
+	  echo "case top_cell_moved: the check failed for another reason"; cat $(ECO_DIR)/cases/top_cell_moved.log; exit 1; \
+	fi
+
+eco-top-compare:
+	$(call eco_top_as_released,$(ECO_TOP_DEF_UNDER_TEST),$(ECO_TOP_BUILD)/6_final.v)
 
 # The ECO adds no flop, so every chain of both levels, traced in the ECO's
 # netlists, must equal the chain of 1.0: its length and inversion, and its

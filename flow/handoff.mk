@@ -10,6 +10,9 @@ HANDOFF_SESSIONS  = $(CHECKS_TIMING_SESSIONS) TT-func
 HANDOFF_REPORTS   = summary.txt setup_ends.rpt setup_path.rpt hold_ends.rpt hold_path.rpt \
                     $(foreach tile,$(CHECKS_PLACEMENT),$(foreach check,setup hold,$(check)_$(tile)_ends.rpt $(check)_$(tile)_path.rpt))
 HANDOFF_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_RELEASE  ?= 1.1
+HANDOFF_TILE_SIGNOFF ?= $(SIGNOFF_OUT)/$(TILE)
+HANDOFF_TOP_SIGNOFF  ?= $(SIGNOFF_OUT)/$(TOP)
 
 # ---------------------------------------------------------------- views
 # LEVEL:VIEW:SCOPE:SOURCE:NAME, copied to $(HANDOFF)/LEVEL/NAME. The kit's
@@ -81,7 +84,7 @@ define handoff_verdicts
 	@$(CHECKS_PORT_BUDGETS) $(HANDOFF_JUDGED)/port_budgets.txt $(CHECKS_TILE_SDC) \
 	  $(foreach session,$(CHECKS_PORT_SESSIONS),$(CHECKS_PORTS)/$(session)/ports.txt) > $(HANDOFF_JUDGED)/port_budgets_check.txt 2>&1 || true
 	@mkdir -p $(HANDOFF_IR)
-	@$(CHECKS_IR_LEVELS) --tile-ir $(SIGNOFF_OUT)/$(TILE)/ir --top-ir $(SIGNOFF_OUT)/$(TOP)/ir \
+	@$(CHECKS_IR_LEVELS) --tile-ir $(HANDOFF_TILE_SIGNOFF)/ir --top-ir $(HANDOFF_TOP_SIGNOFF)/ir \
 	  --table $(HANDOFF_IR)/ir_levels.txt > $(HANDOFF_IR)/ir_levels_check.txt 2>&1 || true
 endef
 
@@ -107,8 +110,20 @@ HANDOFF_JUDGED_VIEWS = \
   $(if $(CHECKS_CLOCK_TABLE),flat:clock_tree:SS$(checks_comma)TT$(checks_comma)FF:$(HANDOFF_JUDGED)/clock_placements.txt:clock_placements.txt)
 
 # ---------------------------------------------------------------- hand-off
-.PHONY: handoff
+# make handoff collects the newest release, 1.1: the ECO's layouts of both
+# levels, their checks and sign-off runs, and the ECO's committed tile views.
+# make handoff-1.0 collects release 1.0 into a folder of its own.
+.PHONY: handoff handoff-1.0 handoff-views
 handoff:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.1 HANDOFF=$(BUILD)/handoff \
+	  TILE_BUILD=$(BUILD)/$(TILE)_eco TOP_BUILD=$(BUILD)/$(TOP)_eco CHECKS_BUILD=$(BUILD)/checks-eco \
+	  TILE_COMMITTED_VIEWS=views/$(TILE)_eco \
+	  HANDOFF_TILE_SIGNOFF=$(SIGNOFF_OUT)/$(TILE)-eco HANDOFF_TOP_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)-eco
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.0 HANDOFF=$(BUILD)/handoff-1.0
+
+handoff-views:
 	@rm -rf $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP) $(HANDOFF)/flat $(HANDOFF)/ir $(HANDOFF_SCAN) $(HANDOFF)/manifest.txt $(HANDOFF)/SHA256SUMS
 	$(handoff_sessions)
 	$(handoff_verdicts)
@@ -117,9 +132,10 @@ handoff:
 	  $(addprefix --view ,$(HANDOFF_TILE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_FLAT_VIEWS) $(HANDOFF_JUDGED_VIEWS)) \
 	  $(addprefix --copy-of ,$(HANDOFF_COPIES)) \
 	  $(foreach view,$(TILE_VIEW_FILES),--committed $(TILE_COMMITTED_VIEWS)/$(view)=$(TILE_BUILD)/views/$(view)) \
-	  --signoff $(TILE)=$(SIGNOFF_OUT)/$(TILE) --signoff $(TOP)=$(SIGNOFF_OUT)/$(TOP) \
+	  --signoff $(TILE)=$(HANDOFF_TILE_SIGNOFF) --signoff $(TOP)=$(HANDOFF_TOP_SIGNOFF) \
 	  $(addprefix --verdict ,$(foreach check,flat_timing clock_tree port_budgets_check,$(HANDOFF_JUDGED)/$(check).txt)) \
 	  --verdict $(HANDOFF_IR)/ir_levels_check.txt \
+	  --note "release $(HANDOFF_RELEASE)$(if $(filter 1.1,$(HANDOFF_RELEASE)),: release 1.0 with the saturating result as an ECO on its routed layouts,)" \
 	  --note "figures through an SRAM rest on the typical-only timing and power views of the kit's SRAMs and are estimates"
 	@sed -n '3,/^$$/p' $(HANDOFF)/manifest.txt | cut -c1-200
 
