@@ -35,6 +35,9 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 008    multiply_tile   703d1b5   release (whole)    +46.2     0         +9.9       0         0      19,327 die
 008    segment_engine  703d1b5   release (whole)    +90.1     0         +12.6      0         0      162,881 die
 008    both, flat      703d1b5   own checks         +48.5     0         +10.1      --        --     --
+009    multiply_tile   e2cf81e   ECO (whole)        +46.2     0         +9.6       --        0      19,327 die
+009    segment_engine  e2cf81e   ECO (whole)        +90.1     0         +12.6      --        0      162,881 die
+009    both, flat      e2cf81e   own checks         +48.5     0         +10.1      --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -57,6 +60,9 @@ The records below stand beside this table, one for each run.
   and both levels rebuilt and signed off with ``--record`` on one commit.
 - Run 008: release 1.0, both levels rebuilt from a fresh clone and signed
   off with the release bars, and the hand-off views collected.
+- Run 009: release 1.1, the saturating result as an ECO on the released
+  routed tile, the top timed on the ECO tile's views with nothing called
+  for, and both ECO configurations signed off with ``--record``.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.

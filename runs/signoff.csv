@@ -13,6 +13,20 @@ multiply_tile,setup_slack_ns,0.046186
 multiply_tile,synth_cells,20716
 multiply_tile,timed_endpoints,23320
 multiply_tile,wire_length_um,170621
+multiply_tile-eco,bench_array_columns,8
+multiply_tile-eco,bench_cycles_per_batch_row,517.23
+multiply_tile-eco,cell_area_um2,4033.16
+multiply_tile-eco,core_area_um2,18731.5
+multiply_tile-eco,die_area_um2,19327.4
+multiply_tile-eco,excepted_endpoints,0
+multiply_tile-eco,exceptions,2
+multiply_tile-eco,hold_slack_ns,0.009605
+multiply_tile-eco,period_ns,0.937
+multiply_tile-eco,power_mw,60.2926
+multiply_tile-eco,setup_slack_ns,0.046187
+multiply_tile-eco,synth_cells,21006
+multiply_tile-eco,timed_endpoints,23320
+multiply_tile-eco,wire_length_um,170789
 segment_engine,batch_row_cycles_ratio,1.01021
 segment_engine,bench_array_columns,8
 segment_engine,bench_cycles_per_batch_row,517.23
@@ -28,3 +42,18 @@ segment_engine,setup_slack_ns,0.090087
 segment_engine,synth_cells,17959
 segment_engine,timed_endpoints,33214
 segment_engine,wire_length_um,331336
+segment_engine-eco,batch_row_cycles_ratio,1.01021
+segment_engine-eco,bench_array_columns,8
+segment_engine-eco,bench_cycles_per_batch_row,517.23
+segment_engine-eco,cell_area_um2,4824
+segment_engine-eco,core_area_um2,162881
+segment_engine-eco,die_area_um2,162881
+segment_engine-eco,excepted_endpoints,0
+segment_engine-eco,exceptions,2
+segment_engine-eco,hold_slack_ns,0.012572
+segment_engine-eco,period_ns,0.937
+segment_engine-eco,power_mw,273.561
+segment_engine-eco,setup_slack_ns,0.090087
+segment_engine-eco,synth_cells,17959
+segment_engine-eco,timed_endpoints,33214
+segment_engine-eco,wire_length_um,331336

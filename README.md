@@ -60,16 +60,65 @@ repair buffers. The top synthesizes to 17,959 cells and places 28,458. The
 plan derives both counts (Presteigne-SBE Block Implementation Plan, section
 Levels).
 
-## Release
+## Releases
 
-Release 1.0 is commit 703d1b5, tagged `v1.0`. From a fresh clone of that
-commit with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`
-rebuilt both levels and gave SIGNOFF PASS at both with the release bars,
-every project check passed, and `make handoff` collected every hand-off view
-(run 008). Every figure of that run equals the figure in the table above and
-in `runs/signoff.csv`, except the tile's mutant score, which a release takes
-from the top's bench alone (96.7% instead of 100%). The commits after the
-tag change documents only.
+Release 1.0 is the base. Release 1.1 is release 1.0 plus one functional
+ECO, made on 1.0's routed layouts. A release is named by the commit below,
+not by a tag.
+
+| Release | Commit | What it is | How it is built | Figures |
+|---|---|---|---|---|
+| 1.0 | 703d1b5 | both levels from the RTL under `rtl/` | `make signoff-1.0` (also the first half of `make signoff`) | run 008: SIGNOFF PASS at both levels, every figure of the table above |
+| 1.1 | the commit that carries run record 009 (release run 010 pending) | 1.0 plus the saturating result as an ECO on the routed tile | `make signoff`: 1.0, then the ECO of both levels | run 009: SIGNOFF PASS at both ECO configurations, figures below |
+
+**Release 1.0.** From a fresh clone of commit 703d1b5 with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels and gave
+SIGNOFF PASS at both with the release bars, every project check passed, and
+`make handoff` collected every hand-off view (run 008). Every figure of that
+run equals the figure in the table above and in `runs/signoff.csv`, except
+the tile's mutant score, which a release takes from the top's bench alone
+(96.7% instead of 100%). The sources of 1.0 under `rtl/`, `tb/`, `model/`
+and `models/` are frozen: `make` still rebuilds 1.0 exactly, and the RTL is
+held by the sign-off's lock check.
+
+**Release 1.1.** A normal scale whose exact product with the pooled sum is
+2^128 - 2^119 or more gives the largest finite BF16, 0x7F7F, where 1.0 gives
++Inf (Presteigne-SBE Interface Specification, section 4, which states the
+rule of each release). The change lies in the tile's output scaler and
+reaches all four placements through the one tile. It is made as the
+specification makes a late change:
+
+- The RTL, model, vector generator and bench changes are patches in `eco/`,
+  which make applies to a copy of the frozen sources in `build/eco/src`
+  (`eco/README.rst`). The bench of 1.1 runs saturation cases just below, at
+  and above the bound beside infinite scales, and those cases fail on the
+  1.0 RTL (`make eco-case-saturation`).
+- The tile's ECO stage, `flow/multiply_tile/eco.tcl`, finds the output
+  scaler's result register by query on the released routed database, adds
+  twelve gates at its D pins, places them in the fill nearest their pins
+  without moving any released cell, fills around them again, routes the 30
+  changed nets and writes the database, GDS, abstract and the SS, TT and FF
+  views. The sign-off proves the edited netlist equal to the patched RTL.
+- The top's ECO stage, `flow/segment_engine/eco.tcl`, times the released
+  top on the ECO tile's views at both corners. Nothing is called for, so
+  the released top database stands, and the assembled GDS merges the ECO's
+  tile.
+- Each level of 1.1 has a sign-off configuration of its own
+  (`signoff/multiply_tile_eco.toml`, `signoff/segment_engine_eco.toml`)
+  with the locked limits of 1.0 and a frozen table that starts from the
+  released layout of that level.
+
+The figures of 1.1 (run 009, the ECO's sign-off and checks on the released
+layouts of 1.0) equal those of the table above, except these:
+
+| Figure | 1.0 | 1.1 | Check |
+|---|---|---|---|
+| ECO edit, tile | -- | 12 cells and 12 nets added, 18 nets gain or lose a pin; 0 removed, moved or resized; 30 nets rerouted (targets 12, 0, 0, 0, 30) | `frozen`, `goals` |
+| ECO edit, top | -- | nothing called for: 0 cells added, removed or resized; DEF and netlist equal to 1.0 | `frozen`, `top_as_released` |
+| Hold, tile alone | +9.9 ps | +9.6 ps | tile sign-off |
+| Worst path through the edit (flow, SS) | -- | +107.2 ps | ECO stage report |
+| Cells placed, assembled | 128,046 | 128,094 | `vt_mix` |
+| Scan chains | 4 in the tile, 8 at the top | equal to 1.0, flop by flop | `scan_unchanged` |
 
 ## Status
 
