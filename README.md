@@ -131,7 +131,20 @@ insertion and skew, the SLVT share, the utilization, the four-state reset
 run, the scan shift, the port budgets, the summed static drop and the
 floorplan checks of both levels. `signoff/pending` lists nothing.
 
+Release 1.1 gives SIGNOFF PASS at both ECO configurations (run 009), with
+the frozen figures at their targets, and every project check passes on the
+ECO's layouts, with two more: the scan chains of both levels equal to those
+of 1.0 flop by flop (`scan_unchanged`), and the ECO's top equal to the
+released top (`top_as_released`).
+
 Not checked, or checked only in part:
+
+- The repair branch of the top's ECO stage did not run in 1.1, since the
+  ECO tile's views called for nothing; it has not been tried on a design
+  that needs it.
+- The top's frozen table starts from the released netlist (the sign-off
+  takes no start that equals the final layout), so placement, fill and
+  wires of the top rest on the byte comparison of `top_as_released`.
 
 - DRC runs on the sign-off deck's sample of windows (the tile 40 of 196,
   the top 332 of 1,656), not on every window.
@@ -152,6 +165,8 @@ RTL freeze is declared at commit f6d8112, after the first whole sign-off of
 both levels. From there on an RTL change needs a reason from a report, a
 review or a failing test, named in its commit. The only change since,
 commit 59de7b5, touches assertions alone.
+The RTL of release 1.0 stands in the lock and does not change; release
+1.1 changes it only by the patches in `eco/`.
 
 ## Hand-off
 
@@ -175,13 +190,22 @@ The test command, which CI runs, is:
 It checks the locked limits, runs the design and bench checks with mutants at
 both levels, takes the tile through placement with its floorplan, scan and
 constraint checks and proves the placed netlist equal to the RTL, and runs the
-early constraint check of both levels. `make signoff` rebuilds both levels from
-the sources to GDS, runs the whole sign-off of the tile and then of the top,
-and runs the project's own checks (`make checks`) and the floorplan checks of
-both levels on the final layouts. `make signoff SIGNOFF_FLAGS=--record`
-renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release
-bars. It runs outside CI and took 42 minutes in run 007. `make handoff` then
-collects the hand-off views.
+early constraint check of both levels. For release 1.1 it applies the patches
+of `eco/` to a copy of the frozen sources, checks the 1.1 design descriptions
+against those of 1.0, runs the design and bench checks of both ECO
+configurations, and sees the saturation cases fail on the 1.0 RTL.
+
+`make signoff` first builds release 1.0: both levels from the sources to GDS,
+the whole sign-off of the tile and then of the top, the project's own checks
+(`make checks`) and the floorplan checks of both levels on the final layouts
+(`make signoff-1.0`). It then builds release 1.1 (`make signoff-eco`): the
+ECO stage of the tile and of the top on 1.0's routed databases, the whole
+sign-off of both ECO configurations, the project's checks on the ECO's
+layouts (`make checks-eco`) and their floorplan checks.
+`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`SIGNOFF_FLAGS=--release` applies the release bars to all four runs. It runs
+outside CI. `make handoff` then collects the hand-off views of release 1.1,
+and `make handoff-1.0` those of release 1.0.
 
 The project needs the installed sign-off command `signoff`, which judges every
 level, and the tools named in `tools/README.rst`, which also says which tool
@@ -197,8 +221,9 @@ runs each step. `build/` is a link to a folder outside the checkout.
 | `flow/` | layout scripts and make rules of each level, and the Tcl flow library |
 | `checks/` | the project's own checks: flat timing, clock tree, threshold mix, utilization, four-state run, scan shift, port budgets, summed drop |
 | `signoff/` | sign-off configurations, locked limits and the open items |
+| `eco/` | release 1.1: the patches to the frozen sources, the 1.1 design descriptions and their generator |
 | `doc/` | the plan, the interface specification, the design review, the integration notes and the rebudget record |
-| `views/` | the tile's committed abstract and Liberty views |
+| `views/` | the tile's committed abstract and Liberty views, of 1.0 and of the 1.1 ECO |
 | `runs/` | the run table and the records of each run that decided something |
 | `tests/` | inputs that the project's own checks must fail on |
 | `tools/` | the tools' make include, synthesis script and hooks |
