@@ -38,6 +38,9 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 009    multiply_tile   e2cf81e   ECO (whole)        +46.2     0         +9.6       --        0      19,327 die
 009    segment_engine  e2cf81e   ECO (whole)        +90.1     0         +12.6      --        0      162,881 die
 009    both, flat      e2cf81e   own checks         +48.5     0         +10.1      --        --     --
+010    multiply_tile   3e8ce87   release ECO        +46.2     0         +9.6       --        0      19,327 die
+010    segment_engine  3e8ce87   release ECO        +90.1     0         +12.6      --        0      162,881 die
+010    both, flat      3e8ce87   own checks         +48.5     0         +10.1      --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -63,6 +66,8 @@ The records below stand beside this table, one for each run.
 - Run 009: release 1.1, the saturating result as an ECO on the released
   routed tile, the top timed on the ECO tile's views with nothing called
   for, and both ECO configurations signed off with ``--record``.
+- Run 010: release 1.1 from a fresh clone with the release bars, 1.0 on
+  commit 4518af3 and the ECO of both levels on commit 3e8ce87.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.

@@ -69,7 +69,7 @@ not by a tag.
 | Release | Commit | What it is | How it is built | Figures |
 |---|---|---|---|---|
 | 1.0 | 703d1b5 | both levels from the RTL under `rtl/` | `make signoff-1.0` (also the first half of `make signoff`) | run 008: SIGNOFF PASS at both levels, every figure of the table above |
-| 1.1 | the commit that carries run record 009 (release run 010 pending) | 1.0 plus the saturating result as an ECO on the routed tile | `make signoff`: 1.0, then the ECO of both levels | run 009: SIGNOFF PASS at both ECO configurations, figures below |
+| 1.1 | 3e8ce87 | 1.0 plus the saturating result as an ECO on the routed tile | `make signoff`: 1.0, then the ECO of both levels (`make signoff-eco` alone on a built 1.0) | run 010 (release bars, fresh clone): SIGNOFF PASS at all four configurations, every project check passing; figures of run 009, below |
 
 **Release 1.0.** From a fresh clone of commit 703d1b5 with an empty build
 folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels and gave
@@ -109,7 +109,8 @@ specification makes a late change:
   released layout of that level.
 
 The figures of 1.1 (run 009, the ECO's sign-off and checks on the released
-layouts of 1.0) equal those of the table above, except these:
+layouts of 1.0, equal in the release run 010) equal those of the table
+above, except these:
 
 | Figure | 1.0 | 1.1 | Check |
 |---|---|---|---|
