@@ -25,7 +25,9 @@ documents. In the same clone, fast-forwarded to 3e8ce87 with a clean tree,
 stage's inputs were unchanged) and ran both ECO sign-offs, the checks on
 the ECO's layouts and their floorplan checks again. Release 1.1 is commit
 3e8ce87: its 1.0 half is the first run, whose inputs it does not change,
-and its 1.1 half the second.
+and its 1.1 half the second. ``make handoff`` then collected the views of
+release 1.1 in the same clone, with a clean tree at commit ca271ad, and
+found the committed ECO tile views equal to those handed off.
 
 2 Verdicts
 ==========
