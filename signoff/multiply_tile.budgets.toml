@@ -1,0 +1,79 @@
+# ============================================================================
+# multiply_tile.budgets.toml : tile port budgets of 1.x in functional mode
+# ============================================================================
+
+# ---------------------------------------------------------------- port budgets
+# The project's own budgets, one set for all four placements, rebudgeted from flat timing (run 005):
+# the worst placement's delay outside the tile plus 50 ps, and its hold-side figure less 20 ps.
+# The first entry that matches a port binds, so the named ones stand before "*".
+[[timing.port]]
+name      = "dispatch_valid"             # buffered wire at u_tile_nw
+modes     = ["func"]
+input_ns  = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "dispatch_*"                 # header and data in, credit and idle out
+modes     = ["func"]
+input_ns  = [0.0, 0.27]
+output_ns = [-0.04, 0.16]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "result_valid"               # captured by the collector's clock gate
+modes     = ["func"]
+input_ns  = [0.0, 0.52]
+output_ns = [0.0, 0.52]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "result_credit"
+modes     = ["func"]
+input_ns  = [0.0, 0.21]
+output_ns = [0.0, 0.21]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "result_*"                   # data, slot, quarter and last, held past the top's later clock
+modes     = ["func"]
+input_ns  = [0.0, 0.16]
+output_ns = [-0.08, 0.16]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.21]
+output_ns = [0.0, 0.21]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_in*"                   # chains joined to registers away from the tile
+modes     = ["func"]
+input_ns  = [0.0, 0.39]
+output_ns = [0.0, 0.39]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+input_ns  = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"                          # scan_en, held in this mode
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
