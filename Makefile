@@ -63,6 +63,14 @@ FORCE:
 
 .DELETE_ON_ERROR:
 
+# ---------------------------------------------------------------- speed grades
+# GRADE=1200 builds the 1.2 GHz speed grade from the patched sources of
+# release 1.1, with its own constraints, settings and build folders; without
+# GRADE the rules build release 1.0
+GRADE         ?=
+GRADE_SUFFIX  := $(if $(GRADE),_$(GRADE))
+GRADE_SOURCES := $(if $(GRADE),$(BUILD)/eco/src/)
+
 # ---------------------------------------------------------------- tools and levels
 include tools/tools.mk
 # The release ECO's rules read the levels' own, so they come last
@@ -124,9 +132,9 @@ signoff-1.0:
 floorplan-checks: multiply_tile-check-floorplan multiply_tile-check-floorplan-cases \
                   segment_engine-check-floorplan segment_engine-check-floorplan-cases
 
-signoff-tile: $(BUILD)/multiply_tile/6_final.gds $(BUILD)/multiply_tile/views/multiply_tile_SS.lib \
-              $(BUILD)/multiply_tile/views/multiply_tile_TT.lib $(BUILD)/multiply_tile/views/multiply_tile_FF.lib
-	signoff run signoff/multiply_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/multiply_tile
+signoff-tile: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/views/$(TILE)_SS.lib \
+              $(TILE_BUILD)/views/$(TILE)_TT.lib $(TILE_BUILD)/views/$(TILE)_FF.lib
+	signoff run signoff/$(TILE)$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TILE)$(GRADE_SUFFIX)
 
-signoff-top: $(BUILD)/segment_engine/6_final.gds
-	signoff run signoff/segment_engine.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/segment_engine
+signoff-top: $(TOP_BUILD)/6_final.gds
+	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)$(GRADE_SUFFIX)

@@ -6,7 +6,7 @@
 # a miss. A check that cannot run fails the same way. The flat sessions take
 # four threads each: run 'make -j3 checks' to keep three of them going.
 
-CHECKS_BUILD   := $(BUILD)/checks
+CHECKS_BUILD   := $(BUILD)/checks$(GRADE_SUFFIX)
 CHECKS_THREADS ?= 4
 CHECKS_TIMEOUT ?= 1800
 STA            ?= sta
@@ -21,15 +21,22 @@ checks_comma := ,
 
 # ---------------------------------------------------------------- inputs
 # The final netlists once they exist, else the latest stage with a tree
-checks_stage = $(if $(wildcard $(BUILD)/$(1)/6_final.v),6_final,3_cts)
+# A grade's levels stand in build folders of their own
+checks_stage = $(if $(wildcard $(BUILD)/$(1)$(GRADE_SUFFIX)/6_final.v),6_final,3_cts)
 CHECKS_TILE_STAGE ?= $(call checks_stage,$(CHECKS_TILE))
 CHECKS_TOP_STAGE  ?= $(call checks_stage,$(CHECKS_TOP))
 
-CHECKS_TILE_NETLIST ?= $(BUILD)/$(CHECKS_TILE)/$(CHECKS_TILE_STAGE).v
-CHECKS_TOP_NETLIST  ?= $(BUILD)/$(CHECKS_TOP)/$(CHECKS_TOP_STAGE).v
-CHECKS_TILE_DEF     ?= $(BUILD)/$(CHECKS_TILE)/$(CHECKS_TILE_STAGE).def
-CHECKS_TOP_DEF      ?= $(BUILD)/$(CHECKS_TOP)/$(CHECKS_TOP_STAGE).def
-CHECKS_TILE_VIEWS   ?= $(BUILD)/$(CHECKS_TILE)/views
+CHECKS_TILE_DIR     := $(BUILD)/$(CHECKS_TILE)$(GRADE_SUFFIX)
+CHECKS_TOP_DIR      := $(BUILD)/$(CHECKS_TOP)$(GRADE_SUFFIX)
+CHECKS_TILE_NETLIST ?= $(CHECKS_TILE_DIR)/$(CHECKS_TILE_STAGE).v
+CHECKS_TOP_NETLIST  ?= $(CHECKS_TOP_DIR)/$(CHECKS_TOP_STAGE).v
+CHECKS_TILE_DEF     ?= $(CHECKS_TILE_DIR)/$(CHECKS_TILE_STAGE).def
+CHECKS_TOP_DEF      ?= $(CHECKS_TOP_DIR)/$(CHECKS_TOP_STAGE).def
+CHECKS_TILE_VIEWS   ?= $(CHECKS_TILE_DIR)/views
+
+# Constraints of the top by mode: the functional ones are the grade's own,
+# scan shift is shared
+checks_top_sdc = constraints/$(CHECKS_TOP)$(if $(filter func,$(1)),$(GRADE_SUFFIX)).$(1).sdc
 
 # Parasitics of each level: a file given on the command line for a corner
 # (CHECKS_TILE_SPEF_SS=... CHECKS_TOP_SPEF_FF=...), else extracted from a
@@ -109,7 +116,7 @@ CHECKS_DERIVED := $(if $(CHECKS_TILE_SPEF_SS)$(CHECKS_TILE_SPEF_FF)$(CHECKS_TILE
 checks-parasitics: checks-copy $(CHECKS_DERIVED)
 
 $(CHECKS_FLAT)/%/summary.txt: checks-parasitics
-	$(call checks_session,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),constraints/$(CHECKS_TOP).$(lastword $(subst -, ,$*)).sdc,$(@D))
+	$(call checks_session,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),$(call checks_top_sdc,$(lastword $(subst -, ,$*))),$(@D))
 
 CHECKS_TIMING_SESSIONS := SS-func SS-shift FF-func FF-shift
 CHECKS_CLOCK_SESSIONS  := SS-func TT-func FF-func
@@ -145,7 +152,7 @@ check-vt-mix:
 # the routed figure is printed for the record. The top has no utilization
 # target; its own cells are held below the placement density of its flow over
 # the core that its macros leave free.
-CHECKS_TILE_FLOORPLAN_DEF ?= $(BUILD)/$(CHECKS_TILE)/1_floorplan.def
+CHECKS_TILE_FLOORPLAN_DEF ?= $(CHECKS_TILE_DIR)/1_floorplan.def
 
 CHECKS_UTILIZATION = $(PYTHON) checks/utilization.py --tile-target 52 --tile-tolerance 1 \
                      --tile-lef $(CHECKS_CELL_LEFS) $(CHECKS_TILE_LEFS) \
@@ -161,10 +168,11 @@ check-utilization:
 # The RTL from unknown registers, held in reset for its minimum length and
 # released; then the synthesized and the latest layout netlists alike
 CHECKS_FOUR_STATE     := $(CHECKS_BUILD)/four_state
-CHECKS_RTL            := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CHECKS_DESIGN         := $(if $(GRADE),eco/$(CHECKS_TOP).json,design.json)
+CHECKS_RTL            := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECKS_DESIGN)'))['files']))")
 CHECKS_FOUR_STATE_RTL ?= $(CHECKS_RTL)
-CHECKS_TILE_SYNTH     ?= $(BUILD)/$(CHECKS_TILE)/synth/synth.v
-CHECKS_TOP_SYNTH      ?= $(BUILD)/$(CHECKS_TOP)/synth/synth.v
+CHECKS_TILE_SYNTH     ?= $(CHECKS_TILE_DIR)/synth/synth.v
+CHECKS_TOP_SYNTH      ?= $(CHECKS_TOP_DIR)/synth/synth.v
 CHECKS_SRAMS      := models/fakeram_256x128.sv models/fakeram_256x64.sv models/fakeram7_128x64.sv
 CHECKS_CELLS      := $(CHECKS_BUILD)/cells/cells.v
 CHECKS_KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
@@ -234,13 +242,13 @@ check-scan-shift: $(CHECKS_CELLS)
 CHECKS_PORTS         := $(CHECKS_BUILD)/port_budgets
 CHECKS_PORT_SESSIONS := SS-func FF-func
 CHECKS_PORT_TABLE    ?= $(CHECKS_BUILD)/port_budgets.txt
-CHECKS_TILE_SDC      ?= constraints/$(CHECKS_TILE).func.sdc
+CHECKS_TILE_SDC      ?= constraints/$(CHECKS_TILE)$(GRADE_SUFFIX).func.sdc
 TCLSH                ?= tclsh
 CHECKS_PORT_BUDGETS   = $(TCLSH) checks/port_budgets.tcl table
 
 $(CHECKS_PORTS)/%/ports.txt: checks-parasitics
 	@rm -f $@
-	$(call checks_session,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),constraints/$(CHECKS_TOP).$(lastword $(subst -, ,$*)).sdc,$(@D),checks/port_budgets.tcl)
+	$(call checks_session,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),$(call checks_top_sdc,$(lastword $(subst -, ,$*))),$(@D),checks/port_budgets.tcl)
 
 .PHONY: check-port-budgets
 check-port-budgets: $(foreach session,$(CHECKS_PORT_SESSIONS),$(CHECKS_PORTS)/$(session)/ports.txt)
@@ -252,8 +260,8 @@ check-port-budgets: $(foreach session,$(CHECKS_PORT_SESSIONS),$(CHECKS_PORTS)/$(
 # last sign-off run of each level. The analyses hold the rails at the
 # library's 0.7 V, and the drops are taken in percent of the slow corner's
 # 0.63 V, which is the stricter figure.
-CHECKS_TILE_SIGNOFF ?= $(BUILD)/signoff/$(CHECKS_TILE)
-CHECKS_TOP_SIGNOFF  ?= $(BUILD)/signoff/$(CHECKS_TOP)
+CHECKS_TILE_SIGNOFF ?= $(BUILD)/signoff/$(CHECKS_TILE)$(GRADE_SUFFIX)
+CHECKS_TOP_SIGNOFF  ?= $(BUILD)/signoff/$(CHECKS_TOP)$(GRADE_SUFFIX)
 CHECKS_TILE_IR      ?= $(CHECKS_TILE_SIGNOFF)/ir
 CHECKS_TOP_IR       ?= $(CHECKS_TOP_SIGNOFF)/ir
 CHECKS_IR_TABLE     ?= $(CHECKS_BUILD)/ir_levels.txt
@@ -303,7 +311,7 @@ checks-cases: $(addprefix checks-case-,$(CHECKS_CASE_NAMES))
 # Constraint cases: one functional session at the slow corner each
 checks-case-flat_timing_short_period checks-case-clock_tree_late_source: checks-case-%: checks-parasitics
 	@mkdir -p $(CHECKS_EDITED)/$*
-	@sed -f $(CHECKS_CASES)/$*.sed constraints/$(CHECKS_TOP).func.sdc > $(CHECKS_EDITED)/$*/func.sdc
+	@sed -f $(CHECKS_CASES)/$*.sed $(call checks_top_sdc,func) > $(CHECKS_EDITED)/$*/func.sdc
 	$(call checks_session,SS,func,$(CHECKS_EDITED)/$*/func.sdc,$(CHECKS_EDITED)/$*)
 	$(call checks_case,$*,$(PYTHON) checks/judge_timing.py $$expected --placements $(CHECKS_PLACEMENT_LIST) \
 	  --need SS-func $(CHECKS_EDITED)/$*/summary.txt)

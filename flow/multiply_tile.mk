@@ -3,24 +3,26 @@
 # ============================================================================
 
 TILE       := multiply_tile
-TILE_BUILD := $(BUILD)/$(TILE)
+TILE_BUILD := $(BUILD)/$(TILE)$(GRADE_SUFFIX)
 TILE_STAMP := $(TILE_BUILD)/stamps
 
-TILE_SOURCES := rtl/common/sbe_pkg.sv \
-                rtl/common/clock_gate.sv \
-                rtl/common/sram_256x64.sv \
-                rtl/common/sram_128x64.sv \
-                $(sort $(wildcard rtl/tile/*.sv))
+TILE_SOURCES := $(addprefix $(GRADE_SOURCES),rtl/common/sbe_pkg.sv \
+                                             rtl/common/clock_gate.sv \
+                                             rtl/common/sram_256x64.sv \
+                                             rtl/common/sram_128x64.sv \
+                                             $(sort $(wildcard rtl/tile/*.sv)))
 
-TILE_FUNC_SDC  := constraints/$(TILE).func.sdc
+# Scan shift runs at 100 MHz in every grade, so its constraints are shared
+TILE_FUNC_SDC  := constraints/$(TILE)$(GRADE_SUFFIX).func.sdc
 TILE_SHIFT_SDC := constraints/$(TILE).shift.sdc
-TILE_FLOW_SDC  := constraints/$(TILE).flow.sdc
+TILE_FLOW_SDC  := constraints/$(TILE)$(GRADE_SUFFIX).flow.sdc
 
-TILE_LAYOUT_LIB := flow/lib/common.tcl flow/lib/scan.tcl
-TILE_SETUP      := flow/$(TILE)/setup.tcl $(TILE_LAYOUT_LIB) $(TILE_FUNC_SDC) $(TILE_FLOW_SDC)
+TILE_LAYOUT_LIB := flow/lib/common.tcl flow/lib/scan.tcl $(if $(GRADE),flow/lib/spare.tcl)
+TILE_SETUP      := flow/$(TILE)/setup.tcl $(if $(GRADE),flow/$(TILE)/grade_$(GRADE).tcl) \
+                   $(TILE_LAYOUT_LIB) $(TILE_FUNC_SDC) $(TILE_FLOW_SDC)
 
 # Settings that every layout step of the tile reads
-TILE_LAYOUT_ENV := LEVEL=$(TILE) BUILD_DIR=$(TILE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+TILE_LAYOUT_ENV := LEVEL=$(TILE) GRADE=$(GRADE) BUILD_DIR=$(TILE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
                    TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
                    SS_LIBS="$(call corner_libs,SS)" MACRO_LIBS="$(MACRO_LIBS)" FLOW_SDC=$(TILE_FLOW_SDC) \
                    LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)"
@@ -76,14 +78,14 @@ $(TILE_BUILD)/pictures/%.png: $(TILE_BUILD)/%.def flow/lib/picture.tcl
 $(TILE)-pictures: $(TILE_BUILD)/pictures/1_floorplan.png $(TILE_BUILD)/pictures/2_place.png
 
 # The small picture of the routed tile that the README shows, committed
-doc/images/$(TILE).png: $(TILE_BUILD)/6_final.def flow/lib/picture.tcl
+doc/images/$(TILE)$(GRADE_SUFFIX).png: $(TILE_BUILD)/6_final.def flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	@$(TILE_PICTURE_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=300 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(TILE_BUILD)/logs/6_picture.log 2>&1 || { tail $(TILE_BUILD)/logs/6_picture.log; exit 1; }
 	@echo "picture: $@"
 
 .PHONY: $(TILE)-readme-picture
-$(TILE)-readme-picture: doc/images/$(TILE).png
+$(TILE)-readme-picture: doc/images/$(TILE)$(GRADE_SUFFIX).png
 
 # ---------------------------------------------------------------- floorplan and scan check
 TILE_CHECK := $(PYTHON) flow/check_floorplan.py --level tile --setup flow/$(TILE)/setup.tcl \
@@ -153,7 +155,7 @@ TILE_VIEW_ENV   := VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_TREE=$(if $(filter 2_place
 # The router writes its own name on the first line of each view. That line
 # is replaced by the project's header, which names the make target and the
 # script, so that the views can be committed and compared with a rebuild.
-TILE_VIEW_HEADER = $(TILE) $(1), written by make $(TILE)-views with flow/lib/views.tcl from the $(TILE_VIEW_STAGE) layout of the tile
+TILE_VIEW_HEADER = $(TILE) $(1), written by make $(TILE)-views$(if $(GRADE), GRADE=$(GRADE)) with flow/lib/views.tcl from the $(TILE_VIEW_STAGE) layout of the tile$(if $(GRADE), of the $(GRADE) MHz grade)
 
 # $(call tile_view_header,LEF|LIB,FILE,WHAT)
 define tile_view_header
@@ -178,7 +180,7 @@ $(TILE)-views: $(TILE_BUILD)/views/$(TILE).lef $(TILE_BUILD)/views/$(TILE)_SS.li
 # Copies of the built views in views/, which the sign-off compares with each
 # rebuild. The rule starts no build: it stops on a view that is missing, older
 # than the layout it came from, without the project's header, or naming the router.
-TILE_COMMITTED_VIEWS := views/$(TILE)
+TILE_COMMITTED_VIEWS := views/$(TILE)$(GRADE_SUFFIX)
 TILE_VIEW_FILES      := $(TILE).lef $(TILE)_SS.lib $(TILE)_TT.lib $(TILE)_FF.lib
 
 .PHONY: $(TILE)-views-commit
@@ -195,8 +197,8 @@ $(TILE)-views-commit:
 	@echo "views: $(TILE_VIEW_FILES) copied from $(TILE_BUILD)/views to $(TILE_COMMITTED_VIEWS)/"
 
 # ---------------------------------------------------------------- timing by mode
-$(TILE_BUILD)/reports/2_place_%/setup_wns.rpt: $(TILE_BUILD)/2_place.odb constraints/$(TILE).%.sdc flow/lib/timing.tcl
-	$(call run_layout,$(TILE_LAYOUT_ENV) TIMING_STAGE=2_place TIMING_MODE=$* TIMING_SDC=constraints/$(TILE).$*.sdc,flow/lib/timing.tcl,$(TILE_BUILD)/logs/2_place_$*.log)
+$(TILE_BUILD)/reports/2_place_%/setup_wns.rpt: $(TILE_BUILD)/2_place.odb $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) flow/lib/timing.tcl
+	$(call run_layout,$(TILE_LAYOUT_ENV) TIMING_STAGE=2_place TIMING_MODE=$* TIMING_SDC=$(if $(filter func,$*),$(TILE_FUNC_SDC),$(TILE_SHIFT_SDC)),flow/lib/timing.tcl,$(TILE_BUILD)/logs/2_place_$*.log)
 
 .PHONY: $(TILE)-timing
 $(TILE)-timing: $(TILE_BUILD)/reports/2_place_func/setup_wns.rpt $(TILE_BUILD)/reports/2_place_shift/setup_wns.rpt

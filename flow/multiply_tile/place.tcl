@@ -12,6 +12,15 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer \
 # ---------------------------------------------------------------- first placement
 global_placement -timing_driven -density $place_density
 
+# ---------------------------------------------------------------- spare cells
+# Only a grade that sets spare_grid carries them. The groups come before the
+# chains are stitched, so that their flops join the chains
+if {[info exists spare_grid]} {
+  source flow/lib/spare.tcl
+  file mkdir $build_dir/reports/2_place
+  insert_spare_cells $build_dir/reports/2_place/spare_cells.rpt
+}
+
 # ---------------------------------------------------------------- scan chains
 # Chains are stitched by location once the flops have places, then the
 # placement is refined around the new links

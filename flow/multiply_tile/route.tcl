@@ -22,7 +22,7 @@ global_route -congestion_report_file $dir/congestion.rpt
 # ---------------------------------------------------------------- repair on global routes
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -54,6 +54,7 @@ set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set clock_wire_layer   M5
 set clock_max_skew     40
+set setup_margin       0
 set hold_margin        10
 
 # ---------------------------------------------------------------- routing and fill
@@ -65,4 +66,10 @@ foreach flavour {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
+}
+
+# ---------------------------------------------------------------- speed grade
+# A grade's own settings replace those above
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/multiply_tile/grade_$::env(GRADE).tcl
 }

@@ -109,7 +109,7 @@ estimate_parasitics -placement
 # crowd. Hold is repaired at both corners with the scan enable free, which
 # pads the shift paths between scan flops and across the tile edges too.
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

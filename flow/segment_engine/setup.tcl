@@ -42,6 +42,7 @@ set clock_corners     {SS FF}
 set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_wire_layer  M5
+set setup_margin      0
 set hold_margin       10
 
 # ---------------------------------------------------------------- routing and finish
@@ -49,3 +50,9 @@ set route_adjustment  0.25
 # Decaps fill the wide gaps, so that the spine's free rows take far fewer cells
 set filler_cells      {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
                        DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ---------------------------------------------------------------- speed grade
+# A grade's own settings replace those above
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/segment_engine/grade_$::env(GRADE).tcl
+}
