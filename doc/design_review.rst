@@ -114,3 +114,47 @@ estimates. Run 007 measured them on the final layouts of both levels, with
 flat timing, clock insertion, skew and the summed drop across both levels,
 and the figures are given in the Presteigne-SBE Block Implementation Plan
 with their runs.
+
+3 Speed grade at 1.2 GHz
+========================
+
+The plan's section on the 1.2 GHz grade was reviewed in the same way before
+the grade's closure, by a reader with no part in it who was given only the
+requirements and the plan. The review found eight faults, GR-1 to GR-8, and
+the plan was changed for each. The runs named below are the grade's.
+
+====== ======================================== ======== ======================================== ==================================
+ID     Failing case                             Severity Fix                                      Covered by
+====== ======================================== ======== ======================================== ==================================
+GR-1   The tile's budgets scaled by 833/937     high     The grade starts from the budgets of     port budget check of run 012 at
+       fall below the top's delays outside the           1.x, since the delay outside the tile    all four placements, before the
+       tile, which the period does not shorten:          does not scale, and takes its one        rebudget, and of run 013 after it
+       ``dispatch_valid`` at 470 ps against              rebudget from its own flat timing.
+       471 to 480 ps outside in run 005.
+GR-2   Shift constraints kept at 1.x disagree   medium   The grade's tile has shift constraints   flat hold in ``shift`` at FF at all
+       with the rebudget, which sets new output          of its own, with the output min budgets  four placements (check
+       min budgets in ``func`` for the same              of its ``func`` constraints.             ``flat_timing``, run 013)
+       hold paths.
+GR-3   The top's cell ceiling of 28,000 is      medium   The ceilings count the synthesized       sign-off check ``size`` of both
+       exceeded by the placed count (28,458 in           netlist, as the sign-off's size check    grade levels
+       run 007 before the grade's repair and             does, and the plan states it with the
+       spares), and the plan did not say which           spare share of both counts.
+       count it uses.
+GR-4   The drop estimate summed percentages of  medium   The estimate is taken at 0.63 V (2.23%   sign-off checks ``power`` and ``ir``
+       0.70 V and scaled leakage with the                on VSS) and bounds leakage by the clock  of both grade levels and the check
+       clock.                                            ratio; the sign-off's power run gives    ``ir_levels``
+                                                         the figure.
+GR-5   Spare flops of a plain flop type break   medium   The spare flop is the kit's scan flop,   scan chain trace and shift run
+       full scan: 96 registers on no chain,              with the scan enable, placed before the  (check ``scan_shift``), sign-off
+       untestable once an edit uses one.                 chains are stitched, so it joins a       checks ``equiv`` and ``rtl``
+                                                         chain.
+GR-6   Spare groups on a grid over the core     medium   Spread groups stand at middle cells of   spare cell report of the placement
+       land on SRAMs, pin channels, tiles and            equal-count parts of the placed cells,   stage, sign-off check ``placement``
+       the notch (five of twelve tile points on          so none falls outside the logic.
+       macros).
+GR-7   One tie cell a group holds 23 pins on a  low      Three tie cells a group, each holding    sign-off check ``electrical``
+       dont_touch net that repair cannot split.          at most 8 pins.
+GR-8   The top's 106 ps hold margin through     low      Kept; the grade's flat hold at FF        flat hold at FF through every
+       ``result_valid`` comes from the 1.x               through ``result_valid`` is judged.      ``result_valid`` pin (port budget
+       tile.                                                                                      check, run 013)
+====== ======================================== ======== ======================================== ==================================

@@ -946,3 +946,164 @@ Logic power, currents, IR drop               run 007                    SRAM pow
 Chain lengths and shift time                 run 001, run 002, run 007  none
 Tile port budgets                            run 005, run 007           none
 ============================================ ========================== ================================================
+
+11 Speed grade at 1.2 GHz
+=========================
+
+The 1.2 GHz grade runs the function of release 1.1 at an 833 ps period, for
+a memory controller at LPDDR5X-9600, whose CK is 1.2 GHz. The interface, the
+latencies in cycles, the pipelines, the floorplan rules and every target of
+sections 1 to 8 stay as they are. Both levels are synthesized again from the
+1.1 sources and laid out again in build folders of their own, by the same
+scripts with the grade's constraints (``*_1200`` in ``constraints/``) and
+its settings (``grade_1200.tcl`` beside each level's ``setup.tcl``). The
+grade is the first base since 1.0, so it carries spare cells. Figures marked
+(run 011) come from the grade's trial through routing on the first
+synthesis, before any closure step.
+
+11.1 Period
+-----------
+
+The period falls by 104 ps. Clock uncertainty, derates and the clock tree
+stay, so a register-to-register path loses the whole 104 ps. A port path
+loses the part of it that its budget does not give back. The top's budgets
+keep their shares of the period (40% for the segment stream, 50% for the
+rest), so ``seg_in_*`` falls from 375 to 333 ps and ``res_out_*`` from 470
+to 418 ps. The worst paths of run 007, less those 104 ps, are listed below
+with the grade's trial.
+
+=========================================================== ============ ============= ==============
+Path (worst endpoint at SS)                                 Run 007      Less 104 ps   Run 011
+=========================================================== ============ ============= ==============
+Tile, ``b_mantissa`` to ``c_high_low`` (output scaler)      +46.2 ps     -57.8 ps      +11.3 ps (est.)
+Tile, sequencer feed to a processing element's ``product``  +49.4 ps     -54.6 ps      -1.1 ps (flow)
+Top, ``bin_count`` to the head clock gate                   +90.1 ps     -13.9 ps      met (flow)
+Top, ``seg_in_data`` to ``head_data`` (333 ps budget)       +99.0 ps     +37.0 ps      met (flow)
+=========================================================== ============ ============= ==============
+
+The first two rows lie inside the tile, where the cells of the array and the
+scaler decide the delay. The bin-count loop cannot be pipelined, because the
+next header may arrive in the following cycle, and the segment input ends in
+the port's own register, so both are closed by sizing and threshold, not by
+added stages.
+
+11.2 Threshold and synthesis
+----------------------------
+
+Synthesis maps to LVT, RVT and SLVT at SS and takes a faster flavour only on
+paths that need it. In 1.x the assembled design used 6.1% SLVT (run 007),
+against the specification's 28%, so the threshold is the grade's main lever.
+Synthesis at 833 ps met the period by its own layout estimate with 5 ps to
+spare in the tile and 3 ps in the top (run 011).
+
+============================== ================ ================ ===============
+Level                          Cells, 1.x       Cells, grade     SLVT, grade
+============================== ================ ================ ===============
+Tile, synthesized              20,716           21,534           11.0%
+Top's own logic, synthesized   17,959           18,650           4.9%
+============================== ================ ================ ===============
+
+Layout repairs setup at the clock tree and at global route with every
+flavour allowed. A path that still misses takes SLVT on its cells first,
+then a larger drive, and only then an RTL change, which the grade does not
+plan.
+
+11.3 Tile outline
+-----------------
+
+The floorplan sizes the tile's core from the grade's synthesized netlist as
+in section 5.1: 3,694 um2 of cells with scan flops, 141 um2 of taps (est.)
+and 5,979 um2 of SRAMs, at 52% (run 011). The core is 137.430 x 137.430 um
+(18,887 um2) in a die of 139.590 x 139.590 um (19,485 um2), and the
+utilization is 51.89% at the floorplan. The SRAM rows, pin channels and pin
+spread of section 5.1 fit the wider core unchanged.
+
+11.4 Top outline
+----------------
+
+The top is drawn by query around the grade's tile, with the rules of
+section 5.2. Around the 139.590 um tile the die is 359.208 x 456.570 um
+(164,003 um2 bounding box), the notch 139.590 x 152.280 um, the channels
+9.960 um (west pair) and 10.008 um (east pair) and the corridor 15.084 um
+(run 011). The mirrored pairs face the spine as in 1.x.
+
+11.5 Clock
+----------
+
+The tree structure of section 6 stays. The insertion limit of 595 ps and
+the skew limit of 100 ps do not scale with the period, and 1.x used 430.9 ps
+and 44.0 ps at SS (run 007). A shorter period does not lengthen the tree, so
+about 430 ps and 45 ps are expected (est.).
+
+11.6 Power and drop
+-------------------
+
+Dynamic power scales with the clock, 1.125 times, and the SRAM figures of
+the grade's limits are scaled the same way. Leakage does not scale with the
+clock but grows with the SLVT share. Taking the whole 1.x power of 60.3 mW a
+tile and 273.6 mW for the block (run 007) at 1.125 bounds the grade at about
+68 mW a tile and 308 mW for the block (est.). The drops scale with the
+current. The project's check takes them in percent of the slow corner's
+0.63 V, so the 1.x drops of 3.84 mV (tile) and 8.63 mV (top) on VSS become
+4.32 mV and 9.71 mV, or 0.69% and 1.54% (est.), within the shares of 1% and
+2%, and 2.23% summed against 3%. The tile of the grade's first build drew
+68.0 mW at sign-off (run 011), so the SLVT it added did not move the
+estimate.
+
+11.7 Spare cells
+----------------
+
+Each level carries groups of spare cells for later metal-only ECOs, about
+1% of the cells of its synthesized netlist. A group holds ten LVT gates
+(INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, AOI22x1,
+XOR2x1), one RVT scan flop (SDFHx1) and three tie cells. The group ties 23
+pins low, the 22 gate inputs and the flop's data input, so each tie cell
+holds at most 8 of them. Gates, tie cells and tie nets are dont_touch, so
+repair neither removes nor resizes them. The flop takes the scan enable and
+joins a chain when the chains are stitched, so the design keeps full scan
+and an edit that uses the flop keeps it testable. Its clock joins the clock
+net before the tree is built, so that the tree reaches it, and it is not
+dont_touch, because the tree builder stops on a dont_touch sink.
+
+========================== ============ ============ ===================================================
+Level                      Groups       Cells        Places
+========================== ============ ============ ===================================================
+Tile                       16           224          8 spread over the core's cells, 4 in the output
+                                                     scaler, 4 in the array sequencer
+Top                        14           196          6 spread over the core's cells, 4 in the bucketing
+                                                     unit, 4 in the result collector
+========================== ============ ============ ===================================================
+
+The groups are placed after the first global placement and before the
+chains are stitched. A spread group stands at the middle cell of one part
+of the placed cells, cut into bands of equal count from south to north and
+each band into parts of equal count from west to east, so no group falls on
+a macro, a pin channel or the notch. A unit's groups stand at even steps
+through its cells taken in row order, so they follow where the unit lies.
+``flow/lib/eco.tcl`` maps a gate of an edit onto the nearest free spare of
+its master.
+
+11.8 Port budgets
+-----------------
+
+The delay outside the tile is wire, clock-to-output and clock offset, which
+the period does not shorten. The tile's budgets therefore start as those of
+1.x. The grade then takes one rebudget from its own flat timing, by the rule
+of section 3.4, one set for all four placements, with each port's budget and
+flat slack recorded before and after in the Presteigne-SBE Tile Port
+Rebudget. Scan shift stays at 100 MHz. The shift constraints of the tile
+keep the output min budgets of its functional mode, so the grade's tile has
+shift constraints of its own. Those of the top are shared with 1.x. The
+top's layout constraint that holds ``result_valid`` 106 ps past the tile's
+mean clock stays, and the grade's flat hold at FF through every
+``result_valid`` pin covers it.
+
+11.9 Cell counts
+----------------
+
+The cell ceilings of the limits (54,000 for the tile, 28,000 for the top)
+count the cells of the synthesized netlist, as the sign-off's size check
+does. The grade's first synthesis has 21,534 and 18,650 (run 011). The
+spare cells are counted on the placed layouts, 224 of about 25,800 in the
+tile and 196 of about 29,700 in the top (run 012), which is 0.9% and 0.7%
+of the placed cells and 1.0% and 1.1% of the synthesized ones.
