@@ -287,3 +287,12 @@ eco-scan-compare:
 floorplan-checks-eco:
 	$(TILE_CHECK) --def $(ECO_TILE_BUILD)/6_final.def
 	$(TOP_CHECK) --def $(ECO_TOP_BUILD)/6_final.def
+
+# ---------------------------------------------------------------- spare cells of a grade
+# An edit mapped onto the spares of the grade's routed tile, which must end
+# with an error once the spares of a kind are used up (make GRADE=1200)
+.PHONY: spare-case
+spare-case: $(TILE_BUILD)/6_final.odb
+	$(call run_layout,$(TILE_LAYOUT_ENV),tests/cases/eco/spare_map.tcl,$(TILE_BUILD)/logs/spare_case.log)
+	@grep "^spare case:" $(TILE_BUILD)/logs/spare_case.log
+

@@ -162,3 +162,75 @@ proc eco_place_in_fill {block new_cells report fill_masters} {
   }
   return $removed_fill
 }
+
+# ---------------------------------------------------------------- spare cells
+# A spare gate is free while its output has no net. It is taken from its
+# tie nets and joined to the edit's nets where it stands, so that only
+# metal changes. The spares of a level are named spare_N_CELL by spare.tcl.
+
+proc eco_spare_is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The free spare of $master nearest to (x, y) in database units
+proc eco_nearest_spare {block master x y} {
+  set best {}
+  set best_distance {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne $master || ![eco_spare_is_free $inst]} continue
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free spare of $master"
+  }
+  return $best
+}
+
+# Maps one gate of an edit, given as {pin net ...}, onto the nearest free
+# spare of $master to the mean of the nets' other pins, and returns it. Tie
+# nets that the spare leaves without a load are left for the router to drop.
+proc eco_use_spare {block master connections} {
+  set xs {}
+  set ys {}
+  foreach {pin net_name} $connections {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "eco: no net $net_name for pin $pin"
+    }
+    foreach other [$net getITerms] {
+      set box [[$other getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "eco: the nets of the $master gate have no placed pins"
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set spare [eco_nearest_spare $block $master $x $y]
+  $spare setDoNotTouch 0
+  foreach {pin net_name} $connections {
+    set iterm [$spare findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: $master has no pin $pin"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+      $iterm disconnect
+    }
+    $iterm connect [$block findNet $net_name]
+  }
+  return $spare
+}
