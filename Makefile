@@ -86,8 +86,8 @@ all: $(ALL_TARGETS)
 # every level: the tile on its placed layout, the top on its netlist
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-lock ci-function ci-early ci-eco
-ci: ci-lock ci-function ci-tile ci-early ci-eco
+.PHONY: ci ci-lock ci-function ci-early ci-eco ci-1200
+ci: ci-lock ci-function ci-tile ci-early ci-eco ci-1200
 	@echo "ci: every step passed"
 
 ci-lock:
@@ -105,26 +105,39 @@ ci-eco: eco-sources
 	signoff run signoff/segment_engine_eco.toml --only design,bench --out $(SIGNOFF_OUT)/ci-segment_engine-eco-function
 	signoff run signoff/multiply_tile_eco.toml --only design,bench --out $(SIGNOFF_OUT)/ci-multiply_tile-eco-function
 
-ci-early: $(BUILD)/multiply_tile/2_place.def $(BUILD)/segment_engine/synth/synth.v
-	signoff run signoff/multiply_tile.toml --early $(BUILD)/multiply_tile/2_place.def --out $(SIGNOFF_OUT)/ci-multiply_tile-early
-	signoff run signoff/segment_engine.toml --early $(BUILD)/segment_engine/synth/synth.v --out $(SIGNOFF_OUT)/ci-segment_engine-early
+ci-early: $(TILE_BUILD)/2_place.def $(TOP_BUILD)/synth/synth.v
+	signoff run signoff/$(TILE)$(GRADE_SUFFIX).toml --early $(TILE_BUILD)/2_place.def --out $(SIGNOFF_OUT)/ci-$(TILE)$(GRADE_SUFFIX)-early
+	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml --early $(TOP_BUILD)/synth/synth.v --out $(SIGNOFF_OUT)/ci-$(TOP)$(GRADE_SUFFIX)-early
+
+# The 1.2 GHz grade: its tile through placement with the floorplan, scan and
+# constraint checks and the proof, and the early run of both its levels
+ci-1200: eco-sources
+	$(MAKE) GRADE=1200 ci-tile ci-early
 
 # ---------------------------------------------------------------- sign-off
 # Every level from its sources to GDS, the tile's whole run before the top's,
 # which needs it, and then the project's own checks on the final layouts:
 # first release 1.0, then release 1.1, the ECO on 1.0's routed layouts
-# (flow/eco.mk). SIGNOFF_FLAGS passes --record or --release to all four
-# whole runs.
-.PHONY: signoff signoff-1.0 signoff-tile signoff-top
+# (flow/eco.mk), then the 1.2 GHz grade. SIGNOFF_FLAGS passes --record or
+# --release to all six whole runs.
+.PHONY: signoff signoff-1.0 signoff-1200 signoff-tile signoff-top
 signoff:
 	$(MAKE) signoff-1.0
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-1200
 
 signoff-1.0:
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
 	$(MAKE) checks
 	$(MAKE) floorplan-checks
+
+# The grade builds from the patched sources of 1.1
+signoff-1200: eco-sources
+	$(MAKE) GRADE=1200 signoff-tile
+	$(MAKE) GRADE=1200 signoff-top
+	$(MAKE) GRADE=1200 checks
+	$(MAKE) GRADE=1200 floorplan-checks
 
 # Floorplan targets of both levels on their final layouts, with the cases
 # that each check must fail

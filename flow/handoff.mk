@@ -11,8 +11,8 @@ HANDOFF_REPORTS   = summary.txt setup_ends.rpt setup_path.rpt hold_ends.rpt hold
                     $(foreach tile,$(CHECKS_PLACEMENT),$(foreach check,setup hold,$(check)_$(tile)_ends.rpt $(check)_$(tile)_path.rpt))
 HANDOFF_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_RELEASE  ?= 1.1
-HANDOFF_TILE_SIGNOFF ?= $(SIGNOFF_OUT)/$(TILE)
-HANDOFF_TOP_SIGNOFF  ?= $(SIGNOFF_OUT)/$(TOP)
+HANDOFF_TILE_SIGNOFF ?= $(SIGNOFF_OUT)/$(TILE)$(GRADE_SUFFIX)
+HANDOFF_TOP_SIGNOFF  ?= $(SIGNOFF_OUT)/$(TOP)$(GRADE_SUFFIX)
 
 # ---------------------------------------------------------------- views
 # LEVEL:VIEW:SCOPE:SOURCE:NAME, copied to $(HANDOFF)/LEVEL/NAME. The kit's
@@ -24,7 +24,8 @@ HANDOFF_TILE_VIEWS = \
   $(TILE):parasitics:SS,TT,FF:$(CHECKS_PARASITICS)/tile.spef:$(TILE).spef \
   $(TILE):layout:-:$(TILE_BUILD)/6_final.gds:$(TILE).gds \
   $(TILE):routed_DEF:-:$(TILE_BUILD)/6_final.def:$(TILE).def \
-  $(foreach mode,func shift,$(TILE):constraints:$(mode):constraints/$(TILE).$(mode).sdc:$(TILE).$(mode).sdc)
+  $(TILE):constraints:func:$(TILE_FUNC_SDC):$(TILE).func.sdc \
+  $(TILE):constraints:shift:$(TILE_SHIFT_SDC):$(TILE).shift.sdc
 
 # The top's GDS holds the tile's own layout, merged in by its GDS rule
 HANDOFF_TOP_VIEWS = \
@@ -32,7 +33,8 @@ HANDOFF_TOP_VIEWS = \
   $(TOP):routed_DEF:-:$(TOP_BUILD)/6_final.def:$(TOP).def \
   $(TOP):netlist:-:$(TOP_BUILD)/6_final.v:$(TOP).v \
   $(TOP):parasitics:SS,TT,FF:$(CHECKS_PARASITICS)/top.spef:$(TOP).spef \
-  $(foreach mode,func shift,$(TOP):constraints:$(mode):constraints/$(TOP).$(mode).sdc:$(TOP).$(mode).sdc)
+  $(TOP):constraints:func:$(TOP_FUNC_SDC):$(TOP).func.sdc \
+  $(TOP):constraints:shift:$(TOP_SHIFT_SDC):$(TOP).shift.sdc
 
 HANDOFF_FLAT_VIEWS = \
   $(foreach session,$(HANDOFF_SESSIONS),$(foreach report,$(HANDOFF_REPORTS),flat:timing:$(session):$(CHECKS_FLAT)/$(session)/$(report):$(session)/$(report)))
@@ -112,8 +114,9 @@ HANDOFF_JUDGED_VIEWS = \
 # ---------------------------------------------------------------- hand-off
 # make handoff collects the newest release, 1.1: the ECO's layouts of both
 # levels, their checks and sign-off runs, and the ECO's committed tile views.
-# make handoff-1.0 collects release 1.0 into a folder of its own.
-.PHONY: handoff handoff-1.0 handoff-views
+# make handoff-1.0 collects release 1.0 into a folder of its own, and
+# make handoff-1200 the 1.2 GHz speed grade, which is not yet released.
+.PHONY: handoff handoff-1.0 handoff-1200 handoff-views
 handoff:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.1 HANDOFF=$(BUILD)/handoff \
 	  TILE_BUILD=$(BUILD)/$(TILE)_eco TOP_BUILD=$(BUILD)/$(TOP)_eco CHECKS_BUILD=$(BUILD)/checks-eco \
@@ -122,6 +125,9 @@ handoff:
 
 handoff-1.0:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.0 HANDOFF=$(BUILD)/handoff-1.0
+
+handoff-1200:
+	$(MAKE) --no-print-directory handoff-views GRADE=1200 HANDOFF_RELEASE=1200 HANDOFF=$(BUILD)/handoff-1200
 
 handoff-views:
 	@rm -rf $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP) $(HANDOFF)/flat $(HANDOFF)/ir $(HANDOFF_SCAN) $(HANDOFF)/manifest.txt $(HANDOFF)/SHA256SUMS
@@ -135,7 +141,7 @@ handoff-views:
 	  --signoff $(TILE)=$(HANDOFF_TILE_SIGNOFF) --signoff $(TOP)=$(HANDOFF_TOP_SIGNOFF) \
 	  $(addprefix --verdict ,$(foreach check,flat_timing clock_tree port_budgets_check,$(HANDOFF_JUDGED)/$(check).txt)) \
 	  --verdict $(HANDOFF_IR)/ir_levels_check.txt \
-	  --note "release $(HANDOFF_RELEASE)$(if $(filter 1.1,$(HANDOFF_RELEASE)),: release 1.0 with the saturating result as an ECO on its routed layouts,)" \
+	  --note "$(if $(GRADE),the 1.2 GHz speed grade of release 1.1 at 833 ps with spare cells$(checks_comma) not yet released,release $(HANDOFF_RELEASE)$(if $(filter 1.1,$(HANDOFF_RELEASE)),: release 1.0 with the saturating result as an ECO on its routed layouts,))" \
 	  --note "figures through an SRAM rest on the typical-only timing and power views of the kit's SRAMs and are estimates"
 	@sed -n '3,/^$$/p' $(HANDOFF)/manifest.txt | cut -c1-200
 
@@ -150,9 +156,12 @@ integration-tables:
 	@$(PYTHON) flow/integration_tables.py --handoff $(HANDOFF) --run $(RUN) --tile $(TILE) --top $(TOP) \
 	  --sessions $(HANDOFF_SESSIONS) --power-config signoff/$(TOP).toml --out $(INTEGRATION_TABLES)
 
-# The after table of the rebudget record, from the port budget check's table
-# of the same final layouts
+# A table of the rebudget record, from the port budget check's table of the
+# same final layouts: REBUDGET_SIDE=before for the grade's budgets ahead of
+# its rebudget, after by default
+REBUDGET_SIDE ?= after
+
 .PHONY: rebudget-table
 rebudget-table:
 	@test -n "$(RUN)" || { echo "rebudget-table: name the run of the layouts, as RUN=<number of its run record>"; exit 1; }
-	@$(PYTHON) flow/rebudget_table.py --table $(CHECKS_PORT_TABLE) --run $(RUN) --out $(INTEGRATION_TABLES)/rebudget_after.inc
+	@$(PYTHON) flow/rebudget_table.py --table $(CHECKS_PORT_TABLE) --run $(RUN) --out $(INTEGRATION_TABLES)/rebudget$(GRADE_SUFFIX)_$(REBUDGET_SIDE).inc
