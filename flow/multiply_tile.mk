@@ -12,9 +12,8 @@ TILE_SOURCES := $(addprefix $(GRADE_SOURCES),rtl/common/sbe_pkg.sv \
                                              rtl/common/sram_128x64.sv \
                                              $(sort $(wildcard rtl/tile/*.sv)))
 
-# Scan shift runs at 100 MHz in every grade, so its constraints are shared
 TILE_FUNC_SDC  := constraints/$(TILE)$(GRADE_SUFFIX).func.sdc
-TILE_SHIFT_SDC := constraints/$(TILE).shift.sdc
+TILE_SHIFT_SDC := constraints/$(TILE)$(GRADE_SUFFIX).shift.sdc
 TILE_FLOW_SDC  := constraints/$(TILE)$(GRADE_SUFFIX).flow.sdc
 
 TILE_LAYOUT_LIB := flow/lib/common.tcl flow/lib/scan.tcl $(if $(GRADE),flow/lib/spare.tcl)

@@ -1,5 +1,5 @@
 # ============================================================================
-# multiply_tile.budgets.toml : tile port budgets of 1.x in functional mode
+# multiply_tile.budgets.toml : tile port budgets of releases 1.0 and 1.1
 # ============================================================================
 
 # ---------------------------------------------------------------- port budgets
@@ -75,5 +75,38 @@ name      = "*"                          # scan_en, held in this mode
 modes     = ["func"]
 input_ns  = [0.0, 0.25]
 output_ns = [0.0, 0.25]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Hold does not depend on the period, so shift keeps the output min budgets of func
+[[timing.port]]
+name      = "dispatch_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [-0.04, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "result_valid"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "result_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [-0.08, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10

@@ -2,7 +2,7 @@
 # multiply_tile.common.toml : tile sign-off settings of every release and grade
 # ============================================================================
 # Included by each tile configuration, which sets [vars] grade (the suffix of
-# its functional constraints, empty for 1.x) and src (the root of its RTL,
+# its constraints, empty for 1.x) and src (the root of its RTL,
 # benches and models: the frozen sources, or the patched copy of 1.1).
 
 # ---------------------------------------------------------------- modes
@@ -10,10 +10,9 @@
 name = "func"
 sdc  = ["constraints/multiply_tile$grade.func.sdc"]
 
-# Scan shift runs at 100 MHz in every grade
 [[mode]]
 name = "shift"
-sdc  = ["constraints/multiply_tile.shift.sdc"]
+sdc  = ["constraints/multiply_tile$grade.shift.sdc"]
 
 # ---------------------------------------------------------------- macros
 [[macro]]
@@ -35,41 +34,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[macro]]
 name  = "fakeram_256x128"
 model = ["$src/models/fakeram_256x128.sv"]
-
-# ---------------------------------------------------------------- port budgets in shift
-# Scan shift has the same constraints in every grade. Hold does not depend
-# on the period, so shift keeps the output min budgets of func.
-[[timing.port]]
-name      = "dispatch_*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.5]
-output_ns = [-0.04, 2.5]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "result_valid"
-modes     = ["shift"]
-input_ns  = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "result_*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.5]
-output_ns = [-0.08, 2.5]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
 
 # ---------------------------------------------------------------- structure
 [[allow]]
