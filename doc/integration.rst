@@ -320,3 +320,54 @@ The items below are open at hand-off.
 - LVS stops at the SRAMs' pins, because the macros have no layout, so
   nothing inside a macro and no connection at its pins is compared.
 - Every figure through an SRAM is an estimate (section 10).
+
+13 Speed grade at 1.2 GHz
+=========================
+
+The 1.2 GHz grade is the function of release 1.1 at an 833 ps period, built
+again at both levels with spare cells. It is not yet released. Its ports,
+pin sides, reset, scan structure and constraint arrangement are those of
+sections 4 to 9, with the grade's own constraints
+(``constraints/*_1200.*.sdc``), in which the top's budgets keep their
+shares of the period and the tile has the grade's own rebudgeted set.
+``make handoff-1200`` collects its views into ``build/handoff-1200`` in the
+layout of section 1. The tables below are written by
+``make integration-tables GRADE=1200 HANDOFF=build/handoff-1200 INTEGRATION_TABLES=doc/tables/grade_1200 RUN=<run>``
+from that hand-off.
+
+13.1 Outline and placements
+---------------------------
+
+.. include:: tables/grade_1200/outline.inc
+
+.. include:: tables/grade_1200/placements.inc
+
+13.2 Power and drop
+-------------------
+
+The bumps are those of section 5.1, and each lies outside the grade's notch.
+
+.. include:: tables/grade_1200/static_drop.inc
+
+13.3 Clock and flat timing
+--------------------------
+
+.. include:: tables/grade_1200/flat_timing.inc
+
+.. include:: tables/grade_1200/view_latency.inc
+
+13.4 Scan
+---------
+
+Each level's spare flops are scan flops on its chains, so the chains are
+longer than those of 1.x by the spare flops of each level.
+
+.. include:: tables/grade_1200/scan_chains.inc
+
+13.5 Spare cells
+----------------
+
+The tile holds 16 spare groups and the top 14, each of ten LVT gates, one
+scan flop and three tie cells (Presteigne-SBE Block Implementation Plan,
+section Spare cells). Their instances are named ``spare_N_CELL``, and a
+spare gate is free while its output has no net.

@@ -970,17 +970,19 @@ loses the part of it that its budget does not give back. The top's budgets
 keep their shares of the period (40% for the segment stream, 50% for the
 rest), so ``seg_in_*`` falls from 375 to 333 ps and ``res_out_*`` from 470
 to 418 ps. The worst paths of run 007, less those 104 ps, are listed below
-with the grade's trial.
+with the grade's sign-off of run 013.
 
-=========================================================== ============ ============= ==============
-Path (worst endpoint at SS)                                 Run 007      Less 104 ps   Run 011
-=========================================================== ============ ============= ==============
-Tile, ``b_mantissa`` to ``c_high_low`` (output scaler)      +46.2 ps     -57.8 ps      +11.3 ps (est.)
-Tile, sequencer feed to a processing element's ``product``  +49.4 ps     -54.6 ps      -1.1 ps (flow)
-Top, ``bin_count`` to the head clock gate                   +90.1 ps     -13.9 ps      met (flow)
-Top, ``seg_in_data`` to ``head_data`` (333 ps budget)       +99.0 ps     +37.0 ps      met (flow)
-=========================================================== ============ ============= ==============
+=========================================================== ============ ============= ===================
+Path (worst endpoint at SS)                                 Run 007      Less 104 ps   Run 013
+=========================================================== ============ ============= ===================
+Tile, ``b_normalized`` to ``c_high_high`` (output scaler)   +46.2 ps     -57.8 ps      +29.8 ps
+Tile, sequencer feed to a processing element's ``product``  +49.4 ps     -54.6 ps      +34.1 ps
+Top, ``bin_count`` to the head clock gate                   +90.1 ps     -13.9 ps      over +35.9 ps
+Top, ``seg_in_data`` to ``head_data`` (333 ps budget)       +99.0 ps     +37.0 ps      +67.2 ps (flow)
+=========================================================== ============ ============= ===================
 
+The bin-count loop is not among the top's five worst paths of run 013,
+whose worst is +35.9 ps (``res_out_ready`` to the output clock gate).
 The first two rows lie inside the tile, where the cells of the array and the
 scaler decide the delay. The bin-count loop cannot be pipelined, because the
 next header may arrive in the following cycle, and the segment input ends in
@@ -1006,26 +1008,32 @@ Top's own logic, synthesized   17,959           18,650           4.9%
 Layout repairs setup at the clock tree and at global route with every
 flavour allowed. A path that still misses takes SLVT on its cells first,
 then a larger drive, and only then an RTL change, which the grade does not
-plan.
+plan and did not need. After layout the grade has 8.0% SLVT in the tile,
+7.7% at the top and 7.9% assembled (run 013).
 
 11.3 Tile outline
 -----------------
 
 The floorplan sizes the tile's core from the grade's synthesized netlist as
 in section 5.1: 3,694 um2 of cells with scan flops, 141 um2 of taps (est.)
-and 5,979 um2 of SRAMs, at 52% (run 011). The core is 137.430 x 137.430 um
-(18,887 um2) in a die of 139.590 x 139.590 um (19,485 um2), and the
-utilization is 51.89% at the floorplan. The SRAM rows, pin channels and pin
+and 5,979 um2 of SRAMs, at 52% (run 011), for a core of 137.430 x 137.430 um
+(18,887 um2) in a die of 139.590 x 139.590 um (19,485 um2). With the budgets
+of the rebudget, synthesis gave 3,704 um2 of cells, and the core built in
+run 013 is 137.484 x 137.700 um (18,932 um2) in a die of
+139.644 x 139.860 um (19,531 um2), at 51.82% at the floorplan and 54.0%
+routed. The SRAM rows, pin channels and pin
 spread of section 5.1 fit the wider core unchanged.
 
 11.4 Top outline
 ----------------
 
 The top is drawn by query around the grade's tile, with the rules of
-section 5.2. Around the 139.590 um tile the die is 359.208 x 456.570 um
-(164,003 um2 bounding box), the notch 139.590 x 152.280 um, the channels
-9.960 um (west pair) and 10.008 um (east pair) and the corridor 15.084 um
-(run 011). The mirrored pairs face the spine as in 1.x.
+section 5.2. Around the tile of run 013 the die is 359.316 x 457.380 um
+(164,343 um2 bounding box), the notch 139.644 x 152.550 um, the channels
+9.960 um (west pair) and 10.008 um (east pair) and the corridor 15.066 um.
+Around the trial's tile of run 011 it was 359.208 x 456.570 um. The
+mirrored pairs face the spine as in 1.x, and the supply bumps of 1.x all
+lie outside the notch.
 
 11.5 Clock
 ----------
@@ -1033,7 +1041,9 @@ section 5.2. Around the 139.590 um tile the die is 359.208 x 456.570 um
 The tree structure of section 6 stays. The insertion limit of 595 ps and
 the skew limit of 100 ps do not scale with the period, and 1.x used 430.9 ps
 and 44.0 ps at SS (run 007). A shorter period does not lengthen the tree, so
-about 430 ps and 45 ps are expected (est.).
+about 430 ps and 45 ps were expected (est.). Flat through both levels the
+grade has 476.1 ps of insertion and 57.3 ps of skew at SS (run 013), the
+tile's tree taking 242.9 ps of it.
 
 11.6 Power and drop
 -------------------
@@ -1048,7 +1058,10 @@ current. The project's check takes them in percent of the slow corner's
 4.32 mV and 9.71 mV, or 0.69% and 1.54% (est.), within the shares of 1% and
 2%, and 2.23% summed against 3%. The tile of the grade's first build drew
 68.0 mW at sign-off (run 011), so the SLVT it added did not move the
-estimate.
+estimate. In run 013 the tile drew 67.9 mW and the block 308.2 mW. The
+tile's own drop rose more than its power, to 0.87% of 0.63 V on VSS, at a
+clock buffer on the tile's north row as in 1.x, and the sums are 2.36% on
+VDD and 2.38% on VSS against 3%.
 
 11.7 Spare cells
 ----------------

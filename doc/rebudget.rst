@@ -192,3 +192,56 @@ Flat figures are taken in ``func`` only. In ``shift`` the 2.5 ns max lies
 far above any Outside figure of run 005, and the min follows ``func``. No
 port path passes an SRAM, so none of these figures rests on the SRAMs'
 typical-only views.
+
+7 Speed grade at 1.2 GHz
+========================
+
+The 1.2 GHz grade's tile has one set of budgets of its own, and takes one
+rebudget from its own flat timing, with the rule of section 3. Its first
+budgets were those of 1.x, since the delay outside the tile is wire,
+clock-to-output and clock offset, which the shorter period does not
+shorten. Run 012 measured the flat timing of both grade levels on them, and
+the budgets were set once from it. Both grade levels were then rebuilt on
+the new budgets (run 013). The grade's constraints of both modes
+(``constraints/multiply_tile_1200.func.sdc`` and ``multiply_tile_1200.shift.sdc``)
+and the port entries of its sign-off configuration carry the new set. The
+shift constraints keep the output min budgets of ``func`` and a max of
+2.5 ns.
+
+The budgets before and after the rebudget are listed below, max / min in
+ps, with the worst figure of run 012 that set each of them.
+
+================================== ============ ============ ===============================
+Ports                              Before       After        Worst figure of run 012
+================================== ============ ============ ===============================
+``dispatch_valid``                 530 / 0      520 / 0      outside 469.3 (u_tile_nw)
+``dispatch_header``, ``_data``     270 / 0      260 / 0      outside 202.6 (u_tile_sw)
+``dispatch_credit``, ``_idle``     160 / -40    110 / -70    outside 53.2, early -46.0
+``result_valid``                   520 / 0      430 / 0      outside 374.0 (u_tile_nw)
+``result_credit``                  210 / 0      250 / 0      outside 195.7 (u_tile_sw)
+``result_data``, slot, quarter,    160 / -80    80 / -80     outside 28.9, early -55.9
+last
+``rst_n``                          210 / 0      270 / 0      outside 211.5 (u_tile_sw)
+``scan_in``                        390 / 0      230 / 0      outside 177.4 (u_tile_ne)
+``scan_out``                       560 / 0      530 / 0      outside 470.9 (u_tile_nw)
+``scan_en``                        250 / 0      250 / 0      held in ``func``
+================================== ============ ============ ===============================
+
+The min of ``result_valid`` stays 0, as in 1.x, because the top holds its
+capture through that pin by its own layout constraint (section 6). An
+input's min stays 0.
+
+7.1 Before
+----------
+
+The flat figures of run 012 against the budgets of 1.x are listed below.
+
+.. include:: tables/rebudget_1200_before.inc
+
+7.2 After
+---------
+
+The flat figures of run 013 against the grade's new budgets are listed
+below, written by ``make rebudget-table GRADE=1200 RUN=<run>``.
+
+.. include:: tables/rebudget_1200_after.inc

@@ -154,7 +154,7 @@ INTEGRATION_TABLES ?= doc/tables
 integration-tables:
 	@test -n "$(RUN)" || { echo "integration-tables: name the run of the hand-off, as RUN=<number of its run record>"; exit 1; }
 	@$(PYTHON) flow/integration_tables.py --handoff $(HANDOFF) --run $(RUN) --tile $(TILE) --top $(TOP) \
-	  --sessions $(HANDOFF_SESSIONS) --power-config signoff/$(TOP).toml --out $(INTEGRATION_TABLES)
+	  --sessions $(HANDOFF_SESSIONS) --power-config signoff/$(TOP).common.toml --out $(INTEGRATION_TABLES)
 
 # A table of the rebudget record, from the port budget check's table of the
 # same final layouts: REBUDGET_SIDE=before for the grade's budgets ahead of

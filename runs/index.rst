@@ -41,6 +41,15 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 010    multiply_tile   3e8ce87   release ECO        +46.2     0         +9.6       --        0      19,327 die
 010    segment_engine  3e8ce87   release ECO        +90.1     0         +12.6      --        0      162,881 die
 010    both, flat      3e8ce87   own checks         +48.5     0         +10.1      --        --     --
+011    multiply_tile   f9ed61e+  route (flow)       -1.1      -1.5      +10.2      --        0      19,485 die
+011    multiply_tile   f9ed61e+  sign-off (fails)   +10.2     0         +9.8       --        0      19,485 die
+011    segment_engine  f9ed61e+  sign-off (fails)   +35.9     0         +10.1      --        0      164,003 die
+012    multiply_tile   17d3040   route (flow)       +25.9     0         +10.2      --        0      19,478 die
+012    segment_engine  17d3040   final (flow)       +43.9     0         +15.4      --        0      163,954 die
+012    both, flat      17d3040   own checks         +37.5     0         +10.2      --        --     --
+013    multiply_tile   5468466   sign-off (whole)   +29.8     0         +9.5       --        0      19,531 die
+013    segment_engine  5468466   sign-off (whole)   +35.9     0         +9.4       --        0      164,343 die
+013    both, flat      5468466   own checks         +32.7     0         +10.0      --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -68,6 +77,12 @@ The records below stand beside this table, one for each run.
   for, and both ECO configurations signed off with ``--record``.
 - Run 010: release 1.1 from a fresh clone with the release bars, 1.0 on
   commit 4518af3 and the ECO of both levels on commit 3e8ce87.
+- Run 011: 1.2 GHz grade, trial of both levels from the first synthesis at
+  833 ps to sign-off, and the review fixes that followed.
+- Run 012: 1.2 GHz grade, first build with the review fixes, and its flat
+  timing, which set the grade's one rebudget.
+- Run 013: 1.2 GHz grade, rebuilt on the rebudget, the first whole
+  sign-off of both levels with ``--record`` and the project's checks.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.

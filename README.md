@@ -121,6 +121,45 @@ above, except these:
 | Cells placed, assembled | 128,046 | 128,094 | `vt_mix` |
 | Scan chains | 4 in the tile, 8 at the top | equal to 1.0, flop by flop | `scan_unchanged` |
 
+## 1.2 GHz speed grade (not released)
+
+The 1.2 GHz grade runs the function of release 1.1 at an 833 ps period, for
+a memory controller at LPDDR5X-9600. Both levels are synthesized again from
+the 1.1 sources and laid out again by the same scripts with `GRADE=1200`,
+which selects the grade's constraints (`constraints/*_1200.*.sdc`), its
+settings (`flow/*/grade_1200.tcl`) and build folders of its own. It is the
+first base since 1.0 and carries spare cells: 16 groups of 14 cells in the
+tile and 14 at the top, each with ten LVT gates, one scan flop on the chains
+and three tie cells. Its sign-off configurations are
+`signoff/multiply_tile_1200.toml` and `signoff/segment_engine_1200.toml`.
+`make signoff-1200` builds and signs it off alone, and `make handoff-1200`
+collects its views. Its release (2.0) follows once its outlines join its
+locked limits. The plan derives the grade in the Presteigne-SBE Block
+Implementation Plan, section Speed grade at 1.2 GHz.
+
+Every figure below comes from run 013: the whole sign-off of both grade
+levels with `--record` and the project's checks, on commit 5468466.
+
+| Target | Limit | Measured | Check |
+|---|---|---|---|
+| Setup and hold flat across both levels, extracted | >= 0 | setup +32.7 ps (SS), hold +10.0 ps (FF) | `flat_timing` |
+| Setup and hold, tile alone, every mode and corner | >= 0 | +29.8 ps, +9.5 ps | tile sign-off |
+| Setup and hold, top on the tile's views | >= 0 | +35.9 ps, +9.4 ps | top sign-off |
+| Clock insertion flat through the hierarchy | < 595 ps | 476.1 ps (SS), 255.6 ps (FF) | `clock_tree` |
+| Clock skew flat through the hierarchy | < 100 ps | 57.3 ps (SS), 31.4 ps (FF) | `clock_tree` |
+| SLVT share of cells | <= 28% | tile 8.0%, top 7.7%, assembled 7.9% | `vt_mix` |
+| Static IR drop, tile (its share) | <= 1% | VDD 0.75%, VSS 0.79% | tile sign-off |
+| Static IR drop, top (its share) | <= 2% | VDD 1.37%, VSS 1.36% | top sign-off |
+| Static IR drop, tile and top summed at each placement | <= 3% per rail | VDD 2.36% (`u_tile_nw`), VSS 2.38% (`u_tile_se`), of 0.63 V | `ir_levels` |
+| Partition utilization | 52% | 51.82% at the floorplan, 54.0% routed | `utilization` |
+| Tile outline | none yet | die 139.644 x 139.860 um (19,531 um2), core 137.484 x 137.700 um | tile sign-off |
+| Top outline | none yet | bounding box 359.316 x 457.380 um (164,343 um2), notch 139.644 x 152.550 um | top sign-off |
+| Channels between partitions | <= 12 um | 9.960 and 10.008 um | floorplan check |
+| Sustained throughput | <= 1.05 | 1.010 | bench workload |
+| Rebudget of the tile's ports from flat timing | one, recorded | one (run 012); 0 of 56 port figures beyond their budgets | `port_budgets` |
+| Spare cells | about 1% | tile 224 of 21,651 synthesized, top 196 of 18,650 | spare cell report |
+| Power, sustained workload at TT | none | tile 67.9 mW, block 308.2 mW (est.) | sign-off |
+
 ## Status
 
 Both levels give SIGNOFF PASS on commit c2a7c5e (run 007): the tile
@@ -194,7 +233,9 @@ constraint checks and proves the placed netlist equal to the RTL, and runs the
 early constraint check of both levels. For release 1.1 it applies the patches
 of `eco/` to a copy of the frozen sources, checks the 1.1 design descriptions
 against those of 1.0, runs the design and bench checks of both ECO
-configurations, and sees the saturation cases fail on the 1.0 RTL.
+configurations, and sees the saturation cases fail on the 1.0 RTL. For the
+1.2 GHz grade it takes the grade's tile through placement with the same
+checks and proof, and runs the early constraint check of both grade levels.
 
 `make signoff` first builds release 1.0: both levels from the sources to GDS,
 the whole sign-off of the tile and then of the top, the project's own checks
@@ -202,11 +243,14 @@ the whole sign-off of the tile and then of the top, the project's own checks
 (`make signoff-1.0`). It then builds release 1.1 (`make signoff-eco`): the
 ECO stage of the tile and of the top on 1.0's routed databases, the whole
 sign-off of both ECO configurations, the project's checks on the ECO's
-layouts (`make checks-eco`) and their floorplan checks.
-`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
-`SIGNOFF_FLAGS=--release` applies the release bars to all four runs. It runs
-outside CI. `make handoff` then collects the hand-off views of release 1.1,
-and `make handoff-1.0` those of release 1.0.
+layouts (`make checks-eco`) and their floorplan checks. Last it builds the
+1.2 GHz grade (`make signoff-1200`): both grade levels from the 1.1 sources
+to GDS, their whole sign-off, and the project's checks and floorplan checks
+on their layouts. `make signoff SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars
+to all six runs. It runs outside CI. `make handoff` then collects the
+hand-off views of release 1.1, `make handoff-1.0` those of release 1.0 and
+`make handoff-1200` those of the grade.
 
 The project needs the installed sign-off command `signoff`, which judges every
 level, and the tools named in `tools/README.rst`, which also says which tool
@@ -224,7 +268,7 @@ runs each step. `build/` is a link to a folder outside the checkout.
 | `signoff/` | sign-off configurations, locked limits and the open items |
 | `eco/` | release 1.1: the patches to the frozen sources, the 1.1 design descriptions and their generator |
 | `doc/` | the plan, the interface specification, the design review, the integration notes and the rebudget record |
-| `views/` | the tile's committed abstract and Liberty views, of 1.0 and of the 1.1 ECO |
+| `views/` | the tile's committed abstract and Liberty views, of 1.0, of the 1.1 ECO and of the 1.2 GHz grade |
 | `runs/` | the run table and the records of each run that decided something |
 | `tests/` | inputs that the project's own checks must fail on |
 | `tools/` | the tools' make include, synthesis script and hooks |
