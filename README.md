@@ -138,7 +138,10 @@ locked limits. The plan derives the grade in the Presteigne-SBE Block
 Implementation Plan, section Speed grade at 1.2 GHz.
 
 Every figure below comes from run 013: the whole sign-off of both grade
-levels with `--record` and the project's checks, on commit 5468466.
+levels with `--record` and the project's checks, on commit 5468466. The
+routed top and tile of the grade in that run are drawn in
+`doc/images/segment_engine_1200.png` and `doc/images/multiply_tile_1200.png`
+(`make GRADE=1200 segment_engine-readme-picture multiply_tile-readme-picture`).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
