@@ -17,6 +17,10 @@ valid and ready are both 1. The package parameter ``ARRAY_COLUMNS`` is 8 and
 may be set to 4. The rules below hold for both values, and the figures that
 depend on it say so.
 
+The 1.2 GHz speed grade of release 1.1 runs ``clk`` at 833 ps. Its ports,
+its function and every latency in cycles are those of release 1.1 given
+here, and only the time of a cycle differs.
+
 1 Top-level ports
 =================
 
