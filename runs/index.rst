@@ -50,6 +50,9 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 013    multiply_tile   5468466   sign-off (whole)   +29.8     0         +9.5       --        0      19,531 die
 013    segment_engine  5468466   sign-off (whole)   +35.9     0         +9.4       --        0      164,343 die
 013    both, flat      5468466   own checks         +32.7     0         +10.0      --        --     --
+014    multiply_tile   352132e   sign-off (whole)   +29.8     0         +9.5       --        0      19,531 die
+014    segment_engine  352132e   sign-off (whole)   +35.9     0         +9.4       --        0      164,343 die
+014    both, flat      352132e   own checks         +32.7     0         +10.0      --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -83,6 +86,8 @@ The records below stand beside this table, one for each run.
   timing, which set the grade's one rebudget.
 - Run 013: 1.2 GHz grade, rebuilt on the rebudget, the first whole
   sign-off of both levels with ``--record`` and the project's checks.
+- Run 014: 1.0, 1.1 and the 1.2 GHz grade from a fresh clone with one
+  ``make signoff`` on commit 352132e.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.

@@ -180,6 +180,12 @@ ECO's layouts, with two more: the scan chains of both levels equal to those
 of 1.0 flop by flop (`scan_unchanged`), and the ECO's top equal to the
 released top (`top_as_released`).
 
+The 1.2 GHz grade gives SIGNOFF PASS at both levels, and every project
+check passes on its layouts (run 013). One `make signoff` from a fresh clone
+on commit 352132e gave SIGNOFF PASS for 1.0, 1.1 and both grade levels with
+every project check passing (run 014). The grade is not yet released: its
+outlines are not yet in its locked limits.
+
 Not checked, or checked only in part:
 
 - The repair branch of the top's ECO stage did not run in 1.1, since the
