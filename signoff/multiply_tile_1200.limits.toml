@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"        # outline at 52% partition utilization (51 to 53%): the grade's synthesized cells after taps and scan flops, and SRAMs, over the core
+min = 19100
+max = 19850

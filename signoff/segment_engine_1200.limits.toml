@@ -65,3 +65,7 @@ load_ff = 10
 figure = "batch_row_cycles_ratio"
 value = "bench_cycles_per_batch_row * bench_array_columns / 4096"
 max = 1.05
+
+[[goal]]
+figure = "die_area_um2"        # bounding box of the L-shaped outline: four grade tiles at 52% utilization, the spine, channels, corridor and notch
+max = 165500
