@@ -275,10 +275,25 @@ check-ir-levels:
 	@mkdir -p $(dir $(CHECKS_IR_TABLE))
 	@$(CHECKS_IR_LEVELS) --tile-ir $(CHECKS_TILE_IR) --top-ir $(CHECKS_TOP_IR) --table $(CHECKS_IR_TABLE)
 
+# ---------------------------------------------------------------- 9 spare cells
+# A grade's routed tile and top each map a gate and a flop onto their own
+# spares, and must refuse a gate once every spare of its master is taken.
+# The sessions load the routed databases and save nothing.
+CHECKS_SPARE_MAP := tests/cases/eco/spare_map.tcl
+
+.PHONY: check-spare-map
+check-spare-map:
+	@mkdir -p $(CHECKS_BUILD)
+	$(call run_layout,$(TILE_LAYOUT_ENV),$(CHECKS_SPARE_MAP),$(CHECKS_BUILD)/spare_map_tile.log)
+	@grep "^CHECK spare_map_tile: PASS" $(CHECKS_BUILD)/spare_map_tile.log
+	$(call run_layout,$(TOP_LAYOUT_ENV),$(CHECKS_SPARE_MAP),$(CHECKS_BUILD)/spare_map_top.log)
+	@grep "^CHECK spare_map_top: PASS" $(CHECKS_BUILD)/spare_map_top.log
+
 # ---------------------------------------------------------------- all checks
+# Only a grade carries spare cells
 .PHONY: checks
 checks: check-flat-timing check-clock-tree check-vt-mix check-utilization check-four-state check-scan-shift check-port-budgets \
-        check-ir-levels
+        check-ir-levels $(if $(GRADE),check-spare-map checks-case-spare_map_without_spares)
 
 # ---------------------------------------------------------------- failing cases
 # Each case in tests/cases/checks edits one input of one check with sed and
@@ -367,3 +382,21 @@ checks-case-scan_shift_first_flop_held: $(CHECKS_CELLS)
 checks-cases: checks-case-latency_bound_tightened
 checks-case-latency_bound_tightened:
 	bash tests/cases/bench/latency_bound_tightened.sh $(CHECKS_BUILD)/cases/latency
+
+# ---------------------------------------------------------------- spare case
+# The spare check on the routed tile of release 1.0, which has no spares,
+# must fail
+.PHONY: checks-case-spare_map_without_spares
+checks-cases: checks-case-spare_map_without_spares
+checks-case-spare_map_without_spares:
+	@mkdir -p $(CHECKS_EDITED)
+	@status=0; \
+	$(subst GRADE=$(GRADE) BUILD_DIR=$(TILE_BUILD),GRADE= BUILD_DIR=$(BUILD)/$(CHECKS_TILE),$(TILE_LAYOUT_ENV)) \
+	  $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(CHECKS_SPARE_MAP) \
+	  > $(CHECKS_EDITED)/spare_map_without_spares.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^CHECK spare_map_tile: FAIL the level has no INVx2 spare" $(CHECKS_EDITED)/spare_map_without_spares.log; then \
+	  echo "case spare_map_without_spares: $$(grep '^CHECK spare_map_tile: FAIL' $(CHECKS_EDITED)/spare_map_without_spares.log)"; \
+	else \
+	  echo "case spare_map_without_spares: expected a FAIL of spare_map_tile, got exit $$status"; \
+	  tail -20 $(CHECKS_EDITED)/spare_map_without_spares.log; exit 1; \
+	fi

@@ -244,16 +244,16 @@ eco-top-compare:
 # The ECO adds no flop, so every chain of both levels, traced in the ECO's
 # netlists, must equal the chain of 1.0: its length and inversion, and its
 # scan flops in shift order
-# $(call eco_same_chains,1.0 FOLDER,ECO FOLDER)
+# $(call eco_same_chains,BASE FOLDER,ECO FOLDER[,BASE RELEASE])
 define eco_same_chains
 	@status=0; for file in tile_chains tile_flops top_chains top_flops; do \
 	  released=$(1)/$$file.txt; eco=$(2)/$$file.txt; \
 	  if [ ! -s $$released ] || [ ! -s $$eco ]; then echo "$$file: $$released or $$eco is missing"; status=1; \
-	  elif ! cmp -s $$released $$eco; then echo "$$file: differs from 1.0 at line $$(cmp $$released $$eco | sed 's/.*line //')"; status=1; \
+	  elif ! cmp -s $$released $$eco; then echo "$$file: differs from $(if $(3),$(3),1.0) at line $$(cmp $$released $$eco | sed 's/.*line //')"; status=1; \
 	  else echo "$$file: $$(grep -c . $$eco) lines equal"; fi; \
 	done > $(ECO_DIR)/scan_unchanged.log; \
 	if [ $$status -eq 0 ]; then \
-	  echo "CHECK scan_unchanged: PASS chains of both levels equal to 1.0 ($$(paste -s -d ';' $(ECO_DIR)/scan_unchanged.log | sed 's/;/; /g'))"; \
+	  echo "CHECK scan_unchanged: PASS chains of both levels equal to $(if $(3),$(3),1.0) ($$(paste -s -d ';' $(ECO_DIR)/scan_unchanged.log | sed 's/;/; /g'))"; \
 	else \
 	  echo "CHECK scan_unchanged: FAIL $$(paste -s -d ';' $(ECO_DIR)/scan_unchanged.log | sed 's/;/; /g')"; exit 1; \
 	fi
@@ -287,12 +287,3 @@ eco-scan-compare:
 floorplan-checks-eco:
 	$(TILE_CHECK) --def $(ECO_TILE_BUILD)/6_final.def
 	$(TOP_CHECK) --def $(ECO_TOP_BUILD)/6_final.def
-
-# ---------------------------------------------------------------- spare cells of a grade
-# An edit mapped onto the spares of the grade's routed tile, which must end
-# with an error once the spares of a kind are used up (make GRADE=1200)
-.PHONY: spare-case
-spare-case: $(TILE_BUILD)/6_final.odb
-	$(call run_layout,$(TILE_LAYOUT_ENV),tests/cases/eco/spare_map.tcl,$(TILE_BUILD)/logs/spare_case.log)
-	@grep "^spare case:" $(TILE_BUILD)/logs/spare_case.log
-

@@ -112,10 +112,10 @@ HANDOFF_JUDGED_VIEWS = \
   $(if $(CHECKS_CLOCK_TABLE),flat:clock_tree:SS$(checks_comma)TT$(checks_comma)FF:$(HANDOFF_JUDGED)/clock_placements.txt:clock_placements.txt)
 
 # ---------------------------------------------------------------- hand-off
-# make handoff collects the newest release, 1.1: the ECO's layouts of both
-# levels, their checks and sign-off runs, and the ECO's committed tile views.
-# make handoff-1.0 collects release 1.0 into a folder of its own, and
-# make handoff-1200 the 1.2 GHz speed grade, which is not yet released.
+# make handoff collects release 1.1: the ECO's layouts of both levels, their
+# checks and sign-off runs, and the ECO's committed tile views. make
+# handoff-1.0 collects release 1.0 into a folder of its own, and make
+# handoff-1200 release 2.0, the 1.2 GHz speed grade.
 .PHONY: handoff handoff-1.0 handoff-1200 handoff-views
 handoff:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.1 HANDOFF=$(BUILD)/handoff \
@@ -141,7 +141,7 @@ handoff-views:
 	  --signoff $(TILE)=$(HANDOFF_TILE_SIGNOFF) --signoff $(TOP)=$(HANDOFF_TOP_SIGNOFF) \
 	  $(addprefix --verdict ,$(foreach check,flat_timing clock_tree port_budgets_check,$(HANDOFF_JUDGED)/$(check).txt)) \
 	  --verdict $(HANDOFF_IR)/ir_levels_check.txt \
-	  --note "$(if $(GRADE),the 1.2 GHz speed grade of release 1.1 at 833 ps with spare cells$(checks_comma) not yet released,release $(HANDOFF_RELEASE)$(if $(filter 1.1,$(HANDOFF_RELEASE)),: release 1.0 with the saturating result as an ECO on its routed layouts,))" \
+	  --note "$(if $(GRADE),release 2.0: the 1.2 GHz speed grade$(checks_comma) the function of release 1.1 at 833 ps with spare cells,release $(HANDOFF_RELEASE)$(if $(filter 1.1,$(HANDOFF_RELEASE)),: release 1.0 with the saturating result as an ECO on its routed layouts,))" \
 	  --note "figures through an SRAM rest on the typical-only timing and power views of the kit's SRAMs and are estimates"
 	@sed -n '3,/^$$/p' $(HANDOFF)/manifest.txt | cut -c1-200
 

@@ -29,18 +29,18 @@ multiply_tile-eco,timed_endpoints,23320
 multiply_tile-eco,wire_length_um,170789
 multiply_tile_1200,bench_array_columns,8
 multiply_tile_1200,bench_cycles_per_batch_row,517.23
-multiply_tile_1200,cell_area_um2,4110.96
+multiply_tile_1200,cell_area_um2,4138.97
 multiply_tile_1200,core_area_um2,18931.5
 multiply_tile_1200,die_area_um2,19530.6
 multiply_tile_1200,excepted_endpoints,0
 multiply_tile_1200,exceptions,2
-multiply_tile_1200,hold_slack_ns,0.009457
+multiply_tile_1200,hold_slack_ns,0.008783
 multiply_tile_1200,period_ns,0.833
-multiply_tile_1200,power_mw,67.9059
-multiply_tile_1200,setup_slack_ns,0.02978
+multiply_tile_1200,power_mw,68.125
+multiply_tile_1200,setup_slack_ns,0.035691
 multiply_tile_1200,synth_cells,21651
 multiply_tile_1200,timed_endpoints,23352
-multiply_tile_1200,wire_length_um,170866
+multiply_tile_1200,wire_length_um,170948
 segment_engine,batch_row_cycles_ratio,1.01021
 segment_engine,bench_array_columns,8
 segment_engine,bench_cycles_per_batch_row,517.23
@@ -74,15 +74,15 @@ segment_engine-eco,wire_length_um,331336
 segment_engine_1200,batch_row_cycles_ratio,1.01021
 segment_engine_1200,bench_array_columns,8
 segment_engine_1200,bench_cycles_per_batch_row,517.23
-segment_engine_1200,cell_area_um2,4821.68
+segment_engine_1200,cell_area_um2,4940.37
 segment_engine_1200,core_area_um2,164344
 segment_engine_1200,die_area_um2,164344
 segment_engine_1200,excepted_endpoints,0
 segment_engine_1200,exceptions,2
-segment_engine_1200,hold_slack_ns,0.009431
+segment_engine_1200,hold_slack_ns,0.010867
 segment_engine_1200,period_ns,0.833
-segment_engine_1200,power_mw,308.229
-segment_engine_1200,setup_slack_ns,0.035922
+segment_engine_1200,power_mw,308.843
+segment_engine_1200,setup_slack_ns,0.055155
 segment_engine_1200,synth_cells,18650
 segment_engine_1200,timed_endpoints,33242
-segment_engine_1200,wire_length_um,345390
+segment_engine_1200,wire_length_um,347925

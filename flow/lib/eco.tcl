@@ -164,11 +164,19 @@ proc eco_place_in_fill {block new_cells report fill_masters} {
 }
 
 # ---------------------------------------------------------------- spare cells
-# A spare gate is free while its output has no net. It is taken from its
-# tie nets and joined to the edit's nets where it stands, so that only
-# metal changes. The spares of a level are named spare_N_CELL by spare.tcl.
+# A spare gate is free while its output has no net. A spare flop drives its
+# scan chain, so it is free while its data input is on a tie net of its
+# group. A spare is taken from its tie nets and joined to the edit's nets
+# where it stands, so that only metal changes. Pins that the edit does not
+# name keep their nets, so a flop stays on its clock leaf and its chain. The
+# spares of a level are named spare_N_CELL by spare.tcl.
 
 proc eco_spare_is_free {inst} {
+  set data [$inst findITerm D]
+  if {$data ne "NULL"} {
+    set net [$data getNet]
+    return [expr {$net ne "NULL" && [string match spare_*_low_* [$net getName]]}]
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       return 0
@@ -197,9 +205,64 @@ proc eco_nearest_spare {block master x y} {
   return $best
 }
 
-# Maps one gate of an edit, given as {pin net ...}, onto the nearest free
-# spare of $master to the mean of the nets' other pins, and returns it. Tie
-# nets that the spare leaves without a load are left for the router to drop.
+# Where a net stands: its driver, or the mean of its pins where it has no
+# driver yet; empty where it has no placed pin
+proc eco_net_point {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$iterm isOutputSignal]} {
+      return [list $x $y]
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+# Joins a spare to an edit's nets, given as {pin net_name ...}; every other
+# pin keeps its net. Tie nets that the spare leaves are left for the router
+# to shorten, and listed in ::eco_left_nets.
+set eco_left_nets {}
+
+proc eco_take_spare {block spare connections} {
+  $spare setDoNotTouch 0
+  foreach {pin net_name} $connections {
+    set iterm [$spare findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: [[$spare getMaster] getName] has no pin $pin"
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "eco: no net $net_name for pin $pin"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+      lappend ::eco_left_nets [$iterm getNet]
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  return $spare
+}
+
+# Maps one gate of an edit, given as {pin net_name ...}, onto the free
+# spare of $master nearest to the mean of where its nets stand, and
+# returns it
 proc eco_use_spare {block master connections} {
   set xs {}
   set ys {}
@@ -208,10 +271,10 @@ proc eco_use_spare {block master connections} {
     if {$net eq "NULL"} {
       error "eco: no net $net_name for pin $pin"
     }
-    foreach other [$net getITerms] {
-      set box [[$other getInst] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    set point [eco_net_point $net]
+    if {[llength $point]} {
+      lappend xs [lindex $point 0]
+      lappend ys [lindex $point 1]
     }
   }
   if {[llength $xs] == 0} {
@@ -219,18 +282,5 @@ proc eco_use_spare {block master connections} {
   }
   set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  set spare [eco_nearest_spare $block $master $x $y]
-  $spare setDoNotTouch 0
-  foreach {pin net_name} $connections {
-    set iterm [$spare findITerm $pin]
-    if {$iterm eq "NULL"} {
-      error "eco: $master has no pin $pin"
-    }
-    if {[$iterm getNet] ne "NULL"} {
-      [$iterm getNet] setDoNotTouch 0
-      $iterm disconnect
-    }
-    $iterm connect [$block findNet $net_name]
-  }
-  return $spare
+  return [eco_take_spare $block [eco_nearest_spare $block $master $x $y] $connections]
 }

@@ -173,3 +173,72 @@ proc insert_spare_cells {report} {
   puts "spare cells: $index groups, $cells cells, [llength $held_nets] tie nets, in $report"
   return $index
 }
+
+# ---------------------------------------------------------------- spare flops and the clock tree
+# Spare flops are taken off the clock while the tree is built, so that the
+# builder does not give these few scattered sinks branches of their own,
+# which lengthen the whole tree. After the tree each one is hung on the
+# ungated leaf net of the nearest register and takes that leaf's arrival.
+proc spare_flops_off_clock {block} {
+  global spare_clock
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_*_flop [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] eq "NULL" || [[$pin getNet] getName] ne $spare_clock} {
+      error "spare: [$inst getName] is not on clock net $spare_clock"
+    }
+    $pin disconnect
+    lappend flops $inst
+  }
+  return $flops
+}
+
+# A net of the tree is ungated when buffers and inverters alone lead back
+# to the clock port
+proc spare_net_is_ungated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} { return 0 }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [set net [$input getNet]] eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+proc spare_flops_on_leaves {block flops report} {
+  set sinks {}
+  set ungated [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $ungated $name]} {
+      dict set ungated $name [spare_net_is_ungated $net]
+    }
+    if {[dict get $ungated $name]} {
+      lappend sinks [list {*}[$inst getLocation] $net [$inst getName]]
+    }
+  }
+  if {![llength $sinks]} {
+    error "spare: no register on an ungated leaf of the clock tree"
+  }
+
+  set file [open $report w]
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set nearest [lindex [lsort -integer -index 0 [lmap sink $sinks {
+      list [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}] {*}$sink
+    }]] 0]
+    lassign $nearest distance - - net register
+    [$flop findITerm CLK] connect $net
+    puts $file [format "%s on leaf %s beside %s, %.2f um away" [$flop getName] [$net getName] $register [expr {$distance / 1000.0}]]
+  }
+  close $file
+  puts "spare cells: [llength $flops] spare flops hung on leaves of the tree, in $report"
+}

@@ -8,6 +8,13 @@ load_stage_corners 2_place $clock_corners
 set_routing_layers -signal $min_signal_layer-$max_signal_layer \
                    -clock  $min_clock_layer-$max_clock_layer
 
+# ---------------------------------------------------------------- spare flops off the tree
+# Only a grade with spare cells has them
+if {[info exists spare_grid]} {
+  source flow/lib/spare.tcl
+  set spare_flops [spare_flops_off_clock [ord::get_db_block]]
+}
+
 # ---------------------------------------------------------------- tree
 # Clock wires are priced as the M5 trunks on which they run; the platform's
 # own clock estimate has more than twice M5's resistance
@@ -16,6 +23,11 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
                      -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+
+if {[info exists spare_flops]} {
+  file mkdir $build_dir/reports/3_cts
+  spare_flops_on_leaves [ord::get_db_block] $spare_flops $build_dir/reports/3_cts/spare_clock.rpt
+}
 
 # ---------------------------------------------------------------- constraints behind the tree
 # Port delays count from the mean clock arrival, which only the built tree

@@ -24,6 +24,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ---------------------------------------------------------------- spare flops off the tree
+# Only a grade with spare cells has them
+if {[info exists spare_grid]} {
+  source flow/lib/spare.tcl
+  set spare_flops [spare_flops_off_clock $block]
+}
+
 # ---------------------------------------------------------------- tree
 # The clock enters at the notch face and the builder runs its trunk into the
 # spine. The tiles are sinks whose views carry their own tree's latency, so
@@ -93,6 +100,11 @@ foreach sram $srams {
   [$buffer findITerm Y] connect $net
   [$sram findITerm clk] connect $net
   puts "clock: [$sram getName] beside leaf [$leaf getName], fed from [$parent getName]"
+}
+
+if {[info exists spare_flops]} {
+  file mkdir $build_dir/reports/3_cts
+  spare_flops_on_leaves $block $spare_flops $build_dir/reports/3_cts/spare_clock.rpt
 }
 
 # ---------------------------------------------------------------- constraints behind the tree
