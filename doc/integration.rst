@@ -325,7 +325,7 @@ The items below are open at hand-off.
 =========================
 
 The 1.2 GHz grade is the function of release 1.1 at an 833 ps period, built
-again at both levels with spare cells. It is not yet released. Its ports,
+again at both levels with spare cells, and is released as 2.0. Its ports,
 pin sides, reset, scan structure and constraint arrangement are those of
 sections 4 to 9, with the grade's own constraints
 (``constraints/*_1200.*.sdc``), in which the top's budgets keep their
@@ -352,6 +352,11 @@ The bumps are those of section 5.1, and each lies outside the grade's notch.
 13.3 Clock and flat timing
 --------------------------
 
+The spare flops of both levels are hung on the ungated leaf of their
+nearest register after the tree is built, so they add no branch to either
+tree. Each tile's view carries the latency of its own tree, and the top's
+tree balances its registers against it.
+
 .. include:: tables/grade_1200/flat_timing.inc
 
 .. include:: tables/grade_1200/view_latency.inc
@@ -369,5 +374,7 @@ longer than those of 1.x by the spare flops of each level.
 
 The tile holds 16 spare groups and the top 14, each of ten LVT gates, one
 scan flop and three tie cells (Presteigne-SBE Block Implementation Plan,
-section Spare cells). Their instances are named ``spare_N_CELL``, and a
-spare gate is free while its output has no net.
+section Spare cells). Their instances are named ``spare_N_CELL``. A spare
+gate is free while its output has no net, and a spare flop while its data
+input is tied low. A spare flop drives its scan chain and stays on it, and
+its clock pin is on a leaf of the ungated tree.

@@ -1041,9 +1041,45 @@ lie outside the notch.
 The tree structure of section 6 stays. The insertion limit of 595 ps and
 the skew limit of 100 ps do not scale with the period, and 1.x used 430.9 ps
 and 44.0 ps at SS (run 007). A shorter period does not lengthen the tree, so
-about 430 ps and 45 ps were expected (est.). Flat through both levels the
-grade has 476.1 ps of insertion and 57.3 ps of skew at SS (run 013), the
-tile's tree taking 242.9 ps of it.
+about 430 ps and 45 ps were expected (est.). The grade's first sign-off had
+476.1 ps of insertion and 57.3 ps of skew at SS (run 013).
+
+Most of the rise came from the spare flops, 16 in the tile and 14 at the
+top, which were on the clock net while the trees were built. The builder
+gave these scattered sinks small clusters of their own, and the tile's tree
+grew from 5 to 6 buffer levels to 6 to 7, which put every register of the
+tile about 17 ps later by the builder's own estimate. The top's tree grew
+from 10 to 11 levels. The grade's placed tile built with its spare flops
+off the clock net gave the tree of 1.x again. The spare flops are therefore
+taken off the clock net while each level's tree is built and hung on the
+ungated leaf of the nearest register after it (section 11.7). That brought
+the flat insertion to 443.2 ps and the skew to 49.8 ps at SS (run 015).
+
+The figures of each tree are listed below. The builder's estimate is its
+own, without derates. The flat figures are taken over the registers and
+SRAM clock pins of both levels.
+
+=================================== ============== ================= =================
+Figure, SS                          1.x (run 007)  Grade (run 013)   Grade (run 015)
+=================================== ============== ================= =================
+Spare flops while the tree is built none           on the tree       off the tree
+Tile tree, buffer levels            5 to 6         6 to 7            5 to 7
+Tile tree, builder's estimate       246.5-261.1 ps 263.3-281.3 ps    247.8-263.6 ps
+Top tree, buffer levels             4 to 10        4 to 11           4 to 11
+Top tree, builder's estimate        201.2-429.5 ps 185.5-456.2 ps    198.7-438.7 ps
+Tile clock pins, flat               194.3-198.7 ps 179.2-186.6 ps    193.5-203.7 ps
+Insertion, flat                     430.9 ps       476.1 ps          443.2 ps
+Skew, flat                          44.0 ps        57.3 ps           49.8 ps
+=================================== ============== ================= =================
+
+The remaining 12.3 ps of insertion and 5.8 ps of skew over 1.x come from
+the grade's placement, not from a setting. The tile clock pins are reached
+up to 5.0 ps later, and inside the tile the median register is 7 ps later
+than in 1.x. The tile's latest registers sit on a small leaf of the weight
+store (``u_weights.selected_slot``), a BUFx4 with two sinks below a branch
+of 74 um, 29.6 ps later than in 1.x. The top's tree balances its registers
+against the tile's, so its latest register, in the bucketing unit's
+descriptor store, sets the insertion of 443.2 ps.
 
 11.6 Power and drop
 -------------------
@@ -1074,9 +1110,11 @@ pins low, the 22 gate inputs and the flop's data input, so each tie cell
 holds at most 8 of them. Gates, tie cells and tie nets are dont_touch, so
 repair neither removes nor resizes them. The flop takes the scan enable and
 joins a chain when the chains are stitched, so the design keeps full scan
-and an edit that uses the flop keeps it testable. Its clock joins the clock
-net before the tree is built, so that the tree reaches it, and it is not
-dont_touch, because the tree builder stops on a dont_touch sink.
+and an edit that uses the flop keeps it testable. The flop is taken off the
+clock net while the tree is built and hung on the ungated leaf of the
+nearest register after it, so it takes that register's arrival and adds no
+branch of its own to the tree (section 11.5). It is not dont_touch, because
+the tree builder stops on a dont_touch sink.
 
 ========================== ============ ============ ===================================================
 Level                      Groups       Cells        Places
@@ -1093,8 +1131,13 @@ of the placed cells, cut into bands of equal count from south to north and
 each band into parts of equal count from west to east, so no group falls on
 a macro, a pin channel or the notch. A unit's groups stand at even steps
 through its cells taken in row order, so they follow where the unit lies.
-``flow/lib/eco.tcl`` maps a gate of an edit onto the nearest free spare of
-its master.
+``flow/lib/eco.tcl`` maps a gate or a flop of an edit onto the nearest
+free spare of its master. A spare gate is free while its output has no net,
+and a spare flop while its data input is tied. A flop keeps its clock leaf
+and its place on its chain, so its output stays on the chain and the edit
+adds its loads there. The project's check ``spare_map`` maps an inverter and
+a flop onto the spares of each routed level and must be refused an
+inverter once every INVx2 spare is taken.
 
 11.8 Port budgets
 -----------------
