@@ -44,3 +44,21 @@ define run_equivalence
 	  || { tail -30 $(4).log; exit 1; }
 	@tail -3 $(4).log
 endef
+
+# ---------------------------------------------------------------- edit onto spare masters
+# $(call run_edit_mapping,MODULE_FILE,SDC,MASTERS,OUT): synthesis of an
+# edit module with every cell of the masters' libraries kept out but MASTERS
+edit_mapping_libs = $(sort $(foreach master,$(3),$(foreach lib,$(call corner_libs,SS),$(if $(findstring _$(call edit_flavour,$(master))_SS_,$(lib)),$(lib)))))
+edit_flavour      = $(patsubst L,LVT,$(patsubst R,RVT,$(patsubst SL,SLVT,$(lastword $(subst _, ,$(1))))))
+
+define run_edit_mapping
+	@mkdir -p $(dir $(4))
+	@echo "synthesis: edit $(1) onto $(words $(3)) spare masters -> $(4)"
+	@libs="$(call edit_mapping_libs,$(1),$(2),$(3))"; \
+	cells=$$(for lib in $$libs; do case $$lib in *.gz) zcat $$lib;; *) cat $$lib;; esac; done \
+	  | sed -n 's/^ *cell *( *"\{0,1\}\([A-Za-z0-9_]*\)"\{0,1\} *).*/\1/p' | sort -u); \
+	kept=""; for cell in $$cells; do case " $(3) " in *" $$cell "*) ;; *) kept="$$kept --dont-use $$cell";; esac; done; \
+	gatesyn --run-record $(4:.v=.json) --top eco_edit $$(for lib in $$libs; do echo --lib $$lib; done) $$kept \
+	  --sdc $(2) -o $(4) $(1) > $(4:.v=.log) 2>&1 || { tail -20 $(4:.v=.log); exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(4:.v=.log) || true
+endef
