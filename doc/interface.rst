@@ -17,9 +17,12 @@ valid and ready are both 1. The package parameter ``ARRAY_COLUMNS`` is 8 and
 may be set to 4. The rules below hold for both values, and the figures that
 depend on it say so.
 
-The 1.2 GHz speed grade of release 1.1 runs ``clk`` at 833 ps. Its ports,
-its function and every latency in cycles are those of release 1.1 given
-here, and only the time of a cycle differs.
+The 1.2 GHz speed grade of release 1.1 runs ``clk`` at 833 ps and is
+released as 2.0. Its ports, its function and every latency in cycles are
+those of release 1.1 given here, and only the time of a cycle differs.
+Release 2.1 is release 2.0 with the cause of each error result given in its
+data (section 3.6). Its ports, the results of segments and every latency in
+cycles are those of 2.0.
 
 1 Top-level ports
 =================
@@ -36,7 +39,8 @@ Port                     Dir    Width   Function
 ``seg_in_data``          in     128     input beat (section 2)
 ``res_out_valid``        out    1       result beat valid
 ``res_out_ready``        in     1       result beat taken when 1
-``res_out_data``         out    128     eight BF16 channels (section 5)
+``res_out_data``         out    128     eight BF16 channels (section 5), or from 2.1 the cause of
+                                        an error result (section 3.6)
 ``res_out_segment_id``   out    16      segment ID of the result beat
 ``res_out_chunk``        out    3       chunk index 0 to 7, channels 8c to 8c + 7
 ``res_out_error``        out    1       1 on the eight beats of an error result
@@ -244,9 +248,22 @@ A segment is answered with an error result in two cases:
 * no slot serves its group when its header is taken.
 
 Its rows, if any, are taken and dropped, and it enters no bin. Its eight
-result beats carry chunks 0 to 7 in order, ``res_out_data`` = 0,
-``res_out_error`` = 1 and the segment ID of its header. The order of error
-results against other results is free.
+result beats carry chunks 0 to 7 in order, ``res_out_error`` = 1 and the
+segment ID of its header. Up to release 2.0 ``res_out_data`` is 0. From
+release 2.1 each of the eight beats carries the cause in
+``res_out_data[1:0]``, as listed below, and ``res_out_data[127:2]`` is 0.
+The order of error results against other results is free.
+
+====================== ==================================================================
+``res_out_data[1:0]``  Cause
+====================== ==================================================================
+01                     length reserved (17 to 31), whether or not a slot serves the group
+10                     length 0 to 16, and no slot serves the group when the header is
+                       taken
+====================== ==================================================================
+
+Codes 00 and 11 are never given. The cause is fixed when the header is taken
+and waits with the segment ID in the error queue.
 
 The segment ID of an error result waits in an error queue of four entries in
 the result collector, from the cycle in which its header is taken until its
@@ -483,6 +500,7 @@ Result registers beside tiles  one beat of each tile, magnitudes only        emp
 Result beat queue of each tile 3 beats                                       empty
 Half-chunk registers           4 tiles x 4 segment slots x 64 bits           not cleared
 Error queue                    4 segment IDs, chunk count of the oldest      empty
+Error causes (from 2.1)        1 bit for each entry of the error queue       not cleared
 Result arbiter                 round-robin position, 4 tiles and errors      free
 Output skid buffer             one result beat with its sideband             empty
 ============================== ============================================= ============================
