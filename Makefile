@@ -87,7 +87,8 @@ all: $(ALL_TARGETS)
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-lock ci-function ci-early ci-eco ci-1200
-ci: ci-lock ci-function ci-tile ci-early ci-eco ci-1200
+ci: ci-lock ci-function ci-tile ci-early ci-eco ci-1200 ci-eco21
+	$(MAKE) GRADE=1200 ci-eco21-proof
 	@echo "ci: every step passed"
 
 ci-lock:
@@ -118,13 +119,15 @@ ci-1200: eco-sources
 # Every level from its sources to GDS, the tile's whole run before the top's,
 # which needs it, and then the project's own checks on the final layouts:
 # first release 1.0, then release 1.1, the ECO on 1.0's routed layouts
-# (flow/eco.mk), then the 1.2 GHz grade. SIGNOFF_FLAGS passes --record or
-# --release to all six whole runs.
-.PHONY: signoff signoff-1.0 signoff-1200 signoff-tile signoff-top
+# (flow/eco.mk), then release 2.0, the 1.2 GHz grade, and last release 2.1,
+# the metal-only ECO on the top of 2.0 (flow/eco21_layout.mk). SIGNOFF_FLAGS
+# passes --record or --release to all seven whole runs.
+.PHONY: signoff signoff-1.0 signoff-1200 signoff-2.1 signoff-tile signoff-top
 signoff:
 	$(MAKE) signoff-1.0
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-1200
+	$(MAKE) signoff-2.1
 
 signoff-1.0:
 	$(MAKE) signoff-tile
@@ -138,6 +141,14 @@ signoff-1200: eco-sources
 	$(MAKE) GRADE=1200 signoff-top
 	$(MAKE) GRADE=1200 checks
 	$(MAKE) GRADE=1200 floorplan-checks
+
+# Release 2.1 on a built 2.0: the edit, its layout and proof, the top's
+# whole run, the project's checks and the floorplan check of the edited top
+signoff-2.1: eco21-sources
+	$(MAKE) GRADE=1200 eco21-layout
+	signoff run signoff/$(TOP)_1200_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_1200-eco
+	$(MAKE) GRADE=1200 checks-eco21
+	$(MAKE) GRADE=1200 $(TOP)-check-floorplan-eco21
 
 # Floorplan targets of both levels on their final layouts, with the cases
 # that each check must fail
