@@ -114,9 +114,10 @@ HANDOFF_JUDGED_VIEWS = \
 # ---------------------------------------------------------------- hand-off
 # make handoff collects release 1.1: the ECO's layouts of both levels, their
 # checks and sign-off runs, and the ECO's committed tile views. make
-# handoff-1.0 collects release 1.0 into a folder of its own, and make
-# handoff-1200 release 2.0, the 1.2 GHz speed grade.
-.PHONY: handoff handoff-1.0 handoff-1200 handoff-views
+# handoff-1.0 collects release 1.0 into a folder of its own, make
+# handoff-1200 release 2.0, the 1.2 GHz speed grade, and make handoff-2.1
+# the edited top of release 2.1 with the unchanged tile of 2.0.
+.PHONY: handoff handoff-1.0 handoff-1200 handoff-2.1 handoff-views
 handoff:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.1 HANDOFF=$(BUILD)/handoff \
 	  TILE_BUILD=$(BUILD)/$(TILE)_eco TOP_BUILD=$(BUILD)/$(TOP)_eco CHECKS_BUILD=$(BUILD)/checks-eco \
@@ -128,6 +129,16 @@ handoff-1.0:
 
 handoff-1200:
 	$(MAKE) --no-print-directory handoff-views GRADE=1200 HANDOFF_RELEASE=1200 HANDOFF=$(BUILD)/handoff-1200
+
+handoff-2.1:
+	$(MAKE) --no-print-directory handoff-views GRADE=1200 HANDOFF_RELEASE=2.1 HANDOFF=$(BUILD)/handoff-2.1 \
+	  TOP_BUILD=$(BUILD)/$(TOP)_1200_eco CHECKS_BUILD=$(BUILD)/checks-eco21 \
+	  HANDOFF_TOP_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_1200-eco
+
+HANDOFF_NOTE_1.0  := release 1.0
+HANDOFF_NOTE_1.1  := release 1.1: release 1.0 with the saturating result as an ECO on its routed layouts
+HANDOFF_NOTE_1200 := release 2.0: the 1.2 GHz speed grade$(checks_comma) the function of release 1.1 at 833 ps with spare cells
+HANDOFF_NOTE_2.1  := release 2.1: release 2.0 with the error cause as a metal-only ECO of its top on spare cells$(checks_comma) the tile of 2.0 unchanged
 
 handoff-views:
 	@rm -rf $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP) $(HANDOFF)/flat $(HANDOFF)/ir $(HANDOFF_SCAN) $(HANDOFF)/manifest.txt $(HANDOFF)/SHA256SUMS
@@ -141,7 +152,7 @@ handoff-views:
 	  --signoff $(TILE)=$(HANDOFF_TILE_SIGNOFF) --signoff $(TOP)=$(HANDOFF_TOP_SIGNOFF) \
 	  $(addprefix --verdict ,$(foreach check,flat_timing clock_tree port_budgets_check,$(HANDOFF_JUDGED)/$(check).txt)) \
 	  --verdict $(HANDOFF_IR)/ir_levels_check.txt \
-	  --note "$(if $(GRADE),release 2.0: the 1.2 GHz speed grade$(checks_comma) the function of release 1.1 at 833 ps with spare cells,release $(HANDOFF_RELEASE)$(if $(filter 1.1,$(HANDOFF_RELEASE)),: release 1.0 with the saturating result as an ECO on its routed layouts,))" \
+	  --note "$(HANDOFF_NOTE_$(HANDOFF_RELEASE))" \
 	  --note "figures through an SRAM rest on the typical-only timing and power views of the kit's SRAMs and are estimates"
 	@sed -n '3,/^$$/p' $(HANDOFF)/manifest.txt | cut -c1-200
 
