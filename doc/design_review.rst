@@ -158,3 +158,37 @@ GR-8   The top's 106 ps hold margin through     low      Kept; the grade's flat 
        ``result_valid`` comes from the 1.x               through ``result_valid`` is judged.      ``result_valid`` pin (port budget
        tile.                                                                                      check, run 013)
 ====== ======================================== ======== ======================================== ==================================
+
+4 Release 2.1
+=============
+
+The plan's section on release 2.1 was reviewed before the edit was signed
+off, by a reader with no part in it who was given only the requirements,
+the plan and the interface specification with its proposed text. The review
+found four faults, ER-1 to ER-4, and the plan or the interface specification
+was changed for each. The runs named below are those of release 2.1.
+
+====== ======================================== ======== ======================================== ==================================
+ID     Failing case                             Severity Fix                                      Covered by
+====== ======================================== ======== ======================================== ==================================
+ER-1   Nothing named in the plan sees a cell    high     The sign-off configuration of 2.1        sign-off checks ``frozen`` and
+       added, moved or resized: a diode from             freezes ports, pins, outline,            ``goals`` of
+       antenna repair on the 176 um chain net            placement, base layers and the clock     ``segment_engine_1200-eco``
+       of the bucketing unit's spare flop would          tree against the released top, with      (run 017)
+       pass the proof, ``scan_unchanged`` and            goals of no cell changed; the ECO stage
+       the antenna check.                                runs no placement, sizing or repair,
+                                                         and the kit has no antenna rules.
+ER-2   The timing table lists only the edit's   medium   Every endpoint is judged flat on the     project check ``flat_timing`` on
+       new paths, while the released nets that           edited top in ``func`` and ``shift``,    the layout of 2.1, sign-off checks
+       it reads are routed again and loaded:             and slew, capacitance and fanout by      ``slack`` and ``electrical``
+       the bin-count loop and the queue's gate           the sign-off; the plan says so.          (run 017)
+       enables move and are not reported.
+ER-3   131.7 ps lost at ``res_out_data[0]``     low      The plan gives the path stage by stage:  ECO stage's setup report at SS
+       does not follow from one OR2x2 22 um              the released INVx1 and AO32x1 now drive  (run 017)
+       away, which costs about 50 ps.                    wire to spares, 39 and 70 ps where they
+                                                         took 12 and 28, and the OR2x2 adds 54.
+ER-4   The interface specification still gives  low      The table of the top's state lists one   bench runs ``reserved`` and
+       the error queue as segment IDs alone and          cause bit for each entry of the error    ``error_cause`` (case
+       ``res_out_data`` as BF16 channels only.           queue, not cleared by reset, and the     ``eco21-case-error-cause``)
+                                                         port table names the cause.
+====== ======================================== ======== ======================================== ==================================

@@ -1163,3 +1163,153 @@ does. The grade's first synthesis has 21,534 and 18,650 (run 011). The
 spare cells are counted on the placed layouts, 224 of about 25,800 in the
 tile and 196 of about 29,700 in the top (run 012), which is 0.9% and 0.7%
 of the placed cells and 1.0% and 1.1% of the synthesized ones.
+12 Release 2.1: error cause as a metal-only ECO
+===============================================
+
+Release 2.1 gives each beat of an error result its cause in
+``res_out_data[1:0]`` (Presteigne-SBE Interface Specification, section
+Error results). It is made on the released top of 2.0 as a late functional
+fix would be made once masks of the base layers exist: every gate and flop
+of the edit takes a spare cell where the spare stands, and only metal
+changes. The released tile of 2.0 stands unchanged in its four placements.
+The RTL, model, generator and bench of 2.1 are a patch series in
+``eco/2.1``, applied after the series of 1.1 to a copy of its own.
+
+12.1 Change in the RTL
+----------------------
+
+The bucketing unit gives ``error_reserved`` beside ``error_id``, the
+reserved-length flag of the header that it takes. Each of the four entries
+of the collector's error queue keeps it in one more register. That register
+is on the free clock with the enable of the entry's clock gate, not behind
+the gate, because a spare flop stays on its leaf of the ungated tree
+(section 11.7). The collector's error source then carries ``01`` where the
+entry's flag is set and ``10`` where it is not, in place of 0.
+
+12.2 Derivation of the edit
+---------------------------
+
+``flow/lib/eco_derive.py`` derives the edit from two netlists, the released
+top of 2.0 as routed and the RTL of 2.1 synthesized as the top of 2.0 was.
+It simulates both with the same 4,096 random words on every common source,
+which are the input ports and the outputs of registers, clock gates and
+macros of equal name, with ``scan_en`` held at 0. An input of a register,
+clock gate or macro, or an output port, whose word differs is a changed
+pin, and a register of the new netlist without a namesake is a new flop.
+
+Each changed pin keeps its released net where the new value is that net
+OR'ed with a product of a few other nets, found greedily over the words.
+Otherwise it takes its whole new cone. A cone is cut at the first net whose
+word, or its complement, a released net carries. Among several, the
+released net at the same register or clock gate pin is taken, so that the
+edit reads the net that the design uses there. The gates left in the cones
+and the merges form a module, which synthesis maps onto the ten masters of
+the spare gates alone, timed by the arrival and required times of its ports
+on the released top at SS (``flow/segment_engine/eco_budget.tcl``).
+
+The derivation finds the four changed pins and four new flops that the
+change implies, and no other.
+
+======================================= ============================================================
+Changed pin or new flop                 New value
+======================================= ============================================================
+D of ``skid_data[1:0]``                 released value OR (error source chosen AND cause bit)
+D of ``res_out_data[1:0]``              released value OR (error source chosen without the skid
+                                        register AND cause bit)
+``g_error[0..3].entry_reserved``        the reserved flag where the entry's gate enable is set, else
+                                        its own value
+======================================= ============================================================
+
+12.3 Spares taken
+-----------------
+
+``flow/segment_engine/eco_spare.tcl`` maps the edit on the released
+database. Each new flop takes the free spare flop nearest to the mean of
+the nets that its data cone reads and the changed pins that it reaches. It
+keeps its clock leaf and its place on its chain, and its output, which
+drives the chain, takes the edit's loads as well. The changed pins then
+leave their nets for the edit's outputs. Each gate's place is found by
+relaxation, each at the mean of its nets, and the gates take the nearest
+free spares of their masters one at a time, nearest to a changed pin first
+and, at one distance, the pin with the least setup slack first. The tie
+connections of every pin taken are removed.
+
+The table lists the spares that the edit takes (run 017).
+
+========================== ========= ============================================================
+Master                     Taken     Spares (group)
+========================== ========= ============================================================
+SDFHx1 (flops)             4         0 (spread), 13 and 12 (collector), 6 (bucketing unit)
+OR2x2                      9         0, 1, 2, 3, 6, 10, 11, 12, 13
+AND2x2                     4         1, 11, 12, 13
+AOI22x1                    3         0, 12, 13
+INVx2                      5         0, 1, 7, 12, 13
+AOI21x1                    2         12, 13
+OAI21x1                    1         13
+NAND2x1                    1         1
+========================== ========= ============================================================
+
+Of the top's 14 groups, 10 flops, 5 OR2x2 and 9 or more of every other
+master stay free.
+
+12.4 Nets and what stays
+------------------------
+
+The edit adds 25 nets and routes 63 again: the 25 new ones, the released
+nets that its gates read, the four nets that leave a changed pin, the chain
+nets of the four flops taken and the tie nets that gave up a pin. Each loses
+its wires, so that the router routes it whole to its new pins. Global
+routing gives guides to those nets alone, and detailed routing routes what
+has no wires. The stage runs no placement, sizing, buffering or repair
+command, and the kit has no antenna rules, so no diode is added either.
+
+The sign-off configuration of 2.1 holds the metal-only claim. Its frozen
+table starts from the released top of 2.0 and keeps the ports, their pins
+and order, the outline, the placement, the base layers (every cell, fill
+and tap in its place) and the clock tree with its sinks. Its goals allow no
+cell added, removed, moved or resized, and at most the 63 nets above routed
+again. The 2.0 top that make rebuilds before the edit is signed off again in
+the same run as the edit, and its tile views are compared with the
+committed ones.
+
+12.5 Timing
+-----------
+
+The edit's own paths are reported by the ECO stage at SS and FF on the
+extracted routed top, with the tiles as their timing views (run 017). The
+released nets that the edit reads gain loads and are routed again, so every
+endpoint behind them moves too. The project's flat timing of both levels
+judges all of them on the edited top, in ``func`` and in ``shift``, and the
+sign-off's ``electrical`` check judges slew, capacitance and fanout on every
+net.
+
+============================================================== ================ ==============
+Path                                                           Setup, SS        Hold, FF
+============================================================== ================ ==============
+Input stage (``head_data``) to the four spare flops            +55.7 to +139.8  +41.6 to +63.2
+Spare flops to the result registers (skid and output)          +212.6 to +384.9 --
+Released logic through OR2x2s to ``res_out_data[1:0]``         +10.2, +13.3     --
+============================================================== ================ ==============
+
+The released logic ahead of the result registers took most of the period in
+2.0, with 141.9 ps to spare at ``res_out_data[0]``. Its last two gates, the
+INVx1 that gives ``skid_data[0]`` its value and the AO32x1 of
+``res_out_data[0]``, drove the register pins beside them. Each now also
+drives wire to a spare OR2x2 about 20 um away, so the INVx1 takes 39 ps
+where it took 12 and the AO32x1 70 ps where it took 28, and the OR2x2 adds
+54 ps with its wire to the register. The three leave +13.3 ps at
+``res_out_data[0]``, and the same at bit 1 leaves +10.2 ps.
+The hold of the paths that end at the result
+registers is that of the released paths, since the edit only adds a later
+branch to them, and the flat hold at FF judges it.
+12.6 Proof and scan
+-------------------
+
+A register of 2.1 held in a spare flop keeps the spare's instance name, so
+the proof matches registers by what they do, not by name. The sign-off's
+``equiv`` check pairs them by behaviour and proves the edited netlist equal
+to the synthesized RTL of 2.1, and its ``rtl`` check does the same against
+the RTL. The chains of both levels, traced in the edited netlist, must equal
+those of 2.0 flop by flop (``scan_unchanged``), since each flop taken stays
+on its chain. The interface specification gives the new state, one cause
+bit for each entry of the error queue, in its table of the top's state.

@@ -147,7 +147,7 @@ else, when the failures of ``error_cause`` show both causes and all three
 cases, and when both runs pass on the RTL of 2.1.
 
 6 Layout and sign-off
---------------------
+---------------------
 
 The edit is derived, mapped onto the spare cells of the released top and
 routed by ``make GRADE=1200 eco21-layout`` (``flow/eco21_layout.mk``). The
