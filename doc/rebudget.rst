@@ -241,7 +241,7 @@ The flat figures of run 012 against the budgets of 1.x are listed below.
 7.2 After
 ---------
 
-The flat figures of run 013 against the grade's new budgets are listed
-below, written by ``make rebudget-table GRADE=1200 RUN=<run>``.
+The flat figures of run 016, the release run of 2.0, against the grade's
+new budgets are listed below, written by ``make rebudget-table GRADE=1200 RUN=<run>``.
 
 .. include:: tables/rebudget_1200_after.inc

@@ -53,6 +53,12 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 014    multiply_tile   352132e   sign-off (whole)   +29.8     0         +9.5       --        0      19,531 die
 014    segment_engine  352132e   sign-off (whole)   +35.9     0         +9.4       --        0      164,343 die
 014    both, flat      352132e   own checks         +32.7     0         +10.0      --        --     --
+015    multiply_tile   c5fcacd   sign-off (whole)   +35.7     0         +8.8       --        0      19,531 die
+015    segment_engine  c5fcacd   sign-off (whole)   +55.2     0         +10.9      --        0      164,344 die
+015    both, flat      c5fcacd   own checks         +37.8     0         +10.1      --        --     --
+016    multiply_tile   68ec320   release (whole)    +35.7     0         +8.8       --        0      19,531 die
+016    segment_engine  68ec320   release (whole)    +55.2     0         +10.9      --        0      164,344 die
+016    both, flat      68ec320   own checks         +37.8     0         +10.1      --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -88,6 +94,11 @@ The records below stand beside this table, one for each run.
   sign-off of both levels with ``--record`` and the project's checks.
 - Run 014: 1.0, 1.1 and the 1.2 GHz grade from a fresh clone with one
   ``make signoff`` on commit 352132e.
+- Run 015: 1.2 GHz grade, the cause of its insertion rise (spare flops as
+  sinks of the tree) and the fix, with both levels signed off with
+  ``--record`` and the project's checks, the spare check included.
+- Run 016: release 2.0, 1.0, 1.1 and the grade from a fresh clone of commit
+  68ec320 with the release bars, and the grade's hand-off.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.

@@ -63,13 +63,17 @@ Levels).
 ## Releases
 
 Release 1.0 is the base. Release 1.1 is release 1.0 plus one functional
-ECO, made on 1.0's routed layouts. A release is named by the commit below,
-not by a tag.
+ECO, made on 1.0's routed layouts. Release 2.0 is the function of 1.1 at
+833 ps with spare cells, and release 2.1 adds one metal-only ECO on 2.0's
+top. A release is named by the commit below, and the tags `v1.0` and `v2.0`
+stand on the commits of their rows.
 
 | Release | Commit | What it is | How it is built | Figures |
 |---|---|---|---|---|
 | 1.0 | 703d1b5 | both levels from the RTL under `rtl/` | `make signoff-1.0` (also the first half of `make signoff`) | run 008: SIGNOFF PASS at both levels, every figure of the table above |
 | 1.1 | 3e8ce87 | 1.0 plus the saturating result as an ECO on the routed tile | `make signoff`: 1.0, then the ECO of both levels (`make signoff-eco` alone on a built 1.0) | run 010 (release bars, fresh clone): SIGNOFF PASS at all four configurations, every project check passing; figures of run 009, below |
+| 2.0 | 68ec320 | the function of 1.1 at 833 ps (1.2 GHz), both levels built again with spare cells | `make signoff-1200` (also the third part of `make signoff`) | run 016 (release bars, fresh clone): SIGNOFF PASS for 1.0, 1.1 and both 2.0 levels, every project check passing, the spare check included; figures below |
+| 2.1 | not released | 2.0 plus the error cause as a metal-only ECO of the top on spare cells | `make signoff-2.1` on a built 2.0 (the last part of `make signoff`) | run 017 (working build): the ECO and its sign-off; no release run yet |
 
 **Release 1.0.** From a fresh clone of commit 703d1b5 with an empty build
 folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels and gave
@@ -121,47 +125,81 @@ above, except these:
 | Cells placed, assembled | 128,046 | 128,094 | `vt_mix` |
 | Scan chains | 4 in the tile, 8 at the top | equal to 1.0, flop by flop | `scan_unchanged` |
 
-## 1.2 GHz speed grade (not released)
+## Release 2.0: the 1.2 GHz speed grade
 
-The 1.2 GHz grade runs the function of release 1.1 at an 833 ps period, for
-a memory controller at LPDDR5X-9600. Both levels are synthesized again from
+Release 2.0 runs the function of release 1.1 at an 833 ps period, for a
+memory controller at LPDDR5X-9600. Both levels are synthesized again from
 the 1.1 sources and laid out again by the same scripts with `GRADE=1200`,
 which selects the grade's constraints (`constraints/*_1200.*.sdc`), its
-settings (`flow/*/grade_1200.tcl`) and build folders of its own. It is the
+settings (`flow/*/grade_1200.tcl`) and build folders of their own. It is the
 first base since 1.0 and carries spare cells: 16 groups of 14 cells in the
 tile and 14 at the top, each with ten LVT gates, one scan flop on the chains
-and three tie cells. Its sign-off configurations are
-`signoff/multiply_tile_1200.toml` and `signoff/segment_engine_1200.toml`.
-`make signoff-1200` builds and signs it off alone, and `make handoff-1200`
-collects its views. Its release (2.0) follows once its outlines join its
-locked limits. The plan derives the grade in the Presteigne-SBE Block
-Implementation Plan, section Speed grade at 1.2 GHz.
+and three tie cells. The spare flops are taken off the clock while each
+tree is built and hung on the nearest ungated leaf after it, which took the
+flat insertion from 476.1 ps (run 013) to 443.2 ps (run 015). Its sign-off
+configurations are `signoff/multiply_tile_1200.toml` and
+`signoff/segment_engine_1200.toml`, under locked limits that hold the
+grade's outlines. `make signoff-1200` builds and signs it off alone, with
+the project's checks and the spare check, which maps a gate and a flop onto
+the spares of both routed levels and must be refused once a master's
+spares are used up. `make handoff-1200` collects its views. The plan
+derives the grade in the Presteigne-SBE Block Implementation Plan, section
+Speed grade at 1.2 GHz.
 
-Every figure below comes from run 013: the whole sign-off of both grade
-levels with `--record` and the project's checks, on commit 5468466. The
-routed top and tile of the grade in that run are drawn in
+Every figure below comes from run 016, the release run of 2.0 on commit
+68ec320 from a fresh clone, whose figures equal those recorded in run 015.
+The routed top and tile of the grade, as built in run 015, are drawn in
 `doc/images/segment_engine_1200.png` and `doc/images/multiply_tile_1200.png`
-(`make GRADE=1200 segment_engine-readme-picture multiply_tile-readme-picture`).
+(`make GRADE=1200 segment_engine-readme-picture
+multiply_tile-readme-picture`).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Setup and hold flat across both levels, extracted | >= 0 | setup +32.7 ps (SS), hold +10.0 ps (FF) | `flat_timing` |
-| Setup and hold, tile alone, every mode and corner | >= 0 | +29.8 ps, +9.5 ps | tile sign-off |
-| Setup and hold, top on the tile's views | >= 0 | +35.9 ps, +9.4 ps | top sign-off |
-| Clock insertion flat through the hierarchy | < 595 ps | 476.1 ps (SS), 255.6 ps (FF) | `clock_tree` |
-| Clock skew flat through the hierarchy | < 100 ps | 57.3 ps (SS), 31.4 ps (FF) | `clock_tree` |
-| SLVT share of cells | <= 28% | tile 8.0%, top 7.7%, assembled 7.9% | `vt_mix` |
-| Static IR drop, tile (its share) | <= 1% | VDD 0.75%, VSS 0.79% | tile sign-off |
-| Static IR drop, top (its share) | <= 2% | VDD 1.37%, VSS 1.36% | top sign-off |
-| Static IR drop, tile and top summed at each placement | <= 3% per rail | VDD 2.36% (`u_tile_nw`), VSS 2.38% (`u_tile_se`), of 0.63 V | `ir_levels` |
-| Partition utilization | 52% | 51.82% at the floorplan, 54.0% routed | `utilization` |
-| Tile outline | none yet | die 139.644 x 139.860 um (19,531 um2), core 137.484 x 137.700 um | tile sign-off |
-| Top outline | none yet | bounding box 359.316 x 457.380 um (164,343 um2), notch 139.644 x 152.550 um | top sign-off |
+| Setup and hold flat across both levels, extracted | >= 0 | setup +37.8 ps (SS), hold +10.1 ps (FF) | `flat_timing` |
+| Setup and hold, tile alone, every mode and corner | >= 0 | +35.7 ps, +8.8 ps | tile sign-off |
+| Setup and hold, top on the tile's views | >= 0 | +55.2 ps, +10.9 ps | top sign-off |
+| Clock insertion flat through the hierarchy | < 595 ps | 443.2 ps (SS), 239.2 ps (FF) | `clock_tree` |
+| Clock skew flat through the hierarchy | < 100 ps | 49.8 ps (SS), 30.6 ps (FF) | `clock_tree` |
+| SLVT share of cells | <= 28% | tile 9.1%, top 11.2%, assembled 9.6% | `vt_mix` |
+| Static IR drop, tile (its share) | <= 1% | VDD 0.60%, VSS 0.65% | tile sign-off |
+| Static IR drop, top (its share) | <= 2% | VDD 1.38%, VSS 1.36% | top sign-off |
+| Static IR drop, tile and top summed at each placement | <= 3% per rail | VDD 2.20% (`u_tile_nw`), VSS 2.23% (`u_tile_se`), of 0.63 V | `ir_levels` |
+| Partition utilization | 52% | 51.82% at the floorplan, 54.1% routed | `utilization` |
+| Tile outline (locked goal) | 19,100 to 19,850 um2 | 19,531 um2, die 139.644 x 139.860 um | tile sign-off |
+| Top bounding box (locked goal) | <= 165,500 um2 | 164,344 um2, 359.316 x 457.380 um, notch 139.644 x 152.550 um | top sign-off |
 | Channels between partitions | <= 12 um | 9.960 and 10.008 um | floorplan check |
 | Sustained throughput | <= 1.05 | 1.010 | bench workload |
 | Rebudget of the tile's ports from flat timing | one, recorded | one (run 012); 0 of 56 port figures beyond their budgets | `port_budgets` |
-| Spare cells | about 1% | tile 224 of 21,651 synthesized, top 196 of 18,650 | spare cell report |
-| Power, sustained workload at TT | none | tile 67.9 mW, block 308.2 mW (est.) | sign-off |
+| Spare cells | about 1% | tile 224 of 21,651 synthesized, top 196 of 18,650; a gate and a flop map onto each level's spares | spare cell report, `spare_map` |
+| Power, sustained workload at TT | none | tile 68.1 mW, block 308.8 mW (est.) | sign-off |
+
+## Release 2.1: error cause as a metal-only ECO (not released)
+
+Release 2.1 gives each beat of an error result its cause in
+`res_out_data[1:0]`: 01 for a reserved length, 10 for a group that no slot
+serves (Presteigne-SBE Interface Specification, section 3.6). It is made on
+the released top of 2.0 as a metal-only ECO on its spare cells, and the tile
+of 2.0 stands unchanged in its four placements:
+
+- The RTL, model, generator and bench changes are a patch series in
+  `eco/2.1`, applied after that of 1.1 to a copy of its own
+  (`eco/2.1/README.rst`). Cases of both causes, and of a reserved length in
+  a group with no slot, fail on the 2.0 RTL (`make eco21-case-error-cause`).
+- `flow/lib/eco_derive.py` derives the edit by simulating the released
+  netlist and the synthesized RTL of 2.1 with the same random words: four
+  changed pins (the D pins of `skid_data[1:0]` and `res_out_data[1:0]`) and
+  four new flops (the queue entries' cause bits). Synthesis maps the edit
+  onto the spare gates' masters, timed by its ports' times on the released
+  top, and `flow/segment_engine/eco_spare.tcl` joins it to 4 spare flops
+  and 25 spare gates where they stand and routes the 63 changed nets.
+- `signoff/segment_engine_1200_eco.toml` signs it off with the grade's
+  locked limits, a frozen table on the released top (ports, pins, outline,
+  placement, base layers, clock tree) and goals of no cell added, removed,
+  moved or resized. `make signoff-2.1` runs it on a built 2.0, and
+  `make handoff-2.1` collects its views.
+
+The figures of 2.1 are given in its run record (run 017) and the plan,
+section Release 2.1. 2.1 has not had its release run from a fresh clone.
 
 ## Status
 
@@ -180,11 +218,16 @@ ECO's layouts, with two more: the scan chains of both levels equal to those
 of 1.0 flop by flop (`scan_unchanged`), and the ECO's top equal to the
 released top (`top_as_released`).
 
-The 1.2 GHz grade gives SIGNOFF PASS at both levels, and every project
-check passes on its layouts (run 013). One `make signoff` from a fresh clone
-on commit 352132e gave SIGNOFF PASS for 1.0, 1.1 and both grade levels with
-every project check passing (run 014). The grade is not yet released: its
-outlines are not yet in its locked limits.
+Release 2.0, the 1.2 GHz grade, gives SIGNOFF PASS at both levels with the
+release bars, its outlines within their locked goals, and every project
+check passes on its layouts, the spare check included. One
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit 68ec320
+gave SIGNOFF PASS for 1.0, 1.1 and both levels of 2.0 with every project
+check passing, in 128 minutes, and `make handoff-1200` found the committed
+views of the grade's tile equal to those handed off (run 016).
+
+Release 2.1 is built and signed off on the working build (run 017) but has
+had no release run from a fresh clone.
 
 Not checked, or checked only in part:
 
@@ -245,6 +288,10 @@ against those of 1.0, runs the design and bench checks of both ECO
 configurations, and sees the saturation cases fail on the 1.0 RTL. For the
 1.2 GHz grade it takes the grade's tile through placement with the same
 checks and proof, and runs the early constraint check of both grade levels.
+For release 2.1 it applies the patches of `eco/2.1`, checks the 2.1 design
+description, sees the error-cause cases fail on the 2.0 RTL and runs the
+design and bench checks of the 2.1 configuration, then builds 2.0 to GDS,
+makes the edit and runs the sign-off's equivalence and frozen checks on it.
 
 `make signoff` first builds release 1.0: both levels from the sources to GDS,
 the whole sign-off of the tile and then of the top, the project's own checks
@@ -255,11 +302,15 @@ sign-off of both ECO configurations, the project's checks on the ECO's
 layouts (`make checks-eco`) and their floorplan checks. Last it builds the
 1.2 GHz grade (`make signoff-1200`): both grade levels from the 1.1 sources
 to GDS, their whole sign-off, and the project's checks and floorplan checks
-on their layouts. `make signoff SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars
-to all six runs. It runs outside CI. `make handoff` then collects the
-hand-off views of release 1.1, `make handoff-1.0` those of release 1.0 and
-`make handoff-1200` those of the grade.
+on their layouts (release 2.0). Last it makes release 2.1
+(`make signoff-2.1`): the edit on the spare cells of 2.0's routed top, the
+whole sign-off of its top, the project's checks on its layout
+(`make checks-eco21`) and its floorplan check. `make signoff
+SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`SIGNOFF_FLAGS=--release` applies the release bars to all seven runs. It
+runs outside CI. `make handoff` then collects the hand-off views of release
+1.1, `make handoff-1.0` those of release 1.0, `make handoff-1200` those of
+release 2.0 and `make handoff-2.1` those of release 2.1.
 
 The project needs the installed sign-off command `signoff`, which judges every
 level, and the tools named in `tools/README.rst`, which also says which tool
@@ -275,7 +326,7 @@ runs each step. `build/` is a link to a folder outside the checkout.
 | `flow/` | layout scripts and make rules of each level, and the Tcl flow library |
 | `checks/` | the project's own checks: flat timing, clock tree, threshold mix, utilization, four-state run, scan shift, port budgets, summed drop |
 | `signoff/` | sign-off configurations, locked limits and the open items |
-| `eco/` | release 1.1: the patches to the frozen sources, the 1.1 design descriptions and their generator |
+| `eco/` | release 1.1: the patches to the frozen sources, the 1.1 design descriptions and their generator; `eco/2.1`: the patches, design description and generator of release 2.1 |
 | `doc/` | the plan, the interface specification, the design review, the integration notes and the rebudget record |
 | `views/` | the tile's committed abstract and Liberty views, of 1.0, of the 1.1 ECO and of the 1.2 GHz grade |
 | `runs/` | the run table and the records of each run that decided something |
