@@ -378,3 +378,42 @@ section Spare cells). Their instances are named ``spare_N_CELL``. A spare
 gate is free while its output has no net, and a spare flop while its data
 input is tied low. A spare flop drives its scan chain and stays on it, and
 its clock pin is on a leaf of the ungated tree.
+
+14 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with the cause of each error result in its data
+(Presteigne-SBE Interface Specification, section 3.6), made as a metal-only
+ECO of the released top on its spare cells. The tile is the released tile of
+2.0, and its views under ``views/multiply_tile_1200`` stand unchanged. The
+top's ports, pins, outline, placements, power grid, clock tree and scan
+chains are those of section 13. Only the top's netlist and metal differ:
+four spare flops and 25 spare gates are joined to the logic, and 63 nets are
+routed again (Presteigne-SBE Block Implementation Plan, section Release
+2.1). ``make handoff-2.1`` collects the edited top with the tile of 2.0
+merged into its GDS, with the flat timing and drop of both levels, into
+``build/handoff-2.1``. Release 2.1 is not yet signed off (run 017), so no
+hand-off of it stands behind these notes, and its flat timing and drop
+tables follow with its release.
+
+14.1 Spare cells left
+---------------------
+
+The spares that 2.1 takes at the top and those left free for a later edit
+are listed below. The tile's 16 groups are all free.
+
+=========== ========== ========== ========
+Master      Top, taken Top, free  Tile
+=========== ========== ========== ========
+SDFHx1      4          10         16
+OR2x2       9          5          16
+INVx2       5          9          16
+AND2x2      4          10         16
+AOI22x1     3          11         16
+AOI21x1     2          12         16
+OAI21x1     1          13         16
+NAND2x1     1          13         16
+NOR2x1      0          14         16
+BUFx2       0          14         16
+XOR2x1      0          14         16
+=========== ========== ========== ========

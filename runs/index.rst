@@ -59,6 +59,7 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 016    multiply_tile   68ec320   release (whole)    +35.7     0         +8.8       --        0      19,531 die
 016    segment_engine  68ec320   release (whole)    +55.2     0         +10.9      --        0      164,344 die
 016    both, flat      68ec320   own checks         +37.8     0         +10.1      --        --     --
+017    segment_engine  fd427b5   ECO (fails)        +22.3     0         +10.9      --        0      164,344 die
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -99,6 +100,8 @@ The records below stand beside this table, one for each run.
   ``--record`` and the project's checks, the spare check included.
 - Run 016: release 2.0, 1.0, 1.1 and the grade from a fresh clone of commit
   68ec320 with the release bars, and the grade's hand-off.
+- Run 017: release 2.1, the error cause as a metal-only ECO on the spare
+  cells of the 2.0 top, whose sign-off fails on slew and rerouted nets.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.

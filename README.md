@@ -65,15 +65,15 @@ Levels).
 Release 1.0 is the base. Release 1.1 is release 1.0 plus one functional
 ECO, made on 1.0's routed layouts. Release 2.0 is the function of 1.1 at
 833 ps with spare cells, and release 2.1 adds one metal-only ECO on 2.0's
-top. A release is named by the commit below, and the tags `v1.0` and `v2.0`
-stand on the commits of their rows.
+top. A release is named by the commit below, and the tag `v2.0` stands on the
+commit of its row.
 
 | Release | Commit | What it is | How it is built | Figures |
 |---|---|---|---|---|
 | 1.0 | 703d1b5 | both levels from the RTL under `rtl/` | `make signoff-1.0` (also the first half of `make signoff`) | run 008: SIGNOFF PASS at both levels, every figure of the table above |
 | 1.1 | 3e8ce87 | 1.0 plus the saturating result as an ECO on the routed tile | `make signoff`: 1.0, then the ECO of both levels (`make signoff-eco` alone on a built 1.0) | run 010 (release bars, fresh clone): SIGNOFF PASS at all four configurations, every project check passing; figures of run 009, below |
 | 2.0 | 68ec320 | the function of 1.1 at 833 ps (1.2 GHz), both levels built again with spare cells | `make signoff-1200` (also the third part of `make signoff`) | run 016 (release bars, fresh clone): SIGNOFF PASS for 1.0, 1.1 and both 2.0 levels, every project check passing, the spare check included; figures below |
-| 2.1 | not released | 2.0 plus the error cause as a metal-only ECO of the top on spare cells | `make signoff-2.1` on a built 2.0 (the last part of `make signoff`) | run 017 (working build): the ECO and its sign-off; no release run yet |
+| 2.1 | not released | 2.0 plus the error cause as a metal-only ECO of the top on spare cells | `make signoff-2.1` on a built 2.0 (the last part of `make signoff`) | run 017 (working build): SIGNOFF FAIL on `electrical` and `goals` alone, frozen, equiv and rtl passing; open |
 
 **Release 1.0.** From a fresh clone of commit 703d1b5 with an empty build
 folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels and gave
@@ -199,7 +199,9 @@ of 2.0 stands unchanged in its four placements:
   `make handoff-2.1` collects its views.
 
 The figures of 2.1 are given in its run record (run 017) and the plan,
-section Release 2.1. 2.1 has not had its release run from a fresh clone.
+section Release 2.1. Its sign-off fails on slew at four spare-gate pins and
+on two nets rerouted past the goal, so `make signoff` stops at 2.1 until
+those are closed.
 
 ## Status
 
@@ -226,8 +228,11 @@ gave SIGNOFF PASS for 1.0, 1.1 and both levels of 2.0 with every project
 check passing, in 128 minutes, and `make handoff-1200` found the committed
 views of the grade's tile equal to those handed off (run 016).
 
-Release 2.1 is built and signed off on the working build (run 017) but has
-had no release run from a fresh clone.
+Release 2.1 is built on the working build and is not signed off: its top
+passes every check but `electrical` (slew over the limit at four pins of
+spare gates) and `goals` (65 nets rerouted against 63), both listed in
+`signoff/pending` with their figures (run 017). Its project checks have not
+run, and it has had no release run.
 
 Not checked, or checked only in part:
 
