@@ -91,9 +91,10 @@ $(TOP)-check-floorplan-eco21: $(ECO21_TOP_BUILD)/6_final.def
 
 # ---------------------------------------------------------------- continuous integration
 # The proof of the edit on a 2.0 built from its sources: the sign-off's
-# equivalence of the edited netlist with the RTL of 2.1, and its frozen table
+# equivalence of the edited netlist with the RTL of 2.1, and its frozen
+# table. The sign-off reads the tile's views of all three corners.
 .PHONY: ci-eco21-proof
-ci-eco21-proof: eco21-layout
+ci-eco21-proof: eco21-layout $(foreach corner,SS TT FF,$(TILE_BUILD)/views/$(TILE)_$(corner).lib)
 	signoff run signoff/$(TOP)_1200_eco.toml --only equiv,frozen --out $(SIGNOFF_OUT)/ci-$(TOP)_1200-eco-proof
 
 endif
