@@ -38,9 +38,10 @@ gds   = "$build/6_final.gds"
 start = "build/segment_engine_1200/6_final.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 
-# No cell changes. The nets that the edit routes again are its 25 new nets,
-# the nets that its gates and flops read or drive, the four nets that leave
-# a changed pin and the tie nets of the spares that it takes
+# No cell changes. The nets that the edit routes again are its 27 new nets
+# (two behind spare repeaters), the nets that its gates, flops and repeaters
+# read or drive, the four nets that leave a changed pin and the tie nets of
+# the spares that it takes
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -59,4 +60,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 63
+max    = 66

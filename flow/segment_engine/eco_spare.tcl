@@ -379,13 +379,72 @@ foreach item $order {
     [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
+# ---------------------------------------------------------------- repeaters
+# A released driver whose slew the edit's loads would take near the limit
+# keeps its own loads, and the edit's loads move behind the free spare
+# BUFx2 nearest to it. The bound stays a fifth under the 320 ps limit to
+# leave room for the detours of the routed wire.
+set slew_bound      256
+set repeater_master BUFx2_ASAP7_75t_L
+set repeaters       {}
+
+proc spare_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match spare_* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc pin_slew {iterm} {
+  set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  return [get_property [get_pins $name] slew_max]
+}
+
+estimate_parasitics -placement
+foreach target [lsort -unique [dict values $inputs]] {
+  if {[string match flop:* $target]} continue
+  set net [released_net $target]
+  set loads [spare_loads $net]
+  set worst 0.0
+  foreach iterm $loads {
+    set worst [expr {max($worst, [pin_slew $iterm])}]
+  }
+  if {$worst <= $slew_bound} continue
+  lassign [eco_net_point $net] x y
+  set spare [eco_nearest_spare $block $repeater_master $x $y]
+  set branch [odb::dbNet_create $block eco_cause_repeat_[string trim [$net getName] _]]
+  lappend new_nets $branch
+  eco_take_spare $block $spare [list A [$net getName] Y [$branch getName]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  lappend touched $net $branch
+  lappend repeaters [list $net $spare $worst]
+}
+estimate_parasitics -placement
+foreach item $repeaters {
+  lassign $item net spare worst
+  set branch [[$spare findITerm Y] getNet]
+  set after [pin_slew [$spare findITerm A]]
+  foreach iterm [spare_loads $branch] {
+    set after [expr {max($after, [pin_slew $iterm])}]
+  }
+  puts $report [format "repeater %s on net %s at (%.2f, %.2f) um, estimated slew at the edit's loads %.1f ps, then %.1f ps" \
+    [$spare getName] [$net getName] [expr {[lindex [$spare getLocation] 0] / 1000.0}] \
+    [expr {[lindex [$spare getLocation] 1] / 1000.0}] $worst $after]
+}
+
 # Tie nets that gave up a pin
 set touched [lsort -unique [concat $touched $new_nets $eco_left_nets]]
 close $report
 if {[llength [$block getInsts]] != $cells_before} {
   error "eco: the edit changed the number of cells"
 }
-puts "6_eco: [llength $flops] spare flops and [llength $taken_gates] spare gates taken, [llength $new_nets] nets added, [llength $touched] nets to route"
+puts "6_eco: [llength $flops] spare flops, [llength $taken_gates] spare gates and [llength $repeaters] spare repeaters taken, [llength $new_nets] nets added, [llength $touched] nets to route"
 
 # ---------------------------------------------------------------- incremental route
 global_route -start_incremental
