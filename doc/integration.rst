@@ -388,9 +388,9 @@ ECO of the released top on its spare cells. The tile is the released tile of
 2.0, and its views under ``views/multiply_tile_1200`` stand unchanged. The
 top's ports, pins, outline, placements, power grid, clock tree and scan
 chains are those of section 13. Only the top's netlist and metal differ:
-four spare flops and 25 spare gates are joined to the logic, and 63 nets are
-routed again (Presteigne-SBE Block Implementation Plan, section Release
-2.1). ``make handoff-2.1`` collects the edited top with the tile of 2.0
+four spare flops, 25 spare gates and two spare BUFx2 repeaters are joined to
+the logic, and 66 nets are routed again (Presteigne-SBE Block
+Implementation Plan, section Release 2.1). ``make handoff-2.1`` collects the edited top with the tile of 2.0
 merged into its GDS, with the flat timing and drop of both levels, into
 ``build/handoff-2.1``. Release 2.1 is not yet signed off (run 017), so no
 hand-off of it stands behind these notes, and its flat timing and drop
@@ -414,6 +414,6 @@ AOI21x1     2          12         16
 OAI21x1     1          13         16
 NAND2x1     1          13         16
 NOR2x1      0          14         16
-BUFx2       0          14         16
+BUFx2       2          12         16
 XOR2x1      0          14         16
 =========== ========== ========== ========

@@ -1234,7 +1234,23 @@ free spares of their masters one at a time, nearest to a changed pin first
 and, at one distance, the pin with the least setup slack first. The tie
 connections of every pin taken are removed.
 
-The table lists the spares that the edit takes (run 017).
+Two gates that feed only the new flops find their nearest free spares far
+from the released drivers that they read, and an INVx1 of the input stage
+would then drive 150 um of wire. The stage therefore estimates the slew at
+every spare pin on a released net once the gates are joined. Where it
+exceeds 256 ps, a fifth under the limit of 320 ps to leave room for the
+routed detours, the edit's loads move behind the free spare BUFx2 nearest
+to the net's driver, and the driver keeps its own loads. Two nets take such
+a repeater (run 018).
+
+=========== ==================== ============ ================ ===========================
+Net         Driver               Repeater     Estimated slew   Loads behind the repeater
+=========== ==================== ============ ================ ===========================
+``_18799_`` INVx1, input stage   group 5      416 to 218 ps    INVx2 and NAND2x1 of flags
+``_16728_`` INVx1, collector     group 12     291 to 121 ps    two OR2x2 of the cause bits
+=========== ==================== ============ ================ ===========================
+
+The table lists the spares that the edit takes (run 018).
 
 ========================== ========= ============================================================
 Master                     Taken     Spares (group)
@@ -1247,6 +1263,7 @@ INVx2                      5         0, 1, 7, 12, 13
 AOI21x1                    2         12, 13
 OAI21x1                    1         13
 NAND2x1                    1         1
+BUFx2 (repeaters)          2         5, 12
 ========================== ========= ============================================================
 
 Of the top's 14 groups, 10 flops, 5 OR2x2 and 9 or more of every other
@@ -1255,19 +1272,25 @@ master stay free.
 12.4 Nets and what stays
 ------------------------
 
-The edit adds 25 nets and routes 63 again: the 25 new ones, the released
-nets that its gates read, the four nets that leave a changed pin, the chain
-nets of the four flops taken and the tie nets that gave up a pin. Each loses
-its wires, so that the router routes it whole to its new pins. Global
-routing gives guides to those nets alone, and detailed routing routes what
-has no wires. The stage runs no placement, sizing, buffering or repair
-command, and the kit has no antenna rules, so no diode is added either.
+The edit adds 27 nets and routes 66 again: the 27 new ones (two of them
+behind the repeaters), the released nets that its gates and repeaters read,
+the four nets that leave a changed pin, the chain nets of the four flops
+taken and the tie nets that gave up a pin. Each loses its wires, so that
+the router routes it whole to its new pins. Global routing gives guides to
+those nets alone, and detailed routing routes what has no wires. The stage
+runs no placement, sizing or repair command, its repeaters are spares, and
+the kit has no antenna rules, so no cell or diode is added.
+
+In run 017, without the repeaters, the router also moved the wires of two
+nets beside the edit (``_18282_`` and ``net3667``), as a comparison of the
+DEF files of the same build showed. With the repeaters no net outside the
+edit has other wires (run 018).
 
 The sign-off configuration of 2.1 holds the metal-only claim. Its frozen
 table starts from the released top of 2.0 and keeps the ports, their pins
 and order, the outline, the placement, the base layers (every cell, fill
 and tap in its place) and the clock tree with its sinks. Its goals allow no
-cell added, removed, moved or resized, and at most the 63 nets above routed
+cell added, removed, moved or resized, and at most the 66 nets above routed
 again. The 2.0 top that make rebuilds before the edit is signed off again in
 the same run as the edit, and its tile views are compared with the
 committed ones.
@@ -1276,32 +1299,34 @@ committed ones.
 -----------
 
 The edit's own paths are reported by the ECO stage at SS and FF on the
-extracted routed top, with the tiles as their timing views (run 017). The
+extracted routed top, with the tiles as their timing views (run 018). The
 released nets that the edit reads gain loads and are routed again, so every
 endpoint behind them moves too. The project's flat timing of both levels
 judges all of them on the edited top, in ``func`` and in ``shift``, and the
 sign-off's ``electrical`` check judges slew, capacitance and fanout on every
 net.
 
+The table gives the slack of each kind of new path.
+
 ============================================================== ================ ==============
 Path                                                           Setup, SS        Hold, FF
 ============================================================== ================ ==============
-Input stage (``head_data``) to the four spare flops            +55.7 to +139.8  +41.6 to +63.2
-Spare flops to the result registers (skid and output)          +212.6 to +384.9 --
-Released logic through OR2x2s to ``res_out_data[1:0]``         +10.2, +13.3     --
+Input stage (``head_data``) to the four spare flops            +58.3 to +150.5  --
+Into the spare flops, each flop's own hold loop the worst      --               +40.7 to +61.5
+Spare flops to the result registers (skid and output)          +224.4 to +384.9 --
+Released logic through OR2x2s to ``res_out_data[1:0]``         +15.1, +15.5     --
 ============================================================== ================ ==============
 
 The released logic ahead of the result registers took most of the period in
-2.0, with 141.9 ps to spare at ``res_out_data[0]``. Its last two gates, the
-INVx1 that gives ``skid_data[0]`` its value and the AO32x1 of
-``res_out_data[0]``, drove the register pins beside them. Each now also
-drives wire to a spare OR2x2 about 20 um away, so the INVx1 takes 39 ps
-where it took 12 and the AO32x1 70 ps where it took 28, and the OR2x2 adds
-54 ps with its wire to the register. The three leave +13.3 ps at
-``res_out_data[0]``, and the same at bit 1 leaves +10.2 ps.
-The hold of the paths that end at the result
-registers is that of the released paths, since the edit only adds a later
-branch to them, and the flat hold at FF judges it.
+2.0, with 141.9 ps to spare at ``res_out_data[0]``. Its last two gates, an
+INVx1 and an AO32x1, drove the register pins beside them. Each now also
+drives wire to a spare OR2x2 40 to 50 um away, so the INVx1 takes 38 ps and
+the AO32x1 70 ps, and the OR2x2 adds 51 ps with its wire to the register.
+They leave +15.1 ps at ``res_out_data[0]``, and the same gates of bit 1
+leave +15.5 ps. The hold of the paths that end at the result registers is
+that of the released paths, since the edit only adds a later branch to
+them, and the flat hold at FF judges it.
+
 12.6 Proof and scan
 -------------------
 

@@ -60,6 +60,9 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 016    segment_engine  68ec320   release (whole)    +55.2     0         +10.9      --        0      164,344 die
 016    both, flat      68ec320   own checks         +37.8     0         +10.1      --        --     --
 017    segment_engine  fd427b5   ECO (fails)        +22.3     0         +10.9      --        0      164,344 die
+018    multiply_tile   c4fe60e   sign-off (whole)   +35.7     0         +8.8       --        0      19,531 die
+018    segment_engine  c4fe60e   ECO (whole)        +24.8     0         +10.9      --        0      164,344 die
+018    both, flat      13e7048   own checks         +34.5     0         +10.1      --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -102,6 +105,8 @@ The records below stand beside this table, one for each run.
   68ec320 with the release bars, and the grade's hand-off.
 - Run 017: release 2.1, the error cause as a metal-only ECO on the spare
   cells of the 2.0 top, whose sign-off fails on slew and rerouted nets.
+- Run 018: release 2.1 with spare BUFx2 repeaters on the edit's two long
+  nets, signed off with ``--record`` and the project's checks of 2.1.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.

@@ -86,3 +86,18 @@ segment_engine_1200,setup_slack_ns,0.055155
 segment_engine_1200,synth_cells,18650
 segment_engine_1200,timed_endpoints,33242
 segment_engine_1200,wire_length_um,347925
+segment_engine_1200-eco,batch_row_cycles_ratio,1.01021
+segment_engine_1200-eco,bench_array_columns,8
+segment_engine_1200-eco,bench_cycles_per_batch_row,517.23
+segment_engine_1200-eco,cell_area_um2,4940.37
+segment_engine_1200-eco,core_area_um2,164344
+segment_engine_1200-eco,die_area_um2,164344
+segment_engine_1200-eco,excepted_endpoints,0
+segment_engine_1200-eco,exceptions,2
+segment_engine_1200-eco,hold_slack_ns,0.010867
+segment_engine_1200-eco,period_ns,0.833
+segment_engine_1200-eco,power_mw,308.844
+segment_engine_1200-eco,setup_slack_ns,0.024809
+segment_engine_1200-eco,synth_cells,17995
+segment_engine_1200-eco,timed_endpoints,33250
+segment_engine_1200-eco,wire_length_um,349758

@@ -191,17 +191,20 @@ of 2.0 stands unchanged in its four placements:
   four new flops (the queue entries' cause bits). Synthesis maps the edit
   onto the spare gates' masters, timed by its ports' times on the released
   top, and `flow/segment_engine/eco_spare.tcl` joins it to 4 spare flops
-  and 25 spare gates where they stand and routes the 63 changed nets.
+  and 25 spare gates where they stand, puts two spare BUFx2 repeaters on
+  released nets that the edit would take near the slew limit, and routes
+  the 66 changed nets.
 - `signoff/segment_engine_1200_eco.toml` signs it off with the grade's
   locked limits, a frozen table on the released top (ports, pins, outline,
   placement, base layers, clock tree) and goals of no cell added, removed,
   moved or resized. `make signoff-2.1` runs it on a built 2.0, and
   `make handoff-2.1` collects its views.
 
-The figures of 2.1 are given in its run record (run 017) and the plan,
-section Release 2.1. Its sign-off fails on slew at four spare-gate pins and
-on two nets rerouted past the goal, so `make signoff` stops at 2.1 until
-those are closed.
+The figures of 2.1 are given in its run records (runs 017 and 018) and the
+plan, section Release 2.1. Run 017 failed on slew at four spare-gate pins
+and on two nets rerouted beside the edit. The repeaters cleared both, and
+run 018 gives SIGNOFF PASS with every project check passing on the working
+build.
 
 ## Status
 
@@ -228,11 +231,10 @@ gave SIGNOFF PASS for 1.0, 1.1 and both levels of 2.0 with every project
 check passing, in 128 minutes, and `make handoff-1200` found the committed
 views of the grade's tile equal to those handed off (run 016).
 
-Release 2.1 is built on the working build and is not signed off: its top
-passes every check but `electrical` (slew over the limit at four pins of
-spare gates) and `goals` (65 nets rerouted against 63), both listed in
-`signoff/pending` with their figures (run 017). Its project checks have not
-run, and it has had no release run.
+Release 2.1 gives SIGNOFF PASS on the working build with `--record`, with
+0 cells added, removed, moved or resized and 66 nets rerouted, and every
+project check passes on the edited top, `scan_unchanged` included (run
+018). `signoff/pending` lists nothing.
 
 Not checked, or checked only in part:
 
