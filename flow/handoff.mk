@@ -133,7 +133,7 @@ handoff-1200:
 handoff-2.1:
 	$(MAKE) --no-print-directory handoff-views GRADE=1200 HANDOFF_RELEASE=2.1 HANDOFF=$(BUILD)/handoff-2.1 \
 	  TOP_BUILD=$(BUILD)/$(TOP)_1200_eco CHECKS_BUILD=$(BUILD)/checks-eco21 \
-	  HANDOFF_TOP_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_1200-eco
+	  HANDOFF_TOP_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_1200-eco CHECKS_TOP_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_1200-eco
 
 HANDOFF_NOTE_1.0  := release 1.0
 HANDOFF_NOTE_1.1  := release 1.1: release 1.0 with the saturating result as an ECO on its routed layouts
