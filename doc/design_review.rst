@@ -174,17 +174,17 @@ ID     Failing case                             Severity Fix                    
 ER-1   Nothing named in the plan sees a cell    high     The sign-off configuration of 2.1        sign-off checks ``frozen`` and
        added, moved or resized: a diode from             freezes ports, pins, outline,            ``goals`` of
        antenna repair on the 176 um chain net            placement, base layers and the clock     ``segment_engine_1200-eco``
-       of the bucketing unit's spare flop would          tree against the released top, with      (run 017)
+       of the bucketing unit's spare flop would          tree against the released top, with      (runs 018 and 019)
        pass the proof, ``scan_unchanged`` and            goals of no cell changed; the ECO stage
        the antenna check.                                runs no placement, sizing or repair,
                                                          and the kit has no antenna rules.
 ER-2   The timing table lists only the edit's   medium   Every endpoint is judged flat on the     project check ``flat_timing`` on
        new paths, while the released nets that           edited top in ``func`` and ``shift``,    the layout of 2.1, sign-off checks
        it reads are routed again and loaded:             and slew, capacitance and fanout by      ``slack`` and ``electrical``
-       the bin-count loop and the queue's gate           the sign-off; the plan says so.          (run 017)
+       the bin-count loop and the queue's gate           the sign-off; the plan says so.          (runs 018 and 019)
        enables move and are not reported.
 ER-3   131.7 ps lost at ``res_out_data[0]``     low      The plan gives the path stage by stage:  ECO stage's setup report at SS
-       does not follow from one OR2x2 22 um              the released INVx1 and AO32x1 now drive  (run 017)
+       does not follow from one OR2x2 22 um              the released INVx1 and AO32x1 now drive  (runs 017 and 018)
        away, which costs about 50 ps.                    wire to spares, 39 and 70 ps where they
                                                          took 12 and 28, and the OR2x2 adds 54.
 ER-4   The interface specification still gives  low      The table of the top's state lists one   bench runs ``reserved`` and

@@ -390,13 +390,32 @@ top's ports, pins, outline, placements, power grid, clock tree and scan
 chains are those of section 13. Only the top's netlist and metal differ:
 four spare flops, 25 spare gates and two spare BUFx2 repeaters are joined to
 the logic, and 66 nets are routed again (Presteigne-SBE Block
-Implementation Plan, section Release 2.1). ``make handoff-2.1`` collects the edited top with the tile of 2.0
-merged into its GDS, with the flat timing and drop of both levels, into
-``build/handoff-2.1``. Release 2.1 is not yet signed off (run 017), so no
-hand-off of it stands behind these notes, and its flat timing and drop
-tables follow with its release.
+Implementation Plan, section Release 2.1). ``make handoff-2.1`` collects
+the edited top with the tile of 2.0 merged into its GDS, with the flat
+timing and drop of both levels, into ``build/handoff-2.1``. The tables
+below are written by
+``make integration-tables GRADE=1200 HANDOFF=build/handoff-2.1 INTEGRATION_TABLES=doc/tables/release_2.1 RUN=<run>``
+from the hand-off of the release run of 2.1.
 
-14.1 Spare cells left
+14.1 Flat timing and drop
+-------------------------
+
+The edit moves flat setup at SS and leaves hold, the clock tree and the
+drops as they were in 2.0.
+
+.. include:: tables/release_2.1/flat_timing.inc
+
+.. include:: tables/release_2.1/static_drop.inc
+
+14.2 Scan
+---------
+
+Each spare flop that the edit takes stays on its chain, so the chains are
+those of 2.0 flop by flop.
+
+.. include:: tables/release_2.1/scan_chains.inc
+
+14.3 Spare cells left
 ---------------------
 
 The spares that 2.1 takes at the top and those left free for a later edit

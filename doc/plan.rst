@@ -1320,8 +1320,9 @@ Released logic through OR2x2s to ``res_out_data[1:0]``         +15.1, +15.5     
 The released logic ahead of the result registers took most of the period in
 2.0, with 141.9 ps to spare at ``res_out_data[0]``. Its last two gates, an
 INVx1 and an AO32x1, drove the register pins beside them. Each now also
-drives wire to a spare OR2x2 40 to 50 um away, so the INVx1 takes 38 ps and
-the AO32x1 70 ps, and the OR2x2 adds 51 ps with its wire to the register.
+drives wire to a spare OR2x2 40 to 50 um away, so the INVx1 takes 38 ps
+where it took 12 and the AO32x1 70 ps where it took 28, and the OR2x2 adds
+51 ps with its wire to the register.
 They leave +15.1 ps at ``res_out_data[0]``, and the same gates of bit 1
 leave +15.5 ps. The hold of the paths that end at the result registers is
 that of the released paths, since the edit only adds a later branch to

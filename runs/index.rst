@@ -63,6 +63,8 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 018    multiply_tile   c4fe60e   sign-off (whole)   +35.7     0         +8.8       --        0      19,531 die
 018    segment_engine  c4fe60e   ECO (whole)        +24.8     0         +10.9      --        0      164,344 die
 018    both, flat      13e7048   own checks         +34.5     0         +10.1      --        --     --
+019    segment_engine  4df3b85   release ECO        +24.8     0         +10.9      --        0      164,344 die
+019    both, flat      4df3b85   own checks         +34.5     0         +10.1      --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -107,6 +109,8 @@ The records below stand beside this table, one for each run.
   cells of the 2.0 top, whose sign-off fails on slew and rerouted nets.
 - Run 018: release 2.1 with spare BUFx2 repeaters on the edit's two long
   nets, signed off with ``--record`` and the project's checks of 2.1.
+- Run 019: release 2.1, 1.0, 1.1, 2.0 and 2.1 from a fresh clone of commit
+  4df3b85 with the release bars, and the hand-off of 2.1.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.

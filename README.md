@@ -65,15 +65,15 @@ Levels).
 Release 1.0 is the base. Release 1.1 is release 1.0 plus one functional
 ECO, made on 1.0's routed layouts. Release 2.0 is the function of 1.1 at
 833 ps with spare cells, and release 2.1 adds one metal-only ECO on 2.0's
-top. A release is named by the commit below, and the tag `v2.0` stands on the
-commit of its row.
+top. A release is named by the commit below, and the tags `v2.0` and `v2.1`
+stand on the commits of their rows.
 
 | Release | Commit | What it is | How it is built | Figures |
 |---|---|---|---|---|
 | 1.0 | 703d1b5 | both levels from the RTL under `rtl/` | `make signoff-1.0` (also the first half of `make signoff`) | run 008: SIGNOFF PASS at both levels, every figure of the table above |
 | 1.1 | 3e8ce87 | 1.0 plus the saturating result as an ECO on the routed tile | `make signoff`: 1.0, then the ECO of both levels (`make signoff-eco` alone on a built 1.0) | run 010 (release bars, fresh clone): SIGNOFF PASS at all four configurations, every project check passing; figures of run 009, below |
 | 2.0 | 68ec320 | the function of 1.1 at 833 ps (1.2 GHz), both levels built again with spare cells | `make signoff-1200` (also the third part of `make signoff`) | run 016 (release bars, fresh clone): SIGNOFF PASS for 1.0, 1.1 and both 2.0 levels, every project check passing, the spare check included; figures below |
-| 2.1 | not released | 2.0 plus the error cause as a metal-only ECO of the top on spare cells | `make signoff-2.1` on a built 2.0 (the last part of `make signoff`) | run 017 (working build): SIGNOFF FAIL on `electrical` and `goals` alone, frozen, equiv and rtl passing; open |
+| 2.1 | 4df3b85 | 2.0 plus the error cause as a metal-only ECO of the top on spare cells | `make signoff-2.1` on a built 2.0 (the last part of `make signoff`) | run 019 (release bars, fresh clone): SIGNOFF PASS for 1.0, 1.1, 2.0 and 2.1, every project check passing, `scan_unchanged` included; figures of run 018 |
 
 **Release 1.0.** From a fresh clone of commit 703d1b5 with an empty build
 folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels and gave
@@ -173,7 +173,7 @@ multiply_tile-readme-picture`).
 | Spare cells | about 1% | tile 224 of 21,651 synthesized, top 196 of 18,650; a gate and a flop map onto each level's spares | spare cell report, `spare_map` |
 | Power, sustained workload at TT | none | tile 68.1 mW, block 308.8 mW (est.) | sign-off |
 
-## Release 2.1: error cause as a metal-only ECO (not released)
+## Release 2.1: error cause as a metal-only ECO
 
 Release 2.1 gives each beat of an error result its cause in
 `res_out_data[1:0]`: 01 for a reserved length, 10 for a group that no slot
@@ -231,10 +231,15 @@ gave SIGNOFF PASS for 1.0, 1.1 and both levels of 2.0 with every project
 check passing, in 128 minutes, and `make handoff-1200` found the committed
 views of the grade's tile equal to those handed off (run 016).
 
-Release 2.1 gives SIGNOFF PASS on the working build with `--record`, with
-0 cells added, removed, moved or resized and 66 nets rerouted, and every
-project check passes on the edited top, `scan_unchanged` included (run
-018). `signoff/pending` lists nothing.
+Release 2.1 gives SIGNOFF PASS with the release bars, with 0 cells added,
+removed, moved or resized and 66 nets rerouted, and every project check
+passes on the edited top, `scan_unchanged` included. One
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit 4df3b85
+gave SIGNOFF PASS for 1.0, 1.1, 2.0 and 2.1 in 136 minutes, and
+`make handoff-2.1` found the committed tile views equal to those handed off
+(run 019). That clone stood apart from the locked limits, so each run's
+`lock` check was not applicable, and `signoff lock` on the same commit
+passed. `signoff/pending` lists nothing.
 
 Not checked, or checked only in part:
 
