@@ -2,7 +2,8 @@
 # segment_engine.toml : sign-off configuration of the top level
 # ============================================================================
 
-include  = ["signoff/segment_engine.limits.toml", "signoff/segment_engine.common.toml"]
+include  = ["signoff/segment_engine.limits.toml", "signoff/segment_engine.common.toml",
+            "signoff/segment_engine.feeds.toml"]
 design   = "design.json"
 patience = 3
 

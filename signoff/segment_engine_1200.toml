@@ -4,7 +4,8 @@
 # The function of release 1.1 at 833 ps, around four multiply_tile_1200
 # partitions, with spare cells.
 
-include  = ["signoff/segment_engine_1200.limits.toml", "signoff/segment_engine.common.toml"]
+include  = ["signoff/segment_engine_1200.limits.toml", "signoff/segment_engine.common.toml",
+            "signoff/segment_engine.feeds.toml"]
 design   = "eco/segment_engine.json"
 patience = 3
 

@@ -6,7 +6,8 @@
 # patched copy that make writes into build/eco-2.1/src. The tiles are those
 # of the 1.2 GHz grade.
 
-include  = ["signoff/segment_engine_1200.limits.toml", "signoff/segment_engine.common.toml"]
+include  = ["signoff/segment_engine_1200.limits.toml", "signoff/segment_engine.common.toml",
+            "signoff/segment_engine.feeds.toml"]
 name     = "segment_engine_1200-eco"
 design   = "eco/2.1/segment_engine.json"
 patience = 3

@@ -6,7 +6,8 @@
 # copy that make writes into build/eco/src. Everything else, the locked
 # limits, modes, supply bumps and port budgets included, is that of 1.0.
 
-include  = ["signoff/segment_engine.limits.toml", "signoff/segment_engine.common.toml"]
+include  = ["signoff/segment_engine.limits.toml", "signoff/segment_engine.common.toml",
+            "signoff/segment_engine.feeds.toml"]
 name     = "segment_engine-eco"
 design   = "eco/segment_engine.json"
 patience = 3
