@@ -71,6 +71,11 @@ GRADE         ?=
 GRADE_SUFFIX  := $(if $(GRADE),_$(GRADE))
 GRADE_SOURCES := $(if $(GRADE),$(BUILD)/eco/src/)
 
+# OUTLINE=rect builds the grade's top in the rectangular outline of release
+# 3.0 around the grade's tile, in a build folder of its own
+OUTLINE        ?=
+OUTLINE_SUFFIX := $(if $(OUTLINE),_$(OUTLINE))
+
 # ---------------------------------------------------------------- tools and levels
 include tools/tools.mk
 # The release ECO's rules read the levels' own, so they come last
@@ -161,4 +166,4 @@ signoff-tile: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/views/$(TILE)_SS.lib \
 	signoff run signoff/$(TILE)$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TILE)$(GRADE_SUFFIX)
 
 signoff-top: $(TOP_BUILD)/6_final.gds
-	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)$(GRADE_SUFFIX)
+	signoff run signoff/$(TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)

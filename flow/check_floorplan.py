@@ -3,7 +3,7 @@
 # check_floorplan.py : placed tile against floorplan and scan targets
 # ============================================================================
 """Usage: check_floorplan.py --def PLACED.def --setup SETUP.tcl --lef FILE...
-                          [--level tile|top] [--floorplan-def FLOORPLAN.def]
+                          [--level tile|top|rect] [--floorplan-def FLOORPLAN.def]
 
 Exits 0 when every check passes, 1 when one fails, 2 when a check cannot run.
 """
@@ -33,6 +33,16 @@ SCAN_FLOP = re.compile(r"^SDFH")
 SRAM = re.compile(r"^fakeram")
 TILE_MASTER = "multiply_tile"
 MAX_TILE_CHANNEL_UM = 12.0
+
+# Rectangular top: tiles by name and orientation, the bin store's columns,
+# the pins of each edge, and the layers
+RECT_TILES = {"u_tile_nw": ("west", "north", "N"), "u_tile_sw": ("west", "south", "FS"),
+              "u_tile_ne": ("east", "north", "FN"), "u_tile_se": ("east", "south", "S")}
+RECT_STORE_ORIENT = {"west": "FN", "east": "N"}
+RECT_NORTH_PINS = re.compile(r"^(clk|seg_in_)")
+RECT_SOUTH_PINS = re.compile(r"^(res_out_|rst_n|scan_)")
+RECT_TOP_LAYER = "M7"
+RECT_SUPPLY_LAYER = "M9"
 
 # No supply strap or via may stand within the M4 end spacing of the signal
 # wires that end at an SRAM's pin edge: this far into the macro from its pin
@@ -543,6 +553,157 @@ def check_layers(design, sizes, settings):
     return failures, "signal and supply wires within M1-%s" % TOP_LAYER
 
 
+# ---------------------------------------------------------------- rectangular top
+def tile_boxes(design, sizes):
+    tiles = {name: box(component, sizes) for name, component in design["components"].items()
+             if component[0] == TILE_MASTER}
+    if sorted(tiles) != sorted(RECT_TILES) or None in tiles.values():
+        raise CheckError("expected the placed tiles %s, found %s" % (", ".join(sorted(RECT_TILES)), ", ".join(sorted(tiles))))
+    return tiles
+
+
+def spine_span(design, sizes):
+    tiles = tile_boxes(design, sizes)
+    west = max(tiles[name][2] for name, place in RECT_TILES.items() if place[0] == "west")
+    east = min(tiles[name][0] for name, place in RECT_TILES.items() if place[0] == "east")
+    if east <= west:
+        raise CheckError("the east tiles do not lie east of the west tiles")
+    return west, east
+
+
+def check_rect_outline(design, sizes, settings):
+    die = design["die"]
+    tiles = tile_boxes(design, sizes)
+    failures = []
+    for name, (column, row, _) in RECT_TILES.items():
+        bounds = tiles[name]
+        if column == "west" and abs(bounds[0] - die[0]) > EDGE_TOLERANCE_UM:
+            failures.append("%s is not flush with the west edge" % name)
+        if column == "east" and abs(bounds[2] - die[2]) > EDGE_TOLERANCE_UM:
+            failures.append("%s is not flush with the east edge" % name)
+        if row == "north" and abs(bounds[3] - die[3]) > EDGE_TOLERANCE_UM:
+            failures.append("%s is not flush with the north edge" % name)
+        if row == "south" and abs(bounds[1] - die[1]) > EDGE_TOLERANCE_UM:
+            failures.append("%s is not flush with the south edge" % name)
+    west, east = spine_span(design, sizes)
+    width, height = die[2] - die[0], die[3] - die[1]
+    return failures, "die %.3f x %.3f um (%.0f um2), spine %.3f um" % (width, height, width * height, east - west)
+
+
+def check_rect_orientation(design, sizes, settings, directions):
+    """Each tile in its orientation, its pin edge on the spine, and each
+    bin-store column turned to the pin channel between them."""
+    tiles = tile_boxes(design, sizes)
+    west, east = spine_span(design, sizes)
+    failures = []
+    for name, (column, _, orient) in RECT_TILES.items():
+        placed = design["components"][name][1]
+        if placed[2] != orient:
+            failures.append("%s has orientation %s, expected %s" % (name, placed[2], orient))
+        if placed[3] not in ("FIXED", "FIRM"):
+            failures.append("%s is %s, not fixed" % (name, placed[3]))
+        edge, _ = pin_edge(name, design["components"][name], sizes, directions)
+        spine_edge = west if column == "west" else east
+        if abs(edge - spine_edge) > EDGE_TOLERANCE_UM:
+            failures.append("%s has its pin edge at x %.3f, not on the spine at %.3f" % (name, edge, spine_edge))
+    store = {name: comp for name, comp in macros(design, sizes).items()}
+    if len(store) != 4:
+        failures.append("%d bin-store SRAMs, expected 4" % len(store))
+    middle = (west + east) / 2.0
+    for name, component in store.items():
+        bounds = box(component, sizes)
+        if bounds is None:
+            failures.append("%s is not placed" % name)
+            continue
+        column = "west" if (bounds[0] + bounds[2]) / 2.0 < middle else "east"
+        if component[1][2] != RECT_STORE_ORIENT[column]:
+            failures.append("%s in the %s column has orientation %s, expected %s"
+                            % (name, column, component[1][2], RECT_STORE_ORIENT[column]))
+        if bounds[0] < west or bounds[2] > east:
+            failures.append("%s leaves the spine" % name)
+    return failures, "tiles %s, bin store %d SRAMs" % (
+        "/".join(design["components"][name][1][2] for name in sorted(RECT_TILES)), len(store))
+
+
+def check_rect_keepouts(design, sizes, settings):
+    """No standard cell within the macro halo of a tile or an SRAM."""
+    halo = float(settings.get("macro_halo", 0))
+    failures = []
+    if halo < MIN_SRAM_HALO_UM:
+        failures.append("setting macro_halo %.2f um below %.2f" % (halo, MIN_SRAM_HALO_UM))
+    blocks = {name: box(comp, sizes) for name, comp in design["components"].items()
+              if comp[0] == TILE_MASTER or SRAM.match(comp[0])}
+    intruders = 0
+    for cell, comp in design["components"].items():
+        if comp[0] == TILE_MASTER or SRAM.match(comp[0]) or comp[1] is None:
+            continue
+        bounds = box(comp, sizes)
+        for name, macro_bounds in blocks.items():
+            keepout = (macro_bounds[0] - halo + 0.001, macro_bounds[1] - halo + 0.001,
+                       macro_bounds[2] + halo - 0.001, macro_bounds[3] + halo - 0.001)
+            if overlap(bounds, keepout):
+                intruders += 1
+                if intruders <= 5:
+                    failures.append("cell %s lies in the keep-out of %s" % (cell, name))
+    if intruders > 5:
+        failures.append("%d cells in macro keep-outs in all" % intruders)
+    return failures, "no cell within %.1f um of %d macros" % (halo, len(blocks))
+
+
+def check_rect_pins(design, sizes, settings):
+    """Segment pins on the north edge and result, reset and scan pins on
+    the south edge, each within the spine's span."""
+    die = design["die"]
+    west, east = spine_span(design, sizes)
+    failures = []
+    counts = {"north": 0, "south": 0}
+    for name, info in design["pins"].items():
+        if info["use"] in ("POWER", "GROUND"):
+            continue
+        if info["at"] is None or info["rect"] is None:
+            failures.append("pin %s is not placed" % name)
+            continue
+        x, y = info["at"]
+        top = y + max(info["rect"][1], info["rect"][3])
+        bottom = y + min(info["rect"][1], info["rect"][3])
+        if RECT_NORTH_PINS.match(name):
+            side, on_edge = "north", abs(top - die[3]) <= 0.01
+        elif RECT_SOUTH_PINS.match(name):
+            side, on_edge = "south", abs(bottom - die[1]) <= 0.01
+        else:
+            failures.append("pin %s belongs to no edge" % name)
+            continue
+        if not on_edge:
+            failures.append("pin %s at (%.3f, %.3f) is not on the %s edge" % (name, x, y, side))
+        if not west <= x <= east:
+            failures.append("pin %s at x %.3f lies outside the spine's span %.3f to %.3f" % (name, x, west, east))
+        counts[side] += 1
+    return failures, "%d pins north, %d south, within x %.3f to %.3f" % (counts["north"], counts["south"], west, east)
+
+
+def check_rect_layers(design, sizes, settings):
+    failures = []
+    top = LAYERS.index(RECT_TOP_LAYER)
+    for key in ("min_signal_layer", "max_signal_layer", "min_clock_layer", "max_clock_layer", "pin_layer"):
+        layer = settings.get(key)
+        if layer not in LAYERS or LAYERS.index(layer) > top:
+            failures.append("setting %s is %s, outside M1-%s" % (key, layer, RECT_TOP_LAYER))
+    for name, info in design["pins"].items():
+        supply = info["use"] in ("POWER", "GROUND")
+        for layer in info["layers"]:
+            if not supply and (layer not in LAYERS or LAYERS.index(layer) > top):
+                failures.append("signal pin %s on %s" % (name, layer))
+        if supply and RECT_SUPPLY_LAYER not in info["layers"]:
+            failures.append("supply pin %s not on %s" % (name, RECT_SUPPLY_LAYER))
+    for layer in design["routed_layers"]:
+        if layer in LAYERS and LAYERS.index(layer) > top:
+            failures.append("signal wires on %s" % layer)
+    for layer in ("M8", RECT_SUPPLY_LAYER):
+        if layer not in design["special_layers"]:
+            failures.append("no supply wires on %s" % layer)
+    return failures, "signals within M1-%s, supply mesh up to %s" % (RECT_TOP_LAYER, RECT_SUPPLY_LAYER)
+
+
 # ---------------------------------------------------------------- main
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -550,7 +711,7 @@ def main():
     parser.add_argument("--floorplan-def")
     parser.add_argument("--setup", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--level", choices=("tile", "top"), default="tile")
+    parser.add_argument("--level", choices=("tile", "top", "rect"), default="tile")
     arguments = parser.parse_args()
 
     try:
@@ -568,10 +729,20 @@ def main():
                 ("scan chains", lambda: check_scan_chains(design, sizes, settings, directions)),
                 ("routing layers", lambda: check_layers(design, sizes, settings)),
             ]
-        else:
+        elif arguments.level == "top":
             checks = [
                 ("strap keep-outs", lambda: check_strap_keepouts(design, sizes, settings, directions)),
                 ("tile channels", lambda: check_tile_channels(design, sizes, settings)),
+            ]
+        else:
+            checks = [
+                ("outline", lambda: check_rect_outline(design, sizes, settings)),
+                ("orientation", lambda: check_rect_orientation(design, sizes, settings, directions)),
+                ("pin sides", lambda: check_rect_pins(design, sizes, settings)),
+                ("tile channels", lambda: check_tile_channels(design, sizes, settings)),
+                ("keep-outs", lambda: check_rect_keepouts(design, sizes, settings)),
+                ("strap keep-outs", lambda: check_strap_keepouts(design, sizes, settings, directions)),
+                ("routing layers", lambda: check_rect_layers(design, sizes, settings)),
             ]
         failed = 0
         for name, check in checks:

@@ -6,7 +6,7 @@
 # a miss. A check that cannot run fails the same way. The flat sessions take
 # four threads each: run 'make -j3 checks' to keep three of them going.
 
-CHECKS_BUILD   := $(BUILD)/checks$(GRADE_SUFFIX)
+CHECKS_BUILD   := $(BUILD)/checks$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
 CHECKS_THREADS ?= 4
 CHECKS_TIMEOUT ?= 1800
 STA            ?= sta
@@ -21,13 +21,13 @@ checks_comma := ,
 
 # ---------------------------------------------------------------- inputs
 # The final netlists once they exist, else the latest stage with a tree
-# A grade's levels stand in build folders of their own
-checks_stage = $(if $(wildcard $(BUILD)/$(1)$(GRADE_SUFFIX)/6_final.v),6_final,3_cts)
-CHECKS_TILE_STAGE ?= $(call checks_stage,$(CHECKS_TILE))
-CHECKS_TOP_STAGE  ?= $(call checks_stage,$(CHECKS_TOP))
-
+# A grade's levels, and an outline's top, stand in build folders of their own
 CHECKS_TILE_DIR     := $(BUILD)/$(CHECKS_TILE)$(GRADE_SUFFIX)
-CHECKS_TOP_DIR      := $(BUILD)/$(CHECKS_TOP)$(GRADE_SUFFIX)
+CHECKS_TOP_DIR      := $(BUILD)/$(CHECKS_TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
+checks_stage = $(if $(wildcard $(1)/6_final.v),6_final,3_cts)
+CHECKS_TILE_STAGE ?= $(call checks_stage,$(CHECKS_TILE_DIR))
+CHECKS_TOP_STAGE  ?= $(call checks_stage,$(CHECKS_TOP_DIR))
+
 CHECKS_TILE_NETLIST ?= $(CHECKS_TILE_DIR)/$(CHECKS_TILE_STAGE).v
 CHECKS_TOP_NETLIST  ?= $(CHECKS_TOP_DIR)/$(CHECKS_TOP_STAGE).v
 CHECKS_TILE_DEF     ?= $(CHECKS_TILE_DIR)/$(CHECKS_TILE_STAGE).def
@@ -168,7 +168,8 @@ check-utilization:
 # The RTL from unknown registers, held in reset for its minimum length and
 # released; then the synthesized and the latest layout netlists alike
 CHECKS_FOUR_STATE     := $(CHECKS_BUILD)/four_state
-CHECKS_DESIGN         := $(if $(GRADE),eco/$(CHECKS_TOP).json,design.json)
+# The rectangular outline carries the function of release 2.1
+CHECKS_DESIGN         := $(if $(OUTLINE),eco/2.1/$(CHECKS_TOP).json,$(if $(GRADE),eco/$(CHECKS_TOP).json,design.json))
 CHECKS_RTL            := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECKS_DESIGN)'))['files']))")
 CHECKS_FOUR_STATE_RTL ?= $(CHECKS_RTL)
 CHECKS_TILE_SYNTH     ?= $(CHECKS_TILE_DIR)/synth/synth.v
@@ -261,7 +262,7 @@ check-port-budgets: $(foreach session,$(CHECKS_PORT_SESSIONS),$(CHECKS_PORTS)/$(
 # library's 0.7 V, and the drops are taken in percent of the slow corner's
 # 0.63 V, which is the stricter figure.
 CHECKS_TILE_SIGNOFF ?= $(BUILD)/signoff/$(CHECKS_TILE)$(GRADE_SUFFIX)
-CHECKS_TOP_SIGNOFF  ?= $(BUILD)/signoff/$(CHECKS_TOP)$(GRADE_SUFFIX)
+CHECKS_TOP_SIGNOFF  ?= $(BUILD)/signoff/$(CHECKS_TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
 CHECKS_TILE_IR      ?= $(CHECKS_TILE_SIGNOFF)/ir
 CHECKS_TOP_IR       ?= $(CHECKS_TOP_SIGNOFF)/ir
 CHECKS_IR_TABLE     ?= $(CHECKS_BUILD)/ir_levels.txt

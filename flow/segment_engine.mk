@@ -3,11 +3,14 @@
 # ============================================================================
 
 TOP       := segment_engine
-TOP_BUILD := $(BUILD)/$(TOP)$(GRADE_SUFFIX)
+TOP_BUILD := $(BUILD)/$(TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
 TOP_STAMP := $(TOP_BUILD)/stamps
 
-# The tiles are hardened apart: the top reads only their port list
-TOP_SOURCES := $(addprefix $(GRADE_SOURCES),rtl/common/sbe_pkg.sv \
+# The tiles are hardened apart: the top reads only their port list. The
+# rectangular outline carries the function of release 2.1, whose patched
+# copy flow/eco21.mk writes.
+TOP_SOURCE_ROOT := $(if $(OUTLINE),$(BUILD)/eco-2.1/src/,$(GRADE_SOURCES))
+TOP_SOURCES := $(addprefix $(TOP_SOURCE_ROOT),rtl/common/sbe_pkg.sv \
                                             rtl/common/clock_gate.sv \
                                             rtl/common/sram_256x128.sv \
                                             rtl/tile/multiply_tile.sv \
@@ -29,11 +32,13 @@ TOP_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(TOP_TILE_LIB)
 
 # Spare cells come with the speed grade, so release 1.0 does not read their script
 TOP_LAYOUT_LIB := $(filter-out $(if $(GRADE),,flow/lib/spare.tcl),$(sort $(wildcard flow/lib/*.tcl)))
-TOP_SETUP      := flow/$(TOP)/setup.tcl $(if $(GRADE),flow/$(TOP)/grade_$(GRADE).tcl) flow/$(TOP)/scan.tcl \
+TOP_SETUP      := flow/$(TOP)/setup.tcl $(if $(GRADE),flow/$(TOP)/grade_$(GRADE).tcl) \
+                  $(if $(OUTLINE),flow/$(TOP)/grade_$(GRADE)$(OUTLINE_SUFFIX).tcl) flow/$(TOP)/scan.tcl \
                   $(TOP_LAYOUT_LIB) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC)
 
-# Settings that every layout step of the top reads
-TOP_LAYOUT_ENV := LEVEL=$(TOP) GRADE=$(GRADE) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+# Settings that every layout step of the top reads. An outline's settings
+# come with the grade's, in a file of their own.
+TOP_LAYOUT_ENV := LEVEL=$(TOP) GRADE=$(GRADE)$(OUTLINE_SUFFIX) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
                   TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
                   SS_LIBS="$(call corner_libs,SS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" FLOW_SDC=$(TOP_FLOW_SDC) \
                   LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)"
@@ -53,14 +58,15 @@ $(TOP_BUILD)/synth/synth.v: $(TOP_STAMP)/synth
 $(TOP)-synth: $(TOP_BUILD)/synth/synth.v
 
 # ---------------------------------------------------------------- floorplan and power grid
+TOP_FLOORPLAN := flow/$(TOP)/floorplan$(OUTLINE_SUFFIX).tcl
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/synth.v $(TOP_SETUP) $(TOP_TILE_LEF) \
-                        flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl
+                        $(TOP_FLOORPLAN) flow/$(TOP)/pdn.tcl
 
 $(TOP_STAMP)/floorplan: $(TOP_BUILD)/synth/synth.v $(TOP_TILE_LEF) FORCE
 	$(call content_stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(LAYOUT_DONT_USE))
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_STAMP)/floorplan
-	$(call run_layout,$(TOP_LAYOUT_ENV) NETLIST=$(TOP_BUILD)/synth/synth.v,flow/$(TOP)/floorplan.tcl,$(TOP_BUILD)/logs/1_floorplan.log)
+	$(call run_layout,$(TOP_LAYOUT_ENV) NETLIST=$(TOP_BUILD)/synth/synth.v,$(TOP_FLOORPLAN),$(TOP_BUILD)/logs/1_floorplan.log)
 
 $(TOP)-floorplan: $(TOP_BUILD)/1_floorplan.odb
 
@@ -160,7 +166,10 @@ $(TOP)-gds: $(TOP_BUILD)/6_final.gds
 
 # ---------------------------------------------------------------- floorplan check
 # SRAM pin edges clear of the supply straps, and the channels between tiles
-TOP_CHECK := $(PYTHON) flow/check_floorplan.py --level top --setup flow/$(TOP)/setup.tcl \
+# The rectangular outline has checks of its own: outline, orientations, pin
+# sides, keep-outs and layers besides those above
+TOP_CHECK_LEVEL := $(or $(OUTLINE),top)
+TOP_CHECK := $(PYTHON) flow/check_floorplan.py --level $(TOP_CHECK_LEVEL) --setup flow/$(TOP)/setup.tcl \
              --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)
 
 .PHONY: $(TOP)-check-floorplan $(TOP)-check-floorplan-cases
@@ -168,4 +177,4 @@ $(TOP)-check-floorplan: $(TOP_BUILD)/6_final.def
 	$(TOP_CHECK) --def $<
 
 $(TOP)-check-floorplan-cases: $(TOP_BUILD)/6_final.def
-	$(call floorplan_cases,tests/cases/check_floorplan_top,$<,$(TOP_CHECK),$(TOP_BUILD)/cases)
+	$(call floorplan_cases,tests/cases/check_floorplan_$(TOP_CHECK_LEVEL),$<,$(TOP_CHECK),$(TOP_BUILD)/cases)
