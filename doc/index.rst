@@ -15,3 +15,4 @@ level ``segment_engine`` around four placements of the hardened partition
    design_review
    integration
    rebudget
+   releases

@@ -1,0 +1,471 @@
+=================================
+Presteigne-SBE Release Notes
+=================================
+
+Presteigne-SBE is the length-binned segment multiply engine of the
+recommendation inference accelerator, built in ASAP7 as a two-level
+hierarchy. The top ``segment_engine`` holds the input port, the bucketing
+unit, the 2 x 2 bin store, dispatch and the result collector, and places the
+hardened partition ``multiply_tile`` four times around a central spine, with
+40 SRAMs in all.
+
+Four releases have been made. Release 1.0 is the base, built at 1.067 GHz
+from the RTL under ``rtl/``. Release 1.1 is release 1.0 plus one functional
+ECO, made on the routed layouts of 1.0. Release 2.0 is the function of 1.1
+at an 833 ps period (1.2 GHz), with both levels built again and spare cells
+added. Release 2.1 is release 2.0 plus one metal-only ECO of the top on
+those spare cells. A release is named by its commit, and each commit below
+is the one that its release run was made on.
+
+The releases are listed below with the make target that builds each one.
+
+=======  =======  ===============================================  ========================================
+Release  Commit   Built from                                       Target
+=======  =======  ===============================================  ========================================
+1.0      703d1b5  both levels from the RTL under ``rtl/``          ``make signoff-1.0`` (the first part of
+                                                                   ``make signoff``)
+1.1      3e8ce87  1.0 plus the saturating result, as an ECO on     ``make signoff-eco`` on a built 1.0 (the
+                  the routed tile of 1.0                           second part of ``make signoff``)
+2.0      68ec320  the sources of 1.1 at 833 ps, both levels built  ``make signoff-1200`` (the third part of
+                  again with spare cells                           ``make signoff``)
+2.1      4df3b85  2.0 plus the error cause, as a metal-only ECO    ``make signoff-2.1`` on a built 2.0 (the
+                  of the top on spare cells                        last part of ``make signoff``)
+=======  =======  ===============================================  ========================================
+
+``make signoff SIGNOFF_FLAGS=--release`` builds all four in that order and
+applies the release bars to all seven whole sign-off runs, and
+``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``. Figures that rest
+on the SRAMs' typical-only timing and power views are estimates.
+
+
+1 Release 1.0
+=============
+
+1.1 Build and verdict
+---------------------
+
+From a fresh clone of commit 703d1b5 with an empty build folder,
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt both levels and gave
+SIGNOFF PASS at both with the release bars. Every project check passed, and
+``make handoff`` collected every hand-off view (run 008). Every figure of
+that run equals the figure in section 1.2 and in ``runs/signoff.csv``,
+except the tile's mutant score. A release takes that score from the top's
+bench alone, which gives 96.7% instead of 100%.
+
+Both levels gave SIGNOFF PASS earlier on commit c2a7c5e (run 007): the tile
+``multiply_tile`` on its own and the top ``segment_engine`` with the tile's
+run found by its ``levels`` check, each meeting its locked die-area goal.
+Every project check passed on the final layouts of that commit. These are
+flat timing at SS and FF in ``func`` and ``shift`` with the parasitics of
+each placement, clock insertion and skew, the SLVT share, the utilization,
+the four-state reset run, the scan shift, the port budgets, the summed
+static drop and the floorplan checks of both levels. ``signoff/pending``
+listed nothing.
+
+RTL freeze was declared at commit f6d8112, after the first whole sign-off
+of both levels. From there on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit. The only change since,
+commit 59de7b5, touches assertions alone. The sources of 1.0 under
+``rtl/``, ``tb/``, ``model/`` and ``models/`` are frozen, so ``make``
+still rebuilds 1.0 exactly, and the sign-off's lock check holds the RTL.
+Later releases change it only by the patches in ``eco/``.
+
+1.2 Figures
+-----------
+
+The table gives each target of the block implementation specification
+against the figure measured. Every figure comes from run 007, the whole
+sign-off of both levels with ``--record`` and the project's own checks on
+commit c2a7c5e (the design of commit ff364b3 with the layout pictures
+added), unless the row names another run.
+
+===========================================================  ====================  ================================================  ====================
+Target                                                       Limit                 Measured                                          Check
+===========================================================  ====================  ================================================  ====================
+Setup and hold flat across both levels, extracted            >= 0                  setup +48.5 ps (SS), hold +10.1 ps (FF)           ``flat_timing``
+Setup and hold, tile alone, every mode and corner            >= 0                  +46.2 ps, +9.9 ps                                 tile sign-off
+Setup and hold, top on the tile's views                      >= 0                  +90.1 ps, +12.6 ps                                top sign-off
+Clock insertion flat through the hierarchy                   < 595 ps              430.9 ps (SS), 230.3 ps (FF)                      ``clock_tree``
+Clock skew flat through the hierarchy                        < 100 ps              44.0 ps (SS), 22.5 ps (FF)                        ``clock_tree``
+Arrival at the four tile clock pins                          recorded              194.3 to 198.7 ps (SS), 106.2 to 114.0 ps (FF)    ``clock_tree``
+SLVT share of cells                                          <= 28%                tile 6.2%, top 5.9%, assembled 6.1%               ``vt_mix``
+Static IR drop, tile (its share)                             <= 1%                 VDD 0.52%, VSS 0.55%                              tile sign-off
+Static IR drop, top (its share)                              <= 2%                 VDD 1.23%, VSS 1.23%                              top sign-off
+Static IR drop, tile and top summed at each placement        <= 3% per rail        VDD 1.94% (``u_tile_nw``), VSS 1.98%              ``ir_levels``
+                                                                                   (``u_tile_se``), of 0.63 V
+Partition utilization                                        52%                   51.87% at the floorplan, 54.1% routed             ``utilization``
+Tile outline (locked goal)                                   18,900 to 19,650 um2  19,327 um2, 138.996 x 139.05 um                   tile sign-off
+Top bounding box (locked goal)                               <= 165,500 um2        162,881 um2, 358.020 x 454.950 um                 top sign-off
+Channels between partitions                                  <= 12 um              9.960 and 10.008 um                               floorplan check
+Sustained throughput, cycles per batch row x columns / 4096  <= 1.05               1.010 (517.23 cycles at 8 columns)                bench workload
+Dispatch, bin-store read to row-buffer write                 <= 5 cycles           held by RTL assertions, bench passes              bench
+Class lookup and bin-count update                            next cycle            held by RTL assertions, bench passes              bench
+Rebudget of the tile's ports from flat timing                one, recorded         one (run 005), 0 of 56 port figures beyond their  ``port_budgets``
+                                                                                   budgets at the 4 placements
+Cells placed, assembled design (estimate about 122,000)      estimate              128,046 placed, 100,823 synthesized               ``vt_mix``, sign-off
+SRAMs placed                                                 40                    40 (9 in each tile, 4 in the bin store)           sign-off
+Power, sustained workload at TT                              none                  tile 60.3 mW, block 273.6 mW (est.)               sign-off
+===========================================================  ====================  ================================================  ====================
+
+The specification's cell estimate planned a tile of 27,000 cells and a top
+of 14,000. The tile as built has 8 array columns, the planned width, and
+22-bit accumulators, which hold the INT32 sum of 64 products exactly. It
+synthesizes to 20,716 cells and places 24,897 with taps, clock tree and
+repair buffers. The top synthesizes to 17,959 cells and places 28,458. Both
+counts are derived in the Presteigne-SBE Block Implementation Plan, section
+1.1.
+
+1.3 Layout
+----------
+
+The routed top of run 007 is drawn below by
+``make segment_engine-readme-picture``, with the notch at the north-east.
+
+.. image:: images/segment_engine.png
+   :width: 320
+   :alt: Routed top of release 1.0, four tiles around the spine
+
+The routed tile of the same run is drawn by
+``make multiply_tile-readme-picture``.
+
+.. image:: images/multiply_tile.png
+   :width: 200
+   :alt: Routed tile of release 1.0
+
+1.4 Hand-off
+------------
+
+``make handoff-1.0`` collects the hand-off views of 1.0 into a folder of
+their own, with a manifest of each file, its checksum and the commit. For
+the tile these are its abstract, its Liberty views at SS, TT and FF, its
+netlist, one SPEF that serves all three corners, its GDS and the SDC of
+each mode, which is the one constraint set of all four placements. For the
+top they are its assembled GDS with the tile merged, netlist, SPEF and SDC.
+The flat timing reports and the drop of each rail at both levels go with
+them. The tile's abstract and Liberty views are also committed in
+``views/multiply_tile/``, and the tile's sign-off holds them equal to the
+views just built. The hand-off is described in the Presteigne-SBE
+Integration Notes, section 1, and the rebudget in the Presteigne-SBE Tile
+Port Rebudget.
+
+
+2 Release 1.1
+=============
+
+2.1 Change
+----------
+
+A normal scale whose exact product with the pooled sum is 2^128 - 2^119 or
+more gives the largest finite BF16, 0x7F7F, where 1.0 gives +Inf. The rule
+of each release is stated in the Presteigne-SBE Interface Specification,
+section 4. The change lies in the tile's output scaler and reaches all four
+placements through the one tile.
+
+2.2 How it is made
+------------------
+
+The change is made as the specification makes a late change:
+
+- The RTL, model, vector generator and bench changes are patches in
+  ``eco/``, which make applies to a copy of the frozen sources in
+  ``build/eco/src``. The bench of 1.1 runs saturation cases just below, at
+  and above the bound beside infinite scales, and those cases fail on the
+  1.0 RTL (``make eco-case-saturation``).
+- The tile's ECO stage, ``flow/multiply_tile/eco.tcl``, finds the output
+  scaler's result register by query on the released routed database. It
+  adds twelve gates at its D pins, places them in the fill nearest their
+  pins without moving any released cell, fills around them again, routes
+  the 30 changed nets and writes the database, GDS, abstract and the SS, TT
+  and FF views. The sign-off proves the edited netlist equal to the patched
+  RTL.
+- The top's ECO stage, ``flow/segment_engine/eco.tcl``, times the released
+  top on the ECO tile's views at both corners. Nothing is called for, so
+  the released top database stands, and the assembled GDS merges the ECO's
+  tile.
+- Each level of 1.1 has a sign-off configuration of its own
+  (``signoff/multiply_tile_eco.toml``, ``signoff/segment_engine_eco.toml``)
+  with the locked limits of 1.0 and a frozen table that starts from the
+  released layout of that level.
+
+2.3 Verdict and figures
+-----------------------
+
+Release 1.1 gives SIGNOFF PASS at both ECO configurations (run 009), with
+the frozen figures at their targets. Every project check passes on the
+ECO's layouts, with two more: the scan chains of both levels equal to those
+of 1.0 flop by flop (``scan_unchanged``), and the ECO's top equal to the
+released top (``top_as_released``). The release run on commit 3e8ce87, from
+a fresh clone with the release bars, gave SIGNOFF PASS at all four
+configurations with every project check passing (run 010).
+
+The figures of 1.1 (run 009, the ECO's sign-off and checks on the released
+layouts of 1.0, equal in the release run 010) equal those of section 1.2,
+except those in the table below.
+
+======================================  ===================  ==================================================  ===============================
+Figure                                  1.0                  1.1                                                 Check
+======================================  ===================  ==================================================  ===============================
+ECO edit, tile                          --                   12 cells and 12 nets added, 18 nets gain or lose a  ``frozen``, ``goals``
+                                                             pin, 0 removed, moved or resized, 30 nets rerouted
+                                                             (targets 12, 0, 0, 0, 30)
+ECO edit, top                           --                   nothing called for, 0 cells added, removed or       ``frozen``, ``top_as_released``
+                                                             resized, DEF and netlist equal to 1.0
+Hold, tile alone                        +9.9 ps              +9.6 ps                                             tile sign-off
+Worst path through the edit (flow, SS)  --                   +107.2 ps                                           ECO stage report
+Cells placed, assembled                 128,046              128,094                                             ``vt_mix``
+Scan chains                             4 in the tile, 8 at  equal to 1.0, flop by flop                          ``scan_unchanged``
+                                        the top
+======================================  ===================  ==================================================  ===============================
+
+2.4 Hand-off
+------------
+
+``make handoff`` collects the hand-off views of 1.1, as listed for 1.0 in
+section 1.4, from the ECO's layouts of both levels. The ECO tile's
+committed views stand in ``views/multiply_tile_eco/``.
+
+2.5 Not checked
+---------------
+
+The repair branch of the top's ECO stage did not run in 1.1, since the ECO
+tile's views called for nothing. It has not been tried on a design that
+needs it.
+
+The top's frozen table starts from the released netlist, because the
+sign-off takes no start that equals the final layout. Placement, fill and
+wires of the top therefore rest on the byte comparison of
+``top_as_released``.
+
+
+3 Release 2.0
+=============
+
+3.1 Build
+---------
+
+Release 2.0 runs the function of release 1.1 at an 833 ps period, for a
+memory controller at LPDDR5X-9600. Both levels are synthesized again from
+the 1.1 sources and laid out again by the same scripts with ``GRADE=1200``.
+That setting selects the grade's constraints (``constraints/*_1200.*.sdc``),
+its settings (``flow/*/grade_1200.tcl``) and build folders of its own. It
+is the first base since 1.0 and carries spare cells: 16 groups of 14 cells
+in the tile and 14 at the top, each with ten LVT gates, one scan flop on
+the chains and three tie cells. The spare flops are taken off the clock
+while each tree is built and hung on the nearest ungated leaf after it,
+which took the flat insertion from 476.1 ps (run 013) to 443.2 ps (run
+015). The grade is derived in the Presteigne-SBE Block Implementation Plan,
+section 11.
+
+Its sign-off configurations are ``signoff/multiply_tile_1200.toml`` and
+``signoff/segment_engine_1200.toml``, under locked limits that hold the
+grade's outlines. ``make signoff-1200`` builds and signs it off alone, with
+the project's checks and the spare check. The spare check maps a gate and a
+flop onto the spares of both routed levels, and must be refused once the
+spares of a master are used up.
+
+3.2 Verdict and figures
+-----------------------
+
+Release 2.0 gives SIGNOFF PASS at both levels with the release bars, with
+its outlines within their locked goals, and every project check passes on
+its layouts, the spare check included. One
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit
+68ec320 gave SIGNOFF PASS for 1.0, 1.1 and both levels of 2.0 with every
+project check passing, in 128 minutes (run 016).
+
+Every figure below comes from run 016, the release run of 2.0 on commit
+68ec320 from a fresh clone, whose figures equal those recorded in run 015.
+
+=====================================================  ====================  ==================================================  ==================
+Target                                                 Limit                 Measured                                            Check
+=====================================================  ====================  ==================================================  ==================
+Setup and hold flat across both levels, extracted      >= 0                  setup +37.8 ps (SS), hold +10.1 ps (FF)             ``flat_timing``
+Setup and hold, tile alone, every mode and corner      >= 0                  +35.7 ps, +8.8 ps                                   tile sign-off
+Setup and hold, top on the tile's views                >= 0                  +55.2 ps, +10.9 ps                                  top sign-off
+Clock insertion flat through the hierarchy             < 595 ps              443.2 ps (SS), 239.2 ps (FF)                        ``clock_tree``
+Clock skew flat through the hierarchy                  < 100 ps              49.8 ps (SS), 30.6 ps (FF)                          ``clock_tree``
+SLVT share of cells                                    <= 28%                tile 9.1%, top 11.2%, assembled 9.6%                ``vt_mix``
+Static IR drop, tile (its share)                       <= 1%                 VDD 0.60%, VSS 0.65%                                tile sign-off
+Static IR drop, top (its share)                        <= 2%                 VDD 1.38%, VSS 1.36%                                top sign-off
+Static IR drop, tile and top summed at each placement  <= 3% per rail        VDD 2.20% (``u_tile_nw``), VSS 2.23%                ``ir_levels``
+                                                                             (``u_tile_se``), of 0.63 V
+Partition utilization                                  52%                   51.82% at the floorplan, 54.1% routed               ``utilization``
+Tile outline (locked goal)                             19,100 to 19,850 um2  19,531 um2, die 139.644 x 139.860 um                tile sign-off
+Top bounding box (locked goal)                         <= 165,500 um2        164,344 um2, 359.316 x 457.380 um, notch 139.644 x  top sign-off
+                                                                             152.550 um
+Channels between partitions                            <= 12 um              9.960 and 10.008 um                                 floorplan check
+Sustained throughput                                   <= 1.05               1.010                                               bench workload
+Rebudget of the tile's ports from flat timing          one, recorded         one (run 012), 0 of 56 port figures beyond their    ``port_budgets``
+                                                                             budgets
+Spare cells                                            about 1%              tile 224 of 21,651 synthesized, top 196 of 18,650,  spare cell report,
+                                                                             a gate and a flop map onto each level's spares      ``spare_map``
+Power, sustained workload at TT                        none                  tile 68.1 mW, block 308.8 mW (est.)                 sign-off
+=====================================================  ====================  ==================================================  ==================
+
+3.3 Layout
+----------
+
+The routed top and tile of the grade, as built in run 015, are drawn below
+by ``make GRADE=1200 segment_engine-readme-picture
+multiply_tile-readme-picture``.
+
+.. image:: images/segment_engine_1200.png
+   :width: 320
+   :alt: Routed top of release 2.0
+
+.. image:: images/multiply_tile_1200.png
+   :width: 200
+   :alt: Routed tile of release 2.0
+
+3.4 Hand-off
+------------
+
+``make handoff-1200`` collects the views of 2.0. In run 016 it found the
+committed views of the grade's tile, in ``views/multiply_tile_1200/``,
+equal to those handed off.
+
+
+4 Release 2.1
+=============
+
+4.1 Change
+----------
+
+Release 2.1 gives each beat of an error result its cause in
+``res_out_data[1:0]``: 01 for a reserved length and 10 for a group that no
+slot serves. The rule is stated in the Presteigne-SBE Interface
+Specification, section 3.6. The change is made on the released top of 2.0
+as a metal-only ECO on its spare cells, and the tile of 2.0 stands
+unchanged in its four placements. The edit is derived in the Presteigne-SBE
+Block Implementation Plan, section 12.
+
+4.2 How it is made
+------------------
+
+The release is made in three steps:
+
+- The RTL, model, generator and bench changes are a patch series in
+  ``eco/2.1``, applied after that of 1.1 to a copy of its own. Cases of
+  both causes, and of a reserved length in a group with no slot, fail on
+  the 2.0 RTL (``make eco21-case-error-cause``).
+- ``flow/lib/eco_derive.py`` derives the edit by simulating the released
+  netlist and the synthesized RTL of 2.1 with the same random words. It
+  finds four changed pins (the D pins of ``skid_data[1:0]`` and
+  ``res_out_data[1:0]``) and four new flops (the cause bits of the queue
+  entries). Synthesis maps the edit onto the masters of the spare gates,
+  timed by the times of its ports on the released top.
+  ``flow/segment_engine/eco_spare.tcl`` joins it to 4 spare flops and 25
+  spare gates where they stand, puts two spare BUFx2 repeaters on released
+  nets that the edit would take near the slew limit, and routes the 66
+  changed nets.
+- ``signoff/segment_engine_1200_eco.toml`` signs it off with the grade's
+  locked limits, a frozen table on the released top (ports, pins, outline,
+  placement, base layers, clock tree) and goals of no cell added, removed,
+  moved or resized. ``make signoff-2.1`` runs it on a built 2.0.
+
+4.3 Verdict and figures
+-----------------------
+
+Run 017 failed on slew at four spare-gate pins (0.372 ns) and on two nets
+rerouted beside the edit. The repeaters cleared both, and run 018 gave
+SIGNOFF PASS with every project check passing on the working build.
+
+Release 2.1 gives SIGNOFF PASS with the release bars, with 0 cells added,
+removed, moved or resized and 66 nets rerouted, and every project check
+passes on the edited top, ``scan_unchanged`` included. One
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit
+4df3b85 gave SIGNOFF PASS for 1.0, 1.1, 2.0 and 2.1 in 136 minutes (run
+019). That clone stood apart from the locked limits, so the ``lock`` check
+of each run was not applicable, and ``signoff lock`` on the same commit
+passed. ``signoff/pending`` lists nothing.
+
+The figures of 2.1 equal those of 2.0 in section 3.2, except those that the
+edited top changes. The table below gives them from run 019, whose sign-off
+equals run 018 in every recorded figure, and the worst slew from run 018.
+
+====================================  ================  ================
+Figure                                2.0 (run 016)     2.1 (run 019)
+====================================  ================  ================
+Flat setup SS / hold FF               +37.8 / +10.1 ps  +34.5 / +10.1 ps
+Top setup / hold on the tile's views  +55.2 / +10.9 ps  +24.8 / +10.9 ps
+Flat insertion / skew, SS             443.2 / 49.8 ps   443.2 / 49.8 ps
+Summed drop VDD / VSS, of 0.63 V      2.20 / 2.23%      2.20 / 2.23%
+Cells placed at the top               30,121            30,121
+Worst slew, SS (run 018)              --                0.208 ns
+Nets rerouted                         --                66
+====================================  ================  ================
+
+4.4 Hand-off
+------------
+
+``make handoff-2.1`` collects the edited top of 2.1 with the unchanged tile
+of 2.0. In run 019 it found the committed tile views equal to those handed
+off. The integration of 2.1 is described in the Presteigne-SBE Integration
+Notes, section 14.
+
+4.5 Not checked
+---------------
+
+The spare checks of 2.1 ran on the routed top of 2.0, not on the edited
+top.
+
+
+5 Open items
+============
+
+The items below are open for every release.
+
+- DRC runs on the sign-off deck's sample of windows (the tile 40 of 196,
+  the top 332 of 1,656, in run 007), not on every window.
+- The SRAMs are the kit's fake macros, with no layout, so DRC and LVS stop
+  at their pins. M4 spacing markers between each SRAM pin and the macro's
+  own supply bar stand in the macro's abstract and must be judged with the
+  real SRAMs.
+- The SRAMs' timing and power views are typical only, so every path through
+  an SRAM, the power and the drops are estimates.
+- Parasitics are extracted at one corner.
+- Five mutants survive the last mutant runs, three at the top and two in
+  the tile, and a sixth survives the tile's release run, which counts only
+  the top's bench (the tile bench catches it). Each is named in the
+  Presteigne-SBE Top-Level Testbench, section 8, with the reason it cannot
+  change an output of the top. The reasons rest on reading the RTL, not on
+  a proof.
+
+
+6 Continuous integration and sign-off
+=====================================
+
+``make ci`` is the test command that CI runs. It checks the locked limits,
+runs the design and bench checks with mutants at both levels, takes the
+tile through placement with its floorplan, scan and constraint checks and
+proves the placed netlist equal to the RTL, and runs the early constraint
+check of both levels. It covers the later releases as follows:
+
+- For 1.1 it applies the patches of ``eco/`` to a copy of the frozen
+  sources, checks the 1.1 design descriptions against those of 1.0, runs
+  the design and bench checks of both ECO configurations, and sees the
+  saturation cases fail on the 1.0 RTL.
+- For 2.0 it takes the grade's tile through placement with the same checks
+  and proof, and runs the early constraint check of both grade levels.
+- For 2.1 it applies the patches of ``eco/2.1``, checks the 2.1 design
+  description, sees the error-cause cases fail on the 2.0 RTL and runs the
+  design and bench checks of the 2.1 configuration. It then builds 2.0 to
+  GDS, makes the edit and runs the equivalence and frozen checks of the
+  sign-off on it.
+
+``make signoff`` runs outside CI and builds the releases in turn:
+
+- Release 1.0 (``make signoff-1.0``): both levels from the sources to GDS,
+  the whole sign-off of the tile and then of the top, the project's own
+  checks (``make checks``) and the floorplan checks of both levels on the
+  final layouts.
+- Release 1.1 (``make signoff-eco``): the ECO stage of the tile and of the
+  top on the routed databases of 1.0, the whole sign-off of both ECO
+  configurations, the project's checks on the ECO's layouts
+  (``make checks-eco``) and their floorplan checks.
+- Release 2.0 (``make signoff-1200``): both grade levels from the 1.1
+  sources to GDS, their whole sign-off, and the project's checks and
+  floorplan checks on their layouts.
+- Release 2.1 (``make signoff-2.1``): the edit on the spare cells of the
+  routed top of 2.0, the whole sign-off of its top, the project's checks on
+  its layout (``make checks-eco21``) and its floorplan check.
