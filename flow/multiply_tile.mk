@@ -76,7 +76,7 @@ $(TILE_BUILD)/pictures/%.png: $(TILE_BUILD)/%.def flow/lib/picture.tcl
 .PHONY: $(TILE)-pictures
 $(TILE)-pictures: $(TILE_BUILD)/pictures/1_floorplan.png $(TILE_BUILD)/pictures/2_place.png
 
-# The small picture of the routed tile that the README shows, committed
+# The small picture of the routed tile in the release notes, committed
 doc/images/$(TILE)$(GRADE_SUFFIX).png: $(TILE_BUILD)/6_final.def flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	@$(TILE_PICTURE_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=300 QT_QPA_PLATFORM=offscreen \

@@ -89,7 +89,7 @@ $(TOP_BUILD)/2_place.png: $(TOP_BUILD)/2_place.def flow/$(TOP)/picture.tcl
 
 $(TOP)-picture: $(TOP_BUILD)/2_place.png
 
-# The small picture of the routed top that the README shows, committed
+# The small picture of the routed top in the README and the release notes, committed
 doc/images/segment_engine$(GRADE_SUFFIX).png: $(TOP_BUILD)/6_final.def flow/$(TOP)/picture.tcl
 	@mkdir -p $(@D) $(TOP_BUILD)/logs
 	$(TOP_LAYOUT_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \

@@ -52,12 +52,12 @@ failed in the check it targets.
 =========================
 
 Every figure of both sign-off reports and of the project's checks equals
-that of run 007, which the README and ``runs/signoff.csv`` carry, with two
-exceptions. The RTL simulation time differs, as a wall-clock time does. The
-tile's mutant score is 96.7% (29 of 30) instead of 100%, because a release
-counts only the design's own bench, the top's, and not the tile bench. The
-one more survivor, number 12, is named in the testbench notes with its
-reason. The main figures are below.
+that of run 007, which the Presteigne-SBE Release Notes, section 1.2, and
+``runs/signoff.csv`` carry, with two exceptions. The RTL simulation time
+differs, as a wall-clock time does. The tile's mutant score is 96.7% (29
+of 30) instead of 100%, because a release counts only the design's own
+bench, the top's, and not the tile bench. The one more survivor, number 12,
+is named in the testbench notes with its reason. The main figures are below.
 
 ============================================ =================== ===================
 Figure                                       Run 007             Run 008, release
