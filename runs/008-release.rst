@@ -12,8 +12,8 @@ the tile and then of the top with the release bars, and ran the project's
 own checks and the floorplan checks of both levels on the final layouts. It
 took 38 minutes. ``make handoff`` then collected the hand-off views from the
 same build, with a clean tree at commit 703d1b5, and the integration and
-rebudget tables were written again from that hand-off. The commit is tagged
-``v1.0``.
+rebudget tables were written again from that hand-off. Release 1.0 is named
+by commit 703d1b5.
 
 2 Verdicts
 ==========
