@@ -12,8 +12,8 @@ the tile and then of the top with the release bars, and ran the project's
 own checks and the floorplan checks of both levels on the final layouts. It
 took 38 minutes. ``make handoff`` then collected the hand-off views from the
 same build, with a clean tree at commit 703d1b5, and the integration and
-rebudget tables were written again from that hand-off. The commit is tagged
-``v1.0``.
+rebudget tables were written again from that hand-off. Release 1.0 is named
+by commit 703d1b5.
 
 2 Verdicts
 ==========
@@ -52,12 +52,12 @@ failed in the check it targets.
 =========================
 
 Every figure of both sign-off reports and of the project's checks equals
-that of run 007, which the README and ``runs/signoff.csv`` carry, with two
-exceptions. The RTL simulation time differs, as a wall-clock time does. The
-tile's mutant score is 96.7% (29 of 30) instead of 100%, because a release
-counts only the design's own bench, the top's, and not the tile bench. The
-one more survivor, number 12, is named in the testbench notes with its
-reason. The main figures are below.
+that of run 007, which the Presteigne-SBE Release Notes, section 1.2, and
+``runs/signoff.csv`` carry, with two exceptions. The RTL simulation time
+differs, as a wall-clock time does. The tile's mutant score is 96.7% (29
+of 30) instead of 100%, because a release counts only the design's own
+bench, the top's, and not the tile bench. The one more survivor, number 12,
+is named in the testbench notes with its reason. The main figures are below.
 
 ============================================ =================== ===================
 Figure                                       Run 007             Run 008, release
