@@ -1339,3 +1339,218 @@ the RTL. The chains of both levels, traced in the edited netlist, must equal
 those of 2.0 flop by flop (``scan_unchanged``), since each flop taken stays
 on its chain. The interface specification gives the new state, one cause
 bit for each entry of the error queue, in its table of the top's state.
+
+13 Release 3.0: rectangular outline
+===================================
+
+Release 3.0 is a derivative of the 1.2 GHz grade for a floorplan of the
+accelerator that puts the gather engine north of this engine, outside its
+outline. The top needs no notch and becomes a rectangle. The tile of 2.0
+is reused exactly as released, with its build, abstract, views of the three
+corners, spare cells and its one constraint set, at four new placements.
+It is not laid out again, rebudgeted or overridden for one placement. The
+function is that of 2.1, built from the patch series of 1.1 and 2.1 on the
+frozen sources, so every latency in cycles is that of 2.1. The clock,
+modes, corners, derates and the top's port budgets are those of the grade
+(section 11). The top is drawn again, from the same layout scripts as the
+grade's except the floorplan (``floorplan_rect.tcl``), with its settings in
+``grade_1200_rect.tcl``, into a build folder of its own (``make GRADE=1200
+OUTLINE=rect``). Figures marked (est.) are the plan's. Those marked
+(run 020) come from the first layout of the outline.
+
+13.1 Outline and spine width
+----------------------------
+
+The two tile columns stand flush with the west and east edges, and each
+pair is stacked with a 10 um channel, so the die's height is that of two
+tiles and a channel, 289.72 um, snapped up to the row grid. The spine runs
+between the columns over the whole height and holds every unit of the top.
+Its width is set by the largest of the needs below.
+
+================================================== ============ =========================================
+Need                                               Width (est.) Derivation
+================================================== ============ =========================================
+Bin store block, with a 1 um halo on each side     54.0 um      section 5.3: 52.0 um of macros and channel
+Top's cells at the placement density of 55%        66 um        5,217 um2 of cells after routing (run 016),
+                                                                over 289.7 um of height, plus the store
+                                                                block of 54 x 178 um
+Result pins on the south edge                      about 70 um  150 result and 18 reset and scan pins at
+                                                                the steps of 2.0 (0.336 and 0.48 um) take
+                                                                63.9 um with the steps past the M5 straps
+Register stages of a tile pair beside the store    2 x 6 um     held registers within 2 um of the tile
+                                                                edge, one or two cells deep
+North-south nets at the middle of the store        see below    about 740 nets against about 3,900 tracks
+================================================== ============ =========================================
+
+The nets that pass the middle of the bin store are counted below. The
+dispatch registers of the north tiles lie at the north end and the result
+collector at the south end, so the dispatch buses of the north pair and the
+results of all four tiles cross the middle.
+
+==================================================== ============
+Nets                                                 Count (est.)
+==================================================== ============
+Dispatch buses to the north pair                     2 x 132
+Results of all four tiles to the collector           4 x 72
+Bin-store write data, address and control            150
+Credits, idle, reset and scan                        40
+Total                                                about 740
+==================================================== ============
+
+A spine of width S offers, beside the store, two strips of (S - 54) / 2 um
+with M3, M5 and M7, about 64 vertical tracks a micron, and over the store
+M5 and M7, about 36 a micron. At S = 100 um that is about 2,940 tracks in
+the strips and 1,940 over the store, of which the supply straps take about
+a fifth, so the nets use under a fifth of them (est.). Tracks do not bind,
+and neither does area above 66 um. The spine is made 100 um wide, which
+gives each strip 23 um for a pair's register stages, the hold buffers of
+the tile ports and the overflow of the bucketing unit and the collector, at
+about 27% of the spine's free area, and keeps the south pin row within the
+spine with 36 um to spare. The die is then 379.3 x 290.0 um, 109,988 um2
+against the limit of 120,000 um2 (the limit allows a spine of up to about
+134 um) and 33% below the bounding box of 2.0. The regions are listed
+below, as built (run 020).
+
+================== ========================= ======================== ==========================================
+Region             x (um)                    y (um)                   Contents
+================== ========================= ======================== ==========================================
+``u_tile_nw``      0 to 139.644              150.096 to 289.956       tile, R0
+``u_tile_sw``      0 to 139.644              0.036 to 139.896         tile, MX
+``u_tile_ne``      239.652 to 379.296        150.096 to 289.956       tile, MY
+``u_tile_se``      239.652 to 379.296        0.036 to 139.896         tile, R180
+North end          139.644 to 239.652        232.992 to 289.980       input stage, dispatch registers of the
+                                                                      north pair
+Bin store          163.644 to 215.644        57.024 to 232.992        2 x 2 SRAMs and pin channel
+West strip         139.644 to 163.644        57.024 to 232.992        bucketing unit, result registers of the
+                                                                      west pair
+East strip         215.644 to 239.652        57.024 to 232.992        result registers of the east pair, buses
+South end          139.644 to 239.652        0 to 57.024              result collector, output stage, dispatch
+                                                                      registers of the south pair
+West channel       0 to 139.644              139.896 to 150.096       taps and overflow of the west strip
+East channel       239.652 to 379.296        139.896 to 150.096       taps
+================== ========================= ======================== ==========================================
+
+13.2 Placement of the spine units
+---------------------------------
+
+The units follow the data flow from north to south. The ``seg_in`` port
+stage lies at the north end, below its pins. The bucketing unit lies
+between it and the bin store, whose write data enter the pin channel from
+the north. The dispatch unit reads the store in the channel. Its last
+register of each tile port, and the top's first register of each tile
+output, are held beside the tile pins by ``place.tcl`` as in 2.0, so the
+dispatch registers of the north pair stand at the north end (their pins
+are at 223 to 285 um), those of the south pair at the south end (5 to
+67 um), and the result registers of all four tiles in the strips beside
+the store (73 to 217 um). The result collector and the output stage lie at
+the south end, above the result pins. The placer puts the unheld cells,
+with the density of section 13.1. The as-built centres of the units are in
+the Presteigne-SBE Integration Notes, section 15.
+
+13.3 Pins
+---------
+
+Both pin rows are centred on the spine, on M5 tracks, and step past the M5
+straps.
+
+================================ ======== ================================================
+Edge                             Pins     Ports
+================================ ======== ================================================
+North, 170.8 to 204.6 um         131      ``clk``, ``seg_in_ready``, ``seg_in_valid``,
+                                          ``seg_in_data[127:0]``
+South, 154.2 to 218.1 um         168      ``res_out_*`` (150), then ``rst_n``,
+                                          ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+================================ ======== ================================================
+
+The segment budget of 333 ps leaves the input register about 470 ps inside
+the block, and the register lies within about 20 um of its pins, as in
+2.0. The result budget of 418 ps leaves the output stage about 387 ps.
+
+13.4 Clock
+----------
+
+The clock enters on the north edge, west of the segment pins, and the
+tree's root buffer stands below its pin. The builder runs its trunk down
+the spine. The bin store's clock pins are hung on the register tree after
+it is built, and the spare flops are taken off the clock while the tree is
+built, as in 2.0 (section 11.5). The tile clock pins lie on the spine
+edges, 70 um from the south edge for the south pair and 220 um for the
+north pair. The farthest sink lies about 300 um of wire from the clock pin,
+against about 480 um in 2.0, so the insertion is expected at or below the
+443.2 ps of 2.0 and the skew near its 49.8 ps (est.), against 595 ps and
+100 ps.
+
+13.5 Power grid and feed points
+-------------------------------
+
+The grid is that of section 7.1, drawn by the same script. Its offsets are
+found from the outline: the M5 straps fall between the bar ends of both
+store columns from the store's x, and the tile M7 straps from the tile's
+width. The feed points are the outline's own. The sign-off settings common
+to every top carry none, and the L-shaped outline's stand in a file of
+their own that 1.0 to 2.1 include, so those releases keep theirs. The
+rectangle takes one bump a rail every 40 um on the M9 mesh, at the pitch of
+the L-shaped outline, VDD at (20 + 40i, 20 + 40j) um and VSS at
+(40 + 40i, 40 + 40j) um, 63 of each over the whole die.
+
+The tile's own drop is that of 2.0, 0.87% of 0.63 V at most (run 013).
+The top draws the same current as in 2.0 from a grid of the same pitch
+with the same bump density, and its spine is the same width within 20%,
+so its drop at each placement is expected near that of 2.0 (run 019) and
+the sums at about 2.2 to 2.4% against 3% (est.). The project's check adds
+the tile's worst drop to the top's drop at each placement, per rail.
+
+13.6 Spare cells
+----------------
+
+The top carries the spare groups of the grade (section 11.7): fourteen
+groups of fourteen cells, six spread over the placed cells in bands and
+four each in the bucketing unit and the result collector. They are placed
+by the same query, so they follow the units to their new places. The
+tile's sixteen groups are untouched.
+
+13.7 Port budgets at the new placements
+---------------------------------------
+
+The tile's one constraint set serves the four new placements. The top meets
+each budget by where it puts its registers, and the tile's constraints are
+not changed. A tile port whose register is held beside its pin sees the
+same short wire at every placement, so its figure is that of 2.0 within the
+spread of the clock arrivals. Three kinds of port have no held register:
+``dispatch_valid``, which fans out inside the dispatch unit; ``result_valid``,
+whose clock gate and enable gate are held beside the pin instead; and the
+reset and scan ports, which reach the top's reset register and chains. The
+table gives the distance from each tile's register stage to its pins and
+the figure expected at each placement from the figures of 2.0 (run 016).
+
+======================================== ============== =============== ===================== ============
+Port                                     Distance       2.0, worst      3.0, expected (est.)  Budget
+======================================== ============== =============== ===================== ============
+``dispatch_data``, ``dispatch_header``   2 to 6 um      179.0 ps        as 2.0, about 180 ps  260 / 0 ps
+``dispatch_credit``, ``dispatch_idle``   2 to 6 um      65.2 / -30.1    as 2.0                110 / -70
+``result_*`` outputs                     2 to 6 um      30.1 / -50.3    as 2.0                80 / -80
+``result_credit``                        2 to 6 um      181.9 ps        as 2.0                250 / 0
+``dispatch_valid``                       40 to 150 um   448.9 ps (nw)   under 400 ps          520 / 0
+``result_valid``                         gate held      407.1 ps (nw)   as 2.0, about 410 ps  430 / 0
+======================================== ============== =============== ===================== ============
+
+In 2.0 ``dispatch_valid`` reached ``u_tile_nw`` through about 300 um of
+buffered wire from the foot. In the rectangle the farthest tile pin lies
+within about 150 um of the dispatch unit at the spine's middle, so its
+worst figure is expected well inside the budget of 520 ps at the nearest
+and the farthest placement. Its min figure is a register and wire of at
+least 40 um, over 100 ps at FF, against 0. ``result_valid`` depends on the
+top's clock at the held clock gate, which the tree places as in 2.0. The
+project's check of the port budgets judges every bit of every port at the
+four placements, at SS and FF, from flat timing with extracted parasitics.
+
+13.8 Checks
+-----------
+
+``make signoff-3.0`` builds the top on a built 2.0 tile, runs its whole
+sign-off (``signoff/segment_engine_1200_rect.toml``, with the tile's
+sign-off run as its ``levels`` input), every project check of section 8 on
+the new top and the floorplan check of the outline, which holds the
+outline, the tile and SRAM orientations, the pin sides, the channels, the
+macro keep-outs, the SRAM pin-edge keep-out and the layers, with a case for
+each that must fail.
