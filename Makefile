@@ -92,7 +92,7 @@ all: $(ALL_TARGETS)
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-lock ci-function ci-early ci-eco ci-1200
-ci: ci-lock ci-function ci-tile ci-early ci-eco ci-1200 ci-eco21
+ci: ci-lock ci-function ci-tile ci-early ci-eco ci-1200 ci-eco21 ci-3.0
 	$(MAKE) GRADE=1200 ci-eco21-proof
 	@echo "ci: every step passed"
 
@@ -111,9 +111,17 @@ ci-eco: eco-sources
 	signoff run signoff/segment_engine_eco.toml --only design,bench --out $(SIGNOFF_OUT)/ci-segment_engine-eco-function
 	signoff run signoff/multiply_tile_eco.toml --only design,bench --out $(SIGNOFF_OUT)/ci-multiply_tile-eco-function
 
-ci-early: $(TILE_BUILD)/2_place.def $(TOP_BUILD)/synth/synth.v
+ci-early: $(TILE_BUILD)/2_place.def ci-early-top
 	signoff run signoff/$(TILE)$(GRADE_SUFFIX).toml --early $(TILE_BUILD)/2_place.def --out $(SIGNOFF_OUT)/ci-$(TILE)$(GRADE_SUFFIX)-early
-	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml --early $(TOP_BUILD)/synth/synth.v --out $(SIGNOFF_OUT)/ci-$(TOP)$(GRADE_SUFFIX)-early
+
+.PHONY: ci-early-top ci-3.0
+ci-early-top: $(TOP_BUILD)/synth/synth.v
+	signoff run signoff/$(TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).toml --early $(TOP_BUILD)/synth/synth.v \
+	  --out $(SIGNOFF_OUT)/ci-$(TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)-early
+
+# Release 3.0: the early run of the rectangular top on its netlist
+ci-3.0: eco-sources eco21-sources
+	$(MAKE) GRADE=1200 OUTLINE=rect ci-early-top
 
 # The 1.2 GHz grade: its tile through placement with the floorplan, scan and
 # constraint checks and the proof, and the early run of both its levels
@@ -125,14 +133,16 @@ ci-1200: eco-sources
 # which needs it, and then the project's own checks on the final layouts:
 # first release 1.0, then release 1.1, the ECO on 1.0's routed layouts
 # (flow/eco.mk), then release 2.0, the 1.2 GHz grade, and last release 2.1,
-# the metal-only ECO on the top of 2.0 (flow/eco21_layout.mk). SIGNOFF_FLAGS
-# passes --record or --release to all seven whole runs.
-.PHONY: signoff signoff-1.0 signoff-1200 signoff-2.1 signoff-tile signoff-top
+# the metal-only ECO on the top of 2.0 (flow/eco21_layout.mk), then release
+# 3.0, the top of 2.1 in a rectangular outline around the tile of 2.0.
+# SIGNOFF_FLAGS passes --record or --release to all eight whole runs.
+.PHONY: signoff signoff-1.0 signoff-1200 signoff-2.1 signoff-3.0 signoff-tile signoff-top
 signoff:
 	$(MAKE) signoff-1.0
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-1200
 	$(MAKE) signoff-2.1
+	$(MAKE) signoff-3.0
 
 signoff-1.0:
 	$(MAKE) signoff-tile
@@ -154,6 +164,14 @@ signoff-2.1: eco21-sources
 	signoff run signoff/$(TOP)_1200_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)_1200-eco
 	$(MAKE) GRADE=1200 checks-eco21
 	$(MAKE) GRADE=1200 $(TOP)-check-floorplan-eco21
+
+# Release 3.0 on a built 2.0 tile, whose sign-off run is the levels input
+# of the new top: the top's build and whole run, the project's checks and
+# the floorplan check of the outline with its cases
+signoff-3.0: eco-sources eco21-sources
+	$(MAKE) GRADE=1200 OUTLINE=rect signoff-top
+	$(MAKE) GRADE=1200 OUTLINE=rect checks
+	$(MAKE) GRADE=1200 OUTLINE=rect $(TOP)-check-floorplan $(TOP)-check-floorplan-cases
 
 # Floorplan targets of both levels on their final layouts, with the cases
 # that each check must fail

@@ -12,7 +12,7 @@ HANDOFF_REPORTS   = summary.txt setup_ends.rpt setup_path.rpt hold_ends.rpt hold
 HANDOFF_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_RELEASE  ?= 1.1
 HANDOFF_TILE_SIGNOFF ?= $(SIGNOFF_OUT)/$(TILE)$(GRADE_SUFFIX)
-HANDOFF_TOP_SIGNOFF  ?= $(SIGNOFF_OUT)/$(TOP)$(GRADE_SUFFIX)
+HANDOFF_TOP_SIGNOFF  ?= $(SIGNOFF_OUT)/$(TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
 
 # ---------------------------------------------------------------- views
 # LEVEL:VIEW:SCOPE:SOURCE:NAME, copied to $(HANDOFF)/LEVEL/NAME. The kit's
@@ -117,7 +117,7 @@ HANDOFF_JUDGED_VIEWS = \
 # handoff-1.0 collects release 1.0 into a folder of its own, make
 # handoff-1200 release 2.0, the 1.2 GHz speed grade, and make handoff-2.1
 # the edited top of release 2.1 with the unchanged tile of 2.0.
-.PHONY: handoff handoff-1.0 handoff-1200 handoff-2.1 handoff-views
+.PHONY: handoff handoff-1.0 handoff-1200 handoff-2.1 handoff-3.0 handoff-views
 handoff:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.1 HANDOFF=$(BUILD)/handoff \
 	  TILE_BUILD=$(BUILD)/$(TILE)_eco TOP_BUILD=$(BUILD)/$(TOP)_eco CHECKS_BUILD=$(BUILD)/checks-eco \
@@ -135,10 +135,15 @@ handoff-2.1:
 	  TOP_BUILD=$(BUILD)/$(TOP)_1200_eco CHECKS_BUILD=$(BUILD)/checks-eco21 \
 	  HANDOFF_TOP_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_1200-eco CHECKS_TOP_SIGNOFF=$(SIGNOFF_OUT)/$(TOP)_1200-eco
 
+# Release 3.0: the top of the rectangular outline beside the tile of 2.0
+handoff-3.0:
+	$(MAKE) --no-print-directory handoff-views GRADE=1200 OUTLINE=rect HANDOFF_RELEASE=3.0 HANDOFF=$(BUILD)/handoff-3.0
+
 HANDOFF_NOTE_1.0  := release 1.0
 HANDOFF_NOTE_1.1  := release 1.1: release 1.0 with the saturating result as an ECO on its routed layouts
 HANDOFF_NOTE_1200 := release 2.0: the 1.2 GHz speed grade$(checks_comma) the function of release 1.1 at 833 ps with spare cells
 HANDOFF_NOTE_2.1  := release 2.1: release 2.0 with the error cause as a metal-only ECO of its top on spare cells$(checks_comma) the tile of 2.0 unchanged
+HANDOFF_NOTE_3.0  := release 3.0: the function of release 2.1 at 833 ps in a rectangular outline around four placements of the tile of 2.0$(checks_comma) the tile unchanged
 
 handoff-views:
 	@rm -rf $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP) $(HANDOFF)/flat $(HANDOFF)/ir $(HANDOFF_SCAN) $(HANDOFF)/manifest.txt $(HANDOFF)/SHA256SUMS
@@ -160,19 +165,23 @@ handoff-views:
 # The tables that the integration notes include, read from the hand-off. RUN
 # names the run record of the layouts handed off, and every table names it.
 INTEGRATION_TABLES ?= doc/tables
+# The feed points of the outline: the L-shaped outline's own file, or the
+# rectangular outline's sign-off configuration
+INTEGRATION_FEEDS  ?= $(if $(OUTLINE),signoff/$(TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).toml,signoff/$(TOP).feeds.toml)
 
 .PHONY: integration-tables
 integration-tables:
 	@test -n "$(RUN)" || { echo "integration-tables: name the run of the hand-off, as RUN=<number of its run record>"; exit 1; }
 	@$(PYTHON) flow/integration_tables.py --handoff $(HANDOFF) --run $(RUN) --tile $(TILE) --top $(TOP) \
-	  --sessions $(HANDOFF_SESSIONS) --power-config signoff/$(TOP).common.toml --out $(INTEGRATION_TABLES)
+	  --sessions $(HANDOFF_SESSIONS) --power-config $(INTEGRATION_FEEDS) --out $(INTEGRATION_TABLES)
 
 # A table of the rebudget record, from the port budget check's table of the
 # same final layouts: REBUDGET_SIDE=before for the grade's budgets ahead of
 # its rebudget, after by default
 REBUDGET_SIDE ?= after
+REBUDGET_TABLE ?= $(INTEGRATION_TABLES)/rebudget$(GRADE_SUFFIX)_$(REBUDGET_SIDE).inc
 
 .PHONY: rebudget-table
 rebudget-table:
 	@test -n "$(RUN)" || { echo "rebudget-table: name the run of the layouts, as RUN=<number of its run record>"; exit 1; }
-	@$(PYTHON) flow/rebudget_table.py --table $(CHECKS_PORT_TABLE) --run $(RUN) --out $(INTEGRATION_TABLES)/rebudget$(GRADE_SUFFIX)_$(REBUDGET_SIDE).inc
+	@$(PYTHON) flow/rebudget_table.py --table $(CHECKS_PORT_TABLE) --run $(RUN) --out $(REBUDGET_TABLE)
