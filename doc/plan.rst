@@ -1379,32 +1379,34 @@ Result pins on the south edge                      about 70 um  150 result and 1
                                                                 63.9 um with the steps past the M5 straps
 Register stages of a tile pair beside the store    2 x 6 um     held registers within 2 um of the tile
                                                                 edge, one or two cells deep
-North-south nets at the middle of the store        see below    about 740 nets against about 3,900 tracks
+North-south nets at the middle of the store        see below    about 590 nets against about 3,900 tracks
 ================================================== ============ =========================================
 
-The nets that pass the middle of the bin store are counted below. The
-dispatch registers of the north tiles lie at the north end and the result
-collector at the south end, so the dispatch buses of the north pair and the
-results of all four tiles cross the middle.
+The nets that pass the middle of the bin store (y 145 um) are counted
+below. The dispatch registers of the north tiles lie at the north end and
+the result collector at the south end, so the dispatch buses and the
+results of the north pair cross the middle. The result pins of the south
+pair lie below it. Each tile has 73 result outputs, of which the four sign
+bits are tied low and unread (section 5.4).
 
 ==================================================== ============
 Nets                                                 Count (est.)
 ==================================================== ============
 Dispatch buses to the north pair                     2 x 132
-Results of all four tiles to the collector           4 x 72
+Results of the north pair to the collector           2 x 69
 Bin-store write data, address and control            150
 Credits, idle, reset and scan                        40
-Total                                                about 740
+Total                                                about 590
 ==================================================== ============
 
 A spine of width S offers, beside the store, two strips of (S - 54) / 2 um
 with M3, M5 and M7, about 64 vertical tracks a micron, and over the store
 M5 and M7, about 36 a micron. At S = 100 um that is about 2,940 tracks in
 the strips and 1,940 over the store, of which the supply straps take about
-a fifth, so the nets use under a fifth of them (est.). Tracks do not bind,
+a fifth, so the nets use about 15% of them (est.). Tracks do not bind,
 and neither does area above 66 um. The spine is made 100 um wide, which
 gives each strip 23 um for a pair's register stages, the hold buffers of
-the tile ports and the overflow of the bucketing unit and the collector, at
+the tile ports and part of the bucketing unit and the collector, at
 about 27% of the spine's free area, and keeps the south pin row within the
 spine with 36 um to spare. The die is then 379.3 x 290.0 um, 109,988 um2
 against the limit of 120,000 um2 (the limit allows a spine of up to about
