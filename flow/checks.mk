@@ -278,7 +278,9 @@ check-ir-levels:
 # ---------------------------------------------------------------- 9 spare cells
 # A grade's routed tile and top each map a gate and a flop onto their own
 # spares, and must refuse a gate once every spare of its master is taken.
-# The sessions load the routed databases and save nothing.
+# The sessions load the routed databases and save nothing. They read the
+# grade's own levels under checks-eco21 too, and the edited top of 2.1 has
+# a check of its own there (check-spare-map-21).
 CHECKS_SPARE_MAP := tests/cases/eco/spare_map.tcl
 
 .PHONY: check-spare-map

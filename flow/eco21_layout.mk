@@ -80,10 +80,50 @@ ECO21_CHECKS_VARS = CHECKS_BUILD=$(ECO21_CHECKS_BUILD) \
 .PHONY: checks-eco21 check-scan-unchanged-21
 checks-eco21:
 	$(MAKE) --no-print-directory checks $(ECO21_CHECKS_VARS)
-	$(MAKE) --no-print-directory check-scan-unchanged-21
+	$(MAKE) --no-print-directory check-scan-unchanged-21 check-spare-map-21 checks-case-spare_map_2_1_or2x2_overdrawn
 
 check-scan-unchanged-21:
 	$(call eco_same_chains,$(CHECKS_SCAN),$(ECO21_CHECKS_BUILD)/scan,2.0)
+
+# ---------------------------------------------------------------- spares left on the top of 2.1
+# The spare check of the grade reads the top of 2.0. On the edited top each
+# master must stand as the table gives it, take a gate and a flop, and give
+# exactly its spares left before it refuses. The counts found go to
+# spares_left.txt in the checks folder.
+ECO21_SPARE_TABLE  := tests/cases/eco/spares_left_2_1.txt
+ECO21_SPARE_REPORT := $(ECO21_CHECKS_BUILD)/spares_left.txt
+ECO21_SPARE_ENV     = $(subst BUILD_DIR=$(TOP_BUILD),BUILD_DIR=$(ECO21_TOP_BUILD),$(TOP_LAYOUT_ENV)) \
+                      SPARE_CHECK=spare_map_top_2.1 SPARE_TABLE=$(ECO21_SPARE_TABLE)
+
+.PHONY: check-spare-map-21
+check-spare-map-21:
+	@test -s $(ECO21_TOP_BUILD)/6_final.odb || { echo "CHECK spare_map_top_2.1: FAIL no routed top of 2.1 in $(ECO21_TOP_BUILD) (make GRADE=1200 eco21-layout builds it)"; exit 1; }
+	@rm -f $(ECO21_SPARE_REPORT)
+	$(call run_layout,$(ECO21_SPARE_ENV) SPARE_REPORT=$(ECO21_SPARE_REPORT),$(CHECKS_SPARE_MAP),$(ECO21_CHECKS_BUILD)/spare_map_top_2.1.log)
+	@cat $(ECO21_SPARE_REPORT)
+	@grep "^CHECK spare_map_top_2.1: PASS" $(ECO21_CHECKS_BUILD)/spare_map_top_2.1.log
+
+# One OR2x2 more than the edit left, the master that it left shortest, must
+# be refused with the check's FAIL line that the case names
+ECO21_SPARE_CASE   := spare_map_2_1_or2x2_overdrawn
+ECO21_SPARE_EDITED := $(ECO21_CHECKS_BUILD)/cases/$(ECO21_SPARE_CASE)
+
+.PHONY: checks-case-$(ECO21_SPARE_CASE)
+checks-case-$(ECO21_SPARE_CASE):
+	@test -s $(ECO21_TOP_BUILD)/6_final.odb || { echo "case $(ECO21_SPARE_CASE): no routed top of 2.1 in $(ECO21_TOP_BUILD) (make GRADE=1200 eco21-layout builds it)"; exit 1; }
+	@mkdir -p $(ECO21_SPARE_EDITED)
+	@sed -f tests/cases/eco/$(ECO21_SPARE_CASE).sed $(ECO21_SPARE_TABLE) > $(ECO21_SPARE_EDITED)/demand.txt
+	@expected=$$(sed -n 's/^# fails: //p' tests/cases/eco/$(ECO21_SPARE_CASE).sed); \
+	shows=$$(sed -n 's/^# shows: //p' tests/cases/eco/$(ECO21_SPARE_CASE).sed); \
+	status=0; \
+	$(ECO21_SPARE_ENV) SPARE_REPORT=$(ECO21_SPARE_EDITED)/spares_left.txt SPARE_DEMAND=$(ECO21_SPARE_EDITED)/demand.txt \
+	  $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(CHECKS_SPARE_MAP) > $(ECO21_SPARE_EDITED)/check.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep "^CHECK $$expected: FAIL" $(ECO21_SPARE_EDITED)/check.log | grep -q -F -e "$$shows"; then \
+	  echo "case $(ECO21_SPARE_CASE): $$(grep "^CHECK $$expected: FAIL" $(ECO21_SPARE_EDITED)/check.log)"; \
+	else \
+	  echo "case $(ECO21_SPARE_CASE): expected a FAIL of $$expected showing '$$shows', got exit $$status"; \
+	  tail -20 $(ECO21_SPARE_EDITED)/check.log; exit 1; \
+	fi
 
 .PHONY: $(TOP)-check-floorplan-eco21
 $(TOP)-check-floorplan-eco21: $(ECO21_TOP_BUILD)/6_final.def
