@@ -1267,7 +1267,41 @@ BUFx2 (repeaters)          2         5, 12
 ========================== ========= ============================================================
 
 Of the top's 14 groups, 10 flops, 5 OR2x2 and 9 or more of every other
-master stay free.
+master stay free. The free flop of group 2 is an SDFHx2. The top of 2.0
+holds an SDFHx1 there after its clock tree and an SDFHx2 after the repair on
+global routes in the router stage, which may resize a spare flop because it
+is not dont_touch (section 11.7). The ECO stage maps flops onto SDFHx1
+alone, so a later edit finds 9 free flops of that master.
+
+The project's check ``spare_map_top_2.1`` covers the spares left. It runs as
+``make GRADE=1200 check-spare-map-21``, which ``checks-eco21`` runs inside
+``make signoff-2.1``, and it reads the routed database of the edited top.
+The free spares of every master must equal those of
+``tests/cases/eco/spares_left_2_1.txt``. An inverter and a flop are then
+mapped as on the top of 2.0, and every master must give exactly its spares
+left, one at a time, and refuse the next. The case
+``spare_map_2_1_or2x2_overdrawn`` asks for a sixth OR2x2, and it passes only
+when the check fails with that refusal.
+
+The table gives the spares of each master that the check found on the
+edited top (make GRADE=1200 checks-eco21 on commit 37f02fc).
+
+========================== ========= ========= =========
+Master                     Spares    Taken     Left
+========================== ========= ========= =========
+SDFHx1 (flops)             13        4         9
+SDFHx2 (flop of group 2)   1         0         1
+OR2x2                      14        9         5
+INVx2                      14        5         9
+AND2x2                     14        4         10
+AOI22x1                    14        3         11
+AOI21x1                    14        2         12
+BUFx2                      14        2         12
+OAI21x1                    14        1         13
+NAND2x1                    14        1         13
+NOR2x1                     14        0         14
+XOR2x1                     14        0         14
+========================== ========= ========= =========
 
 12.4 Nets and what stays
 ------------------------
