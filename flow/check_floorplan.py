@@ -41,6 +41,7 @@ RECT_TILES = {"u_tile_nw": ("west", "north", "N"), "u_tile_sw": ("west", "south"
 RECT_STORE_ORIENT = {"west": "FN", "east": "N"}
 RECT_NORTH_PINS = re.compile(r"^(clk|seg_in_)")
 RECT_SOUTH_PINS = re.compile(r"^(res_out_|rst_n|scan_)")
+PLAIN_CHANNEL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 RECT_TOP_LAYER = "M7"
 RECT_SUPPLY_LAYER = "M9"
 
@@ -647,7 +648,24 @@ def check_rect_keepouts(design, sizes, settings):
                     failures.append("cell %s lies in the keep-out of %s" % (cell, name))
     if intruders > 5:
         failures.append("%d cells in macro keep-outs in all" % intruders)
-    return failures, "no cell within %.1f um of %d macros" % (halo, len(blocks))
+    tiles = tile_boxes(design, sizes)
+    channels = []
+    for column in ("west", "east"):
+        pair = sorted((bounds for name, bounds in tiles.items() if RECT_TILES[name][0] == column), key=lambda b: b[1])
+        channels.append((pair[0][0], pair[0][3], pair[0][2], pair[1][1]))
+    in_channel = 0
+    for cell, comp in design["components"].items():
+        if comp[1] is None or PLAIN_CHANNEL_CELL.match(comp[0]):
+            continue
+        bounds = box(comp, sizes)
+        for channel in channels:
+            if overlap(bounds, channel):
+                in_channel += 1
+                if in_channel <= 5:
+                    failures.append("cell %s (%s) lies in a channel between tiles" % (cell, comp[0]))
+    if in_channel > 5:
+        failures.append("%d cells in the channels in all" % in_channel)
+    return failures, "no cell within %.1f um of %d macros, channels hold taps and fill alone" % (halo, len(blocks))
 
 
 def check_rect_pins(design, sizes, settings):

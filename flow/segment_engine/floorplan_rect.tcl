@@ -101,6 +101,38 @@ foreach name $srams {x y orientation} [list \
 }
 
 # ---------------------------------------------------------------- rows and taps
+# Rows are cut where no cell may stand: the pieces left and right of the
+# span remain
+proc cut_rows_in {x0 y0 x1 y1} {
+  lassign [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $::dbu)} }] x0 y0 x1 y1
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site   [$row getSite]
+    set step   [$site getWidth]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set west [expr {($x0 - [$box xMin]) / $step}]
+    if {$west > 0} {
+      odb::dbRow_create $::block ${name}_w $site [$box xMin] [$box yMin] $orient HORIZONTAL $west $step
+    }
+    set start [expr {[$box xMin] + (($x1 - [$box xMin] + $step - 1) / $step) * $step}]
+    if {$start < [$box xMax]} {
+      odb::dbRow_create $::block ${name}_e $site $start [$box yMin] $orient HORIZONTAL \
+        [expr {([$box xMax] - $start) / $step}] $step
+    }
+  }
+}
+
+# The channels between the tiles of a pair stay plain, without rows, so the
+# spine's logic keeps to the spine
+foreach {lower upper} {u_tile_sw u_tile_nw u_tile_se u_tile_ne} {
+  set south [[$block findInst $lower] getBBox]
+  set north [[$block findInst $upper] getBBox]
+  cut_rows_in [microns [$south xMin]] [microns [$south yMax]] [microns [$south xMax]] [microns [$north yMin]]
+}
+
 tapcell -distance $tap_distance \
         -tapcell_master $tap_cell \
         -endcap_master $tap_cell \
