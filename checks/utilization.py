@@ -74,7 +74,8 @@ def read_def(path):
             continue
         if words[0] != "-" or len(words) < 3:
             raise CheckError("unparsed component: %s" % entry.strip()[:80])
-        components.append((words[1], words[2]))
+        placed = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        components.append((words[1], words[2], placed.groups() if placed else None))
     return scale, outline, rows, components
 
 
@@ -94,6 +95,17 @@ def measure(def_file, lefs):
     for x, y, count_x, _, step_x, _ in rows:
         x, y = int(x), int(y)
         row_box += db.Box(x, y, x + int(count_x) * int(step_x), y + pitch)
+
+    # Rows stop at the macros and, in the rectangular top, leave out the
+    # channels between tiles, so the core spans the placed macros too
+    for _, master, placed in components:
+        if placed is None or "_ASAP7_" in master or master not in sizes:
+            continue
+        x, y, orient = int(placed[0]), int(placed[1]), placed[2]
+        width, height = (round(size * scale) for size in sizes[master])
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        row_box += db.Box(x, y, x + width, y + height)
     core = db.Region(outline) & db.Region(row_box)
     core_area = core.area() / scale ** 2
     if core_area <= 0:
@@ -102,7 +114,7 @@ def measure(def_file, lefs):
 
     cells = macros = 0.0
     unknown = set()
-    for _, master in components:
+    for _, master, _ in components:
         if PHYSICAL_ONLY.match(master):
             continue
         if master not in sizes:
