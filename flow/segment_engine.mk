@@ -96,13 +96,13 @@ $(TOP_BUILD)/2_place.png: $(TOP_BUILD)/2_place.def flow/$(TOP)/picture.tcl
 $(TOP)-picture: $(TOP_BUILD)/2_place.png
 
 # The small picture of the routed top in the README and the release notes, committed
-doc/images/segment_engine$(GRADE_SUFFIX).png: $(TOP_BUILD)/6_final.def flow/$(TOP)/picture.tcl
+doc/images/segment_engine$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).png: $(TOP_BUILD)/6_final.def flow/$(TOP)/picture.tcl
 	@mkdir -p $(@D) $(TOP_BUILD)/logs
 	$(TOP_LAYOUT_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/logs/6_picture.log 2>&1
 
 .PHONY: $(TOP)-readme-picture
-$(TOP)-readme-picture: doc/images/segment_engine$(GRADE_SUFFIX).png
+$(TOP)-readme-picture: doc/images/segment_engine$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).png
 
 # ---------------------------------------------------------------- corners
 # Hold is repaired at the fast corner with the tiles' fast view; the SRAM's
