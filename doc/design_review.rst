@@ -192,3 +192,63 @@ ER-4   The interface specification still gives  low      The table of the top's 
        ``res_out_data`` as BF16 channels only.           queue, not cleared by reset, and the     ``eco21-case-error-cause``)
                                                          port table names the cause.
 ====== ======================================== ======== ======================================== ==================================
+
+5 Release 3.0
+=============
+
+The plan's section on release 3.0, the rectangular outline, was reviewed
+after a trial of the floorplan and before the top was signed off, by a
+reader with no part in it who was given only the requirements and the plan.
+The review worked the spine's area and tracks, the port budgets at the
+nearest and the farthest placement, the clock and the drop through the
+section, and found ten faults, RR-1 to RR-10. None stops a target from
+being met. The plan was changed for each, and the layout for RR-9. Runs 020
+and 021 are the first two layouts of the outline.
+
+====== ======================================== ======== ======================================== ==================================
+ID     Failing case                             Severity Fix                                      Covered by
+====== ======================================== ======== ======================================== ==================================
+RR-1   ``dispatch_valid`` is placed 40 to       medium   The plan takes the distance from the     project check ``port_budgets``
+       150 um from its pins, but from the                dispatch unit near the store's middle,   at the four placements
+       store's middle the pins lie 128 to                128 to 190 um, and expects about 405 ps  (runs 020 and 021)
+       190 um away, which gives about 405 ps             (est.) against 520 ps; 2.0's figure is
+       at the farthest tile, not under 400.              stated as 300 ps of buffered wire.
+RR-2   ``result_valid`` keeps 22.9 ps of its    medium   The top holds each tile's result clock   project check ``port_budgets``,
+       430 ps budget on 2.0's figures, under             gate and its enable gate beside the      first line of the plan's table
+       the 50 ps that the rebudget keeps for             ``result_valid`` pin, and the plan       (runs 020 and 021)
+       a new top tree, and the figure moved              names it as the first port to judge;
+       by 27 to 55 ps between earlier layouts.           a miss is met by the top's placement.
+RR-3   The reset and scan ports have no row,    medium   The plan lists ``rst_n``, ``scan_in``    project check ``port_budgets``
+       and ``rst_n`` driven from the south               and ``scan_out`` with their budgets;     (runs 020 and 021)
+       pins would need about 256 ps at the               each tile's reset register is held
+       north pair against 250 ps.                        beside its ``rst_n`` pin, as in 2.0.
+RR-4   Insertion is expected at or below        medium   The plan expects about 465 ps (est.)     project check ``clock_tree``
+       443.2 ps, but the south tiles' clock              from the distance to the farthest tile   (runs 020 and 021)
+       pins lie 53 um farther from the clock             clock pin, against 595 ps.
+       pin than in 2.0, about +21 ps.
+RR-5   The bucketing unit is placed both at     medium   The plan gives the unit where the        flow's setup report and sign-off
+       the north end and in the west strip;              placer puts it, in the west strip        check ``slack`` (run 021)
+       in the strip the bin-count loop gains             beside the store, and the slack of the
+       32 to 64 ps of wire against 35.9 ps.              loop's registers.
+RR-6   About 740 nets are counted across the    low      Only the north pair's results cross;     global route of the top, no
+       store's middle, but the south pair's              69 result nets a tile are read; about    overflow beyond the tiles' clock
+       results do not cross it and each tile             590 nets, 15% of the tracks.             pins (runs 020 and 021)
+       has 69 read result nets.
+RR-7   The pin rows are said to be centred on   low      The plan gives the rows' start rule,     floorplan check of the outline,
+       the spine but lie 2 and 3.5 um west of            their extents and steps as built.        ``pin sides`` (run 021)
+       its middle, and the north row's step
+       is not given.
+RR-8   The drop estimate says the spine is      low      The estimate is taken from the feed      project check ``ir_levels``
+       within 20% of 2.0's width (it is 25%              points' distance to the die's corners,   (run 021)
+       wider) and ignores the 39.3 um between            about 2.4% summed (est.).
+       the last VDD column and the east edge.
+RR-9   Register regions stop at the store's     low      The regions give the register stages     floorplan check ``keep-outs``
+       ends while their pins reach past them,            the strips and the ends that their pins  with case ``logic_in_channel``
+       and the channels are given as holding             reach; the channels have no rows, so     (runs 020 and 021)
+       logic, where the specification asks for           they stay plain.
+       plain channels.
+RR-10  The outline check lists neither chains   low      The plan lists each project check on     project checks ``scan_shift`` and
+       nor utilization, and names a section              the new top; chains are traced by the    ``utilization``, sign-off goal
+       that lists no project checks.                     scan shift check, and the die area is    ``die_area_um2`` (run 021)
+                                                         the sign-off's goal.
+====== ======================================== ======== ======================================== ==================================

@@ -1390,7 +1390,9 @@ modes, corners, derates and the top's port budgets are those of the grade
 grade's except the floorplan (``floorplan_rect.tcl``), with its settings in
 ``grade_1200_rect.tcl``, into a build folder of its own (``make GRADE=1200
 OUTLINE=rect``). Figures marked (est.) are the plan's. Those marked
-(run 020) come from the first layout of the outline.
+(run 020) or (run 021) come from the first two layouts of the outline,
+and the plan was reviewed between them (Presteigne-SBE Plan Review,
+section 5).
 
 13.1 Outline and spine width
 ----------------------------
@@ -1445,7 +1447,12 @@ about 27% of the spine's free area, and keeps the south pin row within the
 spine with 36 um to spare. The die is then 379.3 x 290.0 um, 109,988 um2
 against the limit of 120,000 um2 (the limit allows a spine of up to about
 134 um) and 33% below the bounding box of 2.0. The regions are listed
-below, as built (run 020).
+below, as built (run 021). The register stages of each tile stand in the
+strips and the ends that its pins face, so a stage can reach past the end
+of a region. The channels have no rows, so they hold neither cells nor
+taps. The tiles stand 0.036 um above the south edge, where the macro placer
+puts them on the manufacturing grid, which leaves edge margins of 0.036 and
+0.024 um under and over the tile columns.
 
 ================== ========================= ======================== ==========================================
 Region             x (um)                    y (um)                   Contents
@@ -1455,42 +1462,64 @@ Region             x (um)                    y (um)                   Contents
 ``u_tile_ne``      239.652 to 379.296        150.096 to 289.956       tile, MY
 ``u_tile_se``      239.652 to 379.296        0.036 to 139.896         tile, R180
 North end          139.644 to 239.652        232.992 to 289.980       input stage, dispatch registers of the
-                                                                      north pair
+                                                                      north pair (228 to 278 um)
 Bin store          163.644 to 215.644        57.024 to 232.992        2 x 2 SRAMs and pin channel
-West strip         139.644 to 163.644        57.024 to 232.992        bucketing unit, result registers of the
-                                                                      west pair
-East strip         215.644 to 239.652        57.024 to 232.992        result registers of the east pair, buses
+West strip         139.644 to 163.644        57.024 to 232.992        bucketing unit, result registers of
+                                                                      ``u_tile_nw`` and ``u_tile_sw``
+East strip         215.644 to 239.652        57.024 to 232.992        result registers of ``u_tile_ne`` and
+                                                                      ``u_tile_se``, buses
 South end          139.644 to 239.652        0 to 57.024              result collector, output stage, dispatch
-                                                                      registers of the south pair
-West channel       0 to 139.644              139.896 to 150.096       taps and overflow of the west strip
-East channel       239.652 to 379.296        139.896 to 150.096       taps
+                                                                      registers of the south pair (11 to 62 um)
+West channel       0 to 139.644              139.896 to 150.096       plain, no rows
+East channel       239.652 to 379.296        139.896 to 150.096       plain, no rows
 ================== ========================= ======================== ==========================================
 
 13.2 Placement of the spine units
 ---------------------------------
 
 The units follow the data flow from north to south. The ``seg_in`` port
-stage lies at the north end, below its pins. The bucketing unit lies
-between it and the bin store, whose write data enter the pin channel from
-the north. The dispatch unit reads the store in the channel. Its last
-register of each tile port, and the top's first register of each tile
-output, are held beside the tile pins by ``place.tcl`` as in 2.0, so the
-dispatch registers of the north pair stand at the north end (their pins
-are at 223 to 285 um), those of the south pair at the south end (5 to
-67 um), and the result registers of all four tiles in the strips beside
-the store (73 to 217 um). The result collector and the output stage lie at
-the south end, above the result pins. The placer puts the unheld cells,
-with the density of section 13.1. The as-built centres of the units are in
-the Presteigne-SBE Integration Notes, section 15.
+stage lies at the north end, below its pins. The bin store's write data
+enter the pin channel from the north and its read data leave at the
+channel's south end. The dispatch unit's last register of each tile port,
+and the top's first register of each tile output, are held beside the tile
+pins by ``place.tcl`` as in 2.0, together with each tile's reset register
+and the result clock gate with its enable gate. The dispatch registers of
+the north pair therefore stand at the north end, those of the south pair at
+the south end, and the result registers of all four tiles in the strips
+beside the store. The result collector and the output stage lie at the
+south end, above the result pins. The placer puts the other cells at the
+density of section 13.1, and the centres of the units as placed in run 021
+are listed below.
+
+=================================== =============== ===================== ============
+Unit                                Cells, um2      Centre (um)           Rows (um)
+=================================== =============== ===================== ============
+``u_input_port``                    96              (185.7, 236.1)        235 to 241
+``u_bucketing``                     1,232           (162.1, 155.3)        108 to 212
+``u_dispatch``, without its stages  108             (182.9, 124.1)        44 to 178
+``u_collector``, without its stages 1,157           (178.0, 39.5)         23 to 54
+=================================== =============== ===================== ============
+
+The bucketing unit goes to the west strip beside the store, between the
+input stage and the store's write pins, not to the north end. The header
+register of the input stage is about 90 um from the unit's centre. The
+loop that reads and updates the bin counts lies inside the unit and is not
+among the 40 worst endpoints of the top's final setup report, whose last
+has +64.7 ps (run 021). The worst top path, +31.1 ps in that report, ends
+at a descriptor clock gate of the same unit.
 
 13.3 Pins
 ---------
 
-Both pin rows are centred on the spine, on M5 tracks, and step past the M5
-straps.
+Both pin rows lie on M5 tracks and step past the M5 straps. Each row
+starts west of the spine's middle (189.6 um) by 0.6 of its nominal length,
+the number of pins times the step, since about a fifth of the tracks carry
+straps, so the built rows lie within 4 um of the middle. The north row has
+a step of 0.24 um, as the segment pins of 2.0 had, and the south row
+0.336 um for the results and 0.48 um for reset and scan.
 
 ================================ ======== ================================================
-Edge                             Pins     Ports
+Edge, as built (run 021)         Pins     Ports
 ================================ ======== ================================================
 North, 170.8 to 204.6 um         131      ``clk``, ``seg_in_ready``, ``seg_in_valid``,
                                           ``seg_in_data[127:0]``
@@ -1505,16 +1534,20 @@ the block, and the register lies within about 20 um of its pins, as in
 13.4 Clock
 ----------
 
-The clock enters on the north edge, west of the segment pins, and the
-tree's root buffer stands below its pin. The builder runs its trunk down
+The clock enters on the north edge at the west end of the segment pins, and
+the tree's root buffer stands below its pin. The builder runs its trunk down
 the spine. The bin store's clock pins are hung on the register tree after
 it is built, and the spare flops are taken off the clock while the tree is
 built, as in 2.0 (section 11.5). The tile clock pins lie on the spine
 edges, 70 um from the south edge for the south pair and 220 um for the
-north pair. The farthest sink lies about 300 um of wire from the clock pin,
-against about 480 um in 2.0, so the insertion is expected at or below the
-443.2 ps of 2.0 and the skew near its 49.8 ps (est.), against 595 ps and
-100 ps.
+north pair. From the clock pin the tile clock pins are 101 um (nw), 139 um
+(ne), 251 um (sw) and 289 um (se) away, against at most 236 um in 2.0, and
+at about 40 ps a 100 um of buffered wire that gives about 465 ps of
+insertion (est.). Flat timing gave 432.0 ps and 61.0 ps of skew at SS
+(run 021), against the limits of 595 ps and 100 ps. The tile clock pins are
+reached at 179.3 to 185.6 ps, earlier than in 2.0, so the spread between
+the tiles' early registers and the top's latest one, in the bucketing unit,
+is 11 ps wider than in 2.0.
 
 13.5 Power grid and feed points
 -------------------------------
@@ -1530,11 +1563,16 @@ the L-shaped outline, VDD at (20 + 40i, 20 + 40j) um and VSS at
 (40 + 40i, 40 + 40j) um, 63 of each over the whole die.
 
 The tile's own drop is that of 2.0, 0.87% of 0.63 V at most (run 013).
-The top draws the same current as in 2.0 from a grid of the same pitch
-with the same bump density, and its spine is the same width within 20%,
-so its drop at each placement is expected near that of 2.0 (run 019) and
-the sums at about 2.2 to 2.4% against 3% (est.). The project's check adds
-the tile's worst drop to the top's drop at each placement, per rail.
+The top draws the same current as in 2.0 from a grid of the same pitch and
+bump density. Its spine is 25% wider than 2.0's, and the farthest point of
+the die from a feed point of its rail is 49.4 um for VDD, at the
+north-east corner, since the last VDD column stands 39.3 um from the east
+edge, and 56.6 um for VSS, against 42.4 and 56.6 um in 2.0. The VDD sum
+is therefore expected to rise toward the VSS sum of 2.0, about 2.4% of
+0.63 V on either rail (est.), against 3%. The project's check adds the
+tile's worst drop to the top's drop at each placement, per rail, and gave
+2.18% on VDD at ``u_tile_ne`` (tile 0.67%, top 1.51%) and 2.27% on VSS at
+``u_tile_sw`` (tile 0.72%, top 1.55%) (run 021).
 
 13.6 Spare cells
 ----------------
@@ -1552,41 +1590,62 @@ The tile's one constraint set serves the four new placements. The top meets
 each budget by where it puts its registers, and the tile's constraints are
 not changed. A tile port whose register is held beside its pin sees the
 same short wire at every placement, so its figure is that of 2.0 within the
-spread of the clock arrivals. Three kinds of port have no held register:
-``dispatch_valid``, which fans out inside the dispatch unit; ``result_valid``,
-whose clock gate and enable gate are held beside the pin instead; and the
-reset and scan ports, which reach the top's reset register and chains. The
-table gives the distance from each tile's register stage to its pins and
-the figure expected at each placement from the figures of 2.0 (run 016).
+spread of the clock arrivals. Two ports have no held register.
+``dispatch_valid`` fans out inside the dispatch unit, which lies near the
+store's middle, so its pins lie 128 to 190 um away at every placement.
+In 2.0 it reached ``u_tile_nw`` through about 300 ps of buffered wire, and
+at about 40 ps a 100 um the farthest pin here gives about 405 ps (est.).
+``result_valid`` enables the top's result clock gate, which is held beside
+the pin with its enable gate. Its figure depends on the top's clock at that
+gate, and it kept only 22.9 ps of its budget in 2.0, so it is the first
+port judged. Should it miss, the top moves its capture or buffers its
+clock, and the tile keeps its budget.
 
-======================================== ============== =============== ===================== ============
-Port                                     Distance       2.0, worst      3.0, expected (est.)  Budget
-======================================== ============== =============== ===================== ============
-``dispatch_data``, ``dispatch_header``   2 to 6 um      179.0 ps        as 2.0, about 180 ps  260 / 0 ps
-``dispatch_credit``, ``dispatch_idle``   2 to 6 um      65.2 / -30.1    as 2.0                110 / -70
-``result_*`` outputs                     2 to 6 um      30.1 / -50.3    as 2.0                80 / -80
-``result_credit``                        2 to 6 um      181.9 ps        as 2.0                250 / 0
-``dispatch_valid``                       40 to 150 um   448.9 ps (nw)   under 400 ps          520 / 0
-``result_valid``                         gate held      407.1 ps (nw)   as 2.0, about 410 ps  430 / 0
-======================================== ============== =============== ===================== ============
+The table gives the distance from each tile's register stage to its pins,
+the worst figure outside the tile at SS (max) and the worst hold-side
+figure over SS and FF (min) of 2.0 (run 016), and those of the four new
+placements (run 021), against the tile's budgets.
 
-In 2.0 ``dispatch_valid`` reached ``u_tile_nw`` through about 300 um of
-buffered wire from the foot. In the rectangle the farthest tile pin lies
-within about 150 um of the dispatch unit at the spine's middle, so its
-worst figure is expected well inside the budget of 520 ps at the nearest
-and the farthest placement. Its min figure is a register and wire of at
-least 40 um, over 100 ps at FF, against 0. ``result_valid`` depends on the
-top's clock at the held clock gate, which the tree places as in 2.0. The
-project's check of the port budgets judges every bit of every port at the
-four placements, at SS and FF, from flat timing with extracted parasitics.
+========================================= ============== ================== ==================== ============
+Port                                      Distance       2.0, max / min     3.0, max / min       Budget
+========================================= ============== ================== ==================== ============
+``result_valid``                          gate held      407.1 / 78.3       290.0 / 79.8         430 / 0
+``dispatch_valid``                        128 to 190 um  448.9 / 52.7       347.0 / 68.3         520 / 0
+``dispatch_data``                         2 to 6 um      177.8 / 21.6       183.1 / 22.9         260 / 0
+``dispatch_header``                       2 to 6 um      179.0 / 32.0       156.8 / 24.7         260 / 0
+``dispatch_credit``, ``dispatch_idle``    2 to 6 um      65.2 / -30.1       63.2 / -9.1          110 / -70
+``result_credit``                         2 to 6 um      181.9 / 29.9       156.9 / 20.2         250 / 0
+Other ``result_*`` outputs                2 to 6 um      30.1 / -50.3       49.1 / -35.5         80 / -80
+``rst_n``                                 held           188.1 / 28.9       164.7 / 22.8         270 / 0
+``scan_in``                               first flop     173.9 / 12.1       178.3 / 11.0         230 / 0
+``scan_out``                              end flop       477.5 / 19.1       246.9 / 20.6         530 / 0
+========================================= ============== ================== ==================== ============
+
+Each tile's reset register is held beside its ``rst_n`` pin, each tile
+chain is entered from the top flop nearest its first scan input, and each
+ends on a top flop beside its last scan output, so these ports do not see
+the distance to the top's reset register or to the spine's chains. Every
+figure at the four placements lies within its budget at both the nearest
+and the farthest placement. The least margin on the max side is that of
+the result outputs, 30.9 ps at ``u_tile_se``, against 49.9 ps in 2.0, and
+on the min side that of ``scan_in``, 11.0 ps at ``u_tile_se``, against
+12.1 ps in 2.0. Both are held by the tile's own port registers and the
+top's registers beside them, not by the spine's wires. The project's check of the port budgets judges every bit of every port at
+the four placements, at SS and FF, from flat timing with extracted
+parasitics.
 
 13.8 Checks
 -----------
 
-``make signoff-3.0`` builds the top on a built 2.0 tile, runs its whole
+``make signoff-3.0`` builds the top on a built 2.0 tile and runs its whole
 sign-off (``signoff/segment_engine_1200_rect.toml``, with the tile's
-sign-off run as its ``levels`` input), every project check of section 8 on
-the new top and the floorplan check of the outline, which holds the
-outline, the tile and SRAM orientations, the pin sides, the channels, the
-macro keep-outs, the SRAM pin-edge keep-out and the layers, with a case for
-each that must fail.
+sign-off run as its ``levels`` input and the die area as its goal). It then
+runs the project's checks on the new top with the tile: flat timing at SS
+and FF in ``func`` and ``shift``, clock insertion and skew, the SLVT
+share, utilization, the four-state run, the scan shift, which traces every
+chain of both levels, the port budgets at the four placements, the summed
+drop per rail, and the spare check with its failing case. Last comes the
+floorplan check of the outline, which holds the outline, the tile and SRAM
+orientations, the pin sides, the channels, the macro keep-outs and plain
+channels, the SRAM pin-edge keep-out and the layers, with a case for each
+that must fail.
