@@ -65,6 +65,13 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 018    both, flat      13e7048   own checks         +34.5     0         +10.1      --        --     --
 019    segment_engine  4df3b85   release ECO        +24.8     0         +10.9      --        0      164,344 die
 019    both, flat      4df3b85   own checks         +34.5     0         +10.1      --        --     --
+020    top, rect       febcbf6   final (flow)       +65.5     0         +10.7      2 edges   0      109,988 die
+020    top, rect       febcbf6   sign-off (fails)   +75.4     0         +10.1      --        0      109,988 die
+020    both, flat      febcbf6   own checks         +37.8     0         +5.7       --        --     --
+021    top, rect       e3f5d8a   final (flow)       +31.1     0         +11.4      2 edges   0      109,988 die
+021    top, rect       e3f5d8a   sign-off (whole)   +39.8     0         +11.0      --        0      109,988 die
+021    multiply_tile   05ac62e   sign-off (whole)   +35.7     0         +8.8       --        0      19,531 die
+021    both, flat      e3f5d8a   own checks         +37.8     0         +10.1      --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -111,6 +118,10 @@ The records below stand beside this table, one for each run.
   nets, signed off with ``--record`` and the project's checks of 2.1.
 - Run 019: release 2.1, 1.0, 1.1, 2.0 and 2.1 from a fresh clone of commit
   4df3b85 with the release bars, and the hand-off of 2.1.
+- Run 020: release 3.0, the first layout of the rectangular outline, whose
+  sign-off fails on ``levels`` and whose channels hold spine logic.
+- Run 021: release 3.0 with plain channels, the top signed off with
+  ``--record`` and the project's checks of the outline.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.

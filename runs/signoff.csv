@@ -101,3 +101,18 @@ segment_engine_1200-eco,setup_slack_ns,0.024809
 segment_engine_1200-eco,synth_cells,17995
 segment_engine_1200-eco,timed_endpoints,33250
 segment_engine_1200-eco,wire_length_um,349758
+segment_engine_1200_rect,batch_row_cycles_ratio,1.01021
+segment_engine_1200_rect,bench_array_columns,8
+segment_engine_1200_rect,bench_cycles_per_batch_row,517.23
+segment_engine_1200_rect,cell_area_um2,4723.77
+segment_engine_1200_rect,core_area_um2,29000.3
+segment_engine_1200_rect,die_area_um2,109988
+segment_engine_1200_rect,excepted_endpoints,0
+segment_engine_1200_rect,exceptions,2
+segment_engine_1200_rect,hold_slack_ns,0.011035
+segment_engine_1200_rect,period_ns,0.833
+segment_engine_1200_rect,power_mw,308.91
+segment_engine_1200_rect,setup_slack_ns,0.039816
+segment_engine_1200_rect,synth_cells,17995
+segment_engine_1200_rect,timed_endpoints,33258
+segment_engine_1200_rect,wire_length_um,298619

@@ -55,10 +55,11 @@ clone with the release bars.
 | 1.0 | both levels at 1.067 GHz from the RTL | 703d1b5 | 008 | SIGNOFF PASS at both levels |
 
 The figures, hand-off and unchecked items of each release are given in the
-Presteigne-SBE Release Notes (`doc/releases.rst`).
+Presteigne-SBE Release Notes.
 
 ## Status
 
+- 3.0, the function of 2.1 in a rectangular outline around the tile of 2.0, signs off at its top with every project check (run 021); its release run follows.
 - 2.1 is signed off, with every project check passing on the edited top (run 019).
 - 2.0 is signed off at both levels, with every project check and the spare check passing (run 016).
 - 1.1 is signed off at both ECO configurations, with every project check passing (run 010).
@@ -73,7 +74,8 @@ Presteigne-SBE Release Notes (`doc/releases.rst`).
 - The SRAMs' views are typical only, so paths through them, power and drops are estimates.
 - Parasitics are extracted at one corner.
 - Five mutants survive the last mutant runs and a sixth the tile's release run, each for a reason that rests on reading the RTL.
-- The repair branch of the 1.1 top ECO stage is untried, and the spare checks of 2.1 ran on the 2.0 top.
+- The repair branch of the 1.1 top ECO stage is untried.
+- Layout repair may resize a spare flop: one of the 2.0 top's fourteen is an SDFHx2, which the ECO stage does not take for a flop.
 
 ## Building
 
@@ -81,12 +83,12 @@ The test command, which CI runs, is:
 
     make ci
 
-`make signoff` builds and signs off 1.0, 1.1, 2.0 and 2.1 in turn
-(`make signoff-1.0`, `signoff-eco`, `signoff-1200`, `signoff-2.1`) and
-runs outside CI. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`make signoff` builds and signs off 1.0, 1.1, 2.0, 2.1 and 3.0 in turn
+(`make signoff-1.0`, `signoff-eco`, `signoff-1200`, `signoff-2.1`,
+`signoff-3.0`) and runs outside CI. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars. `make handoff`,
-`handoff-1.0`, `handoff-1200` and `handoff-2.1` collect the hand-off views
-of 1.1, 1.0, 2.0 and 2.1.
+`handoff-1.0`, `handoff-1200`, `handoff-2.1` and `handoff-3.0` collect the
+hand-off views of 1.1, 1.0, 2.0, 2.1 and 3.0.
 
 The project needs the installed sign-off command `signoff`, which judges
 every level, the ASAP7 platform of the OpenROAD flow under `$FLOW_HOME`, and
