@@ -5,7 +5,8 @@
 #
 # usage: equivalence.sh TOP NETLIST STAGES WORK SOURCES...
 # Environment: EQ_LIBS (Liberty files, macros included), THREADS, EQ_BUDGET_S,
-# EQ_RESET_CYCLES (cycles for which rst_n is held low)
+# EQ_RESET_CYCLES (cycles for which rst_n is held low), EQ_BLACKBOXES (modules
+# kept as boxes in the reference), EQ_TRACE (1 writes the waves of a difference)
 #
 # eqcheck refuses paths through symbolic links and inputs in its working
 # folder, so every path is resolved and the inputs go one folder below it.
@@ -33,8 +34,13 @@ done
 rm -rf "$work"
 mkdir -p "$work/in"
 
+box_args=()
+for box in ${EQ_BLACKBOXES:-}; do
+  box_args+=(--blackbox "$box")
+done
+
 # ---------------------------------------------------------------- reference
-gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
+gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
         --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}"
 
 # ---------------------------------------------------------------- candidate
@@ -76,6 +82,9 @@ budget_wall_s: ${EQ_BUDGET_S:-1800}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
+if [ "${EQ_TRACE:-0}" = 1 ]; then
+  echo "trace_vcd: 'trace.vcd'" >> "$work/job.yaml"
+fi
 
 # ---------------------------------------------------------------- proof
 # Only exit 0 is a proof; 2 (no answer) fails like 1 (a difference)

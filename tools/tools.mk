@@ -62,3 +62,14 @@ define run_edit_mapping
 	  --sdc $(2) -o $(4) $(1) > $(4:.v=.log) 2>&1 || { tail -20 $(4:.v=.log); exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(4:.v=.log) || true
 endef
+
+# ---------------------------------------------------------------- mutant equivalence
+# $(call run_mutant_equivalence,NAME,WORK,MUTATION,SETTINGS): synthesis of a
+# mutated copy and its proof against the unmutated RTL. SETTINGS are
+# VAR=value words naming the level and its macro libraries. The outcome line
+# stands in WORK/outcome, and make goes on whatever it is.
+define run_mutant_equivalence
+	@$(4) SYNTH_LIBS="$(call corner_libs,SS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	THREADS=$(THREADS) EQ_BUDGET_S=$(MUTANT_BUDGET_S) tools/mutant_equivalence.sh $(1) $(2) $(3) || true
+
+endef
