@@ -73,7 +73,7 @@ Presteigne-SBE Release Notes.
 - The SRAMs are the kit's fake macros, so DRC and LVS stop at their pins.
 - The SRAMs' views are typical only, so paths through them, power and drops are estimates.
 - Parasitics are extracted at one corner.
-- Five mutants survive the last mutant runs and a sixth the tile's release run, each for a reason that rests on reading the RTL.
+- Five mutants survive the last mutant runs and a sixth the tile's release run. The equivalence checker proved none of the five equal (`make mutant-equivalence`): mutants 1 and 20 were shown different at an input pin inside the design during reset, and 90, 91 and 107 stayed undecided. A test that kills mutant 1 or 20, or a proof at the outputs, is open.
 - The repair branch of the 1.1 top ECO stage is untried.
 - Layout repair may resize a spare flop: one of the 2.0 top's fourteen is an SDFHx2, which the ECO stage does not take for a flop.
 
