@@ -436,3 +436,75 @@ NOR2x1      0          14         16
 BUFx2       2          12         16
 XOR2x1      0          14         16
 =========== ========== ========== ========
+
+15 Release 3.0
+==============
+
+Release 3.0 is the function of release 2.1 at 833 ps in a rectangular
+outline, for a floorplan of the accelerator in which the gather engine lies
+north of the engine, outside its outline (Presteigne-SBE Block
+Implementation Plan, section 13). The tile is the released tile of 2.0,
+unchanged, and its views under ``views/multiply_tile_1200`` serve all four
+placements with its one constraint set. The top's ports, reset, scan
+structure and constraints are those of section 13 and of release 2.1. Its
+outline, pin sides, feed points and tile placements are new.
+``make handoff-3.0`` collects the top, with the tile merged into its GDS,
+and the flat timing and drop of both levels into ``build/handoff-3.0``. The
+tables below are written by
+``make integration-tables GRADE=1200 OUTLINE=rect HANDOFF=build/handoff-3.0 INTEGRATION_TABLES=doc/tables/release_3.0 RUN=<run>``
+and the port table by
+``make rebudget-table GRADE=1200 OUTLINE=rect RUN=<run> REBUDGET_TABLE=doc/tables/release_3.0/port_figures.inc``
+from the hand-off of the release run of 3.0.
+
+15.1 Outline and placements
+---------------------------
+
+The die is a rectangle of two tile columns flush with its west and east
+edges and a 100 um spine between them. The channels between the tiles of a
+pair are plain, without rows, cells or taps, and carry only the top's
+wires and supply straps. The tiles' pins face the spine.
+
+.. include:: tables/release_3.0/outline.inc
+
+.. include:: tables/release_3.0/placements.inc
+
+15.2 Pins
+---------
+
+The segment stream, its ready and the clock enter on the north edge, and
+the results, their ready, reset and scan leave on the south edge, each row
+within the spine's span (plan, section 13.3).
+
+.. include:: tables/release_3.0/top_pins.inc
+
+15.3 Power and drop
+-------------------
+
+The supply enters at the feed points below, one bump a rail every 40 um on
+the M9 mesh over the whole rectangle. The L-shaped outline's feed points of
+section 5.1 do not apply to this outline.
+
+.. include:: tables/release_3.0/bumps.inc
+
+.. include:: tables/release_3.0/static_drop.inc
+
+15.4 Clock and flat timing
+--------------------------
+
+.. include:: tables/release_3.0/flat_timing.inc
+
+.. include:: tables/release_3.0/view_latency.inc
+
+15.5 Tile ports at the four placements
+--------------------------------------
+
+The one constraint set of the tile serves the four new placements. The
+figures are counted from the mean clock arrival at each placement's
+registers, as in the Presteigne-SBE Tile Port Rebudget.
+
+.. include:: tables/release_3.0/port_figures.inc
+
+15.6 Scan
+---------
+
+.. include:: tables/release_3.0/scan_chains.inc
