@@ -72,6 +72,9 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 021    top, rect       e3f5d8a   sign-off (whole)   +39.8     0         +11.0      --        0      109,988 die
 021    multiply_tile   05ac62e   sign-off (whole)   +35.7     0         +8.8       --        0      19,531 die
 021    both, flat      e3f5d8a   own checks         +37.8     0         +10.1      --        --     --
+022    multiply_tile   2ab52bd   release (whole)    +35.7     0         +8.8       --        0      19,531 die
+022    top, rect       2ab52bd   release (whole)    +39.8     0         +11.0      --        0      109,988 die
+022    both, flat      2ab52bd   own checks         +37.8     0         +10.1      --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -122,6 +125,8 @@ The records below stand beside this table, one for each run.
   sign-off fails on ``levels`` and whose channels hold spine logic.
 - Run 021: release 3.0 with plain channels, the top signed off with
   ``--record`` and the project's checks of the outline.
+- Run 022: release 3.0, 1.0 to 2.1 and 3.0 from a fresh clone of commit
+  2ab52bd beside the locked limits, and the hand-off of 3.0.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.
