@@ -9,12 +9,13 @@ unit, the 2 x 2 bin store, dispatch and the result collector, and places the
 hardened partition ``multiply_tile`` four times around a central spine, with
 40 SRAMs in all.
 
-Four releases have been made. Release 1.0 is the base, built at 1.067 GHz
+Five releases have been made. Release 1.0 is the base, built at 1.067 GHz
 from the RTL under ``rtl/``. Release 1.1 is release 1.0 plus one functional
 ECO, made on the routed layouts of 1.0. Release 2.0 is the function of 1.1
 at an 833 ps period (1.2 GHz), with both levels built again and spare cells
 added. Release 2.1 is release 2.0 plus one metal-only ECO of the top on
-those spare cells. A release is named by its commit, and each commit below
+those spare cells. Release 3.0 is the function of 2.1 in a rectangular
+outline around four placements of the tile of 2.0. A release is named by its commit, and each commit below
 is the one that its release run was made on.
 
 The releases are listed below with the make target that builds each one.
@@ -29,11 +30,13 @@ Release  Commit   Built from                                       Target
 2.0      68ec320  the sources of 1.1 at 833 ps, both levels built  ``make signoff-1200`` (the third part of
                   again with spare cells                           ``make signoff``)
 2.1      4df3b85  2.0 plus the error cause, as a metal-only ECO    ``make signoff-2.1`` on a built 2.0 (the
-                  of the top on spare cells                        last part of ``make signoff``)
+                  of the top on spare cells                        fourth part of ``make signoff``)
+3.0      2ab52bd  the top of 2.1 in a rectangular outline around   ``make signoff-3.0`` on a built 2.0 tile
+                  the unchanged tile of 2.0                        (the last part of ``make signoff``)
 =======  =======  ===============================================  ========================================
 
-``make signoff SIGNOFF_FLAGS=--release`` builds all four in that order and
-applies the release bars to all seven whole sign-off runs, and
+``make signoff SIGNOFF_FLAGS=--release`` builds all five in that order and
+applies the release bars to all eight whole sign-off runs, and
 ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``. Figures that rest
 on the SRAMs' typical-only timing and power views are estimates.
 
@@ -57,7 +60,7 @@ Both levels gave SIGNOFF PASS earlier on commit c2a7c5e (run 007): the tile
 run found by its ``levels`` check, each meeting its locked die-area goal.
 Every project check passed on the final layouts of that commit. These are
 flat timing at SS and FF in ``func`` and ``shift`` with the parasitics of
-each placement, clock insertion and skew, the SLVT share, the utilization,
+each placement, clock insertion and skew, the 8.5% share, the utilization,
 the four-state reset run, the scan shift, the port budgets, the summed
 static drop and the floorplan checks of both levels. ``signoff/pending``
 listed nothing.
@@ -88,7 +91,7 @@ Setup and hold, top on the tile's views                      >= 0               
 Clock insertion flat through the hierarchy                   < 595 ps              430.9 ps (SS), 230.3 ps (FF)                      ``clock_tree``
 Clock skew flat through the hierarchy                        < 100 ps              44.0 ps (SS), 22.5 ps (FF)                        ``clock_tree``
 Arrival at the four tile clock pins                          recorded              194.3 to 198.7 ps (SS), 106.2 to 114.0 ps (FF)    ``clock_tree``
-SLVT share of cells                                          <= 28%                tile 6.2%, top 5.9%, assembled 6.1%               ``vt_mix``
+8.5% share of cells                                          <= 28%                tile 6.2%, top 5.9%, assembled 6.1%               ``vt_mix``
 Static IR drop, tile (its share)                             <= 1%                 VDD 0.52%, VSS 0.55%                              tile sign-off
 Static IR drop, top (its share)                              <= 2%                 VDD 1.23%, VSS 1.23%                              top sign-off
 Static IR drop, tile and top summed at each placement        <= 3% per rail        VDD 1.94% (``u_tile_nw``), VSS 1.98%              ``ir_levels``
@@ -284,7 +287,7 @@ Setup and hold, tile alone, every mode and corner      >= 0                  +35
 Setup and hold, top on the tile's views                >= 0                  +55.2 ps, +10.9 ps                                  top sign-off
 Clock insertion flat through the hierarchy             < 595 ps              443.2 ps (SS), 239.2 ps (FF)                        ``clock_tree``
 Clock skew flat through the hierarchy                  < 100 ps              49.8 ps (SS), 30.6 ps (FF)                          ``clock_tree``
-SLVT share of cells                                    <= 28%                tile 9.1%, top 11.2%, assembled 9.6%                ``vt_mix``
+8.5% share of cells                                    <= 28%                tile 9.1%, top 11.2%, assembled 9.6%                ``vt_mix``
 Static IR drop, tile (its share)                       <= 1%                 VDD 0.60%, VSS 0.65%                                tile sign-off
 Static IR drop, top (its share)                        <= 2%                 VDD 1.38%, VSS 1.36%                                top sign-off
 Static IR drop, tile and top summed at each placement  <= 3% per rail        VDD 2.20% (``u_tile_nw``), VSS 2.23%                ``ir_levels``
@@ -407,10 +410,92 @@ Notes, section 14.
 ---------------
 
 The spare checks of 2.1 ran on the routed top of 2.0, not on the edited
-top.
+top, in run 019. From run 022 on, ``make signoff-2.1`` also maps spares on
+the edited top, holds the spares left of each master to the table of the
+Presteigne-SBE Block Implementation Plan, section 12.3, and must be refused
+a sixth OR2x2. One of the fourteen spare flops of the 2.0 top was resized
+to SDFHx2 by layout repair, so 9 SDFHx1 spare flops are left, not 10.
 
 
-5 Open items
+5 Release 3.0
+=============
+
+5.1 Change
+----------
+
+Release 3.0 is a derivative for a floorplan of the accelerator that puts
+the gather engine north of this engine, outside its outline, so the top
+needs no notch and becomes a rectangle. The function is that of 2.1, built
+from the patch series of 1.1 and 2.1 on the frozen sources. The tile is the
+released tile of 2.0, unchanged, with its build, abstract, views of three
+corners, spare cells and one constraint set, at four new placements. The
+clock, modes, corners and budgets are those of the grade. The outline is
+derived in the Presteigne-SBE Block Implementation Plan, section 13, and
+reviewed in the Presteigne-SBE Plan Review, section 5.
+
+5.2 How it is made
+------------------
+
+The top is synthesized from the sources of 2.1 and laid out by the grade's
+scripts, with ``floorplan_rect.tcl`` and the settings of
+``grade_1200_rect.tcl``, into a build folder of its own
+(``make GRADE=1200 OUTLINE=rect``). Its sign-off configuration,
+``signoff/segment_engine_1200_rect.toml``, takes the locked limits of the
+outline (a die area of at most 120,000 um2), names the rectangle's own
+feed points and reads the tile's sign-off run as its ``levels`` input.
+``make signoff-3.0`` runs it on a built 2.0 tile, with every project check
+and the floorplan check of the outline.
+
+5.3 Verdict and figures
+-----------------------
+
+Run 020, the first layout, failed on ``levels``, whose tile GDS had been
+streamed again after the tile's sign-off, and put 379 cells of the spine
+into the west channel. Run 021 cut the channels' rows and gave SIGNOFF PASS
+with every project check passing.
+
+Release 3.0 gives SIGNOFF PASS with the release bars, and every project
+check and the floorplan check of the outline pass. One ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of commit 2ab52bd, placed
+beside the locked limits, gave SIGNOFF PASS for all eight configurations of
+1.0 to 3.0 with ``lock`` passing in each, in 212 minutes (run 022). Every
+figure of the top of 3.0 in that run equals run 021. ``signoff/pending``
+lists nothing.
+
+The table compares the figures of 3.0 with those of 2.1.
+
+====================================  ==================  ==================
+Figure                                2.1 (run 019)       3.0 (run 022)
+====================================  ==================  ==================
+Die                                   359.3 x 457.4 um    379.3 x 290.0 um
+Area (bounding box)                   164,344 um2         109,988 um2
+Spine width                           80.0 um             100.0 um
+Channels between the tiles of a pair  9.960, 10.008 um    10.200, 10.200 um
+Flat setup SS / hold FF               +34.5 / +10.1 ps    +37.8 / +10.1 ps
+Top setup / hold on the tile's views  +24.8 / +10.9 ps    +39.8 / +11.0 ps
+Flat insertion / skew, SS             443.2 / 49.8 ps     432.0 / 61.0 ps
+Summed drop VDD / VSS, of 0.63 V      2.20 / 2.23%        2.18 / 2.27%
+SLVT, assembled                       9.6%                8.5%
+Power, block                          308.8 mW            308.9 mW
+====================================  ==================  ==================
+
+The tile ports meet their one set of budgets at all four placements. The
+largest figure is that of ``dispatch_valid``, 347.0 ps against 520 ps, where
+2.0 had 448.9 ps, and the least margin is that of the result outputs,
+49.1 ps against 80 ps, where 2.0 had 30.1 ps. The figures of every port at
+every placement are listed in the Presteigne-SBE Integration Notes,
+section 15.5.
+
+5.4 Hand-off
+------------
+
+``make handoff-3.0`` collects the top of 3.0 with the unchanged tile of
+2.0 merged into its GDS, the netlists, parasitics, constraints, flat timing
+and drops of both levels. In run 022 it found the committed tile views equal to those handed off. The integration of 3.0 is
+described in the Presteigne-SBE Integration Notes, section 15.
+
+
+6 Open items
 ============
 
 The items below are open for every release.
@@ -428,11 +513,13 @@ The items below are open for every release.
   the tile, and a sixth survives the tile's release run, which counts only
   the top's bench (the tile bench catches it). Each is named in the
   Presteigne-SBE Top-Level Testbench, section 8, with the reason it cannot
-  change an output of the top. The reasons rest on reading the RTL, not on
-  a proof.
+  change an output of the top. The equivalence checker proved none of the
+  five equal: mutants 1 and 20 were shown different at an input pin inside
+  the design during reset, and 90, 91 and 107 stayed undecided
+  (``make mutant-equivalence``). A test that kills mutant 1 or 20 is open.
 
 
-6 Continuous integration and sign-off
+7 Continuous integration and sign-off
 =====================================
 
 ``make ci`` is the test command that CI runs. It checks the locked limits,
@@ -447,6 +534,8 @@ check of both levels. It covers the later releases as follows:
   saturation cases fail on the 1.0 RTL.
 - For 2.0 it takes the grade's tile through placement with the same checks
   and proof, and runs the early constraint check of both grade levels.
+- For 3.0 it runs the early constraint check of the rectangular top on its
+  synthesized netlist.
 - For 2.1 it applies the patches of ``eco/2.1``, checks the 2.1 design
   description, sees the error-cause cases fail on the 2.0 RTL and runs the
   design and bench checks of the 2.1 configuration. It then builds 2.0 to
@@ -468,4 +557,9 @@ check of both levels. It covers the later releases as follows:
   floorplan checks on their layouts.
 - Release 2.1 (``make signoff-2.1``): the edit on the spare cells of the
   routed top of 2.0, the whole sign-off of its top, the project's checks on
-  its layout (``make checks-eco21``) and its floorplan check.
+  its layout (``make checks-eco21``), with the spare check on the edited
+  top, and its floorplan check.
+- Release 3.0 (``make signoff-3.0``): the top of 2.1 in the rectangular
+  outline around the built 2.0 tile, its whole sign-off, the project's
+  checks on its layout and the floorplan check of the outline with its
+  cases.

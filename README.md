@@ -10,37 +10,34 @@ scaled, rectified and sum-pooled BF16 vector of 64 channels for each
 segment. The top `segment_engine` holds four placements of the hardened
 partition `multiply_tile` around a central spine, with 40 SRAMs in all.
 
-<img src="doc/images/segment_engine_1200.png" alt="Routed top of release 2.0: four tiles around the spine, the notch at the north-east" width="240">
+<img src="doc/images/segment_engine_1200_rect.png" alt="Routed top of release 3.0: four tiles in two columns around the spine" width="240">
 
-The picture is the routed top of release 2.0 as built in run 015
-(`make GRADE=1200 segment_engine-readme-picture`). Release 2.1 is a
-metal-only ECO of this top.
+The picture is the routed top of release 3.0 as built in run 021
+(`make GRADE=1200 OUTLINE=rect segment_engine-readme-picture`).
 
 ## Targets and results
 
 The table gives each target of the block implementation specification
-against the figure of release 2.1 at 833 ps, the latest release signed off.
-The run column names the run that made each figure. Release 2.1 keeps the
-tile, outline and placement of 2.0 and changes only the error results, so a
-figure that its runs did not give again is that of the release run of 2.0
-(run 016). Figures marked (est.) rest on the SRAMs' typical-only views.
+against the figure of release 3.0 at 833 ps, the latest release signed off,
+from its release run 022, which also signed off the unchanged tile of 2.0
+again. Figures marked (est.) rest on the SRAMs' typical-only views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold flat across both levels | >= 0 | setup +34.5 ps (SS), hold +10.1 ps (FF) | 019 |
-| Setup and hold, tile alone | >= 0 | +35.7 ps, +8.8 ps | 016 |
-| Setup and hold, top on the tile's views | >= 0 | +24.8 ps, +10.9 ps | 019 |
-| Clock insertion, flat | < 595 ps | 443.2 ps (SS), 239.2 ps (FF) | 019 |
-| Clock skew, flat | < 100 ps | 49.8 ps (SS), 30.6 ps (FF) | 019 |
-| SLVT share of cells | <= 28% | tile 9.1%, top 11.2%, assembled 9.6% | 019 |
-| Static IR drop, tile and top summed | <= 3% per rail | VDD 2.20%, VSS 2.23% of 0.63 V (est.) | 019 |
-| Partition utilization | 52% | 51.82% at the floorplan, 54.1% routed | 016 |
-| Channels between partitions | <= 12 um | 9.960 and 10.008 um | 016 |
-| Dispatch, bin-store read to row-buffer write | <= 5 cycles | held by RTL assertions, bench passes | 019 |
-| Class lookup and bin-count update | next cycle | held by RTL assertions, bench passes | 019 |
-| Rebudget of the tile's ports | one, recorded | one (run 012), 0 of 56 port figures beyond budget | 016 |
-| Sustained throughput | <= 1.05 | 1.010 | 016 |
-| Metal-only edit of 2.1 | no cell changed | 0 cells added, removed, moved or resized, 66 nets rerouted | 019 |
+| Setup and hold flat across both levels | >= 0 | setup +37.8 ps (SS), hold +10.1 ps (FF) | 022 |
+| Setup and hold, tile alone | >= 0 | +35.7 ps, +8.8 ps | 022 |
+| Setup and hold, top on the tile's views | >= 0 | +39.8 ps, +11.0 ps | 022 |
+| Clock insertion, flat | < 595 ps | 432.0 ps (SS), 234.1 ps (FF) | 022 |
+| Clock skew, flat | < 100 ps | 61.0 ps (SS), 34.8 ps (FF) | 022 |
+| SLVT share of cells | <= 28% | tile 9.1%, top 6.1%, assembled 8.5% | 022 |
+| Static IR drop, tile and top summed | <= 3% per rail | VDD 2.18%, VSS 2.27% of 0.63 V (est.) | 022 |
+| Partition utilization | 52% | 51.82% at the floorplan, 54.1% routed | 022 |
+| Channels between partitions | <= 12 um | 10.200 um in both pairs, plain | 022 |
+| Die area, rectangle (locked goal) | <= 120,000 um2 | 379.3 x 290.0 um, 109,988 um2 | 022 |
+| Dispatch, bin-store read to row-buffer write | <= 5 cycles | held by RTL assertions, bench passes | 022 |
+| Class lookup and bin-count update | next cycle | held by RTL assertions, bench passes | 022 |
+| Tile ports, one budget set at four placements | no override | 0 of 56 port figures beyond budget | 022 |
+| Sustained throughput | <= 1.05 | 1.010 | 022 |
 
 ## Releases
 
@@ -49,6 +46,7 @@ clone with the release bars.
 
 | Release | What it is | Commit | Run | Verdict |
 |---|---|---|---|---|
+| 3.0 | 2.1's function in a rectangular outline around the 2.0 tile | 2ab52bd | 022 | SIGNOFF PASS, 1.0 to 3.0 |
 | 2.1 | 2.0 plus the error cause, a metal-only ECO of the top | 4df3b85 | 019 | SIGNOFF PASS, 1.0 to 2.1 |
 | 2.0 | the function of 1.1 at 833 ps, rebuilt with spare cells | 68ec320 | 016 | SIGNOFF PASS, 1.0 to 2.0 |
 | 1.1 | 1.0 plus the saturating result, an ECO on the routed tile | 3e8ce87 | 010 | SIGNOFF PASS, 1.0 and 1.1 |
@@ -59,7 +57,7 @@ Presteigne-SBE Release Notes.
 
 ## Status
 
-- 3.0, the function of 2.1 in a rectangular outline around the tile of 2.0, signs off at its top with every project check (run 021); its release run follows.
+- 3.0 is signed off, with every project check and the floorplan check of the rectangular outline passing (run 022).
 - 2.1 is signed off, with every project check passing on the edited top (run 019).
 - 2.0 is signed off at both levels, with every project check and the spare check passing (run 016).
 - 1.1 is signed off at both ECO configurations, with every project check passing (run 010).
