@@ -71,10 +71,21 @@ GRADE         ?=
 GRADE_SUFFIX  := $(if $(GRADE),_$(GRADE))
 GRADE_SOURCES := $(if $(GRADE),$(BUILD)/eco/src/)
 
+# POWER=lp builds release 4.0: the grade's tile and the top in the
+# rectangular outline with their power recovered, each in a build folder of
+# its own, with settings files of their own read after the grade's
+POWER        ?=
+POWER_SUFFIX := $(if $(POWER),_$(POWER))
+
 # OUTLINE=rect builds the grade's top in the rectangular outline of release
-# 3.0 around the grade's tile, in a build folder of its own
-OUTLINE        ?=
+# 3.0 around the grade's tile, in a build folder of its own. Release 4.0
+# keeps that outline.
+OUTLINE        ?= $(if $(POWER),rect)
 OUTLINE_SUFFIX := $(if $(OUTLINE),_$(OUTLINE))
+
+# The names of the levels' build folders and sign-off configurations
+TILE_SUFFIX := $(GRADE_SUFFIX)$(POWER_SUFFIX)
+TOP_SUFFIX  := $(GRADE_SUFFIX)$(if $(POWER),$(POWER_SUFFIX),$(OUTLINE_SUFFIX))
 
 # ---------------------------------------------------------------- tools and levels
 include tools/tools.mk
@@ -112,12 +123,12 @@ ci-eco: eco-sources
 	signoff run signoff/multiply_tile_eco.toml --only design,bench --out $(SIGNOFF_OUT)/ci-multiply_tile-eco-function
 
 ci-early: $(TILE_BUILD)/2_place.def ci-early-top
-	signoff run signoff/$(TILE)$(GRADE_SUFFIX).toml --early $(TILE_BUILD)/2_place.def --out $(SIGNOFF_OUT)/ci-$(TILE)$(GRADE_SUFFIX)-early
+	signoff run signoff/$(TILE)$(TILE_SUFFIX).toml --early $(TILE_BUILD)/2_place.def --out $(SIGNOFF_OUT)/ci-$(TILE)$(TILE_SUFFIX)-early
 
 .PHONY: ci-early-top ci-3.0
 ci-early-top: $(TOP_BUILD)/synth/synth.v
-	signoff run signoff/$(TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).toml --early $(TOP_BUILD)/synth/synth.v \
-	  --out $(SIGNOFF_OUT)/ci-$(TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)-early
+	signoff run signoff/$(TOP)$(TOP_SUFFIX).toml --early $(TOP_BUILD)/synth/synth.v \
+	  --out $(SIGNOFF_OUT)/ci-$(TOP)$(TOP_SUFFIX)-early
 
 # Release 3.0: the early run of the rectangular top on its netlist
 ci-3.0: eco-sources eco21-sources
@@ -181,7 +192,7 @@ floorplan-checks: multiply_tile-check-floorplan multiply_tile-check-floorplan-ca
 
 signoff-tile: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/views/$(TILE)_SS.lib \
               $(TILE_BUILD)/views/$(TILE)_TT.lib $(TILE_BUILD)/views/$(TILE)_FF.lib
-	signoff run signoff/$(TILE)$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TILE)$(GRADE_SUFFIX)
+	signoff run signoff/$(TILE)$(TILE_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TILE)$(TILE_SUFFIX)
 
 signoff-top: $(TOP_BUILD)/6_final.gds
-	signoff run signoff/$(TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
+	signoff run signoff/$(TOP)$(TOP_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)$(TOP_SUFFIX)

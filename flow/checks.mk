@@ -6,7 +6,7 @@
 # a miss. A check that cannot run fails the same way. The flat sessions take
 # four threads each: run 'make -j3 checks' to keep three of them going.
 
-CHECKS_BUILD   := $(BUILD)/checks$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
+CHECKS_BUILD   := $(BUILD)/checks$(TOP_SUFFIX)
 CHECKS_THREADS ?= 4
 CHECKS_TIMEOUT ?= 1800
 STA            ?= sta
@@ -22,8 +22,8 @@ checks_comma := ,
 # ---------------------------------------------------------------- inputs
 # The final netlists once they exist, else the latest stage with a tree
 # A grade's levels, and an outline's top, stand in build folders of their own
-CHECKS_TILE_DIR     := $(BUILD)/$(CHECKS_TILE)$(GRADE_SUFFIX)
-CHECKS_TOP_DIR      := $(BUILD)/$(CHECKS_TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
+CHECKS_TILE_DIR     := $(BUILD)/$(CHECKS_TILE)$(TILE_SUFFIX)
+CHECKS_TOP_DIR      := $(BUILD)/$(CHECKS_TOP)$(TOP_SUFFIX)
 checks_stage = $(if $(wildcard $(1)/6_final.v),6_final,3_cts)
 CHECKS_TILE_STAGE ?= $(call checks_stage,$(CHECKS_TILE_DIR))
 CHECKS_TOP_STAGE  ?= $(call checks_stage,$(CHECKS_TOP_DIR))
@@ -261,8 +261,8 @@ check-port-budgets: $(foreach session,$(CHECKS_PORT_SESSIONS),$(CHECKS_PORTS)/$(
 # last sign-off run of each level. The analyses hold the rails at the
 # library's 0.7 V, and the drops are taken in percent of the slow corner's
 # 0.63 V, which is the stricter figure.
-CHECKS_TILE_SIGNOFF ?= $(BUILD)/signoff/$(CHECKS_TILE)$(GRADE_SUFFIX)
-CHECKS_TOP_SIGNOFF  ?= $(BUILD)/signoff/$(CHECKS_TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
+CHECKS_TILE_SIGNOFF ?= $(BUILD)/signoff/$(CHECKS_TILE)$(TILE_SUFFIX)
+CHECKS_TOP_SIGNOFF  ?= $(BUILD)/signoff/$(CHECKS_TOP)$(TOP_SUFFIX)
 CHECKS_TILE_IR      ?= $(CHECKS_TILE_SIGNOFF)/ir
 CHECKS_TOP_IR       ?= $(CHECKS_TOP_SIGNOFF)/ir
 CHECKS_IR_TABLE     ?= $(CHECKS_BUILD)/ir_levels.txt

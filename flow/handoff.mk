@@ -11,8 +11,8 @@ HANDOFF_REPORTS   = summary.txt setup_ends.rpt setup_path.rpt hold_ends.rpt hold
                     $(foreach tile,$(CHECKS_PLACEMENT),$(foreach check,setup hold,$(check)_$(tile)_ends.rpt $(check)_$(tile)_path.rpt))
 HANDOFF_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_RELEASE  ?= 1.1
-HANDOFF_TILE_SIGNOFF ?= $(SIGNOFF_OUT)/$(TILE)$(GRADE_SUFFIX)
-HANDOFF_TOP_SIGNOFF  ?= $(SIGNOFF_OUT)/$(TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
+HANDOFF_TILE_SIGNOFF ?= $(SIGNOFF_OUT)/$(TILE)$(TILE_SUFFIX)
+HANDOFF_TOP_SIGNOFF  ?= $(SIGNOFF_OUT)/$(TOP)$(TOP_SUFFIX)
 
 # ---------------------------------------------------------------- views
 # LEVEL:VIEW:SCOPE:SOURCE:NAME, copied to $(HANDOFF)/LEVEL/NAME. The kit's
@@ -167,7 +167,7 @@ handoff-views:
 INTEGRATION_TABLES ?= doc/tables
 # The feed points of the outline: the L-shaped outline's own file, or the
 # rectangular outline's sign-off configuration
-INTEGRATION_FEEDS  ?= $(if $(OUTLINE),signoff/$(TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).toml,signoff/$(TOP).feeds.toml)
+INTEGRATION_FEEDS  ?= signoff/$(TOP)$(OUTLINE_SUFFIX).feeds.toml
 
 .PHONY: integration-tables
 integration-tables:

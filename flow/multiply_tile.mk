@@ -3,7 +3,7 @@
 # ============================================================================
 
 TILE       := multiply_tile
-TILE_BUILD := $(BUILD)/$(TILE)$(GRADE_SUFFIX)
+TILE_BUILD := $(BUILD)/$(TILE)$(TILE_SUFFIX)
 TILE_STAMP := $(TILE_BUILD)/stamps
 
 TILE_SOURCES := $(addprefix $(GRADE_SOURCES),rtl/common/sbe_pkg.sv \
@@ -18,10 +18,11 @@ TILE_FLOW_SDC  := constraints/$(TILE)$(GRADE_SUFFIX).flow.sdc
 
 TILE_LAYOUT_LIB := flow/lib/common.tcl flow/lib/scan.tcl $(if $(GRADE),flow/lib/spare.tcl)
 TILE_SETUP      := flow/$(TILE)/setup.tcl $(if $(GRADE),flow/$(TILE)/grade_$(GRADE).tcl) \
+                   $(if $(POWER),flow/$(TILE)/power_$(POWER).tcl) \
                    $(TILE_LAYOUT_LIB) $(TILE_FUNC_SDC) $(TILE_FLOW_SDC)
 
 # Settings that every layout step of the tile reads
-TILE_LAYOUT_ENV := LEVEL=$(TILE) GRADE=$(GRADE) BUILD_DIR=$(TILE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+TILE_LAYOUT_ENV := LEVEL=$(TILE) GRADE=$(GRADE) POWER=$(POWER) BUILD_DIR=$(TILE_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
                    TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
                    SS_LIBS="$(call corner_libs,SS)" MACRO_LIBS="$(MACRO_LIBS)" FLOW_SDC=$(TILE_FLOW_SDC) \
                    LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)"
@@ -77,14 +78,14 @@ $(TILE_BUILD)/pictures/%.png: $(TILE_BUILD)/%.def flow/lib/picture.tcl
 $(TILE)-pictures: $(TILE_BUILD)/pictures/1_floorplan.png $(TILE_BUILD)/pictures/2_place.png
 
 # The small picture of the routed tile in the release notes, committed
-doc/images/$(TILE)$(GRADE_SUFFIX).png: $(TILE_BUILD)/6_final.def flow/lib/picture.tcl
+doc/images/$(TILE)$(TILE_SUFFIX).png: $(TILE_BUILD)/6_final.def flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	@$(TILE_PICTURE_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=300 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(TILE_BUILD)/logs/6_picture.log 2>&1 || { tail $(TILE_BUILD)/logs/6_picture.log; exit 1; }
 	@echo "picture: $@"
 
 .PHONY: $(TILE)-readme-picture
-$(TILE)-readme-picture: doc/images/$(TILE)$(GRADE_SUFFIX).png
+$(TILE)-readme-picture: doc/images/$(TILE)$(TILE_SUFFIX).png
 
 # ---------------------------------------------------------------- floorplan and scan check
 TILE_CHECK := $(PYTHON) flow/check_floorplan.py --level tile --setup flow/$(TILE)/setup.tcl \
@@ -154,7 +155,7 @@ TILE_VIEW_ENV   := VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_TREE=$(if $(filter 2_place
 # The router writes its own name on the first line of each view. That line
 # is replaced by the project's header, which names the make target and the
 # script, so that the views can be committed and compared with a rebuild.
-TILE_VIEW_HEADER = $(TILE) $(1), written by make $(TILE)-views$(if $(GRADE), GRADE=$(GRADE)) with flow/lib/views.tcl from the $(TILE_VIEW_STAGE) layout of the tile$(if $(GRADE), of the $(GRADE) MHz grade)
+TILE_VIEW_HEADER = $(TILE) $(1), written by make $(TILE)-views$(if $(GRADE), GRADE=$(GRADE))$(if $(POWER), POWER=$(POWER)) with flow/lib/views.tcl from the $(TILE_VIEW_STAGE) layout of the tile$(if $(GRADE), of the $(GRADE) MHz grade)
 
 # $(call tile_view_header,LEF|LIB,FILE,WHAT)
 define tile_view_header
@@ -179,7 +180,7 @@ $(TILE)-views: $(TILE_BUILD)/views/$(TILE).lef $(TILE_BUILD)/views/$(TILE)_SS.li
 # Copies of the built views in views/, which the sign-off compares with each
 # rebuild. The rule starts no build: it stops on a view that is missing, older
 # than the layout it came from, without the project's header, or naming the router.
-TILE_COMMITTED_VIEWS := views/$(TILE)$(GRADE_SUFFIX)
+TILE_COMMITTED_VIEWS := views/$(TILE)$(TILE_SUFFIX)
 TILE_VIEW_FILES      := $(TILE).lef $(TILE)_SS.lib $(TILE)_TT.lib $(TILE)_FF.lib
 
 .PHONY: $(TILE)-views-commit

@@ -3,7 +3,7 @@
 # ============================================================================
 
 TOP       := segment_engine
-TOP_BUILD := $(BUILD)/$(TOP)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
+TOP_BUILD := $(BUILD)/$(TOP)$(TOP_SUFFIX)
 TOP_STAMP := $(TOP_BUILD)/stamps
 
 # The tiles are hardened apart: the top reads only their port list. The
@@ -23,7 +23,7 @@ TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
 TOP_FLOW_SDC  := constraints/$(TOP)$(GRADE_SUFFIX).flow.sdc
 
 # The tile's abstract and slow-corner view, written by the tile's own flow
-TOP_TILE_VIEWS ?= $(BUILD)/multiply_tile$(GRADE_SUFFIX)/views
+TOP_TILE_VIEWS ?= $(BUILD)/multiply_tile$(TILE_SUFFIX)/views
 TOP_TILE_LEF   := $(TOP_TILE_VIEWS)/multiply_tile.lef
 TOP_TILE_LIB   := $(TOP_TILE_VIEWS)/multiply_tile_SS.lib
 
@@ -33,12 +33,13 @@ TOP_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(TOP_TILE_LIB)
 # Spare cells come with the speed grade, so release 1.0 does not read their script
 TOP_LAYOUT_LIB := $(filter-out $(if $(GRADE),,flow/lib/spare.tcl),$(sort $(wildcard flow/lib/*.tcl)))
 TOP_SETUP      := flow/$(TOP)/setup.tcl $(if $(GRADE),flow/$(TOP)/grade_$(GRADE).tcl) \
-                  $(if $(OUTLINE),flow/$(TOP)/grade_$(GRADE)$(OUTLINE_SUFFIX).tcl) flow/$(TOP)/scan.tcl \
+                  $(if $(OUTLINE),flow/$(TOP)/grade_$(GRADE)$(OUTLINE_SUFFIX).tcl) $(if $(POWER),flow/$(TOP)/power_$(POWER).tcl) \
+                  flow/$(TOP)/scan.tcl \
                   $(TOP_LAYOUT_LIB) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC)
 
 # Settings that every layout step of the top reads. An outline's settings
 # come with the grade's, in a file of their own.
-TOP_LAYOUT_ENV := LEVEL=$(TOP) GRADE=$(GRADE)$(OUTLINE_SUFFIX) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+TOP_LAYOUT_ENV := LEVEL=$(TOP) GRADE=$(GRADE)$(OUTLINE_SUFFIX) POWER=$(POWER) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
                   TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
                   SS_LIBS="$(call corner_libs,SS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" FLOW_SDC=$(TOP_FLOW_SDC) \
                   LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)"
@@ -96,13 +97,13 @@ $(TOP_BUILD)/2_place.png: $(TOP_BUILD)/2_place.def flow/$(TOP)/picture.tcl
 $(TOP)-picture: $(TOP_BUILD)/2_place.png
 
 # The small picture of the routed top in the README and the release notes, committed
-doc/images/segment_engine$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).png: $(TOP_BUILD)/6_final.def flow/$(TOP)/picture.tcl
+doc/images/segment_engine$(TOP_SUFFIX).png: $(TOP_BUILD)/6_final.def flow/$(TOP)/picture.tcl
 	@mkdir -p $(@D) $(TOP_BUILD)/logs
 	$(TOP_LAYOUT_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/logs/6_picture.log 2>&1
 
 .PHONY: $(TOP)-readme-picture
-$(TOP)-readme-picture: doc/images/segment_engine$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).png
+$(TOP)-readme-picture: doc/images/segment_engine$(TOP_SUFFIX).png
 
 # ---------------------------------------------------------------- corners
 # Hold is repaired at the fast corner with the tiles' fast view; the SRAM's
@@ -152,7 +153,7 @@ $(TOP)-final: $(TOP_BUILD)/6_final.odb
 # The kit's cells of every threshold flavour and the tile's own GDS. The
 # SRAMs have no layout in the kit and stay empty cells.
 PYTHON_EXE    ?= python3
-TOP_TILE_GDS  ?= $(BUILD)/multiply_tile$(GRADE_SUFFIX)/6_final.gds
+TOP_TILE_GDS  ?= $(BUILD)/multiply_tile$(TILE_SUFFIX)/6_final.gds
 TOP_KIT_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/$(TOP)/gds.py $(TOP_TILE_GDS)

@@ -113,3 +113,20 @@ proc require_supplies {} {
     check_power_grid -net $net
   }
 }
+
+# Options of the clock tree that only some settings give: the size of the
+# sink clusters at the leaves and the tree's non-default rules. Without
+# them the tree is built as before.
+proc clock_tree_options {} {
+  set options {}
+  if {[info exists ::clock_sink_cluster_size]} {
+    lappend options -sink_clustering_size $::clock_sink_cluster_size
+  }
+  if {[info exists ::clock_sink_cluster_diameter]} {
+    lappend options -sink_clustering_max_diameter $::clock_sink_cluster_diameter
+  }
+  if {[info exists ::clock_ndr]} {
+    lappend options -apply_ndr $::clock_ndr
+  }
+  return $options
+}

@@ -20,8 +20,9 @@ if {[info exists spare_grid]} {
 # own clock estimate has more than twice M5's resistance
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+# A power revision may set the leaves' cluster size and the tree's rules
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-                     -max_skew $clock_max_skew
+                     -max_skew $clock_max_skew {*}[clock_tree_options]
 set_propagated_clock [all_clocks]
 
 if {[info exists spare_flops]} {

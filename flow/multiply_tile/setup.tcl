@@ -73,3 +73,9 @@ foreach flavour {R L SL} {
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
   source flow/multiply_tile/grade_$::env(GRADE).tcl
 }
+
+# ---------------------------------------------------------------- power revision
+# Release 4.0's settings, in a file of their own, come after the grade's
+if {[info exists ::env(POWER)] && $::env(POWER) ne ""} {
+  source flow/multiply_tile/power_$::env(POWER).tcl
+}

@@ -37,7 +37,8 @@ if {[info exists spare_grid]} {
 # their pins are reached that much earlier than the top's registers.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+# A power revision may set the leaves' cluster size and the tree's rules
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[clock_tree_options]
 
 # ---------------------------------------------------------------- bin store on the register tree
 # Leaves of the ungated tree first: a leaf counts as ungated when buffers

@@ -56,3 +56,9 @@ set filler_cells      {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
   source flow/segment_engine/grade_$::env(GRADE).tcl
 }
+
+# ---------------------------------------------------------------- power revision
+# Release 4.0's settings, in a file of their own, come after the grade's
+if {[info exists ::env(POWER)] && $::env(POWER) ne ""} {
+  source flow/segment_engine/power_$::env(POWER).tcl
+}

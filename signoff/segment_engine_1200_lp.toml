@@ -1,0 +1,27 @@
+# ============================================================================
+# segment_engine_1200_lp.toml : sign-off of the release 4.0 top
+# ============================================================================
+# The function of release 2.1 at 833 ps in the rectangular outline of 3.0,
+# with its power recovered, around four placements of the tile of 4.0. The
+# workload of the power check is the locked limits' own; each tile counts
+# at its own run's power.
+
+include  = ["signoff/segment_engine_1200_lp.limits.toml", "signoff/segment_engine.common.toml",
+            "signoff/segment_engine_rect.feeds.toml"]
+name     = "segment_engine_1200_lp"
+design   = "eco/2.1/segment_engine.json"
+patience = 3
+
+# The top's build folder, and the tile of 4.0
+[vars]
+grade       = "_1200"
+src         = "build/eco-2.1/src"
+build       = "build/segment_engine_1200_lp"
+tile_build  = "build/multiply_tile_1200_lp"
+tile_views  = "build/multiply_tile_1200_lp/views"
+tile_report = "build/signoff/multiply_tile_1200_lp/report.json"
+
+[files]
+synth = "$build/synth/synth.v"
+def   = "$build/6_final.def"
+gds   = "$build/6_final.gds"
