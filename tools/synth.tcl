@@ -24,6 +24,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# A power revision names its clock gate cell: enables of registers that
+# share it become clock gates of that cell (SYNTH_CLOCK_GATE, with the
+# fewest bits behind one gate in SYNTH_CLOCK_GATE_BITS). Without it the
+# build is as before.
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+  unset_dont_use $::env(SYNTH_CLOCK_GATE)
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_BITS)
+}
+
 read_rtl -top $top {*}$::env(SYNTH_SOURCES)
 link_design $top
 
