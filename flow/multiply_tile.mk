@@ -32,9 +32,15 @@ ALL_TARGETS += $(TILE)-place
 .PHONY: $(TILE)-synth $(TILE)-floorplan $(TILE)-place
 
 # ---------------------------------------------------------------- synthesis
-$(TILE_STAMP)/synth: FORCE
-	$(call content_stamp,$@,$(TILE_SOURCES) $(TILE_FUNC_SDC) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(DONT_USE) $(call corner_libs,SS) $(MACRO_LIBS))
+# A power revision's synthesis settings (TILE_SYNTH_CLOCK_GATE and the
+# fewest bits behind one gate) come from its own make file
+TILE_SYNTH_SETTINGS = $(if $(TILE_SYNTH_CLOCK_GATE), clock gate $(TILE_SYNTH_CLOCK_GATE) $(TILE_SYNTH_CLOCK_GATE_BITS))
 
+$(TILE_STAMP)/synth: FORCE
+	$(call content_stamp,$@,$(TILE_SOURCES) $(TILE_FUNC_SDC) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(DONT_USE) $(call corner_libs,SS) $(MACRO_LIBS)$(TILE_SYNTH_SETTINGS))
+
+$(TILE_BUILD)/synth/synth.v: export SYNTH_CLOCK_GATE = $(TILE_SYNTH_CLOCK_GATE)
+$(TILE_BUILD)/synth/synth.v: export SYNTH_CLOCK_GATE_BITS = $(TILE_SYNTH_CLOCK_GATE_BITS)
 $(TILE_BUILD)/synth/synth.v: $(TILE_STAMP)/synth
 	@mkdir -p $(@D)
 	$(call run_synthesis,$(TILE),$(TILE_SOURCES),$(TILE_FUNC_SDC),$(@D))

@@ -14,27 +14,28 @@ design  = "eco/multiply_tile.json"
 [vars]
 grade = "_1200"
 src   = "build/eco/src"
+build = "build/multiply_tile_1200_lp"
 
 [files]
-synth = "build/multiply_tile_1200_lp/synth/synth.v"
-def   = "build/multiply_tile_1200_lp/6_final.def"
-gds   = "build/multiply_tile_1200_lp/6_final.gds"
+synth = "$build/synth/synth.v"
+def   = "$build/6_final.def"
+gds   = "$build/6_final.gds"
 
 # ---------------------------------------------------------------- committed views
 # The abstract and timing views of release 4.0's tile, as committed by
 # make multiply_tile-views-commit GRADE=1200 POWER=lp, against those just built
 [[rebuilt]]
 committed = "views/multiply_tile_1200_lp/multiply_tile.lef"
-built     = "build/multiply_tile_1200_lp/views/multiply_tile.lef"
+built     = "$build/views/multiply_tile.lef"
 
 [[rebuilt]]
 committed = "views/multiply_tile_1200_lp/multiply_tile_SS.lib"
-built     = "build/multiply_tile_1200_lp/views/multiply_tile_SS.lib"
+built     = "$build/views/multiply_tile_SS.lib"
 
 [[rebuilt]]
 committed = "views/multiply_tile_1200_lp/multiply_tile_TT.lib"
-built     = "build/multiply_tile_1200_lp/views/multiply_tile_TT.lib"
+built     = "$build/views/multiply_tile_TT.lib"
 
 [[rebuilt]]
 committed = "views/multiply_tile_1200_lp/multiply_tile_FF.lib"
-built     = "build/multiply_tile_1200_lp/views/multiply_tile_FF.lib"
+built     = "$build/views/multiply_tile_FF.lib"

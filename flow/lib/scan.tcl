@@ -47,6 +47,30 @@ proc scan_swap_flops {flop_pattern scan_master_of enable_port} {
   return $count
 }
 
+# ---------------------------------------------------------------- clock gates
+# Every clock gate takes the scan enable on its test pin, so that the
+# registers behind it shift whatever their enable. Synthesis ties the test
+# pins of the gates that it infers low; those of the RTL's gate wrappers
+# already have the enable, and stay as they are.
+proc scan_enable_clock_gates {gate_pattern enable_port} {
+  set block  [ord::get_db_block]
+  set enable [[$block findBTerm $enable_port] getNet]
+  set count  0
+  foreach inst [$block getInsts] {
+    if {![regexp $gate_pattern [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    if {$pin eq "NULL"} {
+      error "scan gates: [$inst getName] has no test pin SE"
+    }
+    if {[$pin getNet] eq $enable} continue
+    $pin disconnect
+    $pin connect $enable
+    incr count
+  }
+  puts "scan gates: $count clock gates given the scan enable"
+  return $count
+}
+
 # ---------------------------------------------------------------- stitch
 # Orders the scan flops by location into chains of equal length. The core is
 # cut into one horizontal band a chain; each band is walked in strips, east

@@ -70,6 +70,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# A tile that drops into the placements of an earlier one keeps its core
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+}
 set core_lx     $core_margin
 set core_ly     $core_margin
 set core_ux     [expr {$core_lx + $core_width}]
@@ -205,9 +210,12 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
 puts [format "floorplan: utilization %.2f%% after taps and scan flops" $utilization]
-if {abs($utilization - 100.0 * $core_utilization) > 0.5} {
-  error [format "floorplan: utilization %.2f%% misses the %.0f%% target by more than half a point" \
-           $utilization [expr {100.0 * $core_utilization}]]
+if {![info exists core_utilization_tolerance]} {
+  set core_utilization_tolerance 0.5
+}
+if {abs($utilization - 100.0 * $core_utilization) > $core_utilization_tolerance} {
+  error [format "floorplan: utilization %.2f%% misses the %.0f%% target by more than %.1f points" \
+           $utilization [expr {100.0 * $core_utilization}] $core_utilization_tolerance]
 }
 
 save_stage 1_floorplan

@@ -2,7 +2,15 @@
 # power_lp.tcl : tile settings of release 4.0, the power revision
 # ============================================================================
 # Read after the grade's settings (grade_1200.tcl), which hold but where
-# this file replaces them.
+# this file replaces them. Synthesis settings of 4.0 stand in flow/power_lp.mk.
+
+# ---------------------------------------------------------------- floorplan
+# The tile drops into the four placements of release 3.0, so it keeps the
+# core of the grade's tile (137.484 x 137.700 um, die 139.644 x 139.860 um)
+# whatever its cell area. Utilization stays within 51 to 53%.
+set core_size                  {137.484 137.700}
+set core_utilization_tolerance 1.0
 
 # ---------------------------------------------------------------- clock tree
-set clock_buffers     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set clock_buffers           {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set clock_sink_cluster_size 32

@@ -22,6 +22,7 @@ proc scan_twin {master} {
 
 proc swap_scan_flops {} {
   scan_swap_flops $::plain_flops scan_twin $::scan_enable
+  scan_enable_clock_gates {^ICGx} $::scan_enable
 }
 
 # ---------------------------------------------------------------- stitch
