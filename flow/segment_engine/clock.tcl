@@ -15,11 +15,28 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer \
 # The tree builder would put the SRAMs on the tiles' macro tree, far earlier
 # than the registers that drive them. Their clock pins are taken off the
 # clock while the tree is built and hung on the register tree after it.
+# Where a clock gate of the SRAM's wrapper drives its clock pin, the gate's
+# own clock pin is the sink that moves, and the gate stays beside the SRAM.
+proc sram_clock_sink {sram} {
+  set pin [$sram findITerm clk]
+  set net [$pin getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^ICGx} [[[$iterm getInst] getMaster] getName]]} {
+        return [[$iterm getInst] findITerm CLK]
+      }
+    }
+  }
+  return $pin
+}
+
 set srams {}
+set sram_sinks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set pin [$inst findITerm clk]
+    set pin [sram_clock_sink $inst]
     lappend srams $inst
+    lappend sram_sinks $pin
     $pin disconnect
   }
 }
@@ -80,7 +97,7 @@ if {![llength $leaves]} {
 # one level above the leaf nearest the pin. That keeps the SRAM's long pin
 # wire off the registers' leaf and gives the pin the leaf's arrival.
 set sram_buffer [[ord::get_db] findMaster $clock_root_buffer]
-foreach sram $srams {
+foreach sram $srams sink $sram_sinks {
   set pin [[$sram findITerm clk] getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -99,8 +116,8 @@ foreach sram $srams {
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  [$sram findITerm clk] connect $net
-  puts "clock: [$sram getName] beside leaf [$leaf getName], fed from [$parent getName]"
+  $sink connect $net
+  puts "clock: [$sram getName] ([[$sink getInst] getName]) beside leaf [$leaf getName], fed from [$parent getName]"
 }
 
 if {[info exists spare_flops]} {

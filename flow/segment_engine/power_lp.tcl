@@ -1,0 +1,11 @@
+# ============================================================================
+# power_lp.tcl : top settings of release 4.0, the power revision
+# ============================================================================
+# Read after the grade's and the rectangular outline's settings
+# (grade_1200_rect.tcl), which hold but where this file replaces them. The
+# outline, its floorplan, pins, channels, feed points and spare groups are
+# those of release 3.0.
+
+# ---------------------------------------------------------------- clock tree
+set clock_buffers           {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set clock_sink_cluster_size 32
