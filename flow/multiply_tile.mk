@@ -86,6 +86,28 @@ doc/images/$(TILE)$(GRADE_SUFFIX).png: $(TILE_BUILD)/6_final.def flow/lib/pictur
 .PHONY: $(TILE)-readme-picture
 $(TILE)-readme-picture: doc/images/$(TILE)$(GRADE_SUFFIX).png
 
+# The routed tile with its cells coloured by unit. PICTURE_BUILD may name
+# another build folder of the tile, and the picture takes that folder's name.
+TILE_PICTURE_BUILD := $(or $(PICTURE_BUILD),$(TILE_BUILD))
+TILE_PICTURE_UNITS := --unit "dispatch port (u_dispatch)=u_dispatch" \
+                      --unit "row buffer (u_rows)=u_rows" \
+                      --unit "weight store (u_weights)=u_weights" \
+                      --unit "scale store (u_scales)=u_scales" \
+                      --unit "array sequencer (u_sequencer)=u_sequencer" \
+                      --unit "MAC array (u_array)=u_array" \
+                      --unit "output scaler (u_scaler)=u_scaler" \
+                      --unit "pooling unit (u_pooling)=u_pooling" \
+                      --unit "result port (u_results)=u_results" \
+                      --group "clock tree=clkbuf_" --group "spare cells=spare_"
+
+.PHONY: $(TILE)-floorplan-picture
+$(TILE)-floorplan-picture:
+	@test -f $(TILE_PICTURE_BUILD)/6_final.def || { echo "no routed tile in $(TILE_PICTURE_BUILD)"; exit 1; }
+	$(PYTHON_EXE) flow/lib/floorplan_picture.py --def $(TILE_PICTURE_BUILD)/6_final.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) $(TILE_PICTURE_UNITS) \
+	  --title "$(notdir $(TILE_PICTURE_BUILD)), routed (6_final.def)" --width 1200 \
+	  --out doc/images/$(notdir $(TILE_PICTURE_BUILD))_units.png
+
 # ---------------------------------------------------------------- floorplan and scan check
 TILE_CHECK := $(PYTHON) flow/check_floorplan.py --level tile --setup flow/$(TILE)/setup.tcl \
               --floorplan-def $(TILE_BUILD)/1_floorplan.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)

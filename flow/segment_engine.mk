@@ -104,6 +104,27 @@ doc/images/segment_engine$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).png: $(TOP_BUILD)/6_fi
 .PHONY: $(TOP)-readme-picture
 $(TOP)-readme-picture: doc/images/segment_engine$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).png
 
+# The routed top with its cells coloured by unit, for the README. PICTURE_BUILD
+# may name another build folder of the top, with TOP_TILE_VIEWS naming the
+# views of its tile, and the picture takes that folder's name.
+TOP_PICTURE_BUILD := $(or $(PICTURE_BUILD),$(TOP_BUILD))
+TOP_PICTURE_UNITS := --unit "segment input port (u_input_port)=u_input_port" \
+                     --unit "bucketing unit (u_bucketing)=u_bucketing" \
+                     --unit "bin store (u_bin_store)=u_bin_store,clock_u_bin_store_" \
+                     --unit "dispatch unit (u_dispatch)=u_dispatch" \
+                     --unit "dispatch tile registers (u_dispatch.u_tile_register_*)=u_dispatch.u_tile_register_" \
+                     --unit "result collector (u_collector)=u_collector" \
+                     --unit "result tile registers (u_collector.u_tile_register_*)=u_collector.u_tile_register_" \
+                     --group "clock tree=clkbuf_" --group "spare cells=spare_"
+
+.PHONY: $(TOP)-floorplan-picture
+$(TOP)-floorplan-picture:
+	@test -f $(TOP_PICTURE_BUILD)/6_final.def || { echo "no routed top in $(TOP_PICTURE_BUILD)"; exit 1; }
+	$(PYTHON_EXE) flow/lib/floorplan_picture.py --def $(TOP_PICTURE_BUILD)/6_final.def \
+	  --lef $(CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_PICTURE_UNITS) \
+	  --title "$(notdir $(TOP_PICTURE_BUILD)), routed (6_final.def)" --width 1400 \
+	  --out doc/images/$(notdir $(TOP_PICTURE_BUILD))_units.png
+
 # ---------------------------------------------------------------- corners
 # Hold is repaired at the fast corner with the tiles' fast view; the SRAM's
 # single typical view serves both corners

@@ -10,10 +10,16 @@ scaled, rectified and sum-pooled BF16 vector of 64 channels for each
 segment. The top `segment_engine` holds four placements of the hardened
 partition `multiply_tile` around a central spine, with 40 SRAMs in all.
 
-<img src="doc/images/segment_engine_1200_rect.png" alt="Routed top of release 3.0: four tiles in two columns around the spine" width="240">
+<img src="doc/images/segment_engine_1200_rect_units.png" alt="Routed top of release 3.0 with its cells coloured by unit: four tiles in two columns around the spine, which holds the bin store SRAMs, the bucketing unit, the dispatch unit, the result collector and the tile registers">
 
-The picture is the routed top of release 3.0 as built in run 021
-(`make GRADE=1200 OUTLINE=rect segment_engine-readme-picture`).
+The picture is the routed top of release 3.0 as built in run 021, drawn
+from its DEF by `make GRADE=1200 OUTLINE=rect
+segment_engine-floorplan-picture`. Every cell is coloured by the unit in
+its instance name. Synthesized gates and buffers, whose names carry no
+unit, take the unit of most of the cells they share nets of up to 16 pins
+with. The tiles are drawn as their abstracts, and the tile of 2.0 is drawn
+the same way in [its own picture](doc/images/multiply_tile_1200_units.png)
+(`make GRADE=1200 multiply_tile-floorplan-picture`).
 
 ## Targets and results
 
