@@ -481,10 +481,17 @@ Power, block                          308.8 mW            308.9 mW
 
 The tile ports meet their one set of budgets at all four placements. The
 largest figure is that of ``dispatch_valid``, 347.0 ps against 520 ps, where
-2.0 had 448.9 ps, and the least margin is that of the result outputs,
-49.1 ps against 80 ps, where 2.0 had 30.1 ps. The figures of every port at
-every placement are listed in the Presteigne-SBE Integration Notes,
-section 15.5.
+2.0 had 448.9 ps. The least margin is that of the result outputs, whose
+largest figure of 49.1 ps at ``u_tile_se`` leaves 30.9 ps of their 80 ps
+budget (run 022). Release 2.0 kept 49.9 ps (run 016), so the margin fell
+by 19.0 ps. The top captures these outputs in registers 2 to 6 um from the
+tile pins in both releases, so the fall lies in the clock. The top's tree
+of 3.0 reaches the tile clock pins earlier, at 179.3 to 185.6 ps against
+193.5 to 203.7 ps at SS in the flat timing of runs 022 and 016, and the
+capture registers beside the pins earlier still, so the capture edge comes
+sooner after the tile's registers launch.
+The figures of every port at every placement are listed in the
+Presteigne-SBE Integration Notes, section 15.5.
 
 5.4 Hand-off
 ------------

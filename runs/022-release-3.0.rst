@@ -66,8 +66,22 @@ hold +11.0 ps on the tile's views, 308.9 mW, a die of 109,988 um2 against
 the goal of at most 120,000 um2, and 298,619 um of wire. The worst tile
 port figure at the new placements is ``dispatch_valid`` at 347.0 ps
 (``u_tile_sw``) against its budget of 520 ps, where 2.0 had 448.9 ps at
-``u_tile_nw``. The least margin is that of the result outputs, 49.1 ps at
-``u_tile_se`` against 80 ps, where 2.0 had 30.1 ps.
+``u_tile_nw``. The least margin is that of the result outputs
+(``result_data``, ``result_slot``, ``result_quarter``, ``result_last``).
+Their largest figure, 49.1 ps at ``u_tile_se``, leaves 30.9 ps of their
+80 ps budget, where 2.0 kept 49.9 ps with a largest figure of 30.1 ps
+(run 016), so the margin fell by 19.0 ps.
+
+The fall lies in the clock, not in the wire, because the top captures these
+outputs in registers 2 to 6 um from the tile pins in both releases. The
+figures count from the mean clock arrival at the tile's registers, so an
+earlier tile clock alone would lower them. The top's tree of 3.0 reaches
+the tile clock pins earlier than that of 2.0, at 179.3 to 185.6 ps against
+193.5 to 203.7 ps at SS in the flat timing of this run and run 016
+(185.6 ps against 197.0 ps at ``u_tile_se``), and
+the capture registers beside the pins earlier still. The capture edge thus
+comes sooner after the tile's registers launch, and the outputs keep less
+of their budget.
 
 4 Not checked
 =============
