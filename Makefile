@@ -86,13 +86,14 @@ include tools/tools.mk
 all: $(ALL_TARGETS)
 
 # ---------------------------------------------------------------- continuous integration
-# Locked limits, design, bench, coverage and mutants at both levels, the tile's flow
+# Locked limits, design, bench, coverage and mutants at both levels, the reset
+# rules at the tile ports with the mutants that they must catch, the tile's flow
 # through placement with its checks and proof, and the early constraint run of
 # every level: the tile on its placed layout, the top on its netlist
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-lock ci-function ci-early ci-eco ci-1200
-ci: ci-lock ci-function ci-tile ci-early ci-eco ci-1200 ci-eco21 ci-3.0
+ci: ci-lock ci-function reset-ports ci-tile ci-early ci-eco ci-1200 ci-eco21 ci-3.0
 	$(MAKE) GRADE=1200 ci-eco21-proof
 	@echo "ci: every step passed"
 
