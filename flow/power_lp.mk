@@ -10,6 +10,6 @@ ifeq ($(POWER),lp)
 # bits, are clocked through a clock gate of the kit in place of a
 # multiplexer that holds their value
 TILE_SYNTH_CLOCK_GATE      := ICGx1_ASAP7_75t_R
-TILE_SYNTH_CLOCK_GATE_BITS := 8
+TILE_SYNTH_CLOCK_GATE_BITS := 24
 
 endif

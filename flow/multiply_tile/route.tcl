@@ -24,6 +24,13 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# A power revision gives the slack beyond its margin back for power, and
+# hold is repaired again behind it
+if {[info exists power_recovery]} {
+  repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 
