@@ -7,8 +7,9 @@
 # flop's data input low, each tie at most $spare_tie_fanout pins. Gates, tie
 # cells and tie nets are kept out of repair with dont_touch. The flop takes
 # the scan enable, joins a chain when the chains are stitched and keeps
-# full scan; its clock joins the clock net before the tree is built and
-# stays free, because the tree builder stops on a dont_touch sink.
+# full scan. Its clock joins the clock net before the tree is built, and it
+# is left free, because the tree builder stops on a dont_touch sink, unless
+# spare_hold is set (below).
 
 proc spare_master {name} {
   set master [[ord::get_db] findMaster $name]
@@ -179,6 +180,9 @@ proc insert_spare_cells {report} {
 # builder does not give these few scattered sinks branches of their own,
 # which lengthen the whole tree. After the tree each one is hung on the
 # ungated leaf net of the nearest register and takes that leaf's arrival.
+# A held flop is let go while it is off the clock, because the database
+# refuses to reconnect a pin of a dont_touch cell, and is held again on its
+# leaf.
 proc spare_flops_off_clock {block} {
   global spare_clock
   set flops {}
@@ -187,6 +191,9 @@ proc spare_flops_off_clock {block} {
     set pin [$inst findITerm CLK]
     if {[$pin getNet] eq "NULL" || [[$pin getNet] getName] ne $spare_clock} {
       error "spare: [$inst getName] is not on clock net $spare_clock"
+    }
+    if {[spare_hold_enabled]} {
+      $inst setDoNotTouch 0
     }
     $pin disconnect
     lappend flops $inst
@@ -237,8 +244,74 @@ proc spare_flops_on_leaves {block flops report} {
     }]] 0]
     lassign $nearest distance - - net register
     [$flop findITerm CLK] connect $net
+    if {[spare_hold_enabled]} {
+      $flop setDoNotTouch 1
+    }
     puts $file [format "%s on leaf %s beside %s, %.2f um away" [$flop getName] [$net getName] $register [expr {$distance / 1000.0}]]
   }
   close $file
   puts "spare cells: [llength $flops] spare flops hung on leaves of the tree, in $report"
+}
+
+# ---------------------------------------------------------------- spares held
+# With spare_hold set, every spare flop is dont_touch as the gates and tie
+# cells are, from its stitched chain to the routed level, so that no repair
+# resizes, buffers or removes it. Each stage then lists every spare with its
+# master, and stops on a spare that is not held or not of its master.
+proc spare_hold_enabled {} {
+  expr {[info exists ::spare_hold] && $::spare_hold}
+}
+
+proc spare_hold_flops {block} {
+  if {![spare_hold_enabled]} return
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "spare cells: $count spare flops held"
+}
+
+# The master that the settings give a spare of this name
+proc spare_master_of_name {name} {
+  global spare_masters spare_flop spare_tie
+  if {[regexp {^spare_\d+_flop$} $name]} { return $spare_flop }
+  if {[regexp {^spare_\d+_tie_\d+$} $name]} { return $spare_tie }
+  foreach master $spare_masters {
+    if {[regexp "^spare_\\d+_[regsub {_ASAP7_75t_[A-Z]+$} $master {}]\$" $name]} { return $master }
+  }
+  return ""
+}
+
+proc spare_stage_report {block stage} {
+  if {![spare_hold_enabled]} return
+  set dir $::build_dir/reports/$stage
+  file mkdir $dir
+  set file [open $dir/spares.rpt w]
+  puts $file [format "%-22s %-22s %s" spare master held]
+  set total 0
+  set faults {}
+  set names [lmap inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst getName } else continue
+  }]
+  foreach name [lsort -dictionary $names] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set held [expr {[$inst isDoNotTouch] ? "yes" : "no"}]
+    puts $file [format "%-22s %-22s %s" $name $master $held]
+    incr total
+    if {$master ne [spare_master_of_name $name]} {
+      lappend faults "$name is $master"
+    }
+    if {$held ne "yes"} {
+      lappend faults "$name is not held"
+    }
+  }
+  close $file
+  puts "spare cells: $total spares at $stage, [llength $faults] faults, in $dir/spares.rpt"
+  if {[llength $faults]} {
+    error "spare: [join [lrange $faults 0 9] {; }]"
+  }
 }

@@ -17,4 +17,10 @@ if {$violations > 0} {
   error "final: $violations routing violations in $dir/drc.rpt"
 }
 
+# ---------------------------------------------------------------- spares held
+if {[info exists spare_grid]} {
+  source flow/lib/spare.tcl
+  spare_stage_report [ord::get_db_block] 6_final
+}
+
 save_stage 6_final

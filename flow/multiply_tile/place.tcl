@@ -27,6 +27,11 @@ if {[info exists spare_grid]} {
 stitch_scan_chains
 global_placement -incremental -density $place_density
 
+# Spare flops are held once they are on their chains
+if {[info exists spare_grid]} {
+  spare_hold_flops [ord::get_db_block]
+}
+
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 buffer_ports
@@ -42,4 +47,7 @@ require_supplies
 estimate_parasitics -placement
 require_constrained 2_place
 report_stage 2_place
+if {[info exists spare_grid]} {
+  spare_stage_report [ord::get_db_block] 2_place
+}
 save_stage 2_place

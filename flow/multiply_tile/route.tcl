@@ -49,4 +49,10 @@ foreach corner $clock_corners {
   report_checks -path_delay min -corner $corner -format end -group_path_count 20 > $dir/hold_ends_$corner.rpt
   report_checks -path_delay max -corner $corner -format end -group_path_count 20 > $dir/setup_ends_$corner.rpt
 }
+
+# ---------------------------------------------------------------- spares held
+if {[info exists spare_grid]} {
+  source flow/lib/spare.tcl
+  spare_stage_report [ord::get_db_block] 5_route
+}
 save_stage 5_route

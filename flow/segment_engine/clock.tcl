@@ -138,4 +138,7 @@ foreach corner $clock_corners {
 }
 report_clock_skew                              > $build_dir/reports/3_cts/clock_skew.rpt
 report_clock_latency -include_internal_latency > $build_dir/reports/3_cts/clock_latency.rpt
+if {[info exists spare_grid]} {
+  spare_stage_report $block 3_cts
+}
 save_stage 3_cts

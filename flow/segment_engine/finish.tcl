@@ -26,6 +26,12 @@ set violations [regexp -all {violation type} [read [open $dir/drc.rpt]]]
 set faults     [check_wiring]
 puts "6_final: $violations routing violations, $faults wiring faults"
 
+# ---------------------------------------------------------------- spares held
+if {[info exists spare_grid]} {
+  source flow/lib/spare.tcl
+  spare_stage_report [ord::get_db_block] 6_final
+}
+
 # ---------------------------------------------------------------- save and report
 # The database and DEF are written before extraction, which drops the
 # router's patches

@@ -194,6 +194,11 @@ source flow/segment_engine/scan.tcl
 stitch_scan_chains
 global_placement -incremental -density $place_density
 
+# Spare flops are held once they are on their chains
+if {[info exists spare_grid]} {
+  spare_hold_flops $block
+}
+
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 buffer_ports
@@ -233,4 +238,7 @@ foreach inst $held {
 # ---------------------------------------------------------------- report and save
 estimate_parasitics -placement
 report_stage 2_place
+if {[info exists spare_grid]} {
+  spare_stage_report $block 2_place
+}
 save_stage 2_place

@@ -36,6 +36,12 @@ global_connect
 global_route -congestion_report_file $dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage 4_route
+
+# Spares are listed at both saves of the stage
+if {[info exists spare_grid]} {
+  source flow/lib/spare.tcl
+  spare_stage_report $block 4_route
+}
 save_stage 4_route
 
 # ---------------------------------------------------------------- detailed route
@@ -61,4 +67,7 @@ foreach corner $clock_corners {
 }
 report_clock_skew                              > $dir/clock_skew.rpt
 report_clock_latency -include_internal_latency > $dir/clock_latency.rpt
+if {[info exists spare_grid]} {
+  spare_stage_report $block 5_route
+}
 save_stage 5_route
