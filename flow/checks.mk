@@ -292,11 +292,35 @@ check-spare-map:
 	$(call run_layout,$(TOP_LAYOUT_ENV),$(CHECKS_SPARE_MAP),$(CHECKS_BUILD)/spare_map_top.log)
 	@grep "^CHECK spare_map_top: PASS" $(CHECKS_BUILD)/spare_map_top.log
 
+# ---------------------------------------------------------------- 10 spare masters
+# Every spare of each routed level, gates, flops and tie cells alike, must
+# stand under its own name with the master that the level's settings give
+# it, and a free spare must be dont_touch where the settings hold spares.
+# Each level's spares by master go to spare_masters_LEVEL.txt.
+CHECKS_SPARE_MASTERS := checks/spare_masters.tcl
+
+# $(call spare_masters,SETTINGS,CHECK)
+define spare_masters
+	@$(1) SPARE_REPORT=$(CHECKS_BUILD)/$(2).txt $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(CHECKS_SPARE_MASTERS) \
+	  > $(CHECKS_BUILD)/$(2).log 2>&1; \
+	grep "^CHECK $(2): " $(CHECKS_BUILD)/$(2).log || echo "CHECK $(2): FAIL no outcome in $(CHECKS_BUILD)/$(2).log"
+endef
+
+.PHONY: check-spare-masters
+check-spare-masters:
+	@mkdir -p $(CHECKS_BUILD)
+	$(call spare_masters,$(TILE_LAYOUT_ENV),spare_masters_tile)
+	$(call spare_masters,$(TOP_LAYOUT_ENV),spare_masters_top)
+	@grep -q "^CHECK spare_masters_tile: PASS" $(CHECKS_BUILD)/spare_masters_tile.log
+	@grep -q "^CHECK spare_masters_top: PASS" $(CHECKS_BUILD)/spare_masters_top.log
+
 # ---------------------------------------------------------------- all checks
-# Only a grade carries spare cells
+# Only a grade carries spare cells, and only a power build holds them and
+# checks their masters
 .PHONY: checks
 checks: check-flat-timing check-clock-tree check-vt-mix check-utilization check-four-state check-scan-shift check-port-budgets \
-        check-ir-levels $(if $(GRADE),check-spare-map checks-case-spare_map_without_spares)
+        check-ir-levels $(if $(GRADE),check-spare-map checks-case-spare_map_without_spares) \
+        $(if $(POWER),check-spare-masters checks-case-spare_masters_flop_resized)
 
 # ---------------------------------------------------------------- failing cases
 # Each case in tests/cases/checks edits one input of one check with sed and
@@ -403,4 +427,29 @@ checks-case-spare_map_without_spares:
 	else \
 	  echo "case spare_map_without_spares: expected a FAIL of spare_map_tile, got exit $$status"; \
 	  tail -20 $(CHECKS_EDITED)/spare_map_without_spares.log; exit 1; \
+	fi
+
+# ---------------------------------------------------------------- spare masters case
+# A copy of the routed top with one spare flop swapped to SDFHx2 by the
+# case script, as route-stage repair did to a spare flop of the 2.0 top,
+# must fail the spare master check with the line that the case names
+CHECKS_SPARE_CASE        := tests/cases/checks/spare_masters_flop_resized.tcl
+CHECKS_SPARE_CASE_EDITED := $(CHECKS_EDITED)/spare_masters_flop_resized
+
+.PHONY: checks-case-spare_masters_flop_resized
+checks-case-spare_masters_flop_resized:
+	@rm -rf $(CHECKS_SPARE_CASE_EDITED)
+	@mkdir -p $(CHECKS_SPARE_CASE_EDITED)
+	$(call run_layout,$(TOP_LAYOUT_ENV) CASE_DATABASE=$(CHECKS_SPARE_CASE_EDITED)/6_final.odb,$(CHECKS_SPARE_CASE),$(CHECKS_SPARE_CASE_EDITED)/edit.log)
+	@expected=$$(sed -n 's/^# fails: //p' $(CHECKS_SPARE_CASE)); \
+	shows=$$(sed -n 's/^# shows: //p' $(CHECKS_SPARE_CASE)); \
+	status=0; \
+	$(subst BUILD_DIR=$(TOP_BUILD),BUILD_DIR=$(CHECKS_SPARE_CASE_EDITED),$(TOP_LAYOUT_ENV)) \
+	  $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(CHECKS_SPARE_MASTERS) \
+	  > $(CHECKS_SPARE_CASE_EDITED)/check.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep "^CHECK $$expected: FAIL" $(CHECKS_SPARE_CASE_EDITED)/check.log | grep -q -F -e "$$shows"; then \
+	  echo "case spare_masters_flop_resized: $$(grep "^CHECK $$expected: FAIL" $(CHECKS_SPARE_CASE_EDITED)/check.log | cut -c1-300)"; \
+	else \
+	  echo "case spare_masters_flop_resized: expected a FAIL of $$expected showing '$$shows', got exit $$status"; \
+	  tail -20 $(CHECKS_SPARE_CASE_EDITED)/check.log; exit 1; \
 	fi
