@@ -1649,3 +1649,199 @@ floorplan check of the outline, which holds the outline, the tile and SRAM
 orientations, the pin sides, the channels, the macro keep-outs and plain
 channels, the SRAM pin-edge keep-out and the layers, with a case for each
 that must fail.
+
+14 Release 4.0: power recovered
+===============================
+
+Release 4.0 is a power revision of release 3.0: the same function (that
+of 2.1), clock, modes, corners, budgets, outline and floorplan, on the same
+workload (the bench's ``test=workload`` run at 833 ps in ``func``), with
+less power. The tile of 4.0, ``multiply_tile_1200_lp``, is a drop-in for
+the tile of 2.0: the same outline, pin names, layers and pin places, the
+grade's one constraint set and 52% utilization (51 to 53%) at the
+floorplan. The top of 4.0, ``segment_engine_1200_lp``, is the rectangle of
+3.0 (section 13) around four placements of the new tile. Both are built by
+``make GRADE=1200 POWER=lp`` into build folders of their own, from the
+layout scripts of the grade; what 4.0 sets stands in files of its own
+(``flow/multiply_tile/power_lp.tcl``, ``flow/segment_engine/power_lp.tcl``
+and ``flow/power_lp.mk``), so that releases 1.0 to 3.0 read what they read
+before. Figures marked (run 022) come from the sign-off of release 3.0,
+those marked (run 023) from trial layouts of the tile, and (est.) are the
+plan's.
+
+The limits of 4.0 are floors: the tile at most 64.5 mW and the block, tiles
+included, at most 294.0 mW on the workload, with at least 10 ps of setup
+slack at each level. The aim below is set from the breakdown.
+
+14.1 Where the power goes
+-------------------------
+
+The breakdown is made by ``flow/power_breakdown.py`` from the sign-off's
+own power results (``make power-breakdown-3.0``): the figures of the
+report, the power of each instance at the typical corner, the workload's
+activity on every pin, the final netlist and the routed DEF. The tables of
+release 3.0 stand in ``doc/tables/power_3.0``; each row adds up to the
+sign-off's ``power_mw``. The SRAM rows hold two parts: the power that the
+specification gives each instance (24.25 mW in the tile, 18.0 mW in the
+top), which is fixed, and the power of the SRAMs' Liberty views.
+
+.. include:: tables/power_3.0/tile_split.inc
+
+.. include:: tables/power_3.0/tile_classes.inc
+
+.. include:: tables/power_3.0/tile_units.inc
+
+.. include:: tables/power_3.0/top_split.inc
+
+.. include:: tables/power_3.0/top_classes.inc
+
+.. include:: tables/power_3.0/top_units.inc
+
+Three lines stand out (run 022).
+
+* The SRAMs' Liberty part: 30.3 mW of the tile's 68.1 mW and 12.9 mW of
+  the top's own 36.4 mW, 134 mW of the block. The Liberty view of each
+  fakeram puts 1.345 pJ on each edge of its clock pin, whether or not the
+  SRAM is enabled: 3.23 mW a macro at 1.2 GHz, nearly all of its internal
+  power. The SRAMs are enabled in few of the workload's cycles (section
+  14.2), so most of this is power of clock edges that do nothing.
+* The logic and its clock: 13.6 mW in the tile (flops 5.67, combinational
+  cells 5.00, clock buffers 2.68, clock gates 0.25) and 5.0 mW in the top
+  (clock buffers 2.51, flops 1.62, combinational cells 0.64, clock gates
+  0.20).
+* Leakage: 1.19 mW in the tile, of which 1.16 mW is the SRAMs'; the
+  logic's is 0.03 mW at the typical corner.
+
+14.2 Flops, clock gates and the clock tree on the workload
+----------------------------------------------------------
+
+From the workload's activity: for each unit, its flops, the share behind a
+clock gate, the share of the workload's cycles in which they are clocked,
+and the share of flop-cycles clocked with no change of the stored value.
+The gate lists give each gate's enabled share, and the clock tree tables
+the buffers, gates, sinks, routed wire and power at each depth.
+
+.. include:: tables/power_3.0/tile_flops.inc
+
+.. include:: tables/power_3.0/tile_gates.inc
+
+.. include:: tables/power_3.0/tile_clock_tree.inc
+
+.. include:: tables/power_3.0/top_flops.inc
+
+.. include:: tables/power_3.0/top_gates.inc
+
+.. include:: tables/power_3.0/top_clock_tree.inc
+
+The tile is busy: its array's product and accumulate gates are enabled in
+97% of the cycles, and the feed registers shift in as many. Its idle flops
+are few: ``u_dispatch`` (248) and ``u_results`` (117) are clocked in every
+cycle and change in under 1% of them, as are 149 flops of ``u_scales``,
+about 0.5 mW in all. The tile's tree is 302 buffers over 7 levels, 275 of
+them BUFx12f, the largest buffer of the list, for about 18 sinks a leaf.
+The SRAMs' enables (``ce_in`` high) are: row buffers 12.6% of the cycles,
+scale store 3.1%, weight slot 0 48.7%, weight slot 1 0.2%; in the top the
+bin store 5.6%.
+
+The top's registers are already gated where they wait: 7,594 flops, 80 to
+99% behind gates, clocked in 2.5 to 26% of the cycles. About 650 flops of
+``u_bucketing`` and 180 of ``u_dispatch`` stand outside any gate, clocked
+in every cycle with almost no change. The top's tree is 570 buffers over
+10 levels for 7,602 sinks, 145 of them BUFx12f.
+
+14.3 Measures
+-------------
+
+Each measure below is tied to its line in the tables of section 14.1 and
+14.2, with its estimated saving and its cost. A measure that saves nothing
+when built is dropped and written down in section 14.6.
+
+=== ===================================== ================================ ============ ============ ==========================================
+No. Measure                               Table line                       Tile         Top (est.)   Cost
+=== ===================================== ================================ ============ ============ ==========================================
+M1  Clock gate ahead of each SRAM, opened SRAMs, Liberty part; ``ce_in``   -24.1 mW     -12.1 mW     one clock gate a macro; the SRAM clock
+    by the SRAM's own enable (RTL,        shares of section 14.2           (est.)                    pin is reached through it (section 14.4)
+    wrappers)
+M2  Clock tree: leaves of BUFx4 to BUFx8  clock buffers, BUFx12f at every  -0.54 mW     -0.5 mW      leaf slew and skew
+    in clusters of 32 sinks               level                            (run 023,
+                                                                           trial t2)
+M3  Synthesis clock gates on enable       flops clocked every cycle with   -0.36 mW     -0.5 mW      a gate's own clock power (about 6 uW)
+    registers of 24 bits and more         no change (``u_dispatch``,       with M4                   against 1.4 uW a flop; test pin on the
+                                          ``u_results``, ``u_bucketing``)  (run 023,                 scan enable
+                                                                           trial t4)
+M4  Power recovery on global routes       combinational cells, flops       with M3      -            setup slack down to a 25 ps margin on
+    (sizing and threshold)                                                                           global routes
+=== ===================================== ================================ ============ ============ ==========================================
+
+In the trials of the tile (run 023, each judged by the sign-off's power
+check on the routed trial), M2 took the clock group from 2.935 to 2.394 mW
+and the tile to 67.58 mW. M3 with groups of 8 bits and more (trial t3)
+added 69 gates for 508 bits: the flops fell by 0.42 mW and the gates'
+own clock power rose by as much, for 67.54 mW. With groups of 24 bits and
+more (14 gates for 264 bits) and M4 (trial t4) the tile came to 67.22 mW,
+0.90 mW below 3.0, with 39 ps of setup slack.
+
+M1 comes first because it is where the power goes. Its saving is the
+Liberty's clock-edge energy of the cycles in which an SRAM is not enabled:
+per macro 3.23 mW times the share of cycles with ``ce_in`` low. It is a
+saving of the sign-off's model. A compiled SRAM stops much of its internal
+clock itself while it is not enabled, so in silicon a gate ahead of it
+saves the clock pin, its input stage and the wire of the macro's branch,
+less than the model gives. The release records the saving of M1 apart from
+that of the logic measures, so that both stand against the floors.
+
+Considered and not taken:
+
+* Operand isolation ahead of the multipliers: the operands hold while the
+  array is idle, and the array is idle in 3% of the cycles.
+* Finer gates in the array: its gates already follow the product,
+  accumulate and shadow enables; the accumulators' upper bits change
+  rarely, but a gate for a few bits costs more than it saves.
+* The threshold mix: the logic's leakage is 0.03 mW at the typical corner
+  in the tile, so a move to slower thresholds saves nothing measurable on
+  the workload and costs setup slack.
+* Gates on the SRAMs' data and address pins: their switching is 0.05 mW.
+
+14.4 The aim, and its costs
+---------------------------
+
+The aim is the tile at about 43 mW and the block at about 200 mW (est.,
+M1 to M4), against the floors of 64.5 and 294.0 mW. Without M1 the logic
+measures gave 0.90 mW a tile (run 023, trial t4), 1.3% of the tile, under
+the 3.6 mW that the tile's floor asks: the floor is met by M1, and the
+release says so.
+
+* Setup: the SRAM gate adds its delay to the macro's clock; the tree
+  builder balances the gated branch against the rest, so the SRAM clock
+  pin keeps its arrival and the gate's enable path has the cycle less the
+  gate's setup. The read paths out of the weight SRAMs, which feed all
+  eight columns, bind: M4 keeps a 25 ps margin, and the sign-off asks for
+  10 ps at each level.
+* Hold: the SRAM inputs need about 50 ps of hold at every corner. A gated
+  SRAM clock that arrives later adds to that; hold repair pays for it in
+  buffers on the address and data pins.
+* Scan shift: synthesis ties the test pin of the gates it adds low; the
+  scan swap puts every gate's test pin on ``scan_en``, so that each chain
+  shifts whatever the enables (the scan shift check traces every chain).
+  The SRAM gates keep their test pin low: no SRAM is on a chain, and the
+  SRAM's enable stays under the logic's control in shift as it was.
+* Insertion and skew through the hierarchy: smaller leaf buffers add a few
+  ps to the tile's latency, which the views carry to the top; the top's
+  tree reaches the tile clock pins earlier by that much. Flat timing and
+  the port budgets at the four placements judge it.
+* Drop: the new currents are lower everywhere; the drop check sums each
+  tile's drop and the top's with each tile's own currents.
+
+14.5 Build and checks
+---------------------
+
+``make signoff-4.0`` builds both levels and runs their whole sign-off
+(``signoff/multiply_tile_1200_lp.toml``, then
+``signoff/segment_engine_1200_lp.toml`` with the tile's run as its
+``levels`` input) and every project check of the new levels: flat timing
+at SS and FF in ``func`` and ``shift`` with each placement's parasitics,
+insertion and skew through the hierarchy, the SLVT share, utilization,
+the four-state run, scan shift, the tile port budgets at the four
+placements, the summed drop per rail, the spare check with its case, the
+drop-in check with its case, the breakdown of 4.0 beside that of 3.0, and
+the floorplan checks. ``make handoff-4.0`` collects both levels' views.

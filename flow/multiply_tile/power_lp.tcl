@@ -13,10 +13,16 @@ set core_utilization_tolerance 1.0
 
 # ---------------------------------------------------------------- clock tree
 set clock_buffers           {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
-set clock_sink_cluster_size 32
+set clock_sink_cluster_size 48
 
 # ---------------------------------------------------------------- power recovery
 # On global routes, cells on paths with slack beyond the margin are sized
 # down; the margin covers what detailed routing and the placements take
 set power_recovery        100
 set power_recovery_margin 25
+
+# ---------------------------------------------------------------- spare cells
+# Every spare cell, flops included, is held from sizing, buffering and
+# removal in every stage after it is placed; the flops are freed only while
+# the tree builder runs, off the clock
+set spare_hold 1

@@ -9,3 +9,9 @@
 # ---------------------------------------------------------------- clock tree
 set clock_buffers           {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set clock_sink_cluster_size 32
+
+# ---------------------------------------------------------------- spare cells
+# Every spare cell, flops included, is held from sizing, buffering and
+# removal in every stage after it is placed; the flops are freed only while
+# the tree builder runs, off the clock
+set spare_hold 1
