@@ -22,6 +22,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# A power revision names its clock gate cell, as in synth.tcl
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+  unset_dont_use $::env(SYNTH_CLOCK_GATE)
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_BITS)
+}
+
 # Each tile keeps only its port list here; its netlist comes from its own run
 set boxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {
