@@ -11,5 +11,7 @@ ifeq ($(POWER),lp)
 # multiplexer that holds their value
 TILE_SYNTH_CLOCK_GATE      := ICGx1_ASAP7_75t_R
 TILE_SYNTH_CLOCK_GATE_BITS := 24
+TOP_SYNTH_CLOCK_GATE       := ICGx1_ASAP7_75t_R
+TOP_SYNTH_CLOCK_GATE_BITS  := 24
 
 endif

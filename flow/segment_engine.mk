@@ -47,9 +47,14 @@ TOP_LAYOUT_ENV := LEVEL=$(TOP) GRADE=$(GRADE)$(OUTLINE_SUFFIX) POWER=$(POWER) BU
 .PHONY: $(TOP)-synth $(TOP)-floorplan $(TOP)-place $(TOP)-congestion $(TOP)-picture
 
 # ---------------------------------------------------------------- synthesis
-$(TOP_STAMP)/synth: FORCE
-	$(call content_stamp,$@,$(TOP_SOURCES) $(TOP_FUNC_SDC) $(TOP_SYNTH_SCRIPT),$(SYNTH_VERSION) $(DONT_USE) $(TOP_BLACKBOXES) $(call corner_libs,SS) $(MACRO_LIBS))
+# A power revision's synthesis settings come from its own make file
+TOP_SYNTH_SETTINGS = $(if $(TOP_SYNTH_CLOCK_GATE), clock gate $(TOP_SYNTH_CLOCK_GATE) $(TOP_SYNTH_CLOCK_GATE_BITS))
 
+$(TOP_STAMP)/synth: FORCE
+	$(call content_stamp,$@,$(TOP_SOURCES) $(TOP_FUNC_SDC) $(TOP_SYNTH_SCRIPT),$(SYNTH_VERSION) $(DONT_USE) $(TOP_BLACKBOXES) $(call corner_libs,SS) $(MACRO_LIBS)$(TOP_SYNTH_SETTINGS))
+
+$(TOP_BUILD)/synth/synth.v: export SYNTH_CLOCK_GATE = $(TOP_SYNTH_CLOCK_GATE)
+$(TOP_BUILD)/synth/synth.v: export SYNTH_CLOCK_GATE_BITS = $(TOP_SYNTH_CLOCK_GATE_BITS)
 $(TOP_BUILD)/synth/synth.v: SYNTH_SCRIPT := $(TOP_SYNTH_SCRIPT)
 $(TOP_BUILD)/synth/synth.v: export SYNTH_BLACKBOXES := $(TOP_BLACKBOXES)
 $(TOP_BUILD)/synth/synth.v: $(TOP_STAMP)/synth
