@@ -314,13 +314,42 @@ check-spare-masters:
 	@grep -q "^CHECK spare_masters_tile: PASS" $(CHECKS_BUILD)/spare_masters_tile.log
 	@grep -q "^CHECK spare_masters_top: PASS" $(CHECKS_BUILD)/spare_masters_top.log
 
+# ---------------------------------------------------------------- drop-in
+# The power revision's tile replaces the tile of release 2.0 at its four
+# placements: its abstract must have the committed abstract's size and
+# signal pins, shape for shape
+CHECKS_DROPIN_REFERENCE := views/multiply_tile_1200/multiply_tile.lef
+CHECKS_DROPIN := $(PYTHON) flow/check_dropin.py --reference $(CHECKS_DROPIN_REFERENCE)
+
+.PHONY: check-dropin checks-case-dropin_clock_pin_moved
+check-dropin:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(CHECKS_DROPIN) --lef $(CHECKS_TILE_VIEWS)/$(CHECKS_TILE).lef > $(CHECKS_BUILD)/dropin.txt; status=$$?; \
+	cat $(CHECKS_BUILD)/dropin.txt; exit $$status
+
+# A copy of the abstract with the clock pin moved one track must fail
+checks-case-dropin_clock_pin_moved:
+	@mkdir -p $(CHECKS_EDITED)
+	@sed -f tests/cases/dropin/clock_pin_moved.sed $(CHECKS_TILE_VIEWS)/$(CHECKS_TILE).lef > $(CHECKS_EDITED)/dropin_clock_pin_moved.lef
+	@if cmp -s $(CHECKS_TILE_VIEWS)/$(CHECKS_TILE).lef $(CHECKS_EDITED)/dropin_clock_pin_moved.lef; then \
+	  echo "case dropin_clock_pin_moved: the edit changed nothing"; exit 1; fi
+	@expected=$$(sed -n 's/^# fails: //p' tests/cases/dropin/clock_pin_moved.sed); \
+	shows=$$(sed -n 's/^# shows: //p' tests/cases/dropin/clock_pin_moved.sed); \
+	$(CHECKS_DROPIN) --lef $(CHECKS_EDITED)/dropin_clock_pin_moved.lef > $(CHECKS_EDITED)/dropin_clock_pin_moved.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q -F -e "$$shows" $(CHECKS_EDITED)/dropin_clock_pin_moved.log && grep -q "^CHECK $$expected: FAIL" $(CHECKS_EDITED)/dropin_clock_pin_moved.log; then \
+	  echo "case dropin_clock_pin_moved: $$(grep "^CHECK $$expected: FAIL" $(CHECKS_EDITED)/dropin_clock_pin_moved.log | cut -c1-200)"; \
+	else \
+	  echo "case dropin_clock_pin_moved: expected a FAIL of $$expected showing '$$shows', got exit $$status"; \
+	  cat $(CHECKS_EDITED)/dropin_clock_pin_moved.log; exit 1; \
+	fi
+
 # ---------------------------------------------------------------- all checks
 # Only a grade carries spare cells, and only a power build holds them and
 # checks their masters
 .PHONY: checks
 checks: check-flat-timing check-clock-tree check-vt-mix check-utilization check-four-state check-scan-shift check-port-budgets \
         check-ir-levels $(if $(GRADE),check-spare-map checks-case-spare_map_without_spares) \
-        $(if $(POWER),check-spare-masters checks-case-spare_masters_flop_resized)
+        $(if $(POWER),check-spare-masters checks-case-spare_masters_flop_resized check-dropin checks-case-dropin_clock_pin_moved)
 
 # ---------------------------------------------------------------- failing cases
 # Each case in tests/cases/checks edits one input of one check with sed and
