@@ -13,7 +13,7 @@ set core_utilization_tolerance 1.0
 
 # ---------------------------------------------------------------- clock tree
 set clock_buffers           {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
-set clock_sink_cluster_size 48
+set clock_sink_cluster_size 32
 
 # ---------------------------------------------------------------- power recovery
 # On global routes, cells on paths with slack beyond the margin are sized
