@@ -9,11 +9,11 @@
 
 include = ["signoff/multiply_tile_1200_lp.limits.toml", "signoff/multiply_tile.common.toml",
            "signoff/multiply_tile_1200.budgets.toml"]
-design  = "eco/multiply_tile.json"
+design  = "eco/4.0/multiply_tile.json"
 
 [vars]
 grade = "_1200"
-src   = "build/eco/src"
+src   = "build/eco-4.0/src"
 
 [files]
 synth = "build/multiply_tile_1200_lp/synth/synth.v"

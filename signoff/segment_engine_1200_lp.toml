@@ -9,13 +9,13 @@
 include  = ["signoff/segment_engine_1200_lp.limits.toml", "signoff/segment_engine.common.toml",
             "signoff/segment_engine_rect.feeds.toml"]
 name     = "segment_engine_1200_lp"
-design   = "eco/2.1/segment_engine.json"
+design   = "eco/4.0/segment_engine.json"
 patience = 3
 
 # The top's build folder, and the tile of 4.0
 [vars]
 grade       = "_1200"
-src         = "build/eco-2.1/src"
+src         = "build/eco-4.0/src"
 build       = "build/segment_engine_1200_lp"
 tile_build  = "build/multiply_tile_1200_lp"
 tile_views  = "build/multiply_tile_1200_lp/views"
