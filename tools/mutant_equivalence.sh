@@ -5,7 +5,8 @@
 #
 # usage: mutant_equivalence.sh NAME WORK MUTATION.sed|control
 # Environment: MUTANT_TOP, MUTANT_SOURCES, MUTANT_SDC, MUTANT_SYNTH_SCRIPT,
-# MUTANT_BLACKBOXES, SYNTH_LIBS, SYNTH_MACRO_LIBS, SYNTH_DONT_USE, THREADS,
+# MUTANT_BLACKBOXES, MUTANT_REFERENCE (sources of the reference, by default
+# MUTANT_SOURCES), SYNTH_LIBS, SYNTH_MACRO_LIBS, SYNTH_DONT_USE, THREADS,
 # EQ_BUDGET_S
 #
 # Prints one line with the outcome and exits 0 (proved equal), 1 (shown
@@ -52,10 +53,11 @@ fi
 ) || cannot_run "synthesis failed, see $work/synth/synth.log"
 
 # ---------------------------------------------------------------- proof against the unmutated RTL
-# The reference is written from the project's own sources, never the copy
+# The reference is written from the project's own sources, never the copy.
+# A release trial names the sources of the earlier release instead.
 EQ_LIBS="$SYNTH_LIBS $SYNTH_MACRO_LIBS" EQ_BLACKBOXES="${MUTANT_BLACKBOXES:-}" EQ_TRACE=1 \
   "$root/tools/equivalence.sh" "$MUTANT_TOP" "$work/synth/synth.v" "$work/synth/stages" \
-  "$work/proof" $MUTANT_SOURCES > "$work/proof.log" 2>&1
+  "$work/proof" ${MUTANT_REFERENCE:-$MUTANT_SOURCES} > "$work/proof.log" 2>&1
 status=$?
 
 # ---------------------------------------------------------------- outcome
