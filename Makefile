@@ -103,7 +103,7 @@ all: $(ALL_TARGETS)
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-lock ci-function ci-early ci-eco ci-1200
-ci: ci-lock ci-function ci-tile ci-early ci-eco ci-1200 ci-eco21 ci-3.0
+ci: ci-lock ci-function ci-tile ci-early ci-eco ci-1200 ci-eco21 ci-3.0 ci-eco40
 	$(MAKE) GRADE=1200 ci-eco21-proof
 	@echo "ci: every step passed"
 

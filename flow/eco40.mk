@@ -64,6 +64,71 @@ eco40-case-design-drift:
 	  cat $(ECO40_CASES)/design_drift.log; exit 1; \
 	fi
 
+# ---------------------------------------------------------------- equivalence with release 2.1
+# The RTL of 4.0 at each level, synthesized as that level's build does, is
+# proved against the RTL of 2.1 at that level, from 16 cycles of reset with
+# scan held off. The SRAM macros are compared at their pins, and at the top
+# the tiles too. Each SRAM wrapper of 4.0 is then proved against that of 2.1
+# with the SRAM's model taken in as logic, so that the clock gate is judged
+# by what the macro does with its edges. The target records each run's
+# outcome line, and fails when a run could not be made or when its outcome
+# (proved equal, shown different or undecided) is not the one that the
+# table of eco/4.0/README.rst gives for it.
+ECO40_PROOF_BUILD := $(ECO40_DIR)/equivalence
+ECO40_OUTCOMES    := $(ECO40_PROOF_BUILD)/outcomes.txt
+ECO40_README      := eco/4.0/README.rst
+ECO40_LEVELS      := tile top sram_256x64 sram_128x64 sram_256x128
+ECO40_MODEL_sram_256x64  := fakeram_256x64
+ECO40_MODEL_sram_128x64  := fakeram7_128x64
+ECO40_MODEL_sram_256x128 := fakeram_256x128
+
+# $(call eco40_files,SOURCES,ROOT): the same files under another copy
+eco40_files = $(foreach file,$(1),$(2)/rtl/$(lastword $(subst /rtl/, ,/$(file))))
+
+ECO40_SETTINGS_tile = MUTANT_TOP=$(TILE) MUTANT_SDC=constraints/$(TILE)_1200.func.sdc \
+  MUTANT_SOURCES="$(call eco40_files,$(TILE_SOURCES),$(ECO40_SRC))" \
+  MUTANT_REFERENCE="$(call eco40_files,$(TILE_SOURCES),$(ECO21_SRC))" \
+  MUTANT_SYNTH_SCRIPT=$(SYNTH_SCRIPT) MUTANT_BLACKBOXES= SYNTH_MACRO_LIBS="$(MACRO_LIBS)"
+
+ECO40_SETTINGS_top = MUTANT_TOP=$(TOP) MUTANT_SDC=constraints/$(TOP)_1200.func.sdc \
+  MUTANT_SOURCES="$(call eco40_files,$(TOP_SOURCES),$(ECO40_SRC))" \
+  MUTANT_REFERENCE="$(call eco40_files,$(TOP_SOURCES),$(ECO21_SRC))" \
+  MUTANT_SYNTH_SCRIPT=$(TOP_SYNTH_SCRIPT) MUTANT_BLACKBOXES="$(TOP_BLACKBOXES)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)"
+
+# $(call eco40_sram_files,WRAPPER,ROOT)
+eco40_sram_files = $(2)/rtl/common/clock_gate.sv $(2)/rtl/common/$(1).sv $(2)/models/$(ECO40_MODEL_$(1)).sv
+
+# $(call eco40_sram_settings,WRAPPER): no scan and no reset, and the model
+# of up to 32,768 bits taken in as logic in place of the macro's library
+eco40_sram_settings = EQ_SCAN=0 EQ_RESET_CYCLES=0 SYNTH_MEMORY_BITS=32768 \
+  MUTANT_TOP=$(1) MUTANT_SDC= MUTANT_SYNTH_SCRIPT=tools/sram_synth.tcl MUTANT_BLACKBOXES= SYNTH_MACRO_LIBS= \
+  MUTANT_SOURCES="$(call eco40_sram_files,$(1),$(ECO40_SRC))" \
+  MUTANT_REFERENCE="$(call eco40_sram_files,$(1),$(ECO21_SRC))"
+
+ECO40_SETTINGS_sram_256x64  = $(call eco40_sram_settings,sram_256x64)
+ECO40_SETTINGS_sram_128x64  = $(call eco40_sram_settings,sram_128x64)
+ECO40_SETTINGS_sram_256x128 = $(call eco40_sram_settings,sram_256x128)
+
+.PHONY: eco40-equivalence
+eco40-equivalence: eco40-sources
+	@mkdir -p $(ECO40_PROOF_BUILD)
+	$(foreach level,$(ECO40_LEVELS),$(call run_mutant_equivalence,$(level),$(ECO40_PROOF_BUILD)/$(level),control,$(ECO40_SETTINGS_$(level))))
+	@for level in $(ECO40_LEVELS); do \
+	  cat $(ECO40_PROOF_BUILD)/$$level/outcome 2>/dev/null || echo "$$level: no outcome"; \
+	done > $(ECO40_OUTCOMES)
+	@echo "outcomes of 4.0 against 2.1:"
+	@cat $(ECO40_OUTCOMES)
+	@status=0; for level in $(ECO40_LEVELS); do \
+	  outcome=$$(sed -n "s/^$$level: \(proved equal\|shown different\|undecided\).*/\1/p" $(ECO40_OUTCOMES)); \
+	  if [ -z "$$outcome" ]; then \
+	    echo "eco40-equivalence: $$level has no outcome"; status=1; \
+	  elif ! grep -q "^$$level  *$$outcome" $(ECO40_README); then \
+	    echo "eco40-equivalence: $$level is $$outcome, which $(ECO40_README) does not say"; status=1; \
+	  fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "eco40-equivalence: every outcome stands in $(ECO40_README)"; \
+	exit $$status
+
 # ---------------------------------------------------------------- continuous integration
 # The copy, the descriptions and their case, and the design and bench
 # checks of both sign-off configurations of 4.0
