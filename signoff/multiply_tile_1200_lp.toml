@@ -2,18 +2,19 @@
 # multiply_tile_1200_lp.toml : sign-off of the tile of release 4.0
 # ============================================================================
 # The tile of the 1.2 GHz grade with its power recovered: the function of
-# release 1.1, from the patched copy that make writes into build/eco/src,
-# built with the settings of flow/multiply_tile/power_lp.tcl. It drops into
+# release 1.1 with the SRAM clock gates of 4.0, from the patched copy that
+# make writes into build/eco-4.0/src, built with the settings of
+# flow/multiply_tile/power_lp.tcl and flow/power_lp.mk. It drops into
 # the four placements of release 3.0 with the grade's one constraint set.
 # The workload of the power check is the locked limits' own.
 
 include = ["signoff/multiply_tile_1200_lp.limits.toml", "signoff/multiply_tile.common.toml",
            "signoff/multiply_tile_1200.budgets.toml"]
-design  = "eco/multiply_tile.json"
+design  = "eco/4.0/multiply_tile.json"
 
 [vars]
 grade = "_1200"
-src   = "build/eco/src"
+src   = "build/eco-4.0/src"
 build = "build/multiply_tile_1200_lp"
 
 [files]
