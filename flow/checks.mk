@@ -169,7 +169,7 @@ check-utilization:
 # released; then the synthesized and the latest layout netlists alike
 CHECKS_FOUR_STATE     := $(CHECKS_BUILD)/four_state
 # The rectangular outline carries the function of release 2.1
-CHECKS_DESIGN         := $(if $(OUTLINE),eco/2.1/$(CHECKS_TOP).json,$(if $(GRADE),eco/$(CHECKS_TOP).json,design.json))
+CHECKS_DESIGN         := $(if $(POWER),eco/4.0/$(CHECKS_TOP).json,$(if $(OUTLINE),eco/2.1/$(CHECKS_TOP).json,$(if $(GRADE),eco/$(CHECKS_TOP).json,design.json)))
 CHECKS_RTL            := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECKS_DESIGN)'))['files']))")
 CHECKS_FOUR_STATE_RTL ?= $(CHECKS_RTL)
 CHECKS_TILE_SYNTH     ?= $(CHECKS_TILE_DIR)/synth/synth.v

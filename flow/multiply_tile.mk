@@ -6,7 +6,9 @@ TILE       := multiply_tile
 TILE_BUILD := $(BUILD)/$(TILE)$(TILE_SUFFIX)
 TILE_STAMP := $(TILE_BUILD)/stamps
 
-TILE_SOURCES := $(addprefix $(GRADE_SOURCES),rtl/common/sbe_pkg.sv \
+# Release 4.0 builds from its own patched copy (flow/eco40.mk)
+TILE_SOURCE_ROOT := $(if $(POWER),$(BUILD)/eco-4.0/src/,$(GRADE_SOURCES))
+TILE_SOURCES := $(addprefix $(TILE_SOURCE_ROOT),rtl/common/sbe_pkg.sv \
                                              rtl/common/clock_gate.sv \
                                              rtl/common/sram_256x64.sv \
                                              rtl/common/sram_128x64.sv \

@@ -8,8 +8,8 @@ TOP_STAMP := $(TOP_BUILD)/stamps
 
 # The tiles are hardened apart: the top reads only their port list. The
 # rectangular outline carries the function of release 2.1, whose patched
-# copy flow/eco21.mk writes.
-TOP_SOURCE_ROOT := $(if $(OUTLINE),$(BUILD)/eco-2.1/src/,$(GRADE_SOURCES))
+# copy flow/eco21.mk writes; release 4.0 reads the copy of flow/eco40.mk.
+TOP_SOURCE_ROOT := $(if $(POWER),$(BUILD)/eco-4.0/src/,$(if $(OUTLINE),$(BUILD)/eco-2.1/src/,$(GRADE_SOURCES)))
 TOP_SOURCES := $(addprefix $(TOP_SOURCE_ROOT),rtl/common/sbe_pkg.sv \
                                             rtl/common/clock_gate.sv \
                                             rtl/common/sram_256x128.sv \
