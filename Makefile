@@ -104,7 +104,7 @@ all: $(ALL_TARGETS)
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-lock ci-function ci-early ci-eco ci-1200
-ci: ci-lock ci-function reset-ports ci-tile ci-early ci-eco ci-1200 ci-eco21 ci-3.0 ci-eco40
+ci: ci-lock ci-function reset-ports ci-tile ci-early ci-eco ci-1200 ci-eco21 ci-3.0 ci-eco40 ci-4.0
 	$(MAKE) GRADE=1200 ci-eco21-proof
 	@echo "ci: every step passed"
 
@@ -135,6 +135,12 @@ ci-early-top: $(TOP_BUILD)/synth/synth.v
 ci-3.0: eco-sources eco21-sources
 	$(MAKE) GRADE=1200 OUTLINE=rect ci-early-top
 
+# Release 4.0: the early run of both levels of the power revision, the tile
+# on its placed layout and the top on its netlist
+.PHONY: ci-4.0
+ci-4.0: eco-sources eco21-sources eco40-sources
+	$(MAKE) GRADE=1200 POWER=lp ci-early
+
 # The 1.2 GHz grade: its tile through placement with the floorplan, scan and
 # constraint checks and the proof, and the early run of both its levels
 ci-1200: eco-sources
@@ -144,17 +150,20 @@ ci-1200: eco-sources
 # Every level from its sources to GDS, the tile's whole run before the top's,
 # which needs it, and then the project's own checks on the final layouts:
 # first release 1.0, then release 1.1, the ECO on 1.0's routed layouts
-# (flow/eco.mk), then release 2.0, the 1.2 GHz grade, and last release 2.1,
+# (flow/eco.mk), then release 2.0, the 1.2 GHz grade, then release 2.1,
 # the metal-only ECO on the top of 2.0 (flow/eco21_layout.mk), then release
-# 3.0, the top of 2.1 in a rectangular outline around the tile of 2.0.
-# SIGNOFF_FLAGS passes --record or --release to all eight whole runs.
-.PHONY: signoff signoff-1.0 signoff-1200 signoff-2.1 signoff-3.0 signoff-tile signoff-top
+# 3.0, the top of 2.1 in a rectangular outline around the tile of 2.0, and
+# last release 4.0, both levels of 3.0 built again with their power
+# recovered. SIGNOFF_FLAGS passes --record or --release to all ten whole
+# runs; RUN names the run record in the tables of the power breakdown.
+.PHONY: signoff signoff-1.0 signoff-1200 signoff-2.1 signoff-3.0 signoff-4.0 signoff-tile signoff-top
 signoff:
 	$(MAKE) signoff-1.0
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-1200
 	$(MAKE) signoff-2.1
 	$(MAKE) signoff-3.0
+	$(MAKE) signoff-4.0
 
 signoff-1.0:
 	$(MAKE) signoff-tile
@@ -184,6 +193,20 @@ signoff-3.0: eco-sources eco21-sources
 	$(MAKE) GRADE=1200 OUTLINE=rect signoff-top
 	$(MAKE) GRADE=1200 OUTLINE=rect checks
 	$(MAKE) GRADE=1200 OUTLINE=rect $(TOP)-check-floorplan $(TOP)-check-floorplan-cases
+
+# Release 4.0 from the sources of 4.0: the tile's whole run before the
+# top's, which reads it as its levels input, then the project's checks of
+# the power build (drop-in and spare masters among them), the floorplan
+# checks of both levels with their cases, and the power breakdown of 4.0
+# beside that of 3.0, whose failing cases run on the tile's new run
+signoff-4.0: eco-sources eco21-sources eco40-sources
+	$(MAKE) GRADE=1200 POWER=lp signoff-tile
+	$(MAKE) GRADE=1200 POWER=lp signoff-top
+	$(MAKE) GRADE=1200 POWER=lp checks
+	$(MAKE) GRADE=1200 POWER=lp $(TILE)-check-floorplan $(TILE)-check-floorplan-cases \
+	  $(TOP)-check-floorplan $(TOP)-check-floorplan-cases
+	$(MAKE) power-breakdown-4.0 RUN=$(or $(RUN),working)
+	$(MAKE) power-breakdown-case BREAKDOWN_CASE_LEVEL=$(TILE)_1200_lp
 
 # Floorplan targets of both levels on their final layouts, with the cases
 # that each check must fail
