@@ -1719,7 +1719,13 @@ From the workload's activity: for each unit, its flops, the share behind a
 clock gate, the share of the workload's cycles in which they are clocked,
 and the share of flop-cycles clocked with no change of the stored value.
 The gate lists give each gate's enabled share, and the clock tree tables
-the buffers, gates, sinks, routed wire and power at each depth.
+the buffers, gates, sinks, routed wire and power at each depth. The SRAM
+tables give each macro's shares of cycles with ``ce_in`` and ``we_in``
+high, the edges at its clock pin per cycle, the Liberty energy of one rise
+and one fall there, and its Liberty and specified power. The breakdown
+fails where an SRAM's clock pin behind a clock gate is clocked in more
+than 1 point of the cycles above its ``ce_in`` share, or where one without
+a gate is clocked in a share that differs from the clock's by more than 1%.
 
 .. include:: tables/power_3.0/tile_flops.inc
 
@@ -1732,6 +1738,10 @@ the buffers, gates, sinks, routed wire and power at each depth.
 .. include:: tables/power_3.0/top_gates.inc
 
 .. include:: tables/power_3.0/top_clock_tree.inc
+
+.. include:: tables/power_3.0/tile_srams.inc
+
+.. include:: tables/power_3.0/top_srams.inc
 
 The tile is busy: its array's product and accumulate gates are enabled in
 97% of the cycles, and the feed registers shift in as many. Its idle flops

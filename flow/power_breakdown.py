@@ -137,6 +137,28 @@ def read_liberty(folder):
     return cells
 
 
+def clock_pin_energy(path, cell, pin):
+    """Mean rise plus mean fall energy (pJ) of one Liberty pin's internal power."""
+    text = read_text(path)
+    start = re.search(r"^\s*cell\s*\(\s*\"?%s\"?\s*\)" % re.escape(cell), text, re.M)
+    if not start:
+        raise BreakdownError("%s has no cell %s" % (path, cell))
+    body = text[start.end():]
+    following = re.search(r"^\s*cell\s*\(", body, re.M)
+    body = body[:following.start()] if following else body
+    group = re.search(r"^\s*pin\s*\(\s*\"?%s\"?\s*\)(.*?)(?=^\s*(?:pin|bus)\s*\()" % re.escape(pin), body,
+                      re.M | re.S)
+    energy = 0.0
+    for edge in ("rise_power", "fall_power"):
+        found = re.search(r"%s\s*\([^)]*\)\s*\{.*?values\s*\(([^)]*)\)" % edge, group.group(1) if group else "",
+                          re.S)
+        values = [float(value) for value in re.findall(r"-?[\d.]+(?:[eE][-+]?\d+)?", found.group(1))] if found else []
+        if not values:
+            raise BreakdownError("%s: pin %s of cell %s has no %s table" % (path, pin, cell, edge))
+        energy += sum(values) / len(values)
+    return energy
+
+
 def read_activity(folder):
     path = os.path.join(folder, "activity", "activity.tcl")
     activity = {}
@@ -421,6 +443,36 @@ def breakdown(arguments):
                       "flops": clocked, "enabled": density(name + ".GCLK") / 2 / cycles,
                       "power_mw": instances[name]["total"]})
 
+    # SRAMs on the workload
+    def probability(pin):
+        if pin not in activity:
+            raise BreakdownError("the workload's activity has no pin %s" % pin)
+        return activity[pin][1]
+
+    srams = []
+    for name in sorted(name for name, entry in instances.items() if entry["kind"] == "sram"):
+        entry = instances[name]
+        if name not in sinks:
+            raise BreakdownError("SRAM %s is not on the clock tree of %s" % (name, clock_port))
+        gate = sinks[name][0]
+        wrapper = name.rpartition(".")[0]
+        edges = density(name + ".clk") / cycles
+        enabled = probability(name + ".ce_in")
+        sram = {"sram": name, "unit": next(iter(shares[name])), "cell": entry["cell"], "gate": gate,
+                "gating": "none" if gate is None else "own" if gate.startswith(wrapper + ".") else "tree",
+                "enabled": enabled, "written": probability(name + ".we_in"), "edges": edges, "clocked": edges / 2,
+                "clock_pj": clock_pin_energy(liberty[entry["cell"]]["library"], entry["cell"], "clk")}
+        sram.update({part: entry[part] for part in ("internal", "switching", "leakage", "liberty", "specified")})
+        srams.append(sram)
+
+        # Both edges count in a pin's density, so a clock pin that follows the port has two per cycle
+        if gate is not None and sram["clocked"] > enabled + 0.01:
+            raise BreakdownError("SRAM %s behind clock gate %s is clocked in %.2f%% of cycles, more than 1 point above "
+                                 "its ce_in share of %.2f%%" % (name, gate, 100 * sram["clocked"], 100 * enabled))
+        if gate is None and abs(sram["clocked"] - 1.0) > 0.01:
+            raise BreakdownError("SRAM %s has no clock gate but is clocked in %.2f%% of cycles, not the clock's 100%% "
+                                 "within 1%% (ce_in share %.2f%%)" % (name, 100 * sram["clocked"], 100 * enabled))
+
     # clock tree by depth
     lengths = {net: wire_length(entry["routed"], dbu) for net, entry in nets.items()}
     if abs(sum(lengths.values()) - figures["wire_length_um"]) > 1.0:
@@ -442,7 +494,7 @@ def breakdown(arguments):
     return {"level": report["name"], "verdict": report.get("verdict"), "figures": {name: figures[name] for name in FIGURES},
             "units": units, "rows": {unit: dict(counter) for unit, counter in rows.items()},
             "classes": {name: dict(counter) for name, counter in classes.items()},
-            "flops": {unit: dict(counter) for unit, counter in flops.items()}, "gates": gates,
+            "flops": {unit: dict(counter) for unit, counter in flops.items()}, "gates": gates, "srams": srams,
             "cycles_per_s": cycles, "tree": {str(key): dict(value) for key, value in sorted(tree.items())},
             "masters": dict(masters), "sinks": len(sinks), "gated_sinks": sum(1 for gate, _ in sinks.values() if gate),
             "blocks": blocks, "specified": specified}
@@ -538,6 +590,25 @@ def write_tables(result, arguments):
                "workload's cycles." % level)
     files["gates"] = header + table(caption, ["Unit", "Gates", "Count", "Flops", "Least %", "Mean %", "Greatest %",
                                               "mW"], body)
+
+    # SRAMs on the workload
+    body = []
+    for sram in result["srams"]:
+        body.append([sram["unit"], sram["sram"], sram["cell"], sram["gating"], "%.2f" % (100 * sram["enabled"]),
+                     "%.2f" % (100 * sram["written"]), "%.3f" % sram["edges"], "%.3f" % sram["clock_pj"]]
+                    + [mw(sram[part]) for part in ("internal", "switching", "leakage", "liberty", "specified")])
+    srams = result["srams"]
+    body.append(["total", len(srams), "-", "%d gated" % sum(1 for sram in srams if sram["gate"]), "-", "-", "-", "-"]
+                + [mw(sum(sram[part] for sram in srams))
+                   for part in ("internal", "switching", "leakage", "liberty", "specified")])
+    caption = ("SRAMs of %s on the sign-off workload. Enabled and written are the shares of cycles with ce_in and "
+               "we_in high, edges the clock pin's edges per clock cycle (2 where the pin follows the clock), and "
+               "clock pJ the Liberty energy of one rise and one fall at the clock pin. Gate says whether the clock pin "
+               "is driven through the SRAM's own clock gate, one in the tree, or none. Internal, switching and "
+               "leakage are the Liberty power, specified the specification's figure of the instance." % level)
+    files["srams"] = header + table(caption, ["Unit", "SRAM", "Cell", "Gate", "Enabled %", "Written %", "Edges",
+                                              "Clock pJ", "Internal", "Switching", "Leakage", "Liberty mW",
+                                              "Specified mW"], body)
 
     # clock tree
     body = []

@@ -3,7 +3,7 @@
 # power_compare.py : two releases' power breakdowns side by side
 # ============================================================================
 # Reads LEVEL.json of two power breakdowns (flow/power_breakdown.py) and
-# writes LEVEL_compare.inc with both releases by cell class and by unit.
+# writes LEVEL_compare.inc with both releases by cell class, by unit and by SRAM.
 
 import argparse
 import json
@@ -38,6 +38,26 @@ def rows(before, after, key, order):
     return body
 
 
+def sram_rows(before, after):
+    for name, result in (("before", before), ("after", after)):
+        if "srams" not in result:
+            raise SystemExit("power-compare: FAIL the %s breakdown of %s lists no SRAMs (run its power-breakdown target "
+                             "again)" % (name, result["level"]))
+    old = {sram["sram"]: sram for sram in before["srams"]}
+    new = {sram["sram"]: sram for sram in after["srams"]}
+    body = []
+    for name in list(old) + [name for name in new if name not in old]:
+        first, second = old.get(name), new.get(name)
+        row = [name]
+        for sram in (first, second):
+            row += ["%.1f" % (100 * sram["clocked"]), "%.3f" % sram["liberty"]] if sram else ["-", "-"]
+        row.append("%+.3f" % (second["liberty"] - first["liberty"]) if first and second else "-")
+        body.append(row)
+    totals = [sum(sram["liberty"] for sram in result["srams"]) for result in (before, after)]
+    body.append(["total", "-", "%.3f" % totals[0], "-", "%.3f" % totals[1], "%+.3f" % (totals[1] - totals[0])])
+    return body
+
+
 def main():
     parser = argparse.ArgumentParser(description="Two power breakdowns side by side")
     parser.add_argument("--before", required=True, help="folder of the earlier release's breakdown")
@@ -59,7 +79,11 @@ def main():
                       [columns[0] % "Class"] + columns[1:], rows(before, after, "classes", CLASSES)) + "\n"
         text += table("Power of %s (release %s) and %s (release %s) by unit, each by the attribution rule of its own "
                       "breakdown." % levels, [columns[0] % "Unit"] + columns[1:],
-                      rows(before, after, "rows", units + [CLOCK_TREE, OUTSIDE]))
+                      rows(before, after, "rows", units + [CLOCK_TREE, OUTSIDE])) + "\n"
+        text += table("Liberty power of each SRAM of %s (release %s) and %s (release %s), with the share of cycles in "
+                      "which its clock pin is clocked." % levels,
+                      ["SRAM", first + " clocked %", first + " mW", second + " clocked %", second + " mW", "Change mW"],
+                      sram_rows(before, after))
         with open(os.path.join(arguments.after, level + "_compare.inc"), "w") as handle:
             handle.write(text)
     print("power-compare: %s and %s written to %s" % (first, second, arguments.after))
