@@ -438,7 +438,7 @@ def breakdown(arguments):
             counter["ungated_changes"] += density(output) if output else 0.0
     gates = []
     for name in sorted(name for name, entry in instances.items() if entry["kind"] == "gate"):
-        clocked = sum(1 for gate, _ in sinks.values() if gate == name)
+        clocked = sum(1 for sink, (gate, _) in sinks.items() if gate == name and instances[sink]["kind"] == "flop")
         gates.append({"gate": name, "unit": next(iter(shares[name])), "cell": instances[name]["cell"],
                       "flops": clocked, "enabled": density(name + ".GCLK") / 2 / cycles,
                       "power_mw": instances[name]["total"]})
