@@ -1661,8 +1661,10 @@ the tile of 2.0: the same outline, pin names, layers and pin places, the
 grade's one constraint set and 52% utilization (51 to 53%) at the
 floorplan. The top of 4.0, ``segment_engine_1200_lp``, is the rectangle of
 3.0 (section 13) around four placements of the new tile. Both are built by
-``make GRADE=1200 POWER=lp`` into build folders of their own, from the
-layout scripts of the grade; what 4.0 sets stands in files of its own
+``make GRADE=1200 POWER=lp`` (``POWER=lp`` implies ``OUTLINE=rect``, so
+the top's floorplan, pins, channels and feed points are those of 3.0) into
+build folders of their own, from the layout scripts of the grade and the
+outline; what 4.0 sets stands in files of its own
 (``flow/multiply_tile/power_lp.tcl``, ``flow/segment_engine/power_lp.tcl``
 and ``flow/power_lp.mk``), so that releases 1.0 to 3.0 read what they read
 before. Figures marked (run 022) come from the sign-off of release 3.0,
@@ -1699,8 +1701,9 @@ top), which is fixed, and the power of the SRAMs' Liberty views.
 
 Three lines stand out (run 022).
 
-* The SRAMs' Liberty part: 30.3 mW of the tile's 68.1 mW and 12.9 mW of
-  the top's own 36.4 mW, 134 mW of the block. The Liberty view of each
+* The SRAMs' Liberty part: 30.3 mW of the tile's 68.1 mW and 13.4 mW of
+  the top's own 36.4 mW, 134.5 mW of the block (internal, switching and
+  leakage). The Liberty view of each
   fakeram puts 1.345 pJ on each edge of its clock pin, whether or not the
   SRAM is enabled: 3.23 mW a macro at 1.2 GHz, nearly all of its internal
   power. The SRAMs are enabled in few of the workload's cycles (section
@@ -1767,38 +1770,57 @@ Each measure below is tied to its line in the tables of section 14.1 and
 when built is dropped and written down in section 14.6.
 
 === ===================================== ================================ ============ ============ ==========================================
-No. Measure                               Table line                       Tile         Top (est.)   Cost
+No. Measure                               Table line                       Tile         Top own      Cost
 === ===================================== ================================ ============ ============ ==========================================
-M1  Clock gate ahead of each SRAM, opened SRAMs, Liberty part; ``ce_in``   -24.1 mW     -12.1 mW     one clock gate a macro; the SRAM clock
-    by the SRAM's own enable (RTL,        shares of section 14.2           (est.)                    pin is reached through it (section 14.4)
-    wrappers)
-M2  Clock tree: leaves of BUFx4 to BUFx8  clock buffers, BUFx12f at every  -0.54 mW     -0.5 mW      leaf slew and skew
-    in clusters of 32 sinks               level                            (run 023,
-                                                                           trial t2)
-M3  Synthesis clock gates on enable       flops clocked every cycle with   -0.36 mW     -0.5 mW      a gate's own clock power (about 6 uW)
-    registers of 24 bits and more         no change (``u_dispatch``,       with M4                   against 1.4 uW a flop; test pin on the
-                                          ``u_results``, ``u_bucketing``)  (run 023,                 scan enable
-                                                                           trial t4)
-M4  Power recovery on global routes       combinational cells, flops       with M3      -            setup slack down to a 25 ps margin on
-    (sizing and threshold)                                                                           global routes
+M1  Clock gate ahead of each SRAM, opened SRAMs, Liberty part; ``ce_in``   -24.1 mW     -12.2 mW     one clock gate a macro; the SRAM clock
+    by the SRAM's own enable (RTL,        shares of the SRAM tables        (est.);      (est.)       pin is reached through it (section 14.4)
+    wrappers)                                                              -24.2 mW
+                                                                           (run 023,
+                                                                           t7 on t4)
+M2  Clock tree: leaves of BUFx4 to BUFx8  clock buffers, BUFx12f at every  -0.54 mW     -0.95 mW     leaf slew and skew
+    in clusters of 32 sinks               level                            (run 023,    with M3
+                                                                           t2)          (run 023,
+                                                                                        top trial a)
+M3  Synthesis clock gates on enable       flops clocked every cycle with   -0.20 mW     with M2      a gate's own clock power, about 6 uW,
+    registers of 24 bits and more         no change (``u_dispatch``,       (run 023,                 against 0.9 uW a flop; test pin on the
+                                          ``u_results``, ``u_bucketing``)  t6 on t2)                 scan enable
+M4  Power recovery on global routes       combinational cells, flops       -0.06 to     -            setup slack down to a 25 ps margin on
+    (sizing, and thresholds of cells                                       -0.16 mW                  global routes
+    with slack)                                                            (run 023)
 === ===================================== ================================ ============ ============ ==========================================
 
 In the trials of the tile (run 023, each judged by the sign-off's power
-check on the routed trial), M2 took the clock group from 2.935 to 2.394 mW
-and the tile to 67.58 mW. M3 with groups of 8 bits and more (trial t3)
-added 69 gates for 508 bits: the flops fell by 0.42 mW and the gates'
-own clock power rose by as much, for 67.54 mW. With groups of 24 bits and
-more (14 gates for 264 bits) and M4 (trial t4) the tile came to 67.22 mW,
-0.90 mW below 3.0, with 39 ps of setup slack.
+check on the routed trial; section 14.6), M2 took the clock group from
+2.935 to 2.394 mW and the tile to 67.58 mW (t2). M3 with groups of 8 bits
+and more (t3) added 69 gates for 508 bits: the flops fell by 0.42 mW and
+the gates' own clock power rose by as much, for 67.54 mW. With groups of
+24 bits and more (14 gates for 264 bits) the tile came to 67.38 mW (t6,
+with the spare cells held), and with M4 as well to 67.22 mW (t4), 0.90 mW
+below 3.0, with 38.5 ps of setup slack. M1 on top of these gave 43.04 mW
+(t7), with 34.4 ps of setup slack. At the top, M2 and M3 together took the
+top's own logic and SRAMs from 36.41 to 35.46 mW (top trial a, without
+M1).
 
 M1 comes first because it is where the power goes. Its saving is the
 Liberty's clock-edge energy of the cycles in which an SRAM is not enabled:
 per macro 3.23 mW times the share of cycles with ``ce_in`` low. It is a
-saving of the sign-off's model. A compiled SRAM stops much of its internal
-clock itself while it is not enabled, so in silicon a gate ahead of it
-saves the clock pin, its input stage and the wire of the macro's branch,
-less than the model gives. The release records the saving of M1 apart from
-that of the logic measures, so that both stand against the floors.
+saving of the sign-off's model, not one that silicon is shown to give. The
+specification's own figure for each SRAM (24.25 mW in the tile), which
+stands for the SRAM's power, is untouched by M1. A compiled SRAM stops its
+internal clock itself while it is not enabled, so in silicon a gate ahead
+of it saves only the macro's clock pin, its input stage and the wire of its
+branch, less the gate's own power. On the tables' figures that is about
+nothing: the tile tree's switching is 1.570 mW for 5,466 sinks and
+11,136 um of wire, about 0.3 uW a sink with its wire, and a gate that is
+seldom open costs 0.7 to 1.3 uW (the held gates of ``u_scales``).
+
+So both floors are met by M1, a saving of the model alone. The logic and
+clock-tree measures M2 to M4 save 0.90 mW a tile (run 023, t4), 1.3%,
+against the 3.6 mW that the tile's floor asks, and about 4.6 mW for the
+block (four tiles and the top's 0.95 mW) against 14.9 mW (est.). Every
+figure of release 4.0 states M1's share apart, and whether a saving of the
+model may meet the floors is an open question for the owner of the
+limits.
 
 Considered and not taken:
 
@@ -1815,32 +1837,59 @@ Considered and not taken:
 14.4 The aim, and its costs
 ---------------------------
 
-The aim is the tile at about 43 mW and the block at about 200 mW (est.,
-M1 to M4), against the floors of 64.5 and 294.0 mW. Without M1 the logic
-measures gave 0.90 mW a tile (run 023, trial t4), 1.3% of the tile, under
-the 3.6 mW that the tile's floor asks: the floor is met by M1, and the
-release says so.
+The aim is the tile at about 43 mW and the block at about 195 mW (est.,
+M1 to M4), against the floors of 64.5 and 294.0 mW; without M1, the tile
+at about 67.2 mW and the block at about 304 mW, which miss both floors
+(section 14.3).
 
-* Setup: the SRAM gate adds its delay to the macro's clock; the tree
-  builder balances the gated branch against the rest, so the SRAM clock
-  pin keeps its arrival and the gate's enable path has the cycle less the
-  gate's setup. The read paths out of the weight SRAMs, which feed all
-  eight columns, bind: M4 keeps a 25 ps margin, and the sign-off asks for
-  10 ps at each level.
-* Hold: the SRAM inputs need about 50 ps of hold at every corner. A gated
-  SRAM clock that arrives later adds to that; hold repair pays for it in
-  buffers on the address and data pins.
-* Scan shift: synthesis ties the test pin of the gates it adds low; the
-  scan swap puts every gate's test pin on ``scan_en``, so that each chain
-  shifts whatever the enables (the scan shift check traces every chain).
-  The SRAM gates keep their test pin low: no SRAM is on a chain, and the
-  SRAM's enable stays under the logic's control in shift as it was.
+* Arrival of a gated SRAM clock. In the tile the gate is a part of the
+  tree: the builder balances the SRAM pin behind it against the flops, so
+  the gate's own clock pin is early by the gate's delay, and the path from
+  the SRAM's enable logic to the gate's enable has the cycle less that
+  delay and the gate's setup. At the top the bin store stays hung on the
+  register tree after the tree is built (section 13.4); the hang step now
+  moves the gate's clock pin, with the gate beside the SRAM, so the SRAM
+  pin arrives one gate delay after the leaf. That costs setup on the bin
+  store's read paths and eases hold on its inputs. The SRAMs' outputs are
+  registered before they fan out (section 2.3), so the read paths are not
+  the tile's worst.
+* Setup: M4 keeps a 25 ps margin on global routes, and the sign-off asks
+  for 10 ps at each level and flat. The new enable endpoints of M1 and M3
+  are timed like any other (the tile's trial t7 kept 34.4 ps, the top's
+  trial a 59.1 ps).
+* Hold: the SRAM inputs need about 50 ps of hold at every corner, which
+  hold repair gives in buffers on the address and data pins.
+* Scan shift: synthesis ties the test pin of the gates it adds low, and
+  the SRAM wrappers tie theirs low in the RTL. The scan swap puts the test
+  pin of every clock gate on ``scan_en``, the SRAM gates' too, so that each
+  chain shifts whatever the enables (the scan shift check traces every
+  chain), and in shift the SRAMs are clocked as in 3.0. No SRAM is on a
+  chain; their contents are not kept over a scan load, as in 3.0.
+* Reset: the SRAM gates are opened by the SRAM's enable alone, not by the
+  registered reset as the RTL's other gates are (section 4): the SRAM needs
+  no edge in reset, and its enable is low there. The four-state run shows
+  it known after reset.
+* Equivalence: the sign-off proves each level's netlist, the synthesis
+  clock gates included, against its own RTL of 4.0. The RTL of 4.0 against
+  that of 2.1 is tried by ``make eco40-equivalence``: each SRAM wrapper is
+  proved equal with its model taken in as logic, and each level, with the
+  macros compared at their pins, is shown different at a macro's clock
+  pin, as it must be, since the pin is gated (eco/4.0/README.rst).
 * Insertion and skew through the hierarchy: smaller leaf buffers add a few
   ps to the tile's latency, which the views carry to the top; the top's
   tree reaches the tile clock pins earlier by that much. Flat timing and
   the port budgets at the four placements judge it.
-* Drop: the new currents are lower everywhere; the drop check sums each
-  tile's drop and the top's with each tile's own currents.
+* Drop: the drop is taken at the workload's power, in which each SRAM
+  still counts with the specification's figure scaled to 1.2 GHz
+  (2.82 mW a 256x64, above the specification's 2.5 mW at 1.067 GHz), and
+  its Liberty part on top of it. Smaller leaf buffers with more sinks draw
+  more current at each leaf, though less in all; the drop check sums each
+  tile's drop and the top's at each placement, per rail.
+* Drop-in: the tile keeps the grade's core (137.484 x 137.700 um, die
+  139.644 x 139.860 um) whatever its cell area, and the floorplan holds
+  51 to 53%. The drop-in check compares the new abstract with the
+  committed abstract of 2.0, size and every signal pin's shape, with a
+  case that must fail.
 
 14.5 Build and checks
 ---------------------
@@ -1855,3 +1904,25 @@ the four-state run, scan shift, the tile port budgets at the four
 placements, the summed drop per rail, the spare check with its case, the
 drop-in check with its case, the breakdown of 4.0 beside that of 3.0, and
 the floorplan checks. ``make handoff-4.0`` collects both levels' views.
+
+14.6 Measures as built
+----------------------
+
+Trials of the tile (run 023), each a routed layout judged by the
+sign-off's power and slack checks, from 68.125 mW (run 022); setup and
+hold in ps:
+
+===== ================================================ ========= ======= =======
+Trial Measures                                         Tile, mW  Setup   Hold
+===== ================================================ ========= ======= =======
+t1    leaf buffers BUFx4 to BUFx8, clusters as before  67.70     +29.9   +9.9
+t2    M2 (clusters of 32)                              67.58     +38.8   +10.0
+t3    M2, M3 with groups of 8 bits                     67.54     +34.1   +9.6
+t4    M2, M3 with groups of 24 bits, M4                67.22     +38.5   +9.8
+t5    as t4, clusters of 48, spare cells held          67.32     +39.1   +9.8
+t6    as t4 without M4, spare cells held               67.38     +44.0   +8.2
+t7    M1 to M4, spare cells held                       43.04     +34.4   +8.6
+===== ================================================ ========= ======= =======
+
+Dropped: M3 with groups of 8 bits (t3), whose gates cost what their
+flops saved, and clusters of 48 sinks (t5), which saved nothing beside 32.
