@@ -75,6 +75,8 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 022    multiply_tile   2ab52bd   release (whole)    +35.7     0         +8.8       --        0      19,531 die
 022    top, rect       2ab52bd   release (whole)    +39.8     0         +11.0      --        0      109,988 die
 022    both, flat      2ab52bd   own checks         +37.8     0         +10.1      --        --     --
+023    multiply_tile   080e290   power trial t2     +38.8     0         +10.0      --        0      19,531 die
+023    multiply_tile   655cedd   power trial t7     +34.4     0         +8.6       --        0      19,531 die
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -127,6 +129,8 @@ The records below stand beside this table, one for each run.
   ``--record`` and the project's checks of the outline.
 - Run 022: release 3.0, 1.0 to 2.1 and 3.0 from a fresh clone of commit
   2ab52bd beside the locked limits, and the hand-off of 3.0.
+- Run 023: the power breakdown of release 3.0 from the sign-off of run
+  022, and seven power trials of the tile of 4.0 and one of its top.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.
