@@ -23,7 +23,9 @@ endef
 reset-ports:
 	$(call reset_ports_release,1.0,.)
 
-# Release 1.1 and 2.0 share their RTL, as do 2.1 and 3.0
-reset-ports-releases: eco-sources eco21-sources
+# Release 1.1 and 2.0 share their RTL, as do 2.1 and 3.0; 4.0 adds the
+# SRAM clock gates
+reset-ports-releases: eco-sources eco21-sources eco40-sources
 	$(call reset_ports_release,1.1,$(ECO_SRC))
 	$(call reset_ports_release,2.1,$(ECO21_SRC))
+	$(call reset_ports_release,4.0,$(BUILD)/eco-4.0/src)
