@@ -117,7 +117,13 @@ foreach sram $srams sink $sram_sinks {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $sink connect $net
-  puts "clock: [$sram getName] ([[$sink getInst] getName]) beside leaf [$leaf getName], fed from [$parent getName]"
+  # The SRAM's own gate drives the macro's clock pin alone, at the size
+  # that the settings give, since the tree builder never saw it
+  set gate [$sink getInst]
+  if {$gate ne $sram && [info exists sram_clock_gate_master]} {
+    $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate_master]
+  }
+  puts "clock: [$sram getName] ([[$sink getInst] getName], [[[$sink getInst] getMaster] getName]) beside leaf [$leaf getName], fed from [$parent getName]"
 }
 
 if {[info exists spare_flops]} {

@@ -15,3 +15,9 @@ set clock_sink_cluster_size 32
 # removal in every stage after it is placed; the flops are freed only while
 # the tree builder runs, off the clock
 set spare_hold 1
+
+# ---------------------------------------------------------------- bin store clock gates
+# Each bin-store SRAM's clock gate, hung on the register tree after the tree
+# is built, drives the macro's clock pin alone: an ICGx1 gave 390 ps of slew
+# there against 320 ps (run 024)
+set sram_clock_gate_master ICGx4_ASAP7_75t_R
