@@ -77,6 +77,8 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 022    both, flat      2ab52bd   own checks         +37.8     0         +10.1      --        --     --
 023    multiply_tile   080e290   power trial t2     +38.8     0         +10.0      --        0      19,531 die
 023    multiply_tile   655cedd   power trial t7     +34.4     0         +8.6       --        0      19,531 die
+024    multiply_tile   9eb43d9   sign-off (whole)   +34.4     0         +8.6       --        0      19,531 die
+024    top, lp         9eb43d9   sign-off (fails)   +50.4     0         +13.6      --        0      109,988 die
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -131,6 +133,8 @@ The records below stand beside this table, one for each run.
   2ab52bd beside the locked limits, and the hand-off of 3.0.
 - Run 023: the power breakdown of release 3.0 from the sign-off of run
   022, and seven power trials of the tile of 4.0 and one of its top.
+- Run 024: release 4.0, the first whole sign-off of both levels: the tile
+  passes, the top fails on the slew of its bin-store SRAM clock gates.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.
