@@ -206,7 +206,8 @@ signoff-4.0: eco-sources eco21-sources eco40-sources
 	$(MAKE) GRADE=1200 POWER=lp $(TILE)-check-floorplan $(TILE)-check-floorplan-cases \
 	  $(TOP)-check-floorplan $(TOP)-check-floorplan-cases
 	$(MAKE) power-breakdown-4.0 RUN=$(or $(RUN),working)
-	$(MAKE) power-breakdown-case BREAKDOWN_CASE_LEVEL=$(TILE)_1200_lp
+	$(MAKE) power-breakdown-case
+	$(MAKE) power-breakdown-case BREAKDOWN_CASES=tests/cases/power_breakdown_lp BREAKDOWN_CASE_LEVEL=$(TILE)_1200_lp
 
 # Floorplan targets of both levels on their final layouts, with the cases
 # that each check must fail

@@ -44,9 +44,13 @@ power-breakdown-compare:
 # Each case edits one file of a copy of the tile's sign-off folder, named on
 # a line '# file: PATH', and passes only when the breakdown exits non-zero
 # with a FAIL line holding the text of its '# shows: TEXT' line.
-BREAKDOWN_CASES      := tests/cases/power_breakdown
+# The cases of tests/cases/power_breakdown edit the tile of 3.0, those of
+# tests/cases/power_breakdown_lp the tile of 4.0, whose SRAMs are gated:
+# make power-breakdown-case BREAKDOWN_CASES=tests/cases/power_breakdown_lp
+# BREAKDOWN_CASE_LEVEL=multiply_tile_1200_lp
+BREAKDOWN_CASES      ?= tests/cases/power_breakdown
 BREAKDOWN_CASE_NAMES := $(basename $(notdir $(wildcard $(BREAKDOWN_CASES)/*.sed)))
-BREAKDOWN_CASE_LEVEL := multiply_tile_1200
+BREAKDOWN_CASE_LEVEL ?= multiply_tile_1200
 
 power-breakdown-case: $(addprefix power-breakdown-case-,$(BREAKDOWN_CASE_NAMES))
 
