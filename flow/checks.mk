@@ -448,7 +448,7 @@ checks-case-spare_map_without_spares:
 	@mkdir -p $(CHECKS_EDITED)
 	@test -s $(BUILD)/$(CHECKS_TILE)/6_final.odb || { echo "case spare_map_without_spares: the routed tile of release 1.0 is missing from $(BUILD)/$(CHECKS_TILE) (make signoff-1.0 builds it)"; exit 1; }
 	@status=0; \
-	$(subst GRADE=$(GRADE) BUILD_DIR=$(TILE_BUILD),GRADE= BUILD_DIR=$(BUILD)/$(CHECKS_TILE),$(TILE_LAYOUT_ENV)) \
+	$(subst GRADE=$(GRADE) POWER=$(POWER) BUILD_DIR=$(TILE_BUILD),GRADE= POWER= BUILD_DIR=$(BUILD)/$(CHECKS_TILE),$(TILE_LAYOUT_ENV)) \
 	  $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(CHECKS_SPARE_MAP) \
 	  > $(CHECKS_EDITED)/spare_map_without_spares.log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ] && grep -q "^CHECK spare_map_tile: FAIL the level has no INVx2 spare" $(CHECKS_EDITED)/spare_map_without_spares.log; then \
