@@ -107,21 +107,26 @@ foreach sram $srams sink $sram_sinks {
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} { set parent [[[$iterm getInst] findITerm A] getNet] }
   }
-  set name    "clock_[regsub -all {[^A-Za-z0-9]+} [$sram getName] _]"
-  set buffer  [odb::dbInst_create $block $sram_buffer $name]
-  set net     [odb::dbNet_create $block ${name}_net]
-  set sram_box [$sram getBBox]
-  set outward [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? -1 : 1}]
-  $buffer setLocation [expr {$pin_x + $outward * 2 * [$block getDbUnitsPerMicron]}] $pin_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $sink connect $net
-  # The SRAM's own gate drives the macro's clock pin alone, at the size
-  # that the settings give, since the tree builder never saw it
   set gate [$sink getInst]
-  if {$gate ne $sram && [info exists sram_clock_gate_master]} {
-    $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate_master]
+  if {$gate ne $sram} {
+    # The SRAM's own gate stands beside it in the buffer's place: it takes
+    # the net above the leaf itself and drives the macro's clock pin alone,
+    # at the size that the settings give, since the tree builder never saw it
+    $sink connect $parent
+    if {[info exists sram_clock_gate_master]} {
+      $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate_master]
+    }
+  } else {
+    set name    "clock_[regsub -all {[^A-Za-z0-9]+} [$sram getName] _]"
+    set buffer  [odb::dbInst_create $block $sram_buffer $name]
+    set net     [odb::dbNet_create $block ${name}_net]
+    set sram_box [$sram getBBox]
+    set outward [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? -1 : 1}]
+    $buffer setLocation [expr {$pin_x + $outward * 2 * [$block getDbUnitsPerMicron]}] $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $sink connect $net
   }
   puts "clock: [$sram getName] ([[$sink getInst] getName], [[[$sink getInst] getMaster] getName]) beside leaf [$leaf getName], fed from [$parent getName]"
 }
