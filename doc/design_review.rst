@@ -278,35 +278,36 @@ PR-1   Both floors are met only by M1, whose    high     The plan states M1 as a
 PR-2   The tile is synthesized again and the    high     ``power_lp.tcl`` keeps the grade's core  project check ``dropin`` with its
        grade's floorplan sizes the core from             (137.484 x 137.700 um); the floorplan    case (clock pin moved); the
        the netlist, so the outline and pins              holds 51 to 53% (51.64%); the drop-in    sign-off's size and die area
-       move and the tile no longer drops in.             check compares the abstract with 2.0's.  goal (run 024)
+       move and the tile no longer drops in.             check compares the abstract with 2.0's.  goal (runs 024, 026)
 PR-3   The top's bin-store SRAMs are hung on    high     The hang step moves the clock pin of     clock script log of the top;
        the register tree after the tree is               the SRAM's gate, which stays beside the  project checks ``clock_tree`` and
-       built, so nothing balances a gate ahead           SRAM; the SRAM pin arrives one gate      ``flat_timing`` (run 024)
-       of them, or the builder puts the gate             delay after the leaf, as the plan now
-       on the early branch of the tile pins.             says.
+       built, so nothing balances a gate ahead           SRAM, sized to ICGx4, onto the net       ``flat_timing``: SRAM pins at
+       of them, or the builder puts the gate             above the leaf in the buffer's place;    525.5 ps with buffer and gate in
+       on the early branch of the tile pins.             the SRAM pin arrives one cell after      a row (run 025), 498.3 ps with
+                                                         that net, as in 3.0.                     the gate alone (run 026)
 PR-4   The setup and hold notes on M1 assume    medium   One arrival rule per level (plan 14.4):  sign-off ``slack`` at both levels
-       opposite arrivals, the gate's enable              the tile's gate is early by its delay,   and flat timing (run 024)
+       opposite arrivals, the gate's enable              the tile's gate is early by its delay,   and flat timing (run 026)
        path loses the gate's early clock, and            the top's SRAM pin late by it; the
        no trial held M1.                                 tile's trial t7 held M1 (+34.4 ps).
 PR-5   M3 at the top adds clock-gate enable     medium   The top's trial a with M3 kept           sign-off ``slack`` of the top and
-       endpoints where the top's worst path              +59.1 ps; the whole run judges it.       flat timing (run 024)
+       endpoints where the top's worst path              +59.1 ps; the whole run judges it.       flat timing (run 026)
        of 3.0 already is one (+31.1 ps).
-PR-6   Nothing proves the synthesis clock       medium   The sign-off's equivalence proves each   sign-off ``equiv`` (run 024);
+PR-6   Nothing proves the synthesis clock       medium   The sign-off's equivalence proves each   sign-off ``equiv`` (run 026);
        gates, and the 4.0 RTL differs from               netlist with its gates against the RTL   ``make eco40-equivalence``
        2.1's at every SRAM clock pin.                    of 4.0; ``eco40-equivalence`` proves
                                                          each wrapper equal to 2.1's and records
                                                          the levels shown different at the pin.
 PR-7   "Currents lower everywhere" is not       medium   The plan says that each SRAM still       sign-off ``ir`` at both levels and
        shown, the specification fixes the                counts at the specification's figure     project check ``ir_levels`` at the
-       SRAM powers of the drop, and larger               scaled to 1.2 GHz in the drop, and the   four placements (run 024)
+       SRAM powers of the drop, and larger               scaled to 1.2 GHz in the drop, and the   four placements (run 026)
        leaf clusters raise the local current.            drop is judged per rail at each
                                                          placement.
 PR-8   A change of the tile's clock latency     medium   The port budgets are judged at the four  project check ``port_budgets``
-       moves the ports against the 3.0                   placements from flat timing, with the    and ``clock_tree`` (run 024)
+       moves the ports against the 3.0                   placements from flat timing, with the    and ``clock_tree`` (run 026)
        margins of 11.0 ps (``scan_in``) and              one constraint set unchanged.
        30.9 ps (result outputs).
 PR-9   ``make GRADE=1200 POWER=lp`` would       medium   ``POWER=lp`` implies ``OUTLINE=rect``;   floorplan check of the outline
-       build the L-shaped top.                           the plan says so.                        with its cases (run 024)
+       build the L-shaped top.                           the plan says so.                        with its cases (run 026)
 PR-10  The top's estimates of M2 and M3 are     low      The top's figure is the trial's: M2 and  top trial a (run 023)
        about twice what the tile's trials                M3 together 0.95 mW.
        support.
@@ -314,7 +315,7 @@ PR-11  Section 14.6 is missing, M3 and M4       low      Section 14.6 lists the 
        were only measured together, and M4's             M3 without M4; M4's threshold moves
        threshold moves contradict the plan.              are named as part of its sizing.
 PR-12  The scan rule for the SRAM gates         low      Every clock gate, the SRAM gates too,    project check ``scan_shift``
-       contradicts the rule for all gates.               takes ``scan_en`` at the swap; SRAM      (run 024)
+       contradicts the rule for all gates.               takes ``scan_en`` at the swap; SRAM      (run 026)
                                                          contents are not kept over a scan load,
                                                          as in 3.0.
 PR-13  The ``ce_in`` shares on which M1 rests   low      The breakdown lists each SRAM's enable   ``make power-breakdown-3.0`` and
@@ -322,7 +323,7 @@ PR-13  The ``ce_in`` shares on which M1 rests   low      The breakdown lists eac
        pin without activity would hide or fake           a gated pin is clocked more than its     ``sram_clock_halved``
        the saving.                                       enable allows.
 PR-14  The SRAM gates break the rule that       low      The plan states the exception: the       project check ``four_state``
-       every gate's enable holds the                     SRAM needs no edge in reset and its      (run 024)
+       every gate's enable holds the                     SRAM needs no edge in reset and its      (run 026)
        registered reset.                                 enable is low there.
 PR-15  Small slips in the figures (12.9 for     low      One basis throughout: Liberty internal,  --
        13.44 mW, 134 for 134.5 mW).                      switching and leakage.

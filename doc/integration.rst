@@ -508,3 +508,68 @@ registers, as in the Presteigne-SBE Tile Port Rebudget.
 ---------
 
 .. include:: tables/release_3.0/scan_chains.inc
+
+
+16 Release 4.0
+==============
+
+Release 4.0 is release 3.0 with its power recovered (Presteigne-SBE Block
+Implementation Plan, section 14). The function, ports, reset, scan
+structure, constraints, outline, pin sides, feed points and placements are
+those of section 15. Both levels are built again: the tile of 4.0, whose
+views stand under ``views/multiply_tile_1200_lp``, is a drop-in for the
+tile of 2.0, with the same outline and signal pins, shape for shape (the
+project's drop-in check), and the grade's one constraint set. What an
+integrator sees new is the power, the clock latency that the tile's views
+carry, and the clock gates ahead of every SRAM, which stop an SRAM's clock
+while its enable is low. ``make handoff-4.0`` collects both levels into
+``build/handoff-4.0``. The tables below are written by
+``make integration-tables GRADE=1200 POWER=lp HANDOFF=build/handoff-4.0 INTEGRATION_TABLES=doc/tables/release_4.0 RUN=<run>``
+and the port table by
+``make rebudget-table GRADE=1200 POWER=lp RUN=<run> REBUDGET_TABLE=doc/tables/release_4.0/port_figures.inc``.
+They come from run 026, the working build's sign-off of 4.0, until the
+release run of 4.0 is made.
+
+16.1 Outline and placements
+---------------------------
+
+.. include:: tables/release_4.0/outline.inc
+
+.. include:: tables/release_4.0/placements.inc
+
+16.2 Power and drop
+-------------------
+
+The power on the workload, by class and by unit, with 3.0 beside it, is
+given in the Presteigne-SBE Release Notes, section 8.3, and in the plan's
+section 14. The drop is taken at the workload's power, in which each SRAM
+counts at the specification's figure scaled to 1.2 GHz and its Liberty
+part on top.
+
+.. include:: tables/release_4.0/static_drop.inc
+
+16.3 Clock and flat timing
+--------------------------
+
+The tile's smaller leaf buffers carry its registers later behind its clock
+pin than in 3.0 (its own clock latency 245.1 ps at SS against 227.6 ps,
+runs 024 and 022), and the top's tree reaches the tile clock pins at 209.9
+to 220.3 ps. The bin-store SRAM clock pins are reached through their gates,
+one cell after the net above their leaf.
+
+.. include:: tables/release_4.0/flat_timing.inc
+
+.. include:: tables/release_4.0/view_latency.inc
+
+16.4 Tile ports at the four placements
+--------------------------------------
+
+.. include:: tables/release_4.0/port_figures.inc
+
+16.5 Scan
+---------
+
+Every clock gate's test pin, the SRAM gates' included, is on ``scan_en``,
+so each chain shifts whatever the enables.
+
+.. include:: tables/release_4.0/scan_chains.inc

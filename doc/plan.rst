@@ -1848,9 +1848,12 @@ at about 67.2 mW and the block at about 304 mW, which miss both floors
   the SRAM's enable logic to the gate's enable has the cycle less that
   delay and the gate's setup. At the top the bin store stays hung on the
   register tree after the tree is built (section 13.4); the hang step now
-  moves the gate's clock pin, with the gate beside the SRAM, so the SRAM
-  pin arrives one gate delay after the leaf. That costs setup on the bin
-  store's read paths and eases hold on its inputs. The SRAMs' outputs are
+  moves the gate's clock pin onto the net above the leaf, in place of the
+  buffer that 3.0 put there, and sizes the gate to drive the macro's pin
+  alone, so the SRAM pin is reached through one cell as in 3.0. A buffer
+  and a gate in a row put the SRAM pins 65 ps after the registers (run
+  025); the gate alone leaves them the latest sinks at 498.3 ps at SS, for
+  82.2 ps of skew (run 026). The SRAMs' outputs are
   registered before they fan out (section 2.3), so the read paths are not
   the tile's worst.
 * Setup: M4 keeps a 25 ps margin on global routes, and the sign-off asks
@@ -1926,3 +1929,29 @@ t7    M1 to M4, spare cells held                       43.04     +34.4   +8.6
 
 Dropped: M3 with groups of 8 bits (t3), whose gates cost what their
 flops saved, and clusters of 48 sinks (t5), which saved nothing beside 32.
+
+The settings of t7 were signed off at both levels (runs 024 to 026; the
+tile in run 024, the top in run 026 after the two fixes above), with every
+project check passing:
+
+============================================= ================== ==================
+Figure                                        3.0 (run 022)      4.0 (runs 024, 026)
+============================================= ================== ==================
+Tile power                                    68.125 mW          43.039 mW
+Block power, tiles included                   308.910 mW         195.621 mW
+Tile, without M1 (its logic measures alone)   --                 67.187 mW
+Block, without M1                             --                 304.391 mW
+Tile setup / hold                             +35.7 / +8.8 ps    +34.4 / +8.6 ps
+Top setup / hold on the tile's views          +39.8 / +11.0 ps   +45.3 / +9.6 ps
+Flat setup SS / hold                          +37.8 / +10.1 ps   +38.1 / +4.1 ps
+Flat insertion / skew, SS                     432.0 / 61.0 ps    498.3 / 82.2 ps
+Summed drop VDD / VSS                         2.18 / 2.27%       1.46 / 1.59%
+============================================= ================== ==================
+
+The logic measures saved 0.938 mW in each tile and 0.767 mW in the top's
+own logic (``make power-breakdown-4.0``, tables in ``doc/tables/power_4.0``
+beside those of 3.0): the clock buffers 3.20 mW in the block, the flops
+1.63 mW and the combinational cells 0.25 mW, against 0.56 mW more in clock
+gates. M1 saved 108.77 mW, all of it in the SRAMs' Liberty part. The flat
+hold of 4.1 ps lies in ``shift`` at FF, from ``scan_in[7]``; in ``func`` it
+is 8.9 ps.

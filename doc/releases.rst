@@ -523,7 +523,12 @@ The items below are open for every release.
   change an output of the top. The equivalence checker proved none of the
   five equal: mutants 1 and 20 were shown different at an input pin inside
   the design during reset, and 90, 91 and 107 stayed undecided
-  (``make mutant-equivalence``). A test that kills mutant 1 or 20 is open.
+  (``make mutant-equivalence``). The project's own reset-port test
+  (``make reset-ports``, in CI) kills mutants 1 and 20 at the pins of an
+  SRAM and a tile, on the sources of 1.0, 1.1, 2.1 and 4.0; it shows no
+  output of either level differing, and the sign-off's mutant check, which
+  counts only its own benches, still lists both (Presteigne-SBE Top-Level
+  Testbench, section 8.2). Mutants 90, 91 and 107 have no killing test.
 
 
 7 Continuous integration and sign-off
@@ -543,6 +548,12 @@ check of both levels. It covers the later releases as follows:
   and proof, and runs the early constraint check of both grade levels.
 - For 3.0 it runs the early constraint check of the rectangular top on its
   synthesized netlist.
+- For 4.0 it applies the patch of ``eco/4.0`` to a copy of the 2.1
+  sources, checks the design descriptions of 4.0 and their case, runs the
+  design and bench checks of both 4.0 configurations, and runs the early
+  constraint check of the new tile on its placed layout and of the new top
+  on its synthesized netlist. The reset-port test of mutants 1 and 20 runs
+  on the frozen sources (``make reset-ports``).
 - For 2.1 it applies the patches of ``eco/2.1``, checks the 2.1 design
   description, sees the error-cause cases fail on the 2.0 RTL and runs the
   design and bench checks of the 2.1 configuration. It then builds 2.0 to
@@ -570,3 +581,120 @@ check of both levels. It covers the later releases as follows:
   outline around the built 2.0 tile, its whole sign-off, the project's
   checks on its layout and the floorplan check of the outline with its
   cases.
+- Release 4.0 (``make signoff-4.0``): both levels of the power revision
+  from the sources of 4.0, the tile's whole sign-off and then the top's,
+  the project's checks with the drop-in check and the spare master check
+  and their cases, the floorplan checks of both levels with their cases,
+  and the power breakdown of 4.0 beside that of 3.0 with its cases.
+
+
+8 Release 4.0
+=============
+
+8.1 Change
+----------
+
+Release 4.0 is release 3.0 with its power recovered: the same function
+(that of 2.1), clock, modes, corners, budgets, rectangular outline and
+floorplan, on the same workload, with less power. Both levels are built
+again. The tile, ``multiply_tile_1200_lp``, is a drop-in for the tile of
+2.0: its outline, pin names, layers and pin places are those of 2.0's
+committed abstract, and the grade's one constraint set serves its four
+placements. The top, ``segment_engine_1200_lp``, is the rectangle of 3.0.
+The RTL of 4.0 is that of 2.1 with one patch (``eco/4.0``): each SRAM
+wrapper gates its macro's clock with the SRAM's own enable. The breakdown,
+the measures and their review are in the Presteigne-SBE Block
+Implementation Plan, section 14, and the Presteigne-SBE Plan Review,
+section 6.
+
+8.2 How it is made
+------------------
+
+``make GRADE=1200 POWER=lp`` builds both levels from the sources of 4.0
+(``make eco40-sources``) into build folders of their own, with the layout
+scripts of the grade and the outline and the settings of
+``flow/multiply_tile/power_lp.tcl``, ``flow/segment_engine/power_lp.tcl``
+and ``flow/power_lp.mk``, so that 1.0 to 3.0 read what they read before.
+The measures are:
+
+- M1, the SRAM clock gates of the RTL patch. At the top each bin-store
+  gate, hung on the register tree after the tree is built as the SRAM was
+  in 3.0, takes the net above its leaf itself and is sized to ICGx4.
+- M2, leaf buffers of BUFx4 to BUFx8 in clusters of 32 sinks.
+- M3, synthesis clock gates on enable registers of 24 bits and more, with
+  every gate's test pin moved onto ``scan_en`` by the scan swap.
+- M4, power recovery on global routes down to a 25 ps setup margin.
+
+Every spare cell, flops included, is held from sizing, buffering and
+removal in every stage, and the spare check compares each spare's master
+with the spare table. ``make signoff-4.0`` runs both levels' whole
+sign-off and every project check, and ``make signoff`` ends with it.
+
+8.3 Verdict and figures
+-----------------------
+
+Run 024 signed off the tile and failed the top on the slew of the four
+bin-store gates; run 025 signed off the top and failed the project's clock
+check, whose latest sinks were the bin-store SRAM pins behind a buffer and
+a gate in a row. Run 026 signed off the top with every project check
+passing. No release run of 4.0 has been made yet: the figures below are
+those of the working build (runs 024 and 026), and the release row of the
+README waits for the release run.
+
+====================================  ====================  ==========================
+Figure                                3.0 (run 022)         4.0 (runs 024 and 026)
+====================================  ====================  ==========================
+Tile power, workload at TT            68.125 mW             43.039 mW
+Block power, tiles included           308.910 mW            195.621 mW
+Without M1 (tile / block)             --                    67.187 / 304.391 mW
+Tile setup / hold, alone              +35.7 / +8.8 ps       +34.4 / +8.6 ps
+Top setup / hold on the tile's views  +39.8 / +11.0 ps      +45.3 / +9.6 ps
+Flat setup SS func / hold             +37.8 / +10.1 ps      +38.1 / +4.1 ps (FF shift)
+Flat hold, FF func                    +10.1 ps              +8.9 ps
+Flat insertion / skew, SS             432.0 / 61.0 ps       498.3 / 82.2 ps
+Summed drop VDD / VSS, of 0.63 V      2.18 / 2.27%          1.46 / 1.59%
+SLVT, tile / top / assembled          9.1 / 6.1 / 8.5%      8.6 / 6.3 / 8.2%
+Tile cells, synthesized / placed      21,651 / 25,915       21,228 / 25,771
+Top cells, synthesized / placed       17,995 / 26,849       18,087 / 26,847
+Tile utilization at the floorplan     51.82%                51.64%
+Die, tile / top                       19,531 / 109,988 um2  19,531 / 109,988 um2
+Clock gates, tile / top               41 / 249              64 / 269
+====================================  ====================  ==========================
+
+The power of 4.0 against 3.0, by class (run 022 and runs 024 and 026,
+``make power-breakdown-4.0``):
+
+===========================  ===============  ==================  =============
+Class                        Tile, 3.0 / 4.0  Top own, 3.0 / 4.0  Block, change
+===========================  ===============  ==================  =============
+SRAMs, Liberty part (M1)     30.271 / 6.123   13.440 / 1.262      -108.770
+SRAMs, specified             24.250 / 24.250  18.000 / 18.000     0
+Clock buffers and inverters  2.681 / 2.025    2.513 / 1.938       -3.199
+Clock gates                  0.254 / 0.370    0.203 / 0.298       +0.560
+Flops                        5.666 / 5.331    1.618 / 1.327       -1.632
+Combinational cells          5.003 / 4.940    0.636 / 0.640       -0.248
+Total, mW                    68.125 / 43.039  36.410 / 23.465     -113.289
+===========================  ===============  ==================  =============
+
+The top's own power is its total less the four tiles at their own run's
+power (4 x 68.125 mW in 3.0, 4 x 43.039 mW in 4.0).
+
+Both floors are met by M1, a saving of the sign-off's SRAM model: its
+Liberty views put 1.345 pJ on every clock edge whether or not the SRAM is
+enabled, and the specification's own SRAM figures are unchanged. In
+silicon a compiled SRAM stops its own internal clock while it is not
+enabled, so the gates save only the clock pin, its input stage and its
+branch, about nothing on the plan's figures (plan section 14.3). The
+logic and clock-tree measures M2 to M4 saved 0.938 mW in the tile and
+0.767 mW in the top's own logic, 4.519 mW in the block: without M1 the
+tile would stand at 67.187 mW against its floor of 64.5 mW, and the block
+at 304.391 mW against 294.0 mW. Whether a saving of the model may meet the
+floors is open for the owner of the limits.
+
+8.4 Hand-off
+------------
+
+``make handoff-4.0`` collects both levels of 4.0, the tile merged into the
+top's GDS, the netlists, parasitics, constraints, flat timing and drops.
+The integration of 4.0 is described in the Presteigne-SBE Integration
+Notes, section 16.

@@ -79,6 +79,10 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 023    multiply_tile   655cedd   power trial t7     +34.4     0         +8.6       --        0      19,531 die
 024    multiply_tile   9eb43d9   sign-off (whole)   +34.4     0         +8.6       --        0      19,531 die
 024    top, lp         9eb43d9   sign-off (fails)   +50.4     0         +13.6      --        0      109,988 die
+025    top, lp         fe34d6e   sign-off (whole)   +54.1     0         +13.3      --        0      109,988 die
+025    both, flat      fe34d6e   own checks (fail)  +38.1     0         +9.2       --        --     --
+026    top, lp         8f9b042   sign-off (whole)   +45.3     0         +9.6       --        0      109,988 die
+026    both, flat      8f9b042   own checks         +38.1     0         +4.1       --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -135,6 +139,10 @@ The records below stand beside this table, one for each run.
   022, and seven power trials of the tile of 4.0 and one of its top.
 - Run 024: release 4.0, the first whole sign-off of both levels: the tile
   passes, the top fails on the slew of its bin-store SRAM clock gates.
+- Run 025: release 4.0, the top signed off; the project's clock check
+  fails on the bin-store SRAM pins behind a buffer and a gate in a row.
+- Run 026: release 4.0 signed off at both levels with every project check,
+  the breakdown of 4.0 and the hand-off.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.

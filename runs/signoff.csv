@@ -41,6 +41,20 @@ multiply_tile_1200,setup_slack_ns,0.035691
 multiply_tile_1200,synth_cells,21651
 multiply_tile_1200,timed_endpoints,23352
 multiply_tile_1200,wire_length_um,170948
+multiply_tile_1200_lp,bench_array_columns,8
+multiply_tile_1200_lp,bench_cycles_per_batch_row,517.23
+multiply_tile_1200_lp,cell_area_um2,4113.03
+multiply_tile_1200_lp,core_area_um2,18931.5
+multiply_tile_1200_lp,die_area_um2,19530.6
+multiply_tile_1200_lp,excepted_endpoints,0
+multiply_tile_1200_lp,exceptions,2
+multiply_tile_1200_lp,hold_slack_ns,0.00861
+multiply_tile_1200_lp,period_ns,0.833
+multiply_tile_1200_lp,power_mw,43.039
+multiply_tile_1200_lp,setup_slack_ns,0.034388
+multiply_tile_1200_lp,synth_cells,21228
+multiply_tile_1200_lp,timed_endpoints,23398
+multiply_tile_1200_lp,wire_length_um,171047
 segment_engine,batch_row_cycles_ratio,1.01021
 segment_engine,bench_array_columns,8
 segment_engine,bench_cycles_per_batch_row,517.23
@@ -101,6 +115,21 @@ segment_engine_1200-eco,setup_slack_ns,0.024809
 segment_engine_1200-eco,synth_cells,17995
 segment_engine_1200-eco,timed_endpoints,33250
 segment_engine_1200-eco,wire_length_um,349758
+segment_engine_1200_lp,batch_row_cycles_ratio,1.01021
+segment_engine_1200_lp,bench_array_columns,8
+segment_engine_1200_lp,bench_cycles_per_batch_row,517.23
+segment_engine_1200_lp,cell_area_um2,4689.03
+segment_engine_1200_lp,core_area_um2,29000.3
+segment_engine_1200_lp,die_area_um2,109988
+segment_engine_1200_lp,excepted_endpoints,0
+segment_engine_1200_lp,exceptions,2
+segment_engine_1200_lp,hold_slack_ns,0.009622
+segment_engine_1200_lp,period_ns,0.833
+segment_engine_1200_lp,power_mw,195.621
+segment_engine_1200_lp,setup_slack_ns,0.045271
+segment_engine_1200_lp,synth_cells,18087
+segment_engine_1200_lp,timed_endpoints,33298
+segment_engine_1200_lp,wire_length_um,303606
 segment_engine_1200_rect,batch_row_cycles_ratio,1.01021
 segment_engine_1200_rect,bench_array_columns,8
 segment_engine_1200_rect,bench_cycles_per_batch_row,517.23
