@@ -104,9 +104,16 @@ all: $(ALL_TARGETS)
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-lock ci-function ci-early ci-eco ci-1200
-ci: ci-lock ci-function reset-ports ci-tile ci-early ci-eco ci-1200 ci-eco21 ci-3.0 ci-eco40 ci-4.0
+# The sign-off's function checks of 1.0 (mutants the longest of them) read
+# only the sources and run beside the builds, which run one after another
+ci: ci-lock
+	$(MAKE) -j2 ci-function ci-builds
 	$(MAKE) GRADE=1200 ci-eco21-proof
 	@echo "ci: every step passed"
+
+.PHONY: ci-builds
+ci-builds:
+	$(MAKE) -j1 reset-ports ci-tile ci-early ci-eco ci-1200 ci-eco21 ci-3.0 ci-eco40 ci-4.0
 
 ci-lock:
 	signoff lock
