@@ -560,6 +560,11 @@ check of both levels. It covers the later releases as follows:
   GDS, makes the edit and runs the equivalence and frozen checks of the
   sign-off on it.
 
+The sign-off's function checks of 1.0, mutants the longest of them, run
+beside the builds, which keep their order. On a clean clone of the commit
+that added the checks of 4.0 the whole of ``make ci`` took 17.3 minutes
+with an empty home folder, against 21.7 minutes with every step in a row.
+
 ``make signoff`` runs outside CI and builds the releases in turn:
 
 - Release 1.0 (``make signoff-1.0``): both levels from the sources to GDS,
