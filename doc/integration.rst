@@ -527,8 +527,8 @@ while its enable is low. ``make handoff-4.0`` collects both levels into
 ``make integration-tables GRADE=1200 POWER=lp HANDOFF=build/handoff-4.0 INTEGRATION_TABLES=doc/tables/release_4.0 RUN=<run>``
 and the port table by
 ``make rebudget-table GRADE=1200 POWER=lp RUN=<run> REBUDGET_TABLE=doc/tables/release_4.0/port_figures.inc``.
-They come from run 026, the working build's sign-off of 4.0, until the
-release run of 4.0 is made.
+They come from run 027, the release run of 4.0, whose hand-off gave every
+figure of the working build's run 026 again.
 
 16.1 Outline and placements
 ---------------------------

@@ -1932,7 +1932,8 @@ flops saved, and clusters of 48 sinks (t5), which saved nothing beside 32.
 
 The settings of t7 were signed off at both levels (runs 024 to 026; the
 tile in run 024, the top in run 026 after the two fixes above), with every
-project check passing:
+project check passing, and the release run 027 from a fresh clone gave
+every figure below again:
 
 ============================================= ================== ==================
 Figure                                        3.0 (run 022)      4.0 (runs 024, 026)

@@ -642,12 +642,25 @@ Run 024 signed off the tile and failed the top on the slew of the four
 bin-store gates; run 025 signed off the top and failed the project's clock
 check, whose latest sinks were the bin-store SRAM pins behind a buffer and
 a gate in a row. Run 026 signed off the top with every project check
-passing. No release run of 4.0 has been made yet: the figures below are
-those of the working build (runs 024 and 026), and the release row of the
-README waits for the release run.
+passing.
+
+Release 4.0 was made by run 027: ``make signoff SIGNOFF_FLAGS=--release
+RUN=027`` on commit 404199c, in a fresh clone with ``build/`` linked to an
+empty folder beside the locked limits, ran from 02:22 to 06:24 UTC (242
+minutes) and gave SIGNOFF PASS for all ten configurations, ``lock``
+passing in each, with every project check passing and every case failing
+as it must. Its verdict lines of 4.0 are:
+
+.. code-block:: text
+
+   SIGNOFF PASS multiply_tile_1200_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS segment_engine_1200_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure of the release run equals the working build's (runs 024 and
+026), so the table below holds for the release.
 
 ====================================  ====================  ==========================
-Figure                                3.0 (run 022)         4.0 (runs 024 and 026)
+Figure                                3.0 (run 022)         4.0 (runs 024, 026, 027)
 ====================================  ====================  ==========================
 Tile power, workload at TT            68.125 mW             43.039 mW
 Block power, tiles included           308.910 mW            195.621 mW
@@ -666,8 +679,8 @@ Die, tile / top                       19,531 / 109,988 um2  19,531 / 109,988 um2
 Clock gates, tile / top               41 / 249              64 / 269
 ====================================  ====================  ==========================
 
-The power of 4.0 against 3.0, by class (run 022 and runs 024 and 026,
-``make power-breakdown-4.0``):
+The power of 4.0 against 3.0, by class (run 022 and release run 027,
+``make power-breakdown-4.0``, equal to runs 024 and 026):
 
 ===========================  ===============  ==================  =============
 Class                        Tile, 3.0 / 4.0  Top own, 3.0 / 4.0  Block, change
@@ -702,4 +715,6 @@ floors is open for the owner of the limits.
 ``make handoff-4.0`` collects both levels of 4.0, the tile merged into the
 top's GDS, the netlists, parasitics, constraints, flat timing and drops.
 The integration of 4.0 is described in the Presteigne-SBE Integration
-Notes, section 16.
+Notes, section 16, whose tables come from the hand-off of run 027. In the
+release clone ``make handoff-4.0`` found the committed tile views under
+``views/multiply_tile_1200_lp/`` equal to those handed off.

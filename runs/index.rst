@@ -83,6 +83,9 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 025    both, flat      fe34d6e   own checks (fail)  +38.1     0         +9.2       --        --     --
 026    top, lp         8f9b042   sign-off (whole)   +45.3     0         +9.6       --        0      109,988 die
 026    both, flat      8f9b042   own checks         +38.1     0         +4.1       --        --     --
+027    multiply_tile   404199c   release (whole)    +34.4     0         +8.6       --        0      19,531 die
+027    top, lp         404199c   release (whole)    +45.3     0         +9.6       --        0      109,988 die
+027    both, flat      404199c   own checks         +38.1     0         +4.1       --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -143,6 +146,8 @@ The records below stand beside this table, one for each run.
   fails on the bin-store SRAM pins behind a buffer and a gate in a row.
 - Run 026: release 4.0 signed off at both levels with every project check,
   the breakdown of 4.0 and the hand-off.
+- Run 027: release 4.0, 1.0 to 3.0 and 4.0 from a fresh clone of commit
+  404199c beside the locked limits, and the hand-off of 4.0.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.

@@ -2,7 +2,7 @@
 
 Presteigne-SBE is the length-binned segment multiply engine of a
 recommendation inference accelerator, built in ASAP7 at 1.067 GHz and, from
-release 2.0, at 1.2 GHz; release 4.0, not yet released, recovers its power. It takes jagged lists of INT8 rows from an
+release 2.0, at 1.2 GHz; release 4.0 recovers its power. It takes jagged lists of INT8 rows from an
 embedding-gather engine on a 128-bit valid/ready stream, sorts the segments into four
 length classes in each of four feature groups, multiplies every row by a
 64 x 64 INT8 weight matrix on 4 x 8 output-stationary arrays, and returns one
@@ -45,12 +45,13 @@ again. Figures marked (est.) rest on the SRAMs' typical-only views.
 | Tile ports, one budget set at four placements | no override | 0 of 56 port figures beyond budget | 022 |
 | Sustained throughput | <= 1.05 | 1.010 | 022 |
 
-### Power revision, release 4.0 (working build, not yet released)
+### Power revision, release 4.0
 
 The power targets of release 4.0, on the bench's sustained workload at
-833 ps at the typical corner, against the working build's sign-off of runs
-024 (tile) and 026 (top), which passed at both levels with every project
-check. M1 is the clock gate ahead of each SRAM; its saving is that of the
+833 ps at the typical corner, from the working build's sign-off of runs
+024 (tile) and 026 (top); the release run 027 gave every figure again
+unchanged, with SIGNOFF PASS at both levels and every project check
+passing. M1 is the clock gate ahead of each SRAM; its saving is that of the
 SRAMs' Liberty views, which put the same energy on every clock edge whether
 or not the SRAM is enabled, and a compiled SRAM would save far less in
 silicon (plan, section 14.3). The other rows are unchanged from 3.0 or
@@ -78,6 +79,7 @@ clone with the release bars.
 
 | Release | What it is | Commit | Run | Verdict |
 |---|---|---|---|---|
+| 4.0 | 2.1's function in the rectangle, power recovered | 404199c | 027 | SIGNOFF PASS, 1.0 to 4.0 |
 | 3.0 | 2.1's function in a rectangular outline around the 2.0 tile | 2ab52bd | 022 | SIGNOFF PASS, 1.0 to 3.0 |
 | 2.1 | 2.0 plus the error cause, a metal-only ECO of the top | 4df3b85 | 019 | SIGNOFF PASS, 1.0 to 2.1 |
 | 2.0 | the function of 1.1 at 833 ps, rebuilt with spare cells | 68ec320 | 016 | SIGNOFF PASS, 1.0 to 2.0 |
@@ -89,7 +91,7 @@ Presteigne-SBE Release Notes.
 
 ## Status
 
-- 4.0 is signed off at both levels in the working build, with every project check passing (runs 024 and 026); its release run is still to be made.
+- 4.0 is released: both levels signed off with every project check passing (release run 027, figures of runs 024 and 026 given again unchanged). Its power floors are met only with the SRAM clock gates, a saving of the SRAMs' Liberty model; whether that may count is open for the owner of the limits.
 - 3.0 is signed off, with every project check and the floorplan check of the rectangular outline passing (run 022).
 - 2.1 is signed off, with every project check passing on the edited top (run 019).
 - 2.0 is signed off at both levels, with every project check and the spare check passing (run 016).
