@@ -1956,3 +1956,334 @@ beside those of 3.0): the clock buffers 3.20 mW in the block, the flops
 gates. M1 saved 108.77 mW, all of it in the SRAMs' Liberty part. The flat
 hold of 4.1 ps lies in ``shift`` at FF, from ``scan_in[7]``; in ``func`` it
 is 8.9 ps.
+
+15 Release 5.0: compact rectangle
+=================================
+
+Release 5.0 puts the engine of 4.0 into a smaller rectangle for a
+floorplan of the accelerator that leaves it less room. The function (that
+of 4.0, from the patch series of 1.1, 2.1 and 4.0 on the frozen sources),
+the clock, modes, corners, derates, the top's port budgets and the tile
+``multiply_tile_1200_lp`` with its build, abstract, views, spare cells and
+one constraint set are those of 4.0, unchanged. The tile is not laid out
+again, and its constraints are neither rebudgeted nor overridden for one
+placement. Segments enter on the north edge and results leave on the south
+edge, as in 3.0. Only the spine is floorplanned anew. The top
+``segment_engine_1200_compact`` is built by ``make GRADE=1200 POWER=lp
+OUTLINE=compact`` into a build folder of its own, from the layout scripts of
+4.0 except its floorplan (``floorplan_compact.tcl``), power grid
+(``pdn_compact.tcl``) and clock tree (``clock_compact.tcl``), with its
+settings in ``grade_1200_compact.tcl`` and its layout constraints in
+``segment_engine_1200_compact.flow.sdc``, so that releases 1.0 to 4.0 read
+what they read before. Its limits are those of the top of 4.0 with three
+goals: a die of at most 100,000 um2, at least 9% below the 109,988 um2 of
+4.0, the block's power at most 200.0 mW on the workload of 4.0, and at
+least 10 ps of setup slack. Figures marked (est.) are the plan's, and
+those marked with a run come from the layouts of section 15.8.
+
+15.1 Spine width
+----------------
+
+The height stays that of 3.0 and 4.0: two tiles of 139.860 um and a channel
+of 10 um, snapped up to the row grid, 289.980 um. The tiles keep their
+places in y, so every tile pin keeps the height it had in 4.0. With both
+tile columns flush with the die's edges, the goal of 100,000 um2 allows a
+spine of at most 65.5 um. The routed top of 4.0 (run 026) holds 4,646 um2
+of standard cells beside its four SRAMs, which fill 27% of the spine's free
+area, and its picture shows why the spine is 100 um wide: the bin store's
+two columns face a shared pin channel of 18.56 um that holds no cell, and
+the strips beside the store were sized for about 66 um of cells at 55%
+density and a south pin row of about 64 um. Each need is derived again
+below.
+
+================================================== ============ =============================================
+Need                                               Width (est.) Derivation
+================================================== ============ =============================================
+Bin store block, columns back to back, with a      37.4 um      two macros of 16.72 um, 2.0 um between the
+1 um halo on each pin side                                      columns, 1 um halo on each pin side
+Top's cells at the placement density of 55%        51.5 um      4,646 um2 of cells (run 026) at 55% is
+                                                                8,447 um2; with the store block of
+                                                                35.4 x 182 um over 290 um of height
+South pin row                                      about 47 um  150 result pins at 0.24 um and 18 reset and
+                                                                scan pins at 0.336 um take 43.1 um, with
+                                                                the steps past the M5 straps about 47 um
+North pin row                                      about 34 um  131 pins at 0.24 um (33.8 um in run 021)
+Register stages of a tile, and the mouths of the   2 x 6 um     held registers within 2 um of the tile
+SRAM pins, in each strip beside the store                       edge, one or two cells deep, then the SRAM
+                                                                inputs' hold buffers beside the pin edge
+Nets across a cut of the spine                     see below    about 700 nets against about 2,280 tracks
+================================================== ============ =============================================
+
+The macros have every pin on one edge (M4, over 83.6 um of the 84 um
+edge: read data at the south 36.6 um, write data above it, then address,
+enables and clock), so the arrangement decides the width. In 4.0 the two
+columns face each other across the pin channel, which holds about 400 M3
+and M5 tracks and none of the logic. In 5.0 the columns stand back to
+back, 2.0 um apart, and each turns its pins outward, the west column to
+the west strip and the east column to the east strip. No channel is left
+between them, and the logic that the pins serve stands in the strips with
+the tile register stages. The two macros of a column are flipped in y
+about the store's middle (north R0 and MY, south MX and R180), so that the
+read data of all four macros leave at the middle of the store, where the
+dispatch unit reads them, and the write data enter each macro in its outer
+half. The 12 um between the two macros of a column is the read band, at the
+height of the channels between the tiles of each pair.
+
+============ ========== ============ ============================================
+Macro        Column     Orientation  Pins, from south to north
+============ ========== ============ ============================================
+North west   west       R0           read data, write data, address, enables, clock
+North east   east       MY           the same, on the east edge
+South west   west       MX           clock, enables, address, write data, read data
+South east   east       R180         the same, on the east edge
+============ ========== ============ ============================================
+
+The store's write path is the input stage's head register (``head_data``,
+128 bits) and the bucketing unit's enables and address (13 nets), which
+run from the north end down both strips: to the write pins of the north
+macros (y 190 to 227 um) and on to those of the south macros (y 63 to
+100 um). The same 128 nets reach the dispatch unit's spine register, which
+takes the forwarded configuration data. The read path is each macro's read
+data, which leave into the strip at the read band (y 103 to 139 um for the
+south macros, 151 to 188 um for the north macros) and are selected and
+registered by the dispatch unit's spine register in the band.
+
+The nets that cross a cut of the spine are counted below at y 120 um,
+between the read band and the south end, where the most of them pass. The
+count at y 195 um, beside the north macros, is about the same (write data
+and the dispatch buses of the north pair).
+
+==================================================== ============
+Nets                                                 Count (est.)
+==================================================== ============
+Write data, address and enables to the south macros  2 x 141
+Dispatch buses from the read band to the south pair  2 x 132
+Results of the north pair to the collector           2 x 69
+Credits, idle, reset and scan                        about 40
+Total                                                about 720
+==================================================== ============
+
+A spine of width S offers at a cut two strips of (S - 35.44) / 2 um with
+M3, M5 and M7, about 64 vertical tracks a micron, and, over the store, M5
+and M7, about 36 a micron. At S = 60 um that is about 1,570 tracks in the
+strips and 1,280 over the store, of which the supply straps take about a
+fifth, so the nets use about 32% of them (est.), twice the share of 4.0.
+The strips also carry the SRAM pins' M4 escapes, so they are the first
+place to look for overflow at global routing. The spine is made 60 um wide
+(60.048 um as snapped to the sites), which gives each strip 12.30 um, of
+which 11.30 um hold rows. The die is then 339.336 x 289.980 um,
+98,400 um2 against the goal of 100,000 um2, 10.5% below 4.0. The channels
+between the tiles of a pair stay 10.2 um as built in 3.0 and 4.0, within
+the 12 um that the specification allows: a narrower channel would save
+area, but it would move the north tiles, their pins and the M8 strap
+offset that keeps the V6 cut spacing at the tiles' edges (section 13.5).
+
+15.2 Placement of the units
+---------------------------
+
+The units follow the data flow from north to south. The segment input
+stage stands below its pins at the north end, and the bucketing unit below
+it, beside the north macros' address and enable pins (y 229 to 235 um).
+The write data run down both strips. The dispatch unit's spine register
+stands in the read band, where all four macros' read data arrive, and its
+buses run to the tile registers of the north pair at the north end and of
+the south pair at the south end. The result tile registers stand in the
+strips beside each tile's result pins, and the result collector and the
+output stage at the south end above the result pins. ``place.tcl`` holds
+each tile port's register beside its pin, as in 4.0, and the placer puts
+the other cells at the density of section 15.1. The regions are listed
+below, with the rows of the placed units (est.).
+
+================== ========================= ======================== ==========================================
+Region             x (um)                    y (um)                   Contents
+================== ========================= ======================== ==========================================
+``u_tile_nw``      0 to 139.644              150.096 to 289.956       tile, R0
+``u_tile_sw``      0 to 139.644              0.036 to 139.896         tile, MX
+``u_tile_ne``      199.692 to 339.336        150.096 to 289.956       tile, MY
+``u_tile_se``      199.692 to 339.336        0.036 to 139.896         tile, R180
+North end          139.644 to 199.692        236 to 289.980           input stage, bucketing unit, dispatch
+                                                                      registers of the north pair
+Bin store          151.948 to 187.388        55 to 235                2 x 2 SRAMs, columns back to back
+Read band          139.644 to 199.692        140 to 150               dispatch unit, spine register
+West strip         139.644 to 151.948        55 to 235                result registers of ``u_tile_nw`` and
+                                                                      ``u_tile_sw``, SRAM pin logic, buses
+East strip         187.388 to 199.692        55 to 235                result registers of ``u_tile_ne`` and
+                                                                      ``u_tile_se``, SRAM pin logic, buses
+South end          139.644 to 199.692        0 to 54                  result collector, output stage, dispatch
+                                                                      registers of the south pair
+West channel       0 to 139.644              139.896 to 150.096       plain, no rows
+East channel       199.692 to 339.336        139.896 to 150.096       plain, no rows
+================== ========================= ======================== ==========================================
+
+================================== =============== ===================== ============
+Unit                               Cells, um2      Centre (um, est.)     Rows (um)
+================================== =============== ===================== ============
+``u_input_port``                   96              (169.7, 275)          268 to 285
+``u_bucketing``                    1,229           (169.7, 250)          236 to 265,
+                                                                         strips above 190
+``u_dispatch``, with its register  108             (169.7, 145)          140 to 150
+``u_collector``                    1,154           (169.7, 30)           10 to 54
+================================== =============== ===================== ============
+
+The region areas at 60 um of spine are about 3,240 um2 at each end,
+600 um2 in the read band and 4,070 um2 in the two strips. The bucketing
+unit and the input stage, about 2,000 um2 of cells with their share of the
+unnamed logic, fill the north end to about 60%, so the bucketing unit
+reaches into the strips beside the north macros. Its bin-count loop, which
+reads a count, adds one and writes it back in one cycle and cannot be
+pipelined, lies inside the unit's own registers, and the unit stands about
+25 um from the header register that feeds it (90 um in 3.0) and within
+10 um of the north macros' enable and address pins. Its longer paths are
+those to the south macros' enables, about 180 um down a strip, from a
+register to an SRAM pin.
+
+15.3 Pins
+---------
+
+Both rows lie on M5 tracks and step past the M5 straps, as in 3.0. Each row
+starts west of the spine's middle (169.67 um) by 0.6 of its nominal length.
+The north row keeps the step of 0.24 um. The south row takes 0.24 um for
+the results, the step of the segment pins, and 0.336 um for reset and
+scan, in place of 0.336 and 0.48 um, so that it fits the narrower spine
+with about 6 um to spare at each end (est.).
+
+================================ ======== ================================================
+Edge                             Pins     Ports
+================================ ======== ================================================
+North, about 150.8 to 184.7 um   131      ``clk``, ``seg_in_ready``, ``seg_in_valid``,
+                                          ``seg_in_data[127:0]``
+South, about 144 to 191 um       168      ``res_out_*`` (150), then ``rst_n``,
+                                          ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+================================ ======== ================================================
+
+The input stage and the output stage stand within about 20 um of their
+pins, as in 3.0, so the segment and result budgets see the same wires.
+
+15.4 Clock
+----------
+
+The clock enters on the north edge at the west end of the segment pins,
+at about (150.8, 290.0) um, and the tree's root buffer stands below its
+pin. The tile clock pins lie on the spine edges at y 220.3 um for the
+north pair and 69.7 um for the south pair. From the clock pin they are
+81 um (nw), 119 um (ne), 231 um (sw) and 269 um (se) away, against 101,
+139, 251 and 289 um in 3.0 and 4.0, so the tiles' pins are reached about
+8 ps earlier (est., at about 40 ps a 100 um of buffered wire), and the
+top's registers, which stand closer together, need a shallower tree.
+
+The top of 4.0 hung each bin-store SRAM's clock gate on the net above its
+nearest leaf after the tree was built, so the builder never saw it. The
+SRAM pins came 13 to 14 ps after the latest register of the top at SS and
+set the flat insertion (498.3 ps) and skew (82.2 ps; run 026). In 5.0
+each gate stands in the tree while it is built: its clock pin stays on the
+clock net, the gate is sized before the tree (ICGx4, which drives the
+macro's clock pin alone), and the builder balances it with the registers.
+Since the gate's own delay then still comes after the registers' arrival,
+each SRAM pin is timed after the tree, and where it arrives later than the
+latest register of the top the gate's clock pin moves to the net one level
+up, which is repeated while it brings the pin nearer to the mean register
+arrival. The spare flops are taken off the clock while the tree is built, as
+in 4.0. The aim is a flat skew near the 61.0 ps of 3.0 at SS and an
+insertion of about 430 ps (est.). The rest of 4.0's skew lies between the
+tiles' registers and the top's, whose mean arrivals differ by 30 ps at SS
+(run 026).
+
+15.5 Power grid and feed points
+-------------------------------
+
+The grid is that of section 7.1, drawn by ``pdn_compact.tcl``, which
+differs from ``pdn.tcl`` only in the M5 strap offset. With the columns back
+to back, the straps must clear four column edges: 0.35 um inside each pin
+edge and the bar ends of each back edge. At a pitch of 5.4 um and 2.0 um
+between the columns, a strap pair that starts 3.09 to 5.04 um east of the
+west column's pin edge does both for both columns, and the offset puts it
+at 4.06 um, in the middle of that span. The M8 offset of 10 um still holds,
+since the tiles keep their places in y.
+
+The rectangle takes one bump a rail every 40 um on the M9 mesh, at the
+pitch of 3.0, VDD at (20 + 40i, 20 + 40j) um and VSS at (40 + 40i,
+40 + 40j) um, 56 of each over the die against 63 in 3.0. The farthest
+point of the die from a VDD bump is the north-east corner, 49.4 um from
+the bump at (300, 260) um, since the die ends 39.3 um east of the last VDD
+column, as in 3.0, and from a VSS bump the south-west corner, 56.6 um, as
+in 3.0. The top draws the current of 4.0 from seven fewer bumps a rail, 11%
+fewer, with the same distances at the edges. Its share of the drop rises
+from 0.96% (VDD) and 0.98% (VSS) in run 026 to about 1.1% on each rail
+(est.), and the sums with the tile's 0.50% and 0.61% to about 1.6% and
+1.7% of 0.63 V, against 3%.
+
+15.6 Spare cells
+----------------
+
+The top carries the spare groups of 4.0: fourteen groups of fourteen cells,
+six spread over the placed cells in bands and four each in the bucketing
+unit and the result collector, placed by the same query and held from
+sizing, buffering and removal. The tile's sixteen groups are untouched.
+
+15.7 Port budgets at the new placements
+---------------------------------------
+
+The tile's one constraint set serves the four new placements, and the top
+meets each budget by where it puts its registers. Every held register sees
+the same short wire at each placement, so those figures are those of 4.0
+within the spread of the clock arrivals. The two ports without a held
+register follow the new distances. ``dispatch_valid`` fans out from the
+dispatch unit in the read band to the pins at the far ends of the tiles
+(y 285.7 and 4.3 um), about 171 um at every placement against 128 to
+190 um in 4.0. ``result_valid`` enables the top's result clock gate, held
+beside its pin, so its figure follows the top's clock at that gate. The
+table gives each figure of 4.0 (run 027; max is the figure outside the
+tile at SS, min the hold-side figure over SS and FF) with its least margin
+against the budget, and the estimate for 5.0.
+
+========================================= ============== ====================== ============ =========================
+Port                                      Distance, 5.0  4.0, max / min         Budget       5.0 margin, max / min
+========================================= ============== ====================== ============ =========================
+``dispatch_valid``                        about 171 um   310.6 / 73.0           520 / 0      about 200 / 70 (est.)
+``result_valid``                          gate held      294.1 / 77.4           430 / 0      about 135 / 75 (est.)
+``scan_in``                               first flop     181.8 / 31.6           230 / 0      about 48 / 30 (est.)
+Result outputs (``result_data``,          2 to 6 um      20.9 / -73.1           80 / -80     about 59 / 7 (est.)
+``result_last``, ``result_quarter``,
+``result_slot``)
+========================================= ============== ====================== ============ =========================
+
+The least margin of 4.0 lies on the min side of the result outputs, 6.9 ps
+at ``u_tile_ne`` (``result_last``), and it is held by the tile's output
+register and the top's result register beside the pin, whose clock
+arrivals set it. The new top keeps those registers beside the pins, so the
+margin is expected within a few ps of 4.0's. Should it fall below zero,
+the top's result registers take the clock of a later leaf, and the tile
+keeps its budget.
+
+Flat hold in ``shift`` at FF fell to 4.1 ps in 4.0 (run 026), from
+``scan_in[7]`` into the first chain flop of a dispatch tile register of
+``u_tile_se``. The path was repaired by the layout to 10 ps against the
+top's own mean register arrival in the flow's constraints, and the flat
+session measures it against the mean arrival of every register of both
+levels. Two things lower that mean, so the margin fell. The tiles'
+registers, three quarters of the sinks, arrive 30 ps before the top's at SS
+(run 026), and in ``shift`` every clock gate is held open by its test
+enable, so the registers behind gates leave the mean: at FF the flat mean
+is 201.9 ps in ``func`` and 197.1 ps in ``shift``, while the flop's clock
+arrives at 243.2 ps. The same three hold buffers give 8.9 ps in ``func``
+and 4.1 ps in ``shift``. The new top's layout constraints therefore repair
+the scan inputs' hold with 10 ps more margin than the other paths (a min
+input delay of -10 ps on ``scan_in``), which holds the flat figure at about
+14 ps (est.), above the 10.1 ps of 3.0.
+
+15.8 Checks
+-----------
+
+``make signoff-5.0`` builds the top on the tile of 4.0 and runs its whole
+sign-off (``signoff/segment_engine_1200_compact.toml``, with the tile's
+sign-off run of 4.0 as its ``levels`` input), and then the project's checks
+on the new top with the tile: flat timing at SS and FF in ``func`` and
+``shift`` with each placement's parasitics, insertion and skew through the
+hierarchy, the SLVT share, utilization, the four-state run, scan shift, the
+tile port budgets at the four placements, the summed drop per rail, the
+spare check with its case, the power breakdown of the new top beside that
+of 4.0, and the floorplan checks of the new outline with their cases (the
+outline and its area, tile and SRAM orientations, tile pins on the spine
+edges, plain channels of at most 12 um, macros inside the spine, pin sides
+and layers). ``make signoff`` ends with it, and ``make handoff-5.0``
+collects the hand-off views.
