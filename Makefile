@@ -79,13 +79,15 @@ POWER_SUFFIX := $(if $(POWER),_$(POWER))
 
 # OUTLINE=rect builds the grade's top in the rectangular outline of release
 # 3.0 around the grade's tile, in a build folder of its own. Release 4.0
-# keeps that outline.
+# keeps that outline. With POWER=lp, OUTLINE=compact builds the top of
+# release 5.0, the top of 4.0 in a smaller rectangle around the tile of 4.0.
 OUTLINE        ?= $(if $(POWER),rect)
 OUTLINE_SUFFIX := $(if $(OUTLINE),_$(OUTLINE))
+COMPACT        := $(filter compact,$(OUTLINE))
 
 # The names of the levels' build folders and sign-off configurations
 TILE_SUFFIX := $(GRADE_SUFFIX)$(POWER_SUFFIX)
-TOP_SUFFIX  := $(GRADE_SUFFIX)$(if $(POWER),$(POWER_SUFFIX),$(OUTLINE_SUFFIX))
+TOP_SUFFIX  := $(GRADE_SUFFIX)$(if $(COMPACT),_compact,$(if $(POWER),$(POWER_SUFFIX),$(OUTLINE_SUFFIX)))
 
 # ---------------------------------------------------------------- tools and levels
 include tools/tools.mk
@@ -113,7 +115,7 @@ ci: ci-lock
 
 .PHONY: ci-builds
 ci-builds:
-	$(MAKE) -j1 reset-ports ci-tile ci-early ci-eco ci-1200 ci-eco21 ci-3.0 ci-eco40 ci-4.0
+	$(MAKE) -j1 reset-ports ci-tile ci-early ci-eco ci-1200 ci-eco21 ci-3.0 ci-eco40 ci-4.0 ci-5.0
 
 ci-lock:
 	signoff lock
@@ -148,6 +150,11 @@ ci-3.0: eco-sources eco21-sources
 ci-4.0: eco-sources eco21-sources eco40-sources
 	$(MAKE) GRADE=1200 POWER=lp ci-early
 
+# Release 5.0: the early run of the compact top on its netlist
+.PHONY: ci-5.0
+ci-5.0: eco-sources eco21-sources eco40-sources
+	$(MAKE) GRADE=1200 POWER=lp OUTLINE=compact ci-early-top
+
 # The 1.2 GHz grade: its tile through placement with the floorplan, scan and
 # constraint checks and the proof, and the early run of both its levels
 ci-1200: eco-sources
@@ -159,11 +166,12 @@ ci-1200: eco-sources
 # first release 1.0, then release 1.1, the ECO on 1.0's routed layouts
 # (flow/eco.mk), then release 2.0, the 1.2 GHz grade, then release 2.1,
 # the metal-only ECO on the top of 2.0 (flow/eco21_layout.mk), then release
-# 3.0, the top of 2.1 in a rectangular outline around the tile of 2.0, and
-# last release 4.0, both levels of 3.0 built again with their power
-# recovered. SIGNOFF_FLAGS passes --record or --release to all ten whole
-# runs; RUN names the run record in the tables of the power breakdown.
-.PHONY: signoff signoff-1.0 signoff-1200 signoff-2.1 signoff-3.0 signoff-4.0 signoff-tile signoff-top
+# 3.0, the top of 2.1 in a rectangular outline around the tile of 2.0,
+# release 4.0, both levels of 3.0 built again with their power recovered,
+# and last release 5.0, the top of 4.0 in a compact rectangle. SIGNOFF_FLAGS
+# passes --record or --release to all eleven whole runs; RUN names the run
+# record in the tables of the power breakdown.
+.PHONY: signoff signoff-1.0 signoff-1200 signoff-2.1 signoff-3.0 signoff-4.0 signoff-5.0 signoff-tile signoff-top
 signoff:
 	$(MAKE) signoff-1.0
 	$(MAKE) signoff-eco
@@ -171,6 +179,7 @@ signoff:
 	$(MAKE) signoff-2.1
 	$(MAKE) signoff-3.0
 	$(MAKE) signoff-4.0
+	$(MAKE) signoff-5.0
 
 signoff-1.0:
 	$(MAKE) signoff-tile
@@ -215,6 +224,17 @@ signoff-4.0: eco-sources eco21-sources eco40-sources
 	$(MAKE) power-breakdown-4.0 RUN=$(or $(RUN),working)
 	$(MAKE) power-breakdown-case
 	$(MAKE) power-breakdown-case BREAKDOWN_CASES=tests/cases/power_breakdown_lp BREAKDOWN_CASE_LEVEL=$(TILE)_1200_lp
+
+# Release 5.0 on the tile of 4.0, whose sign-off run is the levels input of
+# the compact top (run by signoff-4.0 first, here only where it is missing):
+# the top's build and whole run, the project's checks, the floorplan checks
+# of the outline with their cases, and the top's power beside that of 4.0
+signoff-5.0: eco-sources eco21-sources eco40-sources
+	@test -f $(SIGNOFF_OUT)/$(TILE)_1200_lp/report.json || $(MAKE) GRADE=1200 POWER=lp signoff-tile
+	$(MAKE) GRADE=1200 POWER=lp OUTLINE=compact signoff-top
+	$(MAKE) GRADE=1200 POWER=lp OUTLINE=compact checks
+	$(MAKE) GRADE=1200 POWER=lp OUTLINE=compact $(TOP)-check-floorplan $(TOP)-check-floorplan-cases
+	$(MAKE) power-breakdown-5.0 RUN=$(or $(RUN),working)
 
 # Floorplan targets of both levels on their final layouts, with the cases
 # that each check must fail

@@ -144,12 +144,17 @@ handoff-3.0:
 handoff-4.0:
 	$(MAKE) --no-print-directory handoff-views GRADE=1200 POWER=lp HANDOFF_RELEASE=4.0 HANDOFF=$(BUILD)/handoff-4.0
 
+# Release 5.0: the top of the compact outline beside the tile of 4.0
+handoff-5.0:
+	$(MAKE) --no-print-directory handoff-views GRADE=1200 POWER=lp OUTLINE=compact HANDOFF_RELEASE=5.0 HANDOFF=$(BUILD)/handoff-5.0
+
 HANDOFF_NOTE_1.0  := release 1.0
 HANDOFF_NOTE_1.1  := release 1.1: release 1.0 with the saturating result as an ECO on its routed layouts
 HANDOFF_NOTE_1200 := release 2.0: the 1.2 GHz speed grade$(checks_comma) the function of release 1.1 at 833 ps with spare cells
 HANDOFF_NOTE_2.1  := release 2.1: release 2.0 with the error cause as a metal-only ECO of its top on spare cells$(checks_comma) the tile of 2.0 unchanged
 HANDOFF_NOTE_3.0  := release 3.0: the function of release 2.1 at 833 ps in a rectangular outline around four placements of the tile of 2.0$(checks_comma) the tile unchanged
 HANDOFF_NOTE_4.0  := release 4.0: release 3.0 with its power recovered$(checks_comma) both levels built again with gated SRAM clocks$(checks_comma) the tile a drop-in for that of 2.0
+HANDOFF_NOTE_5.0  := release 5.0: the engine of release 4.0 in a compact rectangle of 98$(checks_comma)401 um2$(checks_comma) the tile of 4.0 unchanged
 
 handoff-views:
 	@rm -rf $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP) $(HANDOFF)/flat $(HANDOFF)/ir $(HANDOFF_SCAN) $(HANDOFF)/manifest.txt $(HANDOFF)/SHA256SUMS

@@ -25,7 +25,7 @@ define power_breakdown
 	  --run $(RUN) --target power-breakdown-$(1)
 endef
 
-.PHONY: power-breakdown-3.0 power-breakdown-4.0 power-breakdown-compare power-breakdown-case
+.PHONY: power-breakdown-3.0 power-breakdown-4.0 power-breakdown-5.0 power-breakdown-compare power-breakdown-case
 
 # ---------------------------------------------------------------- releases
 power-breakdown-3.0:
@@ -39,6 +39,14 @@ power-breakdown-4.0:
 power-breakdown-compare:
 	@$(PYTHON) flow/power_compare.py --before $(BREAKDOWN_TABLES)/power_3.0 --after $(BREAKDOWN_TABLES)/power_4.0 \
 	  --names 3.0,4.0 --target power-breakdown-compare
+
+# Release 5.0 keeps the tile of 4.0, so its top is set beside that of 4.0
+power-breakdown-5.0:
+	$(call power_breakdown,5.0,multiply_tile_1200_lp,segment_engine_1200_compact)
+	@test -f $(BREAKDOWN_TABLES)/power_4.0/top.json || \
+	  { echo "power-breakdown-5.0: FAIL $(BREAKDOWN_TABLES)/power_4.0/top.json is missing (make power-breakdown-4.0)"; exit 1; }
+	@$(PYTHON) flow/power_compare.py --before $(BREAKDOWN_TABLES)/power_4.0 --after $(BREAKDOWN_TABLES)/power_5.0 \
+	  --names 4.0,5.0 --target power-breakdown-5.0
 
 # ---------------------------------------------------------------- failing cases
 # Each case edits one file of a copy of the tile's sign-off folder, named on

@@ -20,7 +20,7 @@ TOP_SYNTH_SCRIPT := tools/$(TOP)_synth.tcl
 
 TOP_FUNC_SDC  := constraints/$(TOP)$(GRADE_SUFFIX).func.sdc
 TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
-TOP_FLOW_SDC  := constraints/$(TOP)$(GRADE_SUFFIX).flow.sdc
+TOP_FLOW_SDC  := constraints/$(TOP)$(GRADE_SUFFIX)$(if $(COMPACT),_compact).flow.sdc
 
 # The tile's abstract and slow-corner view, written by the tile's own flow
 TOP_TILE_VIEWS ?= $(BUILD)/multiply_tile$(TILE_SUFFIX)/views
@@ -64,9 +64,12 @@ $(TOP_BUILD)/synth/synth.v: $(TOP_STAMP)/synth
 $(TOP)-synth: $(TOP_BUILD)/synth/synth.v
 
 # ---------------------------------------------------------------- floorplan and power grid
+# The compact outline of 5.0 has a grid and a clock tree script of its own
 TOP_FLOORPLAN := flow/$(TOP)/floorplan$(OUTLINE_SUFFIX).tcl
+TOP_PDN       := flow/$(TOP)/pdn$(if $(COMPACT),_compact).tcl
+TOP_CLOCK     := flow/$(TOP)/clock$(if $(COMPACT),_compact).tcl
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/synth.v $(TOP_SETUP) $(TOP_TILE_LEF) \
-                        $(TOP_FLOORPLAN) flow/$(TOP)/pdn.tcl
+                        $(TOP_FLOORPLAN) $(TOP_PDN)
 
 $(TOP_STAMP)/floorplan: $(TOP_BUILD)/synth/synth.v $(TOP_TILE_LEF) FORCE
 	$(call content_stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(LAYOUT_DONT_USE))
@@ -123,11 +126,18 @@ TOP_PICTURE_UNITS := --unit "segment input port (u_input_port)=u_input_port" \
                      --unit "result tile registers (u_collector.u_tile_register_*)=u_collector.u_tile_register_" \
                      --group "clock tree=clkbuf_" --group "spare cells=spare_"
 
+# The compact outline's regions, framed in its picture (plan, section 15.2)
+ifneq ($(COMPACT),)
+TOP_PICTURE_REGIONS := --region "north end=139.644,236,199.692,289.98" \
+                       --region "west strip=139.644,55,151.948,235" --region "east strip=187.388,55,199.692,235" \
+                       --region "read band=139.644,140,199.692,150" --region "south end=139.644,0,199.692,54"
+endif
+
 .PHONY: $(TOP)-floorplan-picture
 $(TOP)-floorplan-picture:
 	@test -f $(TOP_PICTURE_BUILD)/6_final.def || { echo "no routed top in $(TOP_PICTURE_BUILD)"; exit 1; }
 	$(PYTHON_EXE) flow/lib/floorplan_picture.py --def $(TOP_PICTURE_BUILD)/6_final.def \
-	  --lef $(CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_PICTURE_UNITS) \
+	  --lef $(CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_PICTURE_UNITS) $(TOP_PICTURE_REGIONS) \
 	  --title "$(notdir $(TOP_PICTURE_BUILD)), routed (6_final.def)" --width 1400 \
 	  --out doc/images/$(notdir $(TOP_PICTURE_BUILD))_units.png
 
@@ -143,13 +153,13 @@ TOP_CORNER_SETUP := $(TOP_SETUP) flow/$(TOP)/corners.tcl $(TOP_TILE_LIB) $(TOP_T
 .PHONY: $(TOP)-clock $(TOP)-route $(TOP)-final $(TOP)-gds
 
 # ---------------------------------------------------------------- clock tree
-TOP_CLOCK_INPUTS := $(TOP_STAMP)/place $(TOP_CORNER_SETUP) flow/$(TOP)/clock.tcl
+TOP_CLOCK_INPUTS := $(TOP_STAMP)/place $(TOP_CORNER_SETUP) $(TOP_CLOCK)
 
 $(TOP_STAMP)/clock: $(TOP_BUILD)/2_place.odb $(TOP_TILE_LIB_FF) FORCE
 	$(call content_stamp,$@,$(TOP_CLOCK_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(LAYOUT_DONT_USE))
 
 $(TOP_BUILD)/3_cts.odb $(TOP_BUILD)/3_cts.def &: $(TOP_STAMP)/clock
-	$(call run_layout,$(TOP_LAYOUT_ENV) $(TOP_CORNER_ENV),flow/$(TOP)/clock.tcl,$(TOP_BUILD)/logs/3_cts.log)
+	$(call run_layout,$(TOP_LAYOUT_ENV) $(TOP_CORNER_ENV),$(TOP_CLOCK),$(TOP_BUILD)/logs/3_cts.log)
 
 $(TOP)-clock: $(TOP_BUILD)/3_cts.odb
 
@@ -205,3 +215,12 @@ $(TOP)-check-floorplan: $(TOP_BUILD)/6_final.def
 
 $(TOP)-check-floorplan-cases: $(TOP_BUILD)/6_final.def
 	$(call floorplan_cases,tests/cases/check_floorplan_$(TOP_CHECK_LEVEL),$<,$(TOP_CHECK),$(TOP_BUILD)/cases)
+
+# ---------------------------------------------------------------- feed points
+# The compact outline's bumps, written from its floorplan into the committed
+# sign-off settings
+.PHONY: feeds-compact
+feeds-compact:
+	$(MAKE) GRADE=1200 POWER=lp OUTLINE=compact $(TOP)-floorplan
+	$(PYTHON) flow/feed_points.py --def $(BUILD)/segment_engine_1200_compact/1_floorplan.def \
+	  --out signoff/segment_engine_compact.feeds.toml

@@ -15,6 +15,7 @@ UNIT_COLOURS = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd,
 GROUP_COLOURS = [0x303030, 0x8a8a8a]
 UNASSIGNED_COLOUR = 0xc8c8c8
 TEXT_COLOUR = 0x000000
+REGION_COLOUR = 0x1f3f9f
 
 # Nets wider than this (clocks, resets, scan enable, broadcast selects) say
 # nothing about which unit a gate belongs to, so they are not followed
@@ -196,6 +197,8 @@ def main():
                         help="LABEL=PREFIX[,PREFIX...]; gates without a name take a unit from their nets")
     parser.add_argument("--group", action="append", default=[],
                         help="LABEL=PREFIX[,PREFIX...]; drawn apart, not handed on to other gates")
+    parser.add_argument("--region", action="append", default=[],
+                        help="LABEL=X0,Y0,X1,Y1 in um; drawn as a thin frame with its label")
     parser.add_argument("--title", default="")
     parser.add_argument("--width", type=int, default=1400)
     parser.add_argument("--out", required=True)
@@ -299,6 +302,20 @@ def main():
     text = shapes("text", TEXT_COLOUR)
     for name, box, size, fill in labels:
         hide_origin(fitted_text(text, name, box, size), fill)
+
+    # floorplan regions, framed over the cells
+    for entry in args.region:
+        name, _, corners = entry.partition("=")
+        try:
+            x0, y0, x1, y1 = (float(value) for value in corners.split(","))
+        except ValueError:
+            sys.exit(f"floorplan_picture: region '{entry}' is not LABEL=X0,Y0,X1,Y1")
+        box = db.DBox(x0, y0, x1, y1)
+        hull = list(db.DPolygon(box).each_point_hull())
+        shapes("region", REGION_COLOUR, width=2, hollow=True).insert(db.DPath(hull + hull[:1], 0.0))
+        trans = db.DTrans(box.left + 3 * pixel, box.top - 15 * pixel)
+        shapes("region text", REGION_COLOUR).insert(db.DText(name, trans, 11 * pixel, 2))
+        hide_origin(trans.disp, 0xffffff)
 
     # legend, as many columns as the longest entry allows
     entries = []

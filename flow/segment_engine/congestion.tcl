@@ -57,6 +57,20 @@ set regions [list \
   store_west      [list $nw_x1 [lindex $store_y 0] [lindex $store_x 0] [lindex $store_y end]] \
   store_east      [list [lindex $store_x end] [lindex $store_y 0] $ne_x0 [lindex $store_y end]]]
 
+# The compact outline has no notch, and its store columns stand back to
+# back: the strips beside the store, the read band between its rows and
+# the two ends of the spine are judged instead
+if {[info exists store_column_gap]} {
+  set die_north [expr {[[$block getDieArea] yMax] / double($dbu)}]
+  set regions [list \
+    west_strip  [list $nw_x1 [lindex $store_y 0] [lindex $store_x 0] [lindex $store_y end]] \
+    east_strip  [list [lindex $store_x end] [lindex $store_y 0] $ne_x0 [lindex $store_y end]] \
+    over_store  [list [lindex $store_x 0] [lindex $store_y 0] [lindex $store_x end] [lindex $store_y end]] \
+    read_band   [list $nw_x1 [lindex $store_y 1] $ne_x0 [lindex $store_y 2]] \
+    north_end   [list $nw_x1 [lindex $store_y end] $ne_x0 $die_north] \
+    south_end   [list $nw_x1 0.0 $ne_x0 [lindex $store_y 0]]]
+}
+
 # ---------------------------------------------------------------- overflow and use by region
 # The router writes a marker for each routing cell edge that overflows, with
 # the tracks it lacks, and no file at all when none does. Use is the length
@@ -136,7 +150,8 @@ puts $report [format "%-14s %-30s %6d %9d" die "" {*}[overflow_in [list -1e9 -1e
 close $report
 puts [read [open $dir/congestion.rpt]]
 
-# The corridor and the bin store must route without overflow. A failed
+# The corridor and the bin store, or every region of the compact spine,
+# must route without overflow. A failed
 # report is kept under another name, so that make does not take it as done.
 if {[llength $congested]} {
   file rename -force $dir/congestion.rpt $dir/congestion_failed.rpt
