@@ -3,7 +3,7 @@
 # check_floorplan.py : placed tile against floorplan and scan targets
 # ============================================================================
 """Usage: check_floorplan.py --def PLACED.def --setup SETUP.tcl --lef FILE...
-                          [--level tile|top|rect] [--floorplan-def FLOORPLAN.def]
+                          [--level tile|top|rect|compact] [--floorplan-def FLOORPLAN.def]
 
 Exits 0 when every check passes, 1 when one fails, 2 when a check cannot run.
 """
@@ -44,6 +44,12 @@ RECT_SOUTH_PINS = re.compile(r"^(res_out_|rst_n|scan_)")
 PLAIN_CHANNEL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 RECT_TOP_LAYER = "M7"
 RECT_SUPPLY_LAYER = "M9"
+
+# Compact top: the rectangle's tiles, pins and layers, with the bin store's
+# columns back to back and each macro turned by its column and row
+COMPACT_STORE_ORIENT = {("west", "north"): "N", ("west", "south"): "FS",
+                        ("east", "north"): "FN", ("east", "south"): "S"}
+COMPACT_MAX_DIE_UM2 = 100000.0
 
 # No supply strap or via may stand within the M4 end spacing of the signal
 # wires that end at an SRAM's pin edge: this far into the macro from its pin
@@ -572,7 +578,7 @@ def spine_span(design, sizes):
     return west, east
 
 
-def check_rect_outline(design, sizes, settings):
+def check_rect_outline(design, sizes, settings, max_area=None):
     die = design["die"]
     tiles = tile_boxes(design, sizes)
     failures = []
@@ -588,12 +594,52 @@ def check_rect_outline(design, sizes, settings):
             failures.append("%s is not flush with the south edge" % name)
     west, east = spine_span(design, sizes)
     width, height = die[2] - die[0], die[3] - die[1]
-    return failures, "die %.3f x %.3f um (%.0f um2), spine %.3f um" % (width, height, width * height, east - west)
+    area = width * height
+    goal = ""
+    if max_area is not None:
+        goal = ", goal %.0f" % max_area
+        if area > max_area:
+            failures.append("die area %.0f um2 is above the goal of %.0f um2" % (area, max_area))
+    return failures, "die %.3f x %.3f um (%.0f um2%s), spine %.3f um" % (width, height, area, goal, east - west)
 
 
-def check_rect_orientation(design, sizes, settings, directions):
-    """Each tile in its orientation, its pin edge on the spine, and each
-    bin-store column turned to the pin channel between them."""
+def rect_store_failures(name, component, bounds, column, row, design, sizes, directions):
+    """Each column of the rectangle's store turned to the pin channel
+    between them."""
+    west, east = spine_span(design, sizes)
+    failures = []
+    if component[1][2] != RECT_STORE_ORIENT[column]:
+        failures.append("%s in the %s column has orientation %s, expected %s"
+                        % (name, column, component[1][2], RECT_STORE_ORIENT[column]))
+    if bounds[0] < west or bounds[2] > east:
+        failures.append("%s leaves the spine" % name)
+    return failures
+
+
+def compact_store_failures(name, component, bounds, column, row, design, sizes, directions):
+    """Columns back to back, each macro's pin edge on its column's outer
+    side, and every macro inside the spine and the die."""
+    west, east = spine_span(design, sizes)
+    die = design["die"]
+    failures = []
+    expected = COMPACT_STORE_ORIENT[(column, row)]
+    if component[1][2] != expected:
+        failures.append("%s in the %s column, %s half, has orientation %s, expected %s"
+                        % (name, column, row, component[1][2], expected))
+    edge, _ = pin_edge(name, component, sizes, directions)
+    outer = bounds[0] if column == "west" else bounds[2]
+    if abs(edge - outer) > EDGE_TOLERANCE_UM:
+        failures.append("%s has its pin edge at x %.3f, not on its %s edge at %.3f" % (name, edge, column, outer))
+    if bounds[0] < west or bounds[2] > east:
+        failures.append("%s at x %.3f to %.3f leaves the spine %.3f to %.3f" % (name, bounds[0], bounds[2], west, east))
+    if bounds[1] < die[1] or bounds[3] > die[3]:
+        failures.append("%s at y %.3f to %.3f leaves the die %.3f to %.3f" % (name, bounds[1], bounds[3], die[1], die[3]))
+    return failures
+
+
+def check_rect_orientation(design, sizes, settings, directions, store_failures=rect_store_failures):
+    """Each tile in its orientation with its pin edge on the spine, and each
+    bin-store macro placed as store_failures demands of its column and row."""
     tiles = tile_boxes(design, sizes)
     west, east = spine_span(design, sizes)
     failures = []
@@ -611,17 +657,16 @@ def check_rect_orientation(design, sizes, settings, directions):
     if len(store) != 4:
         failures.append("%d bin-store SRAMs, expected 4" % len(store))
     middle = (west + east) / 2.0
+    placed = [box(component, sizes) for component in store.values() if component[1] is not None]
+    store_middle = (min(b[1] for b in placed) + max(b[3] for b in placed)) / 2.0 if placed else 0.0
     for name, component in store.items():
         bounds = box(component, sizes)
         if bounds is None:
             failures.append("%s is not placed" % name)
             continue
         column = "west" if (bounds[0] + bounds[2]) / 2.0 < middle else "east"
-        if component[1][2] != RECT_STORE_ORIENT[column]:
-            failures.append("%s in the %s column has orientation %s, expected %s"
-                            % (name, column, component[1][2], RECT_STORE_ORIENT[column]))
-        if bounds[0] < west or bounds[2] > east:
-            failures.append("%s leaves the spine" % name)
+        row = "south" if (bounds[1] + bounds[3]) / 2.0 < store_middle else "north"
+        failures += store_failures(name, component, bounds, column, row, design, sizes, directions)
     return failures, "tiles %s, bin store %d SRAMs" % (
         "/".join(design["components"][name][1][2] for name in sorted(RECT_TILES)), len(store))
 
@@ -729,7 +774,7 @@ def main():
     parser.add_argument("--floorplan-def")
     parser.add_argument("--setup", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--level", choices=("tile", "top", "rect"), default="tile")
+    parser.add_argument("--level", choices=("tile", "top", "rect", "compact"), default="tile")
     arguments = parser.parse_args()
 
     try:
@@ -753,9 +798,12 @@ def main():
                 ("tile channels", lambda: check_tile_channels(design, sizes, settings)),
             ]
         else:
+            compact = arguments.level == "compact"
+            max_area = COMPACT_MAX_DIE_UM2 if compact else None
+            store_failures = compact_store_failures if compact else rect_store_failures
             checks = [
-                ("outline", lambda: check_rect_outline(design, sizes, settings)),
-                ("orientation", lambda: check_rect_orientation(design, sizes, settings, directions)),
+                ("outline", lambda: check_rect_outline(design, sizes, settings, max_area)),
+                ("orientation", lambda: check_rect_orientation(design, sizes, settings, directions, store_failures)),
                 ("pin sides", lambda: check_rect_pins(design, sizes, settings)),
                 ("tile channels", lambda: check_tile_channels(design, sizes, settings)),
                 ("keep-outs", lambda: check_rect_keepouts(design, sizes, settings)),
