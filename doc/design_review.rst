@@ -332,3 +332,53 @@ PR-14  The SRAM gates break the rule that       low      The plan states the exc
 PR-15  Small slips in the figures (12.9 for     low      One basis throughout: Liberty internal,  --
        13.44 mW, 134 for 134.5 mW).                      switching and leakage.
 ====== ======================================== ======== ======================================== ==================================
+
+7 Release 5.0
+=============
+
+The plan's section on release 5.0, the compact rectangle, was reviewed
+before its first floorplan by a reader with no part in it who was given
+only the requirements and the plan, with the kit's LEF files for the
+macros' pins and the tracks. The review recomputed the die, the spine's
+needs, the pin rows, the nets at a cut, the strap offsets, the clock
+distances, the drop with fewer feed points and the port margins, and found
+nine faults, CR-1 to CR-9. The plan was changed for each. Its figures were
+then measured on the first layout of the outline (run 028), which the
+changes did not alter.
+
+====== ======================================== ======== ======================================== ==================================
+ID     Failing case                             Severity Fix                                      Covered by
+====== ======================================== ======== ======================================== ==================================
+CR-1   The M5 offset is derived at 5.4 um,      high     The plan states the grid as built in     floorplan check ``strap
+       while the plan's grid table gives the             3.0 to 5.0 (M5 pairs every 5.4 um) and   keep-outs`` with case
+       top's M5 at 2.16 um; at 2.16 um a strap           says the table of section 7.1 is that    ``strap_over_sram_pins``; sign-off
+       lands in the west pin keep-out.                   of run 004.                              ``ir`` and ``drc`` (run 028)
+CR-2   The planned 5.0 floorplan check drops    high     The compact level keeps the macro        floorplan check of the compact
+       the SRAM pin-edge keep-out and the                keep-outs and the pin-edge keep-outs of  outline with its twelve cases
+       macro halo, so a strap on the pins                the rectangle's check, with their        (run 028)
+       would pass.                                       cases.
+CR-3   The result outputs keep 6.9 ps of their  medium   The remedy is an earlier leaf or hold    project check ``port_budgets``
+       min budget; 8 ps earlier tile pins                repair from each result pin; the margin  (run 028: 13.5 ps)
+       take them past it, and the stated                 is judged at the four placements.
+       remedy (a later leaf) goes the wrong
+       way.
+CR-4   The cut count leaves out the south       medium   The cut is counted at the read band's    congestion report of the placed
+       macros' read data: about 1,000 nets at            edges with the read data, about 44% of   top, no overflow (run 028)
+       y 139 um, 44% of the tracks, and 79%              the tracks; the global route's use of
+       of one strip's.                                   each region is reported.
+CR-5   Removing the SRAM pins' lateness alone   low      The plan derives about 485 / 69 to       project check ``clock_tree``
+       leaves about 485 ps of insertion and              77 ps and names the shorter spine as     (run 028: 454.4 / 60.0 ps)
+       69 to 77 ps of skew, not 430 / 61 ps.             what must bring the rest down.
+CR-6   The explanation of the 4.1 ps shift      low      The plan gives the measured mechanism:   project check ``flat_timing``
+       hold names a tile-to-top offset that              the port reference is taken while the    (run 028: 9.2 ps, tiles' own
+       accounts for about 1 ps, and says the             gates pass no clock in the timer, and    paths)
+       gates drop out in shift, which is                 every register's arrival is equal in
+       inverted for hardware.                            both modes (run 026).
+CR-7   The M8 offset and V6 rule point to a     low      Section 15.5 states the offset, pitch    sign-off ``drc`` (run 028)
+       section that does not hold them.                  and rule.
+CR-8   The south pin row's length and spare     low      Nominal 42.05 um; 4.8 um spare in the    floorplan check ``pin sides``
+       are misstated.                                    west, 9.3 um in the east as built.       (run 028)
+CR-9   The read band's unit area leaves out     low      About 190 um2 with the register; the     --
+       the spine register, and the regions               regions are made disjoint.
+       overlap.
+====== ======================================== ======== ======================================== ==================================

@@ -573,3 +573,69 @@ Every clock gate's test pin, the SRAM gates' included, is on ``scan_en``,
 so each chain shifts whatever the enables.
 
 .. include:: tables/release_4.0/scan_chains.inc
+
+17 Release 5.0
+==============
+
+Release 5.0 is the engine of release 4.0 in a smaller rectangle
+(Presteigne-SBE Block Implementation Plan, section 15). The function,
+ports, reset, scan structure, constraints and the tile of 4.0, whose views
+stand under ``views/multiply_tile_1200_lp``, are those of section 16. The
+spine between the tile columns is 60.048 um wide in place of 100.008 um,
+so the die is 339.336 x 289.980 um. The east tiles stand 39.960 um further
+west, and every tile keeps its height, so each tile pin keeps its y. What
+an integrator sees new is the outline, the pins' x, the south pin row's
+closer steps (0.24 um for the results, 0.336 um for reset and scan), and
+56 bumps of each rail in place of 63. ``make handoff-5.0`` collects both
+levels into ``build/handoff-5.0``. The tables below are written by
+``make integration-tables GRADE=1200 POWER=lp OUTLINE=compact HANDOFF=build/handoff-5.0 INTEGRATION_TABLES=doc/tables/release_5.0 RUN=<run>``
+and the port table by
+``make rebudget-table GRADE=1200 POWER=lp OUTLINE=compact RUN=<run> CHECKS_PORT_TABLE=build/handoff-5.0/flat/port_budgets.txt REBUDGET_TABLE=doc/tables/release_5.0/port_figures.inc``.
+They come from run 028, the working build's sign-off of 5.0.
+
+17.1 Outline and placements
+---------------------------
+
+.. include:: tables/release_5.0/outline.inc
+
+.. include:: tables/release_5.0/placements.inc
+
+17.2 Pins
+---------
+
+The segment pins keep the north edge and the results, reset and scan the
+south edge, each row within the spine's span.
+
+.. include:: tables/release_5.0/top_pins.inc
+
+17.3 Power and drop
+-------------------
+
+The power on the workload, by class and by unit, with 4.0 beside it, is
+given in the Presteigne-SBE Release Notes, section 9. The bumps keep the
+pitch and offsets of section 15, over the smaller die.
+
+.. include:: tables/release_5.0/bumps.inc
+
+.. include:: tables/release_5.0/static_drop.inc
+
+17.4 Clock and flat timing
+--------------------------
+
+The top's tree reaches the tile clock pins at 187.4 to 190.0 ps at SS,
+about 25 ps earlier than in 4.0, and each bin-store SRAM gate stands on a
+leaf of the register tree that the tree builder balanced.
+
+.. include:: tables/release_5.0/flat_timing.inc
+
+.. include:: tables/release_5.0/view_latency.inc
+
+17.5 Tile ports at the four placements
+--------------------------------------
+
+.. include:: tables/release_5.0/port_figures.inc
+
+17.6 Scan
+---------
+
+.. include:: tables/release_5.0/scan_chains.inc

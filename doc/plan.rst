@@ -2054,35 +2054,42 @@ data, which leave into the strip at the read band (y 103 to 139 um for the
 south macros, 151 to 188 um for the north macros) and are selected and
 registered by the dispatch unit's spine register in the band.
 
-The nets that cross a cut of the spine are counted below at y 120 um,
-between the read band and the south end, where the most of them pass. The
-count at y 195 um, beside the north macros, is about the same (write data
-and the dispatch buses of the north pair).
+The nets that cross a cut of the spine are counted below at y 139 um,
+the south edge of the read band, where the most of them pass, since all
+the read data of the south macros cross it there. The count at y 151 um,
+the band's north edge, is the same with the north macros.
 
 ==================================================== ============
 Nets                                                 Count (est.)
 ==================================================== ============
+Read data of the south macros into the band          2 x 128
 Write data, address and enables to the south macros  2 x 141
 Dispatch buses from the read band to the south pair  2 x 132
 Results of the north pair to the collector           2 x 69
+Read address and enables to the south macros         about 20
 Credits, idle, reset and scan                        about 40
-Total                                                about 720
+Total                                                about 1,000
 ==================================================== ============
 
 A spine of width S offers at a cut two strips of (S - 35.44) / 2 um with
 M3, M5 and M7, about 64 vertical tracks a micron, and, over the store, M5
 and M7, about 36 a micron. At S = 60 um that is about 1,570 tracks in the
 strips and 1,280 over the store, of which the supply straps take about a
-fifth, so the nets use about 32% of them (est.), twice the share of 4.0.
-The strips also carry the SRAM pins' M4 escapes, so they are the first
-place to look for overflow at global routing. The spine is made 60 um wide
+fifth, so the nets use about 44% of them (est.), three times the share of
+4.0. If the buses stay in the strips, each strip is about 79% used at the
+cut, so the buses that pass the store are meant to go over it on M5 and
+M7. The strips also carry the SRAM pins' M4 escapes, so they are the first
+place to look for overflow at global routing. The global route of the
+placed top had no overflow, with M3 62 to 70%, M5 42 to 51% and M7 39 to
+46% of the strips' tracks used, and M5 and M7 12 to 13% over the store
+(run 028). The spine is made 60 um wide
 (60.048 um as snapped to the sites), which gives each strip 12.30 um, of
 which 11.30 um hold rows. The die is then 339.336 x 289.980 um,
 98,400 um2 against the goal of 100,000 um2, 10.5% below 4.0. The channels
 between the tiles of a pair stay 10.2 um as built in 3.0 and 4.0, within
 the 12 um that the specification allows: a narrower channel would save
 area, but it would move the north tiles, their pins and the M8 strap
-offset that keeps the V6 cut spacing at the tiles' edges (section 13.5).
+offset that keeps the V6 cut spacing at the tiles' edges (section 15.5).
 
 15.2 Placement of the units
 ---------------------------
@@ -2098,7 +2105,8 @@ strips beside each tile's result pins, and the result collector and the
 output stage at the south end above the result pins. ``place.tcl`` holds
 each tile port's register beside its pin, as in 4.0, and the placer puts
 the other cells at the density of section 15.1. The regions are listed
-below, with the rows of the placed units (est.).
+below. They do not overlap: the read band takes the full width of the
+spine between the two rows of the store.
 
 ================== ========================= ======================== ==========================================
 Region             x (um)                    y (um)                   Contents
@@ -2109,11 +2117,11 @@ Region             x (um)                    y (um)                   Contents
 ``u_tile_se``      199.692 to 339.336        0.036 to 139.896         tile, R180
 North end          139.644 to 199.692        236 to 289.980           input stage, bucketing unit, dispatch
                                                                       registers of the north pair
-Bin store          151.948 to 187.388        55 to 235                2 x 2 SRAMs, columns back to back
+Bin store          151.948 to 187.388        55 to 139, 151 to 235    2 x 2 SRAMs, columns back to back
 Read band          139.644 to 199.692        140 to 150               dispatch unit, spine register
-West strip         139.644 to 151.948        55 to 235                result registers of ``u_tile_nw`` and
+West strip         139.644 to 151.948        55 to 140, 150 to 235    result registers of ``u_tile_nw`` and
                                                                       ``u_tile_sw``, SRAM pin logic, buses
-East strip         187.388 to 199.692        55 to 235                result registers of ``u_tile_ne`` and
+East strip         187.388 to 199.692        55 to 140, 150 to 235    result registers of ``u_tile_ne`` and
                                                                       ``u_tile_se``, SRAM pin logic, buses
 South end          139.644 to 199.692        0 to 54                  result collector, output stage, dispatch
                                                                       registers of the south pair
@@ -2121,18 +2129,25 @@ West channel       0 to 139.644              139.896 to 150.096       plain, no 
 East channel       199.692 to 339.336        139.896 to 150.096       plain, no rows
 ================== ========================= ======================== ==========================================
 
-================================== =============== ===================== ============
-Unit                               Cells, um2      Centre (um, est.)     Rows (um)
-================================== =============== ===================== ============
-``u_input_port``                   96              (169.7, 275)          268 to 285
-``u_bucketing``                    1,229           (169.7, 250)          236 to 265,
-                                                                         strips above 190
-``u_dispatch``, with its register  108             (169.7, 145)          140 to 150
-``u_collector``                    1,154           (169.7, 30)           10 to 54
-================================== =============== ===================== ============
+The table below gives each unit's planned centre beside its centre and
+rows as placed in run 028 (the middle 90% of its named cells).
+
+================================== =============== ============== ============== ============
+Unit                               Cells, um2      Centre, plan   Centre, built  Rows, built
+================================== =============== ============== ============== ============
+``u_input_port``                   96              (169.7, 275)   (170.1, 271.3) 264 to 276
+``u_bucketing``                    1,229           (169.7, 250)   (168.4, 198.8) 137 to 261
+``u_dispatch``, with its register  about 190       (169.7, 145)   (181.4, 147.4) 49 to 242
+Spine register (128 flops)         47              (169.7, 145)   y 132 median   116 to 167
+``u_collector``                    1,154           (169.7, 30)    (170.8, 43.5)  17 to 85
+================================== =============== ============== ============== ============
+
+As placed, the bucketing unit fills the north end and runs down both
+strips beside the north macros into the read band, and the spine register
+stands on both sides of the band, within about 25 um of the read pins.
 
 The region areas at 60 um of spine are about 3,240 um2 at each end,
-600 um2 in the read band and 4,070 um2 in the two strips. The bucketing
+600 um2 in the read band and 3,820 um2 in the two strips. The bucketing
 unit and the input stage, about 2,000 um2 of cells with their share of the
 unnamed logic, fill the north end to about 60%, so the bucketing unit
 reaches into the strips beside the north macros. Its bin-count loop, which
@@ -2141,7 +2156,10 @@ pipelined, lies inside the unit's own registers, and the unit stands about
 25 um from the header register that feeds it (90 um in 3.0) and within
 10 um of the north macros' enable and address pins. Its longer paths are
 those to the south macros' enables, about 180 um down a strip, from a
-register to an SRAM pin.
+register to an SRAM pin. As placed in run 028 the unit spreads further
+south than planned (section 15.2 above), and the loop's registers
+(``bin_count``) are not among the worst endpoints of the top's final setup
+report, whose worst path has +51.5 ps.
 
 15.3 Pins
 ---------
@@ -2150,15 +2168,17 @@ Both rows lie on M5 tracks and step past the M5 straps, as in 3.0. Each row
 starts west of the spine's middle (169.67 um) by 0.6 of its nominal length.
 The north row keeps the step of 0.24 um. The south row takes 0.24 um for
 the results, the step of the segment pins, and 0.336 um for reset and
-scan, in place of 0.336 and 0.48 um, so that it fits the narrower spine
-with about 6 um to spare at each end (est.).
+scan, in place of 0.336 and 0.48 um, so that it fits the narrower spine.
+Its nominal length is 42.05 um, so it starts at 144.44 um, 4.8 um inside
+the spine's west edge. As built it ends at 190.43 um, 9.3 um inside the
+east edge (run 028).
 
 ================================ ======== ================================================
 Edge                             Pins     Ports
 ================================ ======== ================================================
-North, about 150.8 to 184.7 um   131      ``clk``, ``seg_in_ready``, ``seg_in_valid``,
+North, 150.804 to 184.572 um     131      ``clk``, ``seg_in_ready``, ``seg_in_valid``,
                                           ``seg_in_data[127:0]``
-South, about 144 to 191 um       168      ``res_out_*`` (150), then ``rst_n``,
+South, 144.439 to 190.428 um     168      ``res_out_*`` (150), then ``rst_n``,
                                           ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
 ================================ ======== ================================================
 
@@ -2189,22 +2209,46 @@ each SRAM pin is timed after the tree, and where it arrives later than the
 latest register of the top the gate's clock pin moves to the net one level
 up, which is repeated while it brings the pin nearer to the mean register
 arrival. The spare flops are taken off the clock while the tree is built, as
-in 4.0. The aim is a flat skew near the 61.0 ps of 3.0 at SS and an
-insertion of about 430 ps (est.). The rest of 4.0's skew lies between the
-tiles' registers and the top's, whose mean arrivals differ by 30 ps at SS
-(run 026).
+in 4.0. The aim is a flat skew near the 61.0 ps of 3.0 at SS. Taking the
+SRAM pins' 13 to 14 ps off 4.0's figures alone gives about 485 ps of
+insertion and 69 ps of skew, and 8 ps earlier tile pins with the top's
+registers where they were would widen the skew to about 77 ps (est.). The
+rest of 4.0's skew lay between the tiles' registers and the top's, whose
+mean arrivals differed by 30 ps at SS (run 026), so the shorter spine,
+whose top registers need a shallower tree, is what must bring it down.
+
+As built (run 028), the gates stayed on the leaves that the builder gave
+them: at the clock stage the SRAM pins arrived at 458.3 to 472.8 ps,
+against a mean of 450.9 ps and a latest of 470.4 ps over the top's 7,580
+registers, and the one move tried (bank 3, 2.4 ps after the latest) took
+its pin further from the mean and was undone. Flat timing gave 454.4 ps of
+insertion and 60.0 ps of skew at SS, against 498.3 and 82.2 ps in 4.0 and
+432.0 and 61.0 ps in 3.0, with the tiles' clock pins reached at 187.4 to
+190.0 ps.
 
 15.5 Power grid and feed points
 -------------------------------
 
-The grid is that of section 7.1, drawn by ``pdn_compact.tcl``, which
-differs from ``pdn.tcl`` only in the M5 strap offset. With the columns back
-to back, the straps must clear four column edges: 0.35 um inside each pin
-edge and the bar ends of each back edge. At a pitch of 5.4 um and 2.0 um
-between the columns, a strap pair that starts 3.09 to 5.04 um east of the
-west column's pin edge does both for both columns, and the offset puts it
-at 4.06 um, in the middle of that span. The M8 offset of 10 um still holds,
-since the tiles keep their places in y.
+The grid is drawn by ``pdn_compact.tcl``, which differs from the top's
+``pdn.tcl`` of 3.0 and 4.0 only in the M5 strap offset. The table of
+section 7.1 is the grid of run 004. The grid of 3.0 and 4.0, and of 5.0,
+has M5 straps of 0.12 um in VDD and VSS pairs 0.072 um apart every 5.4 um,
+M6 straps of 0.288 um every 5.4 um, M7 straps of 0.544 um every 10.8 um
+over the spine and every 2.0 um over the tiles, M8 straps of 2.0 um every
+6.0 um and M9 straps of 3.0 um every 8.0 um. With the columns back to back,
+the M5 pairs must clear four column edges: 0.35 um inside each pin edge
+and the bar ends of each back edge. At a pitch of 5.4 um and 2.0 um between
+the columns, a pair that starts 3.09 to 5.04 um east of the west column's
+pin edge does both for both columns, and the offset puts it at 4.06 um, in
+the middle of that span. The floorplan check holds the pin-edge keep-outs
+on the routed top, and passed (run 028).
+
+The M8 straps start 10 um from the die's south edge. An M8 strap that
+crosses a tile's north or south edge over a core M6 strap of its own net
+just outside the tile gets M6 to M7 vias from both grids 8 nm apart, which
+breaks the V6 cut spacing, and offsets from 8.86 to 11.15 um avoid that at
+every tile edge of the rectangle of 3.0. The tiles keep their heights in
+5.0, so the offset holds.
 
 The rectangle takes one bump a rail every 40 um on the M9 mesh, at the
 pitch of 3.0, VDD at (20 + 40i, 20 + 40j) um and VSS at (40 + 40i,
@@ -2242,40 +2286,60 @@ table gives each figure of 4.0 (run 027; max is the figure outside the
 tile at SS, min the hold-side figure over SS and FF) with its least margin
 against the budget, and the estimate for 5.0.
 
-========================================= ============== ====================== ============ =========================
-Port                                      Distance, 5.0  4.0, max / min         Budget       5.0 margin, max / min
-========================================= ============== ====================== ============ =========================
-``dispatch_valid``                        about 171 um   310.6 / 73.0           520 / 0      about 200 / 70 (est.)
-``result_valid``                          gate held      294.1 / 77.4           430 / 0      about 135 / 75 (est.)
-``scan_in``                               first flop     181.8 / 31.6           230 / 0      about 48 / 30 (est.)
-Result outputs (``result_data``,          2 to 6 um      20.9 / -73.1           80 / -80     about 59 / 7 (est.)
+========================================= ============== ================ ============ ================ ================
+Port                                      Distance, 5.0  4.0, max / min   Budget       Margin, 4.0      Margin, 5.0
+========================================= ============== ================ ============ ================ ================
+``dispatch_valid``                        about 171 um   310.6 / 73.0     520 / 0      209.4 / 73.0     218.7 / 54.9
+``result_valid``                          gate held      294.1 / 77.4     430 / 0      135.9 / 77.4     150.7 / 69.1
+``scan_in``                               first flop     181.8 / 31.6     230 / 0      48.2 / 31.6      27.7 / 22.4
+Result outputs (``result_data``,          2 to 6 um      20.9 / -73.1     80 / -80     59.1 / 6.9       60.5 / 13.5
 ``result_last``, ``result_quarter``,
 ``result_slot``)
-========================================= ============== ====================== ============ =========================
+========================================= ============== ================ ============ ================ ================
+
+The estimates for 5.0 were about 200 / 70 ps for ``dispatch_valid``,
+135 / 75 ps for ``result_valid``, 48 / 30 ps for ``scan_in`` and 59 / 7 ps
+for the result outputs. The margins of 5.0 come from flat timing of run
+028, the least of the four placements on each side.
 
 The least margin of 4.0 lies on the min side of the result outputs, 6.9 ps
 at ``u_tile_ne`` (``result_last``), and it is held by the tile's output
 register and the top's result register beside the pin, whose clock
-arrivals set it. The new top keeps those registers beside the pins, so the
-margin is expected within a few ps of 4.0's. Should it fall below zero,
-the top's result registers take the clock of a later leaf, and the tile
-keeps its budget.
+arrivals set it. The figure falls by every ps by which the top's capture
+clock comes later against the tile's mean arrival, and the tile pins are
+reached earlier in 5.0, so the plan's estimate could have taken it past
+the budget. Should it fall below zero, the top's result registers take the
+clock of an earlier leaf or the layout repairs hold from each result pin
+to its register, as it does through ``result_valid``, and the tile keeps
+its budget. As built the tiles' mean arrivals came about 20 to 27 ps
+earlier at SS than in 4.0 and the top's result registers with them, and
+the margin rose to 13.5 ps at ``u_tile_se`` (run 028). The least margin on
+the max side is now that of ``scan_in``, 27.7 ps at ``u_tile_se``, whose
+chain enters from a top flop farther from the pin than in 4.0.
 
 Flat hold in ``shift`` at FF fell to 4.1 ps in 4.0 (run 026), from
 ``scan_in[7]`` into the first chain flop of a dispatch tile register of
-``u_tile_se``. The path was repaired by the layout to 10 ps against the
-top's own mean register arrival in the flow's constraints, and the flat
-session measures it against the mean arrival of every register of both
-levels. Two things lower that mean, so the margin fell. The tiles'
-registers, three quarters of the sinks, arrive 30 ps before the top's at SS
-(run 026), and in ``shift`` every clock gate is held open by its test
-enable, so the registers behind gates leave the mean: at FF the flat mean
-is 201.9 ps in ``func`` and 197.1 ps in ``shift``, while the flop's clock
-arrives at 243.2 ps. The same three hold buffers give 8.9 ps in ``func``
-and 4.1 ps in ``shift``. The new top's layout constraints therefore repair
-the scan inputs' hold with 10 ps more margin than the other paths (a min
-input delay of -10 ps on ``scan_in``), which holds the flat figure at about
-14 ps (est.), above the 10.1 ps of 3.0.
+``u_tile_se``. The layout repaired that path to its 10 ps margin against
+the top's own mean register arrival. The flat session takes the port
+delays from the register nearest the mean arrival of the registers that
+the timer clocks while the constraints are read. In ``shift`` the scan
+enable is then held at 1 at every clock gate's test enable, and the timer
+passes no clock through a gate whose enable is held at 1, so the registers
+behind gates have no arrival at that moment and the reference comes from
+the ungated registers alone: 197.1 ps at FF, against 201.9 ps in
+``func``. The session then frees the gates, and every register's clock
+arrival is the same in both modes (the flat clock latency reports of run
+026 are equal pin for pin). The same three hold buffers therefore give
+8.9 ps in ``func`` and 4.1 ps in ``shift``. The same offset applies to
+every top input whose hold budget is 0 ps, and ``scan_in`` is the one whose
+path the layout left at its margin. The new top's layout constraints
+repair the scan inputs' hold with 10 ps more margin than the other paths
+(a min input delay of -10 ps on ``scan_in``). In run 028 the least flat
+hold is 9.2 ps in both modes, on the tiles' own scan paths
+(``u_weights.weight[16]``, as in the tile alone), and the 20 worst
+endpoints in ``shift`` at FF, down to 10.7 ps, all lie inside the tiles.
+A path from ``scan_in`` therefore keeps more than 3.0's 10.1 ps, and the
+flat minimum, which 3.0 took with the tile of 2.0, is now the tile's.
 
 15.8 Checks
 -----------
@@ -2289,7 +2353,9 @@ hierarchy, the SLVT share, utilization, the four-state run, scan shift, the
 tile port budgets at the four placements, the summed drop per rail, the
 spare check with its case, the power breakdown of the new top beside that
 of 4.0, and the floorplan checks of the new outline with their cases (the
-outline and its area, tile and SRAM orientations, tile pins on the spine
-edges, plain channels of at most 12 um, macros inside the spine, pin sides
-and layers). ``make signoff`` ends with it, and ``make handoff-5.0``
+outline and its area, tile and SRAM orientations with the SRAM pins
+outward, tile pins on the spine edges, plain channels of at most 12 um,
+macros inside the spine and the die, the 1 um macro keep-outs, the SRAM
+pin-edge keep-outs of the M5 straps and supply vias, pin sides and
+layers, each with a case that must fail). ``make signoff`` ends with it, and ``make handoff-5.0``
 collects the hand-off views.

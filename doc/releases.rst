@@ -9,13 +9,16 @@ unit, the 2 x 2 bin store, dispatch and the result collector, and places the
 hardened partition ``multiply_tile`` four times around a central spine, with
 40 SRAMs in all.
 
-Five releases have been made. Release 1.0 is the base, built at 1.067 GHz
+Six releases have been made. Release 1.0 is the base, built at 1.067 GHz
 from the RTL under ``rtl/``. Release 1.1 is release 1.0 plus one functional
 ECO, made on the routed layouts of 1.0. Release 2.0 is the function of 1.1
 at an 833 ps period (1.2 GHz), with both levels built again and spare cells
 added. Release 2.1 is release 2.0 plus one metal-only ECO of the top on
 those spare cells. Release 3.0 is the function of 2.1 in a rectangular
-outline around four placements of the tile of 2.0. A release is named by its commit, and each commit below
+outline around four placements of the tile of 2.0. Release 4.0 is release
+3.0 with its power recovered, both levels built again. Release 5.0, the
+engine of 4.0 in a smaller rectangle, is prepared (section 9) and has no
+release run yet. A release is named by its commit, and each commit below
 is the one that its release run was made on.
 
 The releases are listed below with the make target that builds each one.
@@ -32,11 +35,14 @@ Release  Commit   Built from                                       Target
 2.1      4df3b85  2.0 plus the error cause, as a metal-only ECO    ``make signoff-2.1`` on a built 2.0 (the
                   of the top on spare cells                        fourth part of ``make signoff``)
 3.0      2ab52bd  the top of 2.1 in a rectangular outline around   ``make signoff-3.0`` on a built 2.0 tile
-                  the unchanged tile of 2.0                        (the last part of ``make signoff``)
+                  the unchanged tile of 2.0                        (the fifth part of ``make signoff``)
+4.0      404199c  both levels of 3.0 built again from the sources  ``make signoff-4.0`` (the sixth part of
+                  of 4.0, with their power recovered               ``make signoff``)
 =======  =======  ===============================================  ========================================
 
-``make signoff SIGNOFF_FLAGS=--release`` builds all five in that order and
-applies the release bars to all eight whole sign-off runs, and
+``make signoff SIGNOFF_FLAGS=--release`` builds all of them in that order,
+and 5.0 last with ``make signoff-5.0``, and applies the release bars to
+all eleven whole sign-off runs, and
 ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``. Figures that rest
 on the SRAMs' typical-only timing and power views are estimates.
 
@@ -724,3 +730,88 @@ The integration of 4.0 is described in the Presteigne-SBE Integration
 Notes, section 16, whose tables come from the hand-off of run 027. In the
 release clone ``make handoff-4.0`` found the committed tile views under
 ``views/multiply_tile_1200_lp/`` equal to those handed off.
+
+9 Release 5.0
+=============
+
+9.1 Change
+----------
+
+Release 5.0 is the engine of release 4.0 in a smaller rectangle: the same
+function, clock, modes, corners, budgets, workload and tile
+(``multiply_tile_1200_lp``, exactly as released in 4.0), with the spine
+between the tile columns floorplanned again. The top,
+``segment_engine_1200_compact``, is 339.336 x 289.980 um (98,401 um2)
+against 379.296 x 289.980 um (109,988 um2) in 4.0, 10.5% smaller. Its
+spine is 60.048 um wide. The bin store's two columns stand back to back
+and turn their pins outward to the strips beside them, the two macros of
+a column are flipped about a 12 um read band where the dispatch unit takes
+their read data, and the south pin row takes closer steps. The channels
+between the tiles of each pair stay 10.2 um. The derivation and its review
+are in the Presteigne-SBE Block Implementation Plan, section 15, and the
+Presteigne-SBE Plan Review, section 7. No RTL change was made.
+
+9.2 How it is made
+------------------
+
+``make GRADE=1200 POWER=lp OUTLINE=compact`` builds the top from the
+sources of 4.0 into a build folder of its own, with the floorplan, grid
+and clock tree scripts of the outline (``floorplan_compact.tcl``,
+``pdn_compact.tcl``, ``clock_compact.tcl``), its settings in
+``grade_1200_compact.tcl`` and its layout constraints in
+``segment_engine_1200_compact.flow.sdc``, so that 1.0 to 4.0 read what
+they read before. The tree builder sees the bin-store SRAM clock gates
+and balances them with the registers, and a gate whose SRAM pin comes
+after the top's latest register moves up the tree while that brings the
+pin nearer the mean. The scan inputs' hold is repaired with 10 ps more
+margin. ``make signoff-5.0`` runs the top's whole sign-off on the tile's
+run of 4.0 and every project check of 5.0, and ``make signoff`` ends
+with it.
+
+9.3 Verdict and figures
+-----------------------
+
+The working build's run 028 signed off the top of 5.0 with every project
+check passing (the tile's run was taken again first, with every figure
+equal to run 024):
+
+.. code-block:: text
+
+   SIGNOFF PASS segment_engine_1200_compact: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The release run of 5.0 is still to be made. The power figures are marked
+(est.) because they rest on the SRAMs' views (section 6).
+
+==========================================  ====================  ====================
+Figure                                      4.0 (run 027)         5.0 (run 028)
+==========================================  ====================  ====================
+Die                                         379.296 x 289.980 um  339.336 x 289.980 um
+Die area (goal 100,000 um2)                 109,988 um2           98,401 um2
+Spine width                                 100.008 um            60.048 um
+Spine filled by cells and SRAMs             35.5%                 60.3%
+Block power, tiles included (goal 200 mW)   195.621 mW (est.)     195.479 mW (est.)
+Top's own power                             23.465 mW (est.)      23.323 mW (est.)
+Top setup / hold on the tile's views        +45.3 / +9.6 ps       +59.7 / +12.2 ps
+Flat setup SS func / hold FF                +38.1 / +4.1 ps       +38.1 / +9.2 ps
+Flat insertion / skew, SS                   498.3 / 82.2 ps       454.4 / 60.0 ps
+Summed drop VDD / VSS, of 0.63 V            1.46 / 1.59%          1.47 / 1.60%
+SLVT, top / assembled                       6.3 / 8.2%            8.9 / 8.7%
+Top cells, synthesized / placed             18,087 / 26,847       18,087 / 28,999
+Top wire length                             303,606 um            305,032 um
+Least tile port margin, max / min           48.2 / 6.9 ps         27.7 / 13.5 ps
+==========================================  ====================  ====================
+
+The top's power by class, 4.0 against 5.0 (``make power-breakdown-5.0``,
+tables in ``doc/tables/power_5.0``), moved by less than 0.25 mW in every
+class: the clock buffers and inverters fell from 1.938 to 1.717 mW and
+the combinational cells rose from 0.640 to 0.721 mW, for 0.142 mW less
+in all. The extra placed cells are mostly hold buffers on the scan links
+of the bucketing unit and the collector.
+
+9.4 Hand-off
+------------
+
+``make handoff-5.0`` collects the top of 5.0 with the tile of 4.0. The
+integration of 5.0 is described in the Presteigne-SBE Integration Notes,
+section 17, whose tables come from the hand-off of run 028.
+

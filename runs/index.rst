@@ -86,6 +86,12 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 027    multiply_tile   404199c   release (whole)    +34.4     0         +8.6       --        0      19,531 die
 027    top, lp         404199c   release (whole)    +45.3     0         +9.6       --        0      109,988 die
 027    both, flat      404199c   own checks         +38.1     0         +4.1       --        --     --
+028    top, compact    a8d66ff   place (flow)       +53.2     0         +7.4       0         --     98,401 die
+028    top, compact    a8d66ff   final (flow)       +51.5     0         +13.0      --        0      98,401 die
+028    top, compact    15ae532   sign-off (fails)   +59.7     0         +12.2      --        0      98,401 die
+028    multiply_tile   15ae532   sign-off (whole)   +34.4     0         +8.6       --        0      19,531 die
+028    top, compact    15ae532   sign-off (whole)   +59.7     0         +12.2      --        0      98,401 die
+028    both, flat      15ae532   own checks         +38.1     0         +9.2       --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -148,6 +154,9 @@ The records below stand beside this table, one for each run.
   the breakdown of 4.0 and the hand-off.
 - Run 027: release 4.0, 1.0 to 3.0 and 4.0 from a fresh clone of commit
   404199c beside the locked limits, and the hand-off of 4.0.
+- Run 028: release 5.0, the first layout of the compact outline, signed
+  off with ``--record`` after the tile's run was taken again, with every
+  project check, the breakdown beside 4.0 and the hand-off.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.

@@ -115,6 +115,21 @@ segment_engine_1200-eco,setup_slack_ns,0.024809
 segment_engine_1200-eco,synth_cells,17995
 segment_engine_1200-eco,timed_endpoints,33250
 segment_engine_1200-eco,wire_length_um,349758
+segment_engine_1200_compact,batch_row_cycles_ratio,1.01021
+segment_engine_1200_compact,bench_array_columns,8
+segment_engine_1200_compact,bench_cycles_per_batch_row,517.23
+segment_engine_1200_compact,cell_area_um2,4879.43
+segment_engine_1200_compact,core_area_um2,17412.7
+segment_engine_1200_compact,die_area_um2,98400.7
+segment_engine_1200_compact,excepted_endpoints,0
+segment_engine_1200_compact,exceptions,2
+segment_engine_1200_compact,hold_slack_ns,0.012233
+segment_engine_1200_compact,period_ns,0.833
+segment_engine_1200_compact,power_mw,195.479
+segment_engine_1200_compact,setup_slack_ns,0.059686
+segment_engine_1200_compact,synth_cells,18087
+segment_engine_1200_compact,timed_endpoints,33298
+segment_engine_1200_compact,wire_length_um,305032
 segment_engine_1200_lp,batch_row_cycles_ratio,1.01021
 segment_engine_1200_lp,bench_array_columns,8
 segment_engine_1200_lp,bench_cycles_per_batch_row,517.23

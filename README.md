@@ -95,6 +95,7 @@ Presteigne-SBE Release Notes.
 ## Status
 
 - 4.0 is released: both levels signed off with every project check passing (release run 027, figures of runs 024 and 026 given again unchanged). Its power floors are met on the sign-off's power figures (est.), with the SRAM clock gates (M1) counted and their share stated beside each figure.
+- 5.0, the engine of 4.0 in a rectangle of 339.336 x 289.980 um (98,401 um2, 10.5% below 4.0), is signed off on the working build with every project check and the floorplan checks of its outline passing (run 028; [routed picture](doc/images/segment_engine_1200_compact_units.png), Presteigne-SBE Release Notes, section 9). Its release run is still to be made.
 - 3.0 is signed off, with every project check and the floorplan check of the rectangular outline passing (run 022).
 - 2.1 is signed off, with every project check passing on the edited top (run 019).
 - 2.0 is signed off at both levels, with every project check and the spare check passing (run 016).
@@ -119,12 +120,12 @@ The test command, which CI runs, is:
 
     make ci
 
-`make signoff` builds and signs off 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 in turn
+`make signoff` builds and signs off 1.0, 1.1, 2.0, 2.1, 3.0, 4.0 and 5.0 in turn
 (`make signoff-1.0`, `signoff-eco`, `signoff-1200`, `signoff-2.1`,
-`signoff-3.0`, `signoff-4.0`) and runs outside CI. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`signoff-3.0`, `signoff-4.0`, `signoff-5.0`) and runs outside CI. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars. `make handoff`,
-`handoff-1.0`, `handoff-1200`, `handoff-2.1`, `handoff-3.0` and `handoff-4.0`
-collect the hand-off views of 1.1, 1.0, 2.0, 2.1, 3.0 and 4.0.
+`handoff-1.0`, `handoff-1200`, `handoff-2.1`, `handoff-3.0`, `handoff-4.0` and
+`handoff-5.0` collect the hand-off views of 1.1, 1.0, 2.0, 2.1, 3.0, 4.0 and 5.0.
 
 The project needs the installed sign-off command `signoff`, which judges
 every level, the ASAP7 platform of the OpenROAD flow under `$FLOW_HOME`, and
