@@ -336,15 +336,18 @@ PR-15  Small slips in the figures (12.9 for     low      One basis throughout: L
 7 Release 5.0
 =============
 
-The plan's section on release 5.0, the compact rectangle, was reviewed
-before its first floorplan by a reader with no part in it who was given
-only the requirements and the plan, with the kit's LEF files for the
-macros' pins and the tracks. The review recomputed the die, the spine's
+The plan's section on release 5.0, the compact rectangle, was reviewed as
+it stood before the outline's floorplan script was written, by a reader
+with no part in it who was given only the requirements and the plan, with
+the kit's LEF files for the macros' pins and the tracks. The first layout
+of the outline was built while the review ran. The review recomputed the die, the spine's
 needs, the pin rows, the nets at a cut, the strap offsets, the clock
 distances, the drop with fewer feed points and the port margins, and found
-nine faults, CR-1 to CR-9. The plan was changed for each. Its figures were
-then measured on the first layout of the outline (run 028), which the
-changes did not alter.
+nine faults, CR-1 to CR-9. The plan was changed for each, and its figures
+were measured on that layout (run 028). None of the findings called for a
+change of the layout: the grid as built already had the M5 pitch of
+CR-1, and the floorplan check of CR-2 kept the keep-outs of the
+rectangle's check.
 
 ====== ======================================== ======== ======================================== ==================================
 ID     Failing case                             Severity Fix                                      Covered by
