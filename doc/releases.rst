@@ -560,6 +560,8 @@ check of both levels. It covers the later releases as follows:
   constraint check of the new tile on its placed layout and of the new top
   on its synthesized netlist. The reset-port test of mutants 1 and 20 runs
   on the frozen sources (``make reset-ports``).
+- For 5.0 it runs the early constraint check of the compact top on its
+  synthesized netlist.
 - For 2.1 it applies the patches of ``eco/2.1``, checks the 2.1 design
   description, sees the error-cause cases fail on the 2.0 RTL and runs the
   design and bench checks of the 2.1 configuration. It then builds 2.0 to
@@ -570,6 +572,8 @@ The sign-off's function checks of 1.0, mutants the longest of them, run
 beside the builds, which keep their order. On a clean clone of the commit
 that added the checks of 4.0 the whole of ``make ci`` took 17.3 minutes
 with an empty home folder, against 21.7 minutes with every step in a row.
+With the early check of 5.0 it took 15.1 minutes on a clean clone of
+commit c0592f9, on a machine with less else to run.
 
 ``make signoff`` runs outside CI and builds the releases in turn:
 
@@ -597,6 +601,11 @@ with an empty home folder, against 21.7 minutes with every step in a row.
   the project's checks with the drop-in check and the spare master check
   and their cases, the floorplan checks of both levels with their cases,
   and the power breakdown of 4.0 beside that of 3.0 with its cases.
+- Release 5.0 (``make signoff-5.0``): the compact top around the tile of
+  4.0, whose sign-off run is its ``levels`` input, its whole sign-off, the
+  project's checks of the power build on its layout, the floorplan checks
+  of the compact outline with their cases, and the top's power beside that
+  of 4.0.
 
 
 8 Release 4.0
