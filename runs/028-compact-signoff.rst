@@ -102,6 +102,15 @@ Top wire length                            303,606 um         305,032 um
 Least tile port margin, max / min          48.2 / 6.9 ps      27.7 / 13.5 ps
 ========================================== ================== ==================
 
+Last, ``make signoff-5.0 RUN=028`` ran the whole target of 5.0 on the
+same layout, on commit 2dfd385, from 08:54 to 09:24 UTC (30 minutes): the
+top's sign-off passed with ``record`` now judged (``SIGNOFF PASS
+segment_engine_1200_compact: 30 passed; not applicable: frozen, antenna,
+rebuilt, faults``), every project check and case gave the lines above
+again, and the breakdown's tables came out unchanged. ``make ci`` on a
+clean clone of commit c0592f9 with an empty home folder passed in 15.1
+minutes, with the early check of the compact top.
+
 3 Decision
 ==========
 
