@@ -13,9 +13,19 @@ file mkdir $report_dir
 # The kit's Liberty puts timing groups on some output pins, which is harmless
 suppress_msg 1212
 
-foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
+foreach lib $::env(LIBS) {
   read_liberty $lib
 }
+# The SRAM macros' views are read last, so that their libraries are known
+set kit_libraries [lmap library [get_libs *] {get_name $library}]
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+set sram_libraries [lmap library [get_libs *] {
+  set name [get_name $library]
+  if {$name in $kit_libraries} continue
+  set name
+}]
 read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design $::env(TOP)
@@ -97,6 +107,25 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Every SRAM macro of both levels has a typical view only, so it takes the
+# wider derate at every corner (SRAM_DERATE: early and late factor). The
+# tile's constraints set it for the tile alone and are not read here, and
+# the top's name only the top's own macro.
+set srams {}
+foreach library $sram_libraries {
+  foreach cell [get_lib_cells $library/*] {
+    lappend srams {*}[get_cells -quiet -hierarchical -filter "ref_name == [get_name $cell]"]
+  }
+}
+if {[llength $srams] == 0} {
+  error "no instance of an SRAM macro ($sram_libraries)"
+}
+if {$::env(SRAM_DERATE) ne ""} {
+  lassign $::env(SRAM_DERATE) sram_early sram_late
+  set_timing_derate -early $sram_early -cell_delay [get_lib_cells -of_objects $srams]
+  set_timing_derate -late  $sram_late  -cell_delay [get_lib_cells -of_objects $srams]
+}
+
 # The timer passes no clock through a clock gate whose enable is held at 1,
 # which would leave every gated register untimed in shift. The scan enable
 # is therefore held at the scan flops alone, and the gates are left open.
@@ -113,6 +142,55 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $report_dir/hold_ends.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $report_dir/setup_path.rpt
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 > $report_dir/hold_path.rpt
+
+# ---------------------------------------------------------------- SRAM derate as timed
+# Each SRAM's clock-to-output arc, as the search timed it, against the arc's
+# own delay in the timing graph, which carries no derate. One output a
+# macro, the first with an arrival; late from the max, early from the min.
+proc edge_delays {from to} {
+  sta::redirect_string_begin
+  report_edges -from $from -to $to
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^\s*\^ -> \^ ([-0-9.]+):([-0-9.]+)\s*$} $text -> early late]} {
+    error "no rising clock-to-output arc from [get_full_name $from] to [get_full_name $to]: $text"
+  }
+  return [list $early $late]
+}
+
+proc finite_arrival {pin property} {
+  set arrival [get_property $pin $property]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} { return "" }
+  return $arrival
+}
+
+set sram_derates {}
+foreach sram $srams {
+  set name [get_full_name $sram]
+  set clock [get_pins -of_objects $sram -filter "is_clock == 1"]
+  if {[llength $clock] != 1} {
+    error "$name has [llength $clock] clock pins"
+  }
+  set measured ""
+  foreach output [get_pins -of_objects $sram -filter "direction == output"] {
+    set late_out   [finite_arrival $output arrival_max_rise]
+    set early_out  [finite_arrival $output arrival_min_rise]
+    set late_clk   [finite_arrival $clock arrival_max_rise]
+    set early_clk  [finite_arrival $clock arrival_min_rise]
+    if {"" in [list $late_out $early_out $late_clk $early_clk]} continue
+    lassign [edge_delays $clock $output] early_arc late_arc
+    if {$early_arc <= 0 || $late_arc <= 0} {
+      error "[get_full_name $output] has a clock-to-output arc of $early_arc:$late_arc"
+    }
+    set measured [format "sram_derate %s %.4f %.4f %s" $name \
+                    [expr {($late_out - $late_clk) / $late_arc}] [expr {($early_out - $early_clk) / $early_arc}] \
+                    [get_name [get_lib_cells -of_objects $sram]]]
+    break
+  }
+  if {$measured eq ""} {
+    error "$name has no timed output"
+  }
+  lappend sram_derates $measured
+}
 
 # ---------------------------------------------------------------- paths across a tile edge
 # Every data pin of a placement but its clock; each tile reports its own worst
@@ -234,6 +312,10 @@ puts $summary "edge_nets $edge_nets"
 puts $summary [format "setup_wns %.1f" $setup_wns]
 puts $summary [format "setup_tns %.1f" $setup_tns]
 puts $summary [format "hold_wns %.1f" $hold_wns]
+puts $summary "srams [llength $srams]"
+foreach line $sram_derates {
+  puts $summary $line
+}
 dict for {tile figures} $crossing {
   foreach label {setup hold} {
     puts $summary [format "crossing %s %s %.1f %s %s" $tile $label [dict get $figures $label] \

@@ -2,17 +2,30 @@
 # ============================================================================
 # judge_timing.py : flat slack and clock insertion against their limits
 # ============================================================================
-"""Usage: judge_timing.py flat_timing|clock_tree --need CORNER-MODE,... [--table FILE] SUMMARY...
+"""Usage: judge_timing.py flat_timing|clock_tree --need CORNER-MODE,... [--srams N] [--table FILE] SUMMARY...
 
 Reads the summaries that checks/flat_timing.tcl writes, one for each session.
 The clock tree check also prints the clock figures of each tile placement as
 a table, and writes it to FILE. Prints one line 'CHECK NAME: PASS|FAIL
 figure' and exits 0 on a pass and 1 on a miss, a missing session or a line
 it cannot read.
+
+The flat timing check also needs every SRAM macro timed with at least the
+SRAM derate of the Block Implementation Plan, section 3.2 (10% early and
+late at every corner): each session measures the factor on one
+clock-to-output arc of each macro, and names the number of macros, which
+must be N where --srams is given.
 """
 
 import argparse
 import sys
+
+
+# The SRAM derate that every macro must be timed with, and the rounding of
+# the measured factor (arcs are read to 0.01 ps)
+SRAM_LATE = 1.10
+SRAM_EARLY = 0.90
+SRAM_ROUNDING = 0.001
 
 
 class CheckError(Exception):
@@ -20,7 +33,7 @@ class CheckError(Exception):
 
 
 def read_summary(path):
-    figures = {"crossing": [], "placement": []}
+    figures = {"crossing": [], "placement": [], "sram_derate": []}
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -36,12 +49,16 @@ def read_summary(path):
                     figures[key] = words[1:]
                 elif key in ("setup_wns", "setup_tns", "hold_wns"):
                     figures[key] = float(words[1])
-                elif key in ("sinks", "unclocked", "unannotated", "edge_nets"):
+                elif key in ("sinks", "unclocked", "unannotated", "edge_nets", "srams"):
                     figures[key] = int(words[1])
                 elif key in ("insertion_max", "insertion_min"):
                     figures[key] = (float(words[1]), words[2])
                 elif key == "crossing":
                     figures[key].append((words[1], words[2], float(words[3]), words[4], words[5]))
+                elif key == "sram_derate":
+                    figures[key].append((words[1], float(words[2]), float(words[3]), words[4]))
+                    if len(words) != 5:
+                        raise IndexError
                 elif key == "placement":
                     figures[key].append({
                         "tile": words[1], "clock_pin": float(words[2]), "sinks": int(words[3]),
@@ -53,7 +70,7 @@ def read_summary(path):
             except (IndexError, ValueError):
                 raise CheckError("%s: unparsed line '%s'" % (path, line.strip()))
     needed = ["corner", "mode", "parasitics", "netlists", "setup_wns", "setup_tns", "hold_wns",
-              "sinks", "unclocked", "unannotated", "edge_nets", "insertion_max", "insertion_min"]
+              "sinks", "unclocked", "unannotated", "edge_nets", "insertion_max", "insertion_min", "srams"]
     missing = [key for key in needed if key not in figures]
     if missing:
         raise CheckError("%s lacks %s" % (path, ", ".join(missing)))
@@ -67,7 +84,25 @@ def source_note(sessions):
         first["parasitics"], first["edge_nets"], netlists)
 
 
-def judge_flat(sessions):
+def judge_sram_derate(session, where, srams):
+    """Misses of the SRAM derate in one session, and its least factors."""
+    failures = []
+    measured = session["sram_derate"]
+    if session["srams"] == 0 or len(measured) != session["srams"]:
+        failures.append("SRAM derate measured on %d of %d SRAMs at %s" % (len(measured), session["srams"], where))
+    if srams is not None and session["srams"] != srams:
+        failures.append("%d SRAMs at %s, %d expected" % (session["srams"], where, srams))
+    weak = [item for item in measured
+            if item[1] < SRAM_LATE - SRAM_ROUNDING or item[2] > SRAM_EARLY + SRAM_ROUNDING]
+    if weak:
+        failures.append("%d of %d SRAMs timed below the 10%% derate at %s (%s)" % (
+            len(weak), len(measured), where,
+            ", ".join("%s %s late %.3f early %.3f" % (name, cell, late, early)
+                      for name, late, early, cell in weak[:3]) + (", ..." if len(weak) > 3 else "")))
+    return failures
+
+
+def judge_flat(sessions, srams=None):
     failures = []
     setup = min(sessions, key=lambda session: session["setup_wns"])
     hold = min(sessions, key=lambda session: session["hold_wns"])
@@ -81,6 +116,7 @@ def judge_flat(sessions):
             failures.append("%d loaded nets without parasitics at %s" % (session["unannotated"], where))
         if len(session["crossing"]) != 8:
             failures.append("tile-edge paths missing at %s" % where)
+        failures.extend(judge_sram_derate(session, where, srams))
     crossings = [(slack, tile, kind, start, end, session["corner"], session["mode"])
                  for session in sessions for tile, kind, slack, start, end in session["crossing"]]
     edge = []
@@ -89,9 +125,17 @@ def judge_flat(sessions):
         if found:
             slack, tile, _, start, end, corner, mode = min(found)
             edge.append("%s %.1f ps at %s %s (%s to %s)" % (kind, slack, corner, mode, start, end))
-    figure = "setup WNS %.1f ps TNS %.1f ps at %s %s, hold WNS %.1f ps at %s %s; across a tile edge: %s; %s" % (
+    measured = [item for session in sessions for item in session["sram_derate"]]
+    derate = "none measured"
+    if measured:
+        derate = "late %.3f to %.3f, early %.3f to %.3f" % (
+            min(item[1] for item in measured), max(item[1] for item in measured),
+            min(item[2] for item in measured), max(item[2] for item in measured))
+    figure = ("setup WNS %.1f ps TNS %.1f ps at %s %s, hold WNS %.1f ps at %s %s; across a tile edge: %s; "
+              "SRAM derate on %d SRAMs: %s; %s") % (
         setup["setup_wns"], setup["setup_tns"], setup["corner"], setup["mode"],
-        hold["hold_wns"], hold["corner"], hold["mode"], ", ".join(edge), source_note(sessions))
+        hold["hold_wns"], hold["corner"], hold["mode"], ", ".join(edge),
+        max(session["srams"] for session in sessions), derate, source_note(sessions))
     return failures, figure
 
 
@@ -154,6 +198,7 @@ def main():
     parser.add_argument("--skew-limit", type=float, default=100.0)
     parser.add_argument("--placements", default="", help="tile placements, comma separated")
     parser.add_argument("--table")
+    parser.add_argument("--srams", type=int, help="SRAM macros of both levels")
     parser.add_argument("summaries", nargs="*")
     args = parser.parse_intermixed_args()
 
@@ -164,7 +209,7 @@ def main():
         if missing:
             raise CheckError("no session for %s" % ", ".join(missing))
         if args.check == "flat_timing":
-            failures, figure = judge_flat(sessions)
+            failures, figure = judge_flat(sessions, args.srams)
         else:
             if not args.placements:
                 raise CheckError("no tile placements named")

@@ -93,13 +93,20 @@ $(CHECKS_PARASITICS)/top.spef: checks-copy
 # fails leaves no summary, so the check that needs it fails.
 CHECKS_FLAT := $(CHECKS_BUILD)/flat
 
+# Every SRAM macro of both levels takes 10% early and late at every corner,
+# since it has a typical view only (Block Implementation Plan, section 3.2).
+# The session sets it on the macros of both levels; the flat check measures
+# it on each macro and needs all of them.
+CHECKS_SRAM_DERATE ?= 0.90 1.10
+CHECKS_SRAM_COUNT  := 40
+
 # $(call checks_session,CORNER,MODE,SDC,REPORT_DIR[,SCRIPT]): the flat timing script unless named
 define checks_session
 	@mkdir -p $(4)
 	@rm -f $(4)/summary.txt
 	@echo "flat timing: $(1) $(2) on $(CHECKS_TILE_NETLIST) and $(CHECKS_TOP_NETLIST), $(call checks_parasitics,$(1)) parasitics"
 	@CORNER=$(1) MODE=$(2) SDC=$(3) REPORT_DIR=$(4) TOP=$(CHECKS_TOP) \
-	LIBS="$(call corner_libs,$(1))" MACRO_LIBS="$(MACRO_LIBS)" \
+	LIBS="$(call corner_libs,$(1))" MACRO_LIBS="$(MACRO_LIBS)" SRAM_DERATE="$(CHECKS_SRAM_DERATE)" \
 	TILE_NETLIST=$(CHECKS_COPY)/tile.v TOP_NETLIST=$(CHECKS_COPY)/top.v TILE_INSTANCES="$(CHECKS_PLACEMENT)" \
 	NETLISTS="$(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST)" \
 	TILE_SPEFS="$(foreach tile,$(CHECKS_PLACEMENT),$(call checks_spef,TILE,$(1),tile))" \
@@ -124,7 +131,8 @@ CHECKS_CLOCK_SESSIONS  := SS-func TT-func FF-func
 # ---------------------------------------------------------------- 1 flat timing
 .PHONY: check-flat-timing
 check-flat-timing: $(foreach session,$(CHECKS_TIMING_SESSIONS),$(CHECKS_FLAT)/$(session)/summary.txt)
-	@$(PYTHON) checks/judge_timing.py flat_timing --need $(subst $(checks_space),$(checks_comma),$(CHECKS_TIMING_SESSIONS)) $(wildcard $^)
+	@$(PYTHON) checks/judge_timing.py flat_timing --srams $(CHECKS_SRAM_COUNT) \
+	  --need $(subst $(checks_space),$(checks_comma),$(CHECKS_TIMING_SESSIONS)) $(wildcard $^)
 
 # ---------------------------------------------------------------- 2 clock tree
 # Insertion and skew are judged over the sinks of both levels. Each placement
@@ -379,12 +387,15 @@ CHECKS_CASE_NAMES := $(basename $(notdir $(wildcard $(CHECKS_CASES)/*.sed)))
 .PHONY: checks-cases $(addprefix checks-case-,$(CHECKS_CASE_NAMES))
 checks-cases: $(addprefix checks-case-,$(CHECKS_CASE_NAMES))
 
-# Constraint cases: one functional session at the slow corner each
-checks-case-flat_timing_short_period checks-case-clock_tree_late_source: checks-case-%: checks-parasitics
+# Constraint cases: one functional session at the slow corner each. The
+# SRAM derate case sets no derate of the session's own, so that the top's
+# constraints alone decide it.
+checks-case-flat_timing_sram_derate_top_sdc: CHECKS_SRAM_DERATE :=
+checks-case-flat_timing_short_period checks-case-clock_tree_late_source checks-case-flat_timing_sram_derate_top_sdc: checks-case-%: checks-parasitics
 	@mkdir -p $(CHECKS_EDITED)/$*
 	@sed -f $(CHECKS_CASES)/$*.sed $(call checks_top_sdc,func) > $(CHECKS_EDITED)/$*/func.sdc
 	$(call checks_session,SS,func,$(CHECKS_EDITED)/$*/func.sdc,$(CHECKS_EDITED)/$*)
-	$(call checks_case,$*,$(PYTHON) checks/judge_timing.py $$expected --placements $(CHECKS_PLACEMENT_LIST) \
+	$(call checks_case,$*,$(PYTHON) checks/judge_timing.py $$expected --placements $(CHECKS_PLACEMENT_LIST) --srams $(CHECKS_SRAM_COUNT) \
 	  --need SS-func $(CHECKS_EDITED)/$*/summary.txt)
 
 checks-case-vt_mix_tile_slvt:

@@ -78,7 +78,7 @@ HANDOFF_CLOCK_OPTIONS = $(if $(CHECKS_PLACEMENT_LIST),--placements $(CHECKS_PLAC
 
 define handoff_verdicts
 	@mkdir -p $(HANDOFF_JUDGED)
-	@$(PYTHON) checks/judge_timing.py flat_timing --need $(subst $(checks_space),$(checks_comma),$(CHECKS_TIMING_SESSIONS)) \
+	@$(PYTHON) checks/judge_timing.py flat_timing --srams $(CHECKS_SRAM_COUNT) --need $(subst $(checks_space),$(checks_comma),$(CHECKS_TIMING_SESSIONS)) \
 	  $(foreach session,$(CHECKS_TIMING_SESSIONS),$(CHECKS_FLAT)/$(session)/summary.txt) > $(HANDOFF_JUDGED)/flat_timing.txt 2>&1 || true
 	@$(PYTHON) checks/judge_timing.py clock_tree --insertion-limit 595 --skew-limit 100 $(HANDOFF_CLOCK_OPTIONS) \
 	  --need $(subst $(checks_space),$(checks_comma),$(CHECKS_CLOCK_SESSIONS)) \
