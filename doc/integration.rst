@@ -221,7 +221,8 @@ and 5 ``u_tile_ne``, and 6 and 7 ``u_tile_se``.
 
 Shift mode holds ``scan_en`` at 1 and runs ``clk`` at 100 MHz. Functional
 mode holds ``scan_en`` at 0. Every clock gate takes ``scan_en`` as its test
-enable, so every register is clocked in shift.
+enable, so every register is clocked in shift. The state after shift is
+undefined, so a reset of the minimum length must follow before operation.
 
 .. include:: tables/scan_chains.inc
 

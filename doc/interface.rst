@@ -12,10 +12,9 @@ structure and timing of the block are given in the Presteigne-SBE Block
 Implementation Plan.
 
 The design has one clock ``clk``. All ports are sampled and driven at its
-rising edge. On a valid/ready interface a beat moves at a rising edge at which
-valid and ready are both 1. The package parameter ``ARRAY_COLUMNS`` is 8 and
-may be set to 4. The rules below hold for both values, and the figures that
-depend on it say so.
+rising edge. The package parameter ``ARRAY_COLUMNS`` is 8 and may be set to 4.
+The rules below hold for both values, and the figures that depend on it say
+so.
 
 The 1.2 GHz speed grade of release 1.1 runs ``clk`` at 833 ps and is
 released as 2.0. Its ports, its function and every latency in cycles are
@@ -35,7 +34,8 @@ Port                     Dir    Width   Function
 ``clk``                  in     1       clock, 1.067 GHz in operation, 100 MHz in scan shift
 ``rst_n``                in     1       synchronous reset, active low
 ``seg_in_valid``         in     1       input beat valid
-``seg_in_ready``         out    1       input beat taken when 1, driven from a register
+``seg_in_ready``         out    1       input beat moves when 1 (section 2.1), driven from a
+                                        register
 ``seg_in_data``          in     128     input beat (section 2)
 ``res_out_valid``        out    1       result beat valid
 ``res_out_ready``        in     1       result beat taken when 1
@@ -49,6 +49,10 @@ Port                     Dir    Width   Function
 ``scan_out``             out    8       scan chain outputs, tied low in the RTL
 ======================== ====== ======= =======================================================
 
+``clk`` may be stopped low between any two edges, and the state is kept. On
+a valid/ready interface a beat moves at a rising edge at which valid and
+ready are both 1. A beat that has not moved may be withdrawn or changed.
+
 2 Input stream
 ==============
 
@@ -57,8 +61,8 @@ Port                     Dir    Width   Function
 
 A packet is a header beat followed by its payload beats. Beats of a packet
 and packets themselves may be separated by any number of cycles with
-``seg_in_valid`` low. The header's fields are below. All other bits are
-reserved and ignored.
+``seg_in_valid`` low. The header's fields are below. Fields that a packet's
+type does not use, and all other bits, are reserved and ignored.
 
 =============== =========== ========================== =================================================
 Field           Bits        Used by                    Meaning
@@ -69,7 +73,7 @@ group           [17:16]     segment, loads             feature group 0 to 3
 tile            [19:18]     weight and scale loads     0 ``u_tile_nw``, 1 ``u_tile_sw``,
                                                        2 ``u_tile_ne``, 3 ``u_tile_se``
 slot            [20]        weight and scale loads     weight slot 0 or 1 of that tile
-segment ID      [47:32]     segment                    returned with the results
+segment ID      [47:32]     segment                    returned with the results, need not be unique
 t0              [36:32]     threshold load             first length threshold of ``group``
 t1              [44:40]     threshold load             second length threshold
 t2              [52:48]     threshold load             third length threshold
@@ -93,11 +97,11 @@ rows after it, and is answered with an error result (section 3.6).
 
 The input stage holds a beat in its input register and one more in a skid
 buffer. A beat is taken when the engine accepts it from the input register.
-While a header waits there, for bin-store space (section 3.2), for room in
-the error queue (section 3.6) or for the configuration barrier
-(section 3.5), at most one further beat moves at the port, and
-``seg_in_ready`` is 0 from the edge at which it moves until the header is
-taken. That beat is taken after the header, in stream order.
+While a header waits there, for bin-store space (section 3.2), for room in the
+error queue (section 3.6) or for the configuration barrier (section 3.5),
+``seg_in_ready`` stays 1 until one further beat has moved, and is 0 from that
+edge until the header is taken. That beat is taken after the header, in stream
+order.
 
 2.2 Payload layouts
 -------------------
@@ -173,13 +177,14 @@ Each bin keeps a queue of its segments in the order in which their headers
 were taken.
 
 A batch is formed from one bin. It holds the first four dispatchable segments
-of the bin's queue, or fewer in the two cases below:
+of the bin's queue, or fewer in the cases below:
 
 * A flush packet has been taken. Each bin that holds segments is then
   emptied in batches of up to four, and empty bins are skipped.
 * A segment header waits for bin-store space and no bin holds four
   dispatchable segments. One or more partial batches are then formed until
   the header can be taken. Which bins are chosen is free.
+* A configuration header waits for the barrier (section 3.5).
 
 Whether a segment taken after a flush packet joins a partial batch formed for
 that flush is free. The batch length ``L`` is the largest length of its
@@ -190,10 +195,11 @@ A batch of group ``g`` is sent to a tile that has a slot serving ``g``
 (section 3.4), a free dispatch credit (section 7.3) and room in its batch
 record. The top keeps a record of the segment IDs of up to three batches for
 each tile, from the sending of a batch header until the last result beat of
-that batch leaves the collector, and sends no batch to a tile whose record
-is full. Where several tiles or slots qualify, the choice is free, and so is
-the order in which bins that are ready are served. The segments of a batch take tile segment slots in any
-order, and the tile accepts any non-zero valid mask.
+that batch leaves the collector's arbiter, and sends no batch to a tile whose
+record is full. Where several tiles or slots qualify, the choice is free.
+Ready bins whose group has a free tile are served in round robin. The segments
+of a batch take tile segment slots in any order, and the tile accepts any
+non-zero valid mask.
 
 3.4 Slot table
 --------------
@@ -206,10 +212,10 @@ scales and scale group. A slot serves group ``g`` when its weight group and
 its scale group are both valid and both equal ``g``.
 
 All slots that serve a group must hold the same weights and the same scales
-whenever a segment of that group arrives. Otherwise the results of that group
-are undefined, while those of other groups are not affected. The user of the
-engine must keep this rule, and the testbench checks its own stimulus against
-it.
+whenever a segment of that group arrives. Otherwise the data of that group's
+results is undefined, while each of its segments still gets its eight beats
+(section 5), and other groups are not affected. The user of the engine must
+keep this rule, and the testbench checks its own stimulus against it.
 
 3.5 Configuration barrier
 -------------------------
@@ -344,11 +350,11 @@ in section 11.
 A tile computes a batch of length ``L`` in ``64 x (64 / ARRAY_COLUMNS) x L``
 cycles, which is ``512 x L`` at 8 columns and ``1024 x L`` at 4. The array
 runs channel tiles in the outer loop and rows in the inner loop, one input
-byte a cycle. Two row buffers and shadow accumulators keep the array busy
-from one batch to the next, so a tile that is fed runs batches back to back.
-The sustained workload run measures the cycles per batch row and the array
-columns. The specification requires their product divided by 4,096
-to be at most 1.05.
+byte a cycle. Two row buffers and shadow accumulators keep the array busy from
+one batch to the next, so a tile that is fed runs batches back to back. The
+sustained workload run measures the cycles per batch row of one tile and the
+array columns. The specification requires their product divided by 4,096 to be
+at most 1.05.
 
 7 Tile ports
 ============
