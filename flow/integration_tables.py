@@ -358,7 +358,11 @@ def read_summary(path):
             figures["sinks"] = int(words[1])
         elif words[0] == "placement":
             figures["placement"].append(words[1:])
-    for key in ("setup_wns", "hold_wns", "insertion_max", "insertion_min", "sinks"):
+        elif words[0] == "srams":
+            figures["srams"] = int(words[1])
+        elif words[0] == "sram_derate":
+            figures.setdefault("sram_derate", []).append((float(words[2]), float(words[3])))
+    for key in ("setup_wns", "hold_wns", "insertion_max", "insertion_min", "sinks", "srams"):
         if key not in figures:
             raise TableError("%s has no %s" % (path, key))
     return figures
@@ -526,8 +530,13 @@ def main():
 
         flat = []
         placements = []
+        derates = []
         for session in args.sessions:
             figures = read_summary(os.path.join(args.handoff, "flat", session, "summary.txt"))
+            if len(figures.get("sram_derate", [])) != figures["srams"]:
+                raise TableError("%s measures the derate of %d of %d SRAMs" % (
+                    session, len(figures.get("sram_derate", [])), figures["srams"]))
+            derates.extend((figures["srams"], late, early) for late, early in figures["sram_derate"])
             corner, mode = session.split("-")
             flat.append((corner, mode, "%+.1f" % figures["setup_wns"], "%+.1f" % figures["hold_wns"],
                          "%.1f" % figures["insertion_max"], "%.1f" % (figures["insertion_max"] - figures["insertion_min"]),
@@ -536,6 +545,8 @@ def main():
                 if mode == "func" and len(words) >= 9:
                     placements.append((corner, words[0], words[1], words[4], words[5], words[6],
                                        "%.1f" % (float(words[8]) - float(words[7]))))
+        if not derates:
+            raise TableError("no session measures the SRAM derate")
         body = table(("Corner", "Mode", "Setup WNS (ps)", "Hold WNS (ps)", "Insertion (ps)", "Skew (ps)", "Sinks"), flat)
         if placements:
             body += ("\nThe arrivals of each placement, in func, are below in ps. Inside a placement its "
@@ -545,8 +556,14 @@ def main():
                 placements)
         written.append(write(args.out, "flat_timing.inc",
                              "Flat timing of both levels with extracted parasitics, from the project's flat "
-                             "sessions of %s, is below. Insertion and skew are taken over every register "
-                             "and SRAM clock pin of both levels, without the clock gates." % where, body, source))
+                             "sessions of %s, is below. Each session timed the %d SRAMs of both levels with "
+                             "cell-delay derates of %.3f to %.3f late and %.3f to %.3f early, as measured on "
+                             "one clock-to-output arc of each. Insertion and skew are taken over every "
+                             "register and SRAM clock pin of both levels, without the clock gates." % (
+                                 where, max(item[0] for item in derates),
+                                 min(item[1] for item in derates), max(item[1] for item in derates),
+                                 min(item[2] for item in derates), max(item[2] for item in derates)),
+                             body, source))
 
         written.append(write(args.out, "bumps.inc",
                              "The bump feed points of the top's sign-off configuration, on which the drops of "
