@@ -257,8 +257,9 @@ them. Its budgets were set once from the flat timing of both levels, and the
 budgets, their derivation and the flat figures of every port at every
 placement before and after are recorded in the Presteigne-SBE Tile Port
 Rebudget, sections 3 to 5. The block's timing is judged flat across both
-levels, and the budgets keep the tile's own sign-off no more optimistic than
-the flat timing.
+levels, with the top's constraints and the SRAM derate of 10% early and
+late on every SRAM of both levels (section 10), and the budgets keep the
+tile's own sign-off no more optimistic than the flat timing.
 
 10 Estimates
 ============
