@@ -351,6 +351,23 @@ checks-case-dropin_clock_pin_moved:
 	  cat $(CHECKS_EDITED)/dropin_clock_pin_moved.log; exit 1; \
 	fi
 
+# ---------------------------------------------------------------- SRAM paths
+# The worst paths from an SRAM output at each level, timed flat in func at
+# SS and FF, with the SRAM derate and without one of the session's own
+# (make flat-sram-paths). A record of what the derate changes; it judges
+# nothing.
+CHECKS_SRAM_PATHS := $(CHECKS_BUILD)/sram_paths
+
+$(CHECKS_SRAM_PATHS)/none-%/sram_paths.txt: CHECKS_SRAM_DERATE :=
+$(CHECKS_SRAM_PATHS)/%/sram_paths.txt: checks-parasitics
+	@rm -f $@
+	$(call checks_session,$(lastword $(subst -, ,$*)),func,$(call checks_top_sdc,func),$(@D),checks/sram_paths.tcl)
+	@test -s $@ || { echo "flat-sram-paths: the session $* wrote no figures"; exit 1; }
+
+.PHONY: flat-sram-paths
+flat-sram-paths: $(foreach variant,derate none,$(foreach corner,SS FF,$(CHECKS_SRAM_PATHS)/$(variant)-$(corner)/sram_paths.txt))
+	@for figures in $^; do echo "== $$figures"; cat $$figures; done
+
 # ---------------------------------------------------------------- all checks
 # Only a grade carries spare cells, and only a power build holds them and
 # checks their masters
