@@ -344,6 +344,12 @@ def clock_tree_paths(path):
     return figures
 
 
+def span(values):
+    """A range of factors, or one factor where all are equal."""
+    low, high = "%.3f" % min(values), "%.3f" % max(values)
+    return low if low == high else "%s to %s" % (low, high)
+
+
 def read_summary(path):
     figures = {"placement": []}
     for line in read_text(path).splitlines():
@@ -557,12 +563,11 @@ def main():
         written.append(write(args.out, "flat_timing.inc",
                              "Flat timing of both levels with extracted parasitics, from the project's flat "
                              "sessions of %s, is below. Each session timed the %d SRAMs of both levels with "
-                             "cell-delay derates of %.3f to %.3f late and %.3f to %.3f early, as measured on "
-                             "one clock-to-output arc of each. Insertion and skew are taken over every "
-                             "register and SRAM clock pin of both levels, without the clock gates." % (
+                             "a cell-delay derate of %s late and %s early, as measured on one clock-to-output "
+                             "arc of each. Insertion and skew are taken over every register and SRAM clock "
+                             "pin of both levels, without the clock gates." % (
                                  where, max(item[0] for item in derates),
-                                 min(item[1] for item in derates), max(item[1] for item in derates),
-                                 min(item[2] for item in derates), max(item[2] for item in derates)),
+                                 span([item[1] for item in derates]), span([item[2] for item in derates])),
                              body, source))
 
         written.append(write(args.out, "bumps.inc",
