@@ -530,7 +530,8 @@ while its enable is low. ``make handoff-4.0`` collects both levels into
 and the port table by
 ``make rebudget-table GRADE=1200 POWER=lp RUN=<run> REBUDGET_TABLE=doc/tables/release_4.0/port_figures.inc``.
 They come from run 027, the release run of 4.0, whose hand-off gave every
-figure of the working build's run 026 again.
+figure of the working build's run 026 again, except the flat timing table
+(section 16.3), which comes from the hand-off of 4.0 in run 029.
 
 16.1 Outline and placements
 ---------------------------
@@ -593,7 +594,7 @@ levels into ``build/handoff-5.0``. The tables below are written by
 ``make integration-tables GRADE=1200 POWER=lp OUTLINE=compact HANDOFF=build/handoff-5.0 INTEGRATION_TABLES=doc/tables/release_5.0 RUN=<run>``
 and the port table by
 ``make rebudget-table GRADE=1200 POWER=lp OUTLINE=compact RUN=<run> CHECKS_PORT_TABLE=build/handoff-5.0/flat/port_budgets.txt REBUDGET_TABLE=doc/tables/release_5.0/port_figures.inc``.
-They come from run 028, the working build's sign-off of 5.0.
+They come from the release run 029 of 5.0.
 
 17.1 Outline and placements
 ---------------------------

@@ -9,16 +9,15 @@ unit, the 2 x 2 bin store, dispatch and the result collector, and places the
 hardened partition ``multiply_tile`` four times around a central spine, with
 40 SRAMs in all.
 
-Six releases have been made. Release 1.0 is the base, built at 1.067 GHz
+Seven releases have been made. Release 1.0 is the base, built at 1.067 GHz
 from the RTL under ``rtl/``. Release 1.1 is release 1.0 plus one functional
 ECO, made on the routed layouts of 1.0. Release 2.0 is the function of 1.1
 at an 833 ps period (1.2 GHz), with both levels built again and spare cells
 added. Release 2.1 is release 2.0 plus one metal-only ECO of the top on
 those spare cells. Release 3.0 is the function of 2.1 in a rectangular
 outline around four placements of the tile of 2.0. Release 4.0 is release
-3.0 with its power recovered, both levels built again. Release 5.0, the
-engine of 4.0 in a smaller rectangle, is prepared (section 9) and has no
-release run yet. A release is named by its commit, and each commit below
+3.0 with its power recovered, both levels built again. Release 5.0 is the
+engine of 4.0 in a smaller rectangle around the same tile. A release is named by its commit, and each commit below
 is the one that its release run was made on.
 
 The releases are listed below with the make target that builds each one.
@@ -38,13 +37,17 @@ Release  Commit   Built from                                       Target
                   the unchanged tile of 2.0                        (the fifth part of ``make signoff``)
 4.0      404199c  both levels of 3.0 built again from the sources  ``make signoff-4.0`` (the sixth part of
                   of 4.0, with their power recovered               ``make signoff``)
+5.0      8a17955  the top of 4.0 in a smaller rectangle around     ``make signoff-5.0`` on a built 4.0 tile
+                  the unchanged tile of 4.0                        (the last part of ``make signoff``)
 =======  =======  ===============================================  ========================================
 
-``make signoff SIGNOFF_FLAGS=--release`` builds all of them in that order,
-and 5.0 last with ``make signoff-5.0``, and applies the release bars to
-all eleven whole sign-off runs, and
+``make signoff SIGNOFF_FLAGS=--release`` builds all of them in that order
+and applies the release bars to all eleven whole sign-off runs, and
 ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``. Figures that rest
-on the SRAMs' typical-only timing and power views are estimates.
+on the SRAMs' typical-only timing and power views are estimates. The flat
+figures of every release are those of run 029, whose flat sessions timed
+every SRAM of both levels with the 10% derate; each equals the figure of
+the release's own run.
 
 
 1 Release 1.0
@@ -91,7 +94,7 @@ added), unless the row names another run.
 ===========================================================  ====================  ================================================  ====================
 Target                                                       Limit                 Measured                                          Check
 ===========================================================  ====================  ================================================  ====================
-Setup and hold flat across both levels, extracted            >= 0                  setup +48.5 ps (SS), hold +10.1 ps (FF)           ``flat_timing``
+Setup and hold flat across both levels, extracted, run 029   >= 0                  setup +48.5 ps (SS), hold +10.1 ps (FF)           ``flat_timing``
 Setup and hold, tile alone, every mode and corner            >= 0                  +46.2 ps, +9.9 ps                                 tile sign-off
 Setup and hold, top on the tile's views                      >= 0                  +90.1 ps, +12.6 ps                                top sign-off
 Clock insertion flat through the hierarchy                   < 595 ps              430.9 ps (SS), 230.3 ps (FF)                      ``clock_tree``
@@ -288,7 +291,7 @@ Every figure below comes from run 016, the release run of 2.0 on commit
 =====================================================  ====================  ==================================================  ==================
 Target                                                 Limit                 Measured                                            Check
 =====================================================  ====================  ==================================================  ==================
-Setup and hold flat across both levels, extracted      >= 0                  setup +37.8 ps (SS), hold +10.1 ps (FF)             ``flat_timing``
+Setup and hold flat, both levels, extracted, run 029   >= 0                  setup +37.8 ps (SS), hold +10.1 ps (FF)             ``flat_timing``
 Setup and hold, tile alone, every mode and corner      >= 0                  +35.7 ps, +8.8 ps                                   tile sign-off
 Setup and hold, top on the tile's views                >= 0                  +55.2 ps, +10.9 ps                                  top sign-off
 Clock insertion flat through the hierarchy             < 595 ps              443.2 ps (SS), 239.2 ps (FF)                        ``clock_tree``
@@ -395,7 +398,7 @@ equals run 018 in every recorded figure, and the worst slew from run 018.
 ====================================  ================  ================
 Figure                                2.0 (run 016)     2.1 (run 019)
 ====================================  ================  ================
-Flat setup SS / hold FF               +37.8 / +10.1 ps  +34.5 / +10.1 ps
+Flat setup SS / hold FF (run 029)     +37.8 / +10.1 ps  +34.5 / +10.1 ps
 Top setup / hold on the tile's views  +55.2 / +10.9 ps  +24.8 / +10.9 ps
 Flat insertion / skew, SS             443.2 / 49.8 ps   443.2 / 49.8 ps
 Summed drop VDD / VSS, of 0.63 V      2.20 / 2.23%      2.20 / 2.23%
@@ -477,7 +480,7 @@ Die                                   359.3 x 457.4 um    379.3 x 290.0 um
 Area (bounding box)                   164,344 um2         109,988 um2
 Spine width                           80.0 um             100.0 um
 Channels between the tiles of a pair  9.960, 10.008 um    10.200, 10.200 um
-Flat setup SS / hold FF               +34.5 / +10.1 ps    +37.8 / +10.1 ps
+Flat setup SS / hold FF (run 029)     +34.5 / +10.1 ps    +37.8 / +10.1 ps
 Top setup / hold on the tile's views  +24.8 / +10.9 ps    +39.8 / +11.0 ps
 Flat insertion / skew, SS             443.2 / 49.8 ps     432.0 / 61.0 ps
 Summed drop VDD / VSS, of 0.63 V      2.20 / 2.23%        2.18 / 2.27%
@@ -573,7 +576,8 @@ beside the builds, which keep their order. On a clean clone of the commit
 that added the checks of 4.0 the whole of ``make ci`` took 17.3 minutes
 with an empty home folder, against 21.7 minutes with every step in a row.
 With the early check of 5.0 it took 15.1 minutes on a clean clone of
-commit c0592f9, on a machine with less else to run.
+commit c0592f9, on a machine with less else to run, and 17.9 minutes on a
+clean clone of commit c590fc1 beside the release run 029.
 
 ``make signoff`` runs outside CI and builds the releases in turn:
 
@@ -684,8 +688,8 @@ Block power, tiles included           308.910 mW (est.)     195.621 mW (est.)
 Without M1 (tile / block)             --                    67.187 / 304.391 mW (est.)
 Tile setup / hold, alone              +35.7 / +8.8 ps       +34.4 / +8.6 ps
 Top setup / hold on the tile's views  +39.8 / +11.0 ps      +45.3 / +9.6 ps
-Flat setup SS func / hold             +37.8 / +10.1 ps      +38.1 / +4.1 ps (FF shift)
-Flat hold, FF func                    +10.1 ps              +8.9 ps
+Flat setup SS func / hold, run 029    +37.8 / +10.1 ps      +38.1 / +4.1 ps (FF shift)
+Flat hold, FF func, run 029           +10.1 ps              +8.9 ps
 Flat insertion / skew, SS             432.0 / 61.0 ps       498.3 / 82.2 ps
 Summed drop VDD / VSS, of 0.63 V      2.18 / 2.27%          1.46 / 1.59%
 SLVT, tile / top / assembled          9.1 / 6.1 / 8.5%      8.6 / 6.3 / 8.2%
@@ -782,17 +786,27 @@ with it.
 
 The working build's run 028 signed off the top of 5.0 with every project
 check passing (the tile's run was taken again first, with every figure
-equal to run 024):
+equal to run 024).
+
+Release 5.0 was made by run 029: ``make signoff SIGNOFF_FLAGS=--release
+RUN=029`` on commit 8a17955, in a fresh clone with ``build/`` linked to an
+empty folder beside the locked limits, ran from 15:02 to 19:00 UTC (238
+minutes) and gave SIGNOFF PASS for all eleven configurations of 1.0 to
+5.0, ``lock`` passing in each, with every project check passing and every
+case failing as it must. Its verdict lines of 5.0 are:
 
 .. code-block:: text
 
-   SIGNOFF PASS segment_engine_1200_compact: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS multiply_tile_1200_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS segment_engine_1200_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The release run of 5.0 is still to be made. The power figures are marked
+Every figure of the release run equals the working build's (runs 024 and
+028), so the table gives both releases from run 029, which built 4.0 again
+with the figures of its release run 027. The power figures are marked
 (est.) because they rest on the SRAMs' views (section 6).
 
 ==========================================  ====================  ====================
-Figure                                      4.0 (run 027)         5.0 (run 028)
+Figure (run 029)                            4.0                   5.0
 ==========================================  ====================  ====================
 Die                                         379.296 x 289.980 um  339.336 x 289.980 um
 Die area (goal 100,000 um2)                 109,988 um2           98,401 um2
@@ -810,6 +824,10 @@ Top wire length                             303,606 um            305,032 um
 Least tile port margin, max / min           48.2 / 6.9 ps         27.7 / 13.5 ps
 ==========================================  ====================  ====================
 
+The spine's fill was measured on the placements of runs 026 (4.0) and 028
+(5.0). The routed picture drawn from the DEF of run 029 is byte for byte
+that of run 028, and every sign-off figure of the two runs is equal.
+
 The top's power by class, 4.0 against 5.0 (``make power-breakdown-5.0``,
 tables in ``doc/tables/power_5.0``), moved by less than 0.25 mW in every
 class: the clock buffers and inverters fell from 1.938 to 1.717 mW and
@@ -820,7 +838,9 @@ of the bucketing unit and the collector.
 9.4 Hand-off
 ------------
 
-``make handoff-5.0`` collects the top of 5.0 with the tile of 4.0. The
-integration of 5.0 is described in the Presteigne-SBE Integration Notes,
-section 17, whose tables come from the hand-off of run 028.
+``make handoff-5.0`` collects the top of 5.0 with the tile of 4.0. In the
+release clone of run 029 it found the committed tile views under
+``views/multiply_tile_1200_lp/`` equal to those handed off, from a clean
+tree. The integration of 5.0 is described in the Presteigne-SBE
+Integration Notes, section 17, whose tables come from that hand-off.
 

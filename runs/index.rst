@@ -92,6 +92,9 @@ Run    Level           Commit    Stage reached      WNS (ps)  TNS (ps)  Hold (ps
 028    multiply_tile   15ae532   sign-off (whole)   +34.4     0         +8.6       --        0      19,531 die
 028    top, compact    15ae532   sign-off (whole)   +59.7     0         +12.2      --        0      98,401 die
 028    both, flat      15ae532   own checks         +38.1     0         +9.2       --        --     --
+029    multiply_tile   8a17955   release (whole)    +34.4     0         +8.6       --        0      19,531 die
+029    top, compact    8a17955   release (whole)    +59.7     0         +12.2      --        0      98,401 die
+029    both, flat      8a17955   own checks         +38.1     0         +9.2       --        --     --
 =====  ==============  ========  =================  ========  ========  =========  ========  =====  ===============
 
 2 Records
@@ -157,6 +160,9 @@ The records below stand beside this table, one for each run.
 - Run 028: release 5.0, the first layout of the compact outline, signed
   off with ``--record`` after the tile's run was taken again, with every
   project check, the breakdown beside 4.0 and the hand-off.
+- Run 029: release 5.0, 1.0 to 4.0 and 5.0 from a fresh clone of commit
+  8a17955 beside the locked limits, every SRAM of both levels derated 10%
+  in the flat sessions, and the hand-offs of every release.
 
 The sign-off's record of figures holds the main figures of the last
 recorded whole run of each level, which its record check compares.
